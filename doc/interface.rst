@@ -1,0 +1,414 @@
+.. ----------------------------------------------------------------------
+.. interface.rst  ports, message formats and registers of dir_slice
+.. ----------------------------------------------------------------------
+
+========================================
+Mbarara-DIR directory slice: interface
+========================================
+
+1. Overview
+===========
+
+The directory slice ``dir_slice`` tracks the private L2 lines of eight
+cores for one eighth of physical memory. It receives coherence requests
+from the cluster interconnect, sends snoops to the cores that hold a line,
+collects their responses, sends misses to the L3 and returns one completion
+for every request. No cache data passes through the slice. This document
+gives every port, every message bit, every register and the outcome of
+every case in which two transfers meet on one address or resource. It is
+written to be verified from.
+
+Physical addresses have 52 bits and lines have 64 bytes. The line address
+is PA[51:6]. The table below gives the address fields that the slice uses.
+
+============  ========  ===============================================
+Field         Bits      Use
+============  ========  ===============================================
+Slice select  PA[8:6]   decoded by the interconnect, carried but not
+                        stored in the directory
+Half          PA[17]    selects one of the two macros of a way
+Row           PA[16:9]  macro row
+Set           PA[17:9]  half and row together, 512 sets
+Tag           PA[51:18] 34 bits, stored
+============  ========  ===============================================
+
+2. Ports
+========
+
+Every channel uses valid and ready. A transfer happens on a rising edge of
+``clk`` at which both are high. A sender must hold valid and the data
+stable until the transfer, and must not wait for ready before raising
+valid. The slice never makes its own valid wait for a ready. The table
+below lists the ports. Budgets are the delays outside the block, counted
+from the mean clock arrival at the registers.
+
+=====================  ====  =====  =========  ========  =====================================
+Port                   Dir   Edge   Clock      Budget    Function
+=====================  ====  =====  =========  ========  =====================================
+``clk``                in    south             -         main clock, 850 MHz
+``rst_n``              in    south  async      -         main reset, active low
+``req_valid``          in    south  clk        530 ps    request valid
+``req_data[79:0]``     in    south  clk        530 ps    request, section 3.1
+``req_ready``          out   south  clk        530 ps    request ready
+``srsp_valid``         in    south  clk        530 ps    snoop response valid
+``srsp_data[23:0]``    in    south  clk        530 ps    snoop response, section 3.3
+``srsp_ready``         out   south  clk        530 ps    snoop response ready
+``cmp_valid``          out   south  clk        530 ps    completion valid
+``cmp_data[31:0]``     out   south  clk        530 ps    completion, section 3.4
+``cmp_ready``          in    south  clk        530 ps    completion ready
+``snp_valid``          out   south  clk        530 ps    snoop valid
+``snp_data[63:0]``     out   south  clk        530 ps    snoop, section 3.2
+``snp_ready``          in    south  clk        530 ps    snoop ready
+``l3_valid``           out   north  clk        640 ps    L3 request valid
+``l3_data[63:0]``      out   north  clk        640 ps    L3 request, section 3.5
+``l3_ready``           in    north  clk        640 ps    L3 request ready
+``fill_in_valid``      in    west   clk        590 ps    neighbour fill bus in
+``fill_in_data[287:0]`` in   west   clk        590 ps    neighbour fill bus in
+``fill_out_valid``     out   east   clk        590 ps    fill bus out, two cycles later
+``fill_out_data[287:0]`` out east   clk        590 ps    fill bus out, two cycles later
+``fault_fatal``        out   north  clk        590 ps    fatal fault, held until ``rst_n``
+``fault_replay``       out   north  clk        590 ps    high while a replay runs
+``fault_ecc``          out   north  clk        590 ps    one-cycle pulse per corrected error
+``ring_clk``           in    north             -         register ring clock, 100 MHz
+``ring_rst_n``         in    north  async      -         register ring reset, active low
+``ring_in_valid``      in    north  ring_clk   4 ns      ring frame valid in
+``ring_in_data[47:0]`` in    north  ring_clk   4 ns      ring frame in, section 4.1
+``ring_out_valid``     out   north  ring_clk   4 ns      ring frame valid out
+``ring_out_data[47:0]`` out  north  ring_clk   4 ns      ring frame out
+``ring_node_id[4:0]``  in    north  ring_clk   4 ns      static node number on the ring
+``test_mode``          in    north  static     -         test mode, low in function
+``scan_en``            in    north  both       3 ns      scan shift enable
+``scan_in[15:0]``      in    north  both       3 ns      scan chain inputs
+``scan_out[15:0]``     out   north  both       3 ns      scan chain outputs
+=====================  ====  =====  =========  ========  =====================================
+
+``scan_out`` is driven low in the RTL. The chains are stitched after
+placement, and chains 0 to 14 are clocked by ``clk`` and chain 15 by
+``ring_clk``. ``test_mode`` and ``scan_en`` must be low in functional
+operation.
+
+3. Message formats
+==================
+
+Every reserved bit is sent as zero and ignored on receipt. Core numbers are
+0 to 7.
+
+3.1 Request
+-----------
+
+The request channel carries one request per transfer, in the format below.
+
+==========  =====  ===============================================
+Bits        Name   Meaning
+==========  =====  ===============================================
+[2:0]       op     opcode, table below
+[5:3]       core   requesting core
+[15:6]      txn    transaction identifier, returned in the completion
+[61:16]     line   line address PA[51:6]
+[79:62]     -      reserved
+==========  =====  ===============================================
+
+The opcodes are listed below.
+
+=====  ============  ==================================================
+Code   Name          Meaning
+=====  ============  ==================================================
+0      ReadShared    read for a shared copy
+1      ReadUnique    read for a unique copy
+2      CleanUnique   upgrade a shared copy to unique, no data
+3      WriteBack     the owner wrote its dirty line back to the L3
+4      Evict         a clean copy was dropped
+5-7    -             reserved, answered by an error completion
+=====  ============  ==================================================
+
+3.2 Snoop
+---------
+
+A snoop can address several cores at once through its target mask. A
+forwarding snoop has exactly one target.
+
+==========  =======  =================================================
+Bits        Name     Meaning
+==========  =======  =================================================
+[1:0]       op       0 SnpShared, 1 SnpInv, 2 SnpSharedFwd, 3 SnpInvFwd
+[9:2]       targets  one bit per core that must act and respond
+[14:10]     slot     tracker slot of the request, echoed in responses
+[17:15]     reqcore  requesting core, the receiver of forwarded data
+[63:18]     line     line address PA[51:6]
+==========  =======  =================================================
+
+A core that receives SnpShared or SnpSharedFwd keeps a shared copy and, if
+it owns the line dirty, writes it back to the L3. The forwarding forms
+also send the line to ``reqcore``. SnpInv and SnpInvFwd invalidate the
+copy, with a write-back of dirty data for SnpInv and a forward to
+``reqcore`` for SnpInvFwd. A core that has sent a WriteBack or an Evict
+for the line and not yet received its completion still answers from its
+write-back buffer, forwarding data where asked.
+
+3.3 Snoop response
+------------------
+
+Each target sends exactly one response for each snoop.
+
+==========  =====  ===================================================
+Bits        Name   Meaning
+==========  =====  ===================================================
+[2:0]       core   responding core
+[7:3]       slot   slot from the snoop
+[9:8]       kind   0 invalidated, 1 kept shared, 2 forwarded and
+                   invalidated, 3 forwarded and kept shared
+[23:10]     -      reserved
+==========  =====  ===================================================
+
+The slice counts responses per slot and core. The kind is recorded for
+the register log only. A response whose slot holds no outstanding request,
+or whose core was not a target of that slot's snoop, or whose core has
+already answered, is dropped and counted in ``DROPPED`` (section 4.3).
+
+3.4 Completion
+--------------
+
+Every request receives exactly one completion.
+
+==========  =======  =================================================
+Bits        Name     Meaning
+==========  =======  =================================================
+[2:0]       core     destination core, the requester
+[12:3]      txn      transaction identifier of the request
+[14:13]     grant    0 invalid, 1 shared, 2 unique
+[16:15]     source   0 no data, 1 data from the L3, 2 data from a core
+[17]        error    reserved opcode or a request that the directory
+                     state contradicts, table in section 5
+[31:18]     -        reserved
+==========  =======  =================================================
+
+3.5 L3 request
+--------------
+
+The L3 request asks the L3 to send the line to a core.
+
+==========  =====  ===================================================
+Bits        Name   Meaning
+==========  =====  ===================================================
+[1:0]       op     0 read, 1 to 3 reserved
+[47:2]      line   line address PA[51:6]
+[50:48]     core   core that receives the data
+[60:51]     txn    transaction identifier of the request
+[63:61]     -      reserved
+==========  =====  ===================================================
+
+4. Register ring
+================
+
+4.1 Frame
+---------
+
+The ring is a chain of nodes on ``ring_clk``. The ring master sends one
+frame and waits for it to come back before it sends the next. A frame
+whose node field differs from ``ring_node_id`` is forwarded unchanged
+one ``ring_clk`` cycle later. A frame addressed to the node is held until
+the register access completes in the ``clk`` domain, then sent on with
+``response`` set, read data in ``data`` and ``error`` set for an access
+that failed.
+
+==========  ========  ================================================
+Bits        Name      Meaning
+==========  ========  ================================================
+[4:0]       node      destination node
+[5]         write     1 write, 0 read
+[6]         response  set by the node that answered
+[7]         error     set with ``response`` when the access failed
+[15:8]      addr      register address
+[47:16]     data      write data, or read data in the response
+==========  ========  ================================================
+
+A frame that arrives with ``response`` already set is forwarded unchanged
+whatever its node field.
+
+4.2 Access timing
+-----------------
+
+The ring node passes each access to the ``clk`` domain by a four-phase
+request and acknowledge handshake through two-flop synchronizers. The
+address, write flag and data are held stable from the request until the
+acknowledge. An access takes at most 8 ``ring_clk`` cycles at 850 MHz on
+``clk``.
+
+4.3 Register map
+----------------
+
+All registers are 32 bits wide. Unused bits read as zero and writes to
+them are ignored. An access to an address not listed returns ``error``.
+The registers are listed below.
+
+=======  =============  ======  ==========================================
+Addr     Name           Access  Content
+=======  =============  ======  ==========================================
+0x00     ID             RO      [15:0] 0x4D44, [19:16] number of ways
+0x01     STATUS         RO      [0] initialization done, [1] replay
+                                running, [2] fatal, [3] quiesced,
+                                [9:4] outstanding slots
+0x02     CONTROL        RW      [0] quiesce: no request is accepted
+0x03     INJECT         RW      fault injection, section 4.4
+0x04     MISMATCHES     RC      compare mismatches
+0x05     REPLAYS        RC      replays completed
+0x06     ECC_CORR       RC      corrected single-bit errors, all stores
+0x07     ECC_UNCORR     RC      uncorrectable errors, all stores
+0x08     DROPPED        RC      dropped snoop responses
+0x09     ECC_LOG        RO      last corrected directory error:
+                                [8:0] set, [12:9] way, [19:13]
+                                syndrome, [31] valid
+0x0A     MISMATCH_LOG   RO      last mismatch: [4:0] slot, [6:5] event
+                                kind (0 request, 1 response, 2 slot
+                                replay), [15:8] compare group, [31] valid
+0x0B     FATAL_CAUSE    RO      [0] second mismatch, [1] replay without
+                                progress, [2] uncorrectable directory
+                                word, [3] uncorrectable replay record,
+                                [4] uncorrectable slot status, [5] port
+                                register or queue check
+=======  =============  ======  ==========================================
+
+RC registers count up and saturate at all ones. A write of any value
+clears them.
+
+4.4 Fault injection
+-------------------
+
+Writes to INJECT arm the injections below. One-shot bits clear themselves
+when they act. The persistent bits stay set until written to zero.
+
+=====  ==========  ====================================================
+Bit    Kind        Action
+=====  ==========  ====================================================
+0      one-shot    invert one bit of the checker's next request-lane
+                   result
+1      persistent  invert one bit of every checker request-lane result
+2      one-shot    flip data bit 0 of the next directory write
+3      one-shot    flip data bits 0 and 1 of the next directory write
+4      persistent  invert the checker's hazard decision for every
+                   request
+5      one-shot    invert one bit of the checker's next allocation
+                   decision
+6      one-shot    flip one bit of one copy of the snoop port register
+                   the next time it loads
+7      one-shot    invert one bit of the checker's next response-lane
+                   result
+=====  ==========  ====================================================
+
+5. Directory states and decisions
+=================================
+
+The directory keeps each line as Invalid, Shared (a sharer vector) or
+Owned (exactly one owner, which holds it exclusive or modified). The
+entry word is described in the specification. The decisions below are
+made on the entry of the requested line, or on Invalid when the line
+misses. "Others" are the sharers other than the requester.
+
+============  ===================  ===========================  ==================  =============  =========
+Request       Entry before         Snoop sent                   Entry after         Completion     L3 read
+============  ===================  ===========================  ==================  =============  =========
+ReadShared    Invalid              none                         Owned by requester  unique, L3     yes
+ReadShared    Shared               none                         Shared, plus req.   shared, L3     yes
+ReadShared    Owned by other       SnpSharedFwd to owner        Shared, owner+req.  shared, core   no
+ReadUnique    Invalid              none                         Owned by requester  unique, L3     yes
+ReadUnique    Shared               SnpInv to others             Owned by requester  unique, L3     yes
+ReadUnique    Owned by other       SnpInvFwd to owner           Owned by requester  unique, core   no
+CleanUnique   Shared, req. in it   SnpInv to others             Owned by requester  unique, none   no
+CleanUnique   other cases          as ReadUnique                as ReadUnique       as ReadUnique  as RU
+WriteBack     Owned by requester   none                         Invalid             invalid, none  no
+WriteBack     other                none                         unchanged           invalid, none  no
+Evict         Shared, req. in it   none                         Shared less req.,   invalid, none  no
+                                                                Invalid if empty
+Evict         Owned by requester   none                         Invalid             invalid, none  no
+Evict         other                none                         unchanged           invalid, none  no
+any read      Owned by requester   none                         unchanged           unique, none,  no
+                                                                                    error
+reserved      any                  none                         unchanged           invalid, none, no
+                                                                                    error
+============  ===================  ===========================  ==================  =============  =========
+
+CleanUnique from Owned by the requester completes as unique with no data
+and without the error bit. A miss that finds no invalid way in the set
+takes a victim way, chosen by a round-robin pointer that advances on every
+eviction, and sends SnpInv with the victim's line address to every sharer
+or the owner of the victim. A request's completion is sent once every
+response to its snoops has been received. A request without snoops
+completes at its lookup.
+
+6. Ordering and shared resources
+================================
+
+The table below gives the outcome wherever two transfers can meet on one
+address or resource.
+
+=====================================  =========================================================
+Case                                   Outcome
+=====================================  =========================================================
+two requests to one set                the younger waits in the request register until the
+                                       older's completion is sent, then is looked up; requests
+                                       are accepted in arrival order, so a blocked request
+                                       also holds back later requests to other sets
+two requests to one line from one core served in arrival order
+request and snoop response in one      both are taken, in the same cycle if both are ready
+cycle
+two completions in one cycle (lookup   both enter the completion queue; the request lane's
+and response lane)                     completion leaves first
+snoop, completion and L3 request of    independent channels, no order between them at the ports
+one request
+snoop and completion of one request    the completion is sent only after every response to the
+                                       snoop, so a core sees its snoop before the requester's
+                                       completion can exist
+replay against outputs already sent    outputs committed before a mismatch still leave; a
+                                       replayed request sends no snoop to a core that already
+                                       received one and no second L3 request; a completion is
+                                       never sent twice
+responses held during replay           ``srsp_ready`` is low from the mismatch until the replay
+                                       ends; responses already taken are kept and counted once
+WriteBack against a snoop to the       the snoop is answered from the write-back buffer; the
+same line                              WriteBack then finds another owner and completes as
+                                       invalid without changing the entry
+fill bus                               independent of everything else; exactly two cycles
+register access against traffic        a write to CONTROL or INJECT acts on events that are
+                                       issued after it takes effect; the order against events
+                                       already in the pipeline is free
+=====================================  =========================================================
+
+7. Resets
+=========
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously and released synchronously inside
+the slice.
+
+While ``rst_n`` is low, and during the 256 cycles of directory
+initialization that follow it, ``req_ready`` and ``srsp_ready`` are low
+and ``cmp_valid``, ``snp_valid``, ``l3_valid`` and the ``fault_*``
+outputs are low. The fill bus keeps passing data. The ring node keeps
+forwarding frames, and answers accesses to its own registers with
+``error``.
+
+While ``ring_rst_n`` is low the ring node forwards nothing and
+``ring_out_valid`` is low. The directory keeps working. An access that
+was already passed to the ``clk`` domain completes there, and its
+response is dropped.
+
+A reset of the ``clk`` domain alone empties the directory. The slice
+does not know which lines the L2 caches still hold, so the integration
+must keep ``rst_n`` low until every L2 cache holds none of this slice's
+lines and no snoop response to this slice is pending, for example by
+resetting the whole cluster. A response that arrives after the reset for
+a slot with no outstanding request is dropped and counted.
+
+8. Faults
+=========
+
+``fault_fatal`` is raised by a second compare mismatch on one request,
+by 33 replays in a row that commit no event, by an uncorrectable word in
+the directory, the replay buffer or the slot-status array, and by a
+difference between the two copies of a port register or a queue word
+that fails its check. It stays high until ``rst_n``. In the fatal state
+the slice accepts no request or response and loads no new output; a
+transfer already presented on an output port still completes.
+
+``fault_replay`` is high while a replay runs. ``fault_ecc`` pulses for
+one cycle for every corrected single-bit error.

@@ -1,0 +1,151 @@
+# ------------------------------------------------------------------
+# dir_slice.limits.toml  sign-off limits of the directory slice
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_32x46  = 0.6
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "ring_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "req_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "srsp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cmp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "snp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "l3_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.640]
+output_ns = [0.0, 0.640]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "fill_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "fault_*"
+modes     = ["func"]
+output_ns = [0.0, 0.590]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_node_id*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# ------------------------------------------------------------------
+# Bench figures
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_accepts_per_kcycle"
+min    = 500
+
+[[goal]]
+figure = "bench_first_output_cycles"
+max    = 10
