@@ -1,0 +1,700 @@
+.. ----------------------------------------------------------------------
+.. specification.rst  plan of the directory slice
+.. ----------------------------------------------------------------------
+
+============================================
+Mbarara-DIR directory slice: specification
+============================================
+
+1. Design
+=========
+
+Mbarara-DIR is one of eight address-interleaved coherence directory slices
+of an eight-core automotive cluster. The slice ``dir_slice`` records which
+private L2 caches hold each line of its eighth of physical memory, orders
+the requests to those lines, snoops the caches that hold them, sends misses
+to the L3 and answers every request with one completion. The directory
+holds tags and states only, and no line data passes through the slice.
+
+The directory has 8 ways of 512 sets. Its entries are 64-bit SEC-DED words
+in 16 single-port macros of 256 by 64 bits, one for each way and half of
+the sets. The slice accepts one request every two cycles at 850 MHz.
+
+The lookup-and-update pipeline is built twice. The checker copy runs two
+cycles behind the leader on the same inputs and makes every decision again,
+and a comparator checks each directory write, snoop, completion, L3 request
+and replay record before it commits. Nothing is stored or sent before it
+has been compared. A replay buffer in four 32 by 46 macros keeps each
+outstanding request with the directory entry that it overwrote. A first
+mismatch is recovered by restoring those entries and issuing the
+uncommitted work again in order. A second mismatch on the same request
+raises a fatal fault to the safety island.
+
+The block is built flat on ASAP7 with a clock period of 1.176 ns, on the
+restricted cell list, and has about 48,000 cells and 20 macros. The
+interface document (*Mbarara-DIR directory slice: interface*) gives the
+ports, message formats, registers and ordering rules, and is cited below by
+section. The microarchitecture document gives the bit layouts of entries
+and records and the compare groups. The floorplan document gives the
+placement scripts' figures, and the protocol models document gives the
+model-checking results.
+
+2. Address and entry format
+===========================
+
+The slice uses PA[17:9] of the 52-bit physical address as its set, with
+PA[17] selecting the half and PA[16:9] the macro row, and stores PA[51:18]
+as a 34-bit tag (interface document, section 1). The number of ways is the
+parameter ``WAYS``, planned as 8 and accepted from 6 to 10 after trial
+synthesis. The slice has 2 x ``WAYS`` directory macros.
+
+A directory entry is a (64,57) SEC-DED word with the fields below.
+
+=========  ====  ==================================================
+Field      Bits  Content
+=========  ====  ==================================================
+tag        34    PA[51:18] of the line
+state      3     Invalid, Shared or Owned
+sharers    8     one bit per core, the owner's bit alone when Owned
+unused     12    written as zero and covered by the code
+check      7     SEC-DED check bits
+=========  ====  ==================================================
+
+An invalid entry is the all-zero word, which is also a valid codeword, so
+initialization writes zeros. A single-bit error is corrected in the EC
+stage and counted in ``ECC_CORR``. A double-bit error is fatal.
+
+3. Units
+========
+
+Every unit is one module in one file. The units marked x2 are instantiated
+once in each copy of the pipeline, and the two instances share no logic.
+
+===================  ================================================================
+Unit                 Function
+===================  ================================================================
+``dir_slice``        top level
+``dir_fill_stage``   one register stage of the neighbour's fill bus
+``dir_ingress``      request and response port registers, the two-cycle frame,
+                     retention of every event until it commits
+``dir_pipe`` x2      hazard check, request lane (ECC decode, tag compare, protocol
+                     decision, message build) and response lane
+``dir_tracker`` x2   32 entries of set, requester core and transaction, pending
+                     responses and slot state
+``dir_lag``          two-cycle delay of leader inputs to the checker and of leader
+                     results to the comparator
+``dir_compare``      compare, commit gating and mismatch detection
+``dir_replay``       replay buffer, slot-status array, replay sequence, fatal state
+``dir_array``        the 2 x ``WAYS`` directory macros, read capture and write port
+``dir_outq``         queues and port registers for completions, snoops and L3
+                     requests
+``dir_regs``         registers in the ``clk`` domain
+``dir_ring``         ring node in the ``ring_clk`` domain and its handshake
+``dir_init``         directory initialization after reset
+wrappers             ``sram_256x64``, ``sram_32x46``, ``clk_gate``, ``sync_2ff``,
+                     ``reset_sync``
+===================  ================================================================
+
+4. Pipeline
+===========
+
+4.1 Frames and acceptance
+-------------------------
+
+A lookup needs one read and one write of the same single-port macros, so
+time is divided into two-cycle frames. The macros sample read addresses
+on read edges and writes on write edges, and the two alternate. Each copy
+has a request lane, which takes one request per frame, and a response
+lane, which takes one snoop response per cycle.
+
+``req_ready`` is high only in cycles that end on a write edge. A request
+handshake at edge H is therefore followed by the read edge A = H+1, at
+which the request is accepted unless it is blocked. A requester that
+holds ``req_valid`` high transfers one request every two cycles.
+
+4.2 Request lane
+----------------
+
+The table below gives the work of the leader's request lane at each edge.
+The checker does the same work two edges later.
+
+========  =====  =========================================================
+Edge      Stage  Leader work
+========  =====  =========================================================
+H         RQ     request registered in its port registers
+                 (in the cycle that follows: hazard check against the 32
+                 tracker entries, credit check, and read of the half's
+                 ``WAYS`` macros launched from RQ)
+A = H+1   RD     request accepted and a tracker entry allocated, or the
+                 read discarded and the request held in RQ
+A+1       R0     read data captured in R0 beside the macros
+A+2       EC     syndrome and correction of all ways
+A+3       TC     tag compare, hit way, victim way, protocol decision
+A+4       OB     new entry encoded, messages and replay record built
+A+6       CP     checker result ready, leader result delayed two cycles,
+                 compare in the following cycle
+A+7       CM     commit: directory write, replay record and slot status
+                 written, outputs loaded
+========  =====  =========================================================
+
+A request that meets no contention has its first output loaded into the
+port register at A+7 and taken at A+8, which is H+9. The ten-cycle limit
+counts from acceptance, so the lane has two cycles in hand. Stages can be
+added or removed only in pairs, because the commit must stay on a write
+edge.
+
+R0 loads at A+1 and holds each read for two cycles. The checker copies
+R0 into its own register C0 at A+3. R0 is not duplicated, because an upset
+in it is a single-bit error that both copies correct.
+
+The compare result drives only the macro enables and the commit strobes.
+Write address and data come from registers, so the compare-to-enable path
+is the one path from the comparator into the macros.
+
+4.3 Response lane
+-----------------
+
+A snoop response reads its tracker entry and slot status, counts the
+responding core and, on the last expected response, builds the completion.
+It never reads or writes the directory. A response commits seven edges
+after it issues, like a request, and writes the slot-status array at its
+commit. When a lookup and a response commit completions in the same cycle,
+the lookup's completion enters the queue first.
+
+4.4 Stalls
+----------
+
+The request lane stalls only for a set conflict with a tracker entry, a
+full tracker, missing output-queue credit, initialization, a replay and the
+fatal state. Credit for every output that an event can produce is taken
+when the event issues. The pipeline has no bypass, because a request to a
+set with an outstanding request waits until that request's completion
+has been sent and its entry freed. A blocked request holds later requests in
+order behind it (interface document, section 6).
+
+5. Lockstep checking
+====================
+
+5.1 Checker and comparator
+--------------------------
+
+The checker receives every leader input two cycles late through
+``dir_lag``. This covers candidate events, read data, replay-buffer data,
+slot status, queue credits and register values. The comparator checks the
+hazard, issue and allocation decisions and every effect: directory writes,
+replay records, slot-status writes, output words and credits. The
+compare groups are listed in the microarchitecture document, and the
+group of the last mismatch is logged in ``MISMATCH_LOG``.
+
+The stagger of two cycles keeps the checker on the same frame phase as the
+leader, so the commit stays on a write edge. It also places a transient
+that reaches both copies at different points of their work. The stagger and
+the comparator that gates outputs follow *A Temporally Staggered Dual-Core
+Lockstep RV32I SoC with Custom-ISA Sensor Arbitration and Deterministic
+3-Cycle Rollback for Brake-by-Wire Systems*, abstract.
+
+5.2 Port registers and retained events
+--------------------------------------
+
+Each request and each response is captured in two port registers, one for
+each copy, and each copy works only from its own. An upset in either
+register therefore shows as a mismatch. The ingress keeps every event
+until it commits, once for each copy, and each retained word carries
+SEC-DED.
+
+Storage after the commit point is protected in the same way. Queue entries
+carry SEC-DED and are checked when they move to the port register, queue
+pointers are held in both copies, and every output port register is
+duplicated and compared in every cycle. A difference between the copies of
+a port register, or an uncorrectable queue or retained word, is fatal.
+
+Every duplicated register sits in a module instance that synthesis keeps,
+and register merging is turned off. The synthesized netlist must contain
+both copies of each port register. The injection of ``INJECT`` bit 6 flips
+one copy of the snoop port register and must raise ``fault_fatal``.
+
+6. Replay
+=========
+
+6.1 State kept for recovery
+---------------------------
+
+A request is outstanding from the commit of its lookup until its
+completion is sent, which is the transfer at the completion port. Its
+tracker entry blocks the set for that whole time, so a younger request to
+the set can send no snoop before the older completion has left the slice.
+The state kept for recovery is listed below.
+
+================  ===========================  ==============================
+Store             Content                      Written
+================  ===========================  ==============================
+replay slot       request, overwritten entry   once, at lookup commit
+(4 macros,        codeword and its way, snoop
+184 bits)         targets, L3 request sent
+slot status       responses received,          at lookup commit (cleared,
+(32 entries,      completion committed, mark   mark copied), at each
+SEC-DED)                                       response commit and at
+                                               completion commit
+ingress           every request and response   at its handshake, freed at
+(per copy,        not yet committed, and its   its commit
+SEC-DED)          mark
+tracker (x2)      set, requester core and      at acceptance, freed when
+                  transaction, pending         the completion is sent
+                  responses, slot state
+================  ===========================  ==============================
+
+The replay macros are written only at lookup commits and read only during
+a replay, so they never see two accesses in one cycle. The slot layout,
+with the check bits of each 46-bit word, is in the microarchitecture
+document.
+
+6.2 Replay sequence
+-------------------
+
+On a mismatch the event in compare and every younger event are discarded,
+and the credits that they took are returned. ``req_ready`` and
+``srsp_ready`` fall and ``fault_replay`` rises. Outputs that committed
+earlier still leave. The replay then runs two steps.
+
+1. Both trackers and all other per-copy state return to their reset
+   values.
+2. Every outstanding slot is replayed in acceptance order as an event
+   through both copies. The event reads its set, takes the slot's saved
+   codeword in place of its recorded way, recomputes the decision and
+   commits it like a new lookup. It keeps its slot number, because the
+   snoops already sent carry it. Its tracker entry waits only for the
+   responses that the slot status does not show as received. A slot whose
+   completion has committed builds no second completion, and its entry
+   waits only for that completion to be sent.
+
+The restore is therefore compared like any other directory write. Set
+conflicts allow one outstanding request per set, so the slots are
+independent and their order only has to be the same in both copies.
+
+The replay ends when the last slot event commits. ``fault_replay`` falls
+and both ready signals return to normal, and the ingress then issues the
+discarded events again in their original order, ahead of any new transfer.
+The discarded events are issued only after the replay ends, because a
+discarded request can be blocked by a slot that waits for a response,
+which could not arrive while ``srsp_ready`` is low.
+
+A slot event needs no output credit. The replay takes at most 8 cycles to
+reset, 64 cycles for 32 slot events at one per frame and 8 cycles to
+commit the last, about 80 cycles whatever the output channels do. The
+limit checked by the testbench is 110 cycles from the mismatch to the fall
+of ``fault_replay``. A mismatch during a replay starts the sequence again
+from step 1.
+
+The round-robin victim pointer is per-copy state and restarts from its
+reset value after a replay. Only later victim choices change, because each
+replayed slot uses the way that it recorded.
+
+6.3 Order against outputs already sent
+--------------------------------------
+
+Outputs are loaded only at commit, and committed outputs are never
+withdrawn. A replay adds nothing to the output queues. On every channel,
+outputs therefore leave in commit order, and the outputs of events issued
+after the replay follow all earlier ones. The table below gives the
+outcome for each kind of work that a mismatch can find already done.
+
+==============================  ==============================================
+Work already done               Outcome
+==============================  ==============================================
+snoop committed                 Leaves as queued. The slot replay does not
+                                send it again, and the target's response is
+                                taken after the replay and counted once.
+snoop of a discarded event      Not sent. It is sent when the event commits
+                                after the replay.
+response committed              Kept in the slot status. The slot replay does
+                                not wait for it again.
+response taken, not committed   Kept in the ingress, issued after the replay
+                                and counted once.
+completion committed            Leaves. The slot is replayed only to block its
+                                set again until the completion is sent, and
+                                builds no second completion.
+completion sent                 The request has retired and is not replayed.
+completion of a discarded       Not sent. It is built again when the event
+event                           commits after the replay.
+L3 request committed            Leaves. The slot records it, and the replay
+                                sends no second L3 request.
+directory write committed       The slot replay restores the saved codeword
+                                and writes the same result again.
+==============================  ==============================================
+
+6.4 Marks and escalation
+------------------------
+
+Each request carries one mark. Before its lookup commits, the mark is kept
+with the request in the ingress. At lookup commit it is copied into the
+slot status, and from then on a mismatch on a response to that slot or on
+a replay of that slot tests and sets the slot's mark. A response whose
+slot holds no outstanding request is marked in the ingress, like a request
+before its lookup. A mismatch on an event whose mark is already set raises
+``fault_fatal``.
+
+Every mismatch sets one mark, and there are 32 slots and one oldest
+ingress event to mark, so a run of 33 replays with no ingress event
+committed between them is also fatal. The bound on consecutive rollbacks
+and the escalation when it is reached follow *Hybrid Hardening Approach
+for a Fault-Tolerant RISC-V System-On-Chip*, sections II.B and III.
+
+7. Protocol
+===========
+
+The directory keeps each line as Invalid, Shared or Owned and has no
+transient states in the macros, because the tracker blocks the set while
+a request is outstanding. The requests are ReadShared, ReadUnique,
+CleanUnique, WriteBack and Evict. The snoops are SnpShared and SnpInv,
+each optionally asking the owner to forward the line to the requester.
+Line data comes from the L3 or a forwarding core and never passes through
+the slice. The decision for every request and entry is given in the
+interface document, section 5.
+
+A miss in a set without an invalid way evicts the way at the round-robin
+pointer and invalidates its holders with SnpInv. The victim way is
+recorded in the slot, and the set stays blocked until every response has
+been received and the completion commits.
+
+Forward progress rests on two rules. Cores accept snoops independently of
+their own outstanding requests, and the slice accepts snoop responses
+independently of its outputs, except during a replay.
+
+The protocol is model-checked before its RTL is written, in two Murphi
+models at the smallest size at which requests collide. The message model
+treats any message that a state does not expect as an error. The pipeline
+model runs the request and response lanes cycle by cycle with the tracker,
+the replay slots, the slot-status array and the stalls of section 4.4.
+Both check ownership, data, order and deadlock. Their results, the
+decisions that they required and the parts that they leave out are in the
+protocol models document, and each counterexample becomes a test case.
+
+8. Clocks and resets
+====================
+
+8.1 Clocks
+----------
+
+The slice has two asynchronous clocks, listed below.
+
+============  ==========  ===========  =============================
+Clock         Function    Shift        Domain
+============  ==========  ===========  =============================
+``clk``       1.176 ns    10 ns        everything but the ring node
+``ring_clk``  10 ns       10 ns        ring node
+============  ==========  ===========  =============================
+
+Register accesses cross between the domains by a four-phase request and
+acknowledge handshake through ``sync_2ff``, and the address and data are
+held stable while they cross. No other signal crosses. Timing uses 35 ps
+of setup and 8 ps of hold uncertainty in every mode, and an OCV derate of
+5% on cells and nets and 10% on the macros. The macros have only a typical
+view, so timing figures on paths into or out of them are estimates.
+
+8.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Each is asserted asynchronously and released through a
+``reset_sync`` of two flops on its own clock. All other flops have
+synchronous resets, because ASAP7 has no scan flop with an asynchronous
+reset. Each reset must therefore be held low for at least 4 cycles of its
+clock with the clock running.
+
+The fill-bus stages have no reset and pass data whenever ``clk`` runs, so
+a reset of the slice does not disturb the neighbour's traffic. They are
+emptied by the neighbour's own reset, which holds ``fill_in_valid`` low for
+at least two cycles.
+
+8.3 Reset of the clk domain alone
+---------------------------------
+
+While ``rst_n`` is low, ``req_ready`` and ``srsp_ready`` are low, and the
+valid outputs and fault outputs are low. The ring node keeps forwarding
+frames and answers accesses to this node's registers with ``error``.
+
+After release, ``dir_init`` writes the all-zero word to one row of every
+directory macro per cycle, for 256 cycles, while both ready signals stay
+low. Register accesses complete normally during initialization, and
+``STATUS`` bit 0 shows when it is done. ``req_ready`` then rises in the
+first cycle that ends on a write edge, and ``srsp_ready`` rises in the
+same cycle. The registers, counters, logs and ``INJECT`` return to zero.
+
+An empty directory forgets the lines that the L2 caches still hold. A
+reset of the ``clk`` domain alone is therefore allowed only while no L2
+cache holds a line of this slice and no snoop response to it is pending
+(interface document, section 7). A response that arrives afterwards for a
+slot with no outstanding request is dropped and counted in ``DROPPED``.
+
+8.4 Reset of the ring_clk domain alone
+--------------------------------------
+
+While ``ring_rst_n`` is low the node forwards nothing and
+``ring_out_valid`` is low, so frames that arrive are lost. The directory
+keeps working. An access already passed to the ``clk`` domain completes
+there, a write included, and its response is dropped. After release the
+node starts no access until it sees the acknowledge low, because the
+``clk`` side may still be ending the last handshake. The node takes frames
+from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
+
+9. Modes and scan
+=================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz, ``test_mode`` and ``scan_en`` are high, every clock gate is open
+and the macros are disabled. Full scan puts every flop on one of 16
+chains, as planned below.
+
+=======  ============  ==========
+Chains   Clock         Flops each
+=======  ============  ==========
+0 to 14  ``clk``       about 570
+15       ``ring_clk``  about 250
+=======  ============  ==========
+
+No chain crosses a clock domain, and no chain ends on the first flop of a
+synchronizer. The chains are stitched by location after the first global
+placement, and ``scan_out`` is driven low in the RTL until then. The scan
+ports have a budget of 3 ns at the 10 ns shift period.
+
+Clock gates from the approved list gate the fill-bus data, the read
+capture registers, the tracker and slot registers and the queue entries.
+
+10. Fatal state
+===============
+
+The slice enters the fatal state on any of the causes below, which are
+recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
+
+- a mismatch on an event whose mark is set
+- 33 replays in a row with no ingress event committed
+- an uncorrectable word in the directory, the replay buffer or the
+  slot-status array
+- a difference between the copies of a port register, or an
+  uncorrectable queue or retained word
+
+``fault_fatal`` rises and stays high until ``rst_n``. The slice then
+accepts no request or response, commits nothing, writes no macro and loads
+no new output. A transfer already presented on an output port still
+completes, and the outputs still queued behind it are dropped. A replay in
+progress stops and ``fault_replay`` falls. The fill bus and the register
+ring keep working, so ``STATUS``, the counters and the logs can be read.
+The directory no longer matches the caches, so leaving the fatal state
+takes a reset under the rule of section 8.3.
+
+11. Fault injection
+===================
+
+The ``INJECT`` register (interface document, section 4.4) reaches every
+recovery path from the ports. The outcome expected from each bit is given
+below.
+
+====  ============================================  ========================
+Bit   Outcome                                       Run
+====  ============================================  ========================
+0     one replay, every request completes           replay
+1     fatal with cause bit 0 after at most two      fatal
+      replays
+2     corrected error, ``fault_ecc`` pulse,         ecc
+      ``ECC_LOG`` written
+3     fatal with cause bit 2 when the entry is      ecc
+      next read
+4     fatal with cause bit 0 on the second          fatal
+      mismatch of the blocked request
+5     one replay, no live slot lost                 replay
+6     fatal with cause bit 5                        cases
+7     one replay, the response counted once         replay
+====  ============================================  ========================
+
+12. Floorplan
+=============
+
+The outline is a rectangle of 1.6 to 1, wider east to west, fixed at RTL
+freeze. The directory macros stand in two rows along the north edge, half 0
+above half 1, one column per way. All pins of a macro are on one long
+side, so the columns are paired face to face around a pin channel of about
+8 um that holds the R0 capture flops and the half multiplexer. A central
+channel of about 20 um holds the four replay macros, the ring node, the L3
+queue and the routes to the north pins. The macros block M1 to M4 only,
+and signals can cross them on M5 to M7.
+
+The fill bus runs west to east in a band below the macro rows, on M6, with
+stage A at the west end and stage B at the east end. The band carries a
+partial placement blockage so that the bus and the north-south wires cross
+on separate layers. The leader copy is placed in a region in the
+south-west and the checker copy in the south-east, with the ingress,
+comparator, replay control and queues between them next to the south pins.
+
+The power grid has rails on M1 and M2 and a mesh of M8 horizontal and M9
+vertical straps, which are the block's supply pins. Every macro column has
+its own VDD and VSS strap on M9. Signals and clocks route on M1 to M7. The
+``clk`` tree has its root at the south pin and balances the flops and the
+macro clock pins, and the ``ring_clk`` tree stays in the central channel.
+The floorplan document gives halos, orientations and regions.
+
+13. Budgets
+===========
+
+13.1 Area and core size
+-----------------------
+
+The macro areas follow from the ASAP7 macro views, as below.
+
+==================  =====  ===============  ===========
+Macro               Count  Size (um)        Area (um2)
+==================  =====  ===============  ===========
+``fakeram_256x64``  16     16.72 x 42.00    11,235.84
+``fakeram_32x46``   4      6.08 x 11.20     272.38
+total               20                      11,508.22
+==================  =====  ===============  ===========
+
+The standard cells are estimated at about 7,000 um2 for 48,000 cells. The
+core is sized so that cells and macros fill 52% of it::
+
+    core area = (7,000 + 11,508) / 0.52  = 35,593 um2
+    width     = sqrt(1.6 x 35,593)       = 238.6 um
+    height    = width / 1.6              = 149.1 um
+
+The core is therefore about 240 by 150 um. Every 1,000 um2 of cells beyond
+the estimate adds 1,923 um2 of core. The outline is recomputed from the
+synthesized area and then frozen at RTL freeze.
+
+``WAYS`` moves the macro area as shown below.
+
+======  ======  ===============  =================
+WAYS    Macros  Macro area um2   Core at 7,000 um2
+======  ======  ===============  =================
+6       16      8,699            30,191 um2
+8       20      11,508           35,593 um2
+10      24      14,317           40,994 um2
+======  ======  ===============  =================
+
+With 8 ways the macro block is 4 x (2 x 16.72 + 8) + 20 = 185.8 um wide
+and 2 x 42 = 84 um high. This leaves a south strip of about 240 by 64 um
+for the fill-bus band and both copies. The 288 bus wires take 18.4 um of
+M6 at its 64 nm pitch, or 36.9 um at every second track.
+
+13.2 Pins per edge
+------------------
+
+The signal pins per edge are counted below. Supply pins are the M8 and M9
+straps and are not counted.
+
+=====  ==========================================  =====  ======  =========
+Edge   Interfaces                                  Pins   Length  Per pin
+=====  ==========================================  =====  ======  =========
+south  request 82, response 26, completion 34,     210    240 um  1.14 um
+       snoop 66, ``clk``, ``rst_n``
+north  L3 66, faults 3, ring 105, test 34          208    240 um  1.15 um
+west   fill bus in                                 289    150 um  0.52 um
+east   fill bus out                                289    150 um  0.52 um
+total                                              996
+=====  ==========================================  =====  ======  =========
+
+Even the west and east edges give each pin more than ten routing tracks of
+48 nm pitch. On the north edge the pins lie above the macro rows, and their
+wires reach the logic on M5 to M7 over the macros or through the central
+channel.
+
+13.3 Port timing
+----------------
+
+Every input goes first to a register and every output comes from a
+register. The external delays (interface document, section 2) leave the
+internal budgets below, counted as the period less the external delay and
+the setup uncertainty.
+
+================================  ========  ========  ========
+Ports                             Period    External  Internal
+================================  ========  ========  ========
+``req_*``, ``srsp_*``             1.176 ns  530 ps    611 ps
+``cmp_*``, ``snp_*``              1.176 ns  530 ps    611 ps
+``l3_*``                          1.176 ns  640 ps    501 ps
+``fill_*``, ``fault_*``           1.176 ns  590 ps    551 ps
+``ring_*``                        10 ns     4 ns      5.965 ns
+``scan_*`` in ``shift``           10 ns     3 ns      6.965 ns
+================================  ========  ========  ========
+
+The budgets count from the mean clock arrival at the registers, so the
+skew between port registers comes out of the internal budget. The minimum
+external delay is zero, and hold at each input register is met at the fast
+corner (FF, 0.77 V, 0 C) with the 8 ps hold uncertainty. The fill bus gets
+a full cycle, less 35 ps, for the crossing from stage A to stage B.
+
+13.4 Stage timing
+-----------------
+
+The stage budgets at the slow corner (SS, 0.63 V, 100 C) are listed below
+with the plan's estimates. A register-to-register stage has 1,141 ps less
+the setup time of its capture flop.
+
+==============  ====================================  ========  ==========
+Stage           Path                                  Target    Estimate
+==============  ====================================  ========  ==========
+hazard check    RQ set against 32 tracker entries     1 cycle   750 ps
+EC              R0 clock-to-output, 64-bit syndrome   706 ps    720 ps
+                and correction
+TC              tag compare and protocol decision     1 cycle   650 ps
+commit          compare of about 300 bits to the      1,000 ps  850 to
+                macro enables                                   950 ps
+==============  ====================================  ========  ==========
+
+The EC estimate is 14 ps over its target of 60% of the period, and the
+commit path has 50 to 150 ps of margin. Both are checked at the first
+placement. Measured figures are kept in the README and the run records.
+
+13.5 Power and IR drop
+----------------------
+
+The macro powers used for the IR-drop analysis are 1.5 mW per directory
+macro and 0.6 mW per replay macro. Their currents at the slow corner's
+0.63 V are given below.
+
+================  =====  ========  ========
+Load              Count  Power     Current
+================  =====  ========  ========
+directory macros  16     24.0 mW   38.1 mA
+replay macros     4      2.4 mW    3.8 mA
+total                    26.4 mW   41.9 mA
+================  =====  ========  ========
+
+Each column of two directory macros draws 3.0 mW (4.8 mA) from its own
+M9 strap pair. The static drop must stay within 3% of the supply on each
+rail, which is 18.9 mV at 0.63 V and 21.0 mV at 0.7 V. The standard-cell
+power is taken from the activity of the workload run, so it is known only
+after the first routed netlist. The 3% covers the slice's grid from its
+supply pins to the cell rails. The chip's grid above those pins has its own
+share of the chip's limit, since the drops add.
+
+13.6 Performance
+----------------
+
+The performance figures below are measured by the testbench.
+
+=========================  ===================================  ==========
+Figure                     Condition                            Limit
+=========================  ===================================  ==========
+``accepts_per_kcycle``     no set conflicts, up to two snoop    >= 500
+                           responses per request on average
+``first_output_cycles``    from the request handshake, no       <= 10
+                           contention (planned 9)
+replay length              mismatch to the fall of              <= 110
+                           ``fault_replay``, outputs blocked    cycles
+hazard decision            handshake to acceptance              1 edge
+fill bus                   ``fill_in`` sample to ``fill_out``   2 cycles
+                           sample
+=========================  ===================================  ==========
+
+14. References
+==============
+
+The two reference documents below are cited by title and section.
+
+- *A Temporally Staggered Dual-Core Lockstep RV32I SoC with Custom-ISA
+  Sensor Arbitration and Deterministic 3-Cycle Rollback for Brake-by-Wire
+  Systems*. The abstract gives the staggered checker copy, the comparator
+  that blocks outputs when the copies diverge, and the escalation to a
+  permanent safe state when a fault persists.
+- *Hybrid Hardening Approach for a Fault-Tolerant RISC-V System-On-Chip*.
+  Section II.B gives rollback to saved state with a bounded rollback depth,
+  and section III the escalation when that depth is reached.
