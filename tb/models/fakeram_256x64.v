@@ -1,0 +1,35 @@
+// ----------------------------------------------------------------------
+// fakeram_256x64.v  simulation model of the directory macro
+// ----------------------------------------------------------------------
+
+module fakeram_256x64 (
+    rd_out,
+    addr_in,
+    we_in,
+    wd_in,
+    clk,
+    ce_in
+);
+
+    output reg [63:0] rd_out;
+    input      [7:0]  addr_in;
+    input             we_in;
+    input      [63:0] wd_in;
+    input             clk;
+    input             ce_in;
+
+    reg [63:0] mem [0:255];
+
+    // A write returns the old word. A cycle without ce_in leaves the
+    // output unknown, so logic that uses a stale read shows X.
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in)
+                mem[addr_in] <= wd_in;
+            rd_out <= mem[addr_in];
+        end else begin
+            rd_out <= {64{1'bx}};
+        end
+    end
+
+endmodule
