@@ -13,7 +13,7 @@ The plan was reviewed before design work by engineers who had no part in
 it and were given only the requirements and the plan. Findings R1 to R9
 came from that review and were fixed in the plan before the specification
 was written. Findings R10 to R13 came from the review of the architecture
-changes that followed. Every finding below was shown with a failing case,
+changes that followed. Each finding below was shown with a failing case,
 and the last column names the testbench run, assertion, model or netlist
 check that covers it. The runs are those of the testbench, and their
 results are kept in the README and the run records.
@@ -29,9 +29,9 @@ R1    At one request per frame the      serious   The replay macros are written 
                                                   trackers hold the requester's core and
                                                   transaction.
 R2    A response in flight is           serious   The ingress keeps every request and       replay run with responses in
-      discarded by a mismatch on a                response until it commits and issues the  flight, pipeline model
-      younger request, and the set                discarded ones again after the replay.
-      stays blocked waiting for a
+      discarded by a mismatch on a                response until it commits and presents    flight, pipeline model
+      younger request, and the set                the discarded ones again after the
+      stays blocked waiting for a                 replay.
       response that is never resent.
 R3    A replay that needs snoop credit  serious   Credit is taken at issue and returned     replay_blocked run, every
       while ``snp_ready`` is held low             when an event is discarded. Slot replays  output held not ready,
@@ -92,7 +92,7 @@ R13   A second mismatch on one request  serious   Each request has one mark, cop
 
 The review also worked the following cases through the plan and found no
 fault: the macro area of 11,508 um2 and the core of about 240 by 150 um,
-the pin counts on every edge, the fill-bus timing on both sides of the
+the pin counts on all edges, the fill-bus timing on both sides of the
 block, the R0 and C0 capture, the read and write phases in normal traffic,
 hold out of the macros at the fast corner, static IR drop with one strap
 per macro column, and the scan plan. The slow-corner estimates for the

@@ -13,7 +13,7 @@ Mbarara-DIR is one of eight address-interleaved coherence directory slices
 of an eight-core automotive cluster. The slice ``dir_slice`` records which
 private L2 caches hold each line of its eighth of physical memory, orders
 the requests to those lines, snoops the caches that hold them, sends misses
-to the L3 and answers every request with one completion. The directory
+to the L3 and answers each request with one completion. The directory
 holds tags and states only, and no line data passes through the slice.
 
 The directory has 8 ways of 512 sets. Its entries are 64-bit SEC-DED words
@@ -21,7 +21,7 @@ in 16 single-port macros of 256 by 64 bits, one for each way and half of
 the sets. The slice accepts one request every two cycles at 850 MHz.
 
 The lookup-and-update pipeline is built twice. The checker copy runs two
-cycles behind the leader on the same inputs and makes every decision again,
+cycles behind the leader on the same inputs and makes each decision again,
 and a comparator checks each directory write, snoop, completion, L3 request
 and replay record before it commits. Nothing is stored or sent before it
 has been compared. A replay buffer in four 32 by 46 macros keeps each
@@ -67,7 +67,7 @@ stage and counted in ``ECC_CORR``. A double-bit error is fatal.
 3. Units
 ========
 
-Every unit is one module in one file. The units marked x2 are instantiated
+Each unit is one module in one file. The units marked x2 are instantiated
 once in each copy of the pipeline, and the two instances share no logic.
 
 ===================  ================================================================
@@ -76,7 +76,7 @@ Unit                 Function
 ``dir_slice``        top level
 ``dir_fill_stage``   one register stage of the neighbour's fill bus
 ``dir_ingress``      request and response port registers, the two-cycle frame,
-                     retention of every event until it commits
+                     retention of each event until it commits
 ``dir_pipe`` x2      hazard check, request lane (ECC decode, tag compare, protocol
                      decision, message build) and response lane
 ``dir_tracker`` x2   32 entries of set, requester core and transaction, pending
@@ -144,7 +144,7 @@ added or removed only in pairs, because the commit must stay on a write
 edge.
 
 R0 loads at A+1 and holds each read for two cycles. The checker copies
-R0 into its own register C0 at A+3. R0 is not duplicated, because an upset
+R0 into its register C0 at A+3. R0 is not duplicated, because an upset
 in it is a single-bit error that both copies correct.
 
 The compare result drives only the macro enables and the commit strobes.
@@ -156,8 +156,8 @@ is the one path from the comparator into the macros.
 
 A snoop response reads its tracker entry and slot status, counts the
 responding core and, on the last expected response, builds the completion.
-It never reads or writes the directory. A response commits seven edges
-after it issues, like a request, and writes the slot-status array at its
+It does not read or write the directory. A response commits seven edges
+after it enters the lane, like a request, and writes the slot-status array at its
 commit. When a lookup and a response commit completions in the same cycle,
 the lookup's completion enters the queue first.
 
@@ -166,8 +166,8 @@ the lookup's completion enters the queue first.
 
 The request lane stalls only for a set conflict with a tracker entry, a
 full tracker, missing output-queue credit, initialization, a replay and the
-fatal state. Credit for every output that an event can produce is taken
-when the event issues. The pipeline has no bypass, because a request to a
+fatal state. Credit for all outputs that an event can produce is taken
+when the event enters the pipeline. The pipeline has no bypass, because a request to a
 set with an outstanding request waits until that request's completion
 has been sent and its entry freed. A blocked request holds later requests in
 order behind it (interface document, section 6).
@@ -178,11 +178,12 @@ order behind it (interface document, section 6).
 5.1 Checker and comparator
 --------------------------
 
-The checker receives every leader input two cycles late through
+The checker receives all leader inputs two cycles late through
 ``dir_lag``. This covers candidate events, read data, replay-buffer data,
 slot status, queue credits and register values. The comparator checks the
-hazard, issue and allocation decisions and every effect: directory writes,
-replay records, slot-status writes, output words and credits. The
+hazard, issue and allocation decisions and all effects, which are the
+directory writes, replay records, slot-status writes, output words and
+credits. The
 compare groups are listed in the microarchitecture document, and the
 group of the last mismatch is logged in ``MISMATCH_LOG``.
 
@@ -198,17 +199,17 @@ Lockstep RV32I SoC with Custom-ISA Sensor Arbitration and Deterministic
 
 Each request and each response is captured in two port registers, one for
 each copy, and each copy works only from its own. An upset in either
-register therefore shows as a mismatch. The ingress keeps every event
+register therefore shows as a mismatch. The ingress keeps each event
 until it commits, once for each copy, and each retained word carries
 SEC-DED.
 
 Storage after the commit point is protected in the same way. Queue entries
 carry SEC-DED and are checked when they move to the port register, queue
-pointers are held in both copies, and every output port register is
-duplicated and compared in every cycle. A difference between the copies of
+pointers are held in both copies, and each output port register is
+duplicated and compared in each cycle. A difference between the copies of
 a port register, or an uncorrectable queue or retained word, is fatal.
 
-Every duplicated register sits in a module instance that synthesis keeps,
+Each duplicated register sits in a module instance that synthesis keeps,
 and register merging is turned off. The synthesized netlist must contain
 both copies of each port register. The injection of ``INJECT`` bit 6 flips
 one copy of the snoop port register and must raise ``fault_fatal``.
@@ -235,7 +236,7 @@ slot status       responses received,          at lookup commit (cleared,
 (32 entries,      completion committed, mark   mark copied), at each
 SEC-DED)                                       response commit and at
                                                completion commit
-ingress           every request and response   at its handshake, freed at
+ingress           each request and response    at its handshake, freed at
 (per copy,        not yet committed, and its   its commit
 SEC-DED)          mark
 tracker (x2)      set, requester core and      at acceptance, freed when
@@ -244,21 +245,21 @@ tracker (x2)      set, requester core and      at acceptance, freed when
 ================  ===========================  ==============================
 
 The replay macros are written only at lookup commits and read only during
-a replay, so they never see two accesses in one cycle. The slot layout,
+a replay, so they do not see two accesses in one cycle. The slot layout,
 with the check bits of each 46-bit word, is in the microarchitecture
 document.
 
 6.2 Replay sequence
 -------------------
 
-On a mismatch the event in compare and every younger event are discarded,
+On a mismatch the event in compare and all younger events are discarded,
 and the credits that they took are returned. ``req_ready`` and
 ``srsp_ready`` fall and ``fault_replay`` rises. Outputs that committed
 earlier still leave. The replay then runs two steps.
 
 1. Both trackers and all other per-copy state return to their reset
    values.
-2. Every outstanding slot is replayed in acceptance order as an event
+2. Each outstanding slot is replayed in acceptance order as an event
    through both copies. The event reads its set, takes the slot's saved
    codeword in place of its recorded way, recomputes the decision and
    commits it like a new lookup. It keeps its slot number, because the
@@ -272,7 +273,7 @@ conflicts allow one outstanding request per set, so the slots are
 independent and their order only has to be the same in both copies.
 
 The replay ends when the last slot event commits. ``fault_replay`` falls
-and both ready signals return to normal, and the ingress then issues the
+and both ready signals return to normal, and the ingress then presents the
 discarded events again in their original order, ahead of any new transfer.
 The discarded events are issued only after the replay ends, because a
 discarded request can be blocked by a slot that waits for a response,
@@ -293,7 +294,7 @@ replayed slot uses the way that it recorded.
 --------------------------------------
 
 Outputs are loaded only at commit, and committed outputs are never
-withdrawn. A replay adds nothing to the output queues. On every channel,
+withdrawn. A replay adds nothing to the output queues. On each channel,
 outputs therefore leave in commit order, and the outputs of events issued
 after the replay follow all earlier ones. The table below gives the
 outcome for each kind of work that a mismatch can find already done.
@@ -333,7 +334,7 @@ slot holds no outstanding request is marked in the ingress, like a request
 before its lookup. A mismatch on an event whose mark is already set raises
 ``fault_fatal``.
 
-Every mismatch sets one mark, and there are 32 slots and one oldest
+A mismatch that is not fatal sets one mark, and there are 32 slots and one oldest
 ingress event to mark, so a run of 33 replays with no ingress event
 committed between them is also fatal. The bound on consecutive rollbacks
 and the escalation when it is reached follow *Hybrid Hardening Approach
@@ -347,13 +348,13 @@ transient states in the macros, because the tracker blocks the set while
 a request is outstanding. The requests are ReadShared, ReadUnique,
 CleanUnique, WriteBack and Evict. The snoops are SnpShared and SnpInv,
 each optionally asking the owner to forward the line to the requester.
-Line data comes from the L3 or a forwarding core and never passes through
-the slice. The decision for every request and entry is given in the
+Line data comes from the L3 or a forwarding core and does not pass through
+the slice. The decision for each request and entry is given in the
 interface document, section 5.
 
 A miss in a set without an invalid way evicts the way at the round-robin
 pointer and invalidates its holders with SnpInv. The victim way is
-recorded in the slot, and the set stays blocked until every response has
+recorded in the slot, and the set stays blocked until all responses have
 been received and the completion commits.
 
 Forward progress rests on two rules. Cores accept snoops independently of
@@ -387,7 +388,7 @@ Clock         Function    Shift        Domain
 Register accesses cross between the domains by a four-phase request and
 acknowledge handshake through ``sync_2ff``, and the address and data are
 held stable while they cross. No other signal crosses. Timing uses 35 ps
-of setup and 8 ps of hold uncertainty in every mode, and an OCV derate of
+of setup and 8 ps of hold uncertainty in both modes, and an OCV derate of
 5% on cells and nets and 10% on the macros. The macros have only a typical
 view, so timing figures on paths into or out of them are estimates.
 
@@ -396,14 +397,14 @@ view, so timing figures on paths into or out of them are estimates.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Each is asserted asynchronously and released through a
-``reset_sync`` of two flops on its own clock. All other flops have
+``reset_sync`` of two flops on its clock. All other flops have
 synchronous resets, because ASAP7 has no scan flop with an asynchronous
 reset. Each reset must therefore be held low for at least 4 cycles of its
 clock with the clock running.
 
 The fill-bus stages have no reset and pass data whenever ``clk`` runs, so
 a reset of the slice does not disturb the neighbour's traffic. They are
-emptied by the neighbour's own reset, which holds ``fill_in_valid`` low for
+emptied by the neighbour's reset, which holds ``fill_in_valid`` low for
 at least two cycles.
 
 8.3 Reset of the clk domain alone
@@ -413,8 +414,8 @@ While ``rst_n`` is low, ``req_ready`` and ``srsp_ready`` are low, and the
 valid outputs and fault outputs are low. The ring node keeps forwarding
 frames and answers accesses to this node's registers with ``error``.
 
-After release, ``dir_init`` writes the all-zero word to one row of every
-directory macro per cycle, for 256 cycles, while both ready signals stay
+After release, ``dir_init`` writes the all-zero word to one row of all
+directory macros per cycle, for 256 cycles, while both ready signals stay
 low. Register accesses complete normally during initialization, and
 ``STATUS`` bit 0 shows when it is done. ``req_ready`` then rises in the
 first cycle that ends on a write edge, and ``srsp_ready`` rises in the
@@ -441,8 +442,8 @@ from the third ``ring_clk`` edge after ``ring_rst_n`` rises.
 =================
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-100 MHz, ``test_mode`` and ``scan_en`` are high, every clock gate is open
-and the macros are disabled. Full scan puts every flop on one of 16
+100 MHz, ``test_mode`` and ``scan_en`` are high, the clock gates are open
+and the macros are disabled. Full scan puts each flop on one of 16
 chains, as planned below.
 
 =======  ============  ==========
@@ -485,14 +486,14 @@ takes a reset under the rule of section 8.3.
 11. Fault injection
 ===================
 
-The ``INJECT`` register (interface document, section 4.4) reaches every
+The ``INJECT`` register (interface document, section 4.4) reaches each
 recovery path from the ports. The outcome expected from each bit is given
 below.
 
 ====  ============================================  ========================
 Bit   Outcome                                       Run
 ====  ============================================  ========================
-0     one replay, every request completes           replay
+0     one replay, all requests complete             replay
 1     fatal with cause bit 0 after at most two      fatal
       replays
 2     corrected error, ``fault_ecc`` pulse,         ecc
@@ -526,8 +527,8 @@ south-west and the checker copy in the south-east, with the ingress,
 comparator, replay control and queues between them next to the south pins.
 
 The power grid has rails on M1 and M2 and a mesh of M8 horizontal and M9
-vertical straps, which are the block's supply pins. Every macro column has
-its own VDD and VSS strap on M9. Signals and clocks route on M1 to M7. The
+vertical straps, which are the block's supply pins. Each macro column has
+a VDD and VSS strap on M9. Signals and clocks route on M1 to M7. The
 ``clk`` tree has its root at the south pin and balances the flops and the
 macro clock pins, and the ``ring_clk`` tree stays in the central channel.
 The floorplan document gives halos, orientations and regions.
@@ -555,7 +556,7 @@ core is sized so that cells and macros fill 52% of it::
     width     = sqrt(1.6 x 35,593)       = 238.6 um
     height    = width / 1.6              = 149.1 um
 
-The core is therefore about 240 by 150 um. Every 1,000 um2 of cells beyond
+The core is therefore about 240 by 150 um. Each 1,000 um2 of cells beyond
 the estimate adds 1,923 um2 of core. The outline is recomputed from the
 synthesized area and then frozen at RTL freeze.
 
@@ -572,7 +573,7 @@ WAYS    Macros  Macro area um2   Core at 7,000 um2
 With 8 ways the macro block is 4 x (2 x 16.72 + 8) + 20 = 185.8 um wide
 and 2 x 42 = 84 um high. This leaves a south strip of about 240 by 64 um
 for the fill-bus band and both copies. The 288 bus wires take 18.4 um of
-M6 at its 64 nm pitch, or 36.9 um at every second track.
+M6 at its 64 nm pitch, or 36.9 um on alternate tracks.
 
 13.2 Pins per edge
 ------------------
@@ -599,7 +600,7 @@ channel.
 13.3 Port timing
 ----------------
 
-Every input goes first to a register and every output comes from a
+Each input goes first to a register, and each output comes from a
 register. The external delays (interface document, section 2) leave the
 internal budgets below, counted as the period less the external delay and
 the setup uncertainty.
@@ -658,12 +659,12 @@ replay macros     4      2.4 mW    3.8 mA
 total                    26.4 mW   41.9 mA
 ================  =====  ========  ========
 
-Each column of two directory macros draws 3.0 mW (4.8 mA) from its own
+Each column of two directory macros draws 3.0 mW (4.8 mA) from its
 M9 strap pair. The static drop must stay within 3% of the supply on each
 rail, which is 18.9 mV at 0.63 V and 21.0 mV at 0.7 V. The standard-cell
 power is taken from the activity of the workload run, so it is known only
 after the first routed netlist. The 3% covers the slice's grid from its
-supply pins to the cell rails. The chip's grid above those pins has its own
+supply pins to the cell rails. The chip's grid above those pins has a separate
 share of the chip's limit, since the drops add.
 
 13.6 Performance
