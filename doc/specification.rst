@@ -157,9 +157,9 @@ is the one path from the comparator into the macros.
 A snoop response reads its tracker entry and slot status, counts the
 responding core and, on the last expected response, builds the completion.
 It does not read or write the directory. A response commits seven edges
-after it enters the lane, like a request, and writes the slot-status array at its
-commit. When a lookup and a response commit completions in the same cycle,
-the lookup's completion enters the queue first.
+after it enters the lane, like a request, and writes the slot-status array
+at its commit. When a lookup and a response commit completions in the same
+cycle, the lookup's completion enters the queue first.
 
 4.4 Stalls
 ----------
@@ -167,10 +167,10 @@ the lookup's completion enters the queue first.
 The request lane stalls only for a set conflict with a tracker entry, a
 full tracker, missing output-queue credit, initialization, a replay and the
 fatal state. Credit for all outputs that an event can produce is taken
-when the event enters the pipeline. The pipeline has no bypass, because a request to a
-set with an outstanding request waits until that request's completion
-has been sent and its entry freed. A blocked request holds later requests in
-order behind it (interface document, section 6).
+when the event enters the pipeline. The pipeline has no bypass, because a
+request to a set with an outstanding request waits until that request's
+completion has been sent and its entry freed. A blocked request holds later
+requests in order behind it (interface document, section 6).
 
 5. Lockstep checking
 ====================
@@ -183,16 +183,15 @@ The checker receives all leader inputs two cycles late through
 slot status, queue credits and register values. The comparator checks the
 hazard, issue and allocation decisions and all effects, which are the
 directory writes, replay records, slot-status writes, output words and
-credits. The
-compare groups are listed in the microarchitecture document, and the
-group of the last mismatch is logged in ``MISMATCH_LOG``.
+credits. The compare groups are listed in the microarchitecture document,
+and the group of the last mismatch is logged in ``MISMATCH_LOG``.
 
 The stagger of two cycles keeps the checker on the same frame phase as the
-leader, so the commit stays on a write edge. It also places a transient
-that reaches both copies at different points of their work. The stagger and
-the comparator that gates outputs follow *A Temporally Staggered Dual-Core
-Lockstep RV32I SoC with Custom-ISA Sensor Arbitration and Deterministic
-3-Cycle Rollback for Brake-by-Wire Systems*, abstract.
+leader, so the commit stays on a write edge. A transient that reaches both
+copies at once also finds them at different points of their work. The
+stagger and the comparator that gates outputs follow *A Temporally
+Staggered Dual-Core Lockstep RV32I SoC with Custom-ISA Sensor Arbitration
+and Deterministic 3-Cycle Rollback for Brake-by-Wire Systems*, abstract.
 
 5.2 Port registers and retained events
 --------------------------------------
@@ -334,8 +333,8 @@ slot holds no outstanding request is marked in the ingress, like a request
 before its lookup. A mismatch on an event whose mark is already set raises
 ``fault_fatal``.
 
-A mismatch that is not fatal sets one mark, and there are 32 slots and one oldest
-ingress event to mark, so a run of 33 replays with no ingress event
+A mismatch that is not fatal sets one mark, and there are 32 slots and one
+oldest ingress event to mark, so a run of 33 replays with no ingress event
 committed between them is also fatal. The bound on consecutive rollbacks
 and the escalation when it is reached follow *Hybrid Hardening Approach
 for a Fault-Tolerant RISC-V System-On-Chip*, sections II.B and III.
