@@ -24,23 +24,17 @@ module dir_ring (
     // Synchronizers
     // ------------------------------------------------------------------
 
+    // These synchronizers are not reset. After a ring reset the node
+    // must see the clk side as it is, with the last acknowledge possibly
+    // still high and the registers possibly ready.
     wire ack_sync;
     wire ready_sync;
 
-    sync_2ff #(.WIDTH(1)) u_sync_ack (
-        .clk (ring_clk),
-        .rst (ring_rst),
-        .d   (ring_ack),
-        .q   (ack_sync)
-    );
-
-    // The ready synchronizer is not reset, so that an access in the first
-    // cycle after a ring reset sees the registers as they are.
-    sync_2ff #(.WIDTH(1)) u_sync_ready (
+    sync_2ff #(.WIDTH(2)) u_sync (
         .clk (ring_clk),
         .rst (1'b0),
-        .d   (regs_ready),
-        .q   (ready_sync)
+        .d   ({ring_ack, regs_ready}),
+        .q   ({ack_sync, ready_sync})
     );
 
     // ------------------------------------------------------------------
@@ -53,7 +47,7 @@ module dir_ring (
 
     wire frame_own     = ring_in_valid & (ring_in_data[4:0] == ring_node_id) & ~ring_in_data[6];
     wire frame_pass    = ring_in_valid & ~frame_own;
-    wire frame_start   = frame_own & ~busy & ready_sync;
+    wire frame_start   = frame_own & ~busy & ready_sync & ~ack_sync;
     wire frame_refuse  = frame_own & ~frame_start;
     wire access_done   = request & ack_sync;
     wire access_lost   = request & ~ready_sync;
@@ -117,8 +111,9 @@ module dir_ring (
     // ------------------------------------------------------------------
 
     // The ring master keeps one frame on the ring at a time. A second
-    // frame for this node while one is held is answered with error at
-    // once, and a response waits for a cycle with no incoming frame.
+    // frame for this node while one is held, or while the acknowledge of
+    // an access cut short by a ring reset is still high, is answered with
+    // error at once. A response waits for a cycle with no incoming frame.
     reg        out_valid;
     reg [47:0] out_data;
 
