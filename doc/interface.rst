@@ -21,16 +21,16 @@ written to be verified from.
 Physical addresses have 52 bits and lines have 64 bytes. The line address
 is PA[51:6]. The table below gives the address fields that the slice uses.
 
-============  ========  ===============================================
-Field         Bits      Use
-============  ========  ===============================================
-Slice select  PA[8:6]   decoded by the interconnect, carried but not
-                        stored in the directory
-Half          PA[17]    selects one of the two macros of a way
-Row           PA[16:9]  macro row
-Set           PA[17:9]  half and row together, 512 sets
-Tag           PA[51:18] 34 bits, stored
-============  ========  ===============================================
+============  ==========  ===============================================
+Field         Bits        Use
+============  ==========  ===============================================
+Slice select  PA[8:6]     decoded by the interconnect, carried but not
+                          stored in the directory
+Half          PA[17]      selects one of the two macros of a way
+Row           PA[16:9]    macro row
+Set           PA[17:9]    half and row together, 512 sets
+Tag           PA[51:18]   34 bits, stored
+============  ==========  ===============================================
 
 2. Ports
 ========
@@ -42,45 +42,45 @@ valid. The slice never makes its own valid wait for a ready. The table
 below lists the ports. Budgets are the delays outside the block, counted
 from the mean clock arrival at the registers.
 
-=====================  ====  =====  =========  ========  =====================================
-Port                   Dir   Edge   Clock      Budget    Function
-=====================  ====  =====  =========  ========  =====================================
-``clk``                in    south             -         main clock, 850 MHz
-``rst_n``              in    south  async      -         main reset, active low
-``req_valid``          in    south  clk        530 ps    request valid
-``req_data[79:0]``     in    south  clk        530 ps    request, section 3.1
-``req_ready``          out   south  clk        530 ps    request ready
-``srsp_valid``         in    south  clk        530 ps    snoop response valid
-``srsp_data[23:0]``    in    south  clk        530 ps    snoop response, section 3.3
-``srsp_ready``         out   south  clk        530 ps    snoop response ready
-``cmp_valid``          out   south  clk        530 ps    completion valid
-``cmp_data[31:0]``     out   south  clk        530 ps    completion, section 3.4
-``cmp_ready``          in    south  clk        530 ps    completion ready
-``snp_valid``          out   south  clk        530 ps    snoop valid
-``snp_data[63:0]``     out   south  clk        530 ps    snoop, section 3.2
-``snp_ready``          in    south  clk        530 ps    snoop ready
-``l3_valid``           out   north  clk        640 ps    L3 request valid
-``l3_data[63:0]``      out   north  clk        640 ps    L3 request, section 3.5
-``l3_ready``           in    north  clk        640 ps    L3 request ready
-``fill_in_valid``      in    west   clk        590 ps    neighbour fill bus in
-``fill_in_data[287:0]`` in   west   clk        590 ps    neighbour fill bus in
-``fill_out_valid``     out   east   clk        590 ps    fill bus out, two cycles later
-``fill_out_data[287:0]`` out east   clk        590 ps    fill bus out, two cycles later
-``fault_fatal``        out   north  clk        590 ps    fatal fault, held until ``rst_n``
-``fault_replay``       out   north  clk        590 ps    high while a replay runs
-``fault_ecc``          out   north  clk        590 ps    one-cycle pulse per corrected error
-``ring_clk``           in    north             -         register ring clock, 100 MHz
-``ring_rst_n``         in    north  async      -         register ring reset, active low
-``ring_in_valid``      in    north  ring_clk   4 ns      ring frame valid in
-``ring_in_data[47:0]`` in    north  ring_clk   4 ns      ring frame in, section 4.1
-``ring_out_valid``     out   north  ring_clk   4 ns      ring frame valid out
-``ring_out_data[47:0]`` out  north  ring_clk   4 ns      ring frame out
-``ring_node_id[4:0]``  in    north  ring_clk   4 ns      static node number on the ring
-``test_mode``          in    north  static     -         test mode, low in function
-``scan_en``            in    north  both       3 ns      scan shift enable
-``scan_in[15:0]``      in    north  both       3 ns      scan chain inputs
-``scan_out[15:0]``     out   north  both       3 ns      scan chain outputs
-=====================  ====  =====  =========  ========  =====================================
+=========================  ====  =====  =========  ========  =====================================
+Port                       Dir   Edge   Clock      Budget    Function
+=========================  ====  =====  =========  ========  =====================================
+``clk``                    in    south             -         main clock, 850 MHz
+``rst_n``                  in    south  async      -         main reset, active low
+``req_valid``              in    south  clk        530 ps    request valid
+``req_data[79:0]``         in    south  clk        530 ps    request, section 3.1
+``req_ready``              out   south  clk        530 ps    request ready
+``srsp_valid``             in    south  clk        530 ps    snoop response valid
+``srsp_data[23:0]``        in    south  clk        530 ps    snoop response, section 3.3
+``srsp_ready``             out   south  clk        530 ps    snoop response ready
+``cmp_valid``              out   south  clk        530 ps    completion valid
+``cmp_data[31:0]``         out   south  clk        530 ps    completion, section 3.4
+``cmp_ready``              in    south  clk        530 ps    completion ready
+``snp_valid``              out   south  clk        530 ps    snoop valid
+``snp_data[63:0]``         out   south  clk        530 ps    snoop, section 3.2
+``snp_ready``              in    south  clk        530 ps    snoop ready
+``l3_valid``               out   north  clk        640 ps    L3 request valid
+``l3_data[63:0]``          out   north  clk        640 ps    L3 request, section 3.5
+``l3_ready``               in    north  clk        640 ps    L3 request ready
+``fill_in_valid``          in    west   clk        590 ps    neighbour fill bus in
+``fill_in_data[287:0]``    in    west   clk        590 ps    neighbour fill bus in
+``fill_out_valid``         out   east   clk        590 ps    fill bus out, two cycles later
+``fill_out_data[287:0]``   out   east   clk        590 ps    fill bus out, two cycles later
+``fault_fatal``            out   north  clk        590 ps    fatal fault, held until ``rst_n``
+``fault_replay``           out   north  clk        590 ps    high while a replay runs
+``fault_ecc``              out   north  clk        590 ps    one-cycle pulse per corrected error
+``ring_clk``               in    north             -         register ring clock, 100 MHz
+``ring_rst_n``             in    north  async      -         register ring reset, active low
+``ring_in_valid``          in    north  ring_clk   4 ns      ring frame valid in
+``ring_in_data[47:0]``     in    north  ring_clk   4 ns      ring frame in, section 4.1
+``ring_out_valid``         out   north  ring_clk   4 ns      ring frame valid out
+``ring_out_data[47:0]``    out   north  ring_clk   4 ns      ring frame out
+``ring_node_id[4:0]``      in    north  ring_clk   4 ns      static node number on the ring
+``test_mode``              in    north  static     -         test mode, low in function
+``scan_en``                in    north  both       3 ns      scan shift enable
+``scan_in[15:0]``          in    north  both       3 ns      scan chain inputs
+``scan_out[15:0]``         out   north  both       3 ns      scan chain outputs
+=========================  ====  =====  =========  ========  =====================================
 
 ``scan_out`` is driven low in the RTL. The chains are stitched after
 placement, and chains 0 to 14 are clocked by ``clk`` and chain 15 by
@@ -225,6 +225,15 @@ Bits        Name      Meaning
 A frame that arrives with ``response`` already set is forwarded unchanged
 whatever its node field.
 
+The node answers a frame that it cannot serve one ``ring_clk`` cycle
+later, with ``response`` and ``error`` set and the other fields unchanged.
+This happens while the ``clk`` domain is in reset or initializing, when a
+second frame for the node arrives while one is held, and when the ``clk``
+domain enters reset during the access. A normal answer carries
+``ring_node_id`` in the node field, the write flag and address echoed, and
+the read data, or the write data echoed for a write. Writes to read-only
+registers are ignored without an error.
+
 4.2 Access timing
 -----------------
 
@@ -269,7 +278,8 @@ Addr     Name           Access  Content
 =======  =============  ======  ==========================================
 
 RC registers count up and saturate at all ones. A write of any value
-clears them.
+clears them, and a clear wins over an event in the same cycle. A write to
+INJECT wins over a one-shot bit clearing itself in the same cycle.
 
 4.4 Fault injection
 -------------------
@@ -304,28 +314,28 @@ entry word is described in the specification. The decisions below are
 made on the entry of the requested line, or on Invalid when the line
 misses. "Others" are the sharers other than the requester.
 
-============  ===================  ===========================  ==================  =============  =========
-Request       Entry before         Snoop sent                   Entry after         Completion     L3 read
-============  ===================  ===========================  ==================  =============  =========
-ReadShared    Invalid              none                         Owned by requester  unique, L3     yes
-ReadShared    Shared               none                         Shared, plus req.   shared, L3     yes
-ReadShared    Owned by other       SnpSharedFwd to owner        Shared, owner+req.  shared, core   no
-ReadUnique    Invalid              none                         Owned by requester  unique, L3     yes
-ReadUnique    Shared               SnpInv to others             Owned by requester  unique, L3     yes
-ReadUnique    Owned by other       SnpInvFwd to owner           Owned by requester  unique, core   no
-CleanUnique   Shared, req. in it   SnpInv to others             Owned by requester  unique, none   no
-CleanUnique   other cases          as ReadUnique                as ReadUnique       as ReadUnique  as RU
-WriteBack     Owned by requester   none                         Invalid             invalid, none  no
-WriteBack     other                none                         unchanged           invalid, none  no
-Evict         Shared, req. in it   none                         Shared less req.,   invalid, none  no
+============  ===================  ===========================  ==================  ===============  =========
+Request       Entry before         Snoop sent                   Entry after         Completion       L3 read
+============  ===================  ===========================  ==================  ===============  =========
+ReadShared    Invalid              none                         Owned by requester  unique, L3       yes
+ReadShared    Shared               none                         Shared, plus req.   shared, L3       yes
+ReadShared    Owned by other       SnpSharedFwd to owner        Shared, owner+req.  shared, core     no
+ReadUnique    Invalid              none                         Owned by requester  unique, L3       yes
+ReadUnique    Shared               SnpInv to others             Owned by requester  unique, L3       yes
+ReadUnique    Owned by other       SnpInvFwd to owner           Owned by requester  unique, core     no
+CleanUnique   Shared, req. in it   SnpInv to others             Owned by requester  unique, none     no
+CleanUnique   other cases          as ReadUnique                as ReadUnique       as ReadUnique    as RU
+WriteBack     Owned by requester   none                         Invalid             invalid, none    no
+WriteBack     other                none                         unchanged           invalid, none    no
+Evict         Shared, req. in it   none                         Shared less req.,   invalid, none    no
                                                                 Invalid if empty
-Evict         Owned by requester   none                         Invalid             invalid, none  no
-Evict         other                none                         unchanged           invalid, none  no
-any read      Owned by requester   none                         unchanged           unique, none,  no
+Evict         Owned by requester   none                         Invalid             invalid, none    no
+Evict         other                none                         unchanged           invalid, none    no
+any read      Owned by requester   none                         unchanged           unique, none,    no
                                                                                     error
-reserved      any                  none                         unchanged           invalid, none, no
+reserved      any                  none                         unchanged           invalid, none,   no
                                                                                     error
-============  ===================  ===========================  ==================  =============  =========
+============  ===================  ===========================  ==================  ===============  =========
 
 CleanUnique from Owned by the requester completes as unique with no data
 and without the error bit. A miss that finds no invalid way in the set
@@ -348,7 +358,8 @@ two requests to one set                the younger waits in the request register
                                        older's completion is sent, then is looked up; requests
                                        are accepted in arrival order, so a blocked request
                                        also holds back later requests to other sets
-two requests to one line from one core served in arrival order
+two requests to one line from one      served in arrival order
+core
 request and snoop response in one      both are taken, in the same cycle if both are ready
 cycle
 two completions in one cycle (lookup   both enter the completion queue; the request lane's
