@@ -336,8 +336,9 @@ before its lookup. A mismatch on an event whose mark is already set raises
 A mismatch that is not fatal sets one mark, and there are 32 slots and one
 oldest ingress event to mark, so a run of 33 replays with no ingress event
 committed between them is also fatal. The bound on consecutive rollbacks
-and the escalation when it is reached follow *Hybrid Hardening Approach
-for a Fault-Tolerant RISC-V System-On-Chip*, sections II.B and III.
+and the escalation when it is reached follow the paper on multilayer
+hardening of a RISC-V system-on-chip by checkpoint and rollback, sections
+II and III.
 
 7. Protocol
 ===========
@@ -415,8 +416,8 @@ frames and answers accesses to this node's registers with ``error``.
 
 After release, ``dir_init`` writes the all-zero word to one row of all
 directory macros per cycle, for 256 cycles, while both ready signals stay
-low. Register accesses complete normally during initialization, and
-``STATUS`` bit 0 shows when it is done. ``req_ready`` then rises in the
+low. Register accesses are answered with ``error`` until initialization
+is done, after which ``STATUS`` bit 0 reads as one. ``req_ready`` then rises in the
 first cycle that ends on a write edge, and ``srsp_ready`` rises in the
 same cycle. The registers, counters, logs and ``INJECT`` return to zero.
 
@@ -695,6 +696,6 @@ The two reference documents below are cited by title and section.
   Systems*. The abstract gives the staggered checker copy, the comparator
   that blocks outputs when the copies diverge, and the escalation to a
   permanent safe state when a fault persists.
-- *Hybrid Hardening Approach for a Fault-Tolerant RISC-V System-On-Chip*.
-  Section II.B gives rollback to saved state with a bounded rollback depth,
+- The paper on multilayer hardening of a RISC-V system-on-chip by
+  checkpoint and rollback (its copy carries no title line). Section II gives rollback to saved state with a bounded rollback depth,
   and section III the escalation when that depth is reached.
