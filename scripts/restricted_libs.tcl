@@ -179,7 +179,7 @@ foreach flavor $flavors {
 # Taps, fillers and decaps have no Liberty view and drive nothing, so
 # no rule applies to them. They stay approved in every flavor.
 set physical {}
-foreach lef [glob -directory $kit_lef_dir asap7sc7p5t_28_*_1x_*.lef] {
+foreach lef [glob -directory $kit_lef_dir asap7sc7p5t_28_{L,R,SL}_1x_*.lef] {
     set channel [open $lef r]
     set text [read $channel]
     close $channel

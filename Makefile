@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------
+# Makefile  build, check and sign-off targets of dir_slice
+# ------------------------------------------------------------------
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(FLOW_HOME)/platforms/asap7
+THREADS   ?= 8
+WAYS      ?=
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+design_key = $(shell python3 -c 'import json; v = json.load(open("design.json"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+
+TOP         := $(call design_key,["top"])
+RTL_FILES   := $(call design_key,["files"])
+RTL_INCLUDE := $(call design_key,["inc"])
+MACROS      := $(call design_key,["macros"])
+MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+RTL_PARAMS  := $(if $(WAYS),WAYS=$(WAYS))
+
+SDC_FUNC  := constraints/dir_slice_func.sdc
+SDC_SHIFT := constraints/dir_slice_shift.sdc
+SIGNOFF   := signoff/dir_slice.toml
+
+# ------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------
+
+# A stamp holds the hash of its input files and settings. It is
+# rewritten only when that hash changes, so a stage reruns when the
+# content of an input changes and never for a new date alone.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------
+# Restricted libraries
+# ------------------------------------------------------------------
+
+LIBS_DIR      := build/libs
+LIBS_STAMP    := $(LIBS_DIR)/inputs.sha
+APPROVED      := $(LIBS_DIR)/approved_cells.txt
+PHYSICAL      := $(LIBS_DIR)/physical_cells.txt
+KIT_FAMILIES  := AO INVBUF OA SEQ SIMPLE
+KIT_LIBERTY   := $(sort $(foreach family,$(KIT_FAMILIES),$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(family)_*VT_*_nldm_*.lib*)))
+
+$(LIBS_STAMP): FORCE
+	$(call update_stamp,scripts/restricted_libs.tcl $(KIT_LIBERTY),$(KIT))
+
+$(APPROVED): $(LIBS_STAMP)
+	tclsh scripts/restricted_libs.tcl $(KIT)/lib/NLDM $(KIT)/lef $(LIBS_DIR)
+
+.PHONY: libs
+libs: $(APPROVED)
+
+# ------------------------------------------------------------------
+# Tools, flow and model
+# ------------------------------------------------------------------
+
+SYNTH_DIR     := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha
+EQCHECK_DIR   := build/eqcheck
+
+-include flow/flow.mk
+-include model/murphi/model.mk
+
+# Names the flow may set before this point
+FLOW_CI_TARGET      ?= place
+FLOW_CHECK_TARGET   ?= check-floorplan
+FLOW_FINAL_TARGET   ?= final
+FLOW_PLACED_DEF     ?= build/flow/place.def
+FLOW_PLACED_NETLIST ?= build/flow/place.v
+FLOW_FINAL_NETLIST  ?= build/flow/final.v
+
+-include tools/tools.mk
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+$(SYNTH_STAMP): FORCE $(APPROVED)
+	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) $(LIBS_STAMP),$(RTL_PARAMS) $(SYNTH_TOOL_VERSION))
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------
+# Cell list
+# ------------------------------------------------------------------
+
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+.PHONY: check-cells
+check-cells: $(APPROVED)
+	tclsh scripts/check_cells.tcl -netlist $(CHECK_NETLIST) -approved $(APPROVED) \
+	    -physical $(PHYSICAL) -macros "$(MACROS)" -top $(TOP) -max_slvt 35
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+.PHONY: eqcheck eqcheck-placed eqcheck-final
+eqcheck: $(EQCHECK_DIR)/synth/PASS
+eqcheck-placed: $(EQCHECK_DIR)/placed/PASS
+eqcheck-final: $(EQCHECK_DIR)/final/PASS
+
+# ------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------
+
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: bench early signoff-run
+bench:
+	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out build/bench
+
+early: $(FLOW_PLACED_DEF)
+	signoff run $(SIGNOFF) --early $(FLOW_PLACED_DEF)
+
+signoff-run:
+	signoff run $(SIGNOFF) -j $(THREADS)
+
+# ------------------------------------------------------------------
+# Aggregates
+# ------------------------------------------------------------------
+
+# CI: bench, the flow through global placement, equivalence of the
+# placed netlist, early sign-off on the placed DEF and the floorplan
+# check. The steps run one after another to keep to two heavy jobs.
+.PHONY: ci signoff
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) check-cells
+	$(MAKE) $(FLOW_CI_TARGET)
+	$(MAKE) eqcheck-placed
+	$(MAKE) early
+	$(MAKE) $(FLOW_CHECK_TARGET)
+
+signoff:
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	$(MAKE) $(FLOW_FINAL_TARGET)
+	$(MAKE) check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)
+	$(MAKE) eqcheck-final
+	$(MAKE) signoff-run
