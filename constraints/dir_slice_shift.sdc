@@ -49,49 +49,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ------------------------------------------------------------------
-# Port budgets against the mean clock arrival
+# Scan port budgets against the mean clock arrival
 # ------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
-
-# Cluster interface, south edge
-set cluster_in  [get_ports {req_valid req_data[*] srsp_valid srsp_data[*] cmp_ready snp_ready}]
-set cluster_out [get_ports {req_ready srsp_ready cmp_valid cmp_data[*] snp_valid snp_data[*]}]
-set_input_delay  {*}$main -max 530 $cluster_in
-set_input_delay  {*}$main -min 0   $cluster_in
-set_output_delay {*}$main -max 530 $cluster_out
-set_output_delay {*}$main -min 0   $cluster_out
-
-# L3 requests, north edge
-set l3_in  [get_ports l3_ready]
-set l3_out [get_ports {l3_valid l3_data[*]}]
-set_input_delay  {*}$main -max 640 $l3_in
-set_input_delay  {*}$main -min 0   $l3_in
-set_output_delay {*}$main -max 640 $l3_out
-set_output_delay {*}$main -min 0   $l3_out
-
-# Fill bus, west to east
-set fill_in  [get_ports {fill_in_valid fill_in_data[*]}]
-set fill_out [get_ports {fill_out_valid fill_out_data[*]}]
-set_input_delay  {*}$main -max 590 $fill_in
-set_input_delay  {*}$main -min 0   $fill_in
-set_output_delay {*}$main -max 590 $fill_out
-set_output_delay {*}$main -min 0   $fill_out
-
-# Faults, north edge
-set fault_out [get_ports {fault_fatal fault_replay fault_ecc}]
-set_output_delay {*}$main -max 590 $fault_out
-set_output_delay {*}$main -min 0   $fault_out
-
-# Register ring, north edge, on its own clock
-set ring_in  [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*]}]
-set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay  {*}$ring -max 4000 $ring_in
-set_input_delay  {*}$ring -min 0    $ring_in
-set_output_delay {*}$ring -max 4000 $ring_out
-set_output_delay {*}$ring -min 0    $ring_out
 
 # Scan chains, north edge. Chains 0 to 14 run on clk and chain 15 on
 # ring_clk.
@@ -105,6 +68,25 @@ set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[15]}]
 set_input_delay  {*}$ring -min 0    [get_ports {scan_in[15]}]
 set_output_delay {*}$ring -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring -min 0    [get_ports {scan_out[15]}]
+
+# ------------------------------------------------------------------
+# Functional ports
+# ------------------------------------------------------------------
+
+set functional_in  [get_ports {req_valid req_data[*] srsp_valid srsp_data[*] cmp_ready snp_ready l3_ready fill_in_valid fill_in_data[*] ring_in_valid ring_in_data[*] ring_node_id[*]}]
+set functional_out [get_ports {req_ready srsp_ready cmp_valid cmp_data[*] snp_valid snp_data[*] l3_valid l3_data[*] fill_out_valid fill_out_data[*] fault_fatal fault_replay fault_ecc ring_out_valid ring_out_data[*]}]
+
+# The tester holds the functional inputs still while scan enable keeps
+# every flop on its chain, so they have no budget in shift. Each is
+# bounded to one shift period instead.
+set_max_delay 10000 -ignore_clock_latency -from $functional_in
+# Held inputs have no hold relation to either clock
+set_false_path -hold -from $functional_in
+# Functional outputs follow the chains during shift and are not
+# strobed, so they are bounded to one shift period as well
+set_max_delay 10000 -ignore_clock_latency -to $functional_out
+# Outputs that are not strobed have no hold relation
+set_false_path -hold -to $functional_out
 
 # ------------------------------------------------------------------
 # Asynchronous inputs
