@@ -1,0 +1,310 @@
+// ----------------------------------------------------------------------
+// dir_ingress.v  request and response ports, frame and retention
+// ----------------------------------------------------------------------
+
+module dir_ingress (
+    input          clk,
+    input          rst,
+    input          scan_en,
+
+    input          init_done,
+    input          replay,
+    input          fatal,
+    input          quiesce,
+    output         write_cycle,
+
+    // Ports
+    input          req_valid,
+    // Reserved request and response bits are ignored on receipt.
+    // verilator lint_off UNUSEDSIGNAL
+    input  [79:0]  req_data,
+    input  [23:0]  srsp_data,
+    // verilator lint_on UNUSEDSIGNAL
+    output         req_ready,
+    input          srsp_valid,
+    output         srsp_ready,
+
+    // Slot replay event
+    input          rp_valid,
+    input  [2:0]   rp_op,
+    input  [2:0]   rp_core,
+    input  [9:0]   rp_txn,
+    input  [45:0]  rp_line,
+    input          rp_mark,
+    input  [4:0]   rp_slot,
+    input  [63:0]  rp_old_word,
+    input  [3:0]   rp_way,
+    input  [7:0]   rp_targets,
+    input  [7:0]   rp_received,
+    input          rp_done,
+
+    // Leader decision, commits and flush
+    input          lead_accept,
+    input          commit_lookup,
+    input          commit_answer,
+    input          flush,
+    input          flush_req,
+    input          flush_req_replay,
+    input          flush_rsp,
+    input          flush_rsp_busy,
+
+    // Request lane events of the two copies
+    output         lead_rq_valid,
+    output         check_rq_valid,
+    output         rq_replay,
+    output [2:0]   lead_rq_op,
+    output [2:0]   lead_rq_core,
+    output [9:0]   lead_rq_txn,
+    output [45:0]  lead_rq_line,
+    output         lead_rq_mark,
+    output [2:0]   check_rq_op,
+    output [2:0]   check_rq_core,
+    output [9:0]   check_rq_txn,
+    output [45:0]  check_rq_line,
+    output         check_rq_mark,
+    output [4:0]   rq_slot,
+    output [63:0]  rq_old_word,
+    output [3:0]   rq_way,
+    output [7:0]   rq_targets,
+    output [7:0]   rq_received,
+    output         rq_done,
+
+    // Response lane events of the two copies
+    output         lead_rs_valid,
+    output [2:0]   lead_rs_core,
+    output [4:0]   lead_rs_slot,
+    output         check_rs_valid,
+    output [2:0]   check_rs_core,
+    output [4:0]   check_rs_slot,
+
+    // Marks of the oldest events, and retained word checks
+    output         req_head_mark,
+    output         rsp_head_mark,
+    output         corrected,
+    output         uncorrectable
+);
+
+    // ==================================================================
+    // Frame
+    // ==================================================================
+
+    // The frame flop is high in cycles that end on a write edge.
+    reg frame_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            frame_q <= 1'b0;
+        else
+            frame_q <= !frame_q;
+    end
+
+    assign write_cycle = frame_q;
+
+    wire open_port = init_done && !replay && !fatal && !flush;
+
+    // ==================================================================
+    // Requests
+    // ==================================================================
+
+    reg  req_ready_q;
+
+    wire        req_take     = req_valid && req_ready_q;
+    wire        lead_req_has;
+    wire        check_req_has;
+    wire [61:0] lead_req_word;
+    wire [61:0] check_req_word;
+    wire        lead_req_mark;
+    wire        check_req_mark;
+    wire [3:0]  req_backlog;
+    wire [3:0]  req_count;
+    wire [3:0]  unused_req_backlog;
+    wire [3:0]  unused_req_count;
+    wire        unused_req_head_mark;
+    wire        lead_req_single;
+    wire        lead_req_double;
+    wire        check_req_single;
+    wire        check_req_double;
+
+    wire req_advance = !frame_q && !replay && lead_req_has && lead_accept;
+    wire req_reload  = frame_q && !lead_req_has && (req_backlog != 4'd0) && !replay && !fatal && !flush;
+    wire req_mark    = flush && flush_req && !flush_req_replay;
+
+    // Ready for the next write cycle, judged at the read edge before it
+    always @(posedge clk) begin
+        if (rst)
+            req_ready_q <= 1'b0;
+        else
+            req_ready_q <= !frame_q && open_port && !quiesce && (req_backlog == {3'd0, req_advance}) && (req_count < 4'd7);
+    end
+
+    assign req_ready = req_ready_q;
+
+    dir_retain #(
+        .DATA_WIDTH  (62),
+        .CHECK_WIDTH (7)
+    ) u_req_lead (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .push          (req_take),
+        .push_data     (req_data[61:0]),
+        .reload        (req_reload),
+        .advance       (req_advance),
+        .pop           (commit_lookup),
+        .rewind        (flush),
+        .mark_head     (req_mark),
+        .event_valid   (lead_req_has),
+        .event_data    (lead_req_word),
+        .event_mark    (lead_req_mark),
+        .backlog       (req_backlog),
+        .count         (req_count),
+        .head_mark     (req_head_mark),
+        .corrected     (lead_req_single),
+        .uncorrectable (lead_req_double)
+    );
+
+    dir_retain #(
+        .DATA_WIDTH  (62),
+        .CHECK_WIDTH (7)
+    ) u_req_check (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .push          (req_take),
+        .push_data     (req_data[61:0]),
+        .reload        (req_reload),
+        .advance       (req_advance),
+        .pop           (commit_lookup),
+        .rewind        (flush),
+        .mark_head     (req_mark),
+        .event_valid   (check_req_has),
+        .event_data    (check_req_word),
+        .event_mark    (check_req_mark),
+        .backlog       (unused_req_backlog),
+        .count         (unused_req_count),
+        .head_mark     (unused_req_head_mark),
+        .corrected     (check_req_single),
+        .uncorrectable (check_req_double)
+    );
+
+    // Request lane events: the port register, or a slot replay
+    wire present = !frame_q && !fatal;
+
+    assign lead_rq_valid  = present && (replay ? rp_valid : lead_req_has);
+    assign check_rq_valid = present && (replay ? rp_valid : check_req_has);
+    assign rq_replay      = replay;
+    assign lead_rq_op     = replay ? rp_op   : lead_req_word[2:0];
+    assign lead_rq_core   = replay ? rp_core : lead_req_word[5:3];
+    assign lead_rq_txn    = replay ? rp_txn  : lead_req_word[15:6];
+    assign lead_rq_line   = replay ? rp_line : lead_req_word[61:16];
+    assign lead_rq_mark   = replay ? rp_mark : lead_req_mark;
+    assign check_rq_op    = replay ? rp_op   : check_req_word[2:0];
+    assign check_rq_core  = replay ? rp_core : check_req_word[5:3];
+    assign check_rq_txn   = replay ? rp_txn  : check_req_word[15:6];
+    assign check_rq_line  = replay ? rp_line : check_req_word[61:16];
+    assign check_rq_mark  = replay ? rp_mark : check_req_mark;
+    assign rq_slot        = replay ? rp_slot : 5'd0;
+    assign rq_old_word    = replay ? rp_old_word : 64'd0;
+    assign rq_way         = replay ? rp_way : 4'd0;
+    assign rq_targets     = replay ? rp_targets : 8'd0;
+    assign rq_received    = replay ? rp_received : 8'd0;
+    assign rq_done        = replay && rp_done;
+
+    // ==================================================================
+    // Snoop responses
+    // ==================================================================
+
+    reg  srsp_ready_q;
+
+    wire       rsp_take = srsp_valid && srsp_ready_q;
+    wire       lead_rsp_has;
+    wire       check_rsp_has;
+    wire [7:0] lead_rsp_word;
+    wire [7:0] check_rsp_word;
+    wire [3:0] rsp_backlog;
+    wire [3:0] rsp_count;
+    wire [3:0] unused_rsp_backlog;
+    wire [3:0] unused_rsp_count;
+    wire       unused_rsp_head_mark;
+    wire       unused_lead_rsp_mark;
+    wire       unused_check_rsp_mark;
+    wire       lead_rsp_single;
+    wire       lead_rsp_double;
+    wire       check_rsp_single;
+    wire       check_rsp_double;
+
+    // The response lane takes its port register in every cycle.
+    wire [3:0] rsp_waiting = rsp_backlog - {3'd0, lead_rsp_has};
+    wire       rsp_reload  = !rsp_take && (rsp_waiting != 4'd0) && !replay && !fatal && !flush;
+    wire       rsp_mark    = flush && flush_rsp && !flush_rsp_busy;
+    wire [3:0] rsp_after   = rsp_waiting + {3'd0, rsp_take} - {3'd0, rsp_take || rsp_reload};
+    wire [3:0] rsp_fill    = rsp_count + {3'd0, rsp_take} - {3'd0, commit_answer};
+
+    always @(posedge clk) begin
+        if (rst)
+            srsp_ready_q <= 1'b0;
+        else
+            srsp_ready_q <= open_port && (rsp_after == 4'd0) && (rsp_fill < 4'd7);
+    end
+
+    assign srsp_ready = srsp_ready_q;
+
+    dir_retain #(
+        .DATA_WIDTH  (8),
+        .CHECK_WIDTH (4)
+    ) u_rsp_lead (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .push          (rsp_take),
+        .push_data     (srsp_data[7:0]),
+        .reload        (rsp_reload),
+        .advance       (lead_rsp_has),
+        .pop           (commit_answer),
+        .rewind        (flush),
+        .mark_head     (rsp_mark),
+        .event_valid   (lead_rsp_has),
+        .event_data    (lead_rsp_word),
+        .event_mark    (unused_lead_rsp_mark),
+        .backlog       (rsp_backlog),
+        .count         (rsp_count),
+        .head_mark     (rsp_head_mark),
+        .corrected     (lead_rsp_single),
+        .uncorrectable (lead_rsp_double)
+    );
+
+    dir_retain #(
+        .DATA_WIDTH  (8),
+        .CHECK_WIDTH (4)
+    ) u_rsp_check (
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .push          (rsp_take),
+        .push_data     (srsp_data[7:0]),
+        .reload        (rsp_reload),
+        .advance       (lead_rsp_has),
+        .pop           (commit_answer),
+        .rewind        (flush),
+        .mark_head     (rsp_mark),
+        .event_valid   (check_rsp_has),
+        .event_data    (check_rsp_word),
+        .event_mark    (unused_check_rsp_mark),
+        .backlog       (unused_rsp_backlog),
+        .count         (unused_rsp_count),
+        .head_mark     (unused_rsp_head_mark),
+        .corrected     (check_rsp_single),
+        .uncorrectable (check_rsp_double)
+    );
+
+    assign lead_rs_valid  = lead_rsp_has && !fatal;
+    assign lead_rs_core   = lead_rsp_word[2:0];
+    assign lead_rs_slot   = lead_rsp_word[7:3];
+    assign check_rs_valid = check_rsp_has && !fatal;
+    assign check_rs_core  = check_rsp_word[2:0];
+    assign check_rs_slot  = check_rsp_word[7:3];
+
+    assign corrected     = lead_req_single || check_req_single || lead_rsp_single || check_rsp_single;
+    assign uncorrectable = lead_req_double || check_req_double || lead_rsp_double || check_rsp_double;
+
+endmodule

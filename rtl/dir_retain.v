@@ -1,0 +1,145 @@
+// ----------------------------------------------------------------------
+// dir_retain.v  one copy's port register and retained events
+// ----------------------------------------------------------------------
+
+module dir_retain #(
+    parameter DATA_WIDTH  = 62,
+    parameter CHECK_WIDTH = 7
+) (
+    input                   clk,
+    input                   rst,
+    input                   scan_en,
+
+    input                   push,
+    input  [DATA_WIDTH-1:0] push_data,
+    input                   reload,
+    input                   advance,
+    input                   pop,
+    input                   rewind,
+    input                   mark_head,
+
+    output                  event_valid,
+    output [DATA_WIDTH-1:0] event_data,
+    output                  event_mark,
+    output [3:0]            backlog,
+    output [3:0]            count,
+    output                  head_mark,
+    output                  corrected,
+    output                  uncorrectable
+);
+
+    localparam CODE_WIDTH = DATA_WIDTH + CHECK_WIDTH + 1;
+
+    reg  [3:0]            head;
+    reg  [3:0]            issue;
+    reg  [3:0]            tail;
+    reg  [7:0]            marks;
+    wire [8*CODE_WIDTH-1:0] stored;
+
+    wire [3:0]            next_issue = issue + {3'd0, advance};
+    wire [CODE_WIDTH-1:0] push_code;
+    wire [DATA_WIDTH-1:0] reload_data;
+    wire                  reload_single;
+    wire                  reload_double;
+    wire [CHECK_WIDTH:0]  unused_syndrome;
+
+    // ------------------------------------------------------------------
+    // Pointers and marks
+    // ------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            head  <= 4'd0;
+            issue <= 4'd0;
+            tail  <= 4'd0;
+            marks <= 8'd0;
+        end else begin
+            if (rewind)
+                issue <= head;
+            else
+                issue <= next_issue;
+            if (push) begin
+                tail              <= tail + 4'd1;
+                marks[tail[2:0]]  <= 1'b0;
+            end
+            if (pop)
+                head <= head + 4'd1;
+            if (mark_head)
+                marks[head[2:0]] <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Retained words, SEC-DED coded
+    // ------------------------------------------------------------------
+
+    dir_secded_enc #(
+        .DATA_WIDTH  (DATA_WIDTH),
+        .CHECK_WIDTH (CHECK_WIDTH)
+    ) u_enc (
+        .data     (push_data),
+        .codeword (push_code)
+    );
+
+    genvar index;
+
+    generate
+        for (index = 0; index < 8; index = index + 1) begin : g_word
+            wire                  word_clk;
+            reg  [CODE_WIDTH-1:0] word_q;
+
+            clk_gate u_gate (
+                .clk         (clk),
+                .enable      (push && (tail[2:0] == index)),
+                .test_enable (scan_en),
+                .gclk        (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word_q <= push_code;
+            end
+
+            assign stored[index*CODE_WIDTH +: CODE_WIDTH] = word_q;
+        end
+    endgenerate
+
+    dir_secded_dec #(
+        .DATA_WIDTH  (DATA_WIDTH),
+        .CHECK_WIDTH (CHECK_WIDTH)
+    ) u_dec (
+        .codeword      (stored[next_issue[2:0]*CODE_WIDTH +: CODE_WIDTH]),
+        .data          (reload_data),
+        .corrected     (reload_single),
+        .uncorrectable (reload_double),
+        .syndrome      (unused_syndrome)
+    );
+
+    // ------------------------------------------------------------------
+    // Port register
+    // ------------------------------------------------------------------
+
+    wire                  load_event = !rewind && (push || reload);
+    wire [DATA_WIDTH:0]   load_word  = push ? {1'b0, push_data} : {marks[next_issue[2:0]], reload_data};
+    wire [DATA_WIDTH:0]   held_word;
+
+    dir_port_reg #(
+        .WIDTH (DATA_WIDTH + 1)
+    ) u_port (
+        .clk   (clk),
+        .rst   (rst),
+        .load  (load_event),
+        .clear (rewind || advance),
+        .d     (load_word),
+        .valid (event_valid),
+        .q     (held_word)
+    );
+
+    assign event_data    = held_word[DATA_WIDTH-1:0];
+    assign event_mark    = held_word[DATA_WIDTH];
+    assign backlog       = tail - issue;
+    assign count         = tail - head;
+    assign head_mark     = marks[head[2:0]];
+    assign corrected     = load_event && !push && reload_single;
+    assign uncorrectable = load_event && !push && reload_double;
+
+endmodule
