@@ -1,23 +1,28 @@
 {
   "top": "dir_slice",
   "files": [
-    "rtl/sync_2ff.v",
-    "rtl/reset_sync.v",
     "rtl/clk_gate.v",
+    "rtl/dir_array.v",
+    "rtl/dir_channel.v",
+    "rtl/dir_compare.v",
+    "rtl/dir_fill_stage.v",
+    "rtl/dir_ingress.v",
+    "rtl/dir_init.v",
+    "rtl/dir_lag.v",
+    "rtl/dir_outq.v",
+    "rtl/dir_pipe.v",
+    "rtl/dir_port_reg.v",
+    "rtl/dir_regs.v",
+    "rtl/dir_replay.v",
+    "rtl/dir_retain.v",
+    "rtl/dir_ring.v",
+    "rtl/dir_secded_dec.v",
+    "rtl/dir_secded_enc.v",
+    "rtl/dir_tracker.v",
+    "rtl/reset_sync.v",
     "rtl/sram_256x64.v",
     "rtl/sram_32x46.v",
-    "rtl/dir_fill_stage.v",
-    "rtl/dir_ring.v",
-    "rtl/dir_regs.v",
-    "rtl/dir_tracker.v",
-    "rtl/dir_pipe.v",
-    "rtl/dir_ingress.v",
-    "rtl/dir_lag.v",
-    "rtl/dir_compare.v",
-    "rtl/dir_replay.v",
-    "rtl/dir_array.v",
-    "rtl/dir_outq.v",
-    "rtl/dir_init.v",
+    "rtl/sync_2ff.v",
     "rtl/dir_slice.v"
   ],
   "inc": [],
