@@ -157,7 +157,7 @@ module dir_channel #(
         .clk   (clk),
         .rst   (rst),
         .load  (load),
-        .clear (taken),
+        .clear (taken && !load),
         .d     (load_data),
         .valid (valid_a),
         .q     (port_a)
@@ -169,7 +169,7 @@ module dir_channel #(
         .clk   (clk),
         .rst   (rst),
         .load  (load),
-        .clear (taken),
+        .clear (taken && !load),
         .d     ({load_data[DATA_WIDTH-1:1], load_data[0] ^ flip_now}),
         .valid (valid_b),
         .q     (port_b)

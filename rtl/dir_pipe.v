@@ -128,6 +128,7 @@ module dir_pipe #(
     reg  [45:0] b_line;
     reg         b_mark;
     reg  [63:0] b_old_word;
+    reg  [WAYS-1:0] b_restore;
     reg  [3:0]  b_way;
     reg  [7:0]  b_targets;
     reg  [7:0]  b_received;
@@ -168,6 +169,8 @@ module dir_pipe #(
         b_mark     <= a_mark;
         b_old_word <= a_old_word;
         b_way      <= a_way;
+        for (way = 0; way < WAYS; way = way + 1)
+            b_restore[way] <= a_replay && (a_way == way[3:0]);
         b_targets  <= a_targets;
         b_received <= a_received;
         b_done     <= a_done;
@@ -186,10 +189,10 @@ module dir_pipe #(
 
     // A slot replay puts its saved codeword in place of its recorded
     // way before the decoder, so the restore is corrected like a read.
+    // The way is decoded a stage early to keep the select off this path.
     generate
         for (lane = 0; lane < WAYS; lane = lane + 1) begin : g_way
-            wire        restore = b_replay && (b_way == lane);
-            wire [63:0] word    = restore ? b_old_word : read_data[lane*64 +: 64];
+            wire [63:0] word = b_restore[lane] ? b_old_word : read_data[lane*64 +: 64];
 
             dir_secded_dec #(
                 .DATA_WIDTH  (57),
@@ -302,7 +305,16 @@ module dir_pipe #(
     // chosen by the round-robin pointer is chosen again.
     wire [3:0]  victim_way = c_replay ? c_way : (has_free ? free_way : round_robin);
     wire [3:0]  chosen_way = hit ? hit_way : victim_way;
-    wire [56:0] chosen_old = c_data[chosen_way*57 +: 57];
+    reg  [56:0] chosen_old;
+
+    always @(*) begin
+        chosen_old = c_data[56:0];
+        for (way = 1; way < WAYS; way = way + 1) begin
+            if (chosen_way == way[3:0])
+                chosen_old = c_data[way*57 +: 57];
+        end
+    end
+
     wire [15:0] live_list   = {{(16 - WAYS){1'b0}}, way_live};
     wire        chosen_live = live_list[chosen_way];
     wire        c_read_op  = (c_op == OP_READ_SHARED) || (c_op == OP_READ_UNIQUE) || (c_op == OP_CLEAN_UNIQUE);

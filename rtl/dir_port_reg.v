@@ -18,12 +18,10 @@ module dir_port_reg #(
     reg [WIDTH-1:0] data_q;
 
     always @(posedge clk) begin
-        if (rst)
+        if (rst || clear)
             valid_q <= 1'b0;
         else if (load)
             valid_q <= 1'b1;
-        else if (clear)
-            valid_q <= 1'b0;
     end
 
     always @(posedge clk) begin

@@ -37,7 +37,10 @@ module dir_retain #(
     wire [8*CODE_WIDTH-1:0] stored;
 
     wire [3:0]            next_issue = issue + {3'd0, advance};
-    wire [CODE_WIDTH-1:0] push_code;
+    wire [DATA_WIDTH:0]   held_word;
+    wire [CODE_WIDTH-1:0] held_code;
+    reg                   write_q;
+    reg  [2:0]            write_slot_q;
     wire [DATA_WIDTH-1:0] reload_data;
     wire                  reload_single;
     wire                  reload_double;
@@ -69,6 +72,20 @@ module dir_retain #(
         end
     end
 
+    // The word is coded from the port register one edge after the
+    // handshake, which keeps the encoder off the input ports.
+    always @(posedge clk) begin
+        if (rst)
+            write_q <= 1'b0;
+        else
+            write_q <= push;
+    end
+
+    always @(posedge clk) begin
+        if (push)
+            write_slot_q <= tail[2:0];
+    end
+
     // ------------------------------------------------------------------
     // Retained words, SEC-DED coded
     // ------------------------------------------------------------------
@@ -77,8 +94,8 @@ module dir_retain #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_enc (
-        .data     (push_data),
-        .codeword (push_code)
+        .data     (held_word[DATA_WIDTH-1:0]),
+        .codeword (held_code)
     );
 
     genvar index;
@@ -90,13 +107,13 @@ module dir_retain #(
 
             clk_gate u_gate (
                 .clk         (clk),
-                .enable      (push && (tail[2:0] == index)),
+                .enable      (write_q && (write_slot_q == index)),
                 .test_enable (scan_en),
                 .gclk        (word_clk)
             );
 
             always @(posedge word_clk) begin
-                word_q <= push_code;
+                word_q <= held_code;
             end
 
             assign stored[index*CODE_WIDTH +: CODE_WIDTH] = word_q;
@@ -118,9 +135,8 @@ module dir_retain #(
     // Port register
     // ------------------------------------------------------------------
 
-    wire                  load_event = !rewind && (push || reload);
+    wire                  load_event = push || reload;
     wire [DATA_WIDTH:0]   load_word  = push ? {1'b0, push_data} : {marks[next_issue[2:0]], reload_data};
-    wire [DATA_WIDTH:0]   held_word;
 
     dir_port_reg #(
         .WIDTH (DATA_WIDTH + 1)
@@ -128,7 +144,7 @@ module dir_retain #(
         .clk   (clk),
         .rst   (rst),
         .load  (load_event),
-        .clear (rewind || advance),
+        .clear (rewind || (advance && !load_event)),
         .d     (load_word),
         .valid (event_valid),
         .q     (held_word)
@@ -139,7 +155,7 @@ module dir_retain #(
     assign backlog       = tail - issue;
     assign count         = tail - head;
     assign head_mark     = marks[head[2:0]];
-    assign corrected     = load_event && !push && reload_single;
-    assign uncorrectable = load_event && !push && reload_double;
+    assign corrected     = reload && !push && reload_single;
+    assign uncorrectable = reload && !push && reload_double;
 
 endmodule
