@@ -271,54 +271,60 @@ module dir_pipe #(
     // TC: tag compare, hit way and victim way
     // ==================================================================
 
-    // State codes other than Shared and Owned read as Invalid.
+    // State codes other than Shared and Owned read as Invalid. The way
+    // selects are one-hot, so the entry mux is a single AND-OR level.
     reg  [WAYS-1:0] way_live;
     reg  [WAYS-1:0] way_hit;
-    reg             hit;
-    reg  [3:0]      hit_way;
-    reg             has_free;
-    reg  [3:0]      free_way;
+    reg  [WAYS-1:0] hit_select;
+    reg  [WAYS-1:0] free_select;
+    reg  [WAYS-1:0] replay_select;
+    reg  [WAYS-1:0] pointer_select;
+    reg  [WAYS-1:0] seen_hit;
+    reg  [WAYS-1:0] seen_free;
     reg  [3:0]      round_robin;
 
     always @(*) begin
-        hit      = 1'b0;
-        hit_way  = 4'd0;
-        has_free = 1'b0;
-        free_way = 4'd0;
         for (way = 0; way < WAYS; way = way + 1) begin
-            way_live[way] = (c_data[way*57+34 +: 3] == STATE_SHARED) || (c_data[way*57+34 +: 3] == STATE_OWNED);
-            way_hit[way]  = way_live[way] && (c_data[way*57 +: 34] == c_line[45:12]);
+            way_live[way]       = (c_data[way*57+34 +: 3] == STATE_SHARED) || (c_data[way*57+34 +: 3] == STATE_OWNED);
+            way_hit[way]        = way_live[way] && (c_data[way*57 +: 34] == c_line[45:12]);
+            replay_select[way]  = c_way == way[3:0];
+            pointer_select[way] = round_robin == way[3:0];
         end
-        for (way = WAYS - 1; way >= 0; way = way - 1) begin
-            if (way_hit[way]) begin
-                hit     = 1'b1;
-                hit_way = way[3:0];
-            end
-            if (!way_live[way]) begin
-                has_free = 1'b1;
-                free_way = way[3:0];
-            end
+        seen_hit[0]    = 1'b0;
+        seen_free[0]   = 1'b0;
+        hit_select[0]  = way_hit[0];
+        free_select[0] = !way_live[0];
+        for (way = 1; way < WAYS; way = way + 1) begin
+            seen_hit[way]    = seen_hit[way-1] || way_hit[way-1];
+            seen_free[way]   = seen_free[way-1] || !way_live[way-1];
+            hit_select[way]  = way_hit[way] && !seen_hit[way];
+            free_select[way] = !way_live[way] && !seen_free[way];
         end
     end
+
+    wire hit      = |way_hit;
+    wire has_free = !(&way_live);
 
     // A slot replay takes the way that its slot recorded, so a victim
     // chosen by the round-robin pointer is chosen again.
-    wire [3:0]  victim_way = c_replay ? c_way : (has_free ? free_way : round_robin);
-    wire [3:0]  chosen_way = hit ? hit_way : victim_way;
+    wire [WAYS-1:0] victim_select = c_replay ? replay_select : (has_free ? free_select : pointer_select);
+    wire [WAYS-1:0] chosen_select = hit ? hit_select : victim_select;
+    wire            chosen_live   = |(way_live & chosen_select);
+
     reg  [56:0] chosen_old;
+    reg  [3:0]  chosen_way;
 
     always @(*) begin
-        chosen_old = c_data[56:0];
-        for (way = 1; way < WAYS; way = way + 1) begin
-            if (chosen_way == way[3:0])
-                chosen_old = c_data[way*57 +: 57];
+        chosen_old = 57'd0;
+        chosen_way = 4'd0;
+        for (way = 0; way < WAYS; way = way + 1) begin
+            chosen_old = chosen_old | (c_data[way*57 +: 57] & {57{chosen_select[way]}});
+            chosen_way = chosen_way | (way[3:0] & {4{chosen_select[way]}});
         end
     end
 
-    wire [15:0] live_list   = {{(16 - WAYS){1'b0}}, way_live};
-    wire        chosen_live = live_list[chosen_way];
-    wire        c_read_op  = (c_op == OP_READ_SHARED) || (c_op == OP_READ_UNIQUE) || (c_op == OP_CLEAN_UNIQUE);
-    wire        evicts     = c_valid && c_accepted && !hit && c_read_op && !has_free;
+    wire c_read_op = (c_op == OP_READ_SHARED) || (c_op == OP_READ_UNIQUE) || (c_op == OP_CLEAN_UNIQUE);
+    wire evicts    = c_valid && c_accepted && !hit && c_read_op && !has_free;
 
     always @(posedge clk) begin
         if (rst)

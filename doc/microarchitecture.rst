@@ -1,0 +1,545 @@
+.. ----------------------------------------------------------------------
+.. microarchitecture.rst  lockstep core of the directory slice
+.. ----------------------------------------------------------------------
+
+==================================================
+Mbarara-DIR directory slice: microarchitecture
+==================================================
+
+1. Design
+=========
+
+The core of ``dir_slice`` is one lookup-and-update pipeline built twice.
+The leader ``u_lead`` and the checker ``u_check`` are instances of the
+same module ``dir_pipe`` with the same parameters. The checker receives
+every input of the leader two cycles late through ``dir_lag``, so both
+copies make every decision from the same inputs at the same point of
+their own time. The comparator ``dir_compare`` checks the two results of
+each event, and only a matching result is committed. Nothing is written
+to the directory, the replay buffer, the slot-status array or an output
+queue before that commit.
+
+Each copy has a request lane, which takes one request or slot replay per
+two-cycle frame, and a response lane, which takes one snoop response per
+cycle. Both lanes commit seven edges after the event enters the lane, so
+commits happen in the order in which events entered. A mismatch discards
+the event in compare and every younger one, returns both copies to reset
+and starts a replay from the slot records (section 8).
+
+The units of the core are listed below, with their cell counts after
+synthesis at ``WAYS`` = 8 (section 12).
+
+===================  =========================================================
+Module               Function
+===================  =========================================================
+``dir_ingress``      frame flop, request and response port registers of both
+                     copies, retention of every event until it commits
+``dir_retain``       one copy of a port register and its eight retained words
+``dir_pipe``         one copy: hazard check, request lane, response lane,
+                     output credits
+``dir_tracker``      32 tracker entries of one copy
+``dir_lag``          C0 and the two-cycle delay to the checker and comparator
+``dir_compare``      compare, commit strobes, flush, fault injection
+``dir_replay``       replay macros, slot-status array, replay sequence, fatal
+                     state, error events
+``dir_array``        directory macros, R0 capture, write port
+``dir_outq``         message assembly and the three output channels
+``dir_channel``      one output queue with duplicated pointers and port
+                     register
+``dir_port_reg``     one kept copy of a duplicated register
+``dir_init``         zero fill of the directory after reset
+``dir_secded_enc``   systematic SEC-DED encoder of any width
+``dir_secded_dec``   systematic SEC-DED decoder and corrector of any width
+===================  =========================================================
+
+2. Frames and pipeline timing
+=============================
+
+The frame flop in ``dir_ingress`` toggles on every edge after reset. It
+is high in cycles that end on a write edge. ``req_ready`` is loaded only
+for those cycles, the request lane presents an event only in the cycles
+that end on a read edge, and the directory macros see reads on read
+edges and writes on write edges. The replay buffer is read on read edges
+and written on write edges in the same way.
+
+The table below gives the edges of one request, counted from its
+handshake H and its acceptance A. The checker does the same work two
+edges later.
+
+========  ==========  ==================================================
+Edge      Register    Leader work before the edge
+========  ==========  ==================================================
+H         RQ          handshake into both port registers
+A = H+1   RD (a\_)    hazard, full and credit checks on RQ, macro read
+                      launched from RQ, tracker entry allocated
+A+1       R0, b\_     read data captured in R0 beside each way
+A+2       EC (c\_)    syndrome and correction of all ways, restore of a
+                      slot's saved codeword
+A+3       TC (d\_)    tag compare, hit way, victim way, entry of the
+                      chosen way
+A+4       OB (e\_)    protocol decision, new entry and old entry coded,
+                      messages and record fields
+A+5       lag 1       leader result in ``dir_lag``
+A+6       lag 2       leader result beside the checker's OB register
+A+7       commit      compare in the cycle before, then macro write,
+                      replay record, slot status, queue or port register
+A+8       port        first output taken when the port is ready
+========  ==========  ==================================================
+
+The first output therefore leaves at H+9. R0 loads at A+1 under a clock
+gate opened by the read of the cycle before, and holds the read until the
+next one. C0 in ``dir_lag`` loads at A+3 from R0, which at that edge still
+holds the read of A+1. The tracker update that the plan places at commit
+is made by each copy at its own A+7 from a short delay line, so a copy
+needs no feedback from the comparator. A commit that does not happen
+always comes with a flush, which resets the copy anyway.
+
+The response lane registers its tracker decision at S1 = h+1, where h is
+the response handshake, and delays the result through four registers to
+h+5. The leader result then waits two cycles in ``dir_lag`` and commits at
+h+8.
+
+3. Stored word formats
+======================
+
+3.1 Directory entry
+-------------------
+
+Every SEC-DED code of the core is systematic. Data bit i sits at the i-th
+Hamming position that is not a power of two, counting from position 3.
+The check bits follow the data, and the overall parity is the top bit.
+The all-zero word is therefore a valid code word of all-zero data. The
+directory entry is laid out as below.
+
+=========  =======  ==================================================
+Bits       Field    Content
+=========  =======  ==================================================
+[33:0]     tag      PA[51:18]
+[36:34]    state    0 Invalid, 1 Shared, 2 Owned, other codes read as
+                    Invalid and are never written
+[44:37]    sharers  one bit per core, the owner's bit alone when Owned
+[56:45]    zero     written as zero
+[62:57]    check    Hamming check bits
+[63]       parity   overall parity
+=========  =======  ==================================================
+
+An entry that becomes Invalid is written as the all-zero word.
+
+3.2 Replay record
+-----------------
+
+A replay record is written at every lookup commit of a new request, into
+the row of its slot in the four 32 by 46 macros. The record has 140 data
+bits, padded with zeros to 156 and split into four words of 39 bits,
+each coded as a (46,39) word. Word k holds record bits [39k+38:39k] and
+sits in ``u_rec``\ k. The record fields are listed below.
+
+===========  ==========  ==================================================
+Bits         Field       Content
+===========  ==========  ==================================================
+[2:0]        op          request opcode
+[5:3]        core        requesting core
+[15:6]       txn         transaction identifier
+[61:16]      line        PA[51:6]
+[125:62]     old word    the overwritten entry, corrected and coded again
+[129:126]    way         the way written, which is the victim on a miss
+[137:130]    targets     snoop targets sent
+[138]        victim      the snoop was the victim's back-invalidate
+[139]        L3          an L3 request was sent
+[155:140]    zero        padding
+===========  ==========  ==================================================
+
+3.3 Slot status
+---------------
+
+The slot-status array holds 32 entries of 11 data bits in flops, each
+coded as a (16,11) word and gated by its own clock gate. The fields are
+listed below.
+
+========  =============  ==================================================
+Bits      Field          Content
+========  =============  ==================================================
+[7:0]     received       cores whose responses have committed
+[8]       done           the completion has committed
+[9]       mark           the request has been replayed after a mismatch
+[10]      outstanding    the slot holds a request whose completion has not
+                         been sent
+========  =============  ==================================================
+
+An entry is written at the lookup commit (outstanding, mark copied from
+the ingress, done when the lookup itself builds the completion), at each
+counted response commit, and by the mark test of a flush. It returns to
+the all-zero word in the cycle after its completion is taken at the
+``cmp`` port, which retires the request.
+
+3.4 Retained events and queue words
+-----------------------------------
+
+The other coded stores are listed below. A single-bit error in any of
+them is corrected where the word is read and pulses ``fault_ecc``.
+
+=====================  ========  ==========================================
+Store                  Code      Data
+=====================  ========  ==========================================
+retained request       (70,62)   ``req_data[61:0]``, coded from the port
+                                 register one edge after the handshake
+retained response      (13,8)    ``srsp_data[7:0]``
+completion queue       (29,23)   ``cmp_data[17:0]`` and the slot
+snoop queue            (72,64)   ``snp_data``
+L3 request queue       (67,59)   ``l3_data[60:2]``
+=====================  ========  ==========================================
+
+4. Request lane
+===============
+
+4.1 Acceptance
+--------------
+
+In the cycle before a read edge the lane looks at the event presented by
+the ingress. A new request is accepted when its set matches no busy
+tracker entry, a tracker entry is free, each of the three output channels
+has credit and quiesce is off. The lowest free entry becomes its slot. A
+slot replay is always accepted and takes the slot that it names. A
+blocked request stays in RQ and is presented again in the next frame. Its
+blocked try still goes down both copies and is compared, because the
+hazard decision is part of the result.
+
+A concurrent assertion in ``dir_slice`` checks that a handshake is
+followed one edge later by acceptance, or by a hazard, a full tracker, a
+credit shortage, quiesce, a replay, the fatal state or a flush.
+
+4.2 Credits
+-----------
+
+Each copy counts the credits that it has taken on each channel. A new
+request takes one credit on every channel at acceptance, and its OB stage
+gives back the snoop and L3 credits that its decision does not use. The
+completion credit is held until the completion is taken at its port,
+because every request produces exactly one completion. A slot replay
+takes a completion credit only when its completion has not yet committed.
+A credit returns when the port transfer happens, one cycle later for the
+leader and three cycles later for the checker. The capacity of each
+channel is its queue depth plus the port register, as listed below.
+
+==========  ======  =========  =========
+Channel     Queue   Credits    Counter
+==========  ======  =========  =========
+completion  32      33         6 bits
+snoop       8       9          4 bits
+L3 request  8       9          4 bits
+==========  ======  =========  =========
+
+A flush sets every counter of both copies to the number of words held in
+the channel at that edge, which returns the credits of every discarded
+event. The delayed credit returns in ``dir_lag`` are cleared by the same
+flush, because the level already accounts for them.
+
+4.3 EC and TC
+-------------
+
+EC decodes the ``WAYS`` words of R0, or of C0 in the checker. For a slot
+replay the way that the record names is replaced by the saved codeword
+before its decoder. The restore select is decoded one stage early, so the
+EC path is R0, the 64-bit syndrome, the correction and the EC register.
+The lowest way with an error gives the way and syndrome for
+``ECC_LOG``.
+
+TC finds the hit way by tag compare on live entries (Shared or Owned).
+The victim is the lowest non-live way, else the way at the round-robin
+pointer of the copy. A slot replay takes the way of its record instead,
+so it repeats a victim that the pointer chose before the replay. The
+pointer advances on every eviction, including one made by a slot replay.
+The hit, free and victim selects are one-hot, so the entry of the chosen
+way comes out of one AND-OR level.
+
+4.4 OB
+------
+
+OB applies the decision table of the interface document, section 5, to
+the chosen entry. A read that misses takes the chosen way, and when that
+way holds a live entry with holders it sends SnpInv to them with the
+victim's line, whose set and slice bits equal the request's. OB codes
+the new entry and codes the corrected old entry again for the record.
+
+A slot replay recomputes everything but commits no message. Its tracker
+entry takes the targets of its record and the received mask and done bit
+of its slot status, so it waits only for what is still due.
+
+5. Response lane
+================
+
+The response lane reads the tracker entry of the response's slot. A
+response is counted when the entry is busy and waiting, the core is one
+of its targets and the core has not answered yet. The lane then sets the
+core's bit in the received mask at S1. The last expected response also
+clears the waiting bit and builds the completion from the requester's
+core and transaction and the grant and source that the lookup stored. A
+response that is not counted is dropped, commits nothing but a
+``DROPPED`` count and leaves the tracker as it was. The fields taken from
+the tracker are forced to zero for a dropped response, so an unused entry
+never reaches the comparator.
+
+6. Tracker
+==========
+
+Each copy has 32 entries. The busy and waiting bits are in flops with a
+synchronous reset. The other fields of an entry are behind one clock gate
+per entry. The fields are listed below.
+
+==========  =====  ===================================================
+Field       Bits   Written
+==========  =====  ===================================================
+busy        1      set at acceptance, cleared when the completion is
+                   taken at the port
+waiting     1      set at the copy's own A+7 when snoops were sent,
+                   cleared by the last response
+set         9      at acceptance
+core, txn   13     at acceptance
+mark        1      at acceptance
+targets     8      at A+7
+received    8      at A+7, then by each counted response
+grant       2      at A+7
+source      2      at A+7
+==========  =====  ===================================================
+
+The set stays blocked until the completion has left the slice, so a
+younger request to the set cannot send a snoop that overtakes the older
+completion. The completion channel carries the slot with each word, and
+the transfer at the port releases the entry in the leader one cycle later
+and in the checker three cycles later. A release that meets a settle of
+the same entry wins.
+
+7. Comparator
+=============
+
+7.1 Results
+-----------
+
+The request-lane result of each copy is the 237-bit OB register, laid
+out as below. Effects of a blocked event are zero.
+
+===========  ==============  ==============================================
+Bits         Field           Content
+===========  ==============  ==============================================
+[0]          valid           an event is present
+[1]          replay          slot replay
+[2]          accepted        hazard and credit decision
+[7:3]        slot            allocated or replayed slot
+[8]          mark            mark carried by the event
+[9]          dir write       the directory is written
+[13:10]      way             way written
+[77:14]      new word        coded new entry
+[78]         lookup          new request accepted, record and status written
+[81:79]      op              request fields
+[84:82]      core
+[94:85]      txn
+[140:95]     line
+[204:141]    old word        coded old entry of the chosen way
+[212:205]    targets         snoop targets
+[213]        victim          back-invalidate of a victim
+[214]        L3              L3 request sent
+[215]        snoop           snoop sent
+[217:216]    snoop op
+[218]        completion      completion built at the lookup
+[220:219]    grant
+[222:221]    source
+[223]        error
+[224]        corrected       single-bit directory error in the read set
+[225]        uncorrectable   double-bit directory error in the read set
+[229:226]    error way
+[236:230]    syndrome        overall parity and Hamming syndrome
+===========  ==============  ==============================================
+
+The response-lane result is 38 bits, laid out as below.
+
+=========  ============  ===================================================
+Bits       Field         Content
+=========  ============  ===================================================
+[0]        valid         a response is present
+[5:1]      slot
+[8:6]      core          responding core
+[9]        busy          the slot held an outstanding request
+[10]       counted       the response is counted, else dropped
+[11]       last          the completion is built
+[19:12]    received      new received mask
+[20]       mark          mark of the slot
+[23:21]    requester     completion core
+[33:24]    txn
+[35:34]    grant
+[37:36]    source
+=========  ============  ===================================================
+
+7.2 Compare and commit
+----------------------
+
+In each cycle the comparator checks the leader's result from ``dir_lag``
+against the checker's OB register, and likewise for the response lane.
+Data bits are compared only when the leader's event is valid, and a
+difference of the valid bits is itself a mismatch. The commit strobes
+are the valid bit and the absence of a mismatch on either lane, of a
+flush in progress, of the fatal state and of an uncorrectable directory
+word. They drive the macro enables, the queue and port register loads,
+the slot-status clock gates and the ingress pops. Write addresses and data
+come from the registers of ``dir_lag``.
+
+The groups below are logged as a mask in ``MISMATCH_LOG`` bits [15:8].
+
+=====  ===========================  ============================
+Group  Content                      Result bits
+=====  ===========================  ============================
+0      control                      request [8:0]
+1      directory write              request [77:9]
+2      replay record                request [78], [204:141]
+3      request fields               request [140:79]
+4      snoop                        request [213:205], [217:215]
+5      completion and L3 request    request [214], [223:218]
+6      directory ECC                request [236:224]
+7      response lane                all response bits
+=====  ===========================  ============================
+
+7.3 Fault injection
+-------------------
+
+The ``INJECT`` bits act at the points listed below. A one-shot bit acts
+once and reports it on ``inject_done`` from a register, which also keeps
+it from acting twice before the register unit clears it.
+
+=====  =========================================================
+Bit    Point of action
+=====  =========================================================
+0      checker request result, transaction bit 0, next valid event
+1      the same on every valid event
+2      directory write data bit 0 at the next commit
+3      directory write data bits 0 and 1 at the next commit
+4      checker accepted bit of every new-request event
+5      checker slot bit 0 of the next accepted new request
+6      bit 0 of copy B of the snoop port register at its next load
+7      checker response core bit 0, next valid response
+=====  =========================================================
+
+8. Replay
+=========
+
+8.1 Flush
+---------
+
+A mismatch is registered as the flush in the cycle after the compare.
+The flush resets both pipeline copies, their trackers and credits and the
+valid bits of ``dir_lag``, rewinds both ingress copies to their oldest
+uncommitted event and starts the replay sequence. No event commits in the
+flush cycle. A handshake in that cycle is retained and presented after
+the replay like any other discarded event.
+
+8.2 Marks
+---------
+
+In the flush cycle the event that mismatched is tested and marked. A new
+request is marked in its retained word in both ingress copies, and the
+mark travels with the request into the tracker and the slot status. A
+response whose slot is not busy is marked in the ingress in the same way.
+A slot replay, or a response to a busy slot, tests and sets the mark of
+the slot in the slot-status array by read, decode, set and write. A mark
+that is already set raises ``fault_fatal`` with cause bit 0. A counter of
+flushes without a committed request or response raises cause bit 1 at
+the 33rd.
+
+8.3 Sequence
+------------
+
+After the flush ``fault_replay`` is high and both ready signals are low.
+The sequencer visits slots 0 to 31, one per frame. In a read cycle it
+reads the slot's record from the four macros, in the following write
+cycle it decodes the record and the slot status, and in the next read
+cycle it presents a slot replay event to both copies through the ingress
+when the slot is outstanding. The replay ends nine cycles after the read
+of slot 31, which is the commit edge of its event, and the ingress then
+presents the discarded requests and responses again in their original
+order before it opens its ports. The whole sequence takes 73 cycles from
+the flush whatever the output channels do.
+
+The slots are visited in slot order, not in acceptance order. Set
+conflicts keep one outstanding request per set, and a slot replay takes
+its recorded way, so the order of slot replays changes no result.
+
+A completion can leave its port while its slot is being replayed. The
+slot status then returns to zero, and the sequencer keeps a mask of the
+slots whose completion left during the replay and cancels their events,
+so the tracker does not block a set for a completion already sent.
+
+9. Output channels
+==================
+
+Each channel of ``dir_outq`` is a ``dir_channel``: a queue of coded
+words behind one clock gate per entry, two sets of head and tail
+pointers, and a port register built from two ``dir_port_reg`` instances.
+A commit loads the port register directly when the queue is empty and
+the port is free, which gives the first output at A+8. Otherwise the
+word is queued, and the head word is decoded and corrected as it moves to
+the port register. The completion channel takes two words in one cycle,
+the request lane's first. The two port register copies and the two
+pointer sets are compared in every cycle. A difference, or an
+uncorrectable head word, raises cause bit 5 one cycle later. In the fatal
+state no port register is loaded, and a word already presented is still
+taken.
+
+10. Initialization and reset
+============================
+
+``dir_init`` starts one cycle after reset is released and writes the
+all-zero word to one row of every directory macro in each of 256 cycles.
+``req_ready`` and ``srsp_ready`` stay low until it is done. Every control
+flop of the core has a synchronous reset from ``u_rst_sync``. Data
+registers have no reset, and their use is always qualified by a valid
+bit. The slot-status array is written to zero during reset through its
+clock gates. The macros are disabled while ``test_mode`` is high.
+
+11. Clock gates
+===============
+
+The clock gates of the core are the ``clk_gate`` instances listed below.
+Every ``test_enable`` is ``scan_en``.
+
+=================================  =======  ================================
+Registers                          Gates    Enable
+=================================  =======  ================================
+R0, one per way                    8        read in the cycle before
+C0                                 1        R0 loaded in the cycle before
+tracker entries, both copies       64       allocation, settle or response
+slot-status entries                32       any write, or reset
+retained words, four copies        32       coding of the word
+queue entries                      48       push into the entry
+fill-bus stages                    2        ``fill_in_valid`` of the stage
+=================================  =======  ================================
+
+12. Size and timing
+===================
+
+Synthesis of ``dir_slice`` at ``WAYS`` = 8 on the restricted slow-corner
+libraries, with the team's synthesis script, gives 48,519 cells, of
+which 13,637 are registers, including the 20 macros. The table below
+gives the cells by unit from a run that keeps every unit as its own
+hierarchy, which totals 48,880.
+
+============================  =======
+Unit                          Cells
+============================  =======
+``u_lead`` with tracker       12,731
+``u_check`` with tracker      12,765
+``u_outq``                    7,036
+``u_ingress``                 4,336
+``u_replay``                  3,801
+``u_lag``                     2,828
+``u_array``                   1,699
+``u_regs``                    1,422
+``u_fill_a``, ``u_fill_b``    1,158
+``u_compare``                 571
+``u_ring``                    392
+top and ``u_init``            141
+============================  =======
+
+The layout estimate of synthesis meets the 1,176 ps clock by a few
+picoseconds. The latest paths are the EC stage, the coding of the replay
+record into the replay macros, and the reload of a retained request into
+RQ. These figures rest on the macros' typical-only timing and on
+estimated wires, so they are estimates until the placed timing of the
+flow replaces them.
