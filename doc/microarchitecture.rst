@@ -487,8 +487,13 @@ taken.
 
 ``dir_init`` starts one cycle after reset is released and writes the
 all-zero word to one row of every directory macro in each of 256 cycles.
-``req_ready`` and ``srsp_ready`` stay low until it is done. Every control
-flop of the core has a synchronous reset from ``u_rst_sync``. Data
+``req_ready`` and ``srsp_ready`` stay low until it is done, and both
+rise at the first read edge after it. Every control flop of the core has
+a synchronous reset from ``u_rst_sync``. The ready, valid and fault
+outputs are also gated by that reset, which asserts at once, so they are
+low from the first cycle of ``rst_n`` and not only from the next edge.
+The ready outputs fall in the same way in the flush cycle, during a
+replay and in the fatal state. Data
 registers have no reset, and their use is always qualified by a valid
 bit. The slot-status array is written to zero during reset through its
 clock gates. The macros are disabled while ``test_mode`` is high.

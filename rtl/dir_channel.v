@@ -204,7 +204,7 @@ module dir_channel #(
             sent_data_q <= port_a;
     end
 
-    assign valid     = valid_a;
+    assign valid     = valid_a && !rst;
     assign data      = port_a;
     assign sent      = sent_q;
     assign sent_data = sent_data_q;

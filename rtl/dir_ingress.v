@@ -102,13 +102,25 @@ module dir_ingress (
 
     wire open_port = init_done && !replay && !fatal && !flush;
 
+    // Both ports open together after initialization, at the first
+    // read edge, which is where req_ready can first be loaded high.
+    reg  started_q;
+    wire start_edge = !frame_q && init_done;
+
+    always @(posedge clk) begin
+        if (rst)
+            started_q <= 1'b0;
+        else if (start_edge)
+            started_q <= 1'b1;
+    end
+
     // ==================================================================
     // Requests
     // ==================================================================
 
     reg  req_ready_q;
 
-    wire        req_take     = req_valid && req_ready_q;
+    wire        req_take     = req_valid && req_ready;
     wire        lead_req_has;
     wire        check_req_has;
     wire [61:0] lead_req_word;
@@ -137,7 +149,11 @@ module dir_ingress (
             req_ready_q <= !frame_q && open_port && !quiesce && (req_backlog == {3'd0, req_advance}) && (req_count < 4'd7);
     end
 
-    assign req_ready = req_ready_q;
+    // The registered ready also falls at once on reset, a flush, a
+    // replay or the fatal state.
+    wire hold_ports = rst || flush || replay || fatal;
+
+    assign req_ready = req_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (62),
@@ -216,7 +232,7 @@ module dir_ingress (
 
     reg  srsp_ready_q;
 
-    wire       rsp_take = srsp_valid && srsp_ready_q;
+    wire       rsp_take = srsp_valid && srsp_ready;
     wire       lead_rsp_has;
     wire       check_rsp_has;
     wire [7:0] lead_rsp_word;
@@ -244,10 +260,10 @@ module dir_ingress (
         if (rst)
             srsp_ready_q <= 1'b0;
         else
-            srsp_ready_q <= open_port && (rsp_after == 4'd0) && (rsp_fill < 4'd7);
+            srsp_ready_q <= open_port && (started_q || start_edge) && (rsp_after == 4'd0) && (rsp_fill < 4'd7);
     end
 
-    assign srsp_ready = srsp_ready_q;
+    assign srsp_ready = srsp_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (8),

@@ -246,6 +246,7 @@ module dir_slice #(
     wire         ingress_corrected;
     wire         ingress_uncorrectable;
     wire         ev_ecc_corr;
+    wire         ecc_pulse;
     wire         ev_ecc_uncorr;
 
     // Register ring
@@ -615,11 +616,14 @@ module dir_slice #(
         .outstanding          (outstanding),
         .ev_ecc_corr          (ev_ecc_corr),
         .ev_ecc_uncorr        (ev_ecc_uncorr),
-        .fault_ecc            (fault_ecc)
+        .fault_ecc            (ecc_pulse)
     );
 
-    assign fault_fatal  = fatal;
-    assign fault_replay = replay;
+    // Fault outputs are low while the reset is asserted, before the
+    // synchronous reset has reached their flops.
+    assign fault_fatal  = fatal && !rst;
+    assign fault_replay = replay && !rst;
+    assign fault_ecc    = ecc_pulse && !rst;
 
     // ==================================================================
     // Directory
