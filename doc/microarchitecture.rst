@@ -520,31 +520,32 @@ fill-bus stages                    2        ``fill_in_valid`` of the stage
 ===================
 
 Synthesis of ``dir_slice`` at ``WAYS`` = 8 on the restricted slow-corner
-libraries, with the team's synthesis script, gives 48,519 cells, of
-which 13,637 are registers, including the 20 macros. The table below
+libraries, with the team's synthesis script, gives 48,231 cells, of
+which 13,638 are registers, including the 20 macros. The table below
 gives the cells by unit from a run that keeps every unit as its own
-hierarchy, which totals 48,880.
+hierarchy, which totals 48,723.
 
 ============================  =======
 Unit                          Cells
 ============================  =======
-``u_lead`` with tracker       12,731
-``u_check`` with tracker      12,765
-``u_outq``                    7,036
-``u_ingress``                 4,336
-``u_replay``                  3,801
+``u_lead`` with tracker       12,753
+``u_check`` with tracker      12,697
+``u_outq``                    6,922
+``u_ingress``                 4,272
+``u_replay``                  3,842
 ``u_lag``                     2,828
-``u_array``                   1,699
-``u_regs``                    1,422
+``u_array``                   1,697
+``u_regs``                    1,427
 ``u_fill_a``, ``u_fill_b``    1,158
-``u_compare``                 571
+``u_compare``                 587
 ``u_ring``                    392
-top and ``u_init``            141
+top and ``u_init``            148
 ============================  =======
 
 The layout estimate of synthesis meets the 1,176 ps clock by a few
-picoseconds. The latest paths are the EC stage, the coding of the replay
-record into the replay macros, and the reload of a retained request into
-RQ. These figures rest on the macros' typical-only timing and on
+picoseconds. The latest paths are the EC stage, the coding of queue and
+replay record words after the commit, and the reload of a retained
+request into RQ, which reads the word at the issue pointer because a
+request is never taken in the write cycle of a reload. These figures rest on the macros' typical-only timing and on
 estimated wires, so they are estimates until the placed timing of the
 flow replaces them.

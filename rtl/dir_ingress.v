@@ -138,6 +138,8 @@ module dir_ingress (
     wire        check_req_double;
 
     wire req_advance = !frame_q && !replay && lead_req_has && lead_accept;
+    // A request is never taken in a write cycle, so a reload reads the
+    // word at the issue pointer without waiting for the hazard check.
     wire req_reload  = frame_q && !lead_req_has && (req_backlog != 4'd0) && !replay && !fatal && !flush;
     wire req_mark    = flush && flush_req && !flush_req_replay;
 
@@ -166,6 +168,7 @@ module dir_ingress (
         .push_data     (req_data[61:0]),
         .reload        (req_reload),
         .advance       (req_advance),
+        .reload_skip   (1'b0),
         .pop           (commit_lookup),
         .rewind        (flush),
         .mark_head     (req_mark),
@@ -190,6 +193,7 @@ module dir_ingress (
         .push_data     (req_data[61:0]),
         .reload        (req_reload),
         .advance       (req_advance),
+        .reload_skip   (1'b0),
         .pop           (commit_lookup),
         .rewind        (flush),
         .mark_head     (req_mark),
@@ -276,6 +280,7 @@ module dir_ingress (
         .push_data     (srsp_data[7:0]),
         .reload        (rsp_reload),
         .advance       (lead_rsp_has),
+        .reload_skip   (lead_rsp_has),
         .pop           (commit_answer),
         .rewind        (flush),
         .mark_head     (rsp_mark),
@@ -300,6 +305,7 @@ module dir_ingress (
         .push_data     (srsp_data[7:0]),
         .reload        (rsp_reload),
         .advance       (lead_rsp_has),
+        .reload_skip   (lead_rsp_has),
         .pop           (commit_answer),
         .rewind        (flush),
         .mark_head     (rsp_mark),

@@ -94,7 +94,7 @@ module dir_replay (
     // Lookups write in write cycles and the scan reads in read cycles, so
     // the frame picks the address without waiting for the commit.
     wire [155:0] record_data = {16'd0, lookup_record};
-    wire         scan_read   = replay_q && scanning_q && !write_cycle && !halt;
+    wire         scan_read   = replay_q && scanning_q && !write_cycle && !fatal_q;
     wire         record_write = commit_lookup;
     wire [4:0]   record_row  = write_cycle ? lookup_slot : scan_slot_q;
 
@@ -225,7 +225,7 @@ module dir_replay (
 
     // A completion that leaves the port retires its slot. The all-zero
     // word is a valid code for a free slot.
-    wire set_mark = test_slot_mark && !status_double && !halt;
+    wire set_mark = test_slot_mark && !status_double && !fatal_q;
 
     genvar index;
 

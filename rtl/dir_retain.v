@@ -14,6 +14,7 @@ module dir_retain #(
     input  [DATA_WIDTH-1:0] push_data,
     input                   reload,
     input                   advance,
+    input                   reload_skip,
     input                   pop,
     input                   rewind,
     input                   mark_head,
@@ -37,6 +38,7 @@ module dir_retain #(
     wire [8*CODE_WIDTH-1:0] stored;
 
     wire [3:0]            next_issue = issue + {3'd0, advance};
+    wire [2:0]            reload_slot = issue[2:0] + {2'd0, reload_skip};
     wire [DATA_WIDTH:0]   held_word;
     wire [CODE_WIDTH-1:0] held_code;
     reg                   write_q;
@@ -124,7 +126,7 @@ module dir_retain #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_dec (
-        .codeword      (stored[next_issue[2:0]*CODE_WIDTH +: CODE_WIDTH]),
+        .codeword      (stored[reload_slot*CODE_WIDTH +: CODE_WIDTH]),
         .data          (reload_data),
         .corrected     (reload_single),
         .uncorrectable (reload_double),
@@ -136,7 +138,7 @@ module dir_retain #(
     // ------------------------------------------------------------------
 
     wire                  load_event = push || reload;
-    wire [DATA_WIDTH:0]   load_word  = push ? {1'b0, push_data} : {marks[next_issue[2:0]], reload_data};
+    wire [DATA_WIDTH:0]   load_word  = push ? {1'b0, push_data} : {marks[reload_slot], reload_data};
 
     dir_port_reg #(
         .WIDTH (DATA_WIDTH + 1)
