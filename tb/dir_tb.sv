@@ -273,6 +273,7 @@ module dir_tb;
   int            l3_seen_count = 0;
   int            expected_dropped = 0;
   int            first_output_max = 0;
+  int            first_output_count [16] = '{default: 0};
   bit            window_open = 0;
   int            window_count = 0;
   longint        window_first = -1;
@@ -618,6 +619,8 @@ module dir_tb;
   function automatic void note_output(request_record record);
     if (record.first_output < 0) begin
       record.first_output = cycle - record.handshake_cycle;
+      if (record.first_output < 16)
+        first_output_count[record.first_output]++;
       if (record.first_output > first_output_max)
         first_output_max = int'(record.first_output);
     end
@@ -1498,6 +1501,8 @@ module dir_tb;
     $display("FIGURE accepts_per_kcycle %0.1f", accepts);
     $display("FIGURE first_output_cycles %0d", first_output_max);
     $display("INFO  %0.2f snoop responses per request", real'(responses_sent) / real'(handshakes));
+    $display("INFO  first output after 8, 9, 10, 11 cycles: %0d %0d %0d %0d", first_output_count[8],
+             first_output_count[9], first_output_count[10], first_output_count[11]);
     end_audit(0, 0, 0, 0);
   endtask
 
