@@ -1521,7 +1521,7 @@ module dir_tb;
     for (int round = 0; round < 6 && requests_left > 0; round++) begin
       wait_cycles(900);
       outputs_blocked = 1;
-      wait_cycles(40);
+      wait_cycles(round == 2 ? 300 : 40);
       outputs_blocked = 0;
     end
     run_until_sent(8000);
@@ -1608,13 +1608,13 @@ module dir_tb;
     if (responses_at_replay == 0)
       fail("no snoop response was in flight when the replay started");
     reg_expect(REG_INJECT, 0, 32'hFF, "INJECT after its one-shot acted");
-    reg_expect(REG_MISMATCH_LOG, 32'h8000_0000, 32'h8000_0060, "log of a request mismatch");
+    reg_expect(REG_MISMATCH_LOG, 32'h8000_0800, 32'h8000_FF60, "log of a request-field mismatch");
     wait_cycles(600);
     reg_write(REG_INJECT, 32'h80);
     wait_replays(2, 800, "response-lane mismatch");
     if (responses_at_replay == 0)
       fail("no snoop response was in flight when the second replay started");
-    reg_expect(REG_MISMATCH_LOG, 32'h8000_0020, 32'h8000_0060, "log of a response mismatch");
+    reg_expect(REG_MISMATCH_LOG, 32'h8000_8020, 32'h8000_FF60, "log of a response mismatch");
     wait_cycles(600);
     drain(4000, "replay");
     if (replay_longest > REPLAY_LIMIT)
@@ -1629,6 +1629,7 @@ module dir_tb;
     bit [45:0] shared_line = make_line(tag_of(300, 0), 300);
     bit [45:0] owned_line  = make_line(tag_of(301, 0), 301);
     int        first;
+    bit        stalled;
     push_directed(OP_READ_SHARED, 0, shared_line);
     push_directed(OP_READ_SHARED, 1, shared_line);
     push_directed(OP_READ_SHARED, 0, owned_line);
@@ -1657,7 +1658,51 @@ module dir_tb;
     wait_cycles(100);
     outputs_blocked = 0;
     drain(2000, "blocked replay");
-    end_audit(1, 1, 0, 0);
+
+    // Output credit runs out while every output is held
+    replay_allowed = 0;
+    outputs_blocked = 1;
+    for (int index = 0; index < 40; index++)
+      push_directed(OP_READ_SHARED, index % 8, make_line(tag_of(310 + index, 0), 310 + index));
+    stalled = 0;
+    for (int round = 0; round < 8 && !stalled; round++) begin
+      int handshakes_before = handshakes;
+      wait_cycles(80);
+      stalled = handshakes == handshakes_before && directed.size() != 0;
+    end
+    if (!stalled)
+      fail("the slice never stalled for output credit with every output held");
+    wait_cycles(100);
+    outputs_blocked = 0;
+    drain(2000, "credit stall");
+
+    // Replay of a full tracker with a burst of responses in flight
+    for (int index = 0; index < TRACKER; index++) begin
+      push_directed(OP_READ_SHARED, 0, make_line(tag_of(360 + index, 0), 360 + index));
+      push_directed(OP_READ_SHARED, 1, make_line(tag_of(360 + index, 0), 360 + index));
+    end
+    drain(2000, "full replay setup");
+    cores_holding = 8'h03;
+    first = next_request_id;
+    for (int index = 0; index < TRACKER; index++)
+      push_directed(OP_READ_UNIQUE, 2, make_line(tag_of(360 + index, 0), 360 + index));
+    wait_snoops(first, TRACKER, 800, "full replay setup");
+    outputs_blocked = 1;
+    replay_allowed  = 1;
+    replay_longest  = 0;
+    reg_write(REG_INJECT, 32'h80);
+    delay_min = 1;
+    delay_max = 1;
+    release_cores(8'h03);
+    wait_replays(2, 600, "full tracker replay");
+    if (replay_longest > REPLAY_LIMIT)
+      fail($sformatf("replay of a full tracker lasted %0d cycles, limit %0d", replay_longest,
+                     REPLAY_LIMIT));
+    $display("INFO  replay of a full tracker lasted %0d cycles", replay_longest);
+    wait_cycles(50);
+    outputs_blocked = 0;
+    drain(3000, "full tracker replay");
+    end_audit(2, 2, 0, 0);
   endtask
 
   // ====================================================================
@@ -1697,6 +1742,7 @@ module dir_tb;
     push_directed(OP_READ_SHARED, 2, make_line(tag_of(404, 0), 404));
     push_directed(OP_READ_UNIQUE, 3, make_line(tag_of(405, 0), 405));
     wait_replays(1, 600, "allocation mismatch");
+    reg_expect(REG_MISMATCH_LOG, 32'h8000_0100, 32'h8000_FF60, "log of an allocation mismatch");
     release_cores(8'h01);
     drain(1500, "allocation mismatch");
     end_audit(1, 1, 0, 0);
