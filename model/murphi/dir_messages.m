@@ -7,7 +7,7 @@
 -- ======================================================================
 
 const
-  CORES       : 2;
+  CORES       : 3;
   LINES       : 2;
   MAX_VERSION : 2;
 
@@ -34,7 +34,6 @@ type
   Source     : enum { NoData, FromL3, FromCore };
   EntryState : enum { EntryInvalid, EntryShared, EntryOwned };
   CacheState : enum { I, S, E, M };
-  Kind       : enum { Invalidated, KeptShared, ForwardedInvalidated, ForwardedShared };
 
   Request : record
     op   : Op;
@@ -114,7 +113,7 @@ var
   l3Requests  : array [Core] of L3Request;
 
 -- ======================================================================
--- Channel helpers
+-- Channel procedures
 -- ======================================================================
 
 procedure ClearSnoop(c : Core);
@@ -540,7 +539,7 @@ end;
 -- Cores: snoops
 -- ======================================================================
 
-procedure Respond(c : Core; k : Kind);
+procedure Respond(c : Core);
 begin
   assert !responses[c] "second response from one core";
   responses[c] := true;
@@ -571,12 +570,12 @@ ruleset c : Core do
       v := cores[c].bufferVersion;
       if op = SnpSharedFwd then
         SendData(r, v);
-        Respond(c, ForwardedShared);
+        Respond(c);  -- forwarded, kept shared
       elsif op = SnpInvFwd then
         SendData(r, v);
-        Respond(c, ForwardedInvalidated);
+        Respond(c);  -- forwarded, invalidated
       else
-        Respond(c, Invalidated);
+        Respond(c);
       end;
 
     elsif op = SnpSharedFwd | op = SnpInvFwd then
@@ -588,11 +587,11 @@ ruleset c : Core do
           l3[l] := cores[c].version[l];
         end;
         cores[c].cache[l] := S;
-        Respond(c, ForwardedShared);
+        Respond(c);  -- forwarded, kept shared
       else
         cores[c].cache[l] := I;
         undefine cores[c].version[l];
-        Respond(c, ForwardedInvalidated);
+        Respond(c);  -- forwarded, invalidated
       end;
 
     elsif op = SnpShared then
@@ -602,7 +601,7 @@ ruleset c : Core do
       if cores[c].cache[l] != I then
         cores[c].cache[l] := S;
       end;
-      Respond(c, KeptShared);
+      Respond(c);
 
     else
       if cores[c].cache[l] = M then
@@ -610,7 +609,7 @@ ruleset c : Core do
       end;
       cores[c].cache[l] := I;
       undefine cores[c].version[l];
-      Respond(c, Invalidated);
+      Respond(c);
     end;
 
     ClearSnoop(c);
