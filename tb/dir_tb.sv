@@ -38,7 +38,6 @@ module dir_tb;
   // Constants
   // ====================================================================
   localparam int WAYS          = 8;
-  localparam int NODE          = 9;
   localparam int INIT_CYCLES   = 256;
   localparam int INIT_SLACK    = 12;
   localparam int TRACKER       = 32;
@@ -101,7 +100,7 @@ module dir_tb;
   logic [47:0]  ring_in_data = '0;
   wire          ring_out_valid;
   wire  [47:0]  ring_out_data;
-  logic [4:0]   ring_node_id = 5'(NODE);
+  logic [4:0]   ring_node_id = 5'd9;
   logic         test_mode = 0;
   logic         scan_en = 0;
   logic [15:0]  scan_in = '0;
@@ -261,6 +260,7 @@ module dir_tb;
   bit [7:0]      cores_holding = 8'h00;
   int            reserved_percent = 0;
   int            write_percent = 30;
+  bit            reserved_noise = 0;
   bit [2:0]      slice_bits = 3'd5;
   bit [45:0]     line_pool [$];
   request_record directed [$];
@@ -548,7 +548,8 @@ module dir_tb;
     set_copy(record.core, record.line, copy);
     request_current = record;
     request_busy    = 1;
-    req_data        = {18'h0, record.line, 10'(record.txn), 3'(record.core), 3'(record.op)};
+    req_data        = {reserved_noise ? 18'(random_word()) : 18'h0, record.line, 10'(record.txn),
+                       3'(record.core), 3'(record.op)};
   endfunction
 
   function automatic void add_unique(ref int list[$], input int id);
@@ -934,8 +935,8 @@ module dir_tb;
         response_current = responses[chosen];
         responses.delete(chosen);
         response_busy = 1;
-        srsp_data = {14'h0, 2'(response_current.kind), 5'(response_current.slot),
-                     3'(response_current.core)};
+        srsp_data = {reserved_noise ? 14'(random_word()) : 14'h0, 2'(response_current.kind),
+                     5'(response_current.slot), 3'(response_current.core)};
       end
     end
     srsp_valid = response_busy;
@@ -1141,6 +1142,12 @@ module dir_tb;
   longint    ring_sent_at = 0;
   int        ring_reset_cycles = 0;
   int        ring_frames = 0;
+  bit        ring_pair_mode = 0;
+  bit        ring_pair_sent = 0;
+  bit [47:0] ring_pair_frame = '0;
+  longint    ring_pair_at = 0;
+  bit [47:0] ring_returns [$];
+  longint    ring_return_cycles [$];
 
   initial begin
     forever begin
@@ -1157,7 +1164,14 @@ module dir_tb;
         end
       end else begin
         ring_reset_cycles = 0;
-        if (ring_out_valid === 1'b1) begin
+        if (ring_out_valid === 1'b1 && ring_pair_mode) begin
+          ring_returns.push_back(ring_out_data);
+          ring_return_cycles.push_back(ring_cycle);
+          if (ring_returns.size() == 2) begin
+            ring_busy = 0;
+            ring_done = 1;
+          end
+        end else if (ring_out_valid === 1'b1) begin
           if (!ring_busy) begin
             fail($sformatf("ring frame %h returned with none in flight", ring_out_data));
           end else begin
@@ -1177,6 +1191,12 @@ module dir_tb;
         end
       end
       ring_in_valid = 0;
+      if (ring_pair_mode && ring_busy && !ring_pair_sent) begin
+        ring_in_valid  = 1;
+        ring_in_data   = ring_pair_frame;
+        ring_pair_sent = 1;
+        ring_pair_at   = ring_cycle;
+      end
       if (ring_request && !ring_busy && ring_rst_n === 1'b1) begin
         ring_in_valid = 1;
         ring_in_data  = ring_frame_send;
@@ -1205,19 +1225,49 @@ module dir_tb;
     lost    = ring_lost;
   endtask
 
+  // A second frame one cycle after the first, while the first is held
+  task automatic ring_pair(input bit [47:0] first, input bit [47:0] second, output bit [47:0] first_back,
+                           output int first_latency, output bit [47:0] second_back,
+                           output int second_latency);
+    wait (!ring_busy && !ring_request);
+    ring_returns.delete();
+    ring_return_cycles.delete();
+    ring_pair_mode  = 1;
+    ring_pair_sent  = 0;
+    ring_pair_frame = second;
+    ring_frame_send = first;
+    ring_done       = 0;
+    ring_lost       = 0;
+    ring_request    = 1;
+    wait (ring_done);
+    ring_pair_mode = 0;
+    first_back     = '0;
+    second_back    = '0;
+    first_latency  = -1;
+    second_latency = -1;
+    foreach (ring_returns[index])
+      if (ring_returns[index][15:0] == (second[15:0] | 16'h00C0) || ring_returns[index][15:0] == second[15:0]) begin
+        second_back    = ring_returns[index];
+        second_latency = int'(ring_return_cycles[index] - ring_pair_at);
+      end else begin
+        first_back    = ring_returns[index];
+        first_latency = int'(ring_return_cycles[index] - ring_sent_at);
+      end
+  endtask
+
   task automatic reg_access(input bit write, input int address, input bit [31:0] write_data,
                             output bit [31:0] read_data, output bit error);
     bit [47:0] back;
     int        latency;
     bit        lost;
-    ring_transfer(make_frame(write, address, write_data, NODE), back, latency, lost);
+    ring_transfer(make_frame(write, address, write_data, ring_node_id), back, latency, lost);
     read_data = back[47:16];
     error     = back[7];
     if (lost) begin
       error = 1;
       return;
     end
-    if (back[4:0] != 5'(NODE) || back[5] != write || back[6] != 1'b1 || back[15:8] != 8'(address) ||
+    if (back[4:0] != ring_node_id || back[5] != write || back[6] != 1'b1 || back[15:8] != 8'(address) ||
         (write && back[47:16] != write_data))
       fail($sformatf("ring response %h to access of register %h is malformed", back, address));
     if (latency > RING_LIMIT)
@@ -1367,10 +1417,12 @@ module dir_tb;
     expected_dropped = 0;
   endfunction
 
-  // rst_n falls and rises away from any clock edge
-  task automatic clk_reset(int low_cycles, bit stale_response);
-    @(negedge clk);
-    #(clk_period * 0.05);
+  // rst_n falls and rises away from any clock edge, or falls at once
+  task automatic clk_reset(int low_cycles, bit stale_response, bit at_once = 0);
+    if (!at_once) begin
+      @(negedge clk);
+      #(clk_period * 0.05);
+    end
     rst_n = 0;
     ready_rise_cycle      = -1;
     first_handshake_cycle = -1;
@@ -1516,6 +1568,7 @@ module dir_tb;
     pool_add(100, 8, 3);
     pool_add(300, 8, 1);
     reserved_percent = 4;
+    reserved_noise   = 1;
     write_percent    = 40;
     traffic_random(1400, 70, 70, 1, 25);
     for (int round = 0; round < 6 && requests_left > 0; round++) begin
@@ -1568,6 +1621,11 @@ module dir_tb;
         fail($sformatf("request %0d left a message while an older request to set 40 was open", id));
     release_cores(8'h02);
     drain(800, "blocking");
+
+    // Two requests to one line from one core, served in arrival order
+    push_directed(OP_READ_SHARED, 5, line_b);
+    push_directed(OP_READ_UNIQUE, 5, line_b);
+    drain(400, "one line twice");
 
     // Full tracker: 32 requests wait on snoop responses, the 33rd waits
     for (int index = 0; index <= TRACKER; index++) begin
@@ -1921,13 +1979,30 @@ module dir_tb;
 
     // Frames for other nodes, and answered frames, pass in one cycle
     for (int index = 0; index < 8; index++) begin
-      int node = index < 4 ? (NODE + 1 + index * 5) % 32 : NODE;
+      int node = index < 4 ? (ring_node_id + 1 + index * 5) % 32 : ring_node_id;
       frame = {random_word(), 8'(random_word()), 1'b0, 1'b0, 1'(index), 5'(node)};
       if (index >= 4)
         frame[7:6] = 2'(1 + 2 * (index % 2));
       ring_transfer(frame, back, latency, lost);
       if (back != frame || latency != 1)
         fail($sformatf("frame %h came back as %h after %0d cycles", frame, back, latency));
+    end
+
+    // A second frame while the first is held: error for this node,
+    // forwarded for another
+    for (int index = 0; index < 2; index++) begin
+      bit [47:0] first_back;
+      bit [47:0] second_back;
+      int        first_latency;
+      int        second_latency;
+      bit [47:0] second = make_frame(0, REG_STATUS, 32'h0BAD_F00D, index == 0 ? ring_node_id : ring_node_id ^ 5'h10);
+      ring_pair(make_frame(0, REG_ID, 0, ring_node_id), second, first_back, first_latency, second_back,
+                second_latency);
+      if (first_back != {id_value, 8'(REG_ID), 8'(ring_node_id) | 8'h40} || first_latency > RING_LIMIT)
+        fail($sformatf("held access came back as %h after %0d cycles", first_back, first_latency));
+      if (second_back != (index == 0 ? (second | 48'hC0) : second) || second_latency != 1)
+        fail($sformatf("frame %h sent while another was held came back as %h after %0d cycles", second,
+                       second_back, second_latency));
     end
 
     // Accesses during traffic
@@ -1961,19 +2036,26 @@ module dir_tb;
     wait_cycles(1200);
 
     fork
-      clk_reset(100, 1);
+      // rst_n falls before the access reaches the clk domain
       begin
-        // During reset the ring node answers with error
+        wait (ring_busy);
+        @(posedge ring_clk);
+        #0.3;
+        clk_reset(100, 1, 1);
+      end
+      begin
         bit [47:0] frame;
         bit [47:0] back;
         int        latency;
         bit        lost;
-        wait (rst_n == 1'b0);
-        reg_access(0, REG_ID, 0, data, error);
+
+        // An access cut by rst_n, then one while rst_n is low
+        reg_access(0, REG_STATUS, 0, data, error);
         if (!error)
-          fail("a register access as rst_n fell did not return error");
+          fail("a register access cut by rst_n did not return error");
+        wait (rst_n == 1'b0);
         repeat (4) @(posedge ring_clk);
-        frame = make_frame(1, REG_CONTROL, 32'h1234_5678, NODE);
+        frame = make_frame(1, REG_CONTROL, 32'h1234_5678, ring_node_id);
         ring_transfer(frame, back, latency, lost);
         if (back != (frame | 48'hC0) || latency != 1)
           fail($sformatf("access during rst_n came back as %h after %0d cycles", back, latency));
@@ -2025,7 +2107,7 @@ module dir_tb;
 
     // A write that clears DROPPED is cut by ring_rst_n in flight
     fork
-      ring_transfer(make_frame(1, REG_DROPPED, 0, NODE), back, latency, lost);
+      ring_transfer(make_frame(1, REG_DROPPED, 0, ring_node_id), back, latency, lost);
       begin
         wait (ring_busy);
         #(ring_period * 1.5);
@@ -2099,7 +2181,8 @@ module dir_tb;
   endtask
 
   task automatic protocol_case(string name);
-    int        set = 150 + 2 * name.substr(1, name.len() - 1).atoi();
+    int        set = (name[0] == "R" ? 220 : 150) + 2 * name.substr(1, name.len() - 1).atoi();
+    int        replays_before = replay_rises;
     bit [45:0] line_a;
     bit [45:0] line_b;
     bit [45:0] line_c;
@@ -2203,15 +2286,97 @@ module dir_tb;
         push_directed(OP_READ_SHARED, 1, line_a);
         drain(600, name);
       end
+      "R1": begin
+        cmp_ready_percent = 0;
+        first = next_request_id;
+        push_directed(OP_READ_UNIQUE, 1, line_a);
+        wait_l3(first, 100, name);
+        wait_cycles(20);
+        replay_allowed = 1;
+        reg_write(REG_INJECT, 32'h01);
+        push_directed(OP_READ_SHARED, 0, line_c);
+        wait_replays(replays_before + 1, 600, name);
+        push_directed(OP_READ_SHARED, 2, line_a);
+        wait_cycles(20);
+        cmp_ready_percent = 100;
+        drain(600, name);
+      end
+      "R2": begin
+        push_directed(OP_READ_SHARED, 0, line_a);
+        push_directed(OP_READ_SHARED, 2, line_a);
+        drain(400, name);
+        replay_allowed = 1;
+        reg_write(REG_INJECT, 32'h01);
+        push_directed(OP_READ_UNIQUE, 1, line_a);
+        push_directed(OP_CLEAN_UNIQUE, 0, line_a);
+        wait_replays(replays_before + 1, 600, name);
+        drain(600, name);
+      end
+      "R3": begin
+        replay_allowed = 1;
+        reg_write(REG_INJECT, 32'h01);
+        push_directed(OP_READ_SHARED, 1, line_a);
+        push_directed(OP_READ_UNIQUE, 2, line_a);
+        wait_replays(replays_before + 1, 600, name);
+        drain(600, name);
+      end
+      "R4": begin
+        int second;
+        push_directed(OP_READ_SHARED, 0, line_a);
+        push_directed(OP_READ_SHARED, 1, line_a);
+        drain(400, name);
+        cores_holding = 8'h03;
+        first = next_request_id;
+        push_directed(OP_READ_UNIQUE, 2, line_a);
+        wait_snoops(first, 1, 200, name);
+        replay_allowed = 1;
+        reg_write(REG_INJECT, 32'h01);
+        second = next_request_id;
+        push_directed(OP_READ_SHARED, 3, line_c);
+        while (find_request(second) == null)
+          @(posedge clk);
+        delay_min = 0;
+        delay_max = 0;
+        release_cores(8'h01);
+        wait_replays(replays_before + 1, 600, name);
+        delay_min = 1;
+        delay_max = 3;
+        release_cores(8'h02);
+        drain(600, name);
+      end
+      "R5": begin
+        fatal_expected = 1;
+        replay_allowed = 1;
+        reg_write(REG_INJECT, 32'h02);
+        push_directed(OP_READ_SHARED, 0, line_a);
+        wait_fatal(600, name);
+        if (replay_rises != replays_before + 1)
+          fail($sformatf("R5: %0d replays before the fatal fault, expected one",
+                         replay_rises - replays_before));
+        reg_expect(REG_FATAL_CAUSE, 32'h01, 32'h3F, "R5: cause of a second mismatch");
+        restart(name);
+      end
       default:
         fail($sformatf("protocol case %s has no sequence in the bench", name));
     endcase
+
+    // Each replay case runs exactly one replay
+    if (name[0] == "R" && name != "R5") begin
+      if (replay_rises != replays_before + 1)
+        fail($sformatf("%s: %0d replays, expected one", name, replay_rises - replays_before));
+      reg_expect(REG_MISMATCHES, 1, '1, {name, ": MISMATCHES"});
+      reg_expect(REG_REPLAYS, 1, '1, {name, ": REPLAYS"});
+      reg_expect(REG_DROPPED, expected_dropped, '1, {name, ": DROPPED"});
+      clear_counters();
+      replay_allowed = 0;
+    end
   endtask
 
   // The case list selects the sequences; without it every one runs.
   task automatic protocol_cases();
     string names[$];
-    string known[$] = '{"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "M10"};
+    string known[$] = '{"M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "M10",
+                        "R1", "R2", "R3", "R4", "R5"};
     int    file = $fopen("tests/cases/protocol_cases.txt", "r");
     if (file == 0) begin
       note("tests/cases/protocol_cases.txt not found, running every protocol case");
@@ -2341,6 +2506,7 @@ module dir_tb;
     for (int warm = 0; warm < 8; warm++)
       void'(random_word());
     slice_bits = 3'(random_word());
+    ring_node_id = 5'(random_word());
     model = new(WAYS);
     case (test_name)
       "workload": watchdog_limit = 26000;
