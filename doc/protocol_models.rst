@@ -223,19 +223,21 @@ counterexample run passes only when the verifier stops with the expected
 error. Logs are kept in ``build/murphi/``.
 
 The last run gave the results in the table below (wall time on four
-threads, compile time not included).
+threads, compile time not included). The whole target takes about six
+minutes with compilation. The states explored before a counterexample
+change from run to run with the order of the threads.
 
 ======================  =================  ========  ===============================
 Run                     States             Time      Result
 ======================  =================  ========  ===============================
-dir_messages            322,417            11 s      no error
-dir_pipeline            2,758,241          74 s      no error
-dir_pipeline_victim     1,355,403          46 s      no error
-messages_p1             97                 0 s       forwarding snoop without a copy
-messages_p2             1,673              0 s       L3 not current
-messages_p3             140                0 s       forwarding snoop without a copy
-messages_p4             13,289             0 s       deadlock
-pipeline_p1             457                0 s       snoop before earlier completion
-pipeline_p5             1,231              0 s       completion queued twice
-pipeline_p6             2,752,237          74 s      progress property violated
+dir_messages            322,417            12 s      no error
+dir_pipeline            2,758,241          75 s      no error
+dir_pipeline_victim     1,355,403          44 s      no error
+messages_p1             49                 0 s       forwarding snoop without a copy
+messages_p2             8,646              0 s       L3 not current
+messages_p3             60                 0 s       forwarding snoop without a copy
+messages_p4             32,379             0 s       deadlock
+pipeline_p1             385                0 s       snoop before earlier completion
+pipeline_p5             2,377              0 s       completion queued twice
+pipeline_p6             2,752,237          79 s      progress property violated
 ======================  =================  ========  ===============================
