@@ -145,6 +145,23 @@ copy, with a write-back of dirty data for SnpInv and a forward to
 for the line and not yet received its completion still answers from its
 write-back buffer, forwarding data where asked.
 
+Each core must also follow the rules below, on which the protocol models
+rely for correct data and for progress.
+
+- A core finishes writing a dirty line to the L3 before it sends
+  WriteBack for the line, and before it sends the response to a snoop
+  that made it write the line back.
+- A core installs a line that it receives with a unique grant and data
+  from a core (completion source 2) as modified, because the forwarding
+  owner may have held it dirty and did not write it back.
+- A core that has received the completion of its read but not yet the
+  data holds every snoop to that line until the data arrives. The data
+  comes from the L3 or from a forwarding core, so this wait never depends
+  on the slice.
+- A core answers snoops from its present state while its own request to
+  the same line has not completed, because the slice can hold that request
+  behind the request that snooped.
+
 3.3 Snoop response
 ------------------
 
@@ -341,9 +358,15 @@ CleanUnique from Owned by the requester completes as unique with no data
 and without the error bit. A miss that finds no invalid way in the set
 takes a victim way, chosen by a round-robin pointer that advances on every
 eviction, and sends SnpInv with the victim's line address to every sharer
-or the owner of the victim. A request's completion is sent once every
-response to its snoops has been received. A request without snoops
-completes at its lookup.
+or the owner of the victim. A request without snoops builds its
+completion at its lookup, and any other request when the last response to
+its snoop has been received. The request retires when its completion
+transfers at the completion port, and only then is the set free for the
+next request.
+
+The rows for a read by the recorded owner and for CleanUnique by the
+owner are never reached by cores that follow section 3.2. They are kept
+for faulty cores.
 
 6. Ordering and shared resources
 ================================
@@ -354,35 +377,59 @@ address or resource.
 =====================================  =========================================================
 Case                                   Outcome
 =====================================  =========================================================
-two requests to one set                the younger waits in the request register until the
-                                       older's completion is sent, then is looked up; requests
-                                       are accepted in arrival order, so a blocked request
-                                       also holds back later requests to other sets
-two requests to one line from one      served in arrival order
+two requests to one set                The younger waits in the request register until the
+                                       older's completion has transferred at the completion
+                                       port, and is then looked up. Requests are accepted in
+                                       arrival order, so a blocked request also holds back
+                                       later requests to other sets.
+two requests to one line from one      Served in arrival order.
 core
-request and snoop response in one      both are taken, in the same cycle if both are ready
+request and snoop response in one      Both are taken, in the same cycle if both are ready.
 cycle
-two completions in one cycle (lookup   both enter the completion queue; the request lane's
-and response lane)                     completion leaves first
-snoop, completion and L3 request of    independent channels, no order between them at the ports
-one request
-snoop and completion of one request    the completion is sent only after every response to the
+two completions in one cycle (lookup   Both enter the completion queue, and the request lane's
+and response lane)                     completion leaves first.
+snoop, completion and L3 request of    Independent channels, with no order between them at the
+one request                            ports.
+snoop and completion of one request    The completion is built only after every response to the
                                        snoop, so a core sees its snoop before the requester's
-                                       completion can exist
-replay against outputs already sent    outputs committed before a mismatch still leave; a
+                                       completion can exist.
+completion and a later snoop of one    The slice sends no snoop for a set before the set's
+set to one core                        earlier completion has transferred. The interconnect must
+                                       deliver to each core its completions and snoops of one
+                                       set in the order in which they left the slice.
+replay against outputs already sent    Outputs committed before a mismatch still leave. A
                                        replayed request sends no snoop to a core that already
-                                       received one and no second L3 request; a completion is
-                                       never sent twice
-responses held during replay           ``srsp_ready`` is low from the mismatch until the replay
-                                       ends; responses already taken are kept and counted once
-WriteBack against a snoop to the       the snoop is answered from the write-back buffer; the
-same line                              WriteBack then finds another owner and completes as
-                                       invalid without changing the entry
-fill bus                               independent of everything else; exactly two cycles
-register access against traffic        a write to CONTROL or INJECT acts on events that are
-                                       issued after it takes effect; the order against events
-                                       already in the pipeline is free
+                                       received one and no second L3 request. A completion that
+                                       committed before the mismatch is not queued again, and
+                                       its set stays blocked until it has transferred. A
+                                       completion is never sent twice.
+requests across a replay               The discarded requests, and the request that was in the
+                                       request register at the mismatch, are presented again in
+                                       arrival order ahead of any new request.
+responses across a replay              Responses already taken are kept and counted once. The
+                                       discarded ones are presented again in their own order
+                                       after the replay and do not wait for the requests.
+WriteBack against a snoop to the       The snoop is answered from the write-back buffer. The
+same line                              WriteBack then finds another owner or a Shared entry and
+                                       completes as invalid without changing the entry. A writer
+                                       left in a sharer vector without a copy answers the next
+                                       SnpInv as invalidated.
+fill bus                               Independent of everything else, exactly two cycles.
+register access against traffic        A write to CONTROL or INJECT acts on events that are
+                                       issued after it takes effect. The order against events
+                                       already in the pipeline is free.
 =====================================  =========================================================
+
+``req_ready`` is high at most in every second cycle, because the slice
+takes one request per two-cycle frame. It is also low while a request
+waits in the request register to be accepted and while ``CONTROL`` bit 0
+(quiesce) is set. Both ``req_ready`` and ``srsp_ready`` are low during a
+reset and the initialization after it (section 7), in the cycle after a
+compare mismatch, while ``fault_replay`` is high and in the fatal state.
+After a replay each of them rises once the discarded transfers of its own
+port have been presented again. This is at most about 10 cycles after
+``fault_replay`` falls, unless a request presented again is blocked,
+which keeps ``req_ready`` low until that request is accepted.
 
 7. Resets
 =========
@@ -391,12 +438,13 @@ register access against traffic        a write to CONTROL or INJECT acts on even
 domain. Each is asserted asynchronously and released synchronously inside
 the slice.
 
-While ``rst_n`` is low, and during the 256 cycles of directory
-initialization that follow it, ``req_ready`` and ``srsp_ready`` are low
-and ``cmp_valid``, ``snp_valid``, ``l3_valid`` and the ``fault_*``
-outputs are low. The fill bus keeps passing data. The ring node keeps
-forwarding frames, and answers accesses to its own registers with
-``error``.
+From the first cycle in which ``rst_n`` is low, without waiting for a
+``clk`` edge, until the end of the 256 cycles of directory initialization
+that follow its release, ``req_ready`` and ``srsp_ready`` are low and
+``cmp_valid``, ``snp_valid``, ``l3_valid`` and the ``fault_*`` outputs
+are low. Both ready signals then rise in the same cycle. The fill bus
+keeps passing data. The ring node keeps forwarding frames, and answers
+accesses to its own registers with ``error``.
 
 While ``ring_rst_n`` is low the ring node forwards nothing and
 ``ring_out_valid`` is low. The directory keeps working. An access that

@@ -62,7 +62,10 @@ check      7     SEC-DED check bits
 
 An invalid entry is the all-zero word, which is also a valid codeword, so
 initialization writes zeros. A single-bit error is corrected in the EC
-stage and counted in ``ECC_CORR``. A double-bit error is fatal.
+stage, and a double-bit error is fatal. The other coded stores are
+corrected in the same way where their words are read. ``fault_ecc``
+pulses and ``ECC_CORR`` counts once for each cycle in which any store
+corrected an error, so two errors corrected in one cycle count once.
 
 3. Units
 ========
@@ -154,23 +157,49 @@ is the one path from the comparator into the macros.
 4.3 Response lane
 -----------------
 
-A snoop response reads its tracker entry and slot status, counts the
-responding core and, on the last expected response, builds the completion.
-It does not read or write the directory. A response commits seven edges
-after it enters the lane, like a request, and writes the slot-status array
-at its commit. When a lookup and a response commit completions in the same
-cycle, the lookup's completion enters the queue first.
+A snoop response reads only the tracker entry of its slot. It counts the
+responding core and, on the last expected response, builds the completion
+from the requester's core and transaction held in the tracker. It reads
+neither the directory nor the slot-status array, and the slot status
+reaches the copies only inside the slot replay events of a replay
+(section 6.2).
+
+A response commits 8 cycles after its handshake, the same distance as a
+request from its handshake H to its commit at A+7. Commits of both lanes
+therefore happen in the order in which their events entered the lanes.
+The response writes the slot-status entry of its slot at its commit. When
+a lookup and a response commit completions in the same cycle, the
+lookup's completion enters the queue first.
 
 4.4 Stalls
 ----------
 
 The request lane stalls only for a set conflict with a tracker entry, a
-full tracker, missing output-queue credit, initialization, a replay and the
-fatal state. Credit for all outputs that an event can produce is taken
-when the event enters the pipeline. The pipeline has no bypass, because a
-request to a set with an outstanding request waits until that request's
-completion has been sent and its entry freed. A blocked request holds later
-requests in order behind it (interface document, section 6).
+full tracker, missing output-queue credit, quiesce (``CONTROL`` bit 0),
+initialization, a replay and the fatal state. The pipeline has no bypass,
+because a request to a set with an outstanding request waits until that
+request's completion has been sent and its tracker entry freed
+(section 6.1). A blocked request holds later requests in order behind it
+(interface document, section 6).
+
+A new request takes one credit on each output channel at acceptance. Its
+OB stage returns the snoop and L3 credits that its decision does not use,
+and the other credits return when their words transfer at the ports. The
+completion credit is therefore held until the completion leaves the
+slice. The queues are sized as below, and each channel has one more
+credit than its queue depth for its port register.
+
+==========  ===========  =======
+Channel     Queue depth  Credits
+==========  ===========  =======
+completion  32           33
+snoop       8            9
+L3 request  8            9
+==========  ===========  =======
+
+The completion queue holds the completion of every tracker entry, so a
+completion port held not ready stops acceptance only once the tracker is
+full.
 
 5. Lockstep checking
 ====================
@@ -179,12 +208,14 @@ requests in order behind it (interface document, section 6).
 --------------------------
 
 The checker receives all leader inputs two cycles late through
-``dir_lag``. This covers candidate events, read data, replay-buffer data,
-slot status, queue credits and register values. The comparator checks the
-hazard, issue and allocation decisions and all effects, which are the
+``dir_lag``. This covers candidate events, read data, credit returns from
+the ports and register values. The replay record and the slot status
+reach the copies only inside slot replay events. The comparator checks
+the hazard, issue and allocation decisions and all effects, which are the
 directory writes, replay records, slot-status writes, output words and
-credits. The compare groups are listed in the microarchitecture document,
-and the group of the last mismatch is logged in ``MISMATCH_LOG``.
+credits. A mismatch logs a mask of the eight compare groups that differed
+in ``MISMATCH_LOG`` bits [15:8]. The groups are listed in the
+microarchitecture document.
 
 The stagger of two cycles keeps the checker on the same frame phase as the
 leader, so the commit stays on a write edge. A transient that reaches both
@@ -213,17 +244,29 @@ and register merging is turned off. The synthesized netlist must contain
 both copies of each port register. The injection of ``INJECT`` bit 6 flips
 one copy of the snoop port register and must raise ``fault_fatal``.
 
+5.3 Coverage limits
+-------------------
+
+Both copies of the ingress advance past a request on the leader's
+acceptance decision, because the checker decides two cycles later. An
+upset in that shared control, on the acceptance signal where it enters
+the ingress or in the logic that advances both copies, is therefore not
+caught by the compare. The request is then skipped or presented twice in
+both copies alike. This weakness is open and is listed in the design
+review.
+
 6. Replay
 =========
 
 6.1 State kept for recovery
 ---------------------------
 
-A request is outstanding from the commit of its lookup until its
-completion is sent, which is the transfer at the completion port. Its
-tracker entry blocks the set for that whole time, so a younger request to
-the set can send no snoop before the older completion has left the slice.
-The state kept for recovery is listed below.
+A request holds a tracker entry from its acceptance and a replay slot from
+the commit of its lookup. It is outstanding until its completion is sent,
+which in this document always means the transfer at the completion port.
+Its tracker entry blocks the set for that whole time, so a younger request
+to the set can send no snoop before the older completion has left the
+slice. The state kept for recovery is listed below.
 
 ================  ===========================  ==============================
 Store             Content                      Written
@@ -231,17 +274,27 @@ Store             Content                      Written
 replay slot       request, overwritten entry   once, at lookup commit
 (4 macros,        codeword and its way, snoop
 184 bits)         targets, L3 request sent
-slot status       responses received,          at lookup commit (cleared,
-(32 entries,      completion committed, mark   mark copied), at each
-SEC-DED)                                       response commit and at
-                                               completion commit
+slot status       responses received,          at lookup commit (mark
+(32 entries,      completion committed, mark,  copied), at each response
+SEC-DED)          outstanding                  commit and by the mark test
+                                               of a flush, cleared in the
+                                               cycle after the completion
+                                               is sent
 ingress           each request and response    at its handshake, freed at
 (per copy,        not yet committed, and its   its commit
 SEC-DED)          mark
-tracker (x2)      set, requester core and      at acceptance, freed when
-                  transaction, pending         the completion is sent
-                  responses, slot state
+tracker (x2)      set, requester core and      at acceptance, freed one
+                  transaction, pending         cycle after the completion
+                  responses, slot state        is sent (three cycles in the
+                                               checker)
 ================  ===========================  ==============================
+
+Each queued completion carries its slot number inside the slice. When the
+completion is sent, that slot number frees the tracker entry in both
+copies and clears the slot-status entry. The clear is the only slot-status
+write made outside a commit. It takes the slot number from the duplicated
+completion port register, whose copies are compared in every cycle, so an
+upset in the slot number is still detected (section 5.2).
 
 The replay macros are written only at lookup commits and read only during
 a replay, so they do not see two accesses in one cycle. The slot layout,
@@ -252,38 +305,57 @@ document.
 -------------------
 
 On a mismatch the event in compare and all younger events are discarded,
-and the credits that they took are returned. ``req_ready`` and
-``srsp_ready`` fall and ``fault_replay`` rises. Outputs that committed
-earlier still leave. The replay then runs two steps.
+and the credits that they took are returned. The mismatch is registered as
+a flush in the next cycle. ``req_ready`` and ``srsp_ready`` fall in the
+flush cycle, and ``fault_replay`` rises in the cycle after it. Outputs
+that committed earlier still leave. The replay then runs the steps below.
 
 1. Both trackers and all other per-copy state return to their reset
-   values.
-2. Each outstanding slot is replayed in acceptance order as an event
-   through both copies. The event reads its set, takes the slot's saved
-   codeword in place of its recorded way, recomputes the decision and
-   commits it like a new lookup. It keeps its slot number, because the
-   snoops already sent carry it. Its tracker entry waits only for the
-   responses that the slot status does not show as received. A slot whose
-   completion has committed builds no second completion, and its entry
-   waits only for that completion to be sent.
+   values. Each credit counter is set to the number of words held in its
+   channel.
+2. The slots are visited in slot-number order, 0 to 31, one per frame.
+   Each outstanding slot is replayed as an event through both copies. The
+   event reads its set, takes the slot's saved codeword in place of its
+   recorded way, recomputes the decision and commits it like a new lookup,
+   but sends nothing. It keeps its slot number, because the snoops already
+   sent carry it. Its tracker entry waits only for the responses that the
+   slot status does not show as received.
+3. The ingress presents the discarded requests and responses again, ahead
+   of any new transfer.
 
-The restore is therefore compared like any other directory write. Set
-conflicts allow one outstanding request per set, so the slots are
-independent and their order only has to be the same in both copies.
+The restore is therefore compared like any other directory write. Slots
+are replayed in slot-number order rather than in acceptance order, so the
+sequencer needs no record of the acceptance order. The order cannot be
+seen at the ports. Set conflicts allow one outstanding request per set,
+each slot replay uses the way that its record saved, and slot replays send
+nothing, so the slots are independent and their order only has to be the
+same in both copies.
 
-The replay ends when the last slot event commits. ``fault_replay`` falls
-and both ready signals return to normal, and the ingress then presents the
-discarded events again in their original order, ahead of any new transfer.
-The discarded events are issued only after the replay ends, because a
-discarded request can be blocked by a slot that waits for a response,
-which could not arrive while ``srsp_ready`` is low.
+A completion that is sent while its slot still waits to be replayed
+cancels that slot's event, so the set is not blocked again for a
+completion that has already left.
 
-A slot event needs no output credit. The replay takes at most 8 cycles to
-reset, 64 cycles for 32 slot events at one per frame and 8 cycles to
-commit the last, about 80 cycles whatever the output channels do. The
-limit checked by the testbench is 110 cycles from the mismatch to the fall
-of ``fault_replay``. A mismatch during a replay starts the sequence again
+A slot event takes no snoop or L3 credit. It takes a completion credit
+only when its completion has not yet committed, and the completion queue
+always has that credit because it holds one completion per tracker entry.
+The replay therefore never waits for an output channel. It lasts a fixed
+73 cycles from the flush, which are 64 cycles to visit the 32 slots and 9
+cycles for the last slot event to commit. The limit checked by the
+testbench is 110 cycles from the mismatch to the fall of
+``fault_replay``. A mismatch during a replay starts the sequence again
 from step 1.
+
+When the replay ends ``fault_replay`` falls, and the discarded events are
+presented again. They wait for the end of the replay because their hazard
+checks and response counts need the restored tracker entries. Requests are
+presented in arrival order, so the request that was in the request
+register at the mismatch goes back behind the discarded requests, which
+arrived before it. Responses are presented in their own order on the
+response lane, which never stalls, and do not wait for the requests. Each
+ready signal returns once the discarded events of its own port have been
+presented again (interface document, section 6). ``srsp_ready`` therefore
+never waits for a request presented again, which can itself be blocked by
+a slot that waits for a response.
 
 The round-robin victim pointer is per-copy state and restarts from its
 reset value after a replay. Only later victim choices change, because each
@@ -355,20 +427,68 @@ interface document, section 5.
 A miss in a set without an invalid way evicts the way at the round-robin
 pointer and invalidates its holders with SnpInv. The victim way is
 recorded in the slot, and the set stays blocked until all responses have
-been received and the completion commits.
+been received and the completion has been sent.
 
-Forward progress rests on two rules. Cores accept snoops independently of
-their own outstanding requests, and the slice accepts snoop responses
-independently of its outputs, except during a replay.
+Forward progress rests on three rules. Cores answer snoops independently
+of their own outstanding requests and follow the other core rules of the
+interface document, section 3.2. The slice accepts snoop responses
+independently of its outputs, except during a replay, and after a replay
+independently of the requests presented again. The interconnect keeps
+the order of completions and snoops given in the interface document,
+section 6.
 
 The protocol is model-checked before its RTL is written, in two Murphi
 models at the smallest size at which requests collide. The message model
 treats any message that a state does not expect as an error. The pipeline
 model runs the request and response lanes cycle by cycle with the tracker,
 the replay slots, the slot-status array and the stalls of section 4.4.
-Both check ownership, data, order and deadlock. Their results, the
-decisions that they required and the parts that they leave out are in the
-protocol models document, and each counterexample becomes a test case.
+Both check ownership, data, order and deadlock. Their results and the
+parts that they leave out are in the protocol models document.
+
+The models found the six problems below. Each is closed by a rule of the
+design, and the table gives where the rule is stated and the directed case
+of ``tests/cases/protocol_cases.txt`` that tests it.
+
+====  ============================================  ================  ====
+ID    Counterexample                                Rule              Case
+====  ============================================  ================  ====
+P1    a snoop overtook the target's own earlier     section 6.1,      M1
+      completion                                    interface
+                                                    section 6
+P2    a unique line forwarded by a dirty owner was  interface         M2
+      installed clean and its data was lost         section 3.2
+P3    an owner forwarded a line whose data had not  interface         M3
+      yet arrived                                   section 3.2
+P4    a core that held a snoop behind its own       interface         M4
+      waiting request deadlocked with the slice     section 3.2
+P5    a replay queued a second time a completion    sections 6.2      R1
+      that was queued but not yet sent              and 6.3
+P6    a request presented again after a replay      section 6.2       R2
+      waited for a response that the closed
+      response port could not take
+====  ============================================  ================  ====
+
+The model writer also decided the points below, which the models then
+confirmed.
+
+- A core finishes writing a dirty line to the L3 before it sends the
+  WriteBack or the snoop response that reports the write-back (interface
+  document, section 3.2).
+- The request in the request register at a mismatch goes back behind the
+  discarded requests (section 6.2, case R3).
+- A WriteBack that meets SnpSharedFwd leaves the writer in the sharer
+  vector without a copy (interface document, section 6, case M6).
+- The decisions for a read or CleanUnique by the recorded owner are kept
+  for faulty cores (interface document, section 5, case M10).
+- A slot replay repeats the victim, targets and L3 request of its first
+  lookup (sections 6.2 and 6.3).
+
+The RTL departs from the pipeline model in two points that the model does
+not check. Slots are replayed in slot-number order instead of commit
+order, and the response port opens once the discarded responses have been
+presented again instead of when the slot replays end. Section 6.2 gives
+why neither changes a result, and the design review works the second
+through the counterexample of P6.
 
 8. Clocks and resets
 ====================
@@ -410,16 +530,19 @@ at least two cycles.
 8.3 Reset of the clk domain alone
 ---------------------------------
 
-While ``rst_n`` is low, ``req_ready`` and ``srsp_ready`` are low, and the
-valid outputs and fault outputs are low. The ring node keeps forwarding
-frames and answers accesses to this node's registers with ``error``.
+The ready, valid and fault outputs are gated by the reset, which is
+asserted asynchronously. They are therefore low from the first cycle in
+which ``rst_n`` is low, without waiting for a ``clk`` edge, and stay low
+while it is held. The ring node keeps forwarding frames and answers
+accesses to this node's registers with ``error``.
 
 After release, ``dir_init`` writes the all-zero word to one row of all
 directory macros per cycle, for 256 cycles, while both ready signals stay
 low. Register accesses are answered with ``error`` until initialization
-is done, after which ``STATUS`` bit 0 reads as one. ``req_ready`` then rises in the
-first cycle that ends on a write edge, and ``srsp_ready`` rises in the
-same cycle. The registers, counters, logs and ``INJECT`` return to zero.
+is done, after which ``STATUS`` bit 0 reads as one. ``req_ready`` then
+rises in the first cycle that ends on a write edge, and ``srsp_ready``
+rises in the same cycle. The registers, counters, logs and ``INJECT``
+return to zero.
 
 An empty directory forgets the lines that the L2 caches still hold. A
 reset of the ``clk`` domain alone is therefore allowed only while no L2
@@ -506,6 +629,12 @@ Bit   Outcome                                       Run
 6     fatal with cause bit 5                        cases
 7     one replay, the response counted once         replay
 ====  ============================================  ========================
+
+Bits 0, 1, 4, 5 and 7 change the checker's result where it enters the
+comparator, not the state inside the checker copy. They therefore test
+the compare, the flush and the replay, but not how a fault spreads
+through the state of one copy. Bits 2 and 3 act on the directory write
+data at the commit, and bit 6 on one copy of the snoop port register.
 
 12. Floorplan
 =============
