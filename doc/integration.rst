@@ -46,7 +46,23 @@ The fault outputs go to the safety island. ``fault_fatal`` and
 ``clk``, so a receiver on another clock must stretch or synchronize it, or
 read the ``ECC_CORR`` counter instead.
 
-3. Clocks
+3. Interconnect and cores
+=========================
+
+The interconnect must deliver to each core its completions and snoops of
+one set in the order in which they left the slice. The slice sends no
+snoop for a set before the set's earlier completion has transferred at
+its port, so a core that receives a snoop already holds the completion of
+its own earlier request to that set. An interconnect that lets a snoop
+overtake that completion can ask a core to forward a line before the core
+has the completion that made it the owner (interface document, section
+6). Traffic of different sets, and the L3 requests, need no such order.
+
+The cores must answer snoops independently of their own outstanding
+requests and follow the other core rules of the interface document,
+section 3.2.
+
+4. Clocks
 =========
 
 The slice takes the two clocks below, which are asynchronous to each
@@ -66,7 +82,7 @@ registers. The chip's clock tree must therefore be balanced to the
 insertion delay given in the slice's timing model, and the chip-level
 paths to each port must fit the external delay of that port.
 
-4. Resets
+5. Resets
 =========
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
@@ -109,7 +125,7 @@ to empty them.
 After ``fault_fatal`` the directory no longer matches the caches, so the
 slice leaves the fatal state only through a reset under the rule above.
 
-5. Scan
+6. Scan
 =======
 
 Each flop is on one of 16 scan chains. Chains 0 to 14 are clocked by
@@ -121,7 +137,7 @@ the slice. ``test_mode`` is static and must be low in functional
 operation, together with ``scan_en``. The chain order and lengths are
 written with the routed database.
 
-6. Hand-off views
+7. Hand-off views
 =================
 
 The Makefile builds the views below from a clean checkout, and the README
@@ -149,7 +165,7 @@ on a path into or out of a macro is an estimate. The restricted libraries
 remove cells from the installed kit and add none, so the kit's rule decks
 apply to the GDS unchanged.
 
-7. Budgets
+8. Budgets
 ==========
 
 The external delays at the ports are given in the interface document,
@@ -159,7 +175,7 @@ The minimum external delay is zero on all ports, so the chip may drive
 the inputs directly from a register on the same clock. The fill bus takes
 590 ps on each side of the slice, and the ring 4 ns at 100 MHz.
 
-8. Power
+9. Power
 ========
 
 The slice has one supply pair, VDD and VSS, with no power domains or
