@@ -13,81 +13,160 @@ The plan was reviewed before design work by engineers who had no part in
 it and were given only the requirements and the plan. Findings R1 to R9
 came from that review and were fixed in the plan before the specification
 was written. Findings R10 to R13 came from the review of the architecture
-changes that followed. Each finding below was shown with a failing case,
-and the last column names the testbench run, assertion, model or netlist
-check that covers it. The runs are those of the testbench, and their
-results are kept in the README and the run records.
+changes that followed. Findings P1 to P6 are the counterexamples of the
+protocol models, and the specification lists the rules that close them in
+section 7. Finding R14 was found in the RTL and is still open.
 
-====  ================================  ========  ========================================  ============================
-ID    Failing case                      Severity  Fix or reason for none                    Covered by
-====  ================================  ========  ========================================  ============================
-R1    At one request per frame the      serious   The replay macros are written only at     assertion of one replay
-      replay macros are written on                lookup commit and read only during a      macro access per cycle,
-      every edge, and a snoop response            replay. Responses received and the        workload run with snoops,
-      needs a third access to record              replayed mark are kept in a 32-entry      pipeline model
-      its arrival.                                slot-status array with SEC-DED, and the
-                                                  trackers hold the requester's core and
-                                                  transaction.
-R2    A response in flight is           serious   The ingress keeps every request and       replay run with responses in
-      discarded by a mismatch on a                response until it commits and presents    flight, pipeline model
-      younger request, and the set                the discarded ones again after the
-      stays blocked waiting for a                 replay.
+Each finding below was shown with a failing case. The column "Covered by"
+names the testbench run, protocol case, assertion, model run or netlist
+check that covers it. The protocol cases are those of
+``tests/cases/protocol_cases.txt``, run by the testbench's cases run, and
+the model runs are those of the protocol models document. The results of
+the testbench runs are kept in the README and the run records.
+
+====  ==============================  ========  ======================================  ==========================  ======
+ID    Failing case                    Severity  Fix or reason for none                  Covered by                  Status
+====  ==============================  ========  ======================================  ==========================  ======
+R1    At one request per frame the    serious   The replay macros are written only at   assertion of one replay     fixed
+      replay macros are written on              lookup commit and read only during a    macro access per cycle,
+      every edge, and a snoop                   replay. Responses received and the      workload run with snoops,
+      response needs a third access             replayed mark are kept in a 32-entry    pipeline model
+      to record its arrival.                    slot-status array with SEC-DED, and
+                                                the trackers hold the requester's core
+                                                and transaction.
+R2    A response in flight is         serious   The ingress keeps every request and     replay run with responses   fixed
+      discarded by a mismatch on a              response until it commits and presents  in flight, pipeline model
+      younger request, and the set              the discarded ones again after the
+      stays blocked waiting for a               replay.
       response that is never resent.
-R3    A replay that needs snoop credit  serious   Credit is taken at issue and returned     replay_blocked run, every
-      while ``snp_ready`` is held low             when an event is discarded. Slot replays  output held not ready,
-      and ``srsp_ready`` is low never             send nothing new, so a replay never       replay length at most 110
-      ends.                                       waits for a queue.                        cycles
-R4    An upset in the leader's tracker  serious   Nothing is written to the directory, the  replay run with ``INJECT``
-      allocates a live slot, and its              replay buffer, the slot status or a       bit 5
-      record is overwritten before the            queue before compare. Restores run
-      checker decides. Restore writes             through both copies as slot events.
-      were not compared.
-R5    Different hazard decisions in     serious   The ingress marks events that hold no     fatal run with ``INJECT``
-      the two copies for a request                slot, and a second mismatch on a marked   bit 4
-      that holds no slot leave nothing            event is fatal. So are 33 replays in a
-      to mark, so a persistent fault              row with no event committed.
-      replays forever.
-R6    A reset of this slice clears the  moderate  The fill-bus stages have no reset and     reset_clk run with fill
-      fill-bus stages and loses the               are emptied by the neighbour's own        traffic and the two-cycle
-      neighbour's fills.                          reset.                                    assertion
-R7    With one response per frame,      moderate  Each copy has a response lane that takes  workload run,
-      requests that snoop two sharers             one response per cycle.                   ``accepts_per_kcycle`` at
-      are accepted at only 250 per                                                          least 500
-      kcycle.
-R8    A handshake on a read edge left   moderate  ``req_ready`` is high only before write   workload run,
-      no spare stage in the ten-cycle             edges, so acceptance follows the          ``first_output_cycles`` at
-      limit, and a queue decoder                  handshake by one edge, and the commit     most 10, assertion of
-      before the L3 pins missed its               loads an empty queue's port register      acceptance one edge after
-      budget.                                     directly. The limit counts from           the handshake
-                                                  acceptance.
-R9    Opcode, mask, slot and line fill  minor     A two-bit opcode, eight-bit mask, five-   interface document,
-      61 bits of the snoop, and a                 bit slot, three-bit requester and 46-bit  forwarding cases in the
-      forwarding owner also needs the             line address fill the 64 bits.            random runs
-      requester's core.
-R10   A reset of the ``clk`` domain     serious   A reset of the ``clk`` domain alone is    reset_clk and cases runs
-      alone forgets lines that the L2             allowed only while no L2 cache holds a
-      caches still own, and an old                line of the slice and no response is
-      response held while                         pending. A response for a slot with no
-      ``srsp_ready`` is low can be                outstanding request is dropped and
-      taken for a reused slot after               counted.
+R3    A replay that needs snoop       serious   Credit is taken at issue and returned   replay_blocked run, every   fixed
+      credit while ``snp_ready`` is             when an event is discarded. Slot        output held not ready,
+      held low and ``srsp_ready`` is            replays send nothing new, so a replay   replay length at most 110
+      low never ends.                           never waits for a queue.                cycles
+R4    An upset in the leader's        serious   Nothing is written to the directory,    replay run with ``INJECT``  fixed
+      tracker allocates a live slot,            the replay buffer, the slot status or   bit 5
+      and its record is overwritten             a queue before compare. Restores run
+      before the checker decides.               through both copies as slot events.
+      Restore writes were not
+      compared.
+R5    Different hazard decisions in   serious   The ingress marks events that hold no   fatal run with ``INJECT``   fixed
+      the two copies for a request              slot, and a second mismatch on a        bit 4
+      that holds no slot leave                  marked event is fatal. So are 33
+      nothing to mark, so a                     replays in a row with no event
+      persistent fault replays                  committed.
+      forever.
+R6    A reset of this slice clears    moderate  The fill-bus stages have no reset and   reset_clk run with fill     fixed
+      the fill-bus stages and loses             are emptied by the neighbour's own      traffic and the two-cycle
+      the neighbour's fills.                    reset.                                  assertion
+R7    With one response per frame,    moderate  Each copy has a response lane that      workload run,               fixed
+      requests that snoop two                   takes one response per cycle.           ``accepts_per_kcycle`` at
+      sharers are accepted at only                                                      least 500
+      250 per kcycle.
+R8    A handshake on a read edge      moderate  ``req_ready`` is high only before       workload run,               fixed
+      left no spare stage in the                write edges, so acceptance follows the  ``first_output_cycles`` at
+      ten-cycle limit, and a queue              handshake by one edge, and the commit   most 10, assertion of
+      decoder before the L3 pins                loads an empty queue's port register    acceptance one edge after
+      missed its budget.                        directly. The limit counts from         the handshake
+                                                acceptance.
+R9    Opcode, mask, slot and line     minor     A two-bit opcode, eight-bit mask,       interface document,         fixed
+      fill 61 bits of the snoop, and            five-bit slot, three-bit requester and  forwarding cases in the
+      a forwarding owner also needs             46-bit line address fill the 64 bits.   random runs
+      the requester's core.
+R10   A reset of the ``clk`` domain   serious   A reset of the ``clk`` domain alone is  reset_clk and cases runs    fixed
+      alone forgets lines that the              allowed only while no L2 cache holds a
+      L2 caches still own, and an               line of the slice and no response is
+      old response held while                   pending. A response for a slot with no
+      ``srsp_ready`` is low can be              outstanding request is dropped and
+      taken for a reused slot after             counted.
       initialization.
-R11   An upset in the shared request    serious   Each request and response is captured in  cases run, synthesized
-      register passes the compare,                two port registers, one per copy, kept    netlist keeping both
-      because both copies read the                apart through synthesis. Retained events  registers
-      same corrupted value.                       are kept per copy with SEC-DED.
-R12   Synthesis can merge the           serious   Each duplicate sits in a module instance  cases run with ``INJECT``
-      duplicated port registers and               that synthesis keeps, and register        bit 6, netlist check
-      remove their check.                         merging is turned off. ``INJECT`` bit 6
-                                                  flips one copy and must raise
-                                                  ``fault_fatal``.
-R13   A second mismatch on one request  serious   Each request has one mark, copied to the  fatal and cases runs
-      is not always fatal, because its            slot status at lookup commit. Response
-      mark is lost when the event                 and slot-replay mismatches test and set
-      moves from the ingress to a slot            the slot's mark.
-      and marks are kept per response.
-====  ================================  ========  ========================================  ============================
+R11   An upset in the shared request  serious   Each request and response is captured   cases run, synthesized      fixed
+      register passes the compare,              in two port registers, one per copy,    netlist keeping both
+      because both copies read the              kept apart through synthesis. Retained  registers
+      same corrupted value.                     events are kept per copy with SEC-DED.
+R12   Synthesis can merge the         serious   Each duplicate sits in a module         cases run with ``INJECT``   fixed
+      duplicated port registers and             instance that synthesis keeps, and      bit 6, netlist check
+      remove their check.                       register merging is turned off.
+                                                ``INJECT`` bit 6 flips one copy and
+                                                must raise ``fault_fatal``.
+R13   A second mismatch on one        serious   Each request has one mark, copied to    fatal and cases runs        fixed
+      request is not always fatal,              the slot status at lookup commit.
+      because its mark is lost when             Response and slot-replay mismatches
+      the event moves from the                  test and set the slot's mark.
+      ingress to a slot and marks
+      are kept per response.
+R14   Both ingress copies advance on  serious   None yet. The weakness is stated in     none                        open
+      the leader's acceptance                   the specification, section 5.3.
+      decision. An upset on that
+      shared signal skips a request
+      or presents it twice in both
+      copies alike, and the compare
+      sees no difference.
+P1    A core took a SnpSharedFwd      serious   The tracker entry is freed only when    protocol case M1 in the     fixed
+      before its own unique                     the completion has transferred at the   cases run, model runs
+      completion, which still waited            port. The interconnect delivers to      messages_p1 and
+      at a completion port held not             each core its completions and snoops    pipeline_p1
+      ready, and had nothing to                 of one set in the order in which they
+      forward.                                  left the slice.
+P2    A unique line forwarded by a    serious   A core installs a unique line with      protocol case M2 in the     fixed
+      dirty owner was installed                 data from a core as modified.           cases run, model run
+      clean and dropped by Evict,                                                       messages_p2
+      and a later reader got the
+      stale L3 data.
+P3    A core that had its completion  serious   A core holds every snoop to such a      protocol case M3 in the     fixed
+      but not yet its data got a                line until the data arrives, which      cases run, model run
+      forwarding snoop and forwarded            waits only on the L3 or another core.   messages_p3
+      a line that it did not hold.
+P4    A core that held a snoop until  serious   A core answers snoops from its present  protocol case M4 in the     fixed
+      its own waiting request to the            state while its own request waits.      cases run, model run
+      line completed deadlocked with                                                    messages_p4
+      the slice, which held that
+      request behind the snooping
+      one.
+P5    A replay of a slot whose        serious   The slot status records a committed     protocol case R1 in the     fixed
+      completion was queued but not             completion, and the slot replay then    cases run, model run
+      yet sent, with ``cmp_ready``              blocks the set again but builds no      pipeline_p5
+      low, queued the completion a              completion. A completion that leaves
+      second time.                              during the replay cancels its slot's
+                                                event.
+P6    After a replay, a request       serious   Discarded responses are presented       protocol cases R2 and R3    fixed
+      presented again waited on a               again in their own order, and the       in the cases run, model
+      set whose slot expected a                 response port opens once they have      run pipeline_p6
+      response, and the response                been, whatever the requests do
+      port stayed closed until every            (section 2). The request in the
+      discarded request had been                request register at the mismatch goes
+      accepted.                                 back behind the discarded requests.
+====  ==============================  ========  ======================================  ==========================  ======
 
-2. Checked without finding
+2. Replay order of the RTL against P6
+=====================================
+
+The pipeline model opens the response port when the slot replays end. The
+RTL opens it a little later, once the discarded responses have been
+presented again. The question is whether a request presented again can
+then wait on a set whose slot needs a response while ``srsp_ready`` is
+low, which is the case of the P6 counterexample.
+
+The RTL's order cannot deadlock in this case. Each port of the ingress
+reopens on its own retained events alone. ``srsp_ready`` waits only for
+the discarded responses to be presented again, one per cycle on a response
+lane that never stalls, and for room among the retained responses, which
+their commits free a few cycles later. No term of its condition depends on
+the request port. The ingress retains at most eight responses, so the
+response port opens within about 10 cycles of the fall of
+``fault_replay``, whether or not a request presented again is blocked. A
+blocked request keeps only ``req_ready`` low, as it does in normal
+operation. The responses that its set waits for are then taken, and the
+request is accepted once the older completion has transferred. A further
+mismatch in this time starts a new replay, which the marks and the limit
+of 33 replays bound.
+
+Protocol case R2 drives the counterexample on the RTL. Its CleanUnique is
+blocked behind the ReadUnique presented again while the two snoop
+responses are due, and the case ends in a drain time-out if the response
+port stays closed. The model does not contain the later opening, so it is
+checked on the RTL alone, by this case.
+
+3. Checked without finding
 ==========================
 
 The review also worked the following cases through the plan and found no
