@@ -252,8 +252,8 @@ acceptance decision, because the checker decides two cycles later. An
 upset in that shared control, on the acceptance signal where it enters
 the ingress or in the logic that advances both copies, is therefore not
 caught by the compare. The request is then skipped or presented twice in
-both copies alike. This weakness is open and is listed in the design
-review.
+both copies alike. This weakness is open and is listed as R14 in the
+design review document.
 
 6. Replay
 =========
