@@ -68,7 +68,7 @@ Port                       Dir   Edge   Clock      Budget    Function
 ``fill_out_data[287:0]``   out   east   clk        590 ps    fill bus out, two cycles later
 ``fault_fatal``            out   north  clk        590 ps    fatal fault, held until ``rst_n``
 ``fault_replay``           out   north  clk        590 ps    high while a replay runs
-``fault_ecc``              out   north  clk        590 ps    one-cycle pulse per corrected error
+``fault_ecc``              out   north  clk        590 ps    one-cycle pulse, corrected error
 ``ring_clk``               in    north             -         register ring clock, 100 MHz
 ``ring_rst_n``             in    north  async      -         register ring reset, active low
 ``ring_in_valid``          in    north  ring_clk   4 ns      ring frame valid in
@@ -286,7 +286,8 @@ Addr     Name           Access  Content
                                 syndrome, [31] valid
 0x0A     MISMATCH_LOG   RO      last mismatch: [4:0] slot, [6:5] event
                                 kind (0 request, 1 response, 2 slot
-                                replay), [15:8] compare group, [31] valid
+                                replay), [15:8] mask of compare
+                                groups, [31] valid
 0x0B     FATAL_CAUSE    RO      [0] second mismatch, [1] replay without
                                 progress, [2] uncorrectable directory
                                 word, [3] uncorrectable replay record,
@@ -312,8 +313,8 @@ Bit    Kind        Action
 1      persistent  invert one bit of every checker request-lane result
 2      one-shot    flip data bit 0 of the next directory write
 3      one-shot    flip data bits 0 and 1 of the next directory write
-4      persistent  invert the checker's hazard decision for every
-                   request
+4      persistent  invert the checker's hazard result bit at the
+                   comparator for every request
 5      one-shot    invert one bit of the checker's next allocation
                    decision
 6      one-shot    flip one bit of one copy of the snoop port register
@@ -469,5 +470,6 @@ that fails its check. It stays high until ``rst_n``. In the fatal state
 the slice accepts no request or response and loads no new output; a
 transfer already presented on an output port still completes.
 
-``fault_replay`` is high while a replay runs. ``fault_ecc`` pulses for
-one cycle for every corrected single-bit error.
+``fault_replay`` is high while a replay runs. ``fault_ecc`` is high for
+one cycle in every cycle in which any store corrected a single-bit error,
+and ECC_CORR counts those cycles.
