@@ -1,0 +1,107 @@
+# ------------------------------------------------------------------
+# flow.mk  physical flow stages of dir_slice
+# ------------------------------------------------------------------
+
+# The router is named in tools/tools.mk, which overrides these.
+PNR      ?= openroad
+PNR_ARGS ?= -no_init -exit -threads $(THREADS)
+OPENROAD ?= openroad
+
+FLOW_DIR     := build/flow
+FLOW_LOGS    := $(FLOW_DIR)/logs
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/queries.tcl
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC     ?= $(SDC_FUNC)
+
+FLOW_ENV = FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+           FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS)
+
+# Names the top Makefile reads
+FLOW_CI_TARGET      := place
+FLOW_CHECK_TARGET   := check-floorplan
+FLOW_FINAL_TARGET   := final
+FLOW_PLACED_DEF     := $(FLOW_DIR)/place.def
+FLOW_PLACED_NETLIST := $(FLOW_DIR)/place.v
+FLOW_FINAL_NETLIST  := $(FLOW_DIR)/final.v
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# A stage reruns when the content of its script, the shared settings,
+# its input database or the router changes. Its stamp holds the hash of
+# all of these and is rewritten only when the hash differs.
+#   $(1) stage name, $(2) script, $(3) inputs
+define flow_stage
+$(FLOW_DIR)/$(1).sha: FORCE $(3)
+	$$(call update_stamp,flow/$(2).tcl $(FLOW_COMMON) $(3),$(PNR) $(THREADS))
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@start=$$$$(date +%s); \
+	$(FLOW_ENV) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }; \
+	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
+endef
+
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED)))
+$(eval $(call flow_stage,2_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_grid.odb))
+$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb))
+$(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb))
+$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb))
+$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb))
+$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb))
+$(eval $(call flow_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts_repair.odb))
+$(eval $(call flow_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb))
+$(eval $(call flow_stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb))
+
+$(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_DIR)/6_place.odb
+$(FLOW_DIR)/final.def $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/11_finish.odb
+
+# ------------------------------------------------------------------
+# GDS and picture
+# ------------------------------------------------------------------
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+	klayout -zz -rd def=$(abspath $<) -rd gds=$(abspath $@) \
+	    -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/merge_gds.py \
+	    > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+
+PICTURE_DEF ?= $(FLOW_DIR)/final.def
+PICTURE_PNG ?= $(FLOW_DIR)/layout.png
+
+.PHONY: picture
+picture: $(PICTURE_DEF) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_PNG=$(abspath $(PICTURE_PNG)) \
+	    FLOW_THREADS=$(THREADS) $(OPENROAD) -no_init -exit scripts/layout_picture.tcl
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: floorplan global-place place cts route final gds check-floorplan
+floorplan: $(FLOW_DIR)/2_grid.odb
+global-place: $(FLOW_DIR)/5_scan_stitch.odb
+place: $(FLOW_PLACED_DEF)
+cts: $(FLOW_DIR)/8_cts_repair.odb
+route: $(FLOW_DIR)/10_detail_route.odb
+final: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+
+CHECK_DEF ?= $(FLOW_PLACED_DEF)
+CHECK_ENV  = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS) CHECK_DEF=$(abspath $(CHECK_DEF))
+
+# The check must first fail on the broken copy of the layout, and must
+# then pass on the layout itself.
+check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl $(FLOW_COMMON)
+	@mkdir -p $(FLOW_LOGS)
+	if $(CHECK_ENV) CHECK_EDIT=$(abspath tests/cases/floorplan_bad.tcl) \
+	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan: the broken layout passed"; exit 1; fi
+	grep -q "^FAIL  pin_sides" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  macro_orientation" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  region_lead" $(FLOW_LOGS)/check_floorplan_bad.log
+	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"

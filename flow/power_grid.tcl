@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------
+# power_grid.tcl  rails, M8 and M9 mesh, macro connections
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_left  [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+
+# ----------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+define_pdn_grid -name core -voltage_domains Core -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# One VDD and VSS pair of M9 straps runs down the middle of every macro
+# column and of every channel between macros, and further pairs fill the
+# wider gaps at the regular pitch.
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set directory  [directory_macros $block]
+set replay     [replay_macros $block]
+set columns {}
+foreach macro [concat {*}[dict values $directory] $replay] {
+  set box [$macro getBBox]
+  lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+dict for {way halves} $directory {
+  if {$way % 2 == 0} {
+    set west [[lindex $halves 0] getBBox]
+    set east [[lindex [dict get $directory [expr {$way + 1}]] 0] getBBox]
+    lappend columns [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
+  }
+}
+set west_of_replay [[lindex $replay 0] getBBox]
+set center_left 0
+dict for {way halves} $directory {
+  set box [[lindex $halves 0] getBBox]
+  if {[$box xMax] < [$west_of_replay xMin] && [$box xMax] > $center_left} {
+    set center_left [$box xMax]
+  }
+}
+lappend columns [expr {($center_left + [$west_of_replay xMin]) / 2.0 / $dbu}]
+set columns [lsort -real -unique $columns]
+
+set straps {}
+set last [expr {$core_left - $m9_pitch / 2}]
+foreach x [concat $columns [expr {$core_right + $m9_pitch / 2}]] {
+  set gap  [expr {$x - $last}]
+  set fill [expr {int(floor($gap / $m9_pitch))}]
+  for {set i 1} {$i <= $fill} {incr i} {
+    lappend straps [expr {$last + $i * $gap / ($fill + 1)}]
+  }
+  if {$x < $core_right} {
+    lappend straps $x
+  }
+  set last $x
+}
+foreach x $straps {
+  set offset [expr {round(($x - $core_left - $pair_width / 2) / 0.08) * 0.08}]
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
+    -pitch [expr {2 * $pair_width}] -offset $offset -number_of_straps 1
+}
+puts "M9 strap pairs: [llength $straps]"
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch $stack_cut_pitch
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The macros' supply pins run across them on M4, so the M9 straps over
+# each column reach them through via stacks. The M8 straps run over the
+# macros only. In the rows a horizontal strap lies parallel to the rails
+# and cuts the neighbouring rails off their stacks.
+define_pdn_grid -macro -name macros -cells [list $dir_master $replay_master] \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains Core
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing \
+  -pitch $m8_pitch -offset $m8_offset
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m9_cut_pitch
+
+pdngen
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage 2_grid

@@ -1,0 +1,138 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl  scan chains stitched by location
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] queries.tcl]
+
+load_stage 4_global_place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set clock_ports [dict create clk $scan_chains_clk ring_clk 1]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ----------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set root [clock_root $inst]
+  if {![dict exists $clock_ports $root]} {
+    fail "scan flop [plain_name $inst] is clocked from '$root'"
+  }
+  lassign [center $inst] x y
+  dict lappend flops $root [list $inst $x $y]
+}
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+
+# Each chain covers one vertical strip of the die. It runs south down
+# the strip's west half and back north up its east half, so that both of
+# its ends lie near the scan ports on the north edge.
+proc strip_order {members} {
+  set members [lsort -integer -index 1 $members]
+  set half [expr {[llength $members] / 2}]
+  set west [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set east [lsort -integer -index 2 [lrange $members $half end]]
+  return [lmap item [concat $west $east] {lindex $item 0}]
+}
+
+# A chain must not end on the first stage of a synchronizer, so such a
+# flop is moved to the head of its chain.
+proc chain_tail_safe {chain} {
+  set tail [lindex $chain end]
+  if {![is_sync_first_stage $tail]} {
+    return $chain
+  }
+  return [linsert [lrange $chain 0 end-1] 0 $tail]
+}
+
+set chains {}
+set ring_members [dict get $flops ring_clk]
+dict set chains $scan_chain_ring [chain_tail_safe [strip_order $ring_members]]
+
+set main [lsort -integer -index 1 [dict get $flops clk]]
+set count [llength $main]
+for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
+  set first [expr {$chain * $count / $scan_chains_clk}]
+  set last  [expr {($chain + 1) * $count / $scan_chains_clk - 1}]
+  dict set chains $chain [chain_tail_safe [strip_order [lrange $main $first $last]]]
+}
+
+# ----------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    fail "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan output low. The tie goes, and a buffer drives
+# the port from the chain's last flop.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+dict for {chain members} $chains {
+  set previous [port_net "$scan_in_port\[$chain\]"]
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[plain_name $inst]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  set out_net [port_net "$scan_out_port\[$chain\]"]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign [center [lindex $members end]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  puts [format "Chain %2d  %-8s %5d flops" $chain \
+    [clock_root [lindex $members 0]] [llength $members]]
+}
+
+# Tie cells left without loads
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {$loads + [llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+
+save_stage 5_scan_stitch
