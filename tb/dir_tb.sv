@@ -43,7 +43,6 @@ module dir_tb;
   localparam int TRACKER       = 32;
   localparam int REPLAY_LIMIT  = 110;
   localparam int RING_LIMIT    = 8;
-  localparam int FIRST_OUTPUT  = 10;
   localparam int REGISTER_LAG  = 34;
 
   localparam int REG_ID           = 8'h00;
@@ -1141,7 +1140,6 @@ module dir_tb;
   longint    ring_cycle = 0;
   longint    ring_sent_at = 0;
   int        ring_reset_cycles = 0;
-  int        ring_frames = 0;
   bit        ring_pair_mode = 0;
   bit        ring_pair_sent = 0;
   bit [47:0] ring_pair_frame = '0;
@@ -1203,7 +1201,6 @@ module dir_tb;
         ring_busy     = 1;
         ring_sent_at  = ring_cycle;
         ring_request  = 0;
-        ring_frames++;
       end
     end
   end
@@ -1760,6 +1757,11 @@ module dir_tb;
     wait_cycles(50);
     outputs_blocked = 0;
     drain(3000, "full tracker replay");
+
+    // Every restored entry reads back as the requests left it
+    for (int index = 0; index < TRACKER; index++)
+      push_directed(OP_READ_SHARED, 3, make_line(tag_of(360 + index, 0), 360 + index));
+    drain(2000, "read-back after the replay");
     end_audit(2, 2, 0, 0);
   endtask
 
@@ -1803,6 +1805,30 @@ module dir_tb;
     reg_expect(REG_MISMATCH_LOG, 32'h8000_0100, 32'h8000_FF60, "log of an allocation mismatch");
     release_cores(8'h01);
     drain(1500, "allocation mismatch");
+    end_audit(1, 1, 0, 0);
+    clear_counters();
+
+    // A request marked at its lookup takes a high slot and completes
+    push_directed(OP_READ_SHARED, 6, make_line(tag_of(460, 0), 460));
+    for (int index = 0; index < 28; index++)
+      push_directed(OP_READ_SHARED, 0, make_line(tag_of(420 + index, 0), 420 + index));
+    drain(1500, "high slot setup");
+    cores_holding = 8'h01;
+    first = next_request_id;
+    for (int index = 0; index < 28; index++)
+      push_directed(OP_READ_SHARED, 1, make_line(tag_of(420 + index, 0), 420 + index));
+    wait_snoops(first, 28, 800, "high slot setup");
+    reg_write(REG_INJECT, 32'h01);
+    first = next_request_id;
+    push_directed(OP_READ_SHARED, 2, make_line(tag_of(460, 0), 460));
+    wait_replays(2, 600, "high slot");
+    while (!request_done(first))
+      @(posedge clk);
+    wait_cycles(40);
+    if (replay_rises != 2)
+      fail($sformatf("%0d replays for one mismatch on a request in a high slot", replay_rises - 1));
+    release_cores(8'h01);
+    drain(2000, "high slot");
     end_audit(1, 1, 0, 0);
     clear_counters();
 
