@@ -17,8 +17,8 @@ detailed_placement -max_displacement $detail_max_disp
 check_placement -verbose
 
 estimate_parasitics -placement
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 save_stage 8_cts_repair

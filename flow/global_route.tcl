@@ -13,9 +13,18 @@ global_route \
   -congestion_report_file [stage_file congestion rpt] \
   -allow_congestion
 
+# Repair on the routed estimates, with the touched nets routed again
 estimate_parasitics -global_routing
-report_worst_slack -max -corner slow
-report_worst_slack -min -corner fast
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement -max_displacement $detail_max_disp
+global_route -end_incremental -congestion_report_file [stage_file congestion_repair rpt]
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 save_stage 9_global_route
