@@ -1646,7 +1646,7 @@ module dir_tb;
   endtask
 
   // ====================================================================
-  // Run: replay, R2
+  // Run: replay, R2 R4
   // ====================================================================
   // Sets hold at most two lines here and in the other fault runs, so no
   // victim is chosen and the round-robin pointer plays no part.
@@ -1671,10 +1671,16 @@ module dir_tb;
       fail("no snoop response was in flight when the second replay started");
     reg_expect(REG_MISMATCH_LOG, 32'h8000_8020, 32'h8000_FF60, "log of a response mismatch");
     wait_cycles(600);
+
+    // R4 allocation mismatch in traffic
+    reg_write(REG_INJECT, 32'h20);
+    wait_replays(3, 800, "allocation mismatch");
+    reg_expect(REG_MISMATCH_LOG, 32'h8000_0100, 32'h8000_FF60, "log of an allocation mismatch");
+    wait_cycles(400);
     drain(4000, "replay");
     if (replay_longest > REPLAY_LIMIT)
       fail($sformatf("a replay lasted %0d cycles", replay_longest));
-    end_audit(2, 2, 0, 0);
+    end_audit(3, 3, 0, 0);
   endtask
 
   // ====================================================================
