@@ -30,7 +30,8 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # eqcheck refuses a path through a link and inputs in its working
 # folder, so each job runs in the real folder with its inputs in in/.
 # Scan outputs are taken off both designs and scan_en is held low,
-# and with two clocks the control rule is off.
+# and with two clocks the control rule is off. Without the resets named
+# the search found no register relation and ended without an answer.
 define eqcheck_job
 	@rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in
 	gatesyn ref --top $(TOP) $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
@@ -52,9 +53,11 @@ define eqcheck_job
 	  echo "clock: ['clk', 'ring_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1800"; \
+	  echo "budget_wall_s: 600"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQCHECK_DIR)/$(1)/job.yaml
 	cd $(realpath $(EQCHECK_DIR))/$(1) && eqcheck --config job.yaml > run.log 2>&1 \
