@@ -75,18 +75,19 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha
 EQCHECK_DIR   := build/eqcheck
 
+# The tools come first, because the flow takes the router's name from
+# them. What the tools need from the flow is read at second expansion.
+-include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
 
-# Names the flow may set before this point
+# Names the flow may set
 FLOW_CI_TARGET      ?= place
 FLOW_CHECK_TARGET   ?= check-floorplan
 FLOW_FINAL_TARGET   ?= final
 FLOW_PLACED_DEF     ?= build/flow/place.def
 FLOW_PLACED_NETLIST ?= build/flow/place.v
 FLOW_FINAL_NETLIST  ?= build/flow/final.v
-
--include tools/tools.mk
 
 # ------------------------------------------------------------------
 # Synthesis
