@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# tools.mk  synthesis and equivalence recipes for gatesyn and eqcheck
+# tools.mk  recipes and names of the team's four tools
 # ------------------------------------------------------------------
 
 SYNTH_TOOL_FILES   := tools/tools.mk tools/synth.tcl
@@ -8,6 +8,14 @@ EQ_TOOL_VERSION    := $(shell eqcheck --version 2>/dev/null | head -1)
 
 # Slow-corner restricted libraries, as synthesis and equivalence read them
 SS_LIBS = $(sort $(wildcard $(LIBS_DIR)/asap7sc7p5t_*_SS_nldm_*.lib))
+
+# ------------------------------------------------------------------
+# laypnr
+# ------------------------------------------------------------------
+
+# The flow's stages run in laypnr, which takes OpenROAD's command line
+PNR      := laypnr
+PNR_ARGS := -no_init -exit -threads $(THREADS)
 
 # ------------------------------------------------------------------
 # gatesyn
@@ -74,13 +82,16 @@ $(EQCHECK_DIR)/synth/inputs.sha: FORCE $(SYNTH_NETLIST)
 $(EQCHECK_DIR)/synth/PASS: $(EQCHECK_DIR)/synth/inputs.sha
 	$(call eqcheck_job,synth,$(SYNTH_NETLIST))
 
-$(EQCHECK_DIR)/placed/inputs.sha: FORCE $(FLOW_PLACED_NETLIST) $(SYNTH_NETLIST)
+# The flow's netlists are named after this file is read
+.SECONDEXPANSION:
+
+$(EQCHECK_DIR)/placed/inputs.sha: FORCE $$(FLOW_PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(call update_stamp,$(FLOW_PLACED_NETLIST) $(SYNTH_STAMP) tools/tools.mk scripts/remove_ports.tcl,$(EQ_TOOL_VERSION))
 
 $(EQCHECK_DIR)/placed/PASS: $(EQCHECK_DIR)/placed/inputs.sha
 	$(call eqcheck_job,placed,$(FLOW_PLACED_NETLIST))
 
-$(EQCHECK_DIR)/final/inputs.sha: FORCE $(FLOW_FINAL_NETLIST) $(SYNTH_NETLIST)
+$(EQCHECK_DIR)/final/inputs.sha: FORCE $$(FLOW_FINAL_NETLIST) $(SYNTH_NETLIST)
 	$(call update_stamp,$(FLOW_FINAL_NETLIST) $(SYNTH_STAMP) tools/tools.mk scripts/remove_ports.tcl,$(EQ_TOOL_VERSION))
 
 $(EQCHECK_DIR)/final/PASS: $(EQCHECK_DIR)/final/inputs.sha
