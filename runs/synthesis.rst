@@ -71,18 +71,26 @@ unbuffered for the flow, the worst path falls 203 ps short, from
 ``u_compare.flush_q`` through the replay status update. That figure
 comes before any repair and is not a measurement of the layout.
 
-5. Open items
+5. Equivalence
+==============
+
+A first equivalence job, on the RTL as it stood shortly before this
+commit, ended without an answer after about 17 minutes, because it found no relation between the registers of
+the two designs. With ``rst_n`` and ``ring_rst_n`` named as the reset,
+the same netlist was proved equal to the RTL in about 20 s, with
+``scan_en`` held at 0 and the macros compared at their pins. A copy with
+one AND2 replaced by an OR2 was not proved, and used up the whole search
+budget without an answer. Only a proof passes, so the job's budget was
+cut to 600 s to keep such a failure short in CI.
+
+6. Open items
 =============
 
-The following were not settled by this run.
-
-- The equivalence checker did not yet prove this netlist against the RTL.
-  A first job found no correspondence for most registers and ended without
-  an answer, so the job settings are still being worked out.
 - A crossings run on an unplaced layout of this netlist found the raw
   ``rst_n`` reaching clock-gate enables and many flops in functional mode.
   Synthesis merges the test-mode bypass of ``reset_sync`` into the logic
   behind it, so the case analysis on ``test_mode`` no longer blocks the
   pin structurally. On a trial copy of ``reset_sync`` whose bypass is an
-  instantiated AO22 cell with ``test_mode`` on one input of each term,
+  instantiated AO22 cell with ``test_mode`` or its inverse on one input
+  of each term,
   the same run passed in both modes, and the RTL is to take that form.
