@@ -1299,6 +1299,7 @@ module dir_tb;
   // Sequence helpers
   // ====================================================================
   longint watchdog_limit = 40000;
+  bit [31:0] id_register = '0;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -2559,6 +2560,9 @@ module dir_tb;
     reset_release_cycle = cycle + 1;
     wait_init();
     wait_registers("power-on");
+    reg_read(REG_ID, id_register);
+    if (id_register[19:16] >= 6 && id_register[19:16] <= 10 && id_register[19:16] != WAYS)
+      model = new(int'(id_register[19:16]));
 
     case (test_name)
       "workload":       test_workload();
