@@ -428,8 +428,10 @@ module dir_tb;
     return -1;
   endfunction
 
-  // Workload mix: one line per set, at most two sharers, so a request
-  // brings fewer than two snoop responses on average.
+  // Workload mix: one line per set and at most two sharers. Reads
+  // alternate between forwarding from an owner (one response) and taking
+  // ownership from two sharers (two responses), so the response lane sees
+  // more than one response per request on average (R7).
   function automatic bit choose_workload(output int op, output int core, output bit [45:0] line);
     for (int attempt = 0; attempt < 24; attempt++) begin
       int       set = random_range(0, SETS - 1);
@@ -444,10 +446,10 @@ module dir_tb;
       sharers = holders_of(line, STATE_SHARED);
       others  = cores_active & ~owners & ~sharers;
       if (owners != 0) begin
-        if (roll < 50 && others != 0) begin
+        if (roll < 75 && others != 0) begin
           op = OP_READ_SHARED;
           core = pick_core(others);
-        end else if (roll < 70 && others != 0) begin
+        end else if (roll < 88 && others != 0) begin
           op = OP_READ_UNIQUE;
           core = pick_core(others);
         end else begin
@@ -455,10 +457,10 @@ module dir_tb;
           op = copy_of(core, line).dirty || chance(50) ? OP_WRITE_BACK : OP_EVICT;
         end
       end else if ($countones(sharers) >= 2) begin
-        if (roll < 60 && others != 0) begin
+        if (roll < 85 && others != 0) begin
           op = OP_READ_UNIQUE;
           core = pick_core(others);
-        end else if (roll < 85) begin
+        end else if (roll < 95) begin
           op = OP_CLEAN_UNIQUE;
           core = pick_core(sharers & cores_active);
         end else begin
@@ -469,18 +471,15 @@ module dir_tb;
         if (roll < 60 && others != 0) begin
           op = OP_READ_SHARED;
           core = pick_core(others);
-        end else if (roll < 80 && others != 0) begin
+        end else if (roll < 90 && others != 0) begin
           op = OP_READ_UNIQUE;
           core = pick_core(others);
-        end else if (roll < 90) begin
-          op = OP_CLEAN_UNIQUE;
-          core = pick_core(sharers & cores_active);
         end else begin
-          op = OP_EVICT;
+          op = OP_CLEAN_UNIQUE;
           core = pick_core(sharers & cores_active);
         end
       end else begin
-        op = chance(70) ? OP_READ_SHARED : OP_READ_UNIQUE;
+        op = chance(80) ? OP_READ_SHARED : OP_READ_UNIQUE;
         core = pick_core(cores_active);
       end
       if (core >= 0)
