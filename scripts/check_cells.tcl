@@ -218,15 +218,25 @@ dict for {cell count} [leaf_counts $top] {
 
 puts "check_cells: netlist [dict get $options -netlist], top $top"
 puts [format "%-24s %10s %10s" instance cells registers]
-set groups [list "(top level)" {}]
+# A flat netlist keeps the hierarchy in its instance names (u_lead/...)
+set groups [dict create "(top level)" {}]
 foreach {cell instance} [dict get $modules $top] {
     if {[dict exists $modules $cell]} {
-        lappend groups $instance [leaf_counts $cell]
-    } else {
-        dict incr top_cells $cell
+        dict set groups $instance [leaf_counts $cell]
+        continue
     }
+    set group "(top level)"
+    set slash [string first "/" $instance]
+    if {$slash > 0} {
+        set group [string range $instance 0 [expr {$slash - 1}]]
+    }
+    if {![dict exists $groups $group]} {
+        dict set groups $group {}
+    }
+    set counts [dict get $groups $group]
+    dict incr counts $cell
+    dict set groups $group $counts
 }
-lset groups 1 [expr {[info exists top_cells] ? $top_cells : {}}]
 set total_cells 0
 set total_registers 0
 foreach {instance counts} $groups {
