@@ -2,14 +2,16 @@
 # flow.mk  physical flow stages of dir_slice
 # ------------------------------------------------------------------
 
-# The router is named in tools/tools.mk, which overrides these.
+# The router is named in tools/tools.mk, which is read after this file
+# and overrides these, so the stage rules expand them only when they run.
 PNR      ?= openroad
 PNR_ARGS ?= -no_init -exit -threads $(THREADS)
 OPENROAD ?= openroad
 
 FLOW_DIR     := build/flow
 FLOW_LOGS    := $(FLOW_DIR)/logs
-FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/queries.tcl
+FLOW_PROCS   := flow/common.tcl flow/queries.tcl
+FLOW_COMMON  := flow/settings.tcl $(FLOW_PROCS)
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SDC_FUNC)
 
@@ -28,37 +30,47 @@ FLOW_FINAL_NETLIST  := $(FLOW_DIR)/final.v
 # Stages
 # ------------------------------------------------------------------
 
-# A stage reruns when the content of its script, the shared settings,
-# its input database or the router changes. Its stamp holds the hash of
-# all of these and is rewritten only when the hash differs.
-#   $(1) stage name, $(2) script, $(3) inputs
+# A stage reruns when the content of its script, the shared procedures,
+# the settings sections that it reads, its input database or the router
+# changes. Its stamp holds the hash of all of these and is rewritten
+# only when the hash differs. Settings of other stages reach it only
+# through its input database.
+#   $(1) stage name, $(2) script, $(3) inputs, $(4) settings sections
+settings_of = $(shell awk -v want='|Design and files|Technology|$(1)|' \
+    '/^\# -----/ { rule = 1; next } rule && /^\# / { title = substr($$0, 3); rule = 0; next } \
+     { rule = 0 } index(want, "|" title "|")' flow/settings.tcl | sha256sum | cut -c1-16)
+
 define flow_stage
 $(FLOW_DIR)/$(1).sha: FORCE $(3)
-	$$(call update_stamp,flow/$(2).tcl $(FLOW_COMMON) $(3),$(PNR) $(THREADS))
+	$$(call update_stamp,flow/$(2).tcl $(FLOW_PROCS) $(3),$$(PNR) $$(THREADS) $$(call settings_of,$(4)))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(1)"
 	@start=$$$$(date +%s); \
-	$(FLOW_ENV) $(PNR) $(PNR_ARGS) flow/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	$$(FLOW_ENV) $$(PNR) $$(PNR_ARGS) flow/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	    || { tail -20 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; exit 1; }; \
 	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED)))
-$(eval $(call flow_stage,2_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb))
-$(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_grid.odb))
-$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb))
-$(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb))
-$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb))
-$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb))
-$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb))
-$(eval $(call flow_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts_repair.odb))
-$(eval $(call flow_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb))
-$(eval $(call flow_stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED),Floorplan|Pins))
+$(eval $(call flow_stage,2_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb,Floorplan|Power grid))
+$(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_grid.odb,Scan))
+$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb,Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb,Scan))
+$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb,Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb,Floorplan|Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb,Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts_repair.odb,Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb,Routing layers and clock tree))
+$(eval $(call flow_stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb,Routing layers and clock tree))
 
+# Files that a stage writes beside its database
 $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_DIR)/6_place.odb
+	@test -s $@
+
 $(FLOW_DIR)/final.def $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/11_finish.odb
+	@test -s $@
 
 # ------------------------------------------------------------------
 # GDS and picture

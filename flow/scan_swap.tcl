@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set twin [scan_twin [$master getName]]
   if {$twin eq ""} {
-    if {[is_register $master]} {
+    if {[is_register $master] && ![regexp {^ICG} [$master getName]]} {
       dict incr kept [$master getName]
     }
     continue

@@ -68,8 +68,8 @@ set placement_grid   2.16
 
 # Outline frozen at RTL freeze. Empty values size the core from the
 # netlist instead.
-set core_width       ""
-set core_height      ""
+set core_width       248.400
+set core_height      155.520
 
 set dir_master       fakeram_256x64
 set replay_master    fakeram_32x46
@@ -114,7 +114,7 @@ set south_pin_span   100.0
 
 set rail_width       0.018
 set strap_width      1.600
-set strap_spacing    0.400
+set strap_spacing    1.200
 set m9_pitch         21.6
 set m8_pitch         10.8
 set m8_offset        2.0
@@ -154,4 +154,6 @@ set cts_root_buffer  BUFx12f_ASAP7_75t_R
 set route_adjustment 0.25
 set hold_margin      10
 set setup_margin     0
-set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_cells       {FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+                      FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+                      FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL}

@@ -11,17 +11,14 @@ set png_width  [flow_env PICTURE_WIDTH 1600]
 read_technology
 read_def $def_file
 
-gui::set_display_controls "*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
 file delete -force $png_file
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set resolution [expr {double([$die dx]) / $dbu / $png_width}]
-save_image -resolution $resolution $png_file
+save_image -resolution $resolution \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $png_file
 if {![file exists $png_file] || [file size $png_file] == 0} {
   puts "ERROR: no picture written to $png_file"
   exit 1

@@ -1,0 +1,273 @@
+.. ----------------------------------------------------------------------
+.. floorplan.rst  floorplan, power grid and scan of dir_slice
+.. ----------------------------------------------------------------------
+
+=====================================
+Mbarara-DIR directory slice: floorplan
+=====================================
+
+1. Outline
+==========
+
+The slice is a rectangle 1.6 times wider east to west than it is tall.
+The directory macros stand in two rows along the north edge, the two
+pipeline copies share the south, and the neighbour's fill bus crosses the
+die in a band between them. The core is sized so that standard cells and
+macros fill 52% of it, counting every flop at the area of its scan twin,
+since the swap follows before placement. The outline was derived from the
+synthesized netlist of 48,231 cells and is now frozen in
+``flow/settings.tcl``.
+
+The derivation is given in the table below.
+
+=================================  ===============  ===========================
+Quantity                           Value            Rule
+=================================  ===============  ===========================
+Standard-cell area, scan twins     8,576 um2        synthesized netlist
+Macro area                         11,508 um2       16 x 702.2 + 4 x 68.1 um2
+Core area needed                   38,624 um2       (cells + macros) / 0.52
+Core height                        155.52 um        sqrt(area / 1.6), on 2.16 um
+Core width                         248.40 um        area / height, on 0.432 um
+Core area                          38,631 um2       utilization 51.99%
+Core margin                        2.16 um          every side
+Die                                252.72 x 159.84  40,395 um2
+=================================  ===============  ===========================
+
+The height grid of 2.16 um is the least common multiple of the row
+height (0.27 um) and the M4 pitch (0.048 um), so macros placed on it have
+their pins on M4 tracks. The width grid of 0.432 um is a multiple of the
+site width and of the M5 pitch.
+
+2. Macros
+=========
+
+The 16 directory macros (``fakeram_256x64``, 16.72 x 42.0 um) have all
+their pins on the west edge. Each way is one column, with half 0 above
+half 1, and the columns are paired face to face: the even way of a pair
+is mirrored (``MY``) so that its pins face east, and the odd way keeps its
+pins west. Ways 0 to 3 form the west group and ways 4 to 7 the east group.
+The floorplan script finds every macro by master and instance name, so a
+different ``WAYS`` moves the columns without an edit.
+
+The table below lists the placed columns.
+
+=====  ===========  ===========  ======  ================
+Way    West edge    East edge    Orient  Pins face
+=====  ===========  ===========  ======  ================
+0      27.216       43.936       MY      channel 0
+1      51.840       68.560       R0      channel 0
+2      70.848       87.568       MY      channel 1
+3      95.472       112.192      R0      channel 1
+4      140.400      157.120      MY      channel 2
+5      165.024      181.744      R0      channel 2
+6      184.032      200.752      MY      channel 3
+7      208.656      225.376      R0      channel 3
+=====  ===========  ===========  ======  ================
+
+Half 0 stands at y = 114.48 um and half 1 at y = 71.28 um. Every macro has
+a halo of 1.08 um, in which the rows are cut.
+
+The four replay macros (``fakeram_32x46``, 6.08 x 11.2 um) stand in one
+column at the east side of the central channel, at x = 131.76 um, from
+y = 71.28 um upwards at a pitch of 12.96 um. Their pins face west into the
+channel, where the ring node and the L3 queue are placed.
+
+3. Channels and band
+====================
+
+The widths between the macros follow from what each gap must hold, as
+the table below shows.
+
+===================  ========  =================================================
+Gap                  Width     Holds
+===================  ========  =================================================
+Pin channel          7.90 um   R0 capture flops and half multiplexer of two ways
+                               (130 cells a pair), the macro pins' escape on M4
+Back-to-back gap     2.29 um   two halos, no rows
+Central channel      28.21 um  replay column (6.08 um), ring node, registers and
+                               L3 queue (700 um2 of cells at 55%), north routes
+Side strip           25.1 um   shared logic, rows wide enough for taps
+Fill-bus band        19.44 um  288 fill wires on M6 (18.4 um at the M6 pitch),
+                               stage A at the west end, stage B at the east end
+===================  ========  =================================================
+
+The band runs from y = 49.68 to 69.12 um. Global placement keeps it free
+of logic through an empty region, and a soft blockage then lets only
+repair buffers into it. The floorplan check holds the cell density in the
+band below 40%. The planned partial blockage could not be used, because
+the placer counts a blockage's area against every region, and the
+placement check reports the fixed taps under a partial blockage.
+
+4. Placement regions
+====================
+
+Registers join a region by instance name. A combinational cell joins a
+region when every register in its fan-out belongs to that region, which
+the script finds by walking back from the registers' inputs to other
+registers, macros and ports. All regions are inclusive, so that repair
+and clock buffers may stand in them.
+
+The table below lists the regions.
+
+=========  ================================  ===============================  ==============
+Region     Members                           Box (um)                         Cells
+=========  ================================  ===============================  ==============
+lead       ``u_lead``, its fan-in cones      2.16 to 84.24, y 2.16 to 49.68   13,736
+check      ``u_check``, its fan-in cones     169.34 to 250.56, y as lead      13,370
+fill_a     ``u_fill_a``                      2.16 to 12.96, the band          290
+fill_b     ``u_fill_b``                      239.76 to 250.56, the band       290
+ring       ``u_ring``, ``u_regs``,           central channel west of and      4,015
+           ``u_outq.u_l3``                   above the replay column
+channel0   ``u_array.g_way[0]`` and ``[1]``  pin channel 0                    130
+=========  ================================  ===============================  ==============
+
+Channels 1 to 3 follow channel 0. Each copy's width is its cell area
+divided by the region density (0.55) and by the height of the south,
+which gives 82.1 um for the leader and 81.2 um for the checker. The
+shared logic of ingress, compare, replay sequence and output queues takes
+the 85 um between them, next to the south pins.
+
+5. Pins
+=======
+
+Every port is constrained to its edge by name pattern, as the table below
+lists.
+
+=====  ====================================================  ==============  ========
+Edge   Ports                                                 Span (um)       Layers
+=====  ====================================================  ==============  ========
+South  ``req_*``, ``srsp_*``, ``cmp_*``, ``snp_*``,          76.4 to 176.4   M5, M7
+       ``clk``, ``rst_n``
+North  ``l3_*``, ``ring_*``, ``fault_*``, ``scan_*``,        96.4 to 156.4   M5, M7
+       ``test_mode``
+West   ``fill_in_*``                                         band            M4, M6
+East   ``fill_out_*``                                        band            M4, M6
+=====  ====================================================  ==============  ========
+
+6. Power grid
+=============
+
+Signals and clocks route on M2 to M7, and M8 and M9 carry only supply.
+The grid is built from the following parts.
+
+=============  ======  ====================  ======================================
+Part           Layer   Width, spacing        Placement
+=============  ======  ====================  ======================================
+Rails          M1, M2  0.018 um              every row edge
+Straps         M9      1.6 um, 1.2 um        one VDD and VSS pair down the middle
+                                             of every macro column, pin channel,
+                                             the central channel and the replay
+                                             column, further pairs at most
+                                             21.6 um apart (18 pairs)
+Straps         M8      1.6 um, 1.2 um        over the macros, 10.8 um pitch
+Block pins     M9      as the straps         every M9 strap
+Stacks         V2-V8   up to 4 cuts wide     M2 rails to M9, macro M4 pins to M9
+=============  ======  ====================  ======================================
+
+The M8 straps run over the macros only. In the rows an M8 strap lies
+parallel to the rails, and the rails beside it could not be reached by a
+stack from M9. The strap spacing of 1.2 um keeps to the 1.0 um spacing
+that M8 and M9 require between wide wires. The M8 and M9 resistances of
+8.4 and 8.9 mohm per square are set in the flow, because the kit's
+values are zero.
+
+7. Scan chains
+==============
+
+After the floorplan every ``DFFHQNx*`` flop is rebuilt as the ``SDFHx*``
+flop of the same drive and threshold voltage, with SE on ``scan_en``.
+Both flops have only QN, so the chains invert at every stage. After the
+first global placement the flops of each clock domain are split into
+strips across the die by their x position. A chain runs south down the
+west half of its strip and north up the east half, so that both of its
+ends lie near the scan ports on the north edge. A chain that would end on
+the first stage of a synchronizer has that flop moved to its head. The
+tie cell on each ``scan_out`` port is replaced by a buffer from the
+chain's last flop.
+
+The chains are given in the table below.
+
+======  ==========  ===========
+Chains  Clock       Flops each
+======  ==========  ===========
+0-14    clk         902 or 903
+15      ring_clk    97
+======  ==========  ===========
+
+The four flops of the reset synchronizers have asynchronous resets and
+stay off the chains, as do the 187 clock gates. Placement repair gives
+``scan_en`` a buffer tree with a fan-out of at most 24.
+
+8. Clock trees
+==============
+
+Both trees are built from the ports, with ``BUFx12f`` at the root and
+``BUFx12f``, ``BUFx8`` and ``BUFx4f`` below it, and estimated on M5. The
+macros' clock pins are taken off the clock net while the tree is built
+and are then joined to the leaf net of the nearest register, so that the
+macros are clocked with the registers and not ahead of them. The
+``ring_clk`` tree stays inside the central channel with its registers.
+
+The built trees are given in the table below, from placement estimates.
+
+==========  ==============  =======  =====================
+Clock       Latency         Skew     Largest sink slew
+==========  ==============  =======  =====================
+clk         245 to 294 ps   49 ps    102 ps
+ring_clk    79 to 96 ps     17 ps    66 ps
+==========  ==============  =======  =====================
+
+9. Flow stages
+==============
+
+Each stage is one script that reads the previous stage's database and
+writes its own, with a DEF beside it. A stage reruns only when the
+content of its script, the settings sections that it reads, its input
+database or the router changes. The table below gives the stages and
+their run times on 8 threads for the netlist above.
+
+====  ===================  ====================================================  ======
+No.   Script               Work                                                  Time
+====  ===================  ====================================================  ======
+1     floorplan.tcl        outline, macros, regions, band, taps, pins            3 s
+2     power_grid.tcl       rails, straps, stacks, grid connectivity              1 s
+3     scan_swap.tcl        scan flops                                            1 s
+4     global_place.tcl     timing-driven global placement                        14 s
+5     scan_stitch.tcl      chains by location                                    1 s
+6     place_repair.tcl     band blockage, repair, detailed placement             4 s
+7     clock_tree.tcl       trees, macro clock pins                               9 s
+8     clock_repair.tcl     setup and hold repair at both corners                 37 s
+9     global_route.tcl     global routing, repair on routed estimates            43 s
+10    detail_route.tcl     detailed routing on M2 to M7                          28 s
+11    finish.tcl           fillers, final DEF and netlist                        7 s
+====  ===================  ====================================================  ======
+
+The GDS is then merged from the final DEF and the cells' layouts in
+25 s. The SRAM models have no layout, so their LEF views stand in for
+them.
+
+10. Results and open items
+==========================
+
+The table below gives the slack after each stage that reports it.
+
+=============================  ============  ==========  ==========
+Stage                          Setup WNS     Setup TNS   Hold WNS
+=============================  ============  ==========  ==========
+Global placement, no repair    -328 ps       -35.1 ns    not timed
+Clock tree and repair          +25.4 ps      0           +0.8 ps
+Global route and repair        +45.8 ps      0           +1.2 ps
+=============================  ============  ==========  ==========
+
+The worst path at placement runs from the checker's lag registers
+through the replay record's encoder, a chain of full adders, into the
+data pins of a replay macro. It closes after the tree only with repair,
+so it is the path to watch when the RTL changes. Hold repair after the
+tree adds about 4,300 buffers, most of them on scan paths and into the
+macros.
+
+Detailed routing ends with no violation of the router's rules. Figures
+that involve the SRAMs rest on their typical-only model and are
+estimates. Not yet checked are static IR drop, the slack on extracted
+parasitics and the GDS against the kit's rules, which the sign-off run
+covers.
