@@ -97,19 +97,20 @@ set_input_delay  {*}$ring -min 0    $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
 
-# Scan ports carry no data in functional operation, but each chain
-# ends on a functional flop. The main clock's chains get no outside
-# budget, and the ring chain keeps its shift budget.
-set scan_main_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set scan_main_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay  {*}$main -max 0 $scan_main_in
-set_input_delay  {*}$main -min 0 $scan_main_in
-set_output_delay {*}$main -max 0 $scan_main_out
-set_output_delay {*}$main -min 0 $scan_main_out
-set_input_delay  {*}$ring -max 3000 [get_ports {scan_in[15]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 3000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[15]}]
+# ------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------
+
+# Scan enable is held low in functional operation, so no flop samples
+# scan_in and scan_out carries no data. The ports have no budget in
+# this mode and are bounded to one main clock period instead.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# A held scan input has no hold relation to either clock
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# The scan outputs are bounded like the inputs
+set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Scan outputs are not strobed in functional operation
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Asynchronous inputs

@@ -61,14 +61,6 @@ modes  = ["shift"]
 reason = "test mode bypasses reset_sync, so the tester drives every reset of the domain from the pin"
 
 [[crossing]]
-scheme = "other"
-from   = ["req_valid", "req_data", "srsp_valid", "srsp_data", "cmp_ready", "snp_ready",
-          "l3_ready", "fill_in_valid", "fill_in_data", "ring_in_valid", "ring_in_data",
-          "ring_node_id"]
-modes  = ["shift"]
-reason = "the tester holds functional inputs still during shift, and scan enable keeps every flop on its chain"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring.request", "u_regs.ready", "u_regs.ack"]
 reason = "ring handshake: the request and the acknowledge each pass a two-flop synchronizer"
