@@ -21,7 +21,7 @@ Run   Netlist                              Checks                      Verdict
 1     synthesized trial design             early                       FAIL
 2     synthesized trial design             early                       FAIL
 3     synthesized trial design             early                       PARTIAL
-4     unplaced 8-way netlist, 38811d0      crossings                   FAIL
+4     unplaced 8-way netlist               crossings                   FAIL
 5     placed layout with stitched chains   early                       FAIL
 6     placed layout with stitched chains   early                       PARTIAL
 7     placed layout with stitched chains   crossings                   FAIL
