@@ -85,6 +85,7 @@ EQCHECK_DIR   := build/eqcheck
 FLOW_CI_TARGET      ?= place
 FLOW_CHECK_TARGET   ?= check-floorplan
 FLOW_FINAL_TARGET   ?= final
+FLOW_GDS_TARGET     ?= gds
 FLOW_PLACED_DEF     ?= build/flow/place.def
 FLOW_PLACED_NETLIST ?= build/flow/place.v
 FLOW_FINAL_NETLIST  ?= build/flow/final.v
@@ -139,8 +140,8 @@ signoff-run:
 # Aggregates
 # ------------------------------------------------------------------
 
-# CI: bench, the flow through global placement, equivalence of the
-# placed netlist, early sign-off on the placed DEF and the floorplan
+# CI runs the bench, the flow through global placement, equivalence of
+# the placed netlist, early sign-off on the placed DEF and the floorplan
 # check. The steps run one after another to keep to two heavy jobs.
 .PHONY: ci signoff
 ci:
@@ -156,6 +157,7 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) eqcheck
 	$(MAKE) $(FLOW_FINAL_TARGET)
+	$(MAKE) $(FLOW_GDS_TARGET)
 	$(MAKE) check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)
 	$(MAKE) eqcheck-final
 	$(MAKE) signoff-run
