@@ -242,6 +242,10 @@ No.   Script               Work                                                 
 11    finish.tcl           fillers, final DEF and netlist                        7 s
 ====  ===================  ====================================================  ======
 
+Global routing stops on any overflow, and detailed routing refuses to
+start when the setup slack on the routed estimates is worse than
+-60 ps, about 5% of the period.
+
 The GDS is then merged from the final DEF and the cells' layouts in
 25 s. The SRAM models have no layout, so their LEF views stand in for
 them.

@@ -5,8 +5,17 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 9_global_route
+load_stage 9_global_route {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Detailed routing is only worth its time once timing is nearly met on
+# the routed estimates.
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+if {$setup_slack < -$route_slack_limit} {
+  fail [format "setup slack %.1f ps on routed estimates is beyond the %.0f ps allowed for detailed routing" \
+    $setup_slack $route_slack_limit]
+}
 
 detailed_route \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \

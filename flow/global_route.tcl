@@ -9,9 +9,7 @@ load_stage 8_cts_repair {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route \
-  -congestion_report_file [stage_file congestion rpt] \
-  -allow_congestion
+global_route -congestion_report_file [stage_file congestion rpt]
 
 # Repair on the routed estimates, with the touched nets routed again
 estimate_parasitics -global_routing

@@ -152,6 +152,7 @@ set clock_wire_layer M5
 set cts_buffers      {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set cts_root_buffer  BUFx12f_ASAP7_75t_R
 set route_adjustment 0.25
+set route_slack_limit 60
 set hold_margin      10
 set setup_margin     0
 set fill_cells       {FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R

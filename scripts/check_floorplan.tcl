@@ -198,7 +198,11 @@ if {[llength $band] == 1 && [llength $blockages] > 0} {
 }
 
 set members [named_members $block]
-foreach region {lead check fill_a fill_b ring channel0} {
+set regions {lead check fill_a fill_b ring}
+for {set pair 0} {$pair < [dict size $directory] / 2} {incr pair} {
+  lappend regions channel$pair
+}
+foreach region $regions {
   set boxes [region_boxes $region]
   set outside 0
   set total 0
