@@ -6,9 +6,9 @@
 # Design and files
 # ----------------------------------------------------------------------
 
-set design_name      dir_slice
-set repo_root        [file normalize [file join [file dirname [info script]] ..]]
-set platform_dir     [file join $::env(FLOW_HOME) platforms asap7]
+set design_name        dir_slice
+set repo_root          [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir       [file join $::env(FLOW_HOME) platforms asap7]
 
 proc flow_env {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -17,144 +17,145 @@ proc flow_env {name default} {
   return $default
 }
 
-set build_dir        [file normalize [flow_env FLOW_BUILD_DIR  [file join $repo_root build flow]]]
-set netlist_file     [file normalize [flow_env FLOW_NETLIST    [file join $repo_root build synth dir_slice.v]]]
-set sdc_file         [file normalize [flow_env FLOW_SDC        [file join $repo_root constraints dir_slice_func.sdc]]]
-set restricted_libs  [file normalize [flow_env FLOW_LIBS       [file join $repo_root build libs]]]
-set thread_count     [flow_env FLOW_THREADS 8]
+set build_dir          [file normalize [flow_env FLOW_BUILD_DIR  [file join $repo_root build flow]]]
+set netlist_file       [file normalize [flow_env FLOW_NETLIST    [file join $repo_root build synth dir_slice.v]]]
+set sdc_file           [file normalize [flow_env FLOW_SDC        [file join $repo_root constraints dir_slice_func.sdc]]]
+set restricted_libs    [file normalize [flow_env FLOW_LIBS       [file join $repo_root build libs]]]
+set thread_count       [flow_env FLOW_THREADS 8]
 
 # ----------------------------------------------------------------------
 # Technology
 # ----------------------------------------------------------------------
 
-set tech_lef         [file join $platform_dir lef asap7_tech_1x_201209.lef]
-set cell_lefs        [list \
+set tech_lef           [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs          [list \
   [file join $platform_dir lef asap7sc7p5t_28_R_1x_220121a.lef] \
   [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef] \
   [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef]]
-set macro_lefs       [list \
+set macro_lefs         [list \
   [file join $platform_dir lef fakeram_256x64.lef] \
   [file join $platform_dir lef fakeram_32x46.lef]]
-set macro_libs       [list \
+set macro_libs         [list \
   [file join $platform_dir lib NLDM fakeram_256x64.lib] \
   [file join $platform_dir lib NLDM fakeram_32x46.lib]]
-set cell_gds         [list \
-  [file join $platform_dir gds asap7sc7p5t_28_R_220121a.gds] \
-  [file join $platform_dir gds asap7sc7p5t_28_L_220121a.gds] \
-  [file join $platform_dir gds asap7sc7p5t_28_SL_220121a.gds]]
-set klayout_tech     [file join $platform_dir KLayout asap7.lyt]
-set klayout_props    [file join $platform_dir KLayout asap7.lyp]
-set site_name        asap7sc7p5t
-set row_height       0.270
-set site_width       0.054
-set tap_cell         TAPCELL_ASAP7_75t_R
+set site_name          asap7sc7p5t
+set row_height         0.270
+set site_width         0.054
+set tap_cell           TAPCELL_ASAP7_75t_R
 
 # Kit cells that the approved list removes, used only until the
 # restricted libraries exist.
-set kit_dont_use     {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* *x2p*_ASAP7_75t_*
-                      *x3p*_ASAP7_75t_* *x4p*_ASAP7_75t_* *x5p*_ASAP7_75t_*
-                      *x6p*_ASAP7_75t_* ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL
-                      DLL*_ASAP7_75t_SL DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
-                      ASYNC_DFF*_ASAP7_75t_SL}
+set kit_dont_use       {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* *x2p*_ASAP7_75t_*
+                        *x3p*_ASAP7_75t_* *x4p*_ASAP7_75t_* *x5p*_ASAP7_75t_*
+                        *x6p*_ASAP7_75t_* ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL
+                        DLL*_ASAP7_75t_SL DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+                        ASYNC_DFF*_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 
-set core_utilization 0.52
-set core_aspect      1.6
-set core_margin      2.16
-set placement_grid   2.16
+set core_utilization   0.52
+set core_aspect        1.6
+set core_margin        2.16
+set placement_grid     2.16
 
 # Outline frozen at RTL freeze. Empty values size the core from the
 # netlist instead.
-set core_width       248.400
-set core_height      155.520
+set core_width         248.400
+set core_height        155.520
 
-set dir_master       fakeram_256x64
-set replay_master    fakeram_32x46
-set dir_pattern      {u_array[./]g_way\\?\[([0-9]+)\\?\][./]u_half([01])[./]u_ram$}
-set replay_pattern   {u_replay[./]u_rec([0-9]+)[./]u_ram$}
+set dir_master         fakeram_256x64
+set replay_master      fakeram_32x46
+set dir_pattern        {u_array[./]g_way\\?\[([0-9]+)\\?\][./]u_half([01])[./]u_ram$}
+set replay_pattern     {u_replay[./]u_rec([0-9]+)[./]u_ram$}
 
-set macro_halo       1.08
-set pin_channel      8.0
-set center_channel   28.0
-set band_height      19.44
-set band_density     40
-set region_density   0.55
+set macro_halo         1.08
+set pin_channel        8.0
+set center_channel     28.0
+set band_height        19.44
+set band_density       40
+set region_density     0.55
 
 # Placement regions as name patterns. Cells without a matching name join
 # a region when every register in their fan-out belongs to it.
-set region_patterns  {
+set region_patterns    {
   lead     {^u_lead[./]}
   check    {^u_check[./]}
   fill_a   {^u_fill_a[./]}
   fill_b   {^u_fill_b[./]}
   ring     {^u_ring[./] ^u_regs[./] ^u_outq[./]u_l3[./]}
 }
-set cone_regions     {lead check ring}
-set way_pattern      {^u_array[./]g_way\\?\[([0-9]+)\\?\][./]}
+set cone_regions       {lead check ring}
+set way_pattern        {^u_array[./]g_way\\?\[([0-9]+)\\?\][./]}
 
 # ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 
-set pins_south       {req_* srsp_* cmp_* snp_* clk rst_n}
-set pins_north       {l3_* ring_* fault_* scan_* test_mode}
-set pins_west        {fill_in_*}
-set pins_east        {fill_out_*}
-set pin_hor_layers   {M4 M6}
-set pin_ver_layers   {M5 M7}
-set north_pin_span   60.0
-set south_pin_span   100.0
+set pins_south         {req_* srsp_* cmp_* snp_* clk rst_n}
+set pins_north         {l3_* ring_* fault_* scan_* test_mode}
+set pins_west          {fill_in_*}
+set pins_east          {fill_out_*}
+set pin_hor_layers     {M4 M6}
+set pin_ver_layers     {M5 M7}
+set north_pin_span     60.0
+set south_pin_span     100.0
 
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
 
-set rail_width       0.018
-set strap_width      1.600
-set strap_spacing    1.200
-set m9_pitch         21.6
-set m8_pitch         10.8
-set m8_offset        2.0
-set m8_resistance    8.4e-3
-set m9_resistance    8.9e-3
-set m9_cut_pitch     {0.114 0.114}
-set stack_cut_pitch  {0.34 0.08}
+set rail_width         0.018
+set strap_width        1.600
+set strap_spacing      1.200
+set m9_pitch           21.6
+set m8_pitch           10.8
+set m8_offset          2.0
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+# Via arrays between wide M8 and M9 shapes, and in the stacks down to M2
+# and M4, are spread beyond the kit's default cut pitch to keep the cut
+# spacing rules.
+set m9_cut_pitch       {0.114 0.114}
+set stack_cut_pitch    {0.34 0.08}
 
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
-set scan_chains_clk  15
-set scan_chain_ring  15
-set scan_flop_map    {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_en_port     scan_en
-set scan_in_port     scan_in
-set scan_out_port    scan_out
+set scan_chains_clk    15
+set scan_chain_ring    15
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_en_port       scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density    0.70
-set detail_max_disp  {500 100}
-set repair_max_fanout 24
+set place_density      0.70
+set detail_max_disp    {500 100}
+set repair_max_fanout  24
 
 # ----------------------------------------------------------------------
 # Routing layers and clock tree
 # ----------------------------------------------------------------------
 
-set signal_layers    M2-M7
-set clock_layers     M4-M7
-set clock_wire_layer M5
-set cts_buffers      {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
-set cts_root_buffer  BUFx12f_ASAP7_75t_R
-set route_adjustment 0.25
-set route_slack_limit 60
-set hold_margin      10
-set setup_margin     0
-set fill_cells       {FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
-                      FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
-                      FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL}
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set clock_wire_layer   M5
+set cts_buffers        {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set cts_root_buffer    BUFx12f_ASAP7_75t_R
+set route_adjustment   0.25
+
+# Slacks and margins in ps, the unit of the libraries
+set route_slack_limit  60
+set hold_margin        10
+set setup_margin       0
+
+set fill_cells         {FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+                        FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+                        FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL}
