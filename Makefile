@@ -128,10 +128,10 @@ CI_CHECKS ?= lock,design,bench
 
 .PHONY: bench early signoff-run
 bench:
-	signoff run $(SIGNOFF) --only $(CI_CHECKS) --out build/bench
+	signoff run $(SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out build/bench
 
 early: $(FLOW_PLACED_DEF)
-	signoff run $(SIGNOFF) --early $(FLOW_PLACED_DEF)
+	signoff run $(SIGNOFF) -j $(THREADS) --early $(FLOW_PLACED_DEF)
 
 signoff-run:
 	signoff run $(SIGNOFF) -j $(THREADS)
