@@ -137,7 +137,11 @@ foreach flavor $flavors {
 
             # The oldest release is the one the flow platform names
             set path [lindex $paths 0]
-            lassign [split_library $path [read_text $path]] head cells tail
+            if {[catch {split_library $path [read_text $path]} parts]} {
+                puts stderr "restricted_libs: $parts"
+                exit 1
+            }
+            lassign $parts head cells tail
 
             set kept {}
             foreach {name span} $cells {
