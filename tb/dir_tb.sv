@@ -1299,10 +1299,24 @@ module dir_tb;
   // ====================================================================
   longint watchdog_limit = 40000;
   bit [31:0] id_register = '0;
+  int        quiesce_handshakes = 0;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
+
+  // Every request taken has completed, but for at most one that waits
+  // in the request register without having been looked up
+  function automatic bit bench_quiesced();
+    int waiting = 0;
+    foreach (requests[id])
+      if (!requests[id].completed) begin
+        if (requests[id].first_output >= 0)
+          return 0;
+        waiting++;
+      end
+    return waiting <= 1 && responses.size() == 0 && !response_busy;
+  endfunction
 
   function automatic bit bench_quiet();
     return requests.size() == 0 && !request_busy && directed.size() == 0 &&
@@ -1481,6 +1495,8 @@ module dir_tb;
     reg_expect(REG_ECC_UNCORR, ecc_uncorrected, '1, "ECC_UNCORR at the end");
     reg_expect(REG_DROPPED, expected_dropped, '1, "DROPPED at the end");
     reg_expect(REG_FATAL_CAUSE, 0, '1, "FATAL_CAUSE at the end");
+    if (ecc_pulses != ecc_corrected)
+      fail($sformatf("fault_ecc pulsed %0d times, expected %0d", ecc_pulses, ecc_corrected));
   endtask
 
   task automatic clear_counters();
@@ -2049,6 +2065,22 @@ module dir_tb;
       reg_write(REG_CONTROL, 32'h0);
       reg_expect(REG_DROPPED, 0, '1, "DROPPED during traffic");
     end
+
+    // Quiesce in mid-traffic, as before a reset of the slice alone
+    reg_write(REG_CONTROL, 32'h1);
+    quiesce_handshakes = handshakes;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      reg_read(REG_STATUS, data);
+      if (data[3] && data[9:4] == 0)
+        break;
+    end
+    if (!data[3] || data[9:4] != 0 || !bench_quiesced())
+      fail($sformatf("STATUS reads %h after quiesce with requests waiting", data));
+    wait_cycles(100);
+    if (handshakes > quiesce_handshakes + 1)
+      fail($sformatf("%0d requests were taken after CONTROL quiesce took effect",
+                     handshakes - quiesce_handshakes));
+    reg_write(REG_CONTROL, 32'h0);
     run_until_sent(6000);
     drain(3000, "ring traffic");
     end_audit(0, 0, 0, 0);
