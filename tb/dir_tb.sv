@@ -1426,6 +1426,7 @@ module dir_tb;
     request_busy     = 0;
     response_busy    = 0;
     expected_dropped = 0;
+    ecc_pulses       = 0;
   endfunction
 
   // rst_n falls and rises away from any clock edge, or falls at once
@@ -1503,6 +1504,7 @@ module dir_tb;
     for (int address = REG_MISMATCHES; address <= REG_DROPPED; address++)
       reg_write(address, 32'h0);
     expected_dropped = 0;
+    ecc_pulses       = 0;
   endtask
 
   // ====================================================================
