@@ -1,0 +1,43 @@
+.. ----------------------------------------------------------------------
+.. equivalence.rst  equivalence of the synthesized, placed and routed netlists
+.. ----------------------------------------------------------------------
+
+====================================
+Equivalence of the flow's netlists
+====================================
+
+1. Runs
+=======
+
+Each netlist of the 8-way design was compared with the RTL at its pins
+and registers, with ``scan_en`` held at 0, the scan outputs removed from
+both sides and the SRAMs compared at their pins. The results are listed
+below.
+
+=========================================  =========  ========  ==============
+Netlist                                    Proved     Time      Make target
+=========================================  =========  ========  ==============
+synthesized                                yes        20 s      ``eqcheck``
+placed, scan swapped and stitched          yes        60 s      ``eqcheck-placed``
+routed trial layout                        no         6 min     ``eqcheck-final``
+synthesized, one AND2 swapped for OR2      no         28 min    by hand
+=========================================  =========  ========  ==============
+
+The placed netlist was also proved by a CI run in a fresh clone, in which
+``make ci`` passed as a whole in 599 s.
+
+2. Routed trial layout
+======================
+
+The routed trial layout predates the present floorplan, so some of its
+differences can come from an older netlist. The first difference found,
+however, lies at the clock pin of replay macro ``u_replay.u_rec0.u_ram``.
+In that netlist the pin hangs on a leaf net behind the clock gate of
+``u_outq.u_l3.g_entry[5]``, and ``u_rec1`` and ``u_rec2`` hang on other
+gated leaves, while the RTL clocks every SRAM from ``clk`` without a
+gate. The clock-tree step moves each SRAM clock pin to the leaf net of
+the nearest register of the same root, and its search for that root
+passes through clock gates. An SRAM on a gated leaf sees no edge while
+that queue entry is idle, so the search must keep to leaves that no clock
+gate drives. The routed netlist is to be compared again once that step
+is mended.
