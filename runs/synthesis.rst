@@ -39,8 +39,8 @@ directory macros of the plan.
 ====================
 
 The cell check gives the figures below for the 8-way netlist. The two
-copies differ by about 100 cells because each is optimized with its own
-constants at the ports, while their registers match one for one.
+copies differ by about 100 cells because synthesis builds each copy for
+its own surroundings, while their registers match one for one.
 
 ===============  ============  ==========
 Instance         Cells         Registers
