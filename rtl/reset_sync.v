@@ -20,7 +20,28 @@ module reset_sync (
     end
 
     // In test mode the pin drives the reset directly, so the scan
-    // controller owns every synchronous reset in the domain.
-    assign rst = test_mode ? ~rst_n_in : stages[1];
+    // controller owns every synchronous reset in the domain. The bypass is
+    // built from kit cells, because synthesis otherwise merges it into the
+    // logic that reads the reset and the raw pin then reaches every flop.
+    wire rst_pin;
+    wire mode_n;
+
+    INVx1_ASAP7_75t_R u_pin_inv (
+        .A (rst_n_in),
+        .Y (rst_pin)
+    );
+
+    INVx1_ASAP7_75t_R u_mode_inv (
+        .A (test_mode),
+        .Y (mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_pin),
+        .B1 (mode_n),
+        .B2 (stages[1]),
+        .Y  (rst)
+    );
 
 endmodule
