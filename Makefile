@@ -124,7 +124,7 @@ eqcheck-final: $(EQCHECK_DIR)/final/PASS
 # Sign-off runs
 # ------------------------------------------------------------------
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench early signoff-run
 bench:
