@@ -35,14 +35,39 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -balance_levels
 
-proc nearest_leaf {macro root} {
+# A leaf net stands for the macro's own clock net only if the tree
+# reaches it from that net through buffers alone. A leaf behind a clock
+# gate would gate the macro.
+proc reaches_through_buffers {net source} {
+  while {$net ne "NULL"} {
+    if {$net eq $source} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc nearest_leaf {macro source} {
   set box [$macro getBBox]
   set x [$box xMin]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
+  set checked {}
   foreach inst [$::block getInsts] {
-    if {![is_scan_flop $inst] || [clock_root $inst] ne $root} {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {![dict exists $checked $leaf]} {
+      dict set checked $leaf [reaches_through_buffers $leaf $source]
+    }
+    if {![dict get $checked $leaf]} {
       continue
     }
     set flop [$inst getBBox]
@@ -52,13 +77,14 @@ proc nearest_leaf {macro root} {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    fail "no register leaf of [$source getName] for [plain_name $macro]"
+  }
   return [[$best findITerm CLK] getNet]
 }
 
-array unset ::clock_root_of
 foreach macro $macros {
-  set root [[lindex [[dict get $macro_clock $macro] getBTerms] 0] getName]
-  [$macro findITerm clk] connect [nearest_leaf $macro $root]
+  [$macro findITerm clk] connect [nearest_leaf $macro [dict get $macro_clock $macro]]
 }
 
 set_propagated_clock [all_clocks]

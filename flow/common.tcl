@@ -77,10 +77,13 @@ proc stage_file {name {ext odb}} {
   return [file join $::build_dir $name.$ext]
 }
 
-proc load_stage {name {corners slow}} {
+proc load_stage {name {corners slow} {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::sdc_file
+  }
   read_libraries $corners
   read_db [stage_file $name]
-  read_sdc $::sdc_file
+  read_sdc $sdc
   set_wire_values
 }
 

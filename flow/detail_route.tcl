@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 9_global_route {slow fast}
+load_stage 10_global_route {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed routing is only worth its time once timing is nearly met on
@@ -23,4 +23,4 @@ detailed_route \
   -output_drc           [stage_file route_drc rpt] \
   -verbose              1
 
-save_stage 10_detail_route
+save_stage 11_detail_route

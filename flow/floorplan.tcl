@@ -191,7 +191,7 @@ add_region check [expr {$core_right - $width(check)}] $core_bottom $core_right $
 
 foreach region {fill_a fill_b} {
   set area [members_area [dict get $members $region]]
-  set width($region) [snap [expr {$area / 0.5 / $band_height}] $macro_grid]
+  set width($region) [snap [expr {$area / $fill_density / $band_height}] $macro_grid]
 }
 add_region fill_a $core_left $band_bottom [expr {$core_left + $width(fill_a)}] $band_top
 add_region fill_b [expr {$core_right - $width(fill_b)}] $band_bottom $core_right $band_top

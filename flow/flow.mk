@@ -14,8 +14,10 @@ FLOW_PROCS   := flow/common.tcl flow/queries.tcl
 FLOW_COMMON  := flow/settings.tcl $(FLOW_PROCS)
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SDC_FUNC)
+FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
 
 FLOW_ENV = FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+           FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
            FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS)
 
 # Names the top Makefile reads
@@ -56,20 +58,21 @@ endef
 $(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED),Floorplan|Pins))
 $(eval $(call flow_stage,2_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb,Floorplan|Power grid))
 $(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_grid.odb,Scan))
-$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb,Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
 $(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb,Scan))
-$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb,Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb,Floorplan|Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb,Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,9_global_route,global_route,$(FLOW_DIR)/8_cts_repair.odb,Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,10_detail_route,detail_route,$(FLOW_DIR)/9_global_route.odb,Routing layers and clock tree))
-$(eval $(call flow_stage,11_finish,finish,$(FLOW_DIR)/10_detail_route.odb,Routing layers and clock tree))
+$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SDC),Floorplan|Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,9_shift_repair,shift_repair,$(FLOW_DIR)/8_cts_repair.odb $(FLOW_SHIFT_SDC),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,10_global_route,global_route,$(FLOW_DIR)/9_shift_repair.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,Routing layers and clock tree))
+$(eval $(call flow_stage,12_finish,finish,$(FLOW_DIR)/11_detail_route.odb,Routing layers and clock tree))
 
 # Files that a stage writes beside its database
 $(FLOW_PLACED_DEF) $(FLOW_PLACED_NETLIST): $(FLOW_DIR)/6_place.odb
 	@test -s $@
 
-$(FLOW_DIR)/final.def $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/11_finish.odb
+$(FLOW_DIR)/final.def $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/12_finish.odb
 	@test -s $@
 
 # ------------------------------------------------------------------
@@ -97,8 +100,8 @@ picture: $(PICTURE_DEF) scripts/layout_picture.tcl
 floorplan: $(FLOW_DIR)/2_grid.odb
 global-place: $(FLOW_DIR)/5_scan_stitch.odb
 place: $(FLOW_PLACED_DEF)
-cts: $(FLOW_DIR)/8_cts_repair.odb
-route: $(FLOW_DIR)/10_detail_route.odb
+cts: $(FLOW_DIR)/9_shift_repair.odb
+route: $(FLOW_DIR)/11_detail_route.odb
 final: $(FLOW_DIR)/final.def
 gds: $(FLOW_DIR)/final.gds
 

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_stage 8_cts_repair {slow fast}
+load_stage 9_shift_repair {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
@@ -25,4 +25,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-save_stage 9_global_route
+save_stage 10_global_route

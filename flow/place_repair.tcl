@@ -28,7 +28,10 @@ foreach box $band {
 # Repair
 # ----------------------------------------------------------------------
 
-# The fan-out limit gives scan_en and the other wide nets a buffer tree.
+# Every data port gets a buffer of its own, so that the port sees one
+# known cell. The fan-out limit gives scan_en and the other wide nets a
+# buffer tree.
+buffer_ports
 set_max_fanout $repair_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

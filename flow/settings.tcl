@@ -20,6 +20,7 @@ proc flow_env {name default} {
 set build_dir          [file normalize [flow_env FLOW_BUILD_DIR  [file join $repo_root build flow]]]
 set netlist_file       [file normalize [flow_env FLOW_NETLIST    [file join $repo_root build synth dir_slice.v]]]
 set sdc_file           [file normalize [flow_env FLOW_SDC        [file join $repo_root constraints dir_slice_func.sdc]]]
+set shift_sdc_file     [file normalize [flow_env FLOW_SHIFT_SDC  [file join $repo_root constraints dir_slice_shift.sdc]]]
 set restricted_libs    [file normalize [flow_env FLOW_LIBS       [file join $repo_root build libs]]]
 set thread_count       [flow_env FLOW_THREADS 8]
 
@@ -76,6 +77,11 @@ set center_channel     28.0
 set band_height        19.44
 set band_density       40
 set region_density     0.55
+
+# The fill stages leave room beside their flops for the hold buffers
+# that the inputs need, since the west and east ends of the band are
+# clocked late against the tree's mean arrival.
+set fill_density       0.30
 
 # Placement regions as name patterns. Cells without a matching name join
 # a region when every register in their fan-out belongs to it.
@@ -153,7 +159,7 @@ set route_adjustment   0.25
 
 # Slacks and margins in ps, the unit of the libraries
 set route_slack_limit  60
-set hold_margin        10
+set hold_margin        15
 set setup_margin       0
 
 set fill_cells         {FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
