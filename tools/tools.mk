@@ -96,3 +96,12 @@ $(EQCHECK_DIR)/final/inputs.sha: FORCE $$(FLOW_FINAL_NETLIST) $(SYNTH_NETLIST)
 
 $(EQCHECK_DIR)/final/PASS: $(EQCHECK_DIR)/final/inputs.sha
 	$(call eqcheck_job,final,$(FLOW_FINAL_NETLIST))
+
+# ------------------------------------------------------------------
+# poppy
+# ------------------------------------------------------------------
+
+# $(SIM_CMD) TOP FILES... compiles and runs a bench in four states and
+# exits non-zero on $error or a failed assertion. The cell models run
+# without their specify blocks, so a netlist simulates with zero delay.
+SIM_CMD := poppy sim --threads 4 -nospecify --top
