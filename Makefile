@@ -112,6 +112,52 @@ check-cells: $(APPROVED)
 	    -physical $(PHYSICAL) -macros "$(MACROS)" -top $(TOP) -max_slvt 35
 
 # ------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------
+
+OWN_DIR       := build/own
+CELL_MODELS   := $(KIT)/verilog/stdcell
+MACRO_MODELS  := $(foreach macro,$(MACROS),tb/models/$(macro).v)
+SCAN_NETLIST  ?= $(FLOW_FINAL_NETLIST)
+XRESET_BROKEN := rtl/dir_port_reg.v
+
+own_sim_args = -cells $(CELL_MODELS) -macros "$(MACRO_MODELS)" -out $(OWN_DIR)/$(1)
+
+# Each check must first fail on its broken input, with exit code 1 and
+# the expected finding, and must then pass on the design itself.
+.PHONY: scan-sim xreset-sim
+scan-sim:
+	@mkdir -p $(OWN_DIR)
+	for pin in si se; do \
+	    tclsh tests/cases/scan_break.tcl $$pin $(SCAN_NETLIST) $(OWN_DIR)/scan_broken_$$pin.v; \
+	    status=0; \
+	    SIM_CMD="$(SIM_CMD)" tclsh scripts/scan_shift_sim.tcl -netlist $(OWN_DIR)/scan_broken_$$pin.v \
+	        $(call own_sim_args,scan_broken_$$pin) > $(OWN_DIR)/scan_broken_$$pin.rpt 2>&1 || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "scan-sim: the broken $$pin netlist gave exit $$status"; exit 1; fi; \
+	done
+	grep -q "FAIL (trace)" $(OWN_DIR)/scan_broken_si.rpt
+	grep -q "FAIL (first mismatch" $(OWN_DIR)/scan_broken_se.rpt
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/scan_shift_sim.tcl -netlist $(SCAN_NETLIST) \
+	    $(call own_sim_args,scan) 2>&1 | tee $(OWN_DIR)/scan_shift_sim.rpt
+
+xreset-sim:
+	@mkdir -p $(OWN_DIR)
+	tclsh tests/cases/xreset_break.tcl $(XRESET_BROKEN) $(OWN_DIR)/xreset_broken/$(notdir $(XRESET_BROKEN))
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl \
+	    -sources "$(patsubst $(XRESET_BROKEN),$(OWN_DIR)/xreset_broken/$(notdir $(XRESET_BROKEN)),$(RTL_FILES))" \
+	    $(call own_sim_args,xreset_broken) > $(OWN_DIR)/xreset_broken.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "xreset-sim: the broken RTL gave exit $$status"; exit 1; fi
+	grep -q "^cmp_valid .* FAIL$$" $(OWN_DIR)/xreset_broken.rpt
+	rtl=0; netlist=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl -sources "$(RTL_FILES)" \
+	    $(call own_sim_args,xreset_rtl) 2>&1 | tee $(OWN_DIR)/xreset_rtl.rpt || rtl=$$?; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl -sources $(FLOW_FINAL_NETLIST) \
+	    $(call own_sim_args,xreset_final) 2>&1 | tee $(OWN_DIR)/xreset_final.rpt || netlist=$$?; \
+	echo "xreset-sim: RTL exit $$rtl, routed netlist exit $$netlist"; \
+	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
+
+# ------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------
 
@@ -159,5 +205,7 @@ signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(MAKE) $(FLOW_GDS_TARGET)
 	$(MAKE) check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)
+	$(MAKE) scan-sim
+	$(MAKE) xreset-sim
 	$(MAKE) eqcheck-final
 	$(MAKE) signoff-run
