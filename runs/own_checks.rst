@@ -1,0 +1,120 @@
+.. ----------------------------------------------------------------------
+.. own_checks.rst  scan shift and four-state reset simulations
+.. ----------------------------------------------------------------------
+
+======================================
+Scan shift and reset simulation runs
+======================================
+
+1. Scan shift
+=============
+
+``make scan-sim`` traces each chain of the routed netlist from
+``scan_in[i]`` through buffers, inverters and scan inputs to
+``scan_out[i]``, then shifts 265 pattern bits plus the longest chain
+through all 16 chains at once in the four-state simulator. Both clocks
+run at 10 ns with ``test_mode`` and ``scan_en`` high. Each stage inverts,
+because the scan flop has only QN, so the expected output is the input
+delayed by the chain length and inverted when the inversions on the chain
+are odd. The pattern is a walking one, 64 toggles and a random section of
+128 bits seeded by the chain number. Every bit that leaves a chain is
+compared, which is 266 or 267 bits on the main chains and 1072 on the
+ring chain.
+
+The run on the routed netlist (sha256 ``9f7c35abbf3f``) gave the results
+below. All 13,634 scan flops lie on a chain.
+
+=====  ========  ======  ======  ==========  ======
+Chain  Clock     Flops   Invert  Mismatches  Result
+=====  ========  ======  ======  ==========  ======
+0      clk       902     no      0           pass
+1      clk       902     no      0           pass
+2      clk       903     yes     0           pass
+3      clk       902     no      0           pass
+4      clk       903     yes     0           pass
+5      clk       902     no      0           pass
+6      clk       903     yes     0           pass
+7      clk       902     no      0           pass
+8      clk       903     yes     0           pass
+9      clk       902     no      0           pass
+10     clk       903     yes     0           pass
+11     clk       902     no      0           pass
+12     clk       903     yes     0           pass
+13     clk       902     no      0           pass
+14     clk       903     yes     0           pass
+15     ring_clk  97      yes     0           pass
+=====  ========  ======  ======  ==========  ======
+
+The trace follows inverters of every cell family, because the repair
+placed a clock-class inverter (``CKINVDCx20``) in front of the scan output
+of chain 2. The simulation took about 9 s and the
+whole target, with its two broken netlists, 29 s.
+
+2. Four-state reset
+===================
+
+``make xreset-sim`` starts the slice from X with both clocks running and
+every input at a defined value, asserts ``rst_n`` and ``ring_rst_n``
+after four ``clk`` cycles, holds them for 64 cycles, and runs 400 cycles
+after the release. Every control output is sampled at the falling edge
+of its own clock from four cycles of that clock after the assertion on,
+and must never be X or Z. Before the assertion the outputs were unknown in 3 of the first
+4 cycles, which shows that the run starts from X. The results are
+summarized below.
+
+=================  ==================================  ===========================
+Design             Control outputs                     Result
+=================  ==================================  ===========================
+RTL                all 26 known                        pass, ``req_ready`` rose
+                                                       261 cycles after release
+Routed netlist     10 handshake and fault outputs      pass
+                   known
+Routed netlist     ``scan_out[2]`` to ``[15]``         fail
+                   unknown with ``test_mode`` low
+=================  ==================================  ===========================
+
+On the routed netlist each ``scan_out`` follows the QN of the last flop of
+its chain, and in functional mode that flop holds whatever its function
+loads. Chains 0 and 1 end on registers with a synchronous reset and stay
+known. Chain 11 ends on a result register of the checker that is unknown
+for two samples. The other chains end on data registers without a reset
+(for example ``u_array.g_way[0].r0_q[60]`` on chain 2), whose outputs are
+unknown for the whole run. The RTL drives ``scan_out`` low, so the check
+passes there. Gating each scan output with ``test_mode`` where the chains
+are stitched, or ending every chain on a register with a reset, would
+clear the finding. It stays open, and ``make xreset-sim`` fails until the
+layout is changed. The RTL run took under a second and the netlist run
+about 2 s.
+
+3. Broken inputs
+================
+
+Each target first runs its check on a broken copy and fails unless the
+check exits with 1 and names the expected fault. The copies are written
+to the build folder by the scripts in ``tests/cases``, and each failed as
+listed below.
+
+=====================================  =========================================
+Broken copy                            Finding
+=====================================  =========================================
+routed netlist, scan input of          trace of chain 11 stops after 523 flops,
+``u_check/c_data[242]`` tied low       379 of the 13,634 scan flops off a chain
+routed netlist, scan enable of         chain 11 shows 189 mismatches from shift
+``u_check/c_data[242]`` tied low       902 on, the other 15 chains pass
+RTL, ``dir_port_reg`` valid flop       ``cmp_valid``, ``snp_valid``,
+without its reset                      ``l3_valid``, the ready outputs and two
+                                       fault outputs unknown after the release
+=====================================  =========================================
+
+Both scripts also stop with exit code 2, and without a pass, when the
+simulator command is missing or fails, when an input file is missing and
+when the bench prints no verdict or a line that they cannot parse. Each
+of these was tried once by hand.
+
+4. Not checked
+==============
+
+The simulations run without the cell models' timing, so shift hold and
+clock skew are left to the sign-off timing in the shift mode. The SRAMs
+are disabled in shift mode and are not on a chain. Capture cycles are not
+simulated.
