@@ -52,39 +52,65 @@ proc reaches_through_buffers {net source} {
   return 0
 }
 
-proc nearest_leaf {macro source} {
-  set box [$macro getBBox]
-  set x [$box xMin]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
+# Ungated leaf nets of a clock and the places of their drivers
+proc ungated_leaves {source} {
+  set leaves {}
   set checked {}
   foreach inst [$::block getInsts] {
     if {![is_scan_flop $inst]} {
       continue
     }
     set leaf [[$inst findITerm CLK] getNet]
-    if {![dict exists $checked $leaf]} {
-      dict set checked $leaf [reaches_through_buffers $leaf $source]
-    }
-    if {![dict get $checked $leaf]} {
+    if {[dict exists $checked $leaf]} {
       continue
     }
-    set flop [$inst getBBox]
-    set distance [expr {abs([$flop xMin] - $x) + abs([$flop yMin] - $y)}]
+    dict set checked $leaf 1
+    set driver [$leaf getFirstOutput]
+    if {$driver ne "NULL" && [reaches_through_buffers $leaf $source]} {
+      set box [[$driver getInst] getBBox]
+      dict set leaves $leaf [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $leaves
+}
+
+proc clock_pin_center {macro} {
+  set box [[$macro findITerm clk] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each macro joins the ungated leaf whose driver is nearest to its clock
+# pin, one macro to a leaf, so that no leaf carries a long wire to
+# several macros. The registers next to the macros are mostly behind
+# clock gates, whose leaves would gate the macros.
+set leaves {}
+set used {}
+foreach macro $macros {
+  set source [dict get $macro_clock $macro]
+  if {![dict exists $leaves $source]} {
+    dict set leaves $source [ungated_leaves $source]
+  }
+  lassign [clock_pin_center $macro] x y
+  set best ""
+  set best_distance 0
+  dict for {leaf place} [dict get $leaves $source] {
+    if {[dict exists $used $leaf]} {
+      continue
+    }
+    lassign $place leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $inst
+      set best $leaf
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    fail "no register leaf of [$source getName] for [plain_name $macro]"
+    fail "no free register leaf of [$source getName] for [plain_name $macro]"
   }
-  return [[$best findITerm CLK] getNet]
-}
-
-foreach macro $macros {
-  [$macro findITerm clk] connect [nearest_leaf $macro [dict get $macro_clock $macro]]
+  dict set used $best 1
+  [$macro findITerm clk] connect $best
+  puts [format "Macro %-36s on %-24s %6.1f um away" [plain_name $macro] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 set_propagated_clock [all_clocks]

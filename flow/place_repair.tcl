@@ -32,6 +32,29 @@ foreach box $band {
 # known cell. The fan-out limit gives scan_en and the other wide nets a
 # buffer tree.
 buffer_ports
+
+# Inputs that the port buffering passes by, such as those that look
+# constant, get their buffer one by one.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0 ||
+      ([llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -buffer_name [string map {[ _ ] _} "port_buffer_[$bterm getName]"] -net_name "port_net"
+}
+
 set_max_fanout $repair_max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

@@ -145,6 +145,7 @@ set scan_out_port      scan_out
 set place_density      0.70
 set detail_max_disp    {500 100}
 set repair_max_fanout  24
+set port_buffer        BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Routing layers and clock tree
