@@ -17,6 +17,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
+
+# Chains of hold buffers can break the slew limit, which the estimates
+# here read about a tenth low.
+repair_design -slew_margin $slew_margin
 detailed_placement -max_displacement $detail_max_disp
 global_route -end_incremental -congestion_report_file [stage_file congestion_repair rpt]
 

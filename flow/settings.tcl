@@ -157,6 +157,7 @@ set clock_wire_layer   M5
 set cts_buffers        {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set cts_root_buffer    BUFx12f_ASAP7_75t_R
 set route_adjustment   0.25
+set slew_margin        15
 
 # Slacks and margins in ps, the unit of the libraries
 set route_slack_limit  60
