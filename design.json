@@ -57,7 +57,9 @@
       "tb/dir_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/protocol_cases.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
