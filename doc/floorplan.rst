@@ -2,9 +2,9 @@
 .. floorplan.rst  floorplan, power grid and scan of dir_slice
 .. ----------------------------------------------------------------------
 
-=====================================
+======================================
 Mbarara-DIR directory slice: floorplan
-=====================================
+======================================
 
 1. Outline
 ==========
@@ -32,6 +32,11 @@ Core area                          38,631 um2       utilization 51.99%
 Core margin                        2.16 um          every side
 Die                                252.72 x 159.84  40,395 um2
 =================================  ===============  ===========================
+
+The netlist at the time of writing has 8,594 um2 of cells with their
+scan twins, which fills the frozen core to 52.04%. The floorplan check
+allows 51% to 56% in the placed layout, where port and repair buffers
+have joined.
 
 The height grid of 2.16 um is the least common multiple of the row
 height (0.27 um) and the M4 pitch (0.048 um), so macros placed on it have
@@ -112,10 +117,10 @@ The table below lists the regions.
 =========  ================================  ===============================  ==============
 Region     Members                           Box (um)                         Cells
 =========  ================================  ===============================  ==============
-lead       ``u_lead``, its fan-in cones      2.16 to 84.24, y 2.16 to 49.68   13,736
-check      ``u_check``, its fan-in cones     169.34 to 250.56, y as lead      13,370
-fill_a     ``u_fill_a``                      2.16 to 12.96, the band          290
-fill_b     ``u_fill_b``                      239.76 to 250.56, the band       290
+lead       ``u_lead``, its fan-in cones      2.16 to 84.67, y 2.16 to 49.68   13,678
+check      ``u_check``, its fan-in cones     169.34 to 250.56, y as lead      13,351
+fill_a     ``u_fill_a``                      2.16 to 20.30, the band          290
+fill_b     ``u_fill_b``                      232.42 to 250.56, the band       290
 ring       ``u_ring``, ``u_regs``,           central channel west of and      4,015
            ``u_outq.u_l3``                   above the replay column
 channel0   ``u_array.g_way[0]`` and ``[1]``  pin channel 0                    130
@@ -123,7 +128,11 @@ channel0   ``u_array.g_way[0]`` and ``[1]``  pin channel 0                    13
 
 Channels 1 to 3 follow channel 0. Each copy's width is its cell area
 divided by the region density (0.55) and by the height of the south,
-which gives 82.1 um for the leader and 81.2 um for the checker. The
+which gives 82.5 um for the leader and 81.2 um for the checker. The
+fill stages are sized at a density of 30%. Their ends of the band are
+clocked about 90 ps after the tree's mean arrival, against which the
+fill inputs are timed, so every input needs hold buffers beside its
+flop. The
 shared logic of ingress, compare, replay sequence and output queues takes
 the 85 um between them, next to the south pins.
 
@@ -203,18 +212,23 @@ stay off the chains, as do the 187 clock gates. Placement repair gives
 
 Both trees are built from the ports, with ``BUFx12f`` at the root and
 ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` below it, and estimated on M5. The
-macros' clock pins are taken off the clock net while the tree is built
-and are then joined to the leaf net of the nearest register, so that the
-macros are clocked with the registers and not ahead of them. The
-``ring_clk`` tree stays inside the central channel with its registers.
+macros' clock pins are taken off the clock net while the tree is built,
+so that the tree builder does not clock them ahead of the registers on
+a tree of their own. Each macro then joins the register leaf whose
+driver is nearest to its clock pin, one macro to a leaf. A leaf
+qualifies only if the tree reaches it from the macro's own clock net
+through buffers alone, because a leaf behind a clock gate would gate
+the macro. The registers beside the macros are mostly gated, so the
+chosen leaves lie 2 to 106 um from the clock pins. The ``ring_clk`` tree
+stays inside the central channel with its registers.
 
 The built trees are given in the table below, from placement estimates.
 
 ==========  ==============  =======  =====================
 Clock       Latency         Skew     Largest sink slew
 ==========  ==============  =======  =====================
-clk         245 to 294 ps   49 ps    102 ps
-ring_clk    79 to 96 ps     17 ps    66 ps
+clk         256 to 318 ps   62 ps    98 ps
+ring_clk    107 to 122 ps   16 ps    45 ps
 ==========  ==============  =======  =====================
 
 9. Flow stages
@@ -230,16 +244,18 @@ their run times on 8 threads for the netlist above.
 No.   Script               Work                                                  Time
 ====  ===================  ====================================================  ======
 1     floorplan.tcl        outline, macros, regions, band, taps, pins            3 s
-2     power_grid.tcl       rails, straps, stacks, grid connectivity              1 s
+2     power_grid.tcl       rails, straps, stacks, grid connectivity              2 s
 3     scan_swap.tcl        scan flops                                            1 s
 4     global_place.tcl     timing-driven global placement                        14 s
 5     scan_stitch.tcl      chains by location                                    1 s
-6     place_repair.tcl     band blockage, repair, detailed placement             4 s
+6     place_repair.tcl     band blockage, port buffers, repair, detailed         5 s
+                           placement
 7     clock_tree.tcl       trees, macro clock pins                               9 s
-8     clock_repair.tcl     setup and hold repair at both corners                 37 s
-9     global_route.tcl     global routing, repair on routed estimates            43 s
-10    detail_route.tcl     detailed routing on M2 to M7                          28 s
-11    finish.tcl           fillers, final DEF and netlist                        7 s
+8     clock_repair.tcl     setup and hold repair at both corners, function       24 s
+9     shift_repair.tcl     hold repair at both corners, scan shift               6 s
+10    global_route.tcl     global routing, repair on routed estimates            28 s
+11    detail_route.tcl     detailed routing on M2 to M7                          45 s
+12    finish.tcl           fillers, final DEF and netlist                        7 s
 ====  ===================  ====================================================  ======
 
 Global routing stops on any overflow, and detailed routing refuses to
@@ -258,20 +274,39 @@ The table below gives the slack after each stage that reports it.
 =============================  ============  ==========  ==========
 Stage                          Setup WNS     Setup TNS   Hold WNS
 =============================  ============  ==========  ==========
-Global placement, no repair    -328 ps       -35.1 ns    not timed
-Clock tree and repair          +25.4 ps      0           +0.8 ps
-Global route and repair        +45.8 ps      0           +1.2 ps
+Global placement, no repair    -201 ps       -20.0 ns    not timed
+Clock tree and repair          -0.3 ps       -0.4 ps     +12.4 ps
+Global route and repair        +2.6 ps       0           +14.9 ps
 =============================  ============  ==========  ==========
 
 The worst path at placement runs from the checker's lag registers
 through the replay record's encoder, a chain of full adders, into the
 data pins of a replay macro. It closes after the tree only with repair,
-so it is the path to watch when the RTL changes. Hold repair after the
-tree adds about 4,300 buffers, most of them on scan paths and into the
-macros.
+so it is the path to watch when the RTL changes. Hold repair adds about
+8,200 buffers in all, most of them on scan paths, on the fill-bus
+inputs and into the macros, and takes the placed utilization from 54%
+to 56.5%. Every data port gets a buffer in placement repair.
 
-Detailed routing ends with no violation of the router's rules. Figures
-that involve the SRAMs rest on their typical-only model and are
-estimates. Not yet checked are static IR drop, the slack on extracted
-parasitics and the GDS against the kit's rules, which the sign-off run
-covers.
+Detailed routing ends with no violation of the router's rules. The
+sign-off checks of placement, macros, grid, routing, electrical rules
+and slack in both modes and at every corner pass on the final layout.
+Figures that involve the SRAMs rest on their typical-only model and are
+estimates.
+
+The open items are listed below.
+
+=====================================  ==================================================
+Item                                   State
+=====================================  ==================================================
+Static IR drop, 3% per rail            the final layout reads 3.01% on VDD at replay
+                                       macro 2 and 5.89% on VSS in the top row of the
+                                       band below pin channel 1, at the edge of the
+                                       macros' halo; denser M9 straps left slivers of
+                                       rows that no strap reached, and stacks without
+                                       a column limit over the macros cost 75 ps of
+                                       setup at global route
+Band blockage                          soft, not partial, for the reasons in section 3
+M8 straps                              over the macros only, for the reason in section 6
+Hold buffers                           about 8,200, most on scan and fill-bus inputs
+Antennas, DRC and LVS of the GDS       not run by the flow, left to the sign-off run
+=====================================  ==================================================
