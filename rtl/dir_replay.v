@@ -433,4 +433,13 @@ module dir_replay (
     assign ev_ecc_uncorr = uncorr_q;
     assign fault_ecc     = corr_q;
 
+    // ==================================================================
+    // Assertions
+    // ==================================================================
+
+    // The replay macros are single-ported: a record write and a replay
+    // read never meet in one cycle.
+    assert property (@(posedge clk) disable iff (rst)
+        !(record_write && scan_read));
+
 endmodule
