@@ -125,7 +125,7 @@ own_sim_args = -cells $(CELL_MODELS) -macros "$(MACRO_MODELS)" -out $(OWN_DIR)/$
 
 # Each check must first fail on its broken input, with exit code 1 and
 # the expected finding, and must then pass on the design itself.
-.PHONY: scan-sim xreset-sim
+.PHONY: scan-sim xreset-sim bench-assert
 scan-sim:
 	@mkdir -p $(OWN_DIR)
 	for pin in si se; do \
@@ -156,6 +156,23 @@ xreset-sim:
 	    $(call own_sim_args,xreset_final) 2>&1 | tee $(OWN_DIR)/xreset_final.rpt || netlist=$$?; \
 	echo "xreset-sim: RTL exit $$rtl, routed netlist exit $$netlist"; \
 	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
+
+# The sign-off bench builds without the RTL's assertions, so the bench
+# runs again in the four-state simulator, which evaluates them.
+ASSERT_BROKEN := rtl/dir_replay.v
+
+bench-assert:
+	@mkdir -p $(OWN_DIR)
+	tclsh tests/cases/replay_port_break.tcl $(ASSERT_BROKEN) $(OWN_DIR)/assert_broken/$(notdir $(ASSERT_BROKEN))
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) \
+	    -replace "$(ASSERT_BROKEN) $(OWN_DIR)/assert_broken/$(notdir $(ASSERT_BROKEN))" \
+	    -out $(OWN_DIR)/assert_broken > $(OWN_DIR)/assert_broken.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "bench-assert: the broken RTL gave exit $$status"; exit 1; fi
+	grep -q "test=replay .*failed assertions" $(OWN_DIR)/assert_broken.rpt
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) \
+	    -out $(OWN_DIR)/assert 2>&1 | tee $(OWN_DIR)/bench_assert.rpt; \
+	exit $${PIPESTATUS[0]}
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -192,6 +209,7 @@ signoff-run:
 .PHONY: ci signoff
 ci:
 	$(MAKE) bench
+	$(MAKE) bench-assert
 	$(MAKE) synth
 	$(MAKE) check-cells
 	$(MAKE) $(FLOW_CI_TARGET)
@@ -201,11 +219,11 @@ ci:
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) eqcheck
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(MAKE) $(FLOW_GDS_TARGET)
-	$(MAKE) check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)
-	$(MAKE) scan-sim
-	$(MAKE) xreset-sim
-	$(MAKE) eqcheck-final
-	$(MAKE) signoff-run
+	status=0; \
+	for check in eqcheck "check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)" bench-assert \
+	             scan-sim xreset-sim eqcheck-final signoff-run; do \
+	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
