@@ -177,8 +177,8 @@ Bits        Name   Meaning
 [23:10]     -      reserved
 ==========  =====  ===================================================
 
-The slice counts responses per slot and core. The kind is recorded for
-the register log only. A response whose slot holds no outstanding request,
+The slice counts responses per slot and core and does not read the
+kind, because every decision was taken at the lookup. A response whose slot holds no outstanding request,
 or whose core was not a target of that slot's snoop, or whose core has
 already answered, is dropped and counted in ``DROPPED`` (section 4.3).
 

@@ -76,6 +76,23 @@ from   = ["u_regs.rdata", "u_regs.err"]
 reason = "read data and error are held while the acknowledge is high, and are captured on the synchronized acknowledge"
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cmp_data[18]", "cmp_data[19]", "cmp_data[20]", "cmp_data[21]", "cmp_data[22]", "cmp_data[23]", "cmp_data[24]", "cmp_data[25]", "cmp_data[26]", "cmp_data[27]", "cmp_data[28]", "cmp_data[29]", "cmp_data[30]", "cmp_data[31]",
+          "l3_data[0]", "l3_data[1]",
+          "l3_data[61]", "l3_data[62]", "l3_data[63]"]
+reason = "reserved completion bits and L3 request bits are sent as zero, and the L3 opcode has only its read code in use (interface, sections 3.4 and 3.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[62]", "req_data[63]", "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]",
+          "srsp_data[8]", "srsp_data[9]", "srsp_data[10]", "srsp_data[11]", "srsp_data[12]", "srsp_data[13]", "srsp_data[14]", "srsp_data[15]", "srsp_data[16]", "srsp_data[17]", "srsp_data[18]", "srsp_data[19]", "srsp_data[20]", "srsp_data[21]", "srsp_data[22]", "srsp_data[23]"]
+reason = "reserved request and response bits are ignored, and the response kind is not needed because the slice only counts responses (interface, sections 3.1 and 3.3)"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 
