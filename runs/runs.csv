@@ -2,3 +2,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
 synth-ways7,38811d0,synthesis,0,0,,,,17268,46911,trial at 7 ways; slack by synthesis estimate; area with macros
 synth-ways8,38811d0,synthesis,2,0,,,,18837,48211,default 8 ways; slack by synthesis estimate (ideal clocks unbuffered -203); area with macros
 synth-ways9,38811d0,synthesis,2,0,,,,20450,49857,trial at 9 ways; slack by synthesis estimate; area with macros
+place-1,ee9a4b2,global placement,-201,-20000,,,,,,first global placement of the real netlist; routed estimates by the router
+route-1,ee9a4b2,global route,3,0,15,0,,,,after clock tree and repair at both corners; detailed route clean (0 router violations)
+signoff-1,3b7b3d5,sign-off,17,0,10,0,1889,10251,65880,first whole sign-off run in both modes at SS/TT/FF; fails structure ir drc clocks electrical record; see runs/signoff_first.rst
