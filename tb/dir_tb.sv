@@ -1842,9 +1842,15 @@ module dir_tb;
     for (int index = 0; index < 28; index++)
       push_directed(OP_READ_SHARED, 1, make_line(tag_of(420 + index, 0), 420 + index));
     wait_snoops(first, 28, 800, "high slot setup");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 28 << 4, 32'h3F0, "outstanding slots with 28 snoops held");
     reg_write(REG_INJECT, 32'h01);
     first = next_request_id;
     push_directed(OP_READ_SHARED, 2, make_line(tag_of(460, 0), 460));
+
+    // An unmarked request to the same set then waits in the request
+    // register, so the marked slot must keep the mark of its own request.
+    push_directed(OP_READ_SHARED, 3, make_line(tag_of(460, 0), 460));
     wait_replays(2, 600, "high slot");
     while (!request_done(first))
       @(posedge clk);
