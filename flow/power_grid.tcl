@@ -29,9 +29,11 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains Core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+
 # One VDD and VSS pair of M9 straps runs down the middle of every macro
-# column and of every channel between macros, and further pairs fill the
-# wider gaps at the regular pitch.
+# column and of every pin channel, so that the rows of a channel lie
+# under a whole pair. Further pairs fill the gaps at the regular pitch,
+# the central channel and the side strips among them.
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
 set directory  [directory_macros $block]
 set replay     [replay_macros $block]
@@ -47,22 +49,19 @@ dict for {way halves} $directory {
     lappend columns [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
   }
 }
-set west_of_replay [[lindex $replay 0] getBBox]
-set center_left 0
-dict for {way halves} $directory {
-  set box [[lindex $halves 0] getBBox]
-  if {[$box xMax] < [$west_of_replay xMin] && [$box xMax] > $center_left} {
-    set center_left [$box xMax]
-  }
-}
-lappend columns [expr {($center_left + [$west_of_replay xMin]) / 2.0 / $dbu}]
 set columns [lsort -real -unique $columns]
 
+# The grid builder leaves out a strap that comes within about 2 um of
+# the next pair, so a gap gets only as many fill pairs as keep
+# m9_pair_gap between neighbours.
 set straps {}
 set last [expr {$core_left - $m9_pitch / 2}]
 foreach x [concat $columns [expr {$core_right + $m9_pitch / 2}]] {
   set gap  [expr {$x - $last}]
   set fill [expr {int(floor($gap / $m9_pitch))}]
+  while {$fill > 0 && $gap / ($fill + 1) < $pair_width + $m9_pair_gap} {
+    incr fill -1
+  }
   for {set i 1} {$i <= $fill} {incr i} {
     lappend straps [expr {$last + $i * $gap / ($fill + 1)}]
   }
@@ -71,8 +70,12 @@ foreach x [concat $columns [expr {$core_right + $m9_pitch / 2}]] {
   }
   set last $x
 }
+
+# The offset places the centerline of a pair's first strap, not its
+# edge, so it is taken from the pair's center less half a strap pitch.
 foreach x $straps {
-  set offset [expr {round(($x - $core_left - $pair_width / 2) / 0.08) * 0.08}]
+  set first  [expr {$x - ($strap_width + $strap_spacing) / 2}]
+  set offset [expr {round(($first - $core_left) / 0.08) * 0.08}]
   add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing \
     -pitch [expr {2 * $pair_width}] -offset $offset -number_of_straps 1
 }
@@ -86,15 +89,12 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 4 -cut_pitch $stack_cut_
 # ----------------------------------------------------------------------
 
 # The macros' supply pins run across them on M4, so the M9 straps over
-# each column reach them through via stacks. The M8 straps run over the
-# macros only. In the rows a horizontal strap lies parallel to the rails
-# and cuts the neighbouring rails off their stacks.
+# each column reach every pin through a via stack. The grid's halo is
+# kept below the rows' own, because stacks stop at it and the rails at
+# the edge of the rows would otherwise lose theirs.
 define_pdn_grid -macro -name macros -cells [list $dir_master $replay_master] \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -voltage_domains Core
-add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch $m8_pitch -offset $m8_offset
+  -halo [lrepeat 4 $grid_macro_halo] -voltage_domains Core
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch $stack_cut_pitch
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $m9_cut_pitch
 
 pdngen
 

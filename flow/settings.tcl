@@ -115,16 +115,14 @@ set south_pin_span     100.0
 set rail_width         0.018
 set strap_width        1.600
 set strap_spacing      1.200
-set m9_pitch           21.6
-set m8_pitch           10.8
-set m8_offset          2.0
+set m9_pitch           10.8
+set m9_pair_gap        2.4
+set grid_macro_halo    0.54
 set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 
-# Via arrays between wide M8 and M9 shapes, and in the stacks down to M2
-# and M4, are spread beyond the kit's default cut pitch to keep the cut
-# spacing rules.
-set m9_cut_pitch       {0.114 0.114}
+# Via arrays in the stacks down to M2 and M4 are spread beyond the
+# kit's default cut pitch to keep the cut spacing rules.
 set stack_cut_pitch    {0.34 0.08}
 
 # ----------------------------------------------------------------------
