@@ -88,8 +88,13 @@ proc port_net {name} {
 }
 
 # The RTL ties each scan output low. The tie goes, and a buffer drives
-# the port from the chain's last flop.
+# the port from the chain's last flop through an AND with test_mode.
+# Most chains end on a data register without reset, so the gate holds
+# the port at 0 in functional mode instead of letting it follow that
+# register, which is unknown after reset.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master   [$db findMaster $scan_gate_cell]
+set test_mode_net [port_net $test_mode_port]
 dict for {chain members} $chains {
   set previous [port_net "$scan_in_port\[$chain\]"]
   foreach inst $members {
@@ -107,12 +112,21 @@ dict for {chain members} $chains {
       $iterm disconnect
     }
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm Y] connect $gated
+
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $out_net
+
   lassign [center [lindex $members end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 
   puts [format "Chain %2d  %-8s %5d flops" $chain \
     [clock_root [lindex $members 0]] [llength $members]]

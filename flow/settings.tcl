@@ -135,6 +135,8 @@ set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_en_port       scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out
+set test_mode_port     test_mode
+set scan_gate_cell     AND2x2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------
 # Placement
