@@ -1,0 +1,95 @@
+.. ----------------------------------------------------------------------
+.. mutants.rst  mutant check of the bench and its survivors
+.. ----------------------------------------------------------------------
+
+=========================
+Mutant check of the bench
+=========================
+
+1. Result
+=========
+
+The mutant check inverts or sticks one bit of the RTL at a time and runs
+the twelve bench runs against it. A mutant is caught when a run fails or
+hangs. The run after the bench changes of section 2 drew the same 50
+mutants as the run before them and gave the result below.
+
+=============  =======  ======  ===  =========  ================
+Draw           Mutants  Caught  Bar  Survivors  Survivors before
+=============  =======  ======  ===  =========  ================
+all modules    30       28      26   2          3
+control logic  20       17      14   3          4
+=============  =======  ======  ===  =========  ================
+
+Line coverage was 100% and branch coverage 99.7% in the same run.
+
+The twelve bench runs take 4.6 s together in the simulator, well
+inside the 40 s allowed.
+
+2. Bench changes
+================
+
+Two survivors of the previous run are now caught by the fatal run. The
+changes are listed below.
+
+=======  ====================================  ===============================================
+Mutant   Change in the RTL                     Test that catches it
+=======  ====================================  ===============================================
+18       clock gate of slot-status entry 15    STATUS is read while 28 slots wait on held
+         always open                           snoop responses and must show 28 outstanding
+                                               slots. Entry 15 takes a copy of another slot's
+                                               status in every cycle, so the count is 27.
+103      leader tracker entry 28 takes its     A request marked by a mismatch is accepted into
+         mark at settle and update instead     slot 28, and an unmarked request to the same
+         of at allocation                      set then waits in the request register. The
+                                               leader's entry takes the waiting request's mark,
+                                               the response to slot 28 mismatches and the
+                                               second mismatch on a marked slot is fatal.
+=======  ====================================  ===============================================
+
+3. Mutants that no bench run can catch
+======================================
+
+The five survivors below change no output under any sequence of port
+transfers, ring accesses and INJECT writes in functional operation.
+
+=======  ==================  ==================================================
+Mutant   Place               Change
+=======  ==================  ==================================================
+17       dir_lag.v:82        enable of the C0 read copy inverted
+95       dir_tracker.v:133   checker entry 2 loads its received mask at
+                             allocation
+101      dir_retain.v:161    leader request store never reports a double-bit
+                             error
+109      dir_replay.v:108    replay macros enabled in every cycle
+3        sram_32x46.v:14     address bit 2 of replay macro 0 inverted at every
+                             access
+=======  ==================  ==================================================
+
+Mutant 17. The directory is read only in read cycles, so R0 loads only at
+the end of write cycles, and the checker samples C0 in the read cycle four
+cycles after the read. With the enable inverted, C0 loads at the end of
+every read cycle and of every write cycle that follows no read. At each
+edge where the checker samples C0 it then holds the same read as in the
+design, and the extra loads cost power only.
+
+Mutant 95. A newly allocated slot is not waiting for responses, so no
+response is counted against it before the settle at its lookup's commit,
+and the settle overwrites the field. The value loaded at allocation is
+never read.
+
+Mutant 101. The retained request words are coded from the port register
+and never rewritten, and no INJECT bit reaches them (bits 2 and 3 act on
+the directory write, bit 6 on the snoop port register). Only a physical
+upset of two bits in one stored word would show the difference.
+
+Mutant 109. The replay macros then also read in cycles without a scan
+read. Those reads are never sampled, because a replay event takes the
+word read in the scan cycle, which the design enables as well. The
+mutant also removes the gating by ``test_mode``, which must be low in
+functional operation. The effect is power only.
+
+Mutant 3. Inverting one address bit at every access swaps rows in pairs
+for the record write at the lookup's commit and for the scan read alike,
+so every slot reads back its own record. The scan uses only records of
+live slots, which were written before they are read.
