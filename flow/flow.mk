@@ -120,3 +120,75 @@ check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_
 	grep -q "^FAIL  region_lead" $(FLOW_LOGS)/check_floorplan_bad.log
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+STA ?= sta
+
+VIEWS_DIR     := build/views
+VIEWS_LOGS    := $(VIEWS_DIR)/logs
+VIEWS_BROKEN  := $(VIEWS_DIR)/broken
+VIEWS_SDC     := constraints/dir_slice_views.sdc
+VIEWS_CORNERS := SS TT FF
+VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc)
+VIEWS_TIMING  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
+VIEWS_CHECKS  := flow/views_check_lef.tcl flow/views_check_timing.tcl
+
+VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
+            VIEWS_CORNERS="$(VIEWS_CORNERS)"
+
+# $(1) script, $(2) log name, $(3) extra environment
+define views_run
+	@mkdir -p $(VIEWS_LOGS)
+	@echo "views: $(2)"
+	@start=$$(date +%s); \
+	$(VIEWS_ENV) $(3) $(PNR) $(PNR_ARGS) $(1) > $(VIEWS_LOGS)/$(2).log 2>&1 \
+	    || { tail -20 $(VIEWS_LOGS)/$(2).log; echo "views: $(2) failed, see $(VIEWS_LOGS)/$(2).log"; exit 1; }; \
+	echo "views: $(2) took $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/$(2).time
+endef
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_LAYOUT) &: $(FLOW_DIR)/12_finish.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+	$(call views_run,flow/views.tcl,layout)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef flow/views_timing.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FUNC) $(APPROVED)
+	$(call views_run,flow/views_timing.tcl,timing_$*,VIEWS_CORNER=$*)
+
+# Each check must first fail on broken copies of the views, one fault
+# in each kind, and must then pass on the views themselves.
+$(VIEWS_DIR)/checked: $(VIEWS_FILES) $(VIEWS_CHECKS)
+	@rm -f $@
+	rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)
+	for view in $(TOP).v $(TOP)_shift.sdc $(foreach corner,$(filter-out SS,$(VIEWS_CORNERS)),$(TOP)_$(corner).lib); do \
+	    ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BROKEN)/$$view; done
+	sed -e '/^  PIN clk$$/,/^  END clk$$/d' -e 's/^  SIZE [0-9.]* BY/  SIZE 300 BY/' \
+	    -e '/^  PIN VSS$$/,/^  END VSS$$/s/USE GROUND/USE SIGNAL/' -e '/^  OBS/,/^  END/{/LAYER M3 ;/{n;d}}' \
+	    $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BROKEN)/$(TOP).lef
+	sed 's/pin("l3_ready")/pin("l3_readx")/' $(VIEWS_DIR)/$(TOP)_SS.lib > $(VIEWS_BROKEN)/$(TOP)_SS.lib
+	sed 's/get_ports {l3_ready}/get_ports {l3_readx}/' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_BROKEN)/$(TOP)_func.sdc
+	awk '/^\*D_NET/ && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip' \
+	    $(VIEWS_DIR)/$(TOP).spef > $(VIEWS_BROKEN)/$(TOP).spef
+	if $(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_BROKEN)) $(OPENROAD) -no_init -exit flow/views_check_lef.tcl \
+	    > $(VIEWS_LOGS)/check_lef_broken.log 2>&1; then echo "views: the broken abstract passed"; exit 1; fi
+	for item in lef_size lef_pins lef_pin_edges lef_supply lef_obstructions; do \
+	    grep -q "^FAIL  $$item " $(VIEWS_LOGS)/check_lef_broken.log; done
+	if $(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_BROKEN)) $(STA) -no_init -no_splash -exit flow/views_check_timing.tcl \
+	    > $(VIEWS_LOGS)/check_timing_broken.log 2>&1; then echo "views: the broken timing views passed"; exit 1; fi
+	for item in liberty_SS sdc_func spef; do \
+	    grep -q "^FAIL  $$item " $(VIEWS_LOGS)/check_timing_broken.log; done
+	$(VIEWS_ENV) $(OPENROAD) -no_init -exit flow/views_check_lef.tcl 2>&1 \
+	    | tee $(VIEWS_LOGS)/check_lef.log | grep -E "^(PASS|FAIL)|views_check"
+	$(VIEWS_ENV) $(STA) -no_init -no_splash -exit flow/views_check_timing.tcl 2>&1 \
+	    | tee $(VIEWS_LOGS)/check_timing.log | grep -E "^(PASS|FAIL)|views_check"
+	grep -q "^views_check_lef: .* 0 failed$$" $(VIEWS_LOGS)/check_lef.log
+	grep -q "^views_check_timing: .* 0 failed$$" $(VIEWS_LOGS)/check_timing.log
+	touch $@
+
+.PHONY: views
+views: $(VIEWS_DIR)/checked
