@@ -163,22 +163,41 @@ The grid is built from the following parts.
 Part           Layer   Width, spacing        Placement
 =============  ======  ====================  ======================================
 Rails          M1, M2  0.018 um              every row edge
-Straps         M9      1.6 um, 1.2 um        one VDD and VSS pair down the middle
-                                             of every macro column, pin channel,
-                                             the central channel and the replay
-                                             column, further pairs at most
-                                             21.6 um apart (18 pairs)
-Straps         M8      1.6 um, 1.2 um        over the macros, 10.8 um pitch
+Straps         M9      1.6 um, 1.2 um        one VDD and VSS pair centered on every
+                                             macro column and pin channel, further
+                                             pairs at a pitch of at most 10.8 um
+                                             and at least 2.4 um apart (24 pairs)
 Block pins     M9      as the straps         every M9 strap
-Stacks         V2-V8   up to 4 cuts wide     M2 rails to M9, macro M4 pins to M9
+Rail stacks    V2-V8   up to 4 cuts wide     every rail under every strap
+Macro stacks   V4-V8   up to 4 cuts wide     every M4 supply pin under a strap
 =============  ======  ====================  ======================================
 
-The M8 straps run over the macros only. In the rows an M8 strap lies
-parallel to the rails, and the rails beside it could not be reached by a
-stack from M9. The strap spacing of 1.2 um keeps to the 1.0 um spacing
-that M8 and M9 require between wide wires. The M8 and M9 resistances of
-8.4 and 8.9 mohm per square are set in the flow, because the kit's
-values are zero.
+The pin channels are 5.74 um wide between the halos, so a pair of 4.4 um
+lies over their rows only when it is centered on them. The central
+channel and the side strips take their pairs from the regular pitch.
+The grid builder leaves out a strap that lies about 2 um or less from
+the next pair, so a gap between column pairs of 12.3 um gets no fill
+pair, and the macro columns keep a pitch of 12.3 um. The spacing of
+1.2 um within a pair keeps to the 1.0 um that M9 requires between wide
+wires.
+
+The macros' own grid has a halo of 0.54 um, half the rows' halo, because
+the grid builder places no stack inside it. The rail along the rows'
+edge under the macros then keeps its stacks. The channel of 0.38 um
+between the replay column and way 4 is too narrow for a strap, so the
+grid builder removes its slivers of rows, with their tap and end cells.
+
+The plan's M8 straps are not built. The sign-off analysis feeds each
+rail at its M9 pins, which are all at one potential, so a horizontal
+strap would carry no current between them. Over the rows an M8 strap
+would block the stacks of the other net on every rail beneath it, and
+over the macros it blocked them on three of every five supply pins.
+
+The static drop limit is 3% of 0.7 V per rail (21 mV), at the workload's
+power with 1.5 mW added to each directory macro and 0.6 mW to each
+replay macro. The M8 and M9 resistances of 8.4 and 8.9 mohm per square
+are set in the flow, because the kit's values are zero. The sign-off
+analysis uses its own layer values.
 
 7. Scan chains
 ==============
@@ -191,8 +210,11 @@ strips across the die by their x position. A chain runs south down the
 west half of its strip and north up the east half, so that both of its
 ends lie near the scan ports on the north edge. A chain that would end on
 the first stage of a synchronizer has that flop moved to its head. The
-tie cell on each ``scan_out`` port is replaced by a buffer from the
-chain's last flop.
+tie cell on each ``scan_out`` port is replaced by an ``AND2x2`` of the
+chain's last QN with ``test_mode`` and a buffer behind it, so the port
+is 0 in functional mode and carries the chain in test mode. Most chains
+end on a data register without reset, which would otherwise leave the
+port unknown after reset.
 
 The chains are given in the table below.
 
@@ -298,15 +320,11 @@ The open items are listed below.
 =====================================  ==================================================
 Item                                   State
 =====================================  ==================================================
-Static IR drop, 3% per rail            the final layout reads 3.01% on VDD at replay
-                                       macro 2 and 5.89% on VSS in the top row of the
-                                       band below pin channel 1, at the edge of the
-                                       macros' halo; denser M9 straps left slivers of
-                                       rows that no strap reached, and stacks without
-                                       a column limit over the macros cost 75 ps of
-                                       setup at global route
+Static IR drop, 3% per rail            met with the grid of section 6 at 1.94% on VDD
+                                       and 2.04% on VSS, an estimate that rests on the
+                                       SRAMs' Liberty power and the added macro figures
 Band blockage                          soft, not partial, for the reasons in section 3
-M8 straps                              over the macros only, for the reason in section 6
+M8 straps                              not built, for the reasons in section 6
 Hold buffers                           about 8,200, most on scan and fill-bus inputs
 Antennas, DRC and LVS of the GDS       not run by the flow, left to the sign-off run
 =====================================  ==================================================

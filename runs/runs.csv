@@ -5,3 +5,7 @@ synth-ways9,38811d0,synthesis,2,0,,,,20450,49857,trial at 9 ways; slack by synth
 place-1,ee9a4b2,global placement,-201,-20000,,,,,,first global placement of the real netlist; routed estimates by the router
 route-1,ee9a4b2,global route,3,0,15,0,,,,after clock tree and repair at both corners; detailed route clean (0 router violations)
 signoff-1,3b7b3d5,sign-off,17,0,10,0,1889,10251,65880,first whole sign-off run in both modes at SS/TT/FF; fails structure ir drc clocks electrical record; see runs/signoff_first.rst
+signoff_check,91ae522,sign-off power and IR,,,,,,,,grid before the fix; sign-off IR VDD 3.01% and VSS 5.89% (fail); 19 VDD and 27 VSS pins
+ir-trial-pitch21,,detailed route,-1.1,-1.1,14.9,0,0,,,trial not committed; slack at global route; pairs centered and M8 straps gone; estimated IR VDD 2.96% VSS 2.24%
+ir-trial-pitch10,,detailed route,18.9,0,9.1,0,0,,,trial not committed; slack at global route; 11 VSS straps left out by the grid builder; estimated IR VDD 1.03% VSS 5.50%
+grid_pairs24,d74995b,detailed route,-29.9,-34.2,5.9,0,0,21855,64258,slack at global route; area with macros and taps; sign-off IR VDD 1.94% VSS 2.04% (pass)
