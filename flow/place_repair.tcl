@@ -61,6 +61,25 @@ repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 
+# Repair on the routed estimates removed the buffers of l3_ready and
+# rst_n and wired the ports straight to logic. Each input's own buffer
+# and the net from the port to it are kept as they are from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+}
+
 # ----------------------------------------------------------------------
 # Detailed placement
 # ----------------------------------------------------------------------

@@ -13,6 +13,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------
+
+# The scan inputs are timed against one register near the mean arrival,
+# and a chain head behind a clock gate can be clocked 25 ps later than
+# that register once routed. A 15 ps margin on the estimates left
+# scan_in[1] 10 ps short of hold at the fast corner, so every load of a
+# scan input's buffer gets buffers in front of it until its path has
+# the wider margin below.
+set scan_in_margin 40
+set scan_in_buffer BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set added 0
+foreach port [get_ports scan_in*] {
+  set port_net [[$block findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$port_net getITerms] {
+    set head_net [[[$iterm getInst] findITerm Y] getNet]
+    foreach load [$head_net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins [$load getName /]]
+      for {set count 0} {$count < 4} {incr count} {
+        if {[get_property $pin slack_min] >= $scan_in_margin} {
+          break
+        }
+        set name scan_in_hold_[incr added]
+        insert_buffer -net [[$load getNet] getName] -load_pins [list [$load getName /]] \
+          -buffer_cell $scan_in_buffer -buffer_name $name -net_name ${name}_net
+        estimate_parasitics -placement
+      }
+      puts [format "Scan input load %-44s hold slack %6.1f ps, %d buffers" [$load getName /] \
+        [get_property $pin slack_min] $count]
+    }
+  }
+}
 detailed_placement -max_displacement $detail_max_disp
 check_placement -verbose
 
