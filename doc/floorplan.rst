@@ -320,8 +320,8 @@ The open items are listed below.
 =====================================  ==================================================
 Item                                   State
 =====================================  ==================================================
-Static IR drop, 3% per rail            met with the grid of section 6 at 1.94% on VDD
-                                       and 2.04% on VSS, an estimate that rests on the
+Static IR drop, 3% per rail            met with the grid of section 6 at 2.45% on VDD
+                                       and 2.07% on VSS, an estimate that rests on the
                                        SRAMs' Liberty power and the added macro figures
 Band blockage                          soft, not partial, for the reasons in section 3
 M8 straps                              not built, for the reasons in section 6

@@ -12,26 +12,31 @@ Static IR drop of dir_slice
 The limit is 3% of 0.7 V per rail at the workload's power, with 1.5 mW
 added to each directory macro and 0.6 mW to each replay macro. The
 sign-off analysis feeds each net at its M9 pins. Both rails now stay
-below 2.1%, as the table below shows.
+below 2.5%, as the table below shows.
 
-===================  ========  =========  =========  ==========  ============
-Run                  Commit    M9 pins    VDD drop   VSS drop    Power
-===================  ========  =========  =========  ==========  ============
-``signoff_check``    91ae522   19 / 27    3.01%      5.89%       94.8 mW
-``grid_pairs24``     d74995b   24 / 24    1.94%      2.04%       94.9 mW
-===================  ========  =========  =========  ==========  ============
+========================  ========  =========  =========  ==========  ==========
+Run                       Commit    M9 pins    VDD drop   VSS drop    Power
+========================  ========  =========  =========  ==========  ==========
+``signoff_check``         91ae522   19 / 27    3.01%      5.89%       94.8 mW
+``grid_pairs24``          d74995b   24 / 24    1.94%      2.04%       94.9 mW
+``grid_pairs24_final``    dc35b79   24 / 24    2.45%      2.07%       94.3 mW
+========================  ========  =========  =========  ==========  ==========
 
-The first run read the layout of the flow scripts at 91ae522. Its report
-gave these lines::
+The first run read the layout of the flow scripts at 91ae522. The
+layout of ``grid_pairs24`` took its clock tree from an uncommitted copy
+of the clock-tree script, so the stages from the clock tree on were
+rebuilt from the committed scripts for ``grid_pairs24_final``. The first
+run's report gave these lines::
 
     fail drop/VDD: 3.0053 % (at most 3), 21 mV at u_replay.u_rec2.u_ram (134.8, 102.624)
     fail drop/VSS: 5.8914 % (at most 3), 41.2 mV at rebuffer2653 (88.668, 70.2)
     note: static, with ideal supplies: VDD over its 19 pin shapes on M9; VSS over its 27 pin shapes on M9
 
-The run on the new grid (``signoff run --only power,ir``) gave these::
+The final run on the new grid (``signoff run --only power,ir``) gave
+these::
 
-    pass drop/VDD: 1.939 % (at most 3), 13.6 mV at clkbuf_leaf_290_clk (200.286, 49.95)
-    pass drop/VSS: 2.0414 % (at most 3), 14.3 mV at clkbuf_leaf_283_clk (208.71, 50.22)
+    pass drop/VDD: 2.4476 % (at most 3), 17.1 mV at clkbuf_leaf_255_clk (200.934, 49.95)
+    pass drop/VSS: 2.0723 % (at most 3), 14.5 mV at clkbuf_leaf_225_clk (138.888, 122.58)
     note: static, with ideal supplies: VDD over its 24 pin shapes on M9; VSS over its 24 pin shapes on M9
 
 The SRAM power rests on the Liberty view and the added figures alone, so
@@ -88,6 +93,7 @@ pitch 21.6     18        -1.1 ps      +14.9 ps   0          2.96 / 2.24
 pitch 10.8     33        +18.9 ps     +9.1 ps    0          1.03 / 5.50
 pitch 10.8,    24        -29.9 ps     +5.9 ps    0          1.82 / 1.87
 2.4 um gap
+same, final    24        +24.0 ps     +15.0 ps   0          see above
 =============  ========  ===========  =========  =========  ===========
 
 The estimates leave out the power of cells that repair renamed, about a
@@ -100,8 +106,25 @@ trend in the strap count, and every run routed without a violation.
 
 The channel of 0.38 um between the replay column and way 4 can take no
 strap, so the grid builder removes its 194 slivers of rows, with their
-tap and end cells. On the new layout ``check-floorplan`` and the sign-off
-checks of placement, macros and grid passed (run ``grid_pairs24_layout``), while
-routing, DRC, LVS and timing at sign-off were not run. The peaks now lie at clock leaf buffers along the band's
-south edge, between the macro columns' pairs, where a further pair would
-need a gap beyond 12.3 um.
+tap and end cells. On the final layout ``check-floorplan`` and the
+sign-off checks of placement, macros and grid passed (run
+``grid_pairs24_final_layout``). Routing, DRC, LVS and timing at sign-off
+were not run.
+
+The VDD peak now lies at clock leaf buffers along the band's south edge,
+between the pairs of way 6 and pin channel 3, which are 12.3 um apart.
+The VSS peak lies above the replay column. The two routed layouts of
+this grid differ by 0.5 points on VDD with their clock trees, so the
+margin of 0.55 points should be checked again after changes to the tree.
+
+The scan outputs were checked on the final netlist. The four-state
+reset simulation of the routed netlist passes, with every ``scan_out``
+known and 0 after reset, but ``make xreset-sim`` fails in its RTL half,
+where the replay unit's assertion on record writes and replay reads
+fails four times in the first cycles of the run, while the design state
+is still unknown. ``make
+scan-sim`` fails at its trace, which follows only buffers and inverters
+and so stops at the new AND gate. A copy of the script that also follows
+``AND2`` cells, kept outside the repository, shifted every chain on the
+routed netlist without a mismatch. The equivalence check of the final
+netlist and the cell-list check passed.

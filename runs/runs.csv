@@ -8,4 +8,5 @@ signoff-1,3b7b3d5,sign-off,17,0,10,0,1889,10251,65880,first whole sign-off run i
 signoff_check,91ae522,sign-off power and IR,,,,,,,,grid before the fix; sign-off IR VDD 3.01% and VSS 5.89% (fail); 19 VDD and 27 VSS pins
 ir-trial-pitch21,,detailed route,-1.1,-1.1,14.9,0,0,,,trial not committed; slack at global route; pairs centered and M8 straps gone; estimated IR VDD 2.96% VSS 2.24%
 ir-trial-pitch10,,detailed route,18.9,0,9.1,0,0,,,trial not committed; slack at global route; 11 VSS straps left out by the grid builder; estimated IR VDD 1.03% VSS 5.50%
-grid_pairs24,d74995b,detailed route,-29.9,-34.2,5.9,0,0,21855,64258,slack at global route; area with macros and taps; sign-off IR VDD 1.94% VSS 2.04% (pass)
+grid_pairs24,d74995b,detailed route,-29.9,-34.2,5.9,0,0,21855,64258,slack at global route; area with macros and taps; clock tree from an uncommitted script; sign-off IR VDD 1.94% VSS 2.04% (pass)
+grid_pairs24_final,dc35b79,detailed route,24.0,0,15.0,0,0,21718,62537,slack at global route; area with macros and taps; rebuilt from the clock tree on with the committed scripts; sign-off IR VDD 2.45% VSS 2.07% (pass)
