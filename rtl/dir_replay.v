@@ -440,6 +440,6 @@ module dir_replay (
     // The replay macros are single-ported: a record write and a replay
     // read never meet in one cycle.
     assert property (@(posedge clk) disable iff (rst)
-        !(record_write && scan_read));
+        record_write |-> !scan_read);
 
 endmodule
