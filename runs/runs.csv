@@ -10,3 +10,4 @@ ir-trial-pitch21,,detailed route,-1.1,-1.1,14.9,0,0,,,trial not committed; slack
 ir-trial-pitch10,,detailed route,18.9,0,9.1,0,0,,,trial not committed; slack at global route; 11 VSS straps left out by the grid builder; estimated IR VDD 1.03% VSS 5.50%
 grid_pairs24,d74995b,detailed route,-29.9,-34.2,5.9,0,0,21855,64258,slack at global route; area with macros and taps; clock tree from an uncommitted script; sign-off IR VDD 1.94% VSS 2.04% (pass)
 grid_pairs24_final,dc35b79,detailed route,24.0,0,15.0,0,0,21718,62537,slack at global route; area with macros and taps; rebuilt from the clock tree on with the committed scripts; sign-off IR VDD 2.45% VSS 2.07% (pass)
+clock-tree-1,d2a5578,sign-off subset,49,0,7,0,,,,clocks electrical slack pass in both modes at SS/TT/FF; SRAM clock buffers and leaf drivers moved to their registers; detailed route clean; see runs/clock_tree.rst
