@@ -122,8 +122,11 @@ set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 
 # Via arrays in the stacks down to M2 and M4 are spread beyond the
-# kit's default cut pitch to keep the cut spacing rules.
-set stack_cut_pitch    {0.34 0.08}
+# kit's default cut pitch to keep the cut spacing rules, but no wider
+# than 0.16 um across: a stack's M7 pad spans its four cut columns
+# across M7's direction, and at 0.34 um (1.07 um pads) every stack broke
+# the 640 nm width limit of M7.
+set stack_cut_pitch    {0.16 0.08}
 
 # ----------------------------------------------------------------------
 # Scan
