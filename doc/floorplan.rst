@@ -168,8 +168,10 @@ Straps         M9      1.6 um, 1.2 um        one VDD and VSS pair centered on ev
                                              pairs at a pitch of at most 10.8 um
                                              and at least 2.4 um apart (24 pairs)
 Block pins     M9      as the straps         every M9 strap
-Rail stacks    V2-V8   up to 4 cuts wide     every rail under every strap
-Macro stacks   V4-V8   up to 4 cuts wide     every M4 supply pin under a strap
+Rail stacks    V2-V8   up to 4 cuts, 0.16    every rail under every strap
+                       um cut pitch
+Macro stacks   V4-V8   up to 4 cuts, 0.16    every M4 supply pin under a strap
+                       um cut pitch
 =============  ======  ====================  ======================================
 
 The pin channels are 5.74 um wide between the halos, so a pair of 4.4 um
@@ -186,6 +188,11 @@ the grid builder places no stack inside it. The rail along the rows'
 edge under the macros then keeps its stacks. The channel of 0.38 um
 between the replay column and way 4 is too narrow for a strap, so the
 grid builder removes its slivers of rows, with their tap and end cells.
+
+A stack's M7 pad spans its cut columns across M7's direction, and M7
+allows at most 640 nm there. At a cut pitch of 0.34 um the four columns
+gave 1.07 um pads, which broke that rule under every strap, so the cut
+pitch across is 0.16 um (0.53 um pads).
 
 The plan's M8 straps are not built. The sign-off analysis feeds each
 rail at its M9 pins, which are all at one potential, so a horizontal

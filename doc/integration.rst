@@ -12,8 +12,9 @@ Mbarara-DIR directory slice: integration notes
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
 selected by PA[8:6]. Each is a flat block of about 48,000 cells and 20
-macros in a core of about 240 by 150 um, wider east to west, with signals
-on M1 to M7 and its supply pins on M8 and M9. The behaviour at the ports
+macros in a core of 248.40 by 155.52 um, wider east to west, with signals
+on M1 to M7 and its supply pins on M9 (M8 holds only via stacks). The
+behaviour at the ports
 is specified in the interface document (*Mbarara-DIR directory slice:
 interface*), and the design and its budgets in the specification
 (*Mbarara-DIR directory slice: specification*). Both are cited below by
@@ -179,8 +180,9 @@ the inputs directly from a register on the same clock. The fill bus takes
 ========
 
 The slice has one supply pair, VDD and VSS, with no power domains or
-switches. The supply pins are the M8 horizontal and M9 vertical straps of
-the slice's mesh, and the chip grid must connect to them on both layers.
+switches. The supply pins are the 24 VDD and 24 VSS vertical straps on
+M9, and the chip grid connects to them from above or with its own M8
+straps across them.
 
 The static IR drop inside the slice is held within 3% of the supply on
 each rail, measured from its supply pins, with 1.5 mW per directory macro

@@ -655,9 +655,11 @@ on separate layers. The leader copy is placed in a region in the
 south-west and the checker copy in the south-east, with the ingress,
 comparator, replay control and queues between them next to the south pins.
 
-The power grid has rails on M1 and M2 and a mesh of M8 horizontal and M9
-vertical straps, which are the block's supply pins. Each macro column has
-a VDD and VSS strap on M9. Signals and clocks route on M1 to M7. The
+The power grid has rails on M1 and M2 and vertical straps on M9, which are
+the block's supply pins, joined to the rails and to the macros' M4 pins by
+via stacks. Each macro column and pin channel has a VDD and VSS strap on
+M9. The plan's M8 straps are left out, for the reasons given in the
+floorplan document (*Mbarara-DIR directory slice: floorplan*, section 6). Signals and clocks route on M1 to M7. The
 ``clk`` tree has its root at the south pin and balances the flops and the
 macro clock pins, and the ``ring_clk`` tree stays in the central channel.
 The floorplan document gives halos, orientations and regions.
@@ -707,8 +709,8 @@ M6 at its 64 nm pitch, or 36.9 um on alternate tracks.
 13.2 Pins per edge
 ------------------
 
-The signal pins per edge are counted below. Supply pins are the M8 and M9
-straps and are not counted.
+The signal pins per edge are counted below. Supply pins are the M9 straps
+and are not counted.
 
 =====  ==========================================  =====  ======  =========
 Edge   Interfaces                                  Pins   Length  Per pin
