@@ -14,8 +14,7 @@ delivered as a hard block on ASAP7. The chip holds eight instances,
 selected by PA[8:6]. Each is a flat block of about 48,000 cells and 20
 macros in a core of 248.40 by 155.52 um, wider east to west, with signals
 on M1 to M7 and its supply pins on M9 (M8 holds only via stacks). The
-behaviour at the ports
-is specified in the interface document (*Mbarara-DIR directory slice:
+behaviour at the ports is specified in the interface document (*Mbarara-DIR directory slice:
 interface*), and the design and its budgets in the specification
 (*Mbarara-DIR directory slice: specification*). Both are cited below by
 section.
