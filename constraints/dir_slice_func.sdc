@@ -107,10 +107,15 @@ set_output_delay {*}$ring -min 0    $ring_out
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # A held scan input has no hold relation to either clock
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# The scan outputs are bounded like the inputs
-set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# Scan outputs are not strobed in functional operation
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# Each scan output passes an AND gate with test_mode, so with test_mode
+# held low it is constant and has no path. Only while the flow leaves the
+# test pins free does a path reach it, and it is bounded like the inputs.
+if {[info exists ::sdc_test_pins_free] && $::sdc_test_pins_free} {
+    # The scan outputs are bounded like the inputs
+    set_max_delay 1176 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+    # Scan outputs are not strobed in functional operation
+    set_false_path -hold -to [get_ports {scan_out[*]}]
+}
 
 # ------------------------------------------------------------------
 # Asynchronous inputs
