@@ -82,8 +82,7 @@ for two samples. The other chains end on data registers without a reset
 unknown for the whole run. The RTL drives ``scan_out`` low, so the check
 passes there. Gating each scan output with ``test_mode`` where the chains
 are stitched, or ending every chain on a register with a reset, would
-clear the finding. It stays open, and ``make xreset-sim`` fails until the
-layout is changed. The RTL run took under a second and the netlist run
+clear the finding. The flow now gates each scan output with ``test_mode`` (section 5). The RTL run took under a second and the netlist run
 about 2 s.
 
 3. Broken inputs
@@ -118,3 +117,27 @@ The simulations run without the cell models' timing, so shift hold and
 clock skew are left to the sign-off timing in the shift mode. The SRAMs
 are disabled in shift mode and are not on a chain. Capture cycles are not
 simulated.
+
+5. Final layout
+===============
+
+The routed netlist of commit d9c1cb5 (the same layout as 3277aad, whose
+DEF it reproduces byte for byte) was checked again with every own check.
+Each scan output now passes an AND gate with ``test_mode``, and the chain
+trace follows that gate. The results are listed below.
+
+=====================  ======  ==============================================
+Check                  Result  Figures
+=====================  ======  ==============================================
+``make scan-sim``      pass    16 chains, 13,634 flops, 0 mismatches
+``make xreset-sim``    pass    RTL and routed netlist, every control output
+                               known; ``req_ready`` 261 cycles after release
+``make bench-assert``  pass    12 runs with the RTL's assertions
+``make check-cells``   pass    every cell approved; SLVT 3.0% of 61,413
+``make eqcheck-final`` pass    routed netlist equivalent to the RTL
+=====================  ======  ==============================================
+
+The broken inputs of section 3 still fail as listed, and a replay unit
+that writes its record during replay reads (``tests/cases``) fails four
+bench runs on the single-port assertion while the bench itself passes.
+
