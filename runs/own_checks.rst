@@ -126,16 +126,16 @@ DEF it reproduces byte for byte) was checked again with every own check.
 Each scan output now passes an AND gate with ``test_mode``, and the chain
 trace follows that gate. The results are listed below.
 
-=====================  ======  ==============================================
-Check                  Result  Figures
-=====================  ======  ==============================================
-``make scan-sim``      pass    16 chains, 13,634 flops, 0 mismatches
-``make xreset-sim``    pass    RTL and routed netlist, every control output
-                               known; ``req_ready`` 261 cycles after release
-``make bench-assert``  pass    12 runs with the RTL's assertions
-``make check-cells``   pass    every cell approved; SLVT 3.0% of 61,413
-``make eqcheck-final`` pass    routed netlist equivalent to the RTL
-=====================  ======  ==============================================
+========================  ======  ==============================================
+Check                     Result  Figures
+========================  ======  ==============================================
+``make scan-sim``         pass    16 chains, 13,634 flops, 0 mismatches
+``make xreset-sim``       pass    RTL and routed netlist, every control output
+                                  known, ``req_ready`` 261 cycles after release
+``make bench-assert``     pass    12 runs with the RTL's assertions
+``make check-cells``      pass    every cell approved, SLVT 3.0% of 61,413
+``make eqcheck-final``    pass    routed netlist equivalent to the RTL
+========================  ======  ==============================================
 
 The broken inputs of section 3 still fail as listed, and a replay unit
 that writes its record during replay reads (``tests/cases``) fails four
