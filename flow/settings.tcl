@@ -122,11 +122,14 @@ set m8_resistance      8.4e-3
 set m9_resistance      8.9e-3
 
 # Via arrays in the stacks down to M2 and M4 are spread beyond the
-# kit's default cut pitch to keep the cut spacing rules, but no wider
-# than 0.16 um across: a stack's M7 pad spans its four cut columns
-# across M7's direction, and at 0.34 um (1.07 um pads) every stack broke
-# the 640 nm width limit of M7.
-set stack_cut_pitch    {0.16 0.08}
+# kit's default cut pitch to keep the cut spacing rules. A stack's M7
+# pad spans its cut columns across M7's direction, and the deck takes
+# only widths up to 640 nm that are not an even multiple of the 32 nm
+# minimum width. At 0.34 um (1.07 um pads) every stack broke the upper
+# bound, and at 0.16 um the pads of two and four columns (192 and
+# 512 nm) broke the multiple rule. At 0.17 um they are 202, 372 and
+# 542 nm wide.
+set stack_cut_pitch    {0.17 0.08}
 
 # ----------------------------------------------------------------------
 # Scan
