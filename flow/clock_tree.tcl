@@ -36,31 +36,74 @@ clock_tree_synthesis \
   -balance_levels
 
 # ----------------------------------------------------------------------
-# Leaf drivers
+# Tree buffers
 # ----------------------------------------------------------------------
 
-# The tree builder left some leaf drivers of the central channel 60 um
-# from their registers, below the replay column, which gave the L3 port
-# registers 120 ps of slew and put them 80 ps behind the mean. Cells of
-# no group are legalized outside a region, so each leaf driver farther
-# than this from the middle of its registers joins their group and is
-# moved there, and detailed placement settles it.
-set leaf_reach [expr {15.0 * [$block getDbUnitsPerMicron]}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_leaf_} [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
+# Cells of no group are legalized outside every region, so the tree
+# builder's buffers for a region's registers land in gaps beside it and
+# are later pushed along the row. One leaf driver of the L3 port
+# registers went 90 um east, which gave its registers 84 ps of slew and
+# put them 64 ps behind the mean. Each tree buffer whose loads all lie
+# in one group therefore joins that group. Leaves go first, so that the
+# level above them can follow in the next pass.
+proc load_group {net} {
   set groups {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     dict set groups [[$iterm getInst] getGroup] 1
+  }
+  if {[dict size $groups] != 1} {
+    return NULL
+  }
+  return [lindex [dict keys $groups] 0]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+set grouped 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_} [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set group [load_group $net]
+    if {$group ne "NULL"} {
+      $group addInst $inst
+      incr grouped
+    }
+  }
+}
+puts "Tree buffers joined to their loads' group: $grouped"
+
+# A leaf driver farther than this from the middle of its registers is
+# moved there before legalization.
+set leaf_reach [expr {15.0 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_} [$inst getName]]} {
+    continue
+  }
+  set net [output_net $inst]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
     lassign [[$iterm getInst] getLocation] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
@@ -73,10 +116,6 @@ foreach inst [$block getInsts] {
   set center_y [expr {round($sum_y / $sinks)}]
   lassign [$inst getLocation] x y
   if {abs($x - $center_x) + abs($y - $center_y) > $leaf_reach} {
-    set group [lindex [dict keys $groups] 0]
-    if {[dict size $groups] == 1 && $group ne "NULL" && [$inst getGroup] eq "NULL"} {
-      $group addInst $inst
-    }
     $inst setLocation $center_x $center_y
     incr moved
   }
@@ -131,6 +170,25 @@ proc ungated_leaf_drivers {source} {
   return $drivers
 }
 
+# A buffer that is placed inside a region joins the region's group,
+# because legalization would otherwise push it out of the region and
+# away from its pin. Pin buffers beside the channels had landed 20 to
+# 45 um away, which left four macro clock pins at 54 to 80 ps of slew.
+proc join_region_at {inst x y} {
+  foreach group [$::block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        return
+      }
+    }
+  }
+}
+
 proc add_clock_buffer {master input name x y} {
   set buffer [odb::dbInst_create $::block $master "clkbuf_$name"]
   set net    [odb::dbNet_create $::block "clknet_$name"]
@@ -139,6 +197,7 @@ proc add_clock_buffer {master input name x y} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  join_region_at $buffer $x $y
   return $net
 }
 
@@ -146,16 +205,17 @@ proc add_clock_buffer {master input name x y} {
 # leaf driver, fed from the same net as that driver, so that the macro
 # is clocked about with the registers. Hung straight on a leaf, the
 # 25 fF pin and the long wire to it had slowed that leaf's registers to
-# 290 ps of slew. A macro farther than the reach below gets a second
-# buffer at its pin, because the wire alone took its own slew past the
-# 320 ps limit at the slow corner.
+# 290 ps of slew. A macro whose buffer lies farther than the reach below
+# once legalized gets a second buffer at its pin, because at 35 to 40 um
+# the wire alone took the pin to 65 and 80 ps of slew at TT.
 set macro_buffer  [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set pin_buffer    [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
-set macro_reach   40.0
 set dbu           [$block getDbUnitsPerMicron]
+set macro_reach   [expr {30.0 * $dbu}]
 set halo_dbu      [expr {round($macro_halo * $dbu)}]
 set drivers       {}
 set used          {}
+set macro_buffers {}
 foreach macro $macros {
   set source [dict get $macro_clock $macro]
   if {![dict exists $drivers $source]} {
@@ -184,18 +244,31 @@ foreach macro $macros {
 
   set name [string map {. _ [ _ ] _ / _} [plain_name $macro]]
   set net  [add_clock_buffer $macro_buffer [[$best findITerm A] getNet] macro_$name {*}[$best getLocation]]
-  set distance [expr {$best_distance / double($dbu)}]
-  if {$distance > $macro_reach} {
-    set box [$macro getBBox]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-      set buffer_x [expr {[$box xMin] - $halo_dbu - [$pin_buffer getWidth]}]
-    } else {
-      set buffer_x [expr {[$box xMax] + $halo_dbu}]
-    }
-    set net [add_clock_buffer $pin_buffer $net macro_pin_$name $buffer_x $y]
-  }
   $pin connect $net
-  puts [format "Macro %-36s beside %-24s %6.1f um away" [plain_name $macro] [$best getName] $distance]
+  dict set macro_buffers $macro [$block findInst clkbuf_macro_$name]
+  puts [format "Macro %-36s beside %-24s %6.1f um away" [plain_name $macro] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement -max_displacement $detail_max_disp
+
+dict for {macro buffer} $macro_buffers {
+  set pin [$macro findITerm clk]
+  lassign [iterm_center $pin] x y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+  if {$distance <= $macro_reach} {
+    continue
+  }
+  set box [$macro getBBox]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set pin_x [expr {[$box xMin] - $halo_dbu - [$pin_buffer getWidth]}]
+  } else {
+    set pin_x [expr {[$box xMax] + $halo_dbu}]
+  }
+  set net [$pin getNet]
+  $pin disconnect
+  set name [string map {. _ [ _ ] _ / _} [plain_name $macro]]
+  $pin connect [add_clock_buffer $pin_buffer $net macro_pin_$name $pin_x $y]
+  puts [format "Macro %-36s pin buffer, macro buffer %6.1f um away" [plain_name $macro] [expr {$distance / double($dbu)}]]
 }
 
 set_propagated_clock [all_clocks]
