@@ -168,9 +168,9 @@ Straps         M9      1.6 um, 1.2 um        one VDD and VSS pair centered on ev
                                              pairs at a pitch of at most 10.8 um
                                              and at least 2.4 um apart (24 pairs)
 Block pins     M9      as the straps         every M9 strap
-Rail stacks    V2-V8   up to 4 cuts, 0.16    every rail under every strap
+Rail stacks    V2-V8   up to 4 cuts, 0.17    every rail under every strap
                        um cut pitch
-Macro stacks   V4-V8   up to 4 cuts, 0.16    every M4 supply pin under a strap
+Macro stacks   V4-V8   up to 4 cuts, 0.17    every M4 supply pin under a strap
                        um cut pitch
 =============  ======  ====================  ======================================
 
@@ -189,10 +189,13 @@ edge under the macros then keeps its stacks. The channel of 0.38 um
 between the replay column and way 4 is too narrow for a strap, so the
 grid builder removes its slivers of rows, with their tap and end cells.
 
-A stack's M7 pad spans its cut columns across M7's direction, and M7
-allows at most 640 nm there. At a cut pitch of 0.34 um the four columns
-gave 1.07 um pads, which broke that rule under every strap, so the cut
-pitch across is 0.16 um (0.53 um pads).
+A stack's M7 pad spans its cut columns across M7's direction. M7 allows
+at most 640 nm there, and no width that is an even multiple of its
+32 nm minimum width. At a cut pitch of 0.34 um the four columns gave
+1.07 um pads, which broke the upper bound under every strap, and at
+0.16 um the pads of two and four columns (192 and 512 nm) broke the
+multiple rule. The cut pitch across is therefore 0.17 um, which gives
+pads of 202, 372 and 542 nm.
 
 The plan's M8 straps are not built. The sign-off analysis feeds each
 rail at its M9 pins, which are all at one potential, so a horizontal
@@ -241,15 +244,28 @@ stay off the chains, as do the 187 clock gates. Placement repair gives
 
 Both trees are built from the ports, with ``BUFx12f`` at the root and
 ``BUFx12f``, ``BUFx8`` and ``BUFx4f`` below it, and estimated on M5. The
-macros' clock pins are taken off the clock net while the tree is built,
-so that the tree builder does not clock them ahead of the registers on
-a tree of their own. Each macro then joins the register leaf whose
-driver is nearest to its clock pin, one macro to a leaf. A leaf
-qualifies only if the tree reaches it from the macro's own clock net
-through buffers alone, because a leaf behind a clock gate would gate
-the macro. The registers beside the macros are mostly gated, so the
-chosen leaves lie 2 to 106 um from the clock pins. The ``ring_clk`` tree
-stays inside the central channel with its registers.
+``ring_clk`` tree stays inside the central channel with its registers.
+
+Cells of no placement group are legalized outside every region. Every
+tree buffer whose loads all lie in one group therefore joins that
+group, leaves first and the levels above them after, and a leaf driver
+more than 15 um from the middle of its registers is moved there before
+legalization. Without this, the leaf drivers of the L3 port registers
+in the central channel were pushed up to 90 um along their rows.
+
+The macros' clock pins are taken off the clock net while the tree is
+built, so that the tree builder does not clock them ahead of the
+registers on a tree of their own. Each macro then gets a ``BUFx12f`` of
+its own beside the nearest free register leaf driver, fed from the net
+that feeds that driver, so that the macro is clocked about with the
+registers. A leaf qualifies only if the tree reaches it from the
+macro's own clock net through buffers alone, because a leaf behind a
+clock gate would gate the macro. The registers beside the macros are
+mostly gated, so the chosen leaves lie 17 to 106 um from the clock pins.
+A macro whose buffer lies more than 30 um from its clock pin after
+legalization gets a ``BUFx8`` at the pin as well (15 of the 20). A
+clock buffer placed inside a region joins that region's group, so that
+it stays where it was placed.
 
 The built trees are given in the table below, from placement estimates.
 
