@@ -121,10 +121,11 @@ simulated.
 5. Final layout
 ===============
 
-The routed netlist of commit d9c1cb5 (the same layout as 3277aad, whose
-DEF it reproduces byte for byte) was checked again with every own check.
-Each scan output now passes an AND gate with ``test_mode``, and the chain
-trace follows that gate. The results are listed below.
+The routed netlist of the signing layout (the flow of commit c509f1b)
+was checked again with every own check. Each scan output passes an AND
+gate with ``test_mode``, and the chain trace follows that gate. The
+results are listed below. The same checks had passed on the earlier
+layout of commit d9c1cb5, with an SLVT share of 3.0% of 61,413 cells.
 
 ========================  ======  ==============================================
 Check                     Result  Figures
@@ -133,7 +134,7 @@ Check                     Result  Figures
 ``make xreset-sim``       pass    RTL and routed netlist, every control output
                                   known, ``req_ready`` 261 cycles after release
 ``make bench-assert``     pass    12 runs with the RTL's assertions
-``make check-cells``      pass    every cell approved, SLVT 3.0% of 61,413
+``make check-cells``      pass    every cell approved, SLVT 4.1% of 61,632
 ``make eqcheck-final``    pass    routed netlist equivalent to the RTL
 ========================  ======  ==============================================
 

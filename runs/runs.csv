@@ -11,3 +11,6 @@ ir-trial-pitch10,,detailed route,18.9,0,9.1,0,0,,,trial not committed; slack at 
 grid_pairs24,d74995b,detailed route,-29.9,-34.2,5.9,0,0,21855,64258,slack at global route; area with macros and taps; clock tree from an uncommitted script; sign-off IR VDD 1.94% VSS 2.04% (pass)
 grid_pairs24_final,dc35b79,detailed route,24.0,0,15.0,0,0,21718,62537,slack at global route; area with macros and taps; rebuilt from the clock tree on with the committed scripts; sign-off IR VDD 2.45% VSS 2.07% (pass)
 clock-tree-1,d2a5578,sign-off subset,49,0,7,0,,,,clocks electrical slack pass in both modes at SS/TT/FF; SRAM clock buffers and leaf drivers moved to their registers; detailed route clean; see runs/clock_tree.rst
+signoff-2,0a3b8bf,sign-off,27.1,0,8.7,0,5746,9915,61413,second whole run; fails drc (M7.W.3 on stack pads) and clocks (slew 84.3 ps at TT and port skew 63.7 ps at SS); see runs/signoff_second.rst
+subset-cutpitch,208e9af,sign-off subset,,,,0,0,,,cut pitch of 208e9af with the tree buffer groups not yet committed; drc electrical slack ir pass; two macro clock pins at 80 and 69 ps at TT
+signoff-3,c509f1b,sign-off,62.6,0,5.1,0,0,9917,61632,third whole run; SIGNOFF PASS in both modes at SS/TT/FF; figures recorded in runs/signoff.csv; see runs/signoff_second.rst

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. views.rst  first build of the hand-off views
+.. views.rst  builds of the hand-off views
 .. ----------------------------------------------------------------------
 
-==================================
-First build of the hand-off views
-==================================
+======================
+Hand-off view builds
+======================
 
 1. Run
 ======
@@ -105,6 +105,27 @@ and the views must be built again from the flow's next routed database.
 - The GDS is copied and not read back.
 - The arc values of the corners are compared by hand above, for four
   arcs only.
-- The integration notes, section 9, describe supply pins on M8 and M9,
-  while the grid of this layout has its supply pins on M9 only. The LEF
-  follows the layout.
+- The integration notes, section 9, described supply pins on M8 and M9
+  at this build, while the grid has its supply pins on M9 only. The LEF
+  follows the layout, and the notes have since been corrected.
+
+6. Rebuild on the signing layout
+================================
+
+The views were built again by ``make views`` at 8 threads on the
+signing layout of commit c509f1b (final DEF md5 bb1981c6), with one
+session for each corner. All twelve checks passed, and the broken views
+failed as before. The worst slack that the model sessions reported in
+the functional mode, with the views' own constraints, is listed below.
+
+======  ============  ===========
+Corner  Setup (ps)    Hold (ps)
+======  ============  ===========
+SS      50.25         13.00
+TT      226.63        13.32
+FF      279.93        10.95
+======  ============  ===========
+
+The views' constraints have no driving cell on the inputs, so these
+figures differ from the sign-off run's by a few picoseconds. The arc
+table of section 3 was not measured again.
