@@ -267,14 +267,24 @@ legalization gets a ``BUFx8`` at the pin as well (15 of the 20). A
 clock buffer placed inside a region joins that region's group, so that
 it stays where it was placed.
 
-The built trees are given in the table below, from placement estimates.
+The built trees are given in the table below. The first three columns
+are the flow's placement estimates at SS after the tree, and the last
+two are the sign-off figures of the routed layout.
 
-==========  ==============  =======  =====================
-Clock       Latency         Skew     Largest sink slew
-==========  ==============  =======  =====================
-clk         256 to 318 ps   62 ps    98 ps
-ring_clk    107 to 122 ps   16 ps    45 ps
-==========  ==============  =======  =====================
+==========  ==============  ===========  ==============  ==============
+Clock       Latency,        Skew,        Mean arrival,   Clock-pin slew,
+            estimate        estimate     SS, routed      TT, routed
+==========  ==============  ===========  ==============  ==============
+clk         216 to 386 ps   170 ps       255 ps          40.2 ps
+ring_clk    93 to 113 ps    20 ps        100 ps          below 40.2 ps
+==========  ==============  ===========  ==============  ==============
+
+The latest sinks of ``clk`` are the macros behind pin buffers, which are
+clocked up to 130 ps after the earliest registers on the estimates. The
+later macro clock costs the read paths and gives the same time to the
+write paths, and setup and hold repair take it into account. The port
+registers, which the skew limit at the ports binds, lie within 32.7 ps
+of the mean at SS on the routed layout.
 
 9. Flow stages
 ==============
@@ -320,21 +330,22 @@ The table below gives the slack after each stage that reports it.
 Stage                          Setup WNS     Setup TNS   Hold WNS
 =============================  ============  ==========  ==========
 Global placement, no repair    -201 ps       -20.0 ns    not timed
-Clock tree and repair          -0.3 ps       -0.4 ps     +12.4 ps
-Global route and repair        +2.6 ps       0           +14.9 ps
+Clock tree and repair          +25.6 ps      0           +14.4 ps
+Global route and repair        +43.3 ps      0           +14.9 ps
+Sign-off, routed, extracted    +62.6 ps      0           +5.1 ps
 =============================  ============  ==========  ==========
 
 The worst path at placement runs from the checker's lag registers
 through the replay record's encoder, a chain of full adders, into the
 data pins of a replay macro. It closes after the tree only with repair,
 so it is the path to watch when the RTL changes. Hold repair adds about
-8,200 buffers in all, most of them on scan paths, on the fill-bus
+7,500 buffers in all, most of them on scan paths, on the fill-bus
 inputs and into the macros, and takes the placed utilization from 54%
-to 56.5%. Every data port gets a buffer in placement repair.
+to 55.9%. Every data port gets a buffer in placement repair.
 
 Detailed routing ends with no violation of the router's rules. The
-sign-off checks of placement, macros, grid, routing, electrical rules
-and slack in both modes and at every corner pass on the final layout.
+whole sign-off run passes on the final layout, in both modes and at
+every corner.
 Figures that involve the SRAMs rest on their typical-only model and are
 estimates.
 
@@ -343,11 +354,13 @@ The open items are listed below.
 =====================================  ==================================================
 Item                                   State
 =====================================  ==================================================
-Static IR drop, 3% per rail            met with the grid of section 6 at 2.45% on VDD
-                                       and 2.07% on VSS, an estimate that rests on the
+Static IR drop, 3% per rail            met with the grid of section 6 at 1.26% on VDD
+                                       and 1.20% on VSS, an estimate that rests on the
                                        SRAMs' Liberty power and the added macro figures
 Band blockage                          soft, not partial, for the reasons in section 3
 M8 straps                              not built, for the reasons in section 6
-Hold buffers                           about 8,200, most on scan and fill-bus inputs
-Antennas, DRC and LVS of the GDS       not run by the flow, left to the sign-off run
+Hold buffers                           about 7,500, most on scan and fill-bus inputs
+Antennas, DRC and LVS of the GDS       not run by the flow; the sign-off run passes
+                                       drc on 84 of 416 windows and traces metal to
+                                       the pins for lvs
 =====================================  ==================================================
