@@ -125,3 +125,8 @@ layout (``runs/own_checks.rst``, section 5), and the hand-off views were
 built again from it (``runs/views.rst``, section 6). A build of the
 whole flow from a clean checkout of commit 8775e49 gave a final DEF
 equal to the signing one (md5 bb1981c6).
+
+The drc check was also run alone with ``--seed 2`` on the GDS of that
+clean build, which draws another 84 of the 416 windows. It passed with
+no judged marker (77,028 markers in the 18 rules that stock blocks break
+too). The windows that neither draw took were not checked.
