@@ -321,6 +321,11 @@ Bit    Kind        Action
                    the next time it loads
 7      one-shot    invert one bit of the checker's next response-lane
                    result
+8      one-shot    invert the acceptance decision where it enters the
+                   ingress, for both copies, at the next new request
+                   presented
+9      one-shot    invert the advance of the checker's ingress copy at
+                   the next new request presented
 =====  ==========  ====================================================
 
 5. Directory states and decisions

@@ -348,6 +348,7 @@ Bits         Field           Content
 [225]        uncorrectable   double-bit directory error in the read set
 [229:226]    error way
 [236:230]    syndrome        overall parity and Hamming syndrome
+[237]        advanced        the copy's ingress advanced past the event
 ===========  ==============  ==============================================
 
 The response-lane result is 38 bits, laid out as below.
@@ -387,7 +388,9 @@ The groups below are logged as a mask in ``MISMATCH_LOG`` bits [15:8].
 =====  ===========================  ============================
 Group  Content                      Result bits
 =====  ===========================  ============================
-0      control                      request [8:0]
+0      control                      request [8:0], [237], and the
+                                    checker's accepted bit against
+                                    its advanced bit
 1      directory write              request [77:9]
 2      replay record                request [78], [204:141]
 3      request fields               request [140:79]
@@ -415,6 +418,10 @@ Bit    Point of action
 5      checker slot bit 0 of the next accepted new request
 6      bit 0 of copy B of the snoop port register at its next load
 7      checker response core bit 0, next valid response
+8      acceptance into both ingress copies, next new request
+       presented
+9      advance of the checker's ingress copy, next new request
+       presented
 =====  =========================================================
 
 8. Replay

@@ -244,16 +244,39 @@ and register merging is turned off. The synthesized netlist must contain
 both copies of each port register. The injection of ``INJECT`` bit 6 flips
 one copy of the snoop port register and must raise ``fault_fatal``.
 
-5.3 Coverage limits
+5.3 Ingress advance
 -------------------
 
-Both copies of the ingress advance past a request on the leader's
-acceptance decision, because the checker decides two cycles later. An
-upset in that shared control, on the acceptance signal where it enters
-the ingress or in the logic that advances both copies, is therefore not
-caught by the compare. The request is then skipped or presented twice in
-both copies alike. This weakness is open and is listed as R14 in the
-design review document.
+Each ingress copy keeps its own port register, issue pointer and retained
+words, and decides from its own pointers when to reload its port register
+and how much room it has. Both copies advance past a request on the
+leader's acceptance decision, because the checker decides the same
+request only two cycles later, after the next request is due in its port
+register. Each copy passes the advance that it took along with the event,
+so the checker's event carries the advance of the checker's own ingress
+copy.
+
+The comparator then treats the advance as an effect. The leader's and the
+checker's advance bits are compared like every other result bit, and the
+checker's own acceptance decision must equal the advance that its ingress
+copy took. A difference is a mismatch of compare group 0 and takes the
+replay rules of section 6. A request that was skipped, or that stayed in
+its port register after it was accepted, is therefore never committed.
+The flush discards it with every younger event and marks it, and the
+ingress presents it again after the replay.
+
+The request and response ports are ready only when both copies judge that
+they have room, so an upset in one copy's judgement cannot make the other
+copy's port register take a second word.
+
+5.4 Coverage limits
+-------------------
+
+The comparator, its commit strobes and its flush, the frame flop and the
+replay sequence exist once. An upset in one of them is not caught by the
+compare. The frame flop and the replay sequencer are guarded only by
+their effects, a misplaced frame or replay event giving a mismatch later.
+The comparator's commit strobes also pop both ingress copies.
 
 6. Replay
 =========
@@ -628,6 +651,10 @@ Bit   Outcome                                       Run
 5     one replay, no live slot lost                 replay
 6     fatal with cause bit 5                        cases
 7     one replay, the response counted once         replay
+8     one replay, the request neither skipped nor   replay
+      repeated, whether it was accepted or blocked
+9     one replay, the request neither skipped nor   replay
+      repeated
 ====  ============================================  ========================
 
 Bits 0, 1, 4, 5 and 7 change the checker's result where it enters the
@@ -635,6 +662,8 @@ comparator, not the state inside the checker copy. They therefore test
 the compare, the flush and the replay, but not how a fault spreads
 through the state of one copy. Bits 2 and 3 act on the directory write
 data at the commit, and bit 6 on one copy of the snoop port register.
+Bits 8 and 9 act inside the ingress, so the wrong advance spreads through
+the retained events of one or both copies before the compare finds it.
 
 12. Floorplan
 =============

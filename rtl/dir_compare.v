@@ -13,8 +13,8 @@ module dir_compare (
     input          inject_response,
     output [7:0]   inject_done,
 
-    input  [236:0] lead_req,
-    input  [236:0] check_req,
+    input  [237:0] lead_req,
+    input  [237:0] check_req,
     input  [37:0]  lead_rsp,
     input  [37:0]  check_rsp,
 
@@ -60,7 +60,7 @@ module dir_compare (
     wire act_allocate = inject_allocate && !done_q[5] && check_accepted && open_compare;
     wire act_response = inject_response && !done_q[7] && check_answer && open_compare;
 
-    reg [236:0] checker_req;
+    reg [237:0] checker_req;
     reg [37:0]  checker_rsp;
 
     always @(*) begin
@@ -85,7 +85,7 @@ module dir_compare (
     // Compare
     // ------------------------------------------------------------------
 
-    wire [236:0] req_diff = lead_req ^ checker_req;
+    wire [237:0] req_diff = lead_req ^ checker_req;
     wire [37:0]  rsp_diff = lead_rsp ^ checker_rsp;
     wire         lead_valid = lead_req[0];
     wire         lead_answer = lead_rsp[0];
@@ -93,7 +93,12 @@ module dir_compare (
     // Groups as listed in the microarchitecture document
     wire [7:0] group;
 
-    assign group[0] = |req_diff[8:0];
+    // The checker's own acceptance decision must match the advance that
+    // its ingress copy took on the leader's decision, or a request would
+    // be skipped or repeated in both copies alike.
+    wire advance_differs = check_request && (checker_req[2] != checker_req[237]);
+
+    assign group[0] = (|req_diff[8:0]) || req_diff[237] || advance_differs;
     assign group[1] = |req_diff[77:9];
     assign group[2] = req_diff[78] || (|req_diff[204:141]);
     assign group[3] = |req_diff[140:79];

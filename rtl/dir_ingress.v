@@ -13,6 +13,11 @@ module dir_ingress (
     input          quiesce,
     output         write_cycle,
 
+    // Injection into the acceptance and one copy's advance
+    input          inject_accept,
+    input          inject_advance,
+    output [1:0]   inject_done,
+
     // Ports
     input          req_valid,
     // Reserved request and response bits are ignored on receipt.
@@ -68,6 +73,8 @@ module dir_ingress (
     output [7:0]   rq_targets,
     output [7:0]   rq_received,
     output         rq_done,
+    output         lead_rq_advanced,
+    output         check_rq_advanced,
 
     // Response lane events of the two copies
     output         lead_rs_valid,
@@ -118,7 +125,8 @@ module dir_ingress (
     // Requests
     // ==================================================================
 
-    reg  req_ready_q;
+    reg  lead_ready_q;
+    reg  check_ready_q;
 
     wire        req_take     = req_valid && req_ready;
     wire        lead_req_has;
@@ -127,35 +135,66 @@ module dir_ingress (
     wire [61:0] check_req_word;
     wire        lead_req_mark;
     wire        check_req_mark;
-    wire [3:0]  req_backlog;
-    wire [3:0]  req_count;
-    wire [3:0]  unused_req_backlog;
-    wire [3:0]  unused_req_count;
+    wire [3:0]  lead_backlog;
+    wire [3:0]  lead_count;
+    wire [3:0]  check_backlog;
+    wire [3:0]  check_count;
     wire        unused_req_head_mark;
     wire        lead_req_single;
     wire        lead_req_double;
     wire        check_req_single;
     wire        check_req_double;
 
-    wire req_advance = !frame_q && !replay && lead_req_has && lead_accept;
-    // A request is never taken in a write cycle, so a reload reads the
-    // word at the issue pointer without waiting for the hazard check.
-    wire req_reload  = frame_q && !lead_req_has && (req_backlog != 4'd0) && !replay && !fatal && !flush;
-    wire req_mark    = flush && flush_req && !flush_req_replay;
+    // One-shot injections act on the next new request that is presented.
+    reg  [1:0] inject_done_q;
 
-    // Ready for the next write cycle, judged at the read edge before it
+    wire act_accept  = inject_accept && !inject_done_q[0] && !frame_q && !replay && !fatal && !flush && lead_req_has;
+    wire act_advance = inject_advance && !inject_done_q[1] && !frame_q && !replay && !fatal && !flush && check_req_has;
+
     always @(posedge clk) begin
         if (rst)
-            req_ready_q <= 1'b0;
+            inject_done_q <= 2'b00;
         else
-            req_ready_q <= !frame_q && open_port && !quiesce && (req_backlog == {3'd0, req_advance}) && (req_count < 4'd7);
+            inject_done_q <= {act_advance, act_accept};
+    end
+
+    assign inject_done = inject_done_q;
+
+    // Each copy advances on the leader's decision from its own port
+    // register. The checker decides the same request two cycles later,
+    // and the comparator holds that decision against this advance.
+    wire accept_in     = lead_accept ^ act_accept;
+    wire lead_advance  = !frame_q && !replay && lead_req_has && accept_in;
+    wire check_advance = (!frame_q && !replay && check_req_has && accept_in) ^ act_advance;
+
+    // A request is never taken in a write cycle, so a reload reads the
+    // word at the issue pointer without waiting for the hazard check.
+    wire reload_open  = frame_q && !replay && !fatal && !flush;
+    wire lead_reload  = reload_open && !lead_req_has && (lead_backlog != 4'd0);
+    wire check_reload = reload_open && !check_req_has && (check_backlog != 4'd0);
+    wire req_mark     = flush && flush_req && !flush_req_replay;
+
+    // Ready for the next write cycle, judged at the read edge before it.
+    // Each copy judges its own room, and the port is ready only when
+    // both are, so an upset in one judgement cannot overwrite the other
+    // copy's port register.
+    wire ready_open = !frame_q && open_port && !quiesce;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lead_ready_q  <= 1'b0;
+            check_ready_q <= 1'b0;
+        end else begin
+            lead_ready_q  <= ready_open && (lead_backlog == {3'd0, lead_advance}) && (lead_count < 4'd7);
+            check_ready_q <= ready_open && (check_backlog == {3'd0, check_advance}) && (check_count < 4'd7);
+        end
     end
 
     // The registered ready also falls at once on reset, a flush, a
     // replay or the fatal state.
     wire hold_ports = rst || flush || replay || fatal;
 
-    assign req_ready = req_ready_q && !hold_ports;
+    assign req_ready = lead_ready_q && check_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (62),
@@ -166,8 +205,8 @@ module dir_ingress (
         .scan_en       (scan_en),
         .push          (req_take),
         .push_data     (req_data[61:0]),
-        .reload        (req_reload),
-        .advance       (req_advance),
+        .reload        (lead_reload),
+        .advance       (lead_advance),
         .reload_skip   (1'b0),
         .pop           (commit_lookup),
         .rewind        (flush),
@@ -175,8 +214,8 @@ module dir_ingress (
         .event_valid   (lead_req_has),
         .event_data    (lead_req_word),
         .event_mark    (lead_req_mark),
-        .backlog       (req_backlog),
-        .count         (req_count),
+        .backlog       (lead_backlog),
+        .count         (lead_count),
         .head_mark     (req_head_mark),
         .corrected     (lead_req_single),
         .uncorrectable (lead_req_double)
@@ -191,8 +230,8 @@ module dir_ingress (
         .scan_en       (scan_en),
         .push          (req_take),
         .push_data     (req_data[61:0]),
-        .reload        (req_reload),
-        .advance       (req_advance),
+        .reload        (check_reload),
+        .advance       (check_advance),
         .reload_skip   (1'b0),
         .pop           (commit_lookup),
         .rewind        (flush),
@@ -200,8 +239,8 @@ module dir_ingress (
         .event_valid   (check_req_has),
         .event_data    (check_req_word),
         .event_mark    (check_req_mark),
-        .backlog       (unused_req_backlog),
-        .count         (unused_req_count),
+        .backlog       (check_backlog),
+        .count         (check_count),
         .head_mark     (unused_req_head_mark),
         .corrected     (check_req_single),
         .uncorrectable (check_req_double)
@@ -230,21 +269,25 @@ module dir_ingress (
     assign rq_received    = replay ? rp_received : 8'd0;
     assign rq_done        = replay && rp_done;
 
+    assign lead_rq_advanced  = lead_advance;
+    assign check_rq_advanced = check_advance;
+
     // ==================================================================
     // Snoop responses
     // ==================================================================
 
-    reg  srsp_ready_q;
+    reg  lead_srsp_ready_q;
+    reg  check_srsp_ready_q;
 
     wire       rsp_take = srsp_valid && srsp_ready;
     wire       lead_rsp_has;
     wire       check_rsp_has;
     wire [7:0] lead_rsp_word;
     wire [7:0] check_rsp_word;
-    wire [3:0] rsp_backlog;
-    wire [3:0] rsp_count;
-    wire [3:0] unused_rsp_backlog;
-    wire [3:0] unused_rsp_count;
+    wire [3:0] lead_rsp_backlog;
+    wire [3:0] lead_rsp_count;
+    wire [3:0] check_rsp_backlog;
+    wire [3:0] check_rsp_count;
     wire       unused_rsp_head_mark;
     wire       unused_lead_rsp_mark;
     wire       unused_check_rsp_mark;
@@ -253,21 +296,31 @@ module dir_ingress (
     wire       check_rsp_single;
     wire       check_rsp_double;
 
-    // The response lane takes its port register in every cycle.
-    wire [3:0] rsp_waiting = rsp_backlog - {3'd0, lead_rsp_has};
-    wire       rsp_reload  = !rsp_take && (rsp_waiting != 4'd0) && !replay && !fatal && !flush;
-    wire       rsp_mark    = flush && flush_rsp && !flush_rsp_busy;
-    wire [3:0] rsp_after   = rsp_waiting + {3'd0, rsp_take} - {3'd0, rsp_take || rsp_reload};
-    wire [3:0] rsp_fill    = rsp_count + {3'd0, rsp_take} - {3'd0, commit_answer};
+    // The response lane takes its port register in every cycle. Each
+    // copy reloads and judges its room from its own pointers.
+    wire       rsp_open      = !replay && !fatal && !flush;
+    wire       rsp_mark      = flush && flush_rsp && !flush_rsp_busy;
+    wire [3:0] lead_waiting  = lead_rsp_backlog - {3'd0, lead_rsp_has};
+    wire [3:0] check_waiting = check_rsp_backlog - {3'd0, check_rsp_has};
+    wire       lead_rsp_reload  = !rsp_take && (lead_waiting != 4'd0) && rsp_open;
+    wire       check_rsp_reload = !rsp_take && (check_waiting != 4'd0) && rsp_open;
+    wire [3:0] lead_after    = lead_waiting + {3'd0, rsp_take} - {3'd0, rsp_take || lead_rsp_reload};
+    wire [3:0] check_after   = check_waiting + {3'd0, rsp_take} - {3'd0, rsp_take || check_rsp_reload};
+    wire [3:0] lead_fill     = lead_rsp_count + {3'd0, rsp_take} - {3'd0, commit_answer};
+    wire [3:0] check_fill    = check_rsp_count + {3'd0, rsp_take} - {3'd0, commit_answer};
+    wire       rsp_ready_open = open_port && (started_q || start_edge);
 
     always @(posedge clk) begin
-        if (rst)
-            srsp_ready_q <= 1'b0;
-        else
-            srsp_ready_q <= open_port && (started_q || start_edge) && (rsp_after == 4'd0) && (rsp_fill < 4'd7);
+        if (rst) begin
+            lead_srsp_ready_q  <= 1'b0;
+            check_srsp_ready_q <= 1'b0;
+        end else begin
+            lead_srsp_ready_q  <= rsp_ready_open && (lead_after == 4'd0) && (lead_fill < 4'd7);
+            check_srsp_ready_q <= rsp_ready_open && (check_after == 4'd0) && (check_fill < 4'd7);
+        end
     end
 
-    assign srsp_ready = srsp_ready_q && !hold_ports;
+    assign srsp_ready = lead_srsp_ready_q && check_srsp_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (8),
@@ -278,7 +331,7 @@ module dir_ingress (
         .scan_en       (scan_en),
         .push          (rsp_take),
         .push_data     (srsp_data[7:0]),
-        .reload        (rsp_reload),
+        .reload        (lead_rsp_reload),
         .advance       (lead_rsp_has),
         .reload_skip   (lead_rsp_has),
         .pop           (commit_answer),
@@ -287,8 +340,8 @@ module dir_ingress (
         .event_valid   (lead_rsp_has),
         .event_data    (lead_rsp_word),
         .event_mark    (unused_lead_rsp_mark),
-        .backlog       (rsp_backlog),
-        .count         (rsp_count),
+        .backlog       (lead_rsp_backlog),
+        .count         (lead_rsp_count),
         .head_mark     (rsp_head_mark),
         .corrected     (lead_rsp_single),
         .uncorrectable (lead_rsp_double)
@@ -303,17 +356,17 @@ module dir_ingress (
         .scan_en       (scan_en),
         .push          (rsp_take),
         .push_data     (srsp_data[7:0]),
-        .reload        (rsp_reload),
-        .advance       (lead_rsp_has),
-        .reload_skip   (lead_rsp_has),
+        .reload        (check_rsp_reload),
+        .advance       (check_rsp_has),
+        .reload_skip   (check_rsp_has),
         .pop           (commit_answer),
         .rewind        (flush),
         .mark_head     (rsp_mark),
         .event_valid   (check_rsp_has),
         .event_data    (check_rsp_word),
         .event_mark    (unused_check_rsp_mark),
-        .backlog       (unused_rsp_backlog),
-        .count         (unused_rsp_count),
+        .backlog       (check_rsp_backlog),
+        .count         (check_rsp_count),
         .head_mark     (unused_rsp_head_mark),
         .corrected     (check_rsp_single),
         .uncorrectable (check_rsp_double)

@@ -28,6 +28,7 @@ module dir_lag #(
     input  [7:0]          rq_targets_in,
     input  [7:0]          rq_received_in,
     input                 rq_done_in,
+    input                 rq_advanced_in,
     output                rq_valid_out,
     output                rq_replay_out,
     output [2:0]          rq_op_out,
@@ -41,6 +42,7 @@ module dir_lag #(
     output [7:0]          rq_targets_out,
     output [7:0]          rq_received_out,
     output                rq_done_out,
+    output                rq_advanced_out,
 
     // Response event for the checker
     input                 rs_valid_in,
@@ -63,9 +65,9 @@ module dir_lag #(
     output                quiesce_out,
 
     // Leader results for the comparator
-    input  [236:0]        lead_req_in,
+    input  [237:0]        lead_req_in,
     input  [37:0]         lead_rsp_in,
-    output [236:0]        lead_req_out,
+    output [237:0]        lead_req_out,
     output [37:0]         lead_rsp_out
 );
 
@@ -103,20 +105,20 @@ module dir_lag #(
     // Event and result delay
     // ------------------------------------------------------------------
 
-    wire [153:0] event_in = {rq_replay_in, rq_op_in, rq_core_in, rq_txn_in, rq_line_in, rq_mark_in,
-                             rq_slot_in, rq_old_word_in, rq_way_in, rq_targets_in, rq_received_in,
-                             rq_done_in};
+    wire [154:0] event_in = {rq_advanced_in, rq_replay_in, rq_op_in, rq_core_in, rq_txn_in, rq_line_in,
+                             rq_mark_in, rq_slot_in, rq_old_word_in, rq_way_in, rq_targets_in,
+                             rq_received_in, rq_done_in};
     wire [7:0]   answer_in = {rs_core_in, rs_slot_in};
     wire [5:0]   feedback_in = {sent_slot_in, quiesce_in};
 
-    reg  [153:0] event_1;
-    reg  [153:0] event_2;
+    reg  [154:0] event_1;
+    reg  [154:0] event_2;
     reg  [7:0]   answer_1;
     reg  [7:0]   answer_2;
     reg  [5:0]   feedback_1;
     reg  [5:0]   feedback_2;
-    reg  [236:1] lead_req_1;
-    reg  [236:1] lead_req_2;
+    reg  [237:1] lead_req_1;
+    reg  [237:1] lead_req_2;
     reg  [37:1]  lead_rsp_1;
     reg  [37:1]  lead_rsp_2;
 
@@ -154,13 +156,14 @@ module dir_lag #(
         answer_2   <= answer_1;
         feedback_1 <= feedback_in;
         feedback_2 <= feedback_1;
-        lead_req_1 <= lead_req_in[236:1];
+        lead_req_1 <= lead_req_in[237:1];
         lead_req_2 <= lead_req_1;
         lead_rsp_1 <= lead_rsp_in[37:1];
         lead_rsp_2 <= lead_rsp_1;
     end
 
     assign rq_valid_out    = rq_valid_q[1];
+    assign rq_advanced_out = event_2[154];
     assign rq_replay_out   = event_2[153];
     assign rq_op_out       = event_2[152:150];
     assign rq_core_out     = event_2[149:147];

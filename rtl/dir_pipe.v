@@ -31,6 +31,7 @@ module dir_pipe #(
     input  [7:0]          rq_targets,
     input  [7:0]          rq_received,
     input                 rq_done,
+    input                 rq_advanced,
     input  [WAYS*64-1:0]  read_data,
 
     // Response lane event
@@ -50,7 +51,7 @@ module dir_pipe #(
     output                block_full,
     output                block_credit,
     output                block_quiesce,
-    output [236:0]        req_result,
+    output [237:0]        req_result,
     output [37:0]         rsp_result
 );
 
@@ -105,6 +106,7 @@ module dir_pipe #(
     reg         a_valid;
     reg         a_replay;
     reg         a_accepted;
+    reg         a_advanced;
     reg  [4:0]  a_slot;
     reg  [2:0]  a_op;
     reg  [2:0]  a_core;
@@ -121,6 +123,7 @@ module dir_pipe #(
     reg         b_valid;
     reg         b_replay;
     reg         b_accepted;
+    reg         b_advanced;
     reg  [4:0]  b_slot;
     reg  [2:0]  b_op;
     reg  [2:0]  b_core;
@@ -147,6 +150,7 @@ module dir_pipe #(
     always @(posedge clk) begin
         a_replay   <= rq_replay;
         a_accepted <= accept_now;
+        a_advanced <= rq_advanced;
         a_slot     <= alloc_slot;
         a_op       <= rq_op;
         a_core     <= rq_core;
@@ -161,6 +165,7 @@ module dir_pipe #(
 
         b_replay   <= a_replay;
         b_accepted <= a_accepted;
+        b_advanced <= a_advanced;
         b_slot     <= a_slot;
         b_op       <= a_op;
         b_core     <= a_core;
@@ -224,6 +229,7 @@ module dir_pipe #(
     reg                c_valid;
     reg                c_replay;
     reg                c_accepted;
+    reg                c_advanced;
     reg  [4:0]         c_slot;
     reg  [2:0]         c_op;
     reg  [2:0]         c_core;
@@ -250,6 +256,7 @@ module dir_pipe #(
     always @(posedge clk) begin
         c_replay         <= b_replay;
         c_accepted       <= b_accepted;
+        c_advanced       <= b_advanced;
         c_slot           <= b_slot;
         c_op             <= b_op;
         c_core           <= b_core;
@@ -336,6 +343,7 @@ module dir_pipe #(
     reg         d_valid;
     reg         d_replay;
     reg         d_accepted;
+    reg         d_advanced;
     reg  [4:0]  d_slot;
     reg  [2:0]  d_op;
     reg  [2:0]  d_core;
@@ -364,6 +372,7 @@ module dir_pipe #(
     always @(posedge clk) begin
         d_replay         <= c_replay;
         d_accepted       <= c_accepted;
+        d_advanced       <= c_advanced;
         d_slot           <= c_slot;
         d_op             <= c_op;
         d_core           <= c_core;
@@ -521,7 +530,7 @@ module dir_pipe #(
     );
 
     // Result word, layout given in the microarchitecture document
-    reg [236:0] e_result;
+    reg [237:0] e_result;
 
     always @(posedge clk) begin
         if (rst)
@@ -557,6 +566,7 @@ module dir_pipe #(
         e_result[225]     <= effective && d_double;
         e_result[229:226] <= d_error_way;
         e_result[236:230] <= d_error_syndrome;
+        e_result[237]     <= d_advanced;
     end
 
     assign req_result = e_result;

@@ -20,8 +20,8 @@ module dir_regs #(
     output        ring_err,
     output        regs_ready,
     output        cfg_quiesce,
-    output [7:0]  inject,
-    input  [7:0]  inject_done,
+    output [9:0]  inject,
+    input  [9:0]  inject_done,
     input         st_init_done,
     input         st_replay,
     input         st_fatal,
@@ -60,7 +60,7 @@ module dir_regs #(
     localparam [7:0] ADDR_FATAL_CAUSE  = 8'h0B;
 
     localparam [3:0] WAY_COUNT     = WAYS[3:0];
-    localparam [7:0] INJECT_ONCE   = 8'b1110_1101;
+    localparam [9:0] INJECT_ONCE   = 10'b11_1110_1101;
     localparam       COUNTERS      = 5;
 
     // ------------------------------------------------------------------
@@ -108,13 +108,13 @@ module dir_regs #(
     // passed the synchronizer, so nothing decodes the ring's own wires.
     reg        hold_write;
     reg [7:0]  hold_addr;
-    reg [7:0]  hold_wdata;
+    reg [9:0]  hold_wdata;
 
     always @(posedge clk) begin
         if (req_start) begin
             hold_write <= ring_write;
             hold_addr  <= ring_addr;
-            hold_wdata <= ring_wdata[7:0];
+            hold_wdata <= ring_wdata[9:0];
         end
     end
 
@@ -125,12 +125,12 @@ module dir_regs #(
     // ------------------------------------------------------------------
 
     reg       quiesce;
-    reg [7:0] inject_arm;
+    reg [9:0] inject_arm;
 
     always @(posedge clk) begin
         if (rst) begin
             quiesce    <= 1'b0;
-            inject_arm <= 8'h00;
+            inject_arm <= 10'h000;
         end else begin
             if (access_write && hold_addr == ADDR_CONTROL)
                 quiesce <= hold_wdata[0];
@@ -218,7 +218,7 @@ module dir_regs #(
             ADDR_ID:           read_word = {12'd0, WAY_COUNT, 16'h4D44};
             ADDR_STATUS:       read_word = {22'd0, st_outstanding, st_quiesced, st_fatal, st_replay, st_init_done};
             ADDR_CONTROL:      read_word = {31'd0, quiesce};
-            ADDR_INJECT:       read_word = {24'd0, inject_arm};
+            ADDR_INJECT:       read_word = {22'd0, inject_arm};
             ADDR_MISMATCHES:   read_word = count[0];
             ADDR_REPLAYS:      read_word = count[1];
             ADDR_ECC_CORR:     read_word = count[2];

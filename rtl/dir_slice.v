@@ -120,7 +120,8 @@ module dir_slice #(
     wire [5:0]   fatal_cause;
     wire [5:0]   outstanding;
     wire         cfg_quiesce;
-    wire [7:0]   inject;
+    wire [9:0]   inject;
+    wire [1:0]   ingress_inject_done;
     wire [1:0]   array_inject_done;
     wire         outq_inject_done;
     wire [7:0]   compare_inject_done;
@@ -145,6 +146,8 @@ module dir_slice #(
     wire [7:0]   rq_targets;
     wire [7:0]   rq_received;
     wire         rq_done;
+    wire         lead_rq_advanced;
+    wire         check_rq_advanced;
 
     // Slot replay events
     wire         rp_valid;
@@ -182,6 +185,7 @@ module dir_slice #(
     wire [7:0]   lag_rq_targets;
     wire [7:0]   lag_rq_received;
     wire         lag_rq_done;
+    wire         lag_rq_advanced;
     wire         lag_rs_valid;
     wire [2:0]   lag_rs_core;
     wire [4:0]   lag_rs_slot;
@@ -204,11 +208,11 @@ module dir_slice #(
     wire         block_quiesce;
     wire         unused_check_accept;
     wire [3:0]   unused_check_block;
-    wire [236:0] lead_req_result;
+    wire [237:0] lead_req_result;
     wire [37:0]  lead_rsp_result;
-    wire [236:0] check_req_result;
+    wire [237:0] check_req_result;
     wire [37:0]  check_rsp_result;
-    wire [236:0] lead_req;
+    wire [237:0] lead_req;
     wire [37:0]  lead_rsp;
 
     // Commit and flush
@@ -315,6 +319,9 @@ module dir_slice #(
         .fatal            (fatal),
         .quiesce          (cfg_quiesce),
         .write_cycle      (write_cycle),
+        .inject_accept    (inject[8]),
+        .inject_advance   (inject[9]),
+        .inject_done      (ingress_inject_done),
         .req_valid        (req_valid),
         .req_data         (req_data),
         .req_ready        (req_ready),
@@ -360,6 +367,8 @@ module dir_slice #(
         .rq_targets       (rq_targets),
         .rq_received      (rq_received),
         .rq_done          (rq_done),
+        .lead_rq_advanced (lead_rq_advanced),
+        .check_rq_advanced (check_rq_advanced),
         .lead_rs_valid    (lead_rs_valid),
         .lead_rs_core     (lead_rs_core),
         .lead_rs_slot     (lead_rs_slot),
@@ -401,6 +410,7 @@ module dir_slice #(
         .rq_targets    (rq_targets),
         .rq_received   (rq_received),
         .rq_done       (rq_done),
+        .rq_advanced   (lead_rq_advanced),
         .read_data     (r0_data),
         .rs_valid      (lead_rs_valid),
         .rs_core       (lead_rs_core),
@@ -444,6 +454,7 @@ module dir_slice #(
         .rq_targets    (lag_rq_targets),
         .rq_received   (lag_rq_received),
         .rq_done       (lag_rq_done),
+        .rq_advanced   (lag_rq_advanced),
         .read_data     (c0_data),
         .rs_valid      (lag_rs_valid),
         .rs_core       (lag_rs_core),
@@ -488,6 +499,7 @@ module dir_slice #(
         .rq_targets_in   (rq_targets),
         .rq_received_in  (rq_received),
         .rq_done_in      (rq_done),
+        .rq_advanced_in  (check_rq_advanced),
         .rq_valid_out    (lag_rq_valid),
         .rq_replay_out   (lag_rq_replay),
         .rq_op_out       (lag_rq_op),
@@ -501,6 +513,7 @@ module dir_slice #(
         .rq_targets_out  (lag_rq_targets),
         .rq_received_out (lag_rq_received),
         .rq_done_out     (lag_rq_done),
+        .rq_advanced_out (lag_rq_advanced),
         .rs_valid_in     (check_rs_valid),
         .rs_core_in      (check_rs_core),
         .rs_slot_in      (check_rs_slot),
@@ -730,7 +743,7 @@ module dir_slice #(
         .regs_ready       (regs_ready),
         .cfg_quiesce      (cfg_quiesce),
         .inject           (inject),
-        .inject_done      (compare_inject_done | {1'b0, outq_inject_done, 2'b00, array_inject_done, 2'b00}),
+        .inject_done      ({ingress_inject_done, compare_inject_done | {1'b0, outq_inject_done, 2'b00, array_inject_done, 2'b00}}),
         .st_init_done     (init_done),
         .st_replay        (replay),
         .st_fatal         (fatal),
