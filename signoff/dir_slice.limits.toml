@@ -149,3 +149,12 @@ min    = 500
 [[goal]]
 figure = "bench_first_output_cycles"
 max    = 10
+
+# ------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 252.72 x 159.84 um die
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 40390
+max    = 40400
