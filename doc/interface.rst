@@ -292,7 +292,7 @@ Addr     Name           Access  Content
                                 progress, [2] uncorrectable directory
                                 word, [3] uncorrectable replay record,
                                 [4] uncorrectable slot status, [5] port
-                                register or queue check
+                                register, queue, handshake or frame check
 =======  =============  ======  ==========================================
 
 RC registers count up and saturate at all ones. A write of any value
@@ -323,9 +323,9 @@ Bit    Kind        Action
                    result
 8      one-shot    invert the acceptance decision where it enters the
                    ingress, for both copies, at the next new request
-                   presented
+                   presented without a mark
 9      one-shot    invert the advance of the checker's ingress copy at
-                   the next new request presented
+                   the next new request presented without a mark
 =====  ==========  ====================================================
 
 5. Directory states and decisions

@@ -32,8 +32,9 @@ synthesis at ``WAYS`` = 8 (section 12).
 ===================  =========================================================
 Module               Function
 ===================  =========================================================
-``dir_ingress``      frame flop, request and response port registers of both
-                     copies, retention of every event until it commits
+``dir_ingress``      frame flops, request and response port registers of both
+                     copies, retention of every event until it commits,
+                     handshake check, injection into acceptance and advance
 ``dir_retain``       one copy of a port register and its eight retained words
 ``dir_pipe``         one copy: hazard check, request lane, response lane,
                      output credits
@@ -315,7 +316,7 @@ the same entry wins.
 7.1 Results
 -----------
 
-The request-lane result of each copy is the 237-bit OB register, laid
+The request-lane result of each copy is the 238-bit OB register, laid
 out as below. Effects of a blocked event are zero.
 
 ===========  ==============  ==============================================

@@ -265,18 +265,24 @@ its port register after it was accepted, is therefore never committed.
 The flush discards it with every younger event and marks it, and the
 ingress presents it again after the replay.
 
-The request and response ports are ready only when both copies judge that
-they have room, so an upset in one copy's judgement cannot make the other
-copy's port register take a second word.
+Each copy judges its own room and takes a word on its own ready. The
+request and response ports are ready only when both copies are, so an
+upset in one copy's judgement cannot make the other copy's port register
+take a second word. The handshake at each port is registered beside each
+copy's take, and a difference is fatal with cause bit 5, as for the
+duplicated port registers. The frame flop has a twin that is compared in
+every cycle in the same way, because an upset frame would let both copies
+take a word in a read cycle.
 
 5.4 Coverage limits
 -------------------
 
-The comparator, its commit strobes and its flush, the frame flop and the
-replay sequence exist once. An upset in one of them is not caught by the
-compare. The frame flop and the replay sequencer are guarded only by
-their effects, a misplaced frame or replay event giving a mismatch later.
-The comparator's commit strobes also pop both ingress copies.
+The comparator with its commit strobes and flush, and the replay
+sequencer, exist once. An upset in them is not caught by the compare. A
+commit strobe also pops both ingress copies. A slot replay event that is
+lost or altered by an upset reaches both copies alike, so the slot's
+record and status can be overwritten later without a mismatch (design
+review R16).
 
 6. Replay
 =========
@@ -595,8 +601,8 @@ chains, as planned below.
 =======  ============  ==========
 Chains   Clock         Flops each
 =======  ============  ==========
-0 to 14  ``clk``       about 570
-15       ``ring_clk``  about 250
+0 to 14  ``clk``       about 900
+15       ``ring_clk``  about 100
 =======  ============  ==========
 
 No chain crosses a clock domain, and no chain ends on the first flop of a
@@ -664,6 +670,8 @@ through the state of one copy. Bits 2 and 3 act on the directory write
 data at the commit, and bit 6 on one copy of the snoop port register.
 Bits 8 and 9 act inside the ingress, so the wrong advance spreads through
 the retained events of one or both copies before the compare finds it.
+They wait for a request that carries no mark, because a mismatch on a
+marked request is fatal.
 
 12. Floorplan
 =============

@@ -88,21 +88,28 @@ module dir_ingress (
     output         req_head_mark,
     output         rsp_head_mark,
     output         corrected,
-    output         uncorrectable
+    output         uncorrectable,
+    output         port_fault
 );
 
     // ==================================================================
     // Frame
     // ==================================================================
 
-    // The frame flop is high in cycles that end on a write edge.
+    // The frame flop is high in cycles that end on a write edge. A second
+    // flop runs beside it and is compared in every cycle, because an
+    // upset frame would take a word into both copies at once.
     reg frame_q;
+    reg frame_check_q;
 
     always @(posedge clk) begin
-        if (rst)
-            frame_q <= 1'b0;
-        else
-            frame_q <= !frame_q;
+        if (rst) begin
+            frame_q       <= 1'b0;
+            frame_check_q <= 1'b0;
+        end else begin
+            frame_q       <= !frame_q;
+            frame_check_q <= !frame_check_q;
+        end
     end
 
     assign write_cycle = frame_q;
@@ -128,7 +135,8 @@ module dir_ingress (
     reg  lead_ready_q;
     reg  check_ready_q;
 
-    wire        req_take     = req_valid && req_ready;
+    wire        lead_take;
+    wire        check_take;
     wire        lead_req_has;
     wire        check_req_has;
     wire [61:0] lead_req_word;
@@ -148,8 +156,11 @@ module dir_ingress (
     // One-shot injections act on the next new request that is presented.
     reg  [1:0] inject_done_q;
 
-    wire act_accept  = inject_accept && !inject_done_q[0] && !frame_q && !replay && !fatal && !flush && lead_req_has;
-    wire act_advance = inject_advance && !inject_done_q[1] && !frame_q && !replay && !fatal && !flush && check_req_has;
+    // They wait for an unmarked request, on which one mismatch replays.
+    wire act_accept  = inject_accept && !inject_done_q[0] && !frame_q && !replay && !fatal && !flush &&
+                       lead_req_has && !lead_req_mark;
+    wire act_advance = inject_advance && !inject_done_q[1] && !frame_q && !replay && !fatal && !flush &&
+                       check_req_has && !check_req_mark;
 
     always @(posedge clk) begin
         if (rst)
@@ -175,9 +186,9 @@ module dir_ingress (
     wire req_mark     = flush && flush_req && !flush_req_replay;
 
     // Ready for the next write cycle, judged at the read edge before it.
-    // Each copy judges its own room, and the port is ready only when
-    // both are, so an upset in one judgement cannot overwrite the other
-    // copy's port register.
+    // Each copy judges its own room and takes a word on its own ready.
+    // The port is ready only when both copies are, and the handshake at
+    // the port is checked against each copy's take.
     wire ready_open = !frame_q && open_port && !quiesce;
 
     always @(posedge clk) begin
@@ -194,7 +205,9 @@ module dir_ingress (
     // replay or the fatal state.
     wire hold_ports = rst || flush || replay || fatal;
 
-    assign req_ready = lead_ready_q && check_ready_q && !hold_ports;
+    assign req_ready  = lead_ready_q && check_ready_q && !hold_ports;
+    assign lead_take  = req_valid && lead_ready_q && !hold_ports;
+    assign check_take = req_valid && check_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (62),
@@ -203,7 +216,7 @@ module dir_ingress (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .push          (req_take),
+        .push          (lead_take),
         .push_data     (req_data[61:0]),
         .reload        (lead_reload),
         .advance       (lead_advance),
@@ -228,7 +241,7 @@ module dir_ingress (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .push          (req_take),
+        .push          (check_take),
         .push_data     (req_data[61:0]),
         .reload        (check_reload),
         .advance       (check_advance),
@@ -279,7 +292,8 @@ module dir_ingress (
     reg  lead_srsp_ready_q;
     reg  check_srsp_ready_q;
 
-    wire       rsp_take = srsp_valid && srsp_ready;
+    wire       lead_rsp_take;
+    wire       check_rsp_take;
     wire       lead_rsp_has;
     wire       check_rsp_has;
     wire [7:0] lead_rsp_word;
@@ -302,12 +316,12 @@ module dir_ingress (
     wire       rsp_mark      = flush && flush_rsp && !flush_rsp_busy;
     wire [3:0] lead_waiting  = lead_rsp_backlog - {3'd0, lead_rsp_has};
     wire [3:0] check_waiting = check_rsp_backlog - {3'd0, check_rsp_has};
-    wire       lead_rsp_reload  = !rsp_take && (lead_waiting != 4'd0) && rsp_open;
-    wire       check_rsp_reload = !rsp_take && (check_waiting != 4'd0) && rsp_open;
-    wire [3:0] lead_after    = lead_waiting + {3'd0, rsp_take} - {3'd0, rsp_take || lead_rsp_reload};
-    wire [3:0] check_after   = check_waiting + {3'd0, rsp_take} - {3'd0, rsp_take || check_rsp_reload};
-    wire [3:0] lead_fill     = lead_rsp_count + {3'd0, rsp_take} - {3'd0, commit_answer};
-    wire [3:0] check_fill    = check_rsp_count + {3'd0, rsp_take} - {3'd0, commit_answer};
+    wire       lead_rsp_reload  = !lead_rsp_take && (lead_waiting != 4'd0) && rsp_open;
+    wire       check_rsp_reload = !check_rsp_take && (check_waiting != 4'd0) && rsp_open;
+    wire [3:0] lead_after    = lead_waiting + {3'd0, lead_rsp_take} - {3'd0, lead_rsp_take || lead_rsp_reload};
+    wire [3:0] check_after   = check_waiting + {3'd0, check_rsp_take} - {3'd0, check_rsp_take || check_rsp_reload};
+    wire [3:0] lead_fill     = lead_rsp_count + {3'd0, lead_rsp_take} - {3'd0, commit_answer};
+    wire [3:0] check_fill    = check_rsp_count + {3'd0, check_rsp_take} - {3'd0, commit_answer};
     wire       rsp_ready_open = open_port && (started_q || start_edge);
 
     always @(posedge clk) begin
@@ -320,7 +334,9 @@ module dir_ingress (
         end
     end
 
-    assign srsp_ready = lead_srsp_ready_q && check_srsp_ready_q && !hold_ports;
+    assign srsp_ready     = lead_srsp_ready_q && check_srsp_ready_q && !hold_ports;
+    assign lead_rsp_take  = srsp_valid && lead_srsp_ready_q && !hold_ports;
+    assign check_rsp_take = srsp_valid && check_srsp_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (8),
@@ -329,7 +345,7 @@ module dir_ingress (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .push          (rsp_take),
+        .push          (lead_rsp_take),
         .push_data     (srsp_data[7:0]),
         .reload        (lead_rsp_reload),
         .advance       (lead_rsp_has),
@@ -354,7 +370,7 @@ module dir_ingress (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
-        .push          (rsp_take),
+        .push          (check_rsp_take),
         .push_data     (srsp_data[7:0]),
         .reload        (check_rsp_reload),
         .advance       (check_rsp_has),
@@ -378,6 +394,31 @@ module dir_ingress (
     assign check_rs_valid = check_rsp_has && !fatal;
     assign check_rs_core  = check_rsp_word[2:0];
     assign check_rs_slot  = check_rsp_word[7:3];
+
+    // ==================================================================
+    // Handshake and frame check
+    // ==================================================================
+
+    // Each port's handshake is registered beside each copy's take, and
+    // a difference is fatal like one between duplicated port registers.
+    reg [5:0] take_q;
+    reg       frame_differs_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            take_q          <= 6'd0;
+            frame_differs_q <= 1'b0;
+        end else begin
+            take_q          <= {req_valid && req_ready, lead_take, check_take,
+                                srsp_valid && srsp_ready, lead_rsp_take, check_rsp_take};
+            frame_differs_q <= frame_q != frame_check_q;
+        end
+    end
+
+    wire req_take_differs = (take_q[5] != take_q[4]) || (take_q[5] != take_q[3]);
+    wire rsp_take_differs = (take_q[2] != take_q[1]) || (take_q[2] != take_q[0]);
+
+    assign port_fault = req_take_differs || rsp_take_differs || frame_differs_q;
 
     assign corrected     = lead_req_single || check_req_single || lead_rsp_single || check_rsp_single;
     assign uncorrectable = lead_req_double || check_req_double || lead_rsp_double || check_rsp_double;

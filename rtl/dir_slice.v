@@ -249,6 +249,7 @@ module dir_slice #(
     wire         outq_fault;
     wire         ingress_corrected;
     wire         ingress_uncorrectable;
+    wire         ingress_fault;
     wire         ev_ecc_corr;
     wire         ecc_pulse;
     wire         ev_ecc_uncorr;
@@ -378,7 +379,8 @@ module dir_slice #(
         .req_head_mark    (req_head_mark),
         .rsp_head_mark    (rsp_head_mark),
         .corrected        (ingress_corrected),
-        .uncorrectable    (ingress_uncorrectable)
+        .uncorrectable    (ingress_uncorrectable),
+        .port_fault       (ingress_fault)
     );
 
     // ==================================================================
@@ -607,7 +609,7 @@ module dir_slice #(
         .rsp_head_mark        (rsp_head_mark),
         .progress             (commit_lookup || commit_rsp),
         .dir_uncorrectable    (dir_uncorrectable),
-        .port_fault           (outq_fault),
+        .port_fault           (outq_fault || ingress_fault),
         .ecc_corrected_in     (ecc_strobe || outq_corrected || ingress_corrected),
         .ecc_uncorrectable_in (dir_uncorrectable || ingress_uncorrectable),
         .rp_valid             (rp_valid),
