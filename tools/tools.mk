@@ -35,6 +35,13 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 # eqcheck
 # ------------------------------------------------------------------
 
+EQCHECK_DIR := build/eqcheck
+
+# Proofs behind the Makefile's equivalence targets
+EQUIVALENCE_SYNTH  := $(EQCHECK_DIR)/synth/PASS
+EQUIVALENCE_PLACED := $(EQCHECK_DIR)/placed/PASS
+EQUIVALENCE_FINAL  := $(EQCHECK_DIR)/final/PASS
+
 # eqcheck refuses a path through a link and inputs in its working
 # folder, so each job runs in the real folder with its inputs in in/.
 # Scan outputs are taken off both designs and scan_en is held low,
