@@ -73,13 +73,17 @@ libs: $(APPROVED)
 SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha
-EQCHECK_DIR   := build/eqcheck
 
 # The tools come first, because the flow takes the router's name from
 # them. What the tools need from the flow is read at second expansion.
 -include tools/tools.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+
+# Names the tools may set
+EQUIVALENCE_SYNTH  ?= build/equivalence/synth/PASS
+EQUIVALENCE_PLACED ?= build/equivalence/placed/PASS
+EQUIVALENCE_FINAL  ?= build/equivalence/final/PASS
 
 # Names the flow may set
 FLOW_CI_TARGET      ?= place
@@ -178,10 +182,10 @@ bench-assert:
 # Equivalence
 # ------------------------------------------------------------------
 
-.PHONY: eqcheck eqcheck-placed eqcheck-final
-eqcheck: $(EQCHECK_DIR)/synth/PASS
-eqcheck-placed: $(EQCHECK_DIR)/placed/PASS
-eqcheck-final: $(EQCHECK_DIR)/final/PASS
+.PHONY: equivalence equivalence-placed equivalence-final
+equivalence:        $(EQUIVALENCE_SYNTH)
+equivalence-placed: $(EQUIVALENCE_PLACED)
+equivalence-final:  $(EQUIVALENCE_FINAL)
 
 # ------------------------------------------------------------------
 # Sign-off runs
@@ -213,7 +217,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) check-cells
 	$(MAKE) $(FLOW_CI_TARGET)
-	$(MAKE) eqcheck-placed
+	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) $(FLOW_CHECK_TARGET)
 
@@ -222,8 +226,8 @@ signoff:
 	$(MAKE) $(FLOW_FINAL_TARGET)
 	$(MAKE) $(FLOW_GDS_TARGET)
 	status=0; \
-	for check in eqcheck "check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)" bench-assert \
-	             scan-sim xreset-sim eqcheck-final signoff-run; do \
+	for check in equivalence "check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)" bench-assert \
+	             scan-sim xreset-sim equivalence-final signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -14,14 +14,14 @@ and registers, with ``scan_en`` held at 0, the scan outputs removed from
 both sides and the SRAMs compared at their pins. The results are listed
 below.
 
-=========================================  =========  ========  ==============
+=========================================  =========  ========  ========================
 Netlist                                    Proved     Time      Make target
-=========================================  =========  ========  ==============
-synthesized                                yes        20 s      ``eqcheck``
-placed, scan swapped and stitched          yes        60 s      ``eqcheck-placed``
-routed trial layout                        no         6 min     ``eqcheck-final``
+=========================================  =========  ========  ========================
+synthesized                                yes        20 s      ``equivalence``
+placed, scan swapped and stitched          yes        60 s      ``equivalence-placed``
+routed trial layout                        no         6 min     ``equivalence-final``
 synthesized, one AND2 swapped for OR2      no         28 min    by hand
-=========================================  =========  ========  ==============
+=========================================  =========  ========  ========================
 
 The placed netlist was also proved by a CI run in a fresh clone, in which
 ``make ci`` passed as a whole in 599 s.

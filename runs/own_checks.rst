@@ -127,16 +127,16 @@ gate with ``test_mode``, and the chain trace follows that gate. The
 results are listed below. The same checks had passed on the earlier
 layout of commit d9c1cb5, with an SLVT share of 3.0% of 61,413 cells.
 
-========================  ======  ==============================================
-Check                     Result  Figures
-========================  ======  ==============================================
-``make scan-sim``         pass    16 chains, 13,634 flops, 0 mismatches
-``make xreset-sim``       pass    RTL and routed netlist, every control output
-                                  known, ``req_ready`` 261 cycles after release
-``make bench-assert``     pass    12 runs with the RTL's assertions
-``make check-cells``      pass    every cell approved, SLVT 4.1% of 61,632
-``make eqcheck-final``    pass    routed netlist equivalent to the RTL
-========================  ======  ==============================================
+============================  ======  ==============================================
+Check                         Result  Figures
+============================  ======  ==============================================
+``make scan-sim``             pass    16 chains, 13,634 flops, 0 mismatches
+``make xreset-sim``           pass    RTL and routed netlist, every control output
+                                      known, ``req_ready`` 261 cycles after release
+``make bench-assert``         pass    12 runs with the RTL's assertions
+``make check-cells``          pass    every cell approved, SLVT 4.1% of 61,632
+``make equivalence-final``    pass    routed netlist equivalent to the RTL
+============================  ======  ==============================================
 
 The broken inputs of section 3 still fail as listed, and a replay unit
 that writes its record during replay reads (``tests/cases``) fails four
