@@ -110,10 +110,17 @@ synth: $(SYNTH_NETLIST)
 
 CHECK_NETLIST ?= $(SYNTH_NETLIST)
 
+# Both copies of every duplicated port register must survive synthesis
+PORT_COPIES := u_ingress.u_req_lead.u_port u_ingress.u_req_check.u_port \
+               u_ingress.u_rsp_lead.u_port u_ingress.u_rsp_check.u_port \
+               u_outq.u_cmp.u_port_a       u_outq.u_cmp.u_port_b \
+               u_outq.u_snp.u_port_a       u_outq.u_snp.u_port_b \
+               u_outq.u_l3.u_port_a        u_outq.u_l3.u_port_b
+
 .PHONY: check-cells
 check-cells: $(APPROVED)
 	tclsh scripts/check_cells.tcl -netlist $(CHECK_NETLIST) -approved $(APPROVED) \
-	    -physical $(PHYSICAL) -macros "$(MACROS)" -top $(TOP) -max_slvt 35
+	    -physical $(PHYSICAL) -macros "$(MACROS)" -top $(TOP) -max_slvt 35 -copies "$(PORT_COPIES)"
 
 # ------------------------------------------------------------------
 # Own checks

@@ -1,11 +1,14 @@
 #!/usr/bin/env tclsh
 # ------------------------------------------------------------------
-# check_cells.tcl  approved cell list and SLVT share of a netlist
+# check_cells.tcl  cell list, SLVT share and register copies of a netlist
 # ------------------------------------------------------------------
 
 # Usage: tclsh scripts/check_cells.tcl -netlist FILE -approved FILE
 #            [-physical FILE] [-macros NAMES] [-top NAME] [-max_slvt PCT]
+#            [-copies {PREFIX_A PREFIX_B ...}]
 # Exit 0 on a pass, 1 on a failed rule, 2 when the check cannot run.
+# Each pair of -copies names two instance prefixes that must hold the
+# same registers, as the two copies of a duplicated port register do.
 
 proc stop {message} {
     puts stderr "check_cells: $message"
@@ -13,7 +16,7 @@ proc stop {message} {
     exit 2
 }
 
-set options [dict create -netlist "" -approved "" -physical "" -macros "" -top "" -max_slvt 35]
+set options [dict create -netlist "" -approved "" -physical "" -macros "" -top "" -max_slvt 35 -copies ""]
 if {[llength $argv] % 2} {
     stop "options come in pairs: $argv"
 }
@@ -27,6 +30,9 @@ foreach key {-netlist -approved} {
     if {[dict get $options $key] eq ""} {
         stop "$key is required"
     }
+}
+if {[llength [dict get $options -copies]] % 2} {
+    stop "-copies takes pairs of instance prefixes"
 }
 
 proc read_file {path} {
@@ -185,6 +191,21 @@ proc register {cell} {
     regexp {^(DFF|SDF)} $cell
 }
 
+# Names in the first list and not in the second
+proc names_missing {first second} {
+    set seen [dict create]
+    foreach name $second {
+        dict set seen $name 1
+    }
+    set result {}
+    foreach name $first {
+        if {![dict exists $seen $name]} {
+            lappend result $name
+        }
+    }
+    return $result
+}
+
 # ------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------
@@ -268,6 +289,32 @@ puts [format "%-24s %10d" macros $macro_count]
 if {$standard == 0} {
     stop "no standard cell found in $top"
 }
+
+# Registers of each copy, by name below its prefix
+set copy_faults {}
+foreach {first second} [dict get $options -copies] {
+    set names [dict create $first {} $second {}]
+    foreach {cell instance} [dict get $modules $top] {
+        if {![register $cell]} {
+            continue
+        }
+        foreach prefix [list $first $second] {
+            if {[string first "$prefix." $instance] == 0} {
+                dict lappend names $prefix [string range $instance [string length "$prefix."] end]
+            }
+        }
+    }
+    set only_first  [lsort [names_missing [dict get $names $first] [dict get $names $second]]]
+    set only_second [lsort [names_missing [dict get $names $second] [dict get $names $first]]]
+    puts [format "%-24s %10d %10d  %s" copies [llength [dict get $names $first]] \
+        [llength [dict get $names $second]] "$first / $second"]
+    if {[llength [dict get $names $first]] == 0} {
+        lappend copy_faults "$first holds no register"
+    } elseif {[llength $only_first] || [llength $only_second]} {
+        lappend copy_faults "$first and $second differ in [expr {[llength $only_first] + [llength $only_second]}]\
+            registers ([join [lrange [concat $only_first $only_second] 0 2] {, }])"
+    }
+}
 foreach {flavor label} {L LVT R RVT SL SLVT} {
     puts [format "%-24s %10d %9.1f%%" $label [dict get $flavors $flavor] \
         [expr {100.0 * [dict get $flavors $flavor] / $standard}]]
@@ -278,6 +325,19 @@ foreach {flavor label} {L LVT R RVT SL SLVT} {
 # ------------------------------------------------------------------
 
 set failed 0
+
+# No SLVT sequential cell may stand on the approved list, whether the
+# netlist uses one or not
+dict for {cell flag} $approved {
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)\S*_ASAP7_75t_SL$} $cell]} {
+        puts "check_cells: FAIL approved list holds the SLVT sequential cell $cell"
+        set failed 1
+    }
+}
+foreach fault $copy_faults {
+    puts "check_cells: FAIL copies $fault"
+    set failed 1
+}
 dict for {cell count} $forbidden {
     puts "check_cells: FAIL cell $cell ($count) is not on the approved list"
     set failed 1
