@@ -142,3 +142,51 @@ The broken inputs of section 3 still fail as listed, and a replay unit
 that writes its record during replay reads (``tests/cases``) fails four
 bench runs on the single-port assertion while the bench itself passes.
 
+
+6. Port register copies and the approved list
+=============================================
+
+No check of the project guarded the duplicated port registers. The cell
+check counted cells and registers by instance but did not compare the
+two copies of a port register. Synthesis of the current RTL with
+register merging turned back on in the synthesis script (4 threads, in
+a scratch folder) merged 145 registers of the
+B copies of the completion, snoop and L3 port registers into their A
+copies, and ``make check-cells`` still passed on that netlist with
+13,476 registers. The approved list was likewise only compared with the
+netlist, so a library build that approved an SLVT flop passed as long as
+synthesis did not use it.
+
+The cell check now takes the pairs of instance prefixes of every
+duplicated port register (``PORT_COPIES`` in the Makefile) and fails
+unless both copies hold the same registers, and it fails on any SLVT
+sequential cell on the approved list. The results are given below.
+
+====================================  ========  ============================
+Netlist or list                       Before    After
+====================================  ========  ============================
+synthesized netlist                   pass      pass, copies 64/64, 9/9,
+                                                24/24, 65/65, 60/60
+routed netlist (signing layout)       pass      pass, same copies
+netlist with merged copies            pass      fail, 23, 63 and 59
+                                                registers missing
+list with ``DFFHQNx1_ASAP7_75t_SL``   pass      fail on that cell
+====================================  ========  ============================
+
+Both faults are listed in ``signoff/dir_slice.toml``, so every whole
+sign-off run plants them in a copy of the project and needs the cell
+check to fail. The synthesis fault is a patch to the synthesis script
+and is kept beside it in ``tools/``. A run of the faults check alone
+(``signoff run signoff/dir_slice.toml --only faults -j 4 --out
+build/signoff_faults``) printed these lines::
+
+    PASS  faults       2 of 2 items passed, 44 s
+    approved_slvt_flop: the command exited with 2 and printed 'check_cells: FAIL approved
+        list holds the SLVT sequential cell DFFHQNx1_ASAP7_75t_SL'
+    merged_port_registers: the command exited with 2 and printed 'check_cells: FAIL copies
+        u_outq.u_cmp.u_port_a and u_outq.u_cmp.u_port_b differ'
+    SIGNOFF PARTIAL dir_slice (not signed off): 1 passed; not run: lock, design, ...
+
+The ingress copies (``u_req_lead.u_port`` and ``u_req_check.u_port``, and
+the response pair) were not merged by that synthesis, but they are
+guarded the same way.

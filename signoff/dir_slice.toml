@@ -98,3 +98,27 @@ reason = "reserved request and response bits are ignored, and the response kind 
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# Synthesis that may merge equal registers folds the second copy of
+# each output port register into the first. The copies rule of the
+# cell check must catch it.
+[[fault]]
+name    = "merged_port_registers"
+patch   = "tools/faults/merged_port_registers.patch"
+build   = "make synth THREADS=4"
+command = "make check-cells"
+says    = "check_cells: FAIL copies u_outq.u_cmp.u_port_a and u_outq.u_cmp.u_port_b differ"
+needs   = ["build/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib"]
+
+# Restricted libraries that keep one SLVT flop on the approved list
+[[fault]]
+name    = "approved_slvt_flop"
+patch   = "tests/faults/approved_slvt_flop.patch"
+build   = "make libs"
+command = "make check-cells"
+says    = "check_cells: FAIL approved list holds the SLVT sequential cell DFFHQNx1_ASAP7_75t_SL"
+needs   = ["build/synth/dir_slice.v"]
