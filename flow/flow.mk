@@ -135,7 +135,8 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_LAYOUT  := $(addprefix $(VIEWS_DIR)/$(TOP),.lef .v .spef _func.sdc _shift.sdc)
 VIEWS_TIMING  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
-VIEWS_CHECKS  := flow/views_check_lef.tcl flow/views_check_timing.tcl
+VIEWS_ARCS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arcs_$(corner).tsv)
+VIEWS_CHECKS  := flow/views_check_lef.tcl flow/views_check_timing.tcl flow/views_check_arcs.tcl
 
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
             VIEWS_CORNERS="$(VIEWS_CORNERS)"
@@ -160,13 +161,21 @@ $(VIEWS_LAYOUT) &: $(FLOW_DIR)/12_finish.odb flow/views.tcl $(FLOW_COMMON) $(SDC
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef flow/views_timing.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FUNC) $(APPROVED)
 	$(call views_run,flow/views_timing.tcl,timing_$*,VIEWS_CORNER=$*)
 
+# The block's own port slacks at one corner, which the model of that
+# corner must reproduce
+$(VIEWS_DIR)/arcs_%.tsv: $(VIEWS_DIR)/$(TOP).spef flow/views_check_arcs.tcl flow/settings.tcl $(VIEWS_SDC) $(SDC_FUNC) $(APPROVED)
+	@mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_ENV) VIEWS_CORNER=$* VIEWS_ARCS_SIDE=block $(STA) -no_init -no_splash -exit flow/views_check_arcs.tcl \
+	    > $(VIEWS_LOGS)/arcs_block_$*.log 2>&1 || { tail -20 $(VIEWS_LOGS)/arcs_block_$*.log; exit 1; }
+
 # Each check must first fail on broken copies of the views, one fault
 # in each kind, and must then pass on the views themselves.
-$(VIEWS_DIR)/checked: $(VIEWS_FILES) $(VIEWS_CHECKS)
+$(VIEWS_DIR)/checked: $(VIEWS_FILES) $(VIEWS_ARCS) $(VIEWS_CHECKS) tests/cases/model_arc_break.tcl
 	@rm -f $@
 	rm -rf $(VIEWS_BROKEN) && mkdir -p $(VIEWS_BROKEN)
-	for view in $(TOP).v $(TOP)_shift.sdc $(foreach corner,$(filter-out SS,$(VIEWS_CORNERS)),$(TOP)_$(corner).lib); do \
+	for view in $(TOP).v $(TOP)_shift.sdc $(TOP)_TT.lib arcs_FF.tsv; do \
 	    ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_BROKEN)/$$view; done
+	tclsh tests/cases/model_arc_break.tcl $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_BROKEN)/$(TOP)_FF.lib l3_valid -50
 	sed -e '/^  PIN clk$$/,/^  END clk$$/d' -e 's/^  SIZE [0-9.]* BY/  SIZE 300 BY/' \
 	    -e '/^  PIN VSS$$/,/^  END VSS$$/s/USE GROUND/USE SIGNAL/' -e '/^  OBS/,/^  END/{/LAYER M3 ;/{n;d}}' \
 	    $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_BROKEN)/$(TOP).lef
@@ -182,12 +191,21 @@ $(VIEWS_DIR)/checked: $(VIEWS_FILES) $(VIEWS_CHECKS)
 	    > $(VIEWS_LOGS)/check_timing_broken.log 2>&1; then echo "views: the broken timing views passed"; exit 1; fi
 	for item in liberty_SS sdc_func spef; do \
 	    grep -q "^FAIL  $$item " $(VIEWS_LOGS)/check_timing_broken.log; done
+	if $(VIEWS_ENV) VIEWS_DIR=$(abspath $(VIEWS_BROKEN)) VIEWS_CORNER=FF VIEWS_ARCS_SIDE=model \
+	    $(STA) -no_init -no_splash -exit flow/views_check_arcs.tcl > $(VIEWS_LOGS)/check_arcs_broken.log 2>&1; then \
+	    echo "views: the broken timing model passed"; exit 1; fi
+	grep -q "^FAIL  arcs_FF .* l3_valid max: " $(VIEWS_LOGS)/check_arcs_broken.log
 	$(VIEWS_ENV) $(OPENROAD) -no_init -exit flow/views_check_lef.tcl 2>&1 \
 	    | tee $(VIEWS_LOGS)/check_lef.log | grep -E "^(PASS|FAIL)|views_check"
 	$(VIEWS_ENV) $(STA) -no_init -no_splash -exit flow/views_check_timing.tcl 2>&1 \
 	    | tee $(VIEWS_LOGS)/check_timing.log | grep -E "^(PASS|FAIL)|views_check"
 	grep -q "^views_check_lef: .* 0 failed$$" $(VIEWS_LOGS)/check_lef.log
 	grep -q "^views_check_timing: .* 0 failed$$" $(VIEWS_LOGS)/check_timing.log
+	for corner in $(VIEWS_CORNERS); do \
+	    $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_ARCS_SIDE=model $(STA) -no_init -no_splash -exit flow/views_check_arcs.tcl 2>&1 \
+	        | tee $(VIEWS_LOGS)/check_arcs_$$corner.log | grep -E "^(PASS|FAIL)|views_check"; \
+	    grep -q "^views_check_arcs: .* 0 failed$$" $(VIEWS_LOGS)/check_arcs_$$corner.log; \
+	done
 	touch $@
 
 .PHONY: views
