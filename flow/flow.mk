@@ -210,3 +210,26 @@ $(VIEWS_DIR)/checked: $(VIEWS_FILES) $(VIEWS_ARCS) $(VIEWS_CHECKS) tests/cases/m
 
 .PHONY: views
 views: $(VIEWS_DIR)/checked
+
+# ------------------------------------------------------------------
+# Hand-off set
+# ------------------------------------------------------------------
+
+HANDOFF_DIR    := build/handoff
+HANDOFF_REPORT := build/signoff/$(TOP)/report.json
+HANDOFF_LIBS   := $(LIBS_DIR)/asap7sc7p5t_*.lib $(APPROVED) $(PHYSICAL) $(LIBS_DIR)/removed_cells.txt \
+                  scripts/restricted_libs.tcl
+
+# The set is copied anew on every call, so that its manifest always
+# names the checkout and the signing run that stand behind it.
+.PHONY: handoff
+handoff: $(VIEWS_DIR)/checked $(FLOW_DIR)/final.def $(FLOW_DIR)/12_finish.odb $(APPROVED) scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/libs $(HANDOFF_DIR)/checks
+	cp $(FLOW_DIR)/12_finish.odb $(HANDOFF_DIR)/$(TOP).odb
+	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(VIEWS_FILES) $(HANDOFF_DIR)/
+	cp $(HANDOFF_LIBS) $(HANDOFF_DIR)/libs/
+	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arcs_$(corner).rpt) $(HANDOFF_DIR)/checks/
+	grep -h -E "^(PASS|FAIL)" $(VIEWS_LOGS)/check_lef.log $(VIEWS_LOGS)/check_timing.log \
+	    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_LOGS)/check_arcs_$(corner).log) > $(HANDOFF_DIR)/checks/views.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_REPORT)
