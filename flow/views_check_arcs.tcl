@@ -206,6 +206,8 @@ set stream [open $report w]
 puts $stream "Model ${design_name}_$corner against the routed netlist and its parasitics"
 puts $stream "Allowed: at most $optimistic_limit ps more slack and $pessimistic_limit ps less in the model"
 puts $stream "Not compared: [join [concat [lsort $clocks] [string map {\\ {}} $unmatched_ports]] {, }]"
+puts $stream "Port delays count from the clock pins, not from the mean clock arrival"
+puts $stream "of the mode file, so these slacks are not the slice's sign-off slacks."
 puts $stream ""
 puts $stream [format "%-24s %-4s %10s %10s %8s" port side block model gap]
 puts $stream [join $lines \n]
