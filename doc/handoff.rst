@@ -1,88 +1,100 @@
 .. ----------------------------------------------------------------------
-.. handoff.rst  views of the routed slice for chip integration
+.. handoff.rst  hand-off set of the routed slice
 .. ----------------------------------------------------------------------
 
 =============================================
-Mbarara-DIR directory slice: hand-off views
+Mbarara-DIR directory slice: hand-off set
 =============================================
 
-1. Views
-========
+1. Set
+======
 
-The routed slice is handed to chip integration as the set of files
-below. All of them are written from the last database of the physical
-flow (after filler insertion) and its DEF, so that they describe one and
-the same layout. ``make views`` writes them to ``build/views/``.
+The routed slice is handed to chip integration as one folder,
+``build/handoff/``, written by ``make handoff`` from a clean checkout.
+Every file in it describes the same layout, the last database of the
+physical flow after filler insertion. The target builds the views with
+``make views`` and their checks first, and reruns no stage of the flow
+whose inputs are unchanged.
 
-=========================  ========  ========================================
-File                       Format    Content
-=========================  ========  ========================================
-``dir_slice.gds``          GDS       layout merged with the cells and macros,
-                                     a copy of the flow's final GDS
-``dir_slice.lef``          LEF       outline, pins and obstructions
-``dir_slice.v``            Verilog   routed netlist without filler cells
-``dir_slice.spef``         SPEF      parasitics extracted from the routing
-``dir_slice_SS.lib``       Liberty   timing model at the SS corner
-``dir_slice_TT.lib``       Liberty   timing model at the TT corner
-``dir_slice_FF.lib``       Liberty   timing model at the FF corner
-``dir_slice_func.sdc``     SDC       functional mode constraints
-``dir_slice_shift.sdc``    SDC       scan shift mode constraints
-=========================  ========  ========================================
+The folder holds the files below.
 
-2. Build
-========
+==============================  ========  ===========================================
+File                            Format    Content
+==============================  ========  ===========================================
+``dir_slice.odb``               database  routed database of the router
+``dir_slice.def``               DEF       routed database, placement and wiring
+``dir_slice.gds``               GDS       layout merged with the cells' layouts
+``dir_slice.lef``               LEF       abstract with pins, obstructions and
+                                          supply pins
+``dir_slice.v``                 Verilog   routed netlist without filler cells
+``dir_slice.spef``              SPEF      parasitics of the routed nets
+``dir_slice_SS.lib``            Liberty   timing model, functional mode, SS
+``dir_slice_TT.lib``            Liberty   timing model, functional mode, TT
+``dir_slice_FF.lib``            Liberty   timing model, functional mode, FF
+``dir_slice_func.sdc``          SDC       functional mode constraints
+``dir_slice_shift.sdc``         SDC       scan shift mode constraints
+``libs/*.lib``                  Liberty   restricted cell libraries, 42 files
+``libs/approved_cells.txt``     text      approved cell list
+``libs/physical_cells.txt``     text      taps, fillers and decaps of the list
+``libs/removed_cells.txt``      text      kit cells removed, with the reason
+``libs/restricted_libs.tcl``    Tcl       script that builds the restricted
+                                          libraries from the kit
+``checks/arcs_*.rpt``           text      model against the block, per port
+``checks/views.txt``            text      results of the view checks
+``MANIFEST.txt``                text      every file with its sha256, the commit,
+                                          the tree state and the signing run
+==============================  ========  ===========================================
 
-The views are built by the router in four sessions, followed by checks
-in fresh sessions of OpenROAD and OpenSTA. The sessions are listed
-below.
+The manifest names the commit that ran ``make handoff`` and whether the
+checkout held uncommitted changes. It reads the verdict and main figures
+of the last sign-off run from ``build/signoff/dir_slice/report.json`` and
+compares the files that run read with the present ones. When no report
+is present, the manifest states that no sign-off run stands behind the
+set.
 
-===========  ==================================  ==========================
-Session      Script                              Writes
-===========  ==================================  ==========================
-layout       ``flow/views.tcl``                  LEF, netlist, SPEF and
-                                                 both SDC files
-SS, TT, FF   ``flow/views_timing.tcl``           one Liberty model each
-abstract     ``flow/views_check_lef.tcl``        check of the LEF
-timing       ``flow/views_check_timing.tcl``     check of the Liberty,
-                                                 SDC and SPEF files
-===========  ==================================  ==========================
+2. Views and their checks
+=========================
 
-The layout session loads the routed database with the slow restricted
-libraries and reads both mode files with the clock tree marked as built,
-so that the clocks are propagated. Each timing session reads the routed
-netlist and the SPEF file back, with the restricted libraries of its own
-corner. The whole target took about two minutes at 4 threads, of which
-the checks took one.
+Each view is written from the routed database in a session of the
+router and read back in a fresh session of OpenROAD or OpenSTA. The
+table below gives the source of each view and what it is checked
+against.
 
-3. Abstract
-===========
+==============  =======================================  =========================================
+View            Built by                                 Checked against
+==============  =======================================  =========================================
+database, DEF   flow stage 12 (fillers, final DEF)       the sign-off run, which judged this DEF
+GDS             KLayout merge of the final DEF with      the sign-off drc and lvs checks of the
+                the cells' GDS (``make gds``)            signing run, on a merge of the same DEF
+abstract        ``flow/views.tcl``, abstract writer,     die area of the DEF, ports of the
+                M1 to M7 closed over the die             netlist, pin edges, supply pins on M9
+netlist, SPEF   ``flow/views.tcl``, one extraction       every driver with loads annotated
+timing models   ``flow/views_timing.tcl``, one session   pins of the netlist, and the block's own
+                per corner                               port timing (section 4)
+constraints     ``flow/views.tcl``, written from both    read back with both clocks and without a
+                mode files after the tree                warning
+libraries       ``scripts/restricted_libs.tcl``          the cell check of the netlists
+                                                         (``make check-cells``)
+==============  =======================================  =========================================
 
-The abstract is a block of 252.72 by 159.84 um, the die of the routed
-layout. Its contents by layer are given below.
+Every check first runs on broken copies of the views and must fail
+there. The copies lack the ``clk`` pin, the die size, an M3 obstruction
+and the ground pin in the abstract, rename one port in the SS model and
+the functional SDC, drop one net from the SPEF file, and move the
+clock-to-output tables of ``l3_valid`` 50 ps earlier in the FF model.
 
-==============  ====================================================
-Layers          Content
-==============  ====================================================
-M1 to M7        one obstruction over the whole die, with the signal
-                pins on M4 to M7 at the die edges
-M8              the grid's via landings under the M9 straps, as
-                obstructions
-M9              VDD and VSS straps as supply pins, their ends as
-                obstructions
-implant layers  obstructions as drawn
-==============  ====================================================
+The GDS is merged again whenever the final DEF or the merge script is
+newer than it, and the merged file carries the date of the merge.
+Its bytes therefore differ from those of the GDS that the signing run
+read, while the DEF is the same file. The manifest shows both.
 
-M1 to M7 are closed over the whole die, so the chip routes nothing
-across the slice below M8. The M8 and M9 shapes are kept as drawn
-because closing those layers would also cover the supply pins that the
-chip's grid must land on.
-
-4. Timing models
+3. Timing models
 ================
 
 Each model is written in a session with only its own corner loaded. With
-several corners loaded, the fast model takes values of the slow one,
-which hides hold misses at the chip. The corners are listed below.
+several corners loaded, the fast model takes the slow corner's
+clock-to-output and minimum period and hides hold misses at the chip.
+The corners are listed below.
 
 ======  =========  ============  =========================================
 Corner  Supply     Temperature   Libraries
@@ -92,82 +104,129 @@ TT      0.70 V     25 C          restricted TT libraries, typical SRAMs
 FF      0.77 V     0 C           restricted FF libraries, typical SRAMs
 ======  =========  ============  =========================================
 
-The models are written in the functional mode, with ``test_mode`` and
-``scan_en`` held low. The constraints come from
-``constraints/dir_slice_views.sdc``, which reads the functional mode
-file with its ``set_driving_cell`` lines skipped. A model writer can
-count the clock port's driving cell into every arc, and the driving cell
-of the mode file is a buffer of one corner, so the chip's own drive must
-take its place. The router's writer gave equal models with and without
-those lines in the recorded run, and the file guards against a writer
-that does not. The clock-to-output arcs and the setup and hold checks of each
-port include the slice's clock tree, counted from the ``clk`` or
-``ring_clk`` pin.
+The models are written in the functional mode with ``test_mode`` and
+``scan_en`` held low, from ``constraints/dir_slice_views.sdc``. That file
+reads the functional mode file with its ``set_driving_cell`` lines
+skipped, because a model writer counts the clock port's driving cell
+into every arc. The constraints written back from it hold no
+``set_driving_cell``, against 474 lines from the mode file itself. The
+arcs count from the ``clk`` and ``ring_clk`` pins and include the
+slice's clock tree. They are written without the OCV derate, which the
+chip's timing applies to them as to any cell.
 
-5. Parasitics and netlist
-=========================
+No model is written for the shift mode. Scan shift is timed at the chip
+on the netlist and SPEF file with ``dir_slice_shift.sdc``, in which both
+clocks run at 100 MHz and the scan ports have 3 ns budgets.
 
-The SPEF file holds one RC corner, the only one of the kit's extraction
-rules, and serves all three timing corners. The kit's wire values give
-M8 and M9 no resistance, so the session sets them to the values of the
-extraction rules (8.4e-3 and 8.9e-3) before extraction. Every net with a
-wire has an entry. The 1,379 drivers without one have no load and no
-wire. They are 1,363 unused carry outputs of full adders and 16 buffers
-whose outputs are unconnected.
+4. Models against the block
+===========================
+
+``flow/views_check_arcs.tcl`` compares each model with the block's own
+timing of the same ports. One OpenSTA session per corner times the
+routed netlist with the SPEF file and the restricted libraries of that
+corner, and a second times one instance of the model. Both read the
+views' constraints with port delays counted from the clock pins, as the
+chip counts them. The check compares the worst setup and hold slack at
+every port and fails on a port that is timed on one side only.
+
+The model may show at most 2 ps more slack than the block at any port,
+which covers the interpolation of its tables, and at most 35 ps less.
+The ports below are not compared, because the model cannot carry their
+constraints.
+
+==========================  ==========================================
+Ports                       Constraint in the functional mode
+==========================  ==========================================
+``clk``, ``ring_clk``       clocks
+``test_mode``, ``scan_en``  held low by case analysis
+``rst_n``, ``ring_rst_n``   one period, without clock latency
+``scan_in[15:0]``           one period, without clock latency
+==========================  ==========================================
+
+A model counts the capture clock's latency into such a bound, so it
+shows these ports 70 to 250 ps looser than the block at SS. Their timing
+at the chip is taken from the netlist and SPEF file.
+
+The results of the hand-off build (*Hand-off view builds*, section 7)
+are given below. A negative gap means that the model shows less slack
+than the block.
+
+======  ========  ===================  ====================================
+Corner  Compared  Gap                  Largest gaps
+======  ========  ===================  ====================================
+SS      1,810     -30.19 to +1.30 ps   ``ring_node_id[2]`` hold,
+                                       ``snp_valid`` setup
+TT      1,810     -21.26 to +0.58 ps   ``ring_node_id[2]`` hold,
+                                       ``snp_valid`` setup
+FF      1,810     -15.64 to +0.33 ps   ``ring_node_id[2]`` hold,
+                                       ``ring_out_data[19]`` setup
+======  ========  ===================  ====================================
+
+Gaps beyond 2 ps are all on the safe side. They are the hold arcs of
+``ring_in_*`` and ``ring_node_id`` (11 to 30 ps at SS) and the setup arc
+of ``cmp_ready`` (8.3 ps at SS). On the FF copy whose ``l3_valid`` arcs
+were moved by 50 ps, the check failed with the lines below.
+
+::
+
+    FAIL  arcs_FF    1810 port slacks, model -47.55 to +52.05 ps of the block
+          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 169.14 ps,
+          model 221.19 ps; l3_valid min: block 267.83 ps, model 220.28 ps
+
+5. Parasitics, netlist and constraints
+======================================
+
+The kit has one set of extraction rules, so the SPEF file holds one RC
+corner and serves all three timing corners, as it does in sign-off. The
+kit's wire values give M8 and M9 no resistance, so the layout session
+sets them to the values of the extraction rules (8.4e-3 and 8.9e-3)
+before extraction. Every net with a wire has an entry. The 1,377 drivers
+without one have no load and no wire.
 
 The netlist is written from the same database as the SPEF file, so net
-and instance names match. Filler cells are left out, while tap cells stay
-in as cells without pins.
-
-6. Constraints
-==============
+and instance names match. Filler cells are left out, while tap cells
+stay in as cells without pins.
 
 The two SDC files are written from the project's mode files after the
 clock tree, with propagated clocks and the test pins held by case
 analysis (low in ``func``, high in ``shift``). They keep the port drive
-(``BUFx4_ASAP7_75t_R``) and the 5 fF output load of the mode files. Each
-port delay is referenced to the clock pin of the register whose clock
-arrives nearest to the mean arrival over the slice's registers, as found
-at SS in the layout session (*Mbarara-DIR directory slice: integration
-notes*, section 4).
+(``BUFx4_ASAP7_75t_R``) and the 5 fF output load of the mode files, so
+they time the slice alone as sign-off does. Each port delay is referenced
+to the clock pin of the register whose clock arrives nearest to the mean
+arrival over the slice's registers, as found at SS in the layout session.
 
-7. Checks
-=========
+6. Restricted libraries
+=======================
 
-Every view is read back after it is written, and each check is first run
-on broken copies of the views, on which it must fail. The checks are
-listed below.
+``scripts/restricted_libs.tcl`` cuts the kit's Liberty files to the
+approved cells and writes the approved list. It removes every cell with
+a fractional drive, every cell with more than six inputs and every SLVT
+sequential cell, and a cell removed at one corner is removed at all of
+them. No SLVT sequential library is written, because none of its cells
+is left. The set holds the 42 libraries of the LVT, RVT and SLVT
+flavors at the three corners. The cells' LEF and GDS views are the kit's
+own, so the kit's rule decks apply to the GDS unchanged.
 
-=================  =========  =============================================
-Check              View       Rule
-=================  =========  =============================================
-lef_read           LEF        parses, with one block macro of the design
-lef_size           LEF        equal to the DEF's die area
-lef_pins           LEF        pins equal the netlist's ports, by name and
-                              direction
-lef_pin_edges      LEF        every signal pin touches the die edge
-lef_supply         LEF        VDD and VSS pins, on M8 and M9 only
-lef_obstructions   LEF        M1 to M7 closed over the whole die
-liberty_SS/TT/FF   Liberty    reads without a warning, and its pins equal
-                              the netlist's ports, by name and direction
-sdc_func/shift     SDC        reads without a warning, with both clocks
-spef               SPEF       no driver with loads left unannotated
-=================  =========  =============================================
+7. Estimates and omissions
+==========================
 
-The broken copies lack the ``clk`` pin, a size, an M3 obstruction and the
-ground pin in the LEF, rename one port in the SS model and the functional
-SDC, and drop one net from the SPEF file.
+The SRAM macros have only a typical timing and power view, which all
+three corners use with the 10% derate of the mode files. The figures
+below rest on it and are estimates.
 
-8. Caveats
-==========
+- the latest clock tree path of each model, which ends at an SRAM clock
+  pin (327.6 ps at SS)
+- the functional hold margin of the signing run, +6.8 ps at FF, which
+  ends at an SRAM enable pin
+- the static IR drop and the power given in the README
 
-- The SRAM macros have only a typical timing view, which all three models
-  use with the 10% derate of the mode files.
-- The router's model writer leaves out exceptions given with ``-to`` or
-  ``-through``. The scan outputs are therefore modelled without their
-  one-period bound and their hold exception, so the models are tighter
-  than the slice at those ports.
-- No model is written for the shift mode. The scan ports are timed at the
-  chip from ``dir_slice_shift.sdc``.
-- No check compares the arc values of the three corners. The run record
-  compares a few of them by hand.
+Each view leaves out what is listed below.
+
+- The models leave out path exceptions given with ``-to`` or
+  ``-through``, and model the ports of section 4 without their bounds.
+- The models hold no shift mode and no power.
+- The abstract closes M1 to M7 over the whole die and keeps the M8 via
+  landings and the M9 straps as drawn. It carries no antenna values.
+- The SPEF file holds no coupling corner other than the kit's one.
+- The GDS holds the SRAMs as their LEF views, because the SRAM models
+  have no layout.
