@@ -12,42 +12,100 @@ Mbarara-DIR directory slice: integration notes
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
 selected by PA[8:6]. Each is a flat block of about 48,000 cells and 20
-macros in a core of 248.40 by 155.52 um, wider east to west, with signals
-on M1 to M7 and its supply pins on M9 (M8 holds only via stacks). The
-behaviour at the ports is specified in the interface document (*Mbarara-DIR directory slice:
-interface*), and the design and its budgets in the specification
-(*Mbarara-DIR directory slice: specification*). Both are cited below by
-section.
+macros on a die of 252.72 by 159.84 um, wider east to west, with signals
+on M2 to M7 and its supply pins on M9 (M8 holds only via stacks). The
+behaviour at the ports is specified in the interface document
+(*Mbarara-DIR directory slice: interface*), and the design and its
+budgets in the specification (*Mbarara-DIR directory slice:
+specification*). Both are cited below by section.
 
-2. Ports and edges
-==================
+The views come from ``make handoff`` and are described, with their
+checks, in *Mbarara-DIR directory slice: hand-off set*. Figures below
+come from two runs. The signing run is the third whole sign-off run, on
+the layout of commit c509f1b (final DEF md5 bb1981c6). The hand-off
+build is the one recorded in *Hand-off view builds*, section 7, whose
+views and models were written from that same DEF.
 
-Each interface leaves the block on one edge, as listed below. The pin
-positions and layers are in the LEF view.
+2. Edges, pins and fill bus
+===========================
 
-=====  ===============================================  =====
-Edge   Interfaces                                       Pins
-=====  ===============================================  =====
-south  cluster requests, snoop responses, completions,  210
+2.1 Edges
+---------
+
+Each interface leaves the block on one edge, as listed below. Spans are
+measured along the edge from the west or south corner of the die.
+
+=====  ===============================================  =====  ===============  ========
+Edge   Interfaces                                       Pins   Span (um)        Layers
+=====  ===============================================  =====  ===============  ========
+south  cluster requests, snoop responses, completions,  210    76.4 to 176.3    M5, M7
        snoops, ``clk``, ``rst_n``
-north  L3 requests, faults, register ring, scan and     208
+north  L3 requests, faults, register ring, scan,        208    96.4 to 156.3    M5, M7
        ``test_mode``
-west   fill bus in from the neighbour L3                289
-east   fill bus out to the neighbour L3                 289
-=====  ===============================================  =====
+west   fill bus in from the neighbour                   289    49.8 to 69.0     M4, M6
+east   fill bus out to the neighbour                    289    49.8 to 69.0     M4, M6
+=====  ===============================================  =====  ===============  ========
 
-The neighbour L3's fill bus crosses the slice west to east through two
-register stages, so the slices and the neighbour must be abutted or
-routed so that the bus enters on the west and leaves on the east. Each
-input goes first to a register, and each output comes from a register.
+The pins of an edge are not in bit order. The pin placer interleaves the
+buses of an edge to shorten the wires inside the slice, so the chip must
+take every position from the LEF view. The spans of the main groups in
+the routed layout are given below.
 
-The fault outputs go to the safety island. ``fault_fatal`` and
-``fault_replay`` are levels. ``fault_ecc`` is a one-cycle pulse on
-``clk``, so a receiver on another clock must stretch or synchronize it, or
-read the ``ECC_CORR`` counter instead.
+=====================  =====  ===============
+Pins                   Edge   Span (um)
+=====================  =====  ===============
+``req_*``              south  76.4 to 175.4
+``srsp_*``             south  106.4 to 176.3
+``cmp_*``              south  98.6 to 134.2
+``snp_*``              south  125.6 to 145.9
+``rst_n``, ``clk``     south  113.6, 121.1
+``l3_*``               north  116.6 to 139.2
+``ring_*``             north  113.8 to 125.0
+``fault_*``            north  107.9 to 116.9
+``scan_*``             north  96.4 to 156.3
+``test_mode``          north  113.9
+=====================  =====  ===============
 
-3. Interconnect and cores
-=========================
+2.2 Fill bus
+------------
+
+The neighbour's fill bus (``fill_in_valid`` and ``fill_in_data[287:0]``)
+crosses the slice west to east through two register stages, one at each
+end of a band from y = 49.7 to 69.1 um. A word that the slice samples
+on ``fill_in`` at rising ``clk`` edge N is sampled from ``fill_out`` by
+the neighbour at edge N + 2, exactly two cycles later, with no stall and
+no reset. Every input goes first to a register and every output comes
+from a register.
+
+The bus enters on the west edge and leaves on the east edge, so an
+instance may be placed R0 or MX but not MY or R180. Bit i leaves the
+east edge within 0.70 um of the height at which it enters the west edge,
+but only 60 of the 288 data bits share layer and height on both edges.
+Neighbours placed side by side therefore need a narrow routing channel
+between them, in which the chip routes the bus on M4 and M6.
+
+Two models placed side by side, with ``fill_out`` driving ``fill_in``
+over no wire and the same ``clk`` arrival at both pins, leave the slacks
+below (hand-off build, OCV derate and uncertainty of the mode files).
+
+======  =============  ===========
+Corner  Setup          Hold
+======  =============  ===========
+SS      +620.2 ps      +218.0 ps
+TT      +794.8 ps      +139.2 ps
+FF      +889.1 ps      +94.6 ps
+======  =============  ===========
+
+The channel wire and any skew between the two ``clk`` pins come out of
+these margins. The fill-bus stages are not reset, so the neighbour must
+hold ``fill_in_valid`` low for at least two ``clk`` cycles during its
+reset to empty them (specification, section 8.2).
+
+3. Interconnect, cores and safety island
+========================================
+
+3.1 Ordering
+------------
 
 The interconnect must deliver to each core its completions and snoops of
 one set in the order in which they left the slice. The slice sends no
@@ -62,25 +120,80 @@ The cores must answer snoops independently of their own outstanding
 requests and follow the other core rules of the interface document,
 section 3.2.
 
+3.2 Fault outputs
+-----------------
+
+The fault outputs go to the safety island. Each comes from a register on
+``clk`` and has the 590 ps output budget of section 8. The outputs are
+listed below.
+
+==================  =========================  ======================================
+Port                Kind                       Meaning
+==================  =========================  ======================================
+``fault_fatal``     level, held until          second mismatch on one request, 33
+                    ``rst_n``                  replays without a commit, an
+                                               uncorrectable word, or copies of a
+                                               port register that differ
+``fault_replay``    level                      a replay is running
+``fault_ecc``       one ``clk`` cycle per      a store corrected a single-bit error
+                    corrected error
+==================  =========================  ======================================
+
+A receiver on another clock must stretch or synchronize ``fault_ecc``,
+or read the ``ECC_CORR`` counter over the register ring instead. All
+three outputs are low while ``rst_n`` is low and during the 256 cycles of
+initialization after it. After ``fault_fatal`` the directory no longer
+matches the caches, so the slice leaves the fatal state only through a
+reset under the rule of section 5.
+
 4. Clocks
 =========
 
 The slice takes the two clocks below, which are asynchronous to each
 other. All crossings between them are inside the slice.
 
-============  ========  =======  =====================================
+============  ========  =======  ======================================
 Clock         Function  Shift    Pin and tree
-============  ========  =======  =====================================
+============  ========  =======  ======================================
 ``clk``       850 MHz   100 MHz  south pin, tree balanced over flops
-                                 and macro clock pins
+                                 and SRAM clock pins
 ``ring_clk``  100 MHz   100 MHz  north pin, tree local to the central
                                  channel
-============  ========  =======  =====================================
+============  ========  =======  ======================================
 
 The port budgets count from the mean clock arrival at the slice's
-registers. The chip's clock tree must therefore be balanced to the
-insertion delay given in the slice's timing model, and the chip-level
-paths to each port must fit the external delay of that port.
+registers, not from the clock pin. The chip's tree must therefore reach
+each ``clk`` pin early by the insertion delay below, so that the port
+registers are clocked with the chip's registers that talk to them. The
+arrivals of the signing run are listed below, counted from the clock pin
+with the mode file's drive (``BUFx4_ASAP7_75t_R``) on it.
+
+======  ================  ====================  =================
+Corner  ``clk`` mean      ``clk`` port          ``ring_clk`` mean
+        arrival           registers, spread     arrival
+======  ================  ====================  =================
+SS      255.2 ps          within 32.7 ps        99.6 ps
+TT      180.4 ps          within 27.0 ps        69.1 ps
+FF      139.2 ps          within 23.6 ps        52.7 ps
+======  ================  ====================  =================
+
+The latest port register is ``u_outq.u_l3.u_port_b.data_q[14]`` at
+287.9 ps at SS, and the 92 ``ring_clk`` port registers lie within 1 ps
+of their mean. The clock-pin slew at TT is at most 40.2 ps. The timing
+models carry the whole tree as their clock tree paths, from the earliest
+register to the latest SRAM clock pin, as listed below (hand-off build,
+zero slew at the clock pin).
+
+======  ====================  ====================
+Corner  ``clk`` tree          ``ring_clk`` tree
+======  ====================  ====================
+SS      200.0 to 327.6 ps     67.4 to 79.0 ps
+TT      141.1 to 239.6 ps     48.6 to 56.9 ps
+FF      108.2 to 190.8 ps     38.1 to 44.6 ps
+======  ====================  ====================
+
+The latest ``clk`` sinks are SRAM clock pins, whose delay rests on the
+typical-only SRAM view and is an estimate.
 
 5. Resets
 =========
@@ -88,7 +201,8 @@ paths to each port must fit the external delay of that port.
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Each is asserted asynchronously and released synchronously inside
 the slice, and must be held low for at least 4 cycles of its clock with
-the clock running (specification, section 8.2).
+the clock running (specification, section 8.2). Each reset may be used
+alone, under the rules below.
 
 The ``clk`` domain loses the directory in a reset. A reset of ``rst_n``
 alone is allowed only while no L2 cache holds a line of this slice and no
@@ -107,66 +221,87 @@ slice. Where the slice is reset alone, the chip follows the steps below.
    after release. Until then ``req_ready`` and ``srsp_ready`` stay low.
 
 During a ``clk`` reset and the initialization after it, ``req_ready`` and
-``srsp_ready`` are low, so no request or response is taken. The register
-ring keeps forwarding, and this node answers accesses with ``error`` while
-``rst_n`` is low.
+``srsp_ready`` are low, so no request or response is taken, and the
+valid and fault outputs are low from the first cycle of the reset. The
+register ring keeps forwarding, and this node answers accesses with
+``error`` while ``rst_n`` is low. A snoop response that arrives after
+the reset for a slot with no outstanding request is dropped and counted
+in ``DROPPED``.
 
-During a reset of ``ring_rst_n`` alone the node forwards nothing, and a
-frame sent round the ring in that time is lost. The ring master must
-therefore reset the ring together with its nodes, or time out and send the
-frame again. The node takes frames from the third ``ring_clk`` edge after
-``ring_rst_n`` rises.
+During a reset of ``ring_rst_n`` alone the node forwards nothing and
+``ring_out_valid`` is low, so a frame sent round the ring in that time is
+lost. The ring master must therefore reset the ring together with its
+nodes, or time out and send the frame again. The directory keeps
+working, and an access already passed to the ``clk`` domain completes
+there with its response dropped. The node takes frames from the third
+``ring_clk`` edge after ``ring_rst_n`` rises.
 
-The fill-bus stages have no reset, so they keep passing the neighbour's
-fills while the slice is in reset. The neighbour must hold
-``fill_in_valid`` low for at least two ``clk`` cycles during its reset
-to empty them.
+The resets have no clocked budget. Each is bounded to one ``clk`` period
+from the pin to every reset synchronizer, without clock latency, and the
+timing models cannot carry that bound (hand-off set, section 4). In test
+mode both resets bypass their synchronizers, so the tester drives every
+reset of a domain from the pin.
 
-After ``fault_fatal`` the directory no longer matches the caches, so the
-slice leaves the fatal state only through a reset under the rule above.
+6. Register ring
+================
 
-6. Scan
-=======
+The register ring is a chain of nodes on ``ring_clk`` at 100 MHz. Each
+slice is one node. ``ring_out_*`` of one node drives ``ring_in_*`` of the
+next, and ``ring_node_id[4:0]`` is tied to a number of its own on each
+instance. The ring master sends one frame and waits for it to come back
+before it sends the next (interface document, section 4.1).
 
-Each flop is on one of 16 scan chains. Chains 0 to 14 are clocked by
-``clk`` and chain 15 by ``ring_clk``. In shift both clocks run at 100 MHz,
-``test_mode`` and ``scan_en`` are high, the clock gates are open and the
-macros are disabled. ``scan_in`` and ``scan_out`` have a budget of 3 ns,
-and ``scan_en`` needs a buffer tree at chip level as well as inside
-the slice. ``test_mode`` is static and must be low in functional
-operation, together with ``scan_en``. The chain order and lengths are
-written with the routed database.
+A frame for this node crosses into the ``clk`` domain by a four-phase
+request and acknowledge handshake through two-flop synchronizers, with
+address, write flag and data held stable until the acknowledge. An
+access takes at most 8 ``ring_clk`` cycles at 850 MHz on ``clk``
+(interface document, section 4.2). The crossing is wholly inside the
+slice, and the chip sees only ``ring_clk`` ports.
 
-7. Hand-off views
-=================
+The ring ports have 4 ns budgets on ``ring_clk``. Two models with
+``ring_out`` driving ``ring_in`` over no wire leave a setup slack of
+8,458 ps at SS and a hold slack of +129.3 ps at FF (hand-off build). The
+models' hold arcs at ``ring_in_*`` and ``ring_node_id`` are up to 30 ps
+tighter than the block, which is on the safe side.
 
-The Makefile builds the views below from a clean checkout, and the README
-lists the commands.
+7. Test mode and scan
+=====================
 
-=====================  ===========  ====================================
-View                   Format       Content
-=====================  ===========  ====================================
-routed database        DEF          placed and routed block
-layout                 GDS          block merged with the cells and
-                                    macros
-abstract               LEF          outline, pins and obstructions
-netlist                Verilog      routed netlist
-parasitics             SPEF         extracted from the routed block
-timing model           Liberty      one view per corner
-constraints            SDC          ``func`` and ``shift`` modes
-cell libraries         Liberty      restricted libraries, with the
-                                    script that builds them from the
-                                    kit
-=====================  ===========  ====================================
+``test_mode`` is static, and is low in functional operation together
+with ``scan_en``. In shift both clocks run at 100 MHz, ``test_mode`` and
+``scan_en`` are high, the clock gates are open, the macros are disabled
+and the resets bypass their synchronizers. ``scan_en`` needs a buffer
+tree at chip level as well as inside the slice.
 
-The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-0 C). The macros have only a typical timing view, so each timing figure
-on a path into or out of a macro is an estimate. The restricted libraries
-remove cells from the installed kit and add none, so the kit's rule decks
-apply to the GDS unchanged.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, all on the north
+edge. Each scan flop has only an inverted output, so a chain inverts its
+data when the inversions along it are odd. The chains of the signing
+layout, as the scan stitch wrote them and the scan shift simulation of
+the routed netlist traced them (*Scan shift and reset simulation runs*,
+section 5), are listed below.
 
-8. Budgets
-==========
+==============================  ==========  ======  ==========
+Chains                          Clock       Flops   Output
+==============================  ==========  ======  ==========
+0, 1, 3, 5, 7, 9, 11, 13        ``clk``     902     true
+2, 4, 6, 8, 10, 12, 14          ``clk``     903     inverted
+15                              ring_clk    97      inverted
+==============================  ==========  ======  ==========
+
+The chains hold 13,634 flops. The four flops of the reset synchronizers
+and the 187 clock gates are on no chain. In functional mode each
+``scan_out`` is held low by an AND gate with ``test_mode``.
+
+No timing model is written for the shift mode. The chip times shift on
+the slice's netlist and SPEF file with ``dir_slice_shift.sdc``, in which
+the scan ports have 3 ns budgets at the 10 ns period, counted from the
+mean clock arrival like the functional ports.
+
+8. Timing at the chip
+=====================
+
+8.1 Budgets
+-----------
 
 The external delays at the ports are given in the interface document,
 section 2. The chip must meet them from its registers, and the slice
@@ -174,6 +309,47 @@ meets the internal budgets derived in the specification, section 13.3.
 The minimum external delay is zero on all ports, so the chip may drive
 the inputs directly from a register on the same clock. The fill bus takes
 590 ps on each side of the slice, and the ring 4 ns at 100 MHz.
+
+The timing models agree with the block's own timing of every port within
+2 ps where the model is the more generous, and within 35 ps where it is
+the stricter (hand-off set, section 4). ``rst_n``, ``ring_rst_n`` and
+the scan ports are timed from the netlist and SPEF file.
+
+8.2 Hold margins
+----------------
+
+The signing run left the hold margins below at FF, the binding corner.
+
+==========  =========  ======================================================
+Mode        Hold       Path
+==========  =========  ======================================================
+``func``    +6.8 ps    ``u_lag.lead_req_2[106]`` to the enable of SRAM
+                       ``u_array.g_way[1].u_half1.u_ram`` (estimate)
+``shift``   +5.1 ps    ``scan_in[14]`` to ``u_fill_b.data_q[51]``
+==========  =========  ======================================================
+
+Flat timing of the chip can read hold a few picoseconds worse than the
+slice alone, because the clock reaches the ``clk`` pin with the chip's
+own slew and derates, and the common clock path now starts in the chip.
+Both margins are of that size. The chip team must therefore time each
+instance flat at FF in both modes, with its netlist and SPEF file, before
+the chip signs off. A miss at ``scan_in`` can be repaired with a delay in
+the chip's scan wiring. A miss inside the slice needs a hold buffer in
+the slice and a new sign-off run of it.
+
+8.3 Estimates
+-------------
+
+The SRAM macros have only a typical timing and power view, so the figures
+below are estimates.
+
+- the timing of every path into or out of a macro, among them the
+  functional hold margin of section 8.2
+- the latest ``clk`` sinks of the clock trees of section 4
+- the static IR drop and the power of section 9
+
+No port of the slice is timed through a macro, so the boundary arcs of
+the timing models do not rest on the SRAM views.
 
 9. Power
 ========
