@@ -129,3 +129,99 @@ FF      279.93        10.95
 The views' constraints have no driving cell on the inputs, so these
 figures differ from the sign-off run's by a few picoseconds. The arc
 table of section 3 was not measured again.
+
+7. Hand-off set on the signing layout
+=====================================
+
+``make handoff`` was run twice at the default 8 threads on a copy of the
+signing build (the flow of commit c509f1b, final DEF md5 bb1981c6). The
+first call passed in 5 min 58 s. The second, at commit 394f246, only
+redid the model checks after their report had gained a header line, and
+passed in 4 min 34 s.
+
+``make -n handoff`` listed all twelve flow stages, because every stage
+stamp depends on a forced target and a dry run cannot see that a stamp
+keeps its content. The hash of each stamp was therefore computed from
+the commands that make printed. The twelve stage stamps and the library
+stamp equal the stored ones. The synthesis stamp differed, because
+``tools/tools.mk`` is an input of synthesis and had gained the names of
+the equivalence targets. Synthesis of the same inputs in a scratch folder
+gave a netlist equal to the built one (sha256 ``4ee9f86e722b``), so the
+run went ahead. It synthesized again with that same netlist, ran no flow
+stage (every stage database kept its date), merged the GDS again because
+the merge script was newer after the checkout, and rebuilt the views
+because their scripts were newer. Its steps are listed below.
+
+===============================  ========
+Step                             Time
+===============================  ========
+synthesis, same netlist          25 s
+GDS merge                        30 s
+layout session                   10 s
+SS, TT, FF models                8, 10, 8 s
+block port timing, per corner    64 to 69 s
+checks, broken and real          63 s
+===============================  ========
+
+The model of each corner was compared with the block's own port timing
+(*Mbarara-DIR directory slice: hand-off set*, section 4). The results
+are given below, with the gap taken as model slack less block slack.
+
+======  ========  ============  ============  ===================================
+Corner  Compared  Least gap     Largest gap   Ports
+======  ========  ============  ============  ===================================
+SS      1,810     -30.19 ps     +1.30 ps      ``ring_node_id[2]`` hold,
+                                              ``snp_valid`` setup
+TT      1,810     -21.26 ps     +0.58 ps      ``ring_node_id[2]`` hold,
+                                              ``snp_valid`` setup
+FF      1,810     -15.64 ps     +0.33 ps      ``ring_node_id[2]`` hold,
+                                              ``ring_out_data[19]`` setup
+======  ========  ============  ============  ===================================
+
+The limits are +2 ps and -35 ps. Before they were set, the ports under a
+one-period bound without clock latency were compared as well, and the
+models showed them 69 to 247 ps looser than the block at SS (``rst_n``
++247 ps, ``ring_rst_n`` +177 ps, ``scan_in`` +69 to +236 ps). With the
+OCV derate taken off the model's arcs, the median gap grew from -0.2 ps
+to +21 ps, so the arcs are written without it. The FF copy of the model
+with the ``l3_valid`` arcs moved by 50 ps failed::
+
+    FAIL  arcs_FF    1810 port slacks, model -47.55 to +52.05 ps of the block
+          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 169.14 ps,
+          model 221.19 ps; l3_valid min: block 267.83 ps, model 220.28 ps
+
+The constraints read for the models write back without any
+``set_driving_cell``, against 474 such lines from the functional mode
+file. The model sessions reported the same worst slacks as in section 6.
+
+For the integration notes, two models of one corner were also joined in
+a scratch netlist, ``fill_out`` and ``ring_out`` of one driving
+``fill_in`` and ``ring_in`` of the other over no wire, with the mode
+file's uncertainty and cell derate and one corner per session. The
+slacks are listed below.
+
+======  ===========  ===========  ==============  ===========
+Corner  Fill setup   Fill hold    Ring setup      Ring hold
+======  ===========  ===========  ==============  ===========
+SS      +620.2 ps    +218.0 ps    +8,458.0 ps     +268.0 ps
+TT      +794.8 ps    +139.2 ps    +8,957.7 ps     +179.0 ps
+FF      +889.1 ps    +94.6 ps     +9,236.0 ps     +129.3 ps
+======  ===========  ===========  ==============  ===========
+
+The manifest of the set began as below.
+
+::
+
+    commit     394f24652c7362d5fe6405bcdafc0564a1eab3cf
+    report     build/signoff/dir_slice/report.json
+    verdict    SIGNOFF PASS, 28 checks passed, failed: none, not applicable:
+               frozen, antenna, rebuilt, levels, faults, record
+    layout     build/flow/final.def of the run equals dir_slice.def
+    input      build/flow/final.gds differs from the file the run read
+    inputs     32 of 33 files the run read are unchanged
+
+Not checked: the GDS of the set is a new merge of the signing DEF, and
+no drc or lvs check ran on it. The model check compares the worst slack
+of each port at zero input slew and a 5 fF load, not every entry of the
+arc tables. The pairs of models were joined with no wire and with equal
+clock arrival at both clock pins.
