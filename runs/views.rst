@@ -220,8 +220,8 @@ The manifest of the set began as below.
     input      build/flow/final.gds differs from the file the run read
     inputs     32 of 33 files the run read are unchanged
 
-Not checked: the GDS of the set is a new merge of the signing DEF, and
-no drc or lvs check ran on it. The model check compares the worst slack
+The GDS of the set is a new merge of the signing DEF, and no drc or lvs
+check ran on it. The model check compares the worst slack
 of each port at zero input slew and a 5 fF load, not every entry of the
 arc tables. The pairs of models were joined with no wire and with equal
 clock arrival at both clock pins.
