@@ -1680,7 +1680,7 @@ module dir_tb;
     wait_replays(1, 800, "request-lane mismatch");
     if (responses_at_replay == 0)
       fail("no snoop response was in flight when the replay started");
-    reg_expect(REG_INJECT, 0, 32'hFF, "INJECT after its one-shot acted");
+    reg_expect(REG_INJECT, 0, 32'h3FF, "INJECT after its one-shot acted");
     reg_expect(REG_MISMATCH_LOG, 32'h8000_0800, 32'h8000_FF60, "log of a request-field mismatch");
     wait_cycles(600);
     reg_write(REG_INJECT, 32'h80);
@@ -1907,11 +1907,11 @@ module dir_tb;
     int        way;
 
     reg_write(REG_INJECT, 32'h04);
-    reg_expect(REG_INJECT, 32'h04, 32'hFF, "INJECT armed while idle");
+    reg_expect(REG_INJECT, 32'h04, 32'h3FF, "INJECT armed while idle");
     push_directed(OP_READ_SHARED, 1, line_a);
     drain(400, "single-bit write");
     way = model.way_of(line_a);
-    reg_expect(REG_INJECT, 0, 32'hFF, "INJECT after the single-bit write");
+    reg_expect(REG_INJECT, 0, 32'h3FF, "INJECT after the single-bit write");
     if (ecc_pulses != 0)
       fail("fault_ecc pulsed before the corrupted entry was read");
     push_directed(OP_READ_SHARED, 2, line_a);
@@ -2004,8 +2004,15 @@ module dir_tb;
     reg_expect(REG_INJECT, 0, '1, "INJECT after reset");
     reg_write(REG_INJECT, 32'h10);
     reg_expect(REG_INJECT, 32'h10, '1, "INJECT persistent bit");
-    reg_write(REG_INJECT, 32'hFFFF_FF00);
+    reg_write(REG_INJECT, 32'hFFFF_FC00);
     reg_expect(REG_INJECT, 0, '1, "INJECT unused bits");
+
+    // Bits 8 and 9 act only on a request presented, so they must hold
+    // while the port is idle. They are written to zero before traffic.
+    reg_write(REG_INJECT, 32'h0000_0300);
+    reg_expect(REG_INJECT, 32'h300, '1, "INJECT ingress bits while idle");
+    reg_write(REG_INJECT, 32'h0);
+    reg_expect(REG_INJECT, 0, '1, "INJECT written to zero");
 
     // Counters clear on any write
     for (int slot = 0; slot < 3; slot++)
