@@ -1699,6 +1699,74 @@ module dir_tb;
     if (replay_longest > REPLAY_LIMIT)
       fail($sformatf("a replay lasted %0d cycles", replay_longest));
     end_audit(3, 3, 0, 0);
+
+    // Ingress advance injected on a request taken and on one blocked
+    ingress_injection(10'h100, 0, 250, "INJECT bit 8, request taken");
+    ingress_injection(10'h100, 1, 252, "INJECT bit 8, request blocked");
+    ingress_injection(10'h200, 0, 254, "INJECT bit 9, request taken");
+    ingress_injection(10'h200, 1, 256, "INJECT bit 9, request blocked");
+  endtask
+
+  // ====================================================================
+  // Ingress advance injections
+  // ====================================================================
+  // Each case starts from a reset, because MISMATCH_LOG keeps the last
+  // mismatch and only rst_n clears it. Request B takes the injection,
+  // either taken at once or blocked behind request A to its set while
+  // core 0 holds the response to A's snoop, and C to another set follows.
+  task automatic ingress_injection(bit [9:0] inject, bit blocked, int set, string what);
+    bit [45:0] line_a = make_line(tag_of(set, 0), set);
+    bit [45:0] line_b = make_line(tag_of(set, 1), set);
+    bit [45:0] line_c = make_line(tag_of(set + 1, 0), set + 1);
+    int        handshakes_before;
+    int        completions_before;
+    int        replays_before;
+    int        first;
+
+    restart(what);
+    replay_allowed     = 1;
+    replay_longest     = 0;
+    handshakes_before  = handshakes;
+    completions_before = completions;
+    replays_before     = replay_rises;
+
+    // Set held by A
+    if (blocked) begin
+      push_directed(OP_READ_SHARED, 0, line_a);
+      drain(400, what);
+      cores_holding = 8'h01;
+      first = next_request_id;
+      push_directed(OP_READ_SHARED, 1, line_a);
+      wait_snoops(first, 1, 200, what);
+    end
+
+    // Injection on B
+    reg_write(REG_INJECT, 32'(inject));
+    reg_expect(REG_INJECT, 32'(inject), '1, {what, ": INJECT armed before B is presented"});
+    push_directed(OP_READ_UNIQUE, 2, line_b);
+    push_directed(OP_READ_SHARED, 3, line_c);
+    wait_replays(replays_before + 1, 600, what);
+    if (blocked) begin
+      wait_cycles(40);
+      release_cores(8'h01);
+    end
+    drain(800, what);
+
+    // One replay, each request completed once, no fatal fault
+    if (replay_rises != replays_before + 1)
+      fail($sformatf("%s: fault_replay rose %0d times, expected once", what,
+                     replay_rises - replays_before));
+    if (replay_longest > REPLAY_LIMIT)
+      fail($sformatf("%s: the replay lasted %0d cycles", what, replay_longest));
+    if (completions - completions_before != handshakes - handshakes_before)
+      fail($sformatf("%s: %0d completions for %0d requests", what,
+                     completions - completions_before, handshakes - handshakes_before));
+    reg_expect(REG_MISMATCHES, 1, '1, {what, ": MISMATCHES"});
+    reg_expect(REG_REPLAYS, 1, '1, {what, ": REPLAYS"});
+    reg_expect(REG_MISMATCH_LOG, 32'h8000_0100, 32'h8000_FF60, {what, ": MISMATCH_LOG"});
+    reg_expect(REG_INJECT, 0, '1, {what, ": INJECT after its one-shot acted"});
+    reg_expect(REG_STATUS, 32'h1, 32'h3FF, {what, ": STATUS"});
+    reg_expect(REG_FATAL_CAUSE, 0, '1, {what, ": FATAL_CAUSE"});
   endtask
 
   // ====================================================================
