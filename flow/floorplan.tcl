@@ -250,4 +250,22 @@ set_io_pin_constraint -pin_names [bterm_names $pins_west] -region left:$band_bot
 set_io_pin_constraint -pin_names [bterm_names $pins_east] -region right:$band_bottom-$band_top
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
+# The fill bus abuts the next slice, so each output pin takes the layer
+# and height of its input twin on the west edge.
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match fill_in_* $name]} {
+    continue
+  }
+  set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set size  [list [expr {([$box xMax] - [$box xMin]) / double($dbu)}] \
+                  [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
+  regsub {^fill_in_} $name fill_out_ twin
+  place_pin -pin_name $twin -layer $layer -location [list $die_right $y] -pin_size $size \
+    -force_to_die_boundary
+}
+
 save_stage 1_floorplan

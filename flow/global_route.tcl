@@ -24,6 +24,14 @@ repair_design -slew_margin $slew_margin
 detailed_placement -max_displacement $detail_max_disp
 global_route -end_incremental -congestion_report_file [stage_file congestion_repair rpt]
 
+# The hold buffers' own wires move hold by up to 25 ps once they are
+# routed, so hold is repaired once more on the rerouted estimates.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $detail_max_disp
+global_route -end_incremental -congestion_report_file [stage_file congestion_hold rpt]
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
