@@ -15,7 +15,10 @@ came from that review and were fixed in the plan before the specification
 was written. Findings R10 to R13 came from the review of the architecture
 changes that followed. Findings P1 to P6 are the counterexamples of the
 protocol models, and the specification lists the rules that close them in
-section 7. Finding R14 was found in the RTL and is still open.
+section 7. Finding R14 was found in the RTL. Its fix changed the
+architecture and was reviewed again in the same way, by a reviewer who
+was given only the requirements, the specification and the change. That
+review gave findings R15 to R19.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -94,13 +97,41 @@ R13   A second mismatch on one        serious   Each request has one mark, copie
       the event moves from the                  test and set the slot's mark.
       ingress to a slot and marks
       are kept per response.
-R14   Both ingress copies advance on  serious   None yet. The weakness is stated in     none                        open
-      the leader's acceptance                   the specification, section 5.3.
-      decision. An upset on that
-      shared signal skips a request
-      or presents it twice in both
-      copies alike, and the compare
+R14   Both ingress copies advance on  serious   Each copy advances and reloads from     replay run with ``INJECT``  fixed
+      the leader's acceptance                   its own pointers and carries its        bits 8 and 9, each on an
+      decision. An upset on that                advance into its result. The            accepted and on a blocked
+      shared signal skips a request             comparator holds the checker's own      request
+      or presents it twice in both              acceptance against that advance
+      copies alike, and the compare             (specification, section 5.3).
       sees no difference.
+R15   The port handshake still        serious   Each copy forms its own take from both  ``make upset-sim``, cases   fixed
+      pushes both copies. An upset              ready judgements. Each port's           1 to 3 and 5
+      on the ready gate lets a new              handshake is registered beside each
+      word overwrite a waiting                  copy's take, and a difference is fatal
+      request in both port                      with cause bit 5.
+      registers, and a lost push
+      drops a request from both.
+R16   A slot replay event lost by an  serious   None. The replay sequencer exists       none                        open
+      upset reaches both copies                 once, like the comparator. Its
+      alike. The slot's tracker                 duplication is beyond this change,
+      entry is not rebuilt, and a               and the specification states the
+      later request overwrites its              limit in section 5.4.
+      record and status.
+R17   An upset of the frame flop      serious   A second frame flop is compared with    ``make upset-sim``, case 4  fixed
+      lets both copies take a word              the first in every cycle, and a
+      in a read cycle, or commits a             difference is fatal with cause bit 5.
+      lookup on a read edge.
+R18   ``INJECT`` bit 8 or 9 armed     minor     The injections wait for a request that  review case only, no run    fixed
+      during a replay acts on the               carries no mark.                        arms the bits during a
+      marked request presented                                                          replay
+      again, and gives a fatal
+      fault in place of one replay.
+R19   The ring run expected           moderate  The ring run checks the ten-bit         ring and replay runs        fixed
+      ``INJECT`` bits 8 and 9 to                register, and the replay run covers
+      read as zero, and no run                  both bits. Section 7.1 of the
+      covered them. The                         microarchitecture document and this
+      microarchitecture document                table were corrected.
+      still gave a 237-bit result.
 P1    A core took a SnpSharedFwd      serious   The tracker entry is freed only when    protocol case M1 in the     fixed
       before its own unique                     the completion has transferred at the   cases run, model runs
       completion, which still waited            port. The interconnect delivers to      messages_p1 and

@@ -197,11 +197,22 @@ at most 640 nm there, and no width that is an even multiple of its
 multiple rule. The cut pitch across is therefore 0.17 um, which gives
 pads of 202, 372 and 542 nm.
 
-The plan's M8 straps are not built. The sign-off analysis feeds each
-rail at its M9 pins, which are all at one potential, so a horizontal
-strap would carry no current between them. Over the rows an M8 strap
-would block the stacks of the other net on every rail beneath it, and
-over the macros it blocked them on three of every five supply pins.
+The chip feeds the slice from above. Its grid crosses the slice with
+horizontal straps on the Pad layer, VDD and VSS alternately, and joins
+each M9 strap of the same net through V9 cuts at every crossing. The
+slice therefore builds no M8 straps, and M8 holds only the landings of
+the stacks. An M8 strap across the rows would block the stacks of the
+other net on every rail beneath it for the whole width of the slice,
+and over the macros it blocked them on three of every five supply pins.
+The Pad straps meet the layer's own rules (2 um spacing, 3 um between
+wide straps, 20% to 80% density in each 100 um window). The integration
+notes give the pitch and offsets that the chip grid must meet.
+
+The sign-off drop analysis takes the same feed. Each crossing of a Pad
+strap with an M9 strap of its net is one feed point, 192 for VDD and
+168 for VSS, listed in the sign-off configuration. The list is written
+by ``scripts/power_sources.tcl`` from the layout, and ``make
+power-sources`` checks that it still matches the M9 straps.
 
 The static drop limit is 3% of 0.7 V per rail (21 mV), at the workload's
 power with 1.5 mW added to each directory macro and 0.6 mW to each
@@ -358,7 +369,8 @@ Static IR drop, 3% per rail            met with the grid of section 6 at 1.26% o
                                        and 1.20% on VSS, an estimate that rests on the
                                        SRAMs' Liberty power and the added macro figures
 Band blockage                          soft, not partial, for the reasons in section 3
-M8 straps                              not built, for the reasons in section 6
+M8 straps                              not built, the chip feeds the M9 straps from its
+                                       Pad straps (section 6)
 Hold buffers                           about 7,500, most on scan and fill-bus inputs
 Antennas, DRC and LVS of the GDS       not run by the flow; the sign-off run passes
                                        drc on 84 of 416 windows and traces metal to

@@ -265,12 +265,12 @@ its port register after it was accepted, is therefore never committed.
 The flush discards it with every younger event and marks it, and the
 ingress presents it again after the replay.
 
-Each copy judges its own room and takes a word on its own ready. The
-request and response ports are ready only when both copies are, so an
-upset in one copy's judgement cannot make the other copy's port register
-take a second word. The handshake at each port is registered beside each
-copy's take, and a difference is fatal with cause bit 5, as for the
-duplicated port registers. The frame flop has a twin that is compared in
+Each copy judges its own room. The request and response ports are ready
+only when both copies are, so an upset in one copy's judgement cannot
+make either port register take a second word. Each copy forms its own
+take of a word from both judgements. The handshake at each port is
+registered beside each copy's take, and a difference is fatal with cause
+bit 5, as for the duplicated port registers. The frame flop has a twin that is compared in
 every cycle in the same way, because an upset frame would let both copies
 take a word in a read cycle.
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# power_grid.tcl  rails, M8 and M9 mesh, macro connections
+# power_grid.tcl  rails, M9 strap pairs, stacks to rails and macros
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]

@@ -186,9 +186,9 @@ module dir_ingress (
     wire req_mark     = flush && flush_req && !flush_req_replay;
 
     // Ready for the next write cycle, judged at the read edge before it.
-    // Each copy judges its own room and takes a word on its own ready.
-    // The port is ready only when both copies are, and the handshake at
-    // the port is checked against each copy's take.
+    // Each copy judges its own room, and the port is ready only when both
+    // copies are. Each copy forms its own take from both judgements, and
+    // the handshake at the port is checked against each copy's take.
     wire ready_open = !frame_q && open_port && !quiesce;
 
     always @(posedge clk) begin
@@ -206,8 +206,8 @@ module dir_ingress (
     wire hold_ports = rst || flush || replay || fatal;
 
     assign req_ready  = lead_ready_q && check_ready_q && !hold_ports;
-    assign lead_take  = req_valid && lead_ready_q && !hold_ports;
-    assign check_take = req_valid && check_ready_q && !hold_ports;
+    assign lead_take  = req_valid && lead_ready_q && check_ready_q && !hold_ports;
+    assign check_take = req_valid && check_ready_q && lead_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (62),
@@ -335,8 +335,8 @@ module dir_ingress (
     end
 
     assign srsp_ready     = lead_srsp_ready_q && check_srsp_ready_q && !hold_ports;
-    assign lead_rsp_take  = srsp_valid && lead_srsp_ready_q && !hold_ports;
-    assign check_rsp_take = srsp_valid && check_srsp_ready_q && !hold_ports;
+    assign lead_rsp_take  = srsp_valid && lead_srsp_ready_q && check_srsp_ready_q && !hold_ports;
+    assign check_rsp_take = srsp_valid && check_srsp_ready_q && lead_srsp_ready_q && !hold_ports;
 
     dir_retain #(
         .DATA_WIDTH  (8),
