@@ -127,6 +127,15 @@ INJECT register, the fill bus, the limit of 33 replays without progress
 (each run injects at most two mismatches), the transaction identifier
 and the split of a snoop word into two copies of the port register.
 
+The model has one ingress, as it has one copy. A request is presented
+again until it is accepted and then advances, so the ingress advance of
+specification section 5.3 is the model's acceptance itself. A wrong
+advance in one or both ingress copies is a difference between the
+copies, which the nondeterministic mismatch at the compare already
+stands for. The model therefore did not change with that section, and
+the skip or repeat that the check prevents is tested on the RTL by
+``INJECT`` bits 8 and 9 in the replay run.
+
 4. Properties
 =============
 
