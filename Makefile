@@ -207,8 +207,10 @@ bench:
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(FLOW_PLACED_DEF)
 
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF) -j $(THREADS)
+	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
 # Aggregates
@@ -227,6 +229,7 @@ ci:
 	$(MAKE) equivalence-placed
 	$(MAKE) early
 	$(MAKE) $(FLOW_CHECK_TARGET)
+	$(MAKE) power-sources
 
 signoff:
 	$(MAKE) synth
@@ -234,7 +237,8 @@ signoff:
 	$(MAKE) $(FLOW_GDS_TARGET)
 	status=0; \
 	for check in equivalence "check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)" bench-assert \
-	             scan-sim xreset-sim equivalence-final signoff-run; do \
+	             scan-sim xreset-sim equivalence-final "$(FLOW_CHECK_TARGET) CHECK_DEF=$(FLOW_DIR)/final.def" \
+	             "power-sources POWER_DEF=$(FLOW_DIR)/final.def" signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -121,6 +121,27 @@ check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"
 
+# The sign-off configuration feeds each supply at the crossings of the
+# chip's Pad straps with the M9 straps. The check regenerates the points
+# from the layout and compares them with the committed ones, after it has
+# seen a copy with one point moved fail.
+POWER_DEF     ?= $(FLOW_PLACED_DEF)
+POWER_OUT     := build/own/power_sources
+power_committed = sed -n '/^\# begin generated sources/,/^\# end generated sources/p' $(1) | sed '1d;$$d'
+
+.PHONY: power-sources
+power-sources: $(POWER_DEF) scripts/power_sources.tcl
+	@mkdir -p $(POWER_OUT)
+	tclsh scripts/power_sources.tcl $(POWER_DEF) > $(POWER_OUT)/built.toml
+	sed '0,/\["M9", /s//["M9", 1/' $(SIGNOFF) > $(POWER_OUT)/moved.toml
+	$(call power_committed,$(POWER_OUT)/moved.toml) > $(POWER_OUT)/moved_sources.toml
+	if cmp -s $(POWER_OUT)/moved_sources.toml $(POWER_OUT)/built.toml; then \
+	    echo "power-sources: a moved point was not seen"; exit 1; fi
+	$(call power_committed,$(SIGNOFF)) > $(POWER_OUT)/committed.toml
+	test -s $(POWER_OUT)/committed.toml
+	diff $(POWER_OUT)/committed.toml $(POWER_OUT)/built.toml
+	@echo "power-sources: PASS, $$(grep -c 'M9' $(POWER_OUT)/built.toml) lines of feed points match $(POWER_DEF)"
+
 # ------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------
