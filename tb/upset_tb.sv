@@ -1,0 +1,700 @@
+// ----------------------------------------------------------------------
+// upset_tb.sv  single upsets forced into the ingress
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module upset_tb;
+
+    localparam real CLK_PERIOD  = 1.176;
+    localparam real RING_PERIOD = 10.0;
+    localparam real SKEW        = 0.1;
+    localparam int  NODE        = 3;
+    localparam int  RESET_LOW   = 8;
+    localparam int  INIT_LIMIT  = 600;
+    localparam int  SETUP_LIMIT = 400;
+    localparam int  DRAIN_LIMIT = 2000;
+    localparam int  SETTLE      = 200;
+    localparam int  REQUESTS    = 8;
+
+    localparam bit [7:0] REG_STATUS      = 8'h01;
+    localparam bit [7:0] REG_MISMATCHES  = 8'h04;
+    localparam bit [7:0] REG_REPLAYS     = 8'h05;
+    localparam bit [7:0] REG_FATAL_CAUSE = 8'h0B;
+
+    localparam int OP_READ_SHARED = 0;
+    localparam int OP_READ_UNIQUE = 1;
+
+    localparam int GRANT_SHARED  = 1;
+    localparam int GRANT_UNIQUE  = 2;
+    localparam int SOURCE_L3     = 1;
+    localparam int SOURCE_CORE   = 2;
+
+    localparam int SET_HELD = 40;
+
+    // ==================================================================
+    // Design
+    // ==================================================================
+
+    logic         clk = 1'b0;
+    logic         ring_clk = 1'b0;
+    logic         rst_n = 1'b0;
+    logic         ring_rst_n = 1'b0;
+
+    logic         req_valid = 1'b0;
+    logic [79:0]  req_data = '0;
+    wire          req_ready;
+    logic         srsp_valid = 1'b0;
+    logic [23:0]  srsp_data = '0;
+    wire          srsp_ready;
+    wire          cmp_valid;
+    wire  [31:0]  cmp_data;
+    wire          snp_valid;
+    wire  [63:0]  snp_data;
+    wire          l3_valid;
+    wire  [63:0]  l3_data;
+    wire          fill_out_valid;
+    wire  [287:0] fill_out_data;
+    wire          fault_fatal;
+    wire          fault_replay;
+    wire          fault_ecc;
+    logic         ring_in_valid = 1'b0;
+    logic [47:0]  ring_in_data = '0;
+    wire          ring_out_valid;
+    wire  [47:0]  ring_out_data;
+    wire  [15:0]  scan_out;
+
+    dir_slice dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .req_valid      (req_valid),
+        .req_data       (req_data),
+        .req_ready      (req_ready),
+        .srsp_valid     (srsp_valid),
+        .srsp_data      (srsp_data),
+        .srsp_ready     (srsp_ready),
+        .cmp_valid      (cmp_valid),
+        .cmp_data       (cmp_data),
+        .cmp_ready      (1'b1),
+        .snp_valid      (snp_valid),
+        .snp_data       (snp_data),
+        .snp_ready      (1'b1),
+        .l3_valid       (l3_valid),
+        .l3_data        (l3_data),
+        .l3_ready       (1'b1),
+        .fill_in_valid  (1'b0),
+        .fill_in_data   (288'd0),
+        .fill_out_valid (fill_out_valid),
+        .fill_out_data  (fill_out_data),
+        .fault_fatal    (fault_fatal),
+        .fault_replay   (fault_replay),
+        .fault_ecc      (fault_ecc),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .ring_node_id   (5'(NODE)),
+        .test_mode      (1'b0),
+        .scan_en        (1'b0),
+        .scan_in        (16'd0),
+        .scan_out       (scan_out)
+    );
+
+    // Clocks
+    // The ring clock starts a third of its period late, because the two
+    // clocks are asynchronous.
+    always #(CLK_PERIOD / 2) clk = ~clk;
+
+    initial begin
+        #(RING_PERIOD / 3);
+        forever #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+    end
+
+    // ==================================================================
+    // Bench state
+    // ==================================================================
+
+    // Requests of the running case
+    int        request_count = 0;
+    int        request_core [REQUESTS];
+    int        request_txn [REQUESTS];
+    int        request_grant [REQUESTS];
+    int        request_source [REQUESTS];
+    bit [79:0] request_word [REQUESTS];
+    bit        request_taken [REQUESTS];
+    int        request_done [REQUESTS];
+    int        offers [$];
+    int        offer_current = -1;
+    int        next_txn = 1;
+    int        offer_late = -1;
+
+    // Snoop responses, held per core until released
+    bit [4:0]  response_slot [$];
+    bit [1:0]  response_kind [$];
+    bit [2:0]  response_core [$];
+    bit [7:0]  held_cores = 8'h00;
+    bit        response_offered = 1'b0;
+    int        snoops = 0;
+
+    // Outcome seen at the ports
+    longint    cycle = 0;
+    int        write_parity = -1;
+    bit        fatal_seen = 1'b0;
+    int        replay_rises = 0;
+    bit        replay_previous = 1'b0;
+    int        stray_completions = 0;
+    int        wrong_completions = 0;
+    string     completion_note = "";
+
+    function automatic void clear_case();
+        request_count = 0;
+        offers.delete();
+        offer_current = -1;
+        offer_late = -1;
+        response_slot.delete();
+        response_kind.delete();
+        response_core.delete();
+        held_cores = 8'h00;
+        response_offered = 1'b0;
+        snoops = 0;
+        write_parity = -1;
+        fatal_seen = 1'b0;
+        replay_rises = 0;
+        replay_previous = 1'b0;
+        stray_completions = 0;
+        wrong_completions = 0;
+        completion_note = "";
+    endfunction
+
+    function automatic bit [45:0] make_line(int set, int tag);
+        return {34'(tag) ^ 34'h2_4C00_0000, 9'(set), 3'd5};
+    endfunction
+
+    function automatic int add_request(int core, int op, bit [45:0] line, int grant, int source);
+        int index = request_count++;
+        request_core[index]   = core;
+        request_txn[index]    = next_txn;
+        request_grant[index]  = grant;
+        request_source[index] = source;
+        request_word[index]   = {18'd0, line, 10'(next_txn), 3'(core), 3'(op)};
+        request_taken[index]  = 1'b0;
+        request_done[index]   = 0;
+        next_txn = next_txn % 1000 + 1;
+        return index;
+    endfunction
+
+    function automatic void offer(int index);
+        offers.push_back(index);
+    endfunction
+
+    // ==================================================================
+    // Port monitors
+    // ==================================================================
+
+    // Handshakes are read at the rising edge, before any flop of the
+    // slice updates, and inputs change at the falling edge.
+    always @(posedge clk) begin
+        cycle++;
+        if (rst_n) begin
+            if (req_valid && req_ready === 1'b1) begin
+                request_taken[offer_current] = 1'b1;
+                offer_current = -1;
+            end
+            if (srsp_valid && srsp_ready === 1'b1)
+                response_offered = 1'b0;
+            if (snp_valid === 1'b1) begin
+                snoops++;
+                for (int core = 0; core < 8; core++)
+                    if (snp_data[2 + core]) begin
+                        response_slot.push_back(snp_data[14:10]);
+                        response_kind.push_back(answer_kind(snp_data[1:0]));
+                        response_core.push_back(3'(core));
+                    end
+            end
+            if (cmp_valid === 1'b1)
+                completion(cmp_data);
+            if (fault_fatal === 1'b1)
+                fatal_seen = 1'b1;
+            if (fault_replay === 1'b1 && !replay_previous)
+                replay_rises++;
+            replay_previous = fault_replay === 1'b1;
+            if (write_parity < 0 && req_ready === 1'b1)
+                write_parity = int'(cycle % 2);
+        end
+    end
+
+    // SnpShared keeps a shared copy, SnpInv invalidates, and the
+    // forwarding forms forward as well
+    function automatic bit [1:0] answer_kind(bit [1:0] snoop);
+        case (snoop)
+            2'd0:    return 2'd1;
+            2'd1:    return 2'd0;
+            2'd2:    return 2'd3;
+            default: return 2'd2;
+        endcase
+    endfunction
+
+    function automatic void completion(bit [31:0] data);
+        int index = -1;
+        for (int request = 0; request < request_count; request++)
+            if (request_core[request] == int'(data[2:0]) && request_txn[request] == int'(data[12:3]))
+                index = request;
+        if (index < 0 || !request_taken[index]) begin
+            stray_completions++;
+            completion_note = $sformatf("completion %h for no request taken", data);
+            return;
+        end
+        request_done[index]++;
+        if (int'(data[14:13]) != request_grant[index] || int'(data[16:15]) != request_source[index] ||
+            data[17] || data[31:18] != 0) begin
+            wrong_completions++;
+            completion_note = $sformatf("request %0d completed as %h", index, data);
+        end
+    endfunction
+
+    // Drivers
+    always @(negedge clk) begin
+        if (!rst_n) begin
+            req_valid  = 1'b0;
+            srsp_valid = 1'b0;
+        end else begin
+            if (offer_current < 0 && offers.size() != 0)
+                offer_current = offers.pop_front();
+            req_valid = offer_current >= 0;
+            if (offer_current >= 0)
+                req_data = request_word[offer_current];
+
+            if (!response_offered) begin
+                int chosen;
+                chosen = -1;
+                foreach (response_core[index])
+                    if (chosen < 0 && !held_cores[response_core[index]])
+                        chosen = index;
+                if (chosen >= 0) begin
+                    srsp_data = {14'd0, response_kind[chosen], response_slot[chosen], response_core[chosen]};
+                    response_slot.delete(chosen);
+                    response_kind.delete(chosen);
+                    response_core.delete(chosen);
+                    response_offered = 1'b1;
+                end
+            end
+            srsp_valid = response_offered;
+        end
+    end
+
+    // ==================================================================
+    // Register ring
+    // ==================================================================
+
+    // The node is alone on the ring, so the first response frame that
+    // comes back answers the read.
+    task automatic ring_read(input bit [7:0] address, output bit [31:0] read_data, output bit error);
+        bit answered = 1'b0;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data  = {32'd0, address, 1'b0, 1'b0, 1'b0, 5'(NODE)};
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        error = 1'b1;
+        read_data = '0;
+        for (int wait_cycle = 0; wait_cycle < 40 && !answered; wait_cycle++) begin
+            @(posedge ring_clk);
+            if (ring_out_valid === 1'b1 && ring_out_data[6]) begin
+                answered  = 1'b1;
+                error     = ring_out_data[7];
+                read_data = ring_out_data[47:16];
+            end
+        end
+    endtask
+
+    task automatic reg_read(input bit [7:0] address, output bit [31:0] data, output bit error);
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            ring_read(address, data, error);
+            if (!error)
+                return;
+        end
+    endtask
+
+    // ==================================================================
+    // Sequence helpers
+    // ==================================================================
+
+    task automatic reset_slice();
+        @(negedge clk);
+        rst_n = 1'b0;
+        clear_case();
+        repeat (RESET_LOW) @(negedge clk);
+        rst_n = 1'b1;
+        for (int count = 0; count < INIT_LIMIT && write_parity < 0; count++)
+            @(posedge clk);
+    endtask
+
+    // Returns just after the edge that starts a write cycle
+    task automatic next_write_cycle();
+        do begin
+            @(posedge clk);
+            #(SKEW);
+        end while (int'((cycle + 1) % 2) != write_parity);
+    endtask
+
+    task automatic next_read_cycle();
+        do begin
+            @(posedge clk);
+            #(SKEW);
+        end while (int'((cycle + 1) % 2) == write_parity);
+    endtask
+
+    task automatic wait_taken(int index, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            ok = request_taken[index];
+        end
+        #(SKEW);
+    endtask
+
+    task automatic wait_completed(int index, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            ok = request_done[index] != 0;
+        end
+        #(SKEW);
+    endtask
+
+    task automatic wait_snoops(int count, output bit ok);
+        ok = 1'b0;
+        for (int wait_cycle = 0; wait_cycle < SETUP_LIMIT && !ok; wait_cycle++) begin
+            @(posedge clk);
+            ok = snoops >= count;
+        end
+        #(SKEW);
+    endtask
+
+    // Returns just after a falling edge at which the port shows a
+    // handshake for the next rising edge
+    task automatic wait_request_handshake(output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(negedge clk);
+            #(SKEW);
+            ok = req_valid && req_ready === 1'b1;
+        end
+    endtask
+
+    task automatic wait_response_handshake(output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(negedge clk);
+            #(SKEW);
+            ok = srsp_valid && srsp_ready === 1'b1;
+        end
+    endtask
+
+    // Request A owns a line of the held set, B reads it, which snoops
+    // core 0, whose response is held. C to the same set then waits in
+    // the request register, and D to another set is offered behind it.
+    task automatic hold_request(input bit offer_behind, output bit ok);
+        int request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        int request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        int request_c = add_request(2, OP_READ_SHARED, make_line(SET_HELD, 1), GRANT_UNIQUE, SOURCE_L3);
+        int request_d = add_request(3, OP_READ_SHARED, make_line(SET_HELD + 1, 0), GRANT_UNIQUE, SOURCE_L3);
+        held_cores = 8'h01;
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (!ok)
+            return;
+        offer(request_b);
+        wait_snoops(1, ok);
+        if (!ok)
+            return;
+        offer(request_c);
+        wait_taken(request_c, ok);
+        if (!ok)
+            return;
+        if (offer_behind)
+            offer(request_d);
+        repeat (8) @(posedge clk);
+        #(SKEW);
+        ok = req_ready === 1'b0 && req_valid == offer_behind && !request_taken[request_d];
+
+        // D is otherwise offered once the replay has ended
+        if (!offer_behind)
+            offer_late = request_d;
+    endtask
+
+    // ==================================================================
+    // Judgement
+    // ==================================================================
+
+    int passed = 0;
+    int failed = 0;
+
+    function automatic bit traffic_done();
+        if (offer_current >= 0 || offers.size() != 0 || response_offered || response_core.size() != 0)
+            return 1'b0;
+        for (int index = 0; index < request_count; index++)
+            if (request_done[index] == 0)
+                return 1'b0;
+        return fault_replay !== 1'b1;
+    endfunction
+
+    // The case ends in the fatal state or when every request has
+    // completed. Completions and faults still arriving after that are
+    // counted, and FATAL_CAUSE is read last for that reason.
+    task automatic judge(int number, string forced, bit expect_fatal, bit setup_ok);
+        bit [31:0] cause;
+        bit [31:0] replays;
+        bit [31:0] mismatches;
+        bit        error;
+        bit        registers_read;
+        int        lost = 0;
+        int        doubled = 0;
+        int        waiting = 0;
+        string     outcome;
+        bit        pass;
+
+        held_cores = 8'h00;
+        if (offer_late >= 0) begin
+            for (int count = 0; count < SETUP_LIMIT && !fatal_seen && (replay_rises == 0 || fault_replay === 1'b1);
+                 count++)
+                @(posedge clk);
+            offer(offer_late);
+        end
+        for (int count = 0; count < DRAIN_LIMIT && !fatal_seen && !traffic_done(); count++)
+            @(posedge clk);
+        repeat (SETTLE) @(posedge clk);
+
+        reg_read(REG_REPLAYS, replays, error);
+        registers_read = !error;
+        reg_read(REG_MISMATCHES, mismatches, error);
+        registers_read = registers_read && !error;
+        reg_read(REG_FATAL_CAUSE, cause, error);
+        registers_read = registers_read && !error;
+
+        for (int index = 0; index < request_count; index++) begin
+            if (request_done[index] > 1)
+                doubled++;
+            else if (request_taken[index] && request_done[index] == 0)
+                lost++;
+            else if (!request_taken[index])
+                waiting++;
+        end
+
+        if (fatal_seen)
+            outcome = $sformatf("fault_fatal, FATAL_CAUSE 0x%0h, REPLAYS %0d", cause, replays);
+        else if (replay_rises != 0)
+            outcome = $sformatf("%0d replay, MISMATCHES %0d", replay_rises, mismatches);
+        else
+            outcome = "no fault";
+        begin
+            int once = 0;
+            for (int index = 0; index < request_count; index++)
+                once += request_taken[index] && request_done[index] == 1;
+            outcome = {outcome, $sformatf(", %0d of %0d requests completed once", once, request_count)};
+        end
+        if (!fatal_seen) begin
+            if (lost)
+                outcome = {outcome, $sformatf(", %0d taken and never completed", lost)};
+            if (waiting)
+                outcome = {outcome, $sformatf(", %0d never taken", waiting)};
+        end
+        if (doubled)
+            outcome = {outcome, $sformatf(", %0d completed twice", doubled)};
+        if (stray_completions || wrong_completions)
+            outcome = {outcome, ", ", completion_note};
+
+        if (expect_fatal)
+            pass = fatal_seen && cause[5];
+        else
+            pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
+        pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions;
+        if (!setup_ok)
+            outcome = {"setup not reached, ", outcome};
+        if (!registers_read)
+            outcome = {outcome, ", registers not read"};
+
+        $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced,
+                 expect_fatal ? "fatal, cause 5" : "replay", outcome);
+        if (pass)
+            passed++;
+        else
+            failed++;
+    endtask
+
+    // ==================================================================
+    // Cases
+    // ==================================================================
+
+    // A forced flop keeps its value after the release until its next
+    // clock edge, so flops are released just before the edge that
+    // samples them and nets just after it.
+
+    // Port ready forced high for one write cycle while C waits, with D
+    // offered, so the port takes D while neither copy has room
+    task automatic case_port_ready();
+        bit ok;
+        reset_slice();
+        hold_request(1'b1, ok);
+        if (ok) begin
+            next_write_cycle();
+            force dut.u_ingress.req_ready = 1'b1;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_ingress.req_ready;
+        end
+        judge(1, "req_ready high for one write cycle, C waiting, D offered", 1'b1, ok);
+    endtask
+
+    // One copy's take of A suppressed at its handshake
+    task automatic case_request_take(int number, bit leader);
+        bit ok;
+        int request_a;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        offer(request_a);
+        offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+        offer(add_request(5, OP_READ_SHARED, make_line(SET_HELD + 3, 0), GRANT_UNIQUE, SOURCE_L3));
+        wait_request_handshake(ok);
+        if (ok) begin
+            if (leader)
+                force dut.u_ingress.lead_take = 1'b0;
+            else
+                force dut.u_ingress.check_take = 1'b0;
+            @(posedge clk);
+            #(SKEW);
+            if (leader)
+                release dut.u_ingress.lead_take;
+            else
+                release dut.u_ingress.check_take;
+        end
+        judge(number, leader ? "lead_take low at the handshake of A" : "check_take low at the handshake of A",
+              1'b1, ok);
+    endtask
+
+    // The leader copy's take of the snoop response to B suppressed
+    task automatic case_response_take();
+        bit ok;
+        int request_a;
+        int request_b;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        held_cores = 8'h01;
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            offer(request_b);
+            wait_snoops(1, ok);
+        end
+        if (ok) begin
+            offer(add_request(3, OP_READ_SHARED, make_line(SET_HELD + 1, 0), GRANT_UNIQUE, SOURCE_L3));
+            held_cores = 8'h00;
+            wait_response_handshake(ok);
+        end
+        if (ok) begin
+            force dut.u_ingress.lead_rsp_take = 1'b0;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_ingress.lead_rsp_take;
+        end
+        judge(3, "lead_rsp_take low at the handshake of B's response", 1'b1, ok);
+    endtask
+
+    // The frame flop inverted for the write cycle in which A is taken,
+    // so the ready flops open the port again in the read cycle after it
+    // with B offered
+    task automatic case_frame();
+        bit ok;
+        reset_slice();
+        ok = write_parity >= 0;
+        if (ok) begin
+            next_write_cycle();
+            ok = req_ready === 1'b1;
+        end
+        if (ok) begin
+            offer(add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3));
+            offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+            if (dut.u_ingress.frame_q)
+                force dut.u_ingress.frame_q = 1'b0;
+            else
+                force dut.u_ingress.frame_q = 1'b1;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_ingress.frame_q;
+        end
+        judge(4, "frame_q inverted for one write cycle, A and B offered", 1'b1, ok);
+    endtask
+
+    // One copy's ready flop forced high for one write cycle while C
+    // waits, with D offered, so that copy alone takes D
+    task automatic case_ready_flop(int number, bit leader);
+        bit ok;
+        reset_slice();
+        hold_request(1'b1, ok);
+        if (ok) begin
+            next_write_cycle();
+            if (leader)
+                force dut.u_ingress.lead_ready_q = 1'b1;
+            else
+                force dut.u_ingress.check_ready_q = 1'b1;
+            #(CLK_PERIOD - 2 * SKEW);
+            if (leader)
+                release dut.u_ingress.lead_ready_q;
+            else
+                release dut.u_ingress.check_ready_q;
+        end
+        judge(number, leader ? "lead_ready_q high for one write cycle, C waiting, D offered"
+                             : "check_ready_q high for one write cycle, C waiting, D offered", 1'b1, ok);
+    endtask
+
+    // The leader copy advances past C while C is blocked, which the
+    // comparator must find and replay, once with D offered behind C
+    task automatic case_advance(int number, bit offer_behind);
+        bit ok;
+        reset_slice();
+        hold_request(offer_behind, ok);
+        if (ok) begin
+            next_read_cycle();
+            force dut.u_ingress.lead_advance = 1'b1;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_ingress.lead_advance;
+        end
+        judge(number, offer_behind ? "lead_advance high for one read cycle, C waiting, D offered"
+                                   : "lead_advance high for one read cycle, C waiting", 1'b0, ok);
+    endtask
+
+    // ==================================================================
+    // Run
+    // ==================================================================
+
+    // The RTL's assertions hold only without upsets, and the forced
+    // cases break them on purpose, so they are turned off here.
+    initial begin
+        $assertoff(0, dut);
+        repeat (4) @(posedge ring_clk);
+        ring_rst_n = 1'b1;
+
+        case_port_ready();
+        case_request_take(2, 1'b0);
+        case_response_take();
+        case_frame();
+        case_ready_flop(5, 1'b1);
+        case_ready_flop(6, 1'b0);
+        case_request_take(7, 1'b1);
+        case_advance(8, 1'b0);
+        case_advance(9, 1'b1);
+
+        $display("UPSET cases %0d passed, %0d failed", passed, failed);
+        if (failed == 0) begin
+            $display("UPSET PASS");
+        end else begin
+            $display("UPSET FAIL");
+            $error("upset cases failed");
+        end
+        $finish;
+    end
+
+endmodule
