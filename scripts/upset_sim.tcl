@@ -1,0 +1,124 @@
+#!/usr/bin/env tclsh
+# ------------------------------------------------------------------
+# upset_sim.tcl  single ingress upsets forced in the RTL
+# ------------------------------------------------------------------
+
+# Usage: tclsh scripts/upset_sim.tcl -sources FILES -cells DIR
+#            -macros FILES -out DIR
+# The simulator command comes from the environment (SIM_CMD), and takes
+# the bench's top module followed by its source files.
+# Exit 0 when every case passes, 1 when a case fails, 2 when the check
+# cannot run.
+
+proc stop {message} {
+    puts stderr "upset_sim: $message"
+    puts "upset_sim: ERROR"
+    exit 2
+}
+
+set options [dict create -sources "" -cells "" -macros "" -out "" \
+    -bench [file join [file dirname [info script]] .. tb upset_tb.sv]]
+if {[llength $argv] % 2} {
+    stop "options come in pairs: $argv"
+}
+foreach {key value} $argv {
+    if {![dict exists $options $key]} {
+        stop "unknown option $key"
+    }
+    dict set options $key $value
+}
+foreach key {-sources -cells -out} {
+    if {[dict get $options $key] eq ""} {
+        stop "$key is required"
+    }
+}
+if {![info exists ::env(SIM_CMD)] || [string trim $::env(SIM_CMD)] eq ""} {
+    stop "SIM_CMD is not set"
+}
+set out_dir [file normalize [dict get $options -out]]
+file mkdir $out_dir
+
+proc read_file {path} {
+    if {![file readable $path]} {
+        stop "cannot read $path"
+    }
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+# ------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------
+
+set sources {}
+set cells_dir [dict get $options -cells]
+set models [lsort [glob -nocomplain -directory $cells_dir asap7sc7p5t_*.v]]
+if {[llength $models] == 0} {
+    stop "no cell models in $cells_dir"
+}
+lappend models [file join $cells_dir empty.v]
+foreach source [concat $models [dict get $options -macros] [dict get $options -sources] \
+                    [list [dict get $options -bench]]] {
+    read_file $source
+    lappend sources [file normalize $source]
+}
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+set log [file join $out_dir upset_sim.log]
+set status [catch {exec {*}$::env(SIM_CMD) upset_tb {*}$sources >& $log}]
+set sim_log [read_file $log]
+
+# Case lines: number, result, forced signal, expected and seen outcome
+set cases [dict create]
+set verdict ""
+foreach line [split $sim_log \n] {
+    set line [string trim $line]
+    if {[regexp {^UPSET case (\d+) (PASS|FAIL) \| (.*) \| (.*) \| (.*)$} $line -> number result forced expected seen]} {
+        if {[dict exists $cases $number]} {
+            stop "case $number is reported twice in $log"
+        }
+        dict set cases $number [list $result $forced $expected $seen]
+    } elseif {[regexp {^UPSET (PASS|FAIL)$} $line -> verdict]} {
+    } elseif {[regexp {^UPSET cases \d+ passed, \d+ failed$} $line]} {
+    } elseif {[string match UPSET* $line]} {
+        stop "cannot parse the line '$line' of $log"
+    }
+}
+if {$verdict eq ""} {
+    puts stderr [join [lrange [split $sim_log \n] end-20 end] \n]
+    stop "the simulation gave no verdict, see $log"
+}
+if {[lsort -integer [dict keys $cases]] ne {1 2 3 4 5 6 7 8 9}} {
+    stop "the bench reported cases '[dict keys $cases]', not 1 to 9"
+}
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+set failed 0
+puts [format "%-4s %-6s %-60s %-15s %s" Case Result Forced Expected Seen]
+foreach number [lsort -integer [dict keys $cases]] {
+    lassign [dict get $cases $number] result forced expected seen
+    puts [format "%-4s %-6s %-60s %-15s %s" $number $result $forced $expected $seen]
+    if {$result ne "PASS"} {
+        incr failed
+    }
+}
+
+if {$status != 0 && $verdict eq "PASS"} {
+    stop "the simulation ended with an error after its verdict, see $log"
+}
+if {($failed == 0) != ($verdict eq "PASS")} {
+    stop "the verdict $verdict disagrees with $failed failed cases, see $log"
+}
+if {$failed} {
+    puts "upset_sim: FAIL ($failed of [dict size $cases] cases)"
+    exit 1
+}
+puts "upset_sim: PASS"
