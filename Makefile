@@ -136,7 +136,7 @@ own_sim_args = -cells $(CELL_MODELS) -macros "$(MACRO_MODELS)" -out $(OWN_DIR)/$
 
 # Each check must first fail on its broken input, with exit code 1 and
 # the expected finding, and must then pass on the design itself.
-.PHONY: scan-sim xreset-sim bench-assert
+.PHONY: scan-sim xreset-sim bench-assert upset-sim
 scan-sim:
 	@mkdir -p $(OWN_DIR)
 	for pin in si se; do \
@@ -184,6 +184,23 @@ bench-assert:
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) \
 	    -out $(OWN_DIR)/assert 2>&1 | tee $(OWN_DIR)/bench_assert.rpt; \
 	exit $${PIPESTATUS[0]}
+
+# The bench forces one upset per case into the ingress and judges the
+# outcome at the ports. The broken copy has no handshake check, so the
+# request that the port takes in case 1 is lost without a fault.
+UPSET_BROKEN := rtl/dir_ingress.v
+
+upset-sim:
+	@mkdir -p $(OWN_DIR)
+	tclsh tests/cases/handshake_break.tcl $(UPSET_BROKEN) $(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN))
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl \
+	    -sources "$(patsubst $(UPSET_BROKEN),$(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN)),$(RTL_FILES))" \
+	    $(call own_sim_args,upset_broken) > $(OWN_DIR)/upset_broken.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
+	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -sources "$(RTL_FILES)" \
+	    $(call own_sim_args,upset) 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -234,7 +251,7 @@ signoff:
 	$(MAKE) $(FLOW_GDS_TARGET)
 	status=0; \
 	for check in equivalence "check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)" bench-assert \
-	             scan-sim xreset-sim equivalence-final signoff-run; do \
+	             scan-sim xreset-sim upset-sim equivalence-final signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
