@@ -190,3 +190,99 @@ build/signoff_faults``) printed these lines::
 The ingress copies (``u_req_lead.u_port`` and ``u_req_check.u_port``, and
 the response pair) were not merged by that synthesis, but they are
 guarded the same way.
+
+7. Ingress upsets
+=================
+
+``make upset-sim`` runs a directed testbench (``tb/upset_tb.sv``) on the
+RTL in the four-state simulator. Each case starts from a reset and forces
+one signal of the ingress for one cycle by hierarchical reference. The
+outcome is judged from the ports and registers only, that is
+``fault_fatal``, ``fault_replay``, each completion against its request,
+and ``REPLAYS``, ``MISMATCHES`` and ``FATAL_CAUSE`` read over the ring.
+The expected outcome of each case is taken from the specification
+(section 5.3). A take that differs from the port handshake, and an upset
+frame flop, must end in the fatal state with ``FATAL_CAUSE`` bit 5. A
+wrong advance must end in a replay after which every request taken at the
+port completes exactly once. A request completed twice or with a wrong
+completion fails any case. The RTL's assertions are turned off in this
+testbench, because the forced upsets break them on purpose.
+
+The cases that need a waiting request use the same traffic. Request A
+owns a line of set 40, and B reads that line, which snoops core 0. The
+testbench holds core 0's response, so C to set 40 waits in the request
+register with ``req_ready`` low, and D to set 41 is offered behind it. A
+set conflict holds C there instead of quiesce, because a request that
+quiesce finds already in the register depends on when a ring write lands.
+The run of commit d2399cb gave the results below.
+
+====  ==========================================  ==========  ============================  ======
+Case  Forced for one cycle                        Expected    Seen                          Result
+====  ==========================================  ==========  ============================  ======
+1     ``req_ready`` high in a write cycle, C      fatal,      fatal, cause 0x20             PASS
+      waiting, D offered                          cause 5
+2     checker copy's take low at A's handshake    fatal,      fatal, cause 0x20             PASS
+                                                  cause 5
+3     leader copy's response take low at the      fatal,      fatal, cause 0x20             PASS
+      handshake of B's response                   cause 5
+4     frame flop inverted in the write cycle of   fatal,      fatal, cause 0x20             PASS
+      A's handshake, B offered                    cause 5
+5     leader copy's ready flop high in a write    fatal,      fatal, cause 0x20             PASS
+      cycle, C waiting, D offered                 cause 5
+6     checker copy's ready flop high, as case 5   fatal,      fatal, cause 0x20             PASS
+                                                  cause 5
+7     leader copy's take low at A's handshake     fatal,      fatal, cause 0x20             PASS
+                                                  cause 5
+8     leader copy's advance high in a read        replay      one replay, one mismatch,     PASS
+      cycle, C waiting, D offered after the                   4 of 4 requests completed
+      replay                                                  once
+9     leader copy's advance high as case 8,       replay      fatal, cause 0x20, no replay  FAIL
+      D offered before the upset
+====  ==========================================  ==========  ============================  ======
+
+Case 9 contradicts the specification, and the RTL was left unchanged.
+After the wrong advance the leader copy has room for a word and the
+checker copy has none, so only the leader's ready flop is set in each
+write cycle until the flush. In case 8 this lasted four write cycles,
+with no request offered, and the comparator then found the advance and
+replayed. In case 9 D is offered, the leader copy takes it in the first
+write cycle while the port stays not ready, and the handshake check
+raises ``fault_fatal`` two cycles later. A single upset in one copy's
+advance is therefore fatal whenever a request arrives before the flush.
+The testbench's replay run shows the same in the four-state simulator.
+There ``INJECT`` bit 9 on a request taken, with the next request offered
+behind it, ends in ``fault_fatal`` where the specification's table of
+injections gives one replay. ``make upset-sim``, and with it ``make
+signoff``, fails until the ingress recovers this upset.
+
+``tests/cases/handshake_break.tcl`` writes a copy of the ingress whose
+port fault is tied low. The target requires exit code 1 and case 1
+failing with its request taken and never completed, before it runs the
+RTL. The copy failed 8 of the 9 cases, as listed below, and reproduces
+the design review's findings that the rules of section 5.3 close.
+
+====  ==============================================================  ======
+Case  Seen on the broken copy                                         Result
+====  ==============================================================  ======
+1     no fault, D taken at the port and never completed               FAIL
+2     fatal, cause 0x1 after one replay                               FAIL
+3     fatal, cause 0x1 after one replay                               FAIL
+4     no fault, A never completed and B completed twice (the second   FAIL
+      time with the error bit of a read by the owner)
+5     one replay, D completed twice                                   FAIL
+6     one replay, D completed twice                                   FAIL
+7     fatal, cause 0x1 after one replay                               FAIL
+8     one replay, 4 of 4 requests completed once                      PASS
+9     fatal, cause 0x1 after two replays                              FAIL
+====  ==============================================================  ======
+
+The script stops with exit code 2, and without a pass, when the simulator
+command is missing or fails, when a source is missing, and when the
+testbench prints no verdict, an unknown line or other than cases 1 to 9.
+Each of these was tried once by hand. The whole target took 3.6 s.
+
+Each case forces one signal in one cycle chosen by the testbench. The
+response ready flops, the retained words and the pointers of the ingress
+are not forced, and neither are the replay sequencer and the comparator,
+which exist once (specification, section 5.4). The routed netlist is not
+run, because the forced names exist only in the RTL.
