@@ -214,7 +214,17 @@ testbench holds core 0's response, so C to set 40 waits in the request
 register with ``req_ready`` low, and D to set 41 is offered behind it. A
 set conflict holds C there instead of quiesce, because a request that
 quiesce finds already in the register depends on when a ring write lands.
-The run of commit d2399cb gave the results below.
+The first run, on commit d2399cb, failed case 9. After the wrong advance
+the leader copy had room for a word and the checker copy had none, and
+each copy then took a word on its own ready flop. D was offered in that
+window, the leader copy took it while the port stayed not ready, and the
+handshake check raised ``fault_fatal`` where the specification gives one
+replay. The bench's replay run failed the same way on ``INJECT`` bit 9.
+Each copy now takes a word only when both copies are ready, as the
+specification's section 5.3 states, so a one-copy ready flop forced high
+takes nothing and the wrong advance is replayed (cases 5, 6 and 9). The
+run on the merge of this check (commit 7701c1d with the expectation of
+cases 5 and 6 updated to that rule) gave the results below.
 
 ====  ==========================================  ==========  ============================  ======
 Case  Forced for one cycle                        Expected    Seen                          Result
@@ -227,39 +237,26 @@ Case  Forced for one cycle                        Expected    Seen              
       handshake of B's response                   cause 5
 4     frame flop inverted in the write cycle of   fatal,      fatal, cause 0x20             PASS
       A's handshake, B offered                    cause 5
-5     leader copy's ready flop high in a write    fatal,      fatal, cause 0x20             PASS
-      cycle, C waiting, D offered                 cause 5
-6     checker copy's ready flop high, as case 5   fatal,      fatal, cause 0x20             PASS
-                                                  cause 5
+5     leader copy's ready flop high in a write    no fault    no fault, 4 of 4 requests     PASS
+      cycle, C waiting, D offered                             completed once
+6     checker copy's ready flop high, as case 5   no fault    no fault, 4 of 4 requests     PASS
+                                                              completed once
 7     leader copy's take low at A's handshake     fatal,      fatal, cause 0x20             PASS
                                                   cause 5
 8     leader copy's advance high in a read        replay      one replay, one mismatch,     PASS
       cycle, C waiting, D offered after the                   4 of 4 requests completed
       replay                                                  once
-9     leader copy's advance high as case 8,       replay      fatal, cause 0x20, no replay  FAIL
-      D offered before the upset
+9     leader copy's advance high as case 8,       replay      one replay, one mismatch,     PASS
+      D offered before the upset                              4 of 4 requests completed
+                                                              once
 ====  ==========================================  ==========  ============================  ======
-
-Case 9 contradicts the specification, and the RTL was left unchanged.
-After the wrong advance the leader copy has room for a word and the
-checker copy has none, so only the leader's ready flop is set in each
-write cycle until the flush. In case 8 this lasted four write cycles,
-with no request offered, and the comparator then found the advance and
-replayed. In case 9 D is offered, the leader copy takes it in the first
-write cycle while the port stays not ready, and the handshake check
-raises ``fault_fatal`` two cycles later. A single upset in one copy's
-advance is therefore fatal whenever a request arrives before the flush.
-The testbench's replay run shows the same in the four-state simulator.
-There ``INJECT`` bit 9 on a request taken, with the next request offered
-behind it, ends in ``fault_fatal`` where the specification's table of
-injections gives one replay. ``make upset-sim``, and with it ``make
-signoff``, fails until the ingress recovers this upset.
 
 ``tests/cases/handshake_break.tcl`` writes a copy of the ingress whose
 port fault is tied low. The target requires exit code 1 and case 1
 failing with its request taken and never completed, before it runs the
-RTL. The copy failed 8 of the 9 cases, as listed below, and reproduces
-the design review's findings that the rules of section 5.3 close.
+RTL. The copy failed 8 of the 9 cases on commit d2399cb, as listed below,
+and reproduces the design review's findings that the rules of section
+5.3 close.
 
 ====  ==============================================================  ======
 Case  Seen on the broken copy                                         Result

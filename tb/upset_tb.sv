@@ -444,7 +444,9 @@ module upset_tb;
     // The case ends in the fatal state or when every request has
     // completed. Completions and faults still arriving after that are
     // counted, and FATAL_CAUSE is read last for that reason.
-    task automatic judge(int number, string forced, bit expect_fatal, bit setup_ok);
+    // Expected outcome: 0 one replay, 1 fatal with cause bit 5, 2 no fault
+    // and every request completed once.
+    task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
         bit [31:0] replays;
         bit [31:0] mismatches;
@@ -506,10 +508,11 @@ module upset_tb;
         if (stray_completions || wrong_completions)
             outcome = {outcome, ", ", completion_note};
 
-        if (expect_fatal)
-            pass = fatal_seen && cause[5];
-        else
-            pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
+        case (expected)
+            1: pass = fatal_seen && cause[5];
+            2: pass = !fatal_seen && replay_rises == 0 && !lost && !waiting;
+            default: pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
+        endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions;
         if (!setup_ok)
             outcome = {"setup not reached, ", outcome};
@@ -517,7 +520,7 @@ module upset_tb;
             outcome = {outcome, ", registers not read"};
 
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced,
-                 expect_fatal ? "fatal, cause 5" : "replay", outcome);
+                 expected == 1 ? "fatal, cause 5" : expected == 2 ? "no fault" : "replay", outcome);
         if (pass)
             passed++;
         else
@@ -545,7 +548,7 @@ module upset_tb;
             #(SKEW);
             release dut.u_ingress.req_ready;
         end
-        judge(1, "req_ready high for one write cycle, C waiting, D offered", 1'b1, ok);
+        judge(1, "req_ready high for one write cycle, C waiting, D offered", 1, ok);
     endtask
 
     // One copy's take of A suppressed at its handshake
@@ -571,7 +574,7 @@ module upset_tb;
                 release dut.u_ingress.check_take;
         end
         judge(number, leader ? "lead_take low at the handshake of A" : "check_take low at the handshake of A",
-              1'b1, ok);
+              1, ok);
     endtask
 
     // The leader copy's take of the snoop response to B suppressed
@@ -600,7 +603,7 @@ module upset_tb;
             #(SKEW);
             release dut.u_ingress.lead_rsp_take;
         end
-        judge(3, "lead_rsp_take low at the handshake of B's response", 1'b1, ok);
+        judge(3, "lead_rsp_take low at the handshake of B's response", 1, ok);
     endtask
 
     // The frame flop inverted for the write cycle in which A is taken,
@@ -624,11 +627,12 @@ module upset_tb;
             #(CLK_PERIOD - 2 * SKEW);
             release dut.u_ingress.frame_q;
         end
-        judge(4, "frame_q inverted for one write cycle, A and B offered", 1'b1, ok);
+        judge(4, "frame_q inverted for one write cycle, A and B offered", 1, ok);
     endtask
 
     // One copy's ready flop forced high for one write cycle while C
-    // waits, with D offered, so that copy alone takes D
+    // waits, with D offered. The port stays not ready, so neither copy
+    // takes D until both are ready.
     task automatic case_ready_flop(int number, bit leader);
         bit ok;
         reset_slice();
@@ -646,7 +650,7 @@ module upset_tb;
                 release dut.u_ingress.check_ready_q;
         end
         judge(number, leader ? "lead_ready_q high for one write cycle, C waiting, D offered"
-                             : "check_ready_q high for one write cycle, C waiting, D offered", 1'b1, ok);
+                             : "check_ready_q high for one write cycle, C waiting, D offered", 2, ok);
     endtask
 
     // The leader copy advances past C while C is blocked, which the
@@ -663,7 +667,7 @@ module upset_tb;
             release dut.u_ingress.lead_advance;
         end
         judge(number, offer_behind ? "lead_advance high for one read cycle, C waiting, D offered"
-                                   : "lead_advance high for one read cycle, C waiting", 1'b0, ok);
+                                   : "lead_advance high for one read cycle, C waiting", 0, ok);
     endtask
 
     // ==================================================================
