@@ -355,14 +355,36 @@ the timing models do not rest on the SRAM views.
 ========
 
 The slice has one supply pair, VDD and VSS, with no power domains or
-switches. The supply pins are the 24 VDD and 24 VSS vertical straps on
-M9, and the chip grid connects to them from above or with its own M8
-straps across them.
+switches. Its supply pins are the 24 VDD and 24 VSS vertical straps on
+M9, 1.6 um wide, which run from y = 2.15 um to y = 157.69 um. Their x
+positions are those of the LEF abstract. M8 holds only the landings of
+the slice's via stacks, so the chip must not route M8 or M9 over the
+slice.
 
-The static IR drop inside the slice is held within 3% of the supply on
-each rail, measured from its supply pins, with 1.5 mW per directory macro
-and 0.6 mW per replay macro (26.4 mW for the 20 macros). The drop in the
-chip's grid down to those pins adds to it, so the chip budget must keep
-a separate share for that part. The standard-cell power of the slice comes
-from the workload run and is reported in the README with the measured
-results.
+The chip feeds the slice from above, with horizontal straps on the Pad
+layer across the whole slice, joined to every M9 strap of the same net
+by V9 cuts at each crossing. The straps below are the feed that the
+slice's IR figure assumes. Coordinates are from the slice's origin.
+
+=====  ===========  =======================  ============  ============
+Net    Layer        Strap centers (y)        Strap width   Crossings
+=====  ===========  =======================  ============  ============
+VDD    Pad, V9      10 um + 20 um x k,       4.0 um        192
+                    k = 0 to 7
+VSS    Pad, V9      20 um + 20 um x k,       4.0 um        168
+                    k = 0 to 6
+=====  ===========  =======================  ============  ============
+
+These straps keep 6 um between neighbours and cover 40% of the slice,
+inside the Pad layer's spacing and density rules. A denser chip grid
+lowers the drop, and a sparser one or one at other heights raises it
+beyond the figure below.
+
+The static IR drop inside the slice is 1.75% on VDD and 1.69% on VSS
+(12.2 and 11.8 mV), against the specification's 3% per rail, with each
+crossing held at the supply. It is taken at the workload's power of
+94.2 mW, with 1.5 mW added to each directory macro and 0.6 mW to each
+replay macro, and rests on the SRAMs' typical-only views, so it is an
+estimate. The drop in the chip's grid down to the crossings adds to it,
+so the chip's budget must keep the remaining share for its own grid and
+bumps.
