@@ -73,7 +73,7 @@ set masters [dict create]
 set statement {\n\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+ |[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);}
 foreach {all cell inst pins} [regexp -all -inline $statement $text] {
     dict set masters $cell 1
-    if {![regexp {^(SDF|BUF|CKBUF|HB|INV|CKINV|AND2)} $cell]} {
+    if {![regexp {^(SDF|BUF|CKBUF|HB|INV|CKINV|AND2|NAND2)} $cell]} {
         continue
     }
     set inst [string trim $inst]
@@ -89,11 +89,13 @@ foreach {all cell inst pins} [regexp -all -inline $statement $text] {
         }
         dict set scan_flops $inst [dict get $connections QN]
         dict lappend si_loads [dict get $connections SI] $inst
-    } elseif {[string match AND2* $cell]} {
+    } elseif {[regexp {^N?AND2} $cell]} {
         # The gate that holds a scan output low in functional mode passes
-        # the chain in test mode, whichever input the chain takes.
+        # the chain in test mode, whichever input the chain takes. Timing
+        # repair may rebuild it as a NAND2 with an inverter behind it.
+        set invert [string match NAND2* $cell]
         foreach pin {A B} {
-            dict lappend path_loads [dict get $connections $pin] [list [dict get $connections Y] 0]
+            dict lappend path_loads [dict get $connections $pin] [list [dict get $connections Y] $invert]
         }
     } elseif {[dict exists $connections A] && [dict exists $connections Y]} {
         set invert [regexp {^(INV|CKINV)} $cell]
