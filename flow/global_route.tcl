@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 load_stage 9_shift_repair {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Setup repair rebuffers the scan enable tree and other wide nets with no
+# fan-out bound of its own, so the placement bound holds here too.
+set_max_fanout $repair_max_fanout [current_design]
+
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file [stage_file congestion rpt]
 

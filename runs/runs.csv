@@ -14,3 +14,6 @@ clock-tree-1,d2a5578,sign-off subset,49,0,7,0,,,,clocks electrical slack pass in
 signoff-2,0a3b8bf,sign-off,27.1,0,8.7,0,5746,9915,61413,second whole run; fails drc (M7.W.3 on stack pads) and clocks (slew 84.3 ps at TT and port skew 63.7 ps at SS); see runs/signoff_second.rst
 subset-cutpitch,208e9af,sign-off subset,,,,0,0,,,cut pitch of 208e9af with the tree buffer groups not yet committed; drc electrical slack ir pass; two macro clock pins at 80 and 69 ps at TT
 signoff-3,c509f1b,sign-off,62.6,0,5.1,0,0,9917,61632,third whole run; SIGNOFF PASS in both modes at SS/TT/FF; figures recorded in runs/signoff.csv; see runs/signoff_second.rst
+r14-trial,6b62c33,sign-off subset,23.4,0,-0.8,0,,,,first layout with the ingress advance check; slack clocks electrical; hold shift SS -0.8 ps and +0.4 ps at FF; see runs/signoff_fourth.rst
+r14-hold,19ae21f,sign-off subset,67.0,0,7.6,0,,,,second hold repair after the hold buffers are routed and fill-bus pins aligned; slack electrical pass; hold FF +10.4 func and +7.6 shift
+r14-ir,19ae21f,sign-off subset,,,,,,,,power and ir with the chip's Pad-strap crossings as feed points; IR VDD 1.75% VSS 1.69%; power 94.2 mW

@@ -319,6 +319,16 @@ proc scan_source {net} {
     if {$input eq "NULL"} {
       break
     }
+    # The gate that holds a scan output low in functional mode takes the
+    # chain on either input, also where repair has rebuilt it as a NAND2.
+    if {[regexp {^N?AND2} [[$inst getMaster] getName]]} {
+      foreach pin {A B} {
+        set found [scan_source [[$inst findITerm $pin] getNet]]
+        if {[lindex $found 0] eq "flop"} {
+          return $found
+        }
+      }
+    }
     set net [$input getNet]
   }
   return {none {}}
