@@ -41,3 +41,27 @@ passes through clock gates. An SRAM on a gated leaf sees no edge while
 that queue entry is idle, so the search must keep to leaves that no clock
 gate drives. The routed netlist is to be compared again once that step
 is mended.
+
+3. Final netlists
+=================
+
+The clock-tree step has since kept every SRAM clock pin on a leaf that
+no clock gate drives, and the routed netlists of the later layouts were
+proved. Each proof below was made by ``make signoff`` in a clean
+checkout, with the same settings as section 1, and ended with the
+verdict equivalent, no difference found, the 20 SRAMs compared at their
+pins and the filler, tap and decap cells left out. The run of commit
+c509f1b is recorded in ``runs/own_checks.rst``, section 5.
+
+=====================================  =======  ======  ========================
+Netlist                                Commit   Proved  Make target
+=====================================  =======  ======  ========================
+synthesized, ingress change            922b99b  yes     ``equivalence``
+routed, layout of the whole run        922b99b  yes     ``equivalence-final``
+synthesized, signing layout            fec2d36  yes     ``equivalence``
+routed, signing layout                 fec2d36  yes     ``equivalence-final``
+=====================================  =======  ======  ========================
+
+The routed proof leaves out the scan outputs and holds ``scan_en`` at 0,
+so the scan paths themselves are covered by the scan shift check and not
+by this proof.

@@ -93,3 +93,39 @@ Mutant 3. Inverting one address bit at every access swaps rows in pairs
 for the record write at the lookup's commit and for the scan read alike,
 so every slot reads back its own record. The scan uses only records of
 live slots, which were written before they are read.
+
+4. Run on the ingress change
+============================
+
+The ingress change of design review R14 moved the RTL, so the check drew
+its mutants again. The whole sign-off runs on the layouts of commits
+922b99b and fec2d36, which share the same RTL, gave the result below.
+
+=============  =======  ======  ===  =========
+Draw           Mutants  Caught  Bar  Survivors
+=============  =======  ======  ===  =========
+all modules    30       28      26   2
+control logic  20       18      14   2
+=============  =======  ======  ===  =========
+
+One more control mutant was proved equivalent to the design and is not
+counted. The four survivors are listed below. Mutants 96 and 104 are the
+former 95 and 101 under their new numbers, and mutants 3 and 17 are the
+same as before, so section 3 gives the reason for each. No survivor lies
+in the new advance, take or frame logic of the ingress.
+
+=======  ==================  ==================================================
+Mutant   Place               Change
+=======  ==================  ==================================================
+3        sram_32x46.v:14     address bit 2 of replay macro 0 inverted at every
+                             access
+17       dir_lag.v:84        enable of the C0 read copy inverted
+96       dir_tracker.v:133   checker entry 2 loads its received mask at
+                             allocation
+104      dir_retain.v:161    leader request store never reports a double-bit
+                             error
+=======  ==================  ==================================================
+
+Line coverage was 100% (749 of 749) and branch coverage 99.7% (308 of
+309, the ``else`` of ``op_evict`` in ``dir_pipe.v`` line 487 not taken)
+in the same runs.
