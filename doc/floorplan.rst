@@ -279,23 +279,24 @@ clock buffer placed inside a region joins that region's group, so that
 it stays where it was placed.
 
 The built trees are given in the table below. The first three columns
-are the flow's placement estimates at SS after the tree, and the last
-two are the sign-off figures of the routed layout.
+are the flow's placement estimates at SS after the tree, read on the
+layout of commit c509f1b, and the last two are the sign-off figures of
+the routed layout of release 1.0.
 
 ==========  ==============  ===========  ==============  ==============
 Clock       Latency,        Skew,        Mean arrival,   Clock-pin slew,
             estimate        estimate     SS, routed      TT, routed
 ==========  ==============  ===========  ==============  ==============
-clk         216 to 386 ps   170 ps       255 ps          40.2 ps
-ring_clk    93 to 113 ps    20 ps        100 ps          below 40.2 ps
+clk         216 to 386 ps   170 ps       269 ps          32.2 ps
+ring_clk    93 to 113 ps    20 ps        92 ps           below 32.2 ps
 ==========  ==============  ===========  ==============  ==============
 
 The latest sinks of ``clk`` are the macros behind pin buffers, which are
 clocked up to 130 ps after the earliest registers on the estimates. The
 later macro clock costs the read paths and gives the same time to the
 write paths, and setup and hold repair take it into account. The port
-registers, which the skew limit at the ports binds, lie within 32.7 ps
-of the mean at SS on the routed layout.
+registers, which the skew limit at the ports binds, lie within 21.2 ps
+of the mean at SS on the routed layout of release 1.0.
 
 9. Flow stages
 ==============
@@ -335,44 +336,50 @@ them.
 10. Results and open items
 ==========================
 
-The table below gives the slack after each stage that reports it.
+The table below gives the slack after each stage that reports it, for
+the layout of release 1.0 (commit fec2d36). The flow's figures are its
+own estimates at both corners, and the last row is the sign-off run.
 
 =============================  ============  ==========  ==========
 Stage                          Setup WNS     Setup TNS   Hold WNS
 =============================  ============  ==========  ==========
-Global placement, no repair    -201 ps       -20.0 ns    not timed
-Clock tree and repair          +25.6 ps      0           +14.4 ps
-Global route and repair        +43.3 ps      0           +14.9 ps
-Sign-off, routed, extracted    +62.6 ps      0           +5.1 ps
+Global placement, no repair    -287 ps       -36.5 ns    not timed
+Placement repair               -644 ps       -12.3 ns    not timed
+Clock tree and repair          +19.0 ps      0           +14.2 ps
+Shift repair                   +372 ps       0           +15.0 ps
+Global route and repair        +42.3 ps      0           +14.4 ps
+Sign-off, routed, extracted    +65.0 ps      0           +8.3 ps
 =============================  ============  ==========  ==========
 
-The worst path at placement runs from the checker's lag registers
-through the replay record's encoder, a chain of full adders, into the
-data pins of a replay macro. It closes after the tree only with repair,
-so it is the path to watch when the RTL changes. Hold repair adds about
-7,500 buffers in all, most of them on scan paths, on the fill-bus
+Placement repair is judged with ideal clocks before the tree, so its
+setup figure is not comparable with the later rows. The worst path at
+sign-off runs from a head pointer of the snoop queue through the queue
+entry's SEC-DED check into the snoop port register. Hold repair adds
+about 6,750 buffers in all, most of them on scan paths, on the fill-bus
 inputs and into the macros, and takes the placed utilization from 54%
-to 55.9%. Every data port gets a buffer in placement repair.
+to 55.9%. The global-route stage repairs hold twice, the second time
+after the first round's buffers are routed, because their own wires took
+back up to 25 ps. Every data port gets a buffer in placement repair.
 
 Detailed routing ends with no violation of the router's rules. The
 whole sign-off run passes on the final layout, in both modes and at
-every corner.
-Figures that involve the SRAMs rest on their typical-only model and are
-estimates.
+every corner. Figures that involve the SRAMs rest on their typical-only
+model and are estimates.
 
 The open items are listed below.
 
 =====================================  ==================================================
 Item                                   State
 =====================================  ==================================================
-Static IR drop, 3% per rail            met with the grid of section 6 at 1.26% on VDD
-                                       and 1.20% on VSS, an estimate that rests on the
+Static IR drop, 3% per rail            met with the grid of section 6 at 1.75% on VDD
+                                       and 1.68% on VSS, fed at the crossings of the
+                                       chip's Pad straps, an estimate that rests on the
                                        SRAMs' Liberty power and the added macro figures
 Band blockage                          soft, not partial, for the reasons in section 3
 M8 straps                              not built, the chip feeds the M9 straps from its
                                        Pad straps (section 6)
-Hold buffers                           about 7,500, most on scan and fill-bus inputs
+Hold buffers                           about 6,750, most on scan and fill-bus inputs
 Antennas, DRC and LVS of the GDS       not run by the flow; the sign-off run passes
-                                       drc on 84 of 416 windows and traces metal to
-                                       the pins for lvs
+                                       drc on a sample of the die's windows and traces
+                                       metal to the pins for lvs
 =====================================  ==================================================

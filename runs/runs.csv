@@ -17,3 +17,5 @@ signoff-3,c509f1b,sign-off,62.6,0,5.1,0,0,9917,61632,third whole run; SIGNOFF PA
 r14-trial,6b62c33,sign-off subset,23.4,0,-0.8,0,,,,first layout with the ingress advance check; slack clocks electrical; hold shift SS -0.8 ps and +0.4 ps at FF; see runs/signoff_fourth.rst
 r14-hold,19ae21f,sign-off subset,67.0,0,7.6,0,,,,second hold repair after the hold buffers are routed and fill-bus pins aligned; slack electrical pass; hold FF +10.4 func and +7.6 shift
 r14-ir,19ae21f,sign-off subset,,,,,,,,power and ir with the chip's Pad-strap crossings as feed points; IR VDD 1.75% VSS 1.69%; power 94.2 mW
+signoff-4,922b99b,sign-off,44.5,0,11.9,0,0,9892,61358,fourth whole run by make signoff in a clean checkout; SIGNOFF PASS; own checks failed (scan trace through a NAND2 and scan enable nets over 24 loads); see runs/signoff_fourth.rst
+signoff-5,fec2d36,sign-off,65.0,0,8.3,0,0,9911,61711,fifth whole run by make signoff in a clean checkout with --record; SIGNOFF PASS and every own check passed; layout of release 1.0

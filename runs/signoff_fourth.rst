@@ -2,9 +2,9 @@
 .. signoff_fourth.rst  closure of the ingress change, fourth and fifth runs
 .. ----------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Closure of the ingress change: fourth and fifth whole runs
-=========================================================
+==========================================================
 
 1. Change
 =========
@@ -74,7 +74,31 @@ the floorplan and scan check passes on the routed DEF.
 4. Fifth run
 ============
 
-FIFTH_RUN
+The layout of commit fec2d36 (final DEF md5 1b79b98f) was built by
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout, whose own
+checks all passed on its routed netlist (scan shift, four-state reset,
+ingress upsets, cell list, bench with assertions, equivalence of the
+synthesized and routed netlists, the floorplan and scan check and the
+feed points). Its whole sign-off run, in both modes at SS, TT and FF on
+eight cores, ended with SIGNOFF PASS, and ``--record`` wrote its figures
+to ``runs/signoff.csv``. The main report lines were these::
+
+    pass setup/func/SS: 0.065038 ns (at least 0), u_outq.u_snp.head_a[1]$_SDFF_PP0_/QN
+         to u_outq.u_snp.u_port_a.data_q[48]$_DFFE_PP_/D
+    pass hold/func/FF: 0.010483 ns (at least 0), l3_ready to u_outq.u_l3.sent_q$_SDFF_PP0_/D
+    pass hold/shift/FF: 0.008321 ns (at least 0), scan_in[8] to u_regs.count[3][29]$_SDFFE_PP0P_/SI
+    pass port_skew/func/SS/clk: 0.021158 ns (at most 0.0588), ...; 0 of 2093 port registers over
+    pass slew/func/TT: 32.214 ps (at most 60), u_lead/c_data[43]$_DFF_P_/CLK; 0 of 13674 pins over
+    pass drop/VDD: 1.7486 % (at most 3), 12.2 mV at u_replay.u_rec2.u_ram (134.8, 102.624)
+    pass drop/VSS: 1.6824 % (at most 3), 11.8 mV at u_replay.u_rec1.u_ram (134.8, 89.664)
+    pass die_area_um2/min: 40395 (at least 40390)
+    pass die_area_um2/max: 40395 (at most 40400)
+    note: the deck ran on 84 of the die's 416 windows; --seed draws others
+    SIGNOFF PASS dir_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Hold at FF is thicker than on the layout that signed off before the
+change, in both modes, and no margin was given away: the hold margin of
+the flow stayed at 15 ps and setup is 2.4 ps better than before.
 
 5. Figures before and after
 ===========================
@@ -82,7 +106,30 @@ FIFTH_RUN
 The table below compares the layout that signed off before the change
 (third run) with the fourth and fifth runs.
 
-BEFORE_AFTER
+================================  ===============  ===============  ===============
+Item                              Third run,       Fourth run,      Fifth run,
+                                  c509f1b          922b99b          fec2d36
+================================  ===============  ===============  ===============
+Synthesized cells                 48,177           48,392           48,392
+Placed cells                      61,632           61,358           61,711
+Setup, func SS                    +62.6 ps         +44.5 ps         +65.0 ps
+Hold, func FF                     +6.8 ps          +11.9 ps         +10.5 ps
+Hold, shift FF                    +5.1 ps          +11.9 ps         +8.3 ps
+Port skew, SS                     32.7 ps          22.3 ps          21.2 ps
+Clock-pin slew, TT                40.2 ps          31.2 ps          32.2 ps
+IR drop, VDD and VSS              1.26%, 1.20%     1.75%, 1.68%     1.75%, 1.68%
+Supply feed                       every M9 strap   Pad crossings    Pad crossings
+Power, workload                   94.2 mW          94.4 mW          94.4 mW
+Scan enable nets over 24 loads    not checked      137              0
+Sign-off verdict                  SIGNOFF PASS     SIGNOFF PASS     SIGNOFF PASS
+Own checks on the routed netlist  pass             scan shift and   pass
+                                                   floorplan fail
+================================  ===============  ===============  ===============
+
+The fourth and fifth runs take the IR drop at the chip's Pad-strap
+crossings, the third at every M9 strap over its whole length, so the
+two IR figures are not comparable. The IR drop and power rest on the
+SRAMs' typical-only views and are estimates.
 
 6. Not checked
 ==============
