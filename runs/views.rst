@@ -109,13 +109,13 @@ and the views must be built again from the flow's next routed database.
   at this build, while the grid has its supply pins on M9 only. The LEF
   follows the layout, and the notes have since been corrected.
 
-6. Rebuild on the signing layout
-================================
+6. Rebuild on the layout of commit c509f1b
+==========================================
 
 The views were built again by ``make views`` at 8 threads on the
-signing layout of commit c509f1b (final DEF md5 bb1981c6), with one
-session for each corner. All twelve checks passed, and the broken views
-failed as before. The worst slack that the model sessions reported in
+layout of commit c509f1b (final DEF md5 bb1981c6), then the signing
+layout, with one session for each corner. All twelve checks passed, and
+the broken views failed as before. The worst slack that the model sessions reported in
 the functional mode, with the views' own constraints, is listed below.
 
 ======  ============  ===========
@@ -130,14 +130,14 @@ The views' constraints have no driving cell on the inputs, so these
 figures differ from the sign-off run's by a few picoseconds. The arc
 table of section 3 was not measured again.
 
-7. Hand-off set on the signing layout
-=====================================
+7. Hand-off set on the layout of commit c509f1b
+===============================================
 
 ``make handoff`` was run twice at the default 8 threads on a copy of the
-signing build (the flow of commit c509f1b, final DEF md5 bb1981c6). The
-first call passed in 5 min 58 s. The second, at commit 394f246, only
-redid the model checks after their report had gained a header line, and
-passed in 4 min 34 s.
+build that was signing at the time (the flow of commit c509f1b, final
+DEF md5 bb1981c6). The first call passed in 5 min 58 s. The second, at
+commit 394f246, only redid the model checks after their report had
+gained a header line, and passed in 4 min 34 s.
 
 ``make -n handoff`` listed all twelve flow stages, because every stage
 stamp depends on a forced target and a dry run cannot see that a stamp
@@ -225,3 +225,136 @@ check ran on it. The model check compares the worst slack
 of each port at zero input slew and a 5 fF load, not every entry of the
 arc tables. The pairs of models were joined with no wire and with equal
 clock arrival at both clock pins.
+
+8. Hand-off set on the signing layout
+=====================================
+
+``make handoff`` was run at the default 8 threads in the clean checkout
+in which ``make signoff`` had built and signed the layout of commit
+fec2d36 (final DEF md5 1b79b98f, SIGNOFF PASS). The checkout then stood
+at a later commit that records the figures of that sign-off run and
+changes no other file, so the manifest names that commit. The build ran
+no synthesis and no flow stage. It copied the flow's GDS, wrote the
+abstract, netlist, SPEF file and both SDC files in one layout session,
+wrote one timing model per corner, timed the block's own ports at each
+corner, ran the checks on the broken copies and on the views, and copied
+the set. It passed, with exit status 0, in about 6.5 min. Its steps are
+listed below, with times from the logs and from the dates of the files.
+
+===============================  ============
+Step                             Time
+===============================  ============
+layout session                   10 s
+SS, TT, FF models                7, 8, 9 s
+block port timing, per corner    90 to 97 s
+checks, broken and real          77 s
+set copy and manifest            7 s
+===============================  ============
+
+The manifest of the set began as below.
+
+::
+
+    commit     b1103c484897cb71892ee73790bd9de3fda32c8a
+    tree       clean
+
+    report     build/signoff/dir_slice/report.json
+    verdict    SIGNOFF PASS, 29 checks passed, failed: none, not applicable:
+               frozen, antenna, rebuilt, levels, record
+    figures    setup_slack_ns 0.065038, hold_slack_ns 0.008321,
+               hold_slack_func_FF_ns 0.010483, hold_slack_shift_FF_ns 0.008321,
+               clock_arrival_clk_func_SS_ns 0.2689, port_skew_ns 0.0273125,
+               clock_slew_ps 32.214, die_area_um2 40394.8, placed_cells 61711,
+               drc_violations 0, ir_drop_pct 1.74857, power_mw 94.4219
+    layout     build/flow/final.def of the run equals dir_slice.def
+    layout     build/flow/final.gds of the run equals dir_slice.gds
+    inputs     35 of 35 files the run read are unchanged
+
+Unlike the set of section 7, this set holds the GDS that the signing run
+read, so the run's drc and lvs checks cover it. All 15 checks passed on
+the views (six on the abstract, six on the Liberty, SDC and SPEF files
+and one model check per corner), and every broken copy failed as
+required. The SPEF check found no unannotated driver with a load and
+1,363 drivers without one.
+
+The model of each corner was compared with the block's own port timing
+(*Mbarara-DIR directory slice: hand-off set*, section 4), over 1,810
+port slacks at each corner. The gaps are listed below next to those of
+section 7, taken as model slack less block slack.
+
+======  ==================  ==================  ==================================
+Corner  c509f1b             fec2d36             Ports of the fec2d36 gaps
+======  ==================  ==================  ==================================
+SS      -30.19 to +1.30 ps  -30.32 to +0.66 ps  ``ring_node_id[4]`` hold,
+                                                ``ring_out_data[22]`` setup
+TT      -21.26 to +0.58 ps  -21.46 to +0.35 ps  ``ring_node_id[2]`` hold,
+                                                ``ring_out_data[16]`` setup
+FF      -15.64 to +0.33 ps  -15.57 to +0.20 ps  ``ring_node_id[2]`` hold,
+                                                ``ring_out_data[16]`` setup
+======  ==================  ==================  ==================================
+
+The FF copy of the model with the ``l3_valid`` arcs moved by 50 ps
+failed::
+
+    FAIL  arcs_FF    1810 port slacks, model -47.40 to +51.95 ps of the block
+          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 168.40 ps,
+          model 220.35 ps; l3_valid min: block 251.50 ps, model 204.11 ps
+
+The ports that the check leaves out were timed once at SS in a separate
+session, on the netlist with its SPEF file and on one model instance,
+both with the views' constraints and propagated clocks. The model showed
+them 61 to 253 ps looser than the block (``rst_n`` +245.2 ps,
+``ring_rst_n`` +168.7 ps, ``scan_in`` +60.7 to +253.3 ps).
+
+The model sessions printed the worst slacks below in the functional
+mode, with the views' own constraints.
+
+======  ============  ===========
+Corner  Setup (ps)    Hold (ps)
+======  ============  ===========
+SS      53.81         14.56
+TT      220.54        12.78
+FF      287.39        -3.04
+======  ============  ===========
+
+The FF hold figure is the path from ``l3_ready`` to
+``u_outq.u_l3.sent_q``, which holds +10.5 ps in the signing run. A
+separate session on the views traced the difference. The model session
+reads the constraints before the SPEF file, so the mode file picks the
+reference register of the port delays from a clock tree without wires.
+That register's clock arrives at 117.2 ps at FF once the wires are read,
+against 125.7 ps for the register picked with them, so every input delay
+starts 8.5 ps early. With the SPEF file read first the same constraints
+give +5.4 ps, and with the mode file's driving cells as well +9.1 ps.
+The models and their check do not depend on this, because the model
+arcs and the check's port delays count from the clock pins.
+
+For the integration notes, two models of one corner were joined in a
+scratch netlist, ``fill_out`` and ``ring_out`` of the west instance
+driving ``fill_in`` and ``ring_in`` of the east one over no wire. Both
+clock pins of each clock took one propagated clock with no latency, with
+the mode file's uncertainty (35 ps setup, 8 ps hold) and cell derate
+(0.95 early, 1.05 late), one corner per session. The slacks are listed
+below.
+
+======  ===========  ===========  ==============  ===========
+Corner  Fill setup   Fill hold    Ring setup      Ring hold
+======  ===========  ===========  ==============  ===========
+SS      +660.1 ps    +190.0 ps    +8,733.7 ps     +276.2 ps
+TT      +823.2 ps    +121.0 ps    +9,145.2 ps     +184.1 ps
+FF      +910.3 ps    +81.7 ps     +9,366.1 ps     +130.9 ps
+======  ===========  ===========  ==============  ===========
+
+With ideal clocks the timer takes the models' clock tree paths out of
+both launch and capture, and the fill setup slack at SS reads +773.5 ps
+instead.
+Section 7 does not say which kind of clock its pairs used, so its table
+is not compared with this one. The fill pins of this layout share layer
+and height on both edges for all 289 pins, so the pair needs no channel.
+
+Nothing failed. The pair slacks, the ports left out of the model check
+and the trace of the FF hold figure come from separate sessions that no
+make target repeats. The model sessions still read their constraints
+before the SPEF file, so the slacks that they print are not sign-off
+figures. The model check compares the worst slack of each port at zero
+input slew and a 5 fF load, not every entry of the arc tables.
