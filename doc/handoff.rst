@@ -84,9 +84,11 @@ the functional SDC, drop one net from the SPEF file, and move the
 clock-to-output tables of ``l3_valid`` 50 ps earlier in the FF model.
 
 The GDS is merged again whenever the final DEF or the merge script is
-newer than it, and the merged file carries the date of the merge.
-Its bytes therefore differ from those of the GDS that the signing run
-read, while the DEF is the same file. The manifest shows both.
+newer than it, and the merged file carries the date of the merge. A new
+merge therefore differs in its bytes from the GDS that the signing run
+read, even where the DEF is the same file, and the manifest shows both.
+The set of the signing layout (commit fec2d36) needed no new merge, and
+its GDS is the file that the signing run judged.
 
 3. Timing models
 ================
@@ -144,34 +146,37 @@ Ports                       Constraint in the functional mode
 ==========================  ==========================================
 
 A model counts the capture clock's latency into such a bound, so it
-shows these ports 70 to 250 ps looser than the block at SS. Their timing
-at the chip is taken from the netlist and SPEF file.
+shows these ports 61 to 253 ps looser than the block at SS on the
+signing layout. Their timing at the chip is taken from the netlist and
+SPEF file.
 
-The results of the hand-off build (*Hand-off view builds*, section 7)
-are given below. A negative gap means that the model shows less slack
-than the block.
+The results of the hand-off build of the signing layout (*Hand-off view
+builds*, section 8) are given below. A negative gap means that the model
+shows less slack than the block.
 
 ======  ========  ===================  ====================================
 Corner  Compared  Gap                  Largest gaps
 ======  ========  ===================  ====================================
-SS      1,810     -30.19 to +1.30 ps   ``ring_node_id[2]`` hold,
-                                       ``snp_valid`` setup
-TT      1,810     -21.26 to +0.58 ps   ``ring_node_id[2]`` hold,
-                                       ``snp_valid`` setup
-FF      1,810     -15.64 to +0.33 ps   ``ring_node_id[2]`` hold,
-                                       ``ring_out_data[19]`` setup
+SS      1,810     -30.32 to +0.66 ps   ``ring_node_id[4]`` hold,
+                                       ``ring_out_data[22]`` setup
+TT      1,810     -21.46 to +0.35 ps   ``ring_node_id[2]`` hold,
+                                       ``ring_out_data[16]`` setup
+FF      1,810     -15.57 to +0.20 ps   ``ring_node_id[2]`` hold,
+                                       ``ring_out_data[16]`` setup
 ======  ========  ===================  ====================================
 
-Gaps beyond 2 ps are all on the safe side. They are the hold arcs of
-``ring_in_*`` and ``ring_node_id`` (11 to 30 ps at SS) and the setup arc
-of ``cmp_ready`` (8.3 ps at SS). On the FF copy whose ``l3_valid`` arcs
-were moved by 50 ps, the check failed with the lines below.
+Gaps beyond 2 ps are all on the safe side. At SS they are the hold arcs
+of 45 of the 54 ``ring_in_*`` and ``ring_node_id`` ports (6.4 to
+30.3 ps), 18 setup arcs of the same ports (2.1 to 6.0 ps), the setup arc
+of ``srsp_data[7]`` (12.0 ps) and the hold arcs of ``req_data[56]``
+(12.8 ps) and ``cmp_ready`` (5.8 ps). On the FF copy whose ``l3_valid``
+arcs were moved by 50 ps, the check failed with the lines below.
 
 ::
 
-    FAIL  arcs_FF    1810 port slacks, model -47.55 to +52.05 ps of the block
-          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 169.14 ps,
-          model 221.19 ps; l3_valid min: block 267.83 ps, model 220.28 ps
+    FAIL  arcs_FF    1810 port slacks, model -47.40 to +51.95 ps of the block
+          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 168.40 ps,
+          model 220.35 ps; l3_valid min: block 251.50 ps, model 204.11 ps
 
 5. Parasitics, netlist and constraints
 ======================================
@@ -180,8 +185,8 @@ The kit has one set of extraction rules, so the SPEF file holds one RC
 corner and serves all three timing corners, as it does in sign-off. The
 kit's wire values give M8 and M9 no resistance, so the layout session
 sets them to the values of the extraction rules (8.4e-3 and 8.9e-3)
-before extraction. Every net with a wire has an entry. The 1,377 drivers
-without one have no load and no wire.
+before extraction. Every net with a wire has an entry. The 1,363 drivers
+without one on the signing layout have no load and no wire.
 
 The netlist is written from the same database as the SPEF file, so net
 and instance names match. Filler cells are left out, while tap cells
@@ -215,9 +220,9 @@ three corners use with the 10% derate of the mode files. The figures
 below rest on it and are estimates.
 
 - the latest clock tree path of each model, which ends at an SRAM clock
-  pin (327.6 ps at SS)
-- the functional hold margin of the signing run, +6.8 ps at FF, which
-  ends at an SRAM enable pin
+  pin (332.6 ps at SS on the signing layout)
+- the timing of every path into or out of an SRAM, although none of the
+  worst setup and hold paths of the signing run ends at one
 - the static IR drop and the power given in the README
 
 Each view leaves out what is listed below.
