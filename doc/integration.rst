@@ -11,20 +11,22 @@ Mbarara-DIR directory slice: integration notes
 
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
-selected by PA[8:6]. Each is a flat block of about 48,000 cells and 20
-macros on a die of 252.72 by 159.84 um, wider east to west, with signals
-on M2 to M7 and its supply pins on M9 (M8 holds only via stacks). The
-behaviour at the ports is specified in the interface document
+selected by PA[8:6]. Each is a flat block of 48,310 cells, buffers and
+ties aside (61,711 placed cells in all), and 20 macros on a die of
+252.72 by 159.84 um, wider east to west, with signals on M2 to M7 and
+its supply pins on M9 (M8 holds only via stacks). The behaviour at the
+ports is specified in the interface document
 (*Mbarara-DIR directory slice: interface*), and the design and its
 budgets in the specification (*Mbarara-DIR directory slice:
 specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
 checks, in *Mbarara-DIR directory slice: hand-off set*. Figures below
-come from two runs. The signing run is the third whole sign-off run, on
-the layout of commit c509f1b (final DEF md5 bb1981c6). The hand-off
-build is the one recorded in *Hand-off view builds*, section 7, whose
-views and models were written from that same DEF.
+come from two runs. The signing run is the whole sign-off run of
+``make signoff`` in a clean checkout of commit fec2d36 (final DEF md5
+1b79b98f, SIGNOFF PASS). The hand-off build is the one recorded in
+*Hand-off view builds*, section 8, whose views and models were written
+from that same DEF.
 
 2. Edges, pins and fill bus
 ===========================
@@ -54,16 +56,16 @@ the routed layout are given below.
 =====================  =====  ===============
 Pins                   Edge   Span (um)
 =====================  =====  ===============
-``req_*``              south  76.4 to 175.4
-``srsp_*``             south  106.4 to 176.3
-``cmp_*``              south  98.6 to 134.2
-``snp_*``              south  125.6 to 145.9
-``rst_n``, ``clk``     south  113.6, 121.1
-``l3_*``               north  116.6 to 139.2
-``ring_*``             north  113.8 to 125.0
-``fault_*``            north  107.9 to 116.9
+``req_*``              south  76.8 to 175.4
+``srsp_*``             south  76.4 to 176.3
+``cmp_*``              south  119.8 to 136.7
+``snp_*``              south  122.4 to 149.3
+``rst_n``, ``clk``     south  113.2, 120.5
+``l3_*``               north  117.7 to 138.5
+``ring_*``             north  113.4 to 123.9
+``fault_*``            north  114.2 to 118.9
 ``scan_*``             north  96.4 to 156.3
-``test_mode``          north  113.9
+``test_mode``          north  113.8
 =====================  =====  ===============
 
 2.2 Fill bus
@@ -78,28 +80,30 @@ no reset. Every input goes first to a register and every output comes
 from a register.
 
 The bus enters on the west edge and leaves on the east edge, so an
-instance may be placed R0 or MX but not MY or R180. Bit i leaves the
-east edge within 0.70 um of the height at which it enters the west edge,
-but only 60 of the 288 data bits share layer and height on both edges.
-Neighbours placed side by side therefore need a narrow routing channel
-between them, in which the chip routes the bus on M4 and M6.
+instance may be placed R0 or MX but not MY or R180. Every bit, valid
+included, leaves the east edge on the layer and at the height at which
+it enters the west edge (M4 or M6). Neighbours can therefore abut, with
+each ``fill_out`` pin touching its ``fill_in`` twin and no routing
+channel between them.
 
 Two models placed side by side, with ``fill_out`` driving ``fill_in``
 over no wire and the same ``clk`` arrival at both pins, leave the slacks
-below (hand-off build, OCV derate and uncertainty of the mode files).
+below (hand-off build, propagated clock, OCV derate and uncertainty of
+the mode files).
 
 ======  =============  ===========
 Corner  Setup          Hold
 ======  =============  ===========
-SS      +620.2 ps      +218.0 ps
-TT      +794.8 ps      +139.2 ps
-FF      +889.1 ps      +94.6 ps
+SS      +660.1 ps      +190.0 ps
+TT      +823.2 ps      +121.0 ps
+FF      +910.3 ps      +81.7 ps
 ======  =============  ===========
 
-The channel wire and any skew between the two ``clk`` pins come out of
-these margins. The fill-bus stages are not reset, so the neighbour must
-hold ``fill_in_valid`` low for at least two ``clk`` cycles during its
-reset to empty them (specification, section 8.2).
+Any skew between the two ``clk`` pins, and any wire that the chip puts
+between the instances, comes out of these margins. The fill-bus stages
+are not reset, so the neighbour must hold ``fill_in_valid`` low for at
+least two ``clk`` cycles during its reset to empty them (specification,
+section 8.2).
 
 3. Interconnect, cores and safety island
 ========================================
@@ -172,14 +176,14 @@ with the mode file's drive (``BUFx4_ASAP7_75t_R``) on it.
 Corner  ``clk`` mean      ``clk`` port          ``ring_clk`` mean
         arrival           registers, spread     arrival
 ======  ================  ====================  =================
-SS      255.2 ps          within 32.7 ps        99.6 ps
-TT      180.4 ps          within 27.0 ps        69.1 ps
-FF      139.2 ps          within 23.6 ps        52.7 ps
+SS      268.9 ps          within 21.2 ps        91.8 ps
+TT      189.7 ps          within 16.7 ps        64.1 ps
+FF      145.9 ps          within 14.2 ps        49.4 ps
 ======  ================  ====================  =================
 
-The latest port register is ``u_outq.u_l3.u_port_b.data_q[14]`` at
-287.9 ps at SS, and the 92 ``ring_clk`` port registers lie within 1 ps
-of their mean. The clock-pin slew at TT is at most 40.2 ps. The timing
+The latest port register is ``u_outq.u_l3.u_port_a.data_q[30]`` at
+290.1 ps at SS, and the 92 ``ring_clk`` port registers lie within 5.1 ps
+of their mean. The clock-pin slew at TT is at most 32.2 ps. The timing
 models carry the whole tree as their clock tree paths, from the earliest
 register to the latest SRAM clock pin, as listed below (hand-off build,
 zero slew at the clock pin).
@@ -187,9 +191,9 @@ zero slew at the clock pin).
 ======  ====================  ====================
 Corner  ``clk`` tree          ``ring_clk`` tree
 ======  ====================  ====================
-SS      200.0 to 327.6 ps     67.4 to 79.0 ps
-TT      141.1 to 239.6 ps     48.6 to 56.9 ps
-FF      108.2 to 190.8 ps     38.1 to 44.6 ps
+SS      219.2 to 332.6 ps     58.6 to 70.4 ps
+TT      157.0 to 238.9 ps     42.7 to 51.4 ps
+FF      119.7 to 185.6 ps     33.8 to 41.1 ps
 ======  ====================  ====================
 
 The latest ``clk`` sinks are SRAM clock pins, whose delay rests on the
@@ -260,9 +264,9 @@ slice, and the chip sees only ``ring_clk`` ports.
 
 The ring ports have 4 ns budgets on ``ring_clk``. Two models with
 ``ring_out`` driving ``ring_in`` over no wire leave a setup slack of
-8,458 ps at SS and a hold slack of +129.3 ps at FF (hand-off build). The
-models' hold arcs at ``ring_in_*`` and ``ring_node_id`` are up to 30 ps
-tighter than the block, which is on the safe side.
+8,733.7 ps at SS and a hold slack of +130.9 ps at FF (hand-off build).
+The models' hold arcs at ``ring_in_*`` and ``ring_node_id`` are up to
+30.3 ps tighter than the block, which is on the safe side.
 
 7. Test mode and scan
 =====================
@@ -277,18 +281,18 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, all on the north
 edge. Each scan flop has only an inverted output, so a chain inverts its
 data when the inversions along it are odd. The chains of the signing
 layout, as the scan stitch wrote them and the scan shift simulation of
-the routed netlist traced them (*Scan shift and reset simulation runs*,
-section 5), are listed below.
+the routed netlist of commit fec2d36 traced them in ``make signoff``,
+are listed below.
 
 ==============================  ==========  ======  ==========
 Chains                          Clock       Flops   Output
 ==============================  ==========  ======  ==========
-0, 1, 3, 5, 7, 9, 11, 13        ``clk``     902     true
-2, 4, 6, 8, 10, 12, 14          ``clk``     903     inverted
+0, 7                            ``clk``     904     true
+1 to 6, 8 to 14                 ``clk``     905     inverted
 15                              ring_clk    97      inverted
 ==============================  ==========  ======  ==========
 
-The chains hold 13,634 flops. The four flops of the reset synchronizers
+The chains hold 13,670 flops. The four flops of the reset synchronizers
 and the 187 clock gates are on no chain. In functional mode each
 ``scan_out`` is held low by an AND gate with ``test_mode``.
 
@@ -318,24 +322,30 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-The signing run left the hold margins below at FF, the binding corner.
+The signing run (commit fec2d36) left the hold margins below at FF, the
+binding corner.
 
 ==========  =========  ======================================================
 Mode        Hold       Path
 ==========  =========  ======================================================
-``func``    +6.8 ps    ``u_lag.lead_req_2[106]`` to the enable of SRAM
-                       ``u_array.g_way[1].u_half1.u_ram`` (estimate)
-``shift``   +5.1 ps    ``scan_in[14]`` to ``u_fill_b.data_q[51]``
+``func``    +10.5 ps   ``l3_ready`` to ``u_outq.u_l3.sent_q``
+``shift``   +8.3 ps    ``scan_in[8]`` to the scan input of
+                       ``u_regs.count[3][29]``
 ==========  =========  ======================================================
 
 Flat timing of the chip can read hold a few picoseconds worse than the
 slice alone, because the clock reaches the ``clk`` pin with the chip's
 own slew and derates, and the common clock path now starts in the chip.
-Both margins are of that size. The chip team must therefore time each
-instance flat at FF in both modes, with its netlist and SPEF file, before
-the chip signs off. A miss at ``scan_in`` can be repaired with a delay in
-the chip's scan wiring. A miss inside the slice needs a hold buffer in
-the slice and a new sign-off run of it.
+Both paths start at an input port, so their margins also depend on the
+drive of that port, which the mode files take as ``BUFx4_ASAP7_75t_R``.
+With no drive on the input and clock pins (zero slew) the functional
+margin falls to +5.4 ps at FF (hand-off build). The chip team must
+therefore time each instance flat at FF in both modes, with its netlist,
+its SPEF file and the chip's drivers, before the chip signs off. A miss
+at ``l3_ready`` or ``scan_in`` can be repaired with a delay in the
+chip's wiring to the pin, within the port's setup budget. A miss inside
+the slice needs a hold buffer in the slice and a new sign-off run of
+it.
 
 8.3 Estimates
 -------------
@@ -343,8 +353,8 @@ the slice and a new sign-off run of it.
 The SRAM macros have only a typical timing and power view, so the figures
 below are estimates.
 
-- the timing of every path into or out of a macro, among them the
-  functional hold margin of section 8.2
+- the timing of every path into or out of a macro, although none of
+  the worst setup and hold paths of the signing run ends at one
 - the latest ``clk`` sinks of the clock trees of section 4
 - the static IR drop and the power of section 9
 
