@@ -390,10 +390,10 @@ inside the Pad layer's spacing and density rules. A denser chip grid
 lowers the drop, and a sparser one or one at other heights raises it
 beyond the figure below.
 
-The static IR drop inside the slice is 1.75% on VDD and 1.69% on VSS
+The static IR drop inside the slice is 1.75% on VDD and 1.68% on VSS
 (12.2 and 11.8 mV), against the specification's 3% per rail, with each
 crossing held at the supply. It is taken at the workload's power of
-94.2 mW, with 1.5 mW added to each directory macro and 0.6 mW to each
+94.4 mW, with 1.5 mW added to each directory macro and 0.6 mW to each
 replay macro, and rests on the SRAMs' typical-only views, so it is an
 estimate. The drop in the chip's grid down to the crossings adds to it,
 so the chip's budget must keep the remaining share for its own grid and

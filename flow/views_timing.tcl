@@ -32,10 +32,12 @@ link_design $design_name
 # Constraints and parasitics
 # ----------------------------------------------------------------------
 
+# The parasitics come first, because the constraints take the port
+# delays from the mean clock arrival, which needs the tree's wires.
+read_spef [file join $views_dir $design_name.spef]
 set ::sdc_test_pins_free 0
 set ::clock_tree_built 1
 read_sdc $views_sdc
-read_spef [file join $views_dir $design_name.spef]
 
 report_worst_slack -max
 report_worst_slack -min
