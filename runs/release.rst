@@ -68,15 +68,41 @@ Throughput, first output        500 accepts per kcycle, 10 cycles
 3. Further drc draws
 ====================
 
-DRC_DRAWS
+The drc check runs the deck on a sample of 84 of the die's 416 windows,
+drawn by a seed. The whole run and the release run drew the same 84. On
+the release GDS the check was run alone three more times, with
+``--seed 3``, ``--seed 4`` and ``--seed 5``, each with its own output
+folder, two cores each, in about an hour. Each passed with no judged
+marker, as listed below.
+
+=========  =======  ==============  ==========================================
+Draw       Windows  Judged markers  Markers in the rules stock blocks break
+=========  =======  ==============  ==========================================
+default    84       0               74,771 in 17 rules
+seed 3     84       0               75,002 in 18 rules
+seed 4     84       0               75,015 in 17 rules
+seed 5     84       0               79,367 in 18 rules
+all        187      0
+=========  =======  ==============  ==========================================
+
+``scripts/drc_windows.py`` counted the windows from the clip of the GDS
+that each run keeps for every window it checked, by the clip's position
+on a grid of 26 by 16 windows over the die. That grid is an assumption
+of the script, since the check does not list its windows, and it maps
+each run's 84 clips to 84 distinct windows. All draws together covered
+187 of the 416 windows, 45% of the die, and the 229 windows that no draw
+took were not checked.
 
 4. Hand-off set
 ===============
 
 ``make handoff`` on the same build wrote 61 files into
-``build/handoff/`` with ``MANIFEST.txt``. The manifest names commit
-b1103c4 with a clean tree, the signing run's verdict SIGNOFF PASS
-with its main figures, and states that the run's final DEF and GDS equal
-the DEF and GDS of the set and that all 35 files the run read are
-unchanged. The views and the model check are described in
-``doc/handoff.rst`` and recorded in ``runs/views.rst``.
+``build/handoff/`` with ``MANIFEST.txt``. It was made first at commit
+b1103c4 and again at commit e94cf22, after the model sessions were made
+to read the parasitics before the constraints, which changed only what
+those sessions print. The final manifest names commit e94cf22 with a
+clean tree and the signing run's verdict SIGNOFF PASS with its main
+figures, and states that the run's final DEF and GDS equal the DEF and
+GDS of the set and that all 35 files the run read are unchanged. The
+views and the model check are described in ``doc/handoff.rst`` and
+recorded in ``runs/views.rst``, section 8.

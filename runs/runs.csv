@@ -19,3 +19,4 @@ r14-hold,19ae21f,sign-off subset,67.0,0,7.6,0,,,,second hold repair after the ho
 r14-ir,19ae21f,sign-off subset,,,,,,,,power and ir with the chip's Pad-strap crossings as feed points; IR VDD 1.75% VSS 1.69%; power 94.2 mW
 signoff-4,922b99b,sign-off,44.5,0,11.9,0,0,9892,61358,fourth whole run by make signoff in a clean checkout; SIGNOFF PASS; own checks failed (scan trace through a NAND2 and scan enable nets over 24 loads); see runs/signoff_fourth.rst
 signoff-5,fec2d36,sign-off,65.0,0,8.3,0,0,9911,61711,fifth whole run by make signoff in a clean checkout with --record; SIGNOFF PASS and every own check passed; layout of release 1.0
+release-1.0,b1103c4,sign-off,65.0,0,8.3,0,0,9911,61711,release run (signoff run --release) on the build of fec2d36; SIGNOFF PASS with 30 checks passed; drc with seeds 3 4 5 passed; 187 of 416 windows drawn in all; see runs/release.rst

@@ -251,11 +251,15 @@ checks, broken and real          77 s
 set copy and manifest            7 s
 ===============================  ============
 
-The manifest of the set began as below.
+After the fix of the model sessions' read order (commit 27304e0), the
+same checkout was brought to commit e94cf22 and ``make handoff`` rebuilt
+the views and the set from the same layout. Its manifest began as below,
+and every check of the views passed again with the model check's gaps
+unchanged.
 
 ::
 
-    commit     b1103c484897cb71892ee73790bd9de3fda32c8a
+    commit     e94cf22fb71f3a9a9f41a67cf85d51f99ffa25d9
     tree       clean
 
     report     build/signoff/dir_slice/report.json
@@ -307,27 +311,27 @@ them 61 to 253 ps looser than the block (``rst_n`` +245.2 ps,
 ``ring_rst_n`` +168.7 ps, ``scan_in`` +60.7 to +253.3 ps).
 
 The model sessions printed the worst slacks below in the functional
-mode, with the views' own constraints.
+mode, with the views' own constraints. The first build of this layout
+(commit b1103c4) read the constraints before the SPEF file, so the mode
+file picked the reference register of the port delays from a clock tree
+without wires, and every input delay started 8.5 ps early. Its FF
+session printed hold at -3.04 ps for the path from ``l3_ready`` to
+``u_outq.u_l3.sent_q``, which holds +10.5 ps in the signing run. The
+sessions now read the SPEF file first (commit 27304e0), and the rebuild
+of commit e94cf22 printed the figures below. They are still not sign-off
+figures, because the views' constraints leave out the driving cells of
+the ports, which sign-off's mode files set (with them the FF hold path
+above read +9.1 ps in a separate session). The models and their check
+do not depend on this, because the model arcs and the check's port
+delays count from the clock pins.
 
 ======  ============  ===========
 Corner  Setup (ps)    Hold (ps)
 ======  ============  ===========
-SS      53.81         14.56
-TT      220.54        12.78
-FF      287.39        -3.04
+SS      53.81         5.43
+TT      219.35        11.59
+FF      292.64        5.20
 ======  ============  ===========
-
-The FF hold figure is the path from ``l3_ready`` to
-``u_outq.u_l3.sent_q``, which holds +10.5 ps in the signing run. A
-separate session on the views traced the difference. The model session
-reads the constraints before the SPEF file, so the mode file picks the
-reference register of the port delays from a clock tree without wires.
-That register's clock arrives at 117.2 ps at FF once the wires are read,
-against 125.7 ps for the register picked with them, so every input delay
-starts 8.5 ps early. With the SPEF file read first the same constraints
-give +5.4 ps, and with the mode file's driving cells as well +9.1 ps.
-The models and their check do not depend on this, because the model
-arcs and the check's port delays count from the clock pins.
 
 For the integration notes, two models of one corner were joined in a
 scratch netlist, ``fill_out`` and ``ring_out`` of the west instance
@@ -355,6 +359,6 @@ and height on both edges for all 289 pins, so the pair needs no channel.
 Nothing failed. The pair slacks, the ports left out of the model check
 and the trace of the FF hold figure come from separate sessions that no
 make target repeats. The model sessions still read their constraints
-before the SPEF file, so the slacks that they print are not sign-off
-figures. The model check compares the worst slack of each port at zero
+without the ports' driving cells, so the slacks that they print are not
+sign-off figures. The model check compares the worst slack of each port at zero
 input slew and a 5 fF load, not every entry of the arc tables.
