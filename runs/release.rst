@@ -30,7 +30,11 @@ configuration has nothing to judge or the kit no rules). It showed
 nothing that the whole run before it had not. Its one difference is the
 record check, which the whole run could not judge because it wrote
 ``runs/signoff.csv`` itself, and which passed here with all 18 recorded
-figures equal. The main lines were these::
+figures equal. The tree of that commit still listed design review R14
+as a project row in ``signoff/pending``, a row that sign-off does not
+judge. R14 was fixed by then, and the row was removed afterwards, so
+``signoff/pending`` and ``tb/pending`` are empty. The main lines were
+these::
 
     pass setup/func/SS: 0.065038 ns (at least 0), u_outq.u_snp.head_a[1]$_SDFF_PP0_/QN
          to u_outq.u_snp.u_port_a.data_q[48]$_DFFE_PP_/D
