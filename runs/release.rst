@@ -33,7 +33,7 @@ record check, which the whole run could not judge because it wrote
 figures equal. The tree of that commit still listed design review R14
 as a project row in ``signoff/pending``, a row that sign-off does not
 judge. R14 was fixed by then, and the row was removed afterwards, so
-``signoff/pending`` and ``tb/pending`` are empty. The main lines were
+``signoff/pending`` is empty and there is no ``tb/pending``. The main lines were
 these::
 
     pass setup/func/SS: 0.065038 ns (at least 0), u_outq.u_snp.head_a[1]$_SDFF_PP0_/QN
