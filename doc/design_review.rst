@@ -18,7 +18,8 @@ protocol models, and the specification lists the rules that close them in
 section 7. Finding R14 was found in the RTL. Its fix changed the
 architecture and was reviewed again in the same way, by a reviewer who
 was given only the requirements, the specification and the change. That
-review gave findings R15 to R19.
+review gave findings R15 to R19. Release 1.1 closes R16 with a change
+after release, which had the same review and gave findings R20 to R25.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -111,12 +112,12 @@ R15   The port handshake still        serious   Each copy forms its own take fro
       request in both port                      with cause bit 5.
       registers, and a lost push
       drops a request from both.
-R16   A slot replay event lost by an  serious   None. The replay sequencer exists       none                        open
-      upset reaches both copies                 once, like the comparator. Its
-      alike. The slot's tracker                 duplication is beyond this change,
-      entry is not rebuilt, and a               and the specification states the
-      later request overwrites its              limit in section 5.4.
-      record and status.
+R16   A slot replay event lost by an  serious   Release 1.1: the comparator and the     ``make upset-sim``, cases   fixed
+      upset reaches both copies                 replay sequence have twins whose        10 to 32 (27 lost event,
+      alike. The slot's tracker                 strobes, flush and state are compared   28 to 30 altered event);
+      entry is not rebuilt, and a               in every cycle, and a difference is     fatal run with ``INJECT``
+      later request overwrites its              fatal with cause bit 6 (specification,  bits 10 and 11
+      record and status.                        section 5.4).
 R17   An upset of the frame flop      serious   A second frame flop is compared with    ``make upset-sim``, case 4  fixed
       lets both copies take a word              the first in every cycle, and a
       in a read cycle, or commits a             difference is fatal with cause bit 5.
@@ -166,6 +167,35 @@ P6    After a replay, a request       serious   Discarded responses are presente
       port stayed closed until every            (section 2). The request in the
       discarded request had been                request register at the mismatch goes
       accepted.                                 back behind the discarded requests.
+R20   A wrong row read from a replay  serious   None in release 1.1. The record and     none                        open
+      macro, or a transient on the              status codes cover the data alone, so
+      row address or the status read            a word of another slot decodes
+      multiplexer, gives both                   cleanly. A fix needs codes that fold
+      sequences the same wrong                  in the slot number, which changes the
+      record or a status without its            replay buffer's data path. The
+      outstanding bit. The slot is              specification lists the read path as
+      then replayed wrongly or not              single in section 5.5.
+      at all.
+R21   A lost flush lets younger       moderate  The fatal output is also driven by the  ``make upset-sim``, flush   fixed
+      events commit for two cycles              twin-check register, so nothing         cases 14 to 20
+      after the twin difference,                commits from the edge after the
+      because the comparators stop              difference.
+      on the fatal flag alone.
+R22   An upset that clears the fatal  moderate  A second fatal flag. The slice stops    ``make upset-sim``, case    fixed
+      flag reopens the slice for two            on either flag, and both are compared   33
+      cycles, and commits resume.               with the recorded causes.
+R23   ``INJECT`` bits 10 and 11       moderate  Every other term is covered by a        ``make upset-sim``, cases   fixed
+      reach 2 of the 23 twin-check              forced upset in the simulation of the   10 to 33
+      terms, so the bench cannot                RTL (specification, section 11).
+      catch a lost term.
+R24   The twin check has no timing    minor     Budget added (specification, section    sign-off slack of release   fixed
+      budget, and its cone starts at            13.4). The twin comparator is placed    1.1
+      the 552 result bits of the                beside the first.
+      commit path.
+R25   Documents did not list the      minor     Interface section 8, specification      review case only            fixed
+      twin check among the fatal                sections 3, 5.4, 5.5 and 11 and the
+      causes, nor all that stays                microarchitecture document were
+      single.                                   corrected.
 ====  ==============================  ========  ======================================  ==========================  ======
 
 2. Replay order of the RTL against P6

@@ -292,7 +292,9 @@ Addr     Name           Access  Content
                                 progress, [2] uncorrectable directory
                                 word, [3] uncorrectable replay record,
                                 [4] uncorrectable slot status, [5] port
-                                register, queue, handshake or frame check
+                                register, queue, handshake or frame check,
+                                [6] twin check of the comparator, the
+                                replay sequence or the fatal flag
 =======  =============  ======  ==========================================
 
 RC registers count up and saturate at all ones. A write of any value
@@ -326,6 +328,10 @@ Bit    Kind        Action
                    presented without a mark
 9      one-shot    invert the advance of the checker's ingress copy at
                    the next new request presented without a mark
+10     one-shot    invert the twin comparator's request commit strobe
+                   at the next request-lane result
+11     one-shot    drop the twin replay sequence's next slot replay
+                   event
 =====  ==========  ====================================================
 
 5. Directory states and decisions
@@ -471,7 +477,9 @@ a slot with no outstanding request is dropped and counted.
 by 33 replays in a row that commit no event, by an uncorrectable word in
 the directory, the replay buffer or the slot-status array, and by a
 difference between the two copies of a port register or a queue word
-that fails its check. It stays high until ``rst_n``. In the fatal state
+that fails its check, and by a difference between the comparator or the
+replay sequence and its twin or between the two fatal flags and the
+recorded causes. It stays high until ``rst_n``. In the fatal state
 the slice accepts no request or response and loads no new output; a
 transfer already presented on an output port still completes.
 

@@ -40,9 +40,12 @@ Module               Function
                      output credits
 ``dir_tracker``      32 tracker entries of one copy
 ``dir_lag``          C0 and the two-cycle delay to the checker and comparator
-``dir_compare``      compare, commit strobes, flush, fault injection
-``dir_replay``       replay macros, slot-status array, replay sequence, fatal
-                     state, error events
+``dir_compare``      compare, commit strobes, flush, fault injection; a
+                     second, kept instance is the twin comparator
+``dir_replay``       replay macros, slot-status array, replay sequence, twin
+                     checks, fatal state, error events
+``dir_replay_seq``   twin of the replay sequence state, kept apart in
+                     synthesis
 ``dir_array``        directory macros, R0 capture, write port
 ``dir_outq``         message assembly and the three output channels
 ``dir_channel``      one output queue with duplicated pointers and port
@@ -384,6 +387,13 @@ word. They drive the macro enables, the queue and port register loads,
 the slot-status clock gates and the ingress pops. Write addresses and data
 come from the registers of ``dir_lag``.
 
+The twin comparator ``u_compare_twin`` reads the same results, fatal
+state and injections. Its strobes, flush flags and, while a flush of that
+kind is out, its flush fields are compared with the first comparator's
+in ``dir_slice``, and the difference goes to the twin-check register in
+``dir_replay``. The twin drives nothing else, so synthesis drops its
+counter events and mismatch log.
+
 The groups below are logged as a mask in ``MISMATCH_LOG`` bits [15:8].
 
 =====  ===========================  ============================
@@ -423,6 +433,10 @@ Bit    Point of action
        presented
 9      advance of the checker's ingress copy, next new request
        presented
+10     request commit strobe of the twin comparator, next valid
+       request result
+11     event flag of the twin replay sequence, next slot replay
+       event
 =====  =========================================================
 
 8. Replay
@@ -473,6 +487,15 @@ A completion can leave its port while its slot is being replayed. The
 slot status then returns to zero, and the sequencer keeps a mask of the
 slots whose completion left during the replay and cancels their events,
 so the tracker does not block a set for a completion already sent.
+
+The twin sequence ``u_seq_twin`` holds the same registers and takes the
+same inputs, including the decoded record and status of the slot that the
+first sequence reads. Its registers are compared with the first
+sequence's in every cycle, the unreset slots and event fields only while
+their flag is set in either copy. A difference sets the twin-check
+register, which stops the slice at once through the fatal output and
+records cause bit 6 at the next edge. The fatal flag has a twin, and both
+must equal the OR of the recorded causes.
 
 9. Output channels
 ==================
@@ -531,7 +554,9 @@ Synthesis of ``dir_slice`` at ``WAYS`` = 8 on the restricted slow-corner
 libraries, with the team's synthesis script, gives 48,231 cells, of
 which 13,638 are registers, including the 20 macros. The table below
 gives the cells by unit from a run that keeps every unit as its own
-hierarchy, which totals 48,723.
+hierarchy, which totals 48,723. The two twins of release 1.1 are kept as
+hierarchies in every synthesis, and their rows come from the release 1.1
+synthesis, which gives 50,015 cells and 13,904 registers.
 
 ============================  =======
 Unit                          Cells
@@ -546,6 +571,8 @@ Unit                          Cells
 ``u_regs``                    1,427
 ``u_fill_a``, ``u_fill_b``    1,158
 ``u_compare``                 587
+``u_compare_twin`` (1.1)      450
+``u_seq_twin`` (1.1)          677
 ``u_ring``                    392
 top and ``u_init``            148
 ============================  =======

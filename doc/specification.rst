@@ -86,8 +86,11 @@ Unit                 Function
                      responses and slot state
 ``dir_lag``          two-cycle delay of leader inputs to the checker and of leader
                      results to the comparator
-``dir_compare``      compare, commit gating and mismatch detection
-``dir_replay``       replay buffer, slot-status array, replay sequence, fatal state
+``dir_compare`` x2   compare, commit gating and mismatch detection; the second
+                     instance is the twin of section 5.4
+``dir_replay``       replay buffer, slot-status array, replay sequence, twin
+                     checks, fatal state
+``dir_replay_seq``   twin of the replay sequence state (section 5.4)
 ``dir_array``        the 2 x ``WAYS`` directory macros, read capture and write port
 ``dir_outq``         queues and port registers for completions, snoops and L3
                      requests
@@ -274,15 +277,74 @@ bit 5, as for the duplicated port registers. The frame flop has a twin that is c
 every cycle in the same way, because an upset frame would let both copies
 take a word in a read cycle.
 
-5.4 Coverage limits
+5.4 Twin checks
+---------------
+
+The comparator and the replay sequence are built twice, because an upset
+in them would reach both copies alike. The second comparator
+(``u_compare_twin``) is a second instance of ``dir_compare`` with the same
+inputs and the same injections, and only the first drives the slice.
+``INJECT`` bit 10 is the one input that reaches the twin alone. In every
+cycle the slice compares the two comparators' request and response commit
+strobes, the uncorrectable-entry strobe, the flush and the kind of flush.
+While a flush of a kind is out, it also compares that kind's fields (the
+replay flag and slot of a request flush, the busy flag and slot of a
+response flush).
+
+The replay sequence has a twin (``u_seq_twin``) inside the replay buffer.
+It reads the same slot read data and the same inputs, and holds its own
+replay and scan flags, scan slot, read and event flags, drain count,
+event slot, event record and status, sent-completion flags and end-of-replay
+flag. Each of these is compared with the first sequence's copy in every
+cycle. The slots and the event record and status have no reset, so they
+are compared only while the flag that makes them live is set in either
+copy. The fatal flag is held twice, and each flag is compared with the
+recorded causes, because a flag must be set exactly when a cause is.
+
+Any difference is registered. From the next edge the slice is in the
+fatal state of section 10 (``fault_fatal`` rises, and nothing more
+commits or loads an output), and cause bit 6 is recorded one edge later.
+The effect of a strobe in the cycle of the upset can commit, and a
+completion loaded by it can still leave, because a presented transfer
+completes. An upset in the slot replay event stops the slice before the
+replayed request can commit, because a replayed request takes more than
+two cycles from the event to its commit. A lost, repeated or altered
+commit or replay event therefore ends in the fatal state and never passes
+unflagged. The kind and fields of a flush steer only the marks of section
+6.4, so an upset there would otherwise lose an escalation, and the
+end-of-replay flag feeds only the ``REPLAYS`` counter. Both are compared
+like the rest, and an upset in them also stops the slice. A difference is not replayed, because the replay itself rests
+on the two units that disagree.
+
+Synthesis keeps each twin in a module of its own, so that the twins share
+no logic with the first copies. The twin compare adds a strobe compare and
+an OR of 14 terms after the commit strobes, and ends in a register, so it
+is not on the commit path itself.
+
+5.5 Coverage limits
 -------------------
 
-The comparator with its commit strobes and flush, and the replay
-sequencer, exist once. An upset in them is not caught by the compare. A
-commit strobe also pops both ingress copies. A slot replay event that is
-lost or altered by an upset reaches both copies alike, so the slot's
-record and status can be overwritten later without a mismatch (design
-review R16).
+The following remain single.
+
+- The twin-check register. An upset in it gives a fatal state without a
+  fault in the design. The same holds for an upset in any compared
+  register that feeds only a counter or a mark, such as the end-of-replay
+  flag, so such upsets cost availability.
+- ``FATAL_CAUSE`` and the no-progress count. An upset in the count can
+  raise cause bit 1 early or late.
+- The logic that forms each unit's commit enable from the first
+  comparator's strobe (the directory write, the output queues, the slot
+  status and the ingress pop), and the cancel and valid gating of the slot
+  replay event. A transient there is not caught by a register compare. A
+  commit strobe in the cycle of a flush, for example, leaves the
+  completion credit count short, and the request port then stays closed.
+- The read path of the replay buffer and the slot-status array: the row
+  address multiplexer, the macros' own address decode, the slot-status
+  read multiplexer and the SEC-DED decoders. The codes cover the data
+  alone, so a word read from the wrong row is a valid word of another
+  slot, and both sequences register it alike. An upset of the scan slot
+  register is caught, because the twin's scan slot then differs.
+- The counters, the logs, the ``fault_ecc`` pulse and the register ring.
 
 6. Replay
 =========
@@ -625,8 +687,13 @@ recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
   slot-status array
 - a difference between the copies of a port register, or an
   uncorrectable queue or retained word
+- a difference between the comparator and its twin, between the replay
+  sequence and its twin, or between either fatal flag and the causes
 
-``fault_fatal`` rises and stays high until ``rst_n``. The slice then
+``fault_fatal`` rises and stays high until ``rst_n``. For cause bit 6 it
+rises one edge before the cause is recorded, and a replay in progress then
+ends one edge after ``fault_fatal`` rises, so ``fault_replay`` and
+``fault_fatal`` can both be high for one cycle. The slice then
 accepts no request or response, commits nothing, writes no macro and loads
 no new output. A transfer already presented on an output port still
 completes, and the outputs still queued behind it are dropped. A replay in
@@ -661,6 +728,9 @@ Bit   Outcome                                       Run
       repeated, whether it was accepted or blocked
 9     one replay, the request neither skipped nor   replay
       repeated
+10    fatal with cause bit 6, no other cause bit    fatal
+11    fatal with cause bit 6 during the replay,     fatal
+      no other cause bit
 ====  ============================================  ========================
 
 Bits 0, 1, 4, 5 and 7 change the checker's result where it enters the
@@ -671,7 +741,11 @@ data at the commit, and bit 6 on one copy of the snoop port register.
 Bits 8 and 9 act inside the ingress, so the wrong advance spreads through
 the retained events of one or both copies before the compare finds it.
 They wait for a request that carries no mark, because a mismatch on a
-marked request is fatal.
+marked request is fatal. Bits 10 and 11 act on the twins of section 5.4
+alone. The first comparator and the first sequence go on as without them,
+and the twin check stops the slice. The other terms of the twin check have
+no injection and are tested by forced upsets in simulation, one case for
+each term.
 
 12. Floorplan
 =============
@@ -806,10 +880,16 @@ EC              R0 clock-to-output, 64-bit syndrome   706 ps    720 ps
 TC              tag compare and protocol decision     1 cycle   650 ps
 commit          compare of about 300 bits to the      1,000 ps  850 to
                 macro enables                                   950 ps
+twin check      commit strobes of both comparators,   1 cycle   950 to
+                strobe compare and OR of 14 terms               1,050 ps
+                to the twin-check register
 ==============  ====================================  ========  ==========
 
 The EC estimate is 14 ps over its target of 60% of the period, and the
-commit path has 50 to 150 ps of margin. Both are checked at the first
+commit path has 50 to 150 ps of margin. The twin check ends in a register
+with no macro setup, so it has about the margin of the commit path. The
+twin comparator is placed beside the first, because both read the same
+552 result bits. Both are checked at the first
 placement. Measured figures are kept in the README and the run records.
 
 13.5 Power and IR drop
