@@ -185,22 +185,41 @@ bench-assert:
 	    -out $(OWN_DIR)/assert 2>&1 | tee $(OWN_DIR)/bench_assert.rpt; \
 	exit $${PIPESTATUS[0]}
 
-# The bench forces one upset per case into the ingress and judges the
-# outcome at the ports. The broken copy has no handshake check, so the
-# request that the port takes in case 1 is lost without a fault.
-UPSET_BROKEN := rtl/dir_ingress.v
+# The bench forces one upset per case into the ingress, the comparator
+# or the replay sequence, and judges the outcome at the ports. Release
+# 1.0 has no twin of the comparator or of the sequence, so every twin
+# case must end there silently wrong with the finding listed for it.
+# The broken ingress copy has no handshake check, so the request that
+# the port takes in case 1 is lost without a fault. The design's own
+# run then prints the outcomes of both releases side by side.
+UPSET_RTL         ?= $(RTL_FILES)
+UPSET_RELEASE_RTL ?=
+UPSET_BROKEN      := $(filter %/dir_ingress.v,$(UPSET_RTL))
+UPSET_FINDINGS    := tests/cases/upset_findings.txt
 
 upset-sim:
 	@mkdir -p $(OWN_DIR)
+	@test -n "$(UPSET_RELEASE_RTL)" || { echo "upset-sim: UPSET_RELEASE_RTL lists no release 1.0 sources"; exit 1; }
+	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -sources "$(UPSET_RELEASE_RTL)" \
+	    $(call own_sim_args,upset_release) > $(OWN_DIR)/upset_release.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.0 gave exit $$status"; exit 1; fi
+	grep -v '^#' $(UPSET_FINDINGS) | while read -r number finding; do \
+	    [ -n "$$number" ] || continue; \
+	    grep -Eq "^$$number +FAIL .*$$finding" $(OWN_DIR)/upset_release.rpt || \
+	        { echo "upset-sim: case $$number on release 1.0 does not show '$$finding'"; exit 1; }; \
+	done
 	tclsh tests/cases/handshake_break.tcl $(UPSET_BROKEN) $(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN))
 	status=0; \
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl \
-	    -sources "$(patsubst $(UPSET_BROKEN),$(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN)),$(RTL_FILES))" \
+	    -sources "$(patsubst $(UPSET_BROKEN),$(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN)),$(UPSET_RTL))" \
 	    $(call own_sim_args,upset_broken) > $(OWN_DIR)/upset_broken.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -sources "$(RTL_FILES)" \
-	    $(call own_sim_args,upset) 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -sources "$(UPSET_RTL)" \
+	    $(call own_sim_args,upset) -name "release 1.1" \
+	    -before $(OWN_DIR)/upset_release -before-name "release 1.0" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
 
 # ------------------------------------------------------------------
 # Equivalence

@@ -1,12 +1,15 @@
 #!/usr/bin/env tclsh
 # ------------------------------------------------------------------
-# upset_sim.tcl  single ingress upsets forced in the RTL
+# upset_sim.tcl  single upsets forced in the RTL
 # ------------------------------------------------------------------
 
 # Usage: tclsh scripts/upset_sim.tcl -sources FILES -cells DIR
-#            -macros FILES -out DIR
+#            -macros FILES -out DIR [-name NAME]
+#            [-before DIR -before-name NAME]
 # The simulator command comes from the environment (SIM_CMD), and takes
-# the bench's top module followed by its source files.
+# the bench's top module followed by its source files. -before names the
+# output folder of an earlier run, whose outcomes are printed beside
+# this run's.
 # Exit 0 when every case passes, 1 when a case fails, 2 when the check
 # cannot run.
 
@@ -16,7 +19,8 @@ proc stop {message} {
     exit 2
 }
 
-set options [dict create -sources "" -cells "" -macros "" -out "" \
+set options [dict create -sources "" -cells "" -macros "" -out "" -name "this run" \
+    -before "" -before-name "before" \
     -bench [file join [file dirname [info script]] .. tb upset_tb.sv]]
 if {[llength $argv] % 2} {
     stop "options come in pairs: $argv"
@@ -37,6 +41,7 @@ if {![info exists ::env(SIM_CMD)] || [string trim $::env(SIM_CMD)] eq ""} {
 }
 set out_dir [file normalize [dict get $options -out]]
 file mkdir $out_dir
+file delete -force [file join $out_dir cases.tsv]
 
 proc read_file {path} {
     if {![file readable $path]} {
@@ -76,6 +81,7 @@ set sim_log [read_file $log]
 # Case lines: number, result, forced signal, expected and seen outcome
 set cases [dict create]
 set verdict ""
+set counted -1
 foreach line [split $sim_log \n] {
     set line [string trim $line]
     if {[regexp {^UPSET case (\d+) (PASS|FAIL) \| (.*) \| (.*) \| (.*)$} $line -> number result forced expected seen]} {
@@ -84,7 +90,8 @@ foreach line [split $sim_log \n] {
         }
         dict set cases $number [list $result $forced $expected $seen]
     } elseif {[regexp {^UPSET (PASS|FAIL)$} $line -> verdict]} {
-    } elseif {[regexp {^UPSET cases \d+ passed, \d+ failed$} $line]} {
+    } elseif {[regexp {^UPSET cases (\d+) passed, (\d+) failed$} $line -> passed failed]} {
+        set counted [expr {$passed + $failed}]
     } elseif {[string match UPSET* $line]} {
         stop "cannot parse the line '$line' of $log"
     }
@@ -93,21 +100,59 @@ if {$verdict eq ""} {
     puts stderr [join [lrange [split $sim_log \n] end-20 end] \n]
     stop "the simulation gave no verdict, see $log"
 }
-if {[lsort -integer [dict keys $cases]] ne {1 2 3 4 5 6 7 8 9}} {
-    stop "the bench reported cases '[dict keys $cases]', not 1 to 9"
+set numbers [lsort -integer [dict keys $cases]]
+set count [llength $numbers]
+if {$count == 0 || $count != $counted || [lindex $numbers 0] != 1 || [lindex $numbers end] != $count} {
+    stop "the bench reported cases '$numbers' and a count of $counted, not 1 to $count"
 }
 
 # ------------------------------------------------------------------
 # Results
 # ------------------------------------------------------------------
 
+# One line a case, tab-separated, for a later run's -before
+set channel [open [file join $out_dir cases.tsv] w]
+foreach number $numbers {
+    puts $channel [join [concat $number [dict get $cases $number]] \t]
+}
+close $channel
+
 set failed 0
-puts [format "%-4s %-6s %-60s %-15s %s" Case Result Forced Expected Seen]
-foreach number [lsort -integer [dict keys $cases]] {
+puts [format "%-4s %-6s %-78s %-15s %s" Case Result Forced Expected Seen]
+foreach number $numbers {
     lassign [dict get $cases $number] result forced expected seen
-    puts [format "%-4s %-6s %-60s %-15s %s" $number $result $forced $expected $seen]
+    puts [format "%-4s %-6s %-78s %-15s %s" $number $result $forced $expected $seen]
     if {$result ne "PASS"} {
         incr failed
+    }
+}
+
+# Outcomes of the earlier run beside this run's
+set before_dir [dict get $options -before]
+if {$before_dir ne ""} {
+    set before [dict create]
+    foreach line [split [string trim [read_file [file join $before_dir cases.tsv]]] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] != 5} {
+            stop "cannot parse the line '$line' of [file join $before_dir cases.tsv]"
+        }
+        dict set before [lindex $fields 0] [lrange $fields 1 end]
+    }
+    puts ""
+    puts [format "%-4s %-78s %s" Case Forced "[dict get $options -before-name] / [dict get $options -name]"]
+    foreach number $numbers {
+        lassign [dict get $cases $number] result forced expected seen
+        if {[dict exists $before $number]} {
+            lassign [dict get $before $number] before_result before_forced before_expected before_seen
+            if {$before_forced ne $forced} {
+                stop "case $number forces '$before_forced' in [dict get $options -before-name]"
+            }
+            set before_text "$before_result, $before_seen"
+        } else {
+            set before_text "not run"
+        }
+        puts [format "%-4s %-78s %s" $number $forced "[dict get $options -before-name]: $before_text"]
+        puts [format "%-4s %-78s %s" "" "" "[dict get $options -name]: $result, $seen"]
     }
 }
 
