@@ -176,14 +176,22 @@ R20   A wrong row read from a replay  serious   None in release 1.1. The record 
       outstanding bit. The slot is              specification lists the read path as
       then replayed wrongly or not              single in section 5.5.
       at all.
-R21   A lost flush lets younger       moderate  The fatal output is also driven by the  ``make upset-sim``, flush   fixed
-      events commit for two cycles              twin-check register, so nothing         cases 14 to 20
-      after the twin difference,                commits from the edge after the
-      because the comparators stop              difference.
-      on the fatal flag alone.
-R22   An upset that clears the fatal  moderate  A second fatal flag. The slice stops    ``make upset-sim``, case    fixed
-      flag reopens the slice for two            on either flag, and both are compared   33
-      cycles, and commits resume.               with the recorded causes.
+R21   A lost flush lets younger       moderate  The specification claimed one cycle.    ``make upset-sim``, cases   fixed
+      events commit for two cycles              It now states that the strobes of two   10 to 32, each fatal at
+      after the twin difference,                cycles can commit before the fatal      the second edge after the
+      because the comparators stop              state (section 5.4). The fatal net      upset
+      on the fatal flag alone.                  keeps its release 1.0 function,
+                                                because a change there reaches most
+                                                registers of the slice and cannot be
+                                                made as an ECO. Every such case ends
+                                                fatal with cause bit 6.
+R22   An upset that clears the fatal  moderate  The recorded causes set the flag again  ``make upset-sim``, case    open
+      flag reopens the slice for two            at the next edge, and the compare adds  33
+      cycles, and commits resume.               cause bit 6. ``fault_fatal`` is still
+                                                low for one cycle, in which an event
+                                                can commit (specification, section
+                                                5.5). A second flag would change the
+                                                fatal net, which the ECO keeps.
 R23   ``INJECT`` bits 10 and 11       moderate  Every other term is covered by a        ``make upset-sim``, cases   fixed
       reach 2 of the 23 twin-check              forced upset in the simulation of the   10 to 33
       terms, so the bench cannot                RTL (specification, section 11).

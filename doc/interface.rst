@@ -478,8 +478,8 @@ by 33 replays in a row that commit no event, by an uncorrectable word in
 the directory, the replay buffer or the slot-status array, and by a
 difference between the two copies of a port register or a queue word
 that fails its check, and by a difference between the comparator or the
-replay sequence and its twin or between the two fatal flags and the
-recorded causes. It stays high until ``rst_n``. In the fatal state
+replay sequence and its twin or between the fatal flag and the recorded
+causes. It stays high until ``rst_n``. In the fatal state
 the slice accepts no request or response and loads no new output; a
 transfer already presented on an output port still completes.
 

@@ -493,9 +493,9 @@ same inputs, including the decoded record and status of the slot that the
 first sequence reads. Its registers are compared with the first
 sequence's in every cycle, the unreset slots and event fields only while
 their flag is set in either copy. A difference sets the twin-check
-register, which stops the slice at once through the fatal output and
-records cause bit 6 at the next edge. The fatal flag has a twin, and both
-must equal the OR of the recorded causes.
+register, whose output is cause bit 6 and sets the fatal flag at the next
+edge. The fatal flag must equal the OR of the recorded causes, and the
+causes set it again at the next edge if an upset clears it.
 
 9. Output channels
 ==================

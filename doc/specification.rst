@@ -298,17 +298,19 @@ event slot, event record and status, sent-completion flags and end-of-replay
 flag. Each of these is compared with the first sequence's copy in every
 cycle. The slots and the event record and status have no reset, so they
 are compared only while the flag that makes them live is set in either
-copy. The fatal flag is held twice, and each flag is compared with the
-recorded causes, because a flag must be set exactly when a cause is.
+copy. The fatal flag is compared with the recorded causes in the same
+way, because it must be set exactly when a cause is.
 
-Any difference is registered. From the next edge the slice is in the
-fatal state of section 10 (``fault_fatal`` rises, and nothing more
-commits or loads an output), and cause bit 6 is recorded one edge later.
-The effect of a strobe in the cycle of the upset can commit, and a
-completion loaded by it can still leave, because a presented transfer
-completes. An upset in the slot replay event stops the slice before the
-replayed request can commit, because a replayed request takes more than
-two cycles from the event to its commit. A lost, repeated or altered
+Any difference is registered, and the next edge records cause bit 6 and
+enters the fatal state of section 10, so ``fault_fatal`` rises at the
+second edge after the upset. The strobes of the cycle of the upset and of
+the next cycle can still commit, and a completion loaded by them can
+still leave, because a presented transfer completes. The fatal net keeps
+the function that it has in release 1.0, because a change there would
+reach most of the slice's registers and could not be made as an ECO. An
+upset in the slot replay event stops the slice before the replayed
+request can commit, because a replayed request takes more than two
+cycles from the event to its commit. A lost, repeated or altered
 commit or replay event therefore ends in the fatal state and never passes
 unflagged. The kind and fields of a flush steer only the marks of section
 6.4, so an upset there would otherwise lose an escalation, and the
@@ -330,6 +332,9 @@ The following remain single.
   fault in the design. The same holds for an upset in any compared
   register that feeds only a counter or a mark, such as the end-of-replay
   flag, so such upsets cost availability.
+- The fatal flag. An upset that clears it is undone at the next edge by
+  the recorded causes, and the compare adds cause bit 6, but
+  ``fault_fatal`` is low for one cycle, in which an event can commit.
 - ``FATAL_CAUSE`` and the no-progress count. An upset in the count can
   raise cause bit 1 early or late.
 - The logic that forms each unit's commit enable from the first
@@ -688,12 +693,9 @@ recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
 - a difference between the copies of a port register, or an
   uncorrectable queue or retained word
 - a difference between the comparator and its twin, between the replay
-  sequence and its twin, or between either fatal flag and the causes
+  sequence and its twin, or between the fatal flag and the causes
 
-``fault_fatal`` rises and stays high until ``rst_n``. For cause bit 6 it
-rises one edge before the cause is recorded, and a replay in progress then
-ends one edge after ``fault_fatal`` rises, so ``fault_replay`` and
-``fault_fatal`` can both be high for one cycle. The slice then
+``fault_fatal`` rises and stays high until ``rst_n``. The slice then
 accepts no request or response, commits nothing, writes no macro and loads
 no new output. A transfer already presented on an output port still
 completes, and the outputs still queued behind it are dropped. A replay in
