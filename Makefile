@@ -74,11 +74,23 @@ SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha
 
+# Release 1.1 is built as a functional ECO on the routed database of
+# release 1.0, from the patched sources that eco/design.json lists.
+ECO_DIR           := build/eco
+ECO_DESIGN        := eco/design.json
+ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_SYNTH_STAMP   := $(ECO_SYNTH_DIR)/inputs.sha
+eco_key = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; v = json.load(open("$(ECO_DESIGN)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
+ECO_RTL_FILES     := $(call eco_key,["files"])
+
 # The tools come first, because the flow takes the router's name from
 # them. What the tools need from the flow is read at second expansion.
 -include tools/tools.mk
+-include tools/eco.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
+-include eco/eco.mk
 
 # Names the tools may set
 EQUIVALENCE_SYNTH  ?= build/equivalence/synth/PASS
