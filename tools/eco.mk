@@ -26,18 +26,26 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_STAMP)
 # eqcheck
 # ------------------------------------------------------------------
 
-# The ECO netlist is proved equal to the patched RTL with the job of
+# The ECO's netlists are proved equal to the patched RTL with the job of
 # the release targets, whose reference and hints then come from the
-# patched sources and their synthesis.
-ECO_EQUIVALENCE := $(EQCHECK_DIR)/eco_final/PASS
+# patched sources and their synthesis. The overrides are private, so the
+# release 1.0 synthesis that the layout starts from never sees them.
+#   $(1) job name, $(2) netlist
+define eco_equivalence
+$(EQCHECK_DIR)/$(1)/inputs.sha: FORCE $(2) $(ECO_SYNTH_NETLIST)
+	$$(call update_stamp,$(2) $(ECO_SYNTH_STAMP) tools/tools.mk tools/eco.mk scripts/remove_ports.tcl,$$(EQ_TOOL_VERSION))
 
-$(EQCHECK_DIR)/eco_final/inputs.sha: FORCE $(ECO_DIR)/final.v $(ECO_SYNTH_NETLIST)
-	$(call update_stamp,$(ECO_DIR)/final.v $(ECO_SYNTH_STAMP) tools/tools.mk tools/eco.mk scripts/remove_ports.tcl,$(EQ_TOOL_VERSION))
+$(EQCHECK_DIR)/$(1)/PASS: private RTL_FILES := $(ECO_RTL_FILES)
+$(EQCHECK_DIR)/$(1)/PASS: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(EQCHECK_DIR)/$(1)/PASS: $(EQCHECK_DIR)/$(1)/inputs.sha
+	$$(call eqcheck_job,$(1),$(2))
+endef
 
-$(ECO_EQUIVALENCE): RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_EQUIVALENCE): SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_EQUIVALENCE): $(EQCHECK_DIR)/eco_final/inputs.sha
-	$(call eqcheck_job,eco_final,$(ECO_DIR)/final.v)
+$(eval $(call eco_equivalence,eco_synth,$(ECO_SYNTH_NETLIST)))
+$(eval $(call eco_equivalence,eco_placed,$(ECO_PLACED_NETLIST)))
+$(eval $(call eco_equivalence,eco_final,$(ECO_DIR)/final.v))
 
-.PHONY: eco-equivalence
-eco-equivalence: $(ECO_EQUIVALENCE)
+.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-placed
+eco-equivalence-synth:  $(EQCHECK_DIR)/eco_synth/PASS
+eco-equivalence-placed: $(EQCHECK_DIR)/eco_placed/PASS
+eco-equivalence:        $(EQCHECK_DIR)/eco_final/PASS
