@@ -83,6 +83,13 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_SYNTH_STAMP   := $(ECO_SYNTH_DIR)/inputs.sha
 eco_key = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; v = json.load(open("$(ECO_DESIGN)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
 ECO_RTL_FILES     := $(call eco_key,["files"])
+ECO_PLACED_DEF     := $(ECO_DIR)/14_eco_place.def
+ECO_PLACED_NETLIST := $(ECO_DIR)/14_eco_place.v
+
+# The hand-off views describe release 1.1's layout
+VIEWS_ODB := $(ECO_DIR)/18_eco_finish.odb
+VIEWS_DEF := $(ECO_DIR)/final.def
+VIEWS_GDS := $(ECO_DIR)/final.gds
 
 # The tools come first, because the flow takes the router's name from
 # them. What the tools need from the flow is read at second expansion.
@@ -120,7 +127,8 @@ synth: $(SYNTH_NETLIST)
 # Cell list
 # ------------------------------------------------------------------
 
-CHECK_NETLIST ?= $(SYNTH_NETLIST)
+# Release 1.1's synthesis unless the caller names another netlist
+CHECK_NETLIST ?= $(ECO_SYNTH_NETLIST)
 
 # Both copies of every duplicated port register must survive synthesis
 PORT_COPIES := u_ingress.u_req_lead.u_port u_ingress.u_req_check.u_port \
@@ -141,8 +149,14 @@ check-cells: $(APPROVED)
 OWN_DIR       := build/own
 CELL_MODELS   := $(KIT)/verilog/stdcell
 MACRO_MODELS  := $(foreach macro,$(MACROS),tb/models/$(macro).v)
-SCAN_NETLIST  ?= $(FLOW_FINAL_NETLIST)
-XRESET_BROKEN := rtl/dir_port_reg.v
+
+# The own checks judge release 1.1, its patched sources and its ECO
+# layout. Release 1.0's sources are the bad input of the twin upsets.
+OWN_RTL       ?= $(ECO_RTL_FILES)
+OWN_DESIGN    ?= $(ECO_DESIGN)
+OWN_NETLIST   ?= $(ECO_DIR)/final.v
+SCAN_NETLIST  ?= $(OWN_NETLIST)
+XRESET_BROKEN := $(filter %/dir_port_reg.v,$(OWN_RTL))
 
 own_sim_args = -cells $(CELL_MODELS) -macros "$(MACRO_MODELS)" -out $(OWN_DIR)/$(1)
 
@@ -163,37 +177,37 @@ scan-sim:
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/scan_shift_sim.tcl -netlist $(SCAN_NETLIST) \
 	    $(call own_sim_args,scan) 2>&1 | tee $(OWN_DIR)/scan_shift_sim.rpt
 
-xreset-sim:
+xreset-sim: $(ECO_SRC)/patched
 	@mkdir -p $(OWN_DIR)
 	tclsh tests/cases/xreset_break.tcl $(XRESET_BROKEN) $(OWN_DIR)/xreset_broken/$(notdir $(XRESET_BROKEN))
 	status=0; \
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl \
-	    -sources "$(patsubst $(XRESET_BROKEN),$(OWN_DIR)/xreset_broken/$(notdir $(XRESET_BROKEN)),$(RTL_FILES))" \
+	    -sources "$(patsubst $(XRESET_BROKEN),$(OWN_DIR)/xreset_broken/$(notdir $(XRESET_BROKEN)),$(OWN_RTL))" \
 	    $(call own_sim_args,xreset_broken) > $(OWN_DIR)/xreset_broken.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "xreset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^cmp_valid .* FAIL$$" $(OWN_DIR)/xreset_broken.rpt
 	rtl=0; netlist=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl -sources "$(RTL_FILES)" \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl -sources "$(OWN_RTL)" \
 	    $(call own_sim_args,xreset_rtl) 2>&1 | tee $(OWN_DIR)/xreset_rtl.rpt || rtl=$$?; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl -sources $(FLOW_FINAL_NETLIST) \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/xreset_sim.tcl -sources $(OWN_NETLIST) \
 	    $(call own_sim_args,xreset_final) 2>&1 | tee $(OWN_DIR)/xreset_final.rpt || netlist=$$?; \
 	echo "xreset-sim: RTL exit $$rtl, routed netlist exit $$netlist"; \
 	[ $$rtl -eq 0 ] && [ $$netlist -eq 0 ]
 
 # The sign-off bench builds without the RTL's assertions, so the bench
 # runs again in the four-state simulator, which evaluates them.
-ASSERT_BROKEN := rtl/dir_replay.v
+ASSERT_BROKEN := $(filter %/dir_replay.v,$(OWN_RTL))
 
-bench-assert:
+bench-assert: $(ECO_SRC)/patched
 	@mkdir -p $(OWN_DIR)
 	tclsh tests/cases/replay_port_break.tcl $(ASSERT_BROKEN) $(OWN_DIR)/assert_broken/$(notdir $(ASSERT_BROKEN))
 	status=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) -design $(OWN_DESIGN) \
 	    -replace "$(ASSERT_BROKEN) $(OWN_DIR)/assert_broken/$(notdir $(ASSERT_BROKEN))" \
 	    -out $(OWN_DIR)/assert_broken > $(OWN_DIR)/assert_broken.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "bench-assert: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "test=replay .*failed assertions" $(OWN_DIR)/assert_broken.rpt
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/bench_assert_sim.tcl -cells $(CELL_MODELS) -design $(OWN_DESIGN) \
 	    -out $(OWN_DIR)/assert 2>&1 | tee $(OWN_DIR)/bench_assert.rpt; \
 	exit $${PIPESTATUS[0]}
 
@@ -204,12 +218,12 @@ bench-assert:
 # The broken ingress copy has no handshake check, so the request that
 # the port takes in case 1 is lost without a fault. The design's own
 # run then prints the outcomes of both releases side by side.
-UPSET_RTL         ?= $(RTL_FILES)
-UPSET_RELEASE_RTL ?=
+UPSET_RTL         ?= $(OWN_RTL)
+UPSET_RELEASE_RTL ?= $(RTL_FILES)
 UPSET_BROKEN      := $(filter %/dir_ingress.v,$(UPSET_RTL))
 UPSET_FINDINGS    := tests/cases/upset_findings.txt
 
-upset-sim:
+upset-sim: $(ECO_SRC)/patched
 	@mkdir -p $(OWN_DIR)
 	@test -n "$(UPSET_RELEASE_RTL)" || { echo "upset-sim: UPSET_RELEASE_RTL lists no release 1.0 sources"; exit 1; }
 	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
@@ -252,8 +266,11 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out build/bench
 
-early: $(FLOW_PLACED_DEF)
-	signoff run $(SIGNOFF) -j $(THREADS) --early $(FLOW_PLACED_DEF)
+# Release 1.1's placement is the ECO's placed database
+EARLY_DEF ?= $(ECO_PLACED_DEF)
+
+early: $(EARLY_DEF)
+	signoff run $(SIGNOFF) -j $(THREADS) --early $(EARLY_DEF)
 
 SIGNOFF_ARGS ?=
 
@@ -261,32 +278,67 @@ signoff-run:
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
+# Releases
+# ------------------------------------------------------------------
+
+# Release 1.0 is the layout that the flow builds from rtl/ at 8 threads.
+# Its final DEF must keep the md5 that its sign-off run recorded.
+RELEASE_1_0_MD5 := 1b79b98f051fb21be73adffedf503b60
+
+.PHONY: release-1.0 release-1.1
+release-1.0: $(FLOW_DIR)/final.def
+	@test "$(THREADS)" = 8 || { echo "release-1.0: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	echo "$(RELEASE_1_0_MD5)  $(FLOW_DIR)/final.def" | md5sum --check
+	@echo "release-1.0: $(FLOW_DIR)/final.def is the signed release 1.0 layout"
+
+# Release 1.1 is the ECO on release 1.0's routed database. CI stops at
+# its placement, whose netlist it proves equal to the patched RTL.
+release-1.1: $(ECO_DIR)/final.gds
+
+$(ECO_PLACED_DEF): $(ECO_DIR)/14_eco_place.odb
+	@test -s $@
+
+$(ECO_PLACED_NETLIST): $(ECO_DIR)/14_eco_place.odb eco/eco_netlist.tcl
+	$(ECO_ENV) ECO_STAGE=14_eco_place $(PNR) $(PNR_ARGS) eco/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1; }
+
+.PHONY: eco-place
+eco-place: $(ECO_PLACED_DEF) $(ECO_PLACED_NETLIST)
+
+# ------------------------------------------------------------------
 # Aggregates
 # ------------------------------------------------------------------
 
-# CI runs the bench, the flow through global placement, equivalence of
-# the placed netlist, early sign-off on the placed DEF and the floorplan
-# check. The steps run one after another to keep to two heavy jobs.
+# CI runs the bench and the upset cases on release 1.1's sources, both
+# syntheses, the release 1.0 flow that the ECO starts from, the ECO
+# through placement, equivalence of the placed ECO netlist, early sign-off
+# on its DEF and the floorplan check. The steps run one after another to
+# keep to two heavy jobs.
 .PHONY: ci signoff
 ci:
+	$(MAKE) eco-src
 	$(MAKE) bench
 	$(MAKE) bench-assert
+	$(MAKE) upset-sim
 	$(MAKE) synth
+	$(MAKE) eco-synth
 	$(MAKE) check-cells
-	$(MAKE) $(FLOW_CI_TARGET)
-	$(MAKE) equivalence-placed
+	$(MAKE) release-1.0
+	$(MAKE) eco-place
+	$(MAKE) eco-equivalence-placed
 	$(MAKE) early
-	$(MAKE) $(FLOW_CHECK_TARGET)
-	$(MAKE) power-sources
+	$(MAKE) $(FLOW_CHECK_TARGET) CHECK_DEF=$(ECO_PLACED_DEF)
+	$(MAKE) power-sources POWER_DEF=$(ECO_PLACED_DEF)
 
 signoff:
-	$(MAKE) synth
-	$(MAKE) $(FLOW_FINAL_TARGET)
-	$(MAKE) $(FLOW_GDS_TARGET)
+	$(MAKE) release-1.0
+	$(MAKE) eco-src
+	$(MAKE) eco-synth
+	$(MAKE) eco-gds
 	status=0; \
-	for check in equivalence "check-cells CHECK_NETLIST=$(FLOW_FINAL_NETLIST)" bench-assert \
-	             scan-sim xreset-sim upset-sim equivalence-final "$(FLOW_CHECK_TARGET) CHECK_DEF=$(FLOW_DIR)/final.def" \
-	             "power-sources POWER_DEF=$(FLOW_DIR)/final.def" signoff-run; do \
+	for check in eco-equivalence-synth "check-cells CHECK_NETLIST=$(OWN_NETLIST)" bench-assert \
+	             scan-sim xreset-sim upset-sim eco-equivalence "$(FLOW_CHECK_TARGET) CHECK_DEF=$(ECO_DIR)/final.def" \
+	             "power-sources POWER_DEF=$(ECO_DIR)/final.def" signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

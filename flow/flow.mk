@@ -159,8 +159,14 @@ VIEWS_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
 VIEWS_ARCS    := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arcs_$(corner).tsv)
 VIEWS_CHECKS  := flow/views_check_lef.tcl flow/views_check_timing.tcl flow/views_check_arcs.tcl
 
+# The layout that the views describe, the flow's own unless the caller
+# names another (an ECO's)
+VIEWS_ODB ?= $(FLOW_DIR)/12_finish.odb
+VIEWS_DEF ?= $(FLOW_DIR)/final.def
+VIEWS_GDS ?= $(FLOW_DIR)/final.gds
+
 VIEWS_ENV = $(FLOW_ENV) VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_SDC=$(abspath $(VIEWS_SDC)) \
-            VIEWS_CORNERS="$(VIEWS_CORNERS)"
+            VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DEF=$(abspath $(VIEWS_DEF))
 
 # $(1) script, $(2) log name, $(3) extra environment
 define views_run
@@ -172,11 +178,11 @@ define views_run
 	echo "views: $(2) took $$(( $$(date +%s) - start )) s" | tee $(VIEWS_LOGS)/$(2).time
 endef
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_LAYOUT) &: $(FLOW_DIR)/12_finish.odb flow/views.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEWS_LAYOUT) &: $(VIEWS_ODB) flow/views.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
 	$(call views_run,flow/views.tcl,layout)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).spef flow/views_timing.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FUNC) $(APPROVED)
@@ -244,10 +250,10 @@ HANDOFF_LIBS   := $(LIBS_DIR)/asap7sc7p5t_*.lib $(APPROVED) $(PHYSICAL) $(LIBS_D
 # The set is copied anew on every call, so that its manifest always
 # names the checkout and the signing run that stand behind it.
 .PHONY: handoff
-handoff: $(VIEWS_DIR)/checked $(FLOW_DIR)/final.def $(FLOW_DIR)/12_finish.odb $(APPROVED) scripts/handoff_manifest.py
+handoff: $(VIEWS_DIR)/checked $(VIEWS_DEF) $(VIEWS_ODB) $(APPROVED) scripts/handoff_manifest.py
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/libs $(HANDOFF_DIR)/checks
-	cp $(FLOW_DIR)/12_finish.odb $(HANDOFF_DIR)/$(TOP).odb
-	cp $(FLOW_DIR)/final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(VIEWS_ODB) $(HANDOFF_DIR)/$(TOP).odb
+	cp $(VIEWS_DEF) $(HANDOFF_DIR)/$(TOP).def
 	cp $(VIEWS_FILES) $(HANDOFF_DIR)/
 	cp $(HANDOFF_LIBS) $(HANDOFF_DIR)/libs/
 	cp $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/arcs_$(corner).rpt) $(HANDOFF_DIR)/checks/

@@ -17,7 +17,7 @@ set ::sdc_test_pins_free 0
 set ::clock_tree_built 1
 
 read_libraries slow
-read_db [stage_file 12_finish]
+read_db [file normalize [flow_env VIEWS_ODB [stage_file 12_finish]]]
 read_sdc -mode func  $sdc_file
 read_sdc -mode shift $shift_sdc_file
 set_wire_values

@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------
 
 # Usage: tclsh scripts/bench_assert_sim.tcl -cells DIR -out DIR
-#            [-replace {FILE COPY}]
-# Runs every bench run of design.json in the four-state simulator, which
+#            [-design FILE] [-replace {FILE COPY}]
+# Runs every bench run of the design file (design.json unless -design
+# names another) in the four-state simulator, which
 # evaluates the RTL's assertions (the sign-off bench builds without
 # them). The simulator command comes from SIM_CMD. -replace swaps one
 # RTL file for a copy, for the broken-input case.
@@ -20,7 +21,7 @@ proc stop {message} {
     exit 2
 }
 
-set options [dict create -cells "" -out "" -replace ""]
+set options [dict create -cells "" -out "" -replace "" -design design.json]
 if {[llength $argv] % 2} {
     stop "options come in pairs: $argv"
 }
@@ -45,10 +46,11 @@ file mkdir $out_dir
 # Sources
 # ------------------------------------------------------------------
 
-if {![file readable design.json]} {
-    stop "cannot read design.json"
+set design_file [dict get $options -design]
+if {![file readable $design_file]} {
+    stop "cannot read $design_file"
 }
-set channel [open design.json r]
+set channel [open $design_file r]
 set design [json::json2dict [read $channel]]
 close $channel
 
