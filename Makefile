@@ -87,7 +87,7 @@ ECO_PLACED_DEF     := $(ECO_DIR)/14_eco_place.def
 ECO_PLACED_NETLIST := $(ECO_DIR)/14_eco_place.v
 
 # The hand-off views describe release 1.1's layout
-VIEWS_ODB := $(ECO_DIR)/18_eco_finish.odb
+VIEWS_ODB := $(ECO_DIR)/19_eco_finish.odb
 VIEWS_DEF := $(ECO_DIR)/final.def
 VIEWS_GDS := $(ECO_DIR)/final.gds
 
@@ -219,6 +219,7 @@ bench-assert: $(ECO_SRC)/patched
 # the port takes in case 1 is lost without a fault. The design's own
 # run then prints the outcomes of both releases side by side.
 UPSET_RTL         ?= $(OWN_RTL)
+UPSET_BENCH       ?= $(ECO_SRC)/tb/upset_tb.sv
 UPSET_RELEASE_RTL ?= $(RTL_FILES)
 UPSET_BROKEN      := $(filter %/dir_ingress.v,$(UPSET_RTL))
 UPSET_FINDINGS    := tests/cases/upset_findings.txt
@@ -228,7 +229,7 @@ upset-sim: $(ECO_SRC)/patched
 	@test -n "$(UPSET_RELEASE_RTL)" || { echo "upset-sim: UPSET_RELEASE_RTL lists no release 1.0 sources"; exit 1; }
 	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
 	status=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -sources "$(UPSET_RELEASE_RTL)" \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RELEASE_RTL)" \
 	    $(call own_sim_args,upset_release) > $(OWN_DIR)/upset_release.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.0 gave exit $$status"; exit 1; fi
 	grep -v '^#' $(UPSET_FINDINGS) | while read -r number finding; do \
@@ -238,12 +239,12 @@ upset-sim: $(ECO_SRC)/patched
 	done
 	tclsh tests/cases/handshake_break.tcl $(UPSET_BROKEN) $(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN))
 	status=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) \
 	    -sources "$(patsubst $(UPSET_BROKEN),$(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN)),$(UPSET_RTL))" \
 	    $(call own_sim_args,upset_broken) > $(OWN_DIR)/upset_broken.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -sources "$(UPSET_RTL)" \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RTL)" \
 	    $(call own_sim_args,upset) -name "release 1.1" \
 	    -before $(OWN_DIR)/upset_release -before-name "release 1.0" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
 

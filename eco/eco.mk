@@ -94,13 +94,14 @@ $(eval $(call eco_stage,14_eco_place,eco_place,$(ECO_DIR)/13_eco_patch.odb))
 $(eval $(call eco_stage,15_eco_repair,eco_repair,$(ECO_DIR)/14_eco_place.odb $(SDC_FUNC)))
 $(eval $(call eco_stage,16_eco_shift,eco_shift,$(ECO_DIR)/15_eco_repair.odb $(SDC_SHIFT)))
 $(eval $(call eco_stage,17_eco_route,eco_route,$(ECO_DIR)/16_eco_shift.odb $(ECO_DIR)/reroute_nets.txt))
-$(eval $(call eco_stage,18_eco_finish,eco_finish,$(ECO_DIR)/17_eco_route.odb))
+$(eval $(call eco_stage,18_eco_hold,eco_hold,$(ECO_DIR)/17_eco_route.odb $(SDC_SHIFT)))
+$(eval $(call eco_stage,19_eco_finish,eco_finish,$(ECO_DIR)/18_eco_hold.odb))
 
 # Nets whose pins changed or moved against the release layout
 $(ECO_DIR)/reroute_nets.txt: $(ECO_DIR)/16_eco_shift.odb eco/layout_diff.py
 	python3 eco/layout_diff.py --before $(FLOW_DIR)/final.def --after $(ECO_DIR)/16_eco_shift.def --reroute $@
 
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/18_eco_finish.odb
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(ECO_DIR)/19_eco_finish.odb
 	@test -s $@
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py

@@ -12,6 +12,10 @@ set_max_fanout $repair_max_fanout [current_design]
 set start [read_names $eco_start_cells]
 set held  [hold_unchanged $start]
 
+# Repair moves neighbours to make room for its buffers, so the release
+# cells are locked from here until the last legalization.
+set locked [lock_unchanged $start]
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -20,7 +24,6 @@ repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold  -hold_margin  $eco_hold_margin
 
-set locked [lock_unchanged $start]
 detailed_placement -max_displacement $eco_max_disp
 unlock $locked
 release_held $held

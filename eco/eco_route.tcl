@@ -9,27 +9,27 @@ load_eco_stage 16_eco_shift {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
-# Only the nets whose pins changed or moved lose their wires
+# The nets whose pins changed or moved are listed for the record. Routed
+# alone, with every other wire kept, their global route overflowed by
+# about 4,400 tracks around the replay buffer, where the twins sit, and
+# the router stalled at hundreds of violations. Every signal and clock
+# net is therefore routed again from a new global route, with the
+# placement frozen.
 set block [ord::get_db_block]
-set nets [dict create]
-foreach net [$block getNets] {
-  dict set nets [plain [$net getName]] $net
-}
+set changed [read_names $eco_reroute_nets]
 set rerouted 0
-global_route -start_incremental
-dict for {name unused} [read_names $eco_reroute_nets] {
-  if {![dict exists $nets $name]} {
-    fail "net $name of the reroute list is not in the design"
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
   }
-  set net [dict get $nets $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
-  incr rerouted
 }
-global_route -end_incremental -congestion_report_file [eco_file congestion rpt]
-puts "Route: $rerouted nets routed again"
+global_route -congestion_report_file [eco_file congestion rpt]
+puts "Route: [dict size $changed] nets with changed or moved pins, $rerouted nets routed again"
 
 detailed_route \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \

@@ -11,11 +11,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set start [read_names $eco_start_cells]
 set held  [hold_unchanged $start]
 
+# Repair moves neighbours to make room for its buffers, so the release
+# cells are locked from here until the last legalization.
+set locked [lock_unchanged $start]
+
 estimate_parasitics -placement
 report_worst_slack -min
 repair_timing -hold -hold_margin $eco_hold_margin
 
-set locked [lock_unchanged $start]
 detailed_placement -max_displacement $eco_max_disp
 unlock $locked
 release_held $held

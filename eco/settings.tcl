@@ -25,8 +25,11 @@ set eco_twins          {u_compare_twin u_compare  u_replay.u_seq_twin u_replay}
 # ----------------------------------------------------------------------
 
 set eco_max_disp       {40 20}
-set eco_hold_margin    15
-set eco_setup_margin   0
+# Repair runs on placement estimates, which read the new paths about 45 ps
+# faster than the routed layout did in the first ECO run, and new scan
+# links lost about 6 ps of hold there. The margins cover both.
+set eco_hold_margin    25
+set eco_setup_margin   50
 
 # ----------------------------------------------------------------------
 # Routing
@@ -34,3 +37,9 @@ set eco_setup_margin   0
 
 set eco_diode_cell     {}
 set eco_antenna_rounds 3
+
+# Hold ends that keep less than this after routing, on the router's own
+# extraction in shift mode at FF, which read the release layout's worst
+# hold 7 ps under sign-off's, get a buffer
+set eco_route_hold_target 12
+set eco_hold_cell      BUFx2_ASAP7_75t_R
