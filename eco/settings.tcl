@@ -20,6 +20,13 @@ set eco_reroute_nets   [file join $eco_dir reroute_nets.txt]
 # takes its clock leaf.
 set eco_twins          {u_compare_twin u_compare  u_replay.u_seq_twin u_replay}
 
+# A new scan flop joins the shortest chain, just ahead of that chain's
+# flop nearest to it, so the chains stay within 2% of each other. The
+# chains were stitched by place, and the nearest 40 flops of the replay
+# area all lay on one or two chains, which then grew by 80 flops. The
+# count bounds the flops looked at (0: all of the clock domain).
+set eco_chain_choices  0
+
 # ----------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------

@@ -110,7 +110,7 @@ CHECK_ENV  = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS) CHECK
 
 # The check must first fail on the broken copy of the layout, and must
 # then pass on the layout itself.
-check-floorplan: $(CHECK_DEF) scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl $(FLOW_COMMON)
+check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl $(FLOW_COMMON)
 	@mkdir -p $(FLOW_LOGS)
 	if $(CHECK_ENV) CHECK_EDIT=$(abspath tests/cases/floorplan_bad.tcl) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \

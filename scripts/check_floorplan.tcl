@@ -77,20 +77,59 @@ set aspect [expr {$core_w / $core_h}]
 check outline_aspect [expr {abs($aspect - $core_aspect) <= 0.05}] \
   [format "core %.2f x %.2f um, aspect %.3f" $core_w $core_h $aspect]
 
+# The placed or routed utilization counts cells, taps and macros over the
+# core, as sign-off does. The starting utilization, which the outline was
+# fixed on, is that of the flow's floorplan: the synthesized cells, flops
+# at their scan twins' area, and the macros. Later cells (repair, hold
+# buffers, an ECO) raise the placed figure only.
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set tap_area [expr {$tap_area + [master_area $master]}]
   } elseif {![is_physical_only $master]} {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
-set utilization [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]
-check utilization [expr {$utilization >= $core_utilization - 0.01 && $utilization <= $core_utilization + 0.04}] \
-  [format "%.1f %% (cells %.0f um2, macros %.0f um2), target %.0f %%" \
-     [expr {100 * $utilization}] $cell_area $macro_area [expr {100 * $core_utilization}]]
+set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_w * $core_h)}]
+
+set floorplan_def [file normalize [flow_env CHECK_FLOORPLAN_DEF [file join $build_dir 1_floorplan.def]]]
+if {![file readable $floorplan_def]} {
+  fail "cannot read the floorplan DEF $floorplan_def"
+}
+set channel [open $floorplan_def r]
+set in_components 0
+set start_area 0.0
+foreach line [split [read $channel] \n] {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      fail "floorplan DEF names the unknown cell $master_name"
+    }
+    # Flops count at their scan twins' area, as the floorplan sized them
+    set twin [scan_twin $master_name]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    if {![is_physical_only $master]} {
+      set start_area [expr {$start_area + [master_area $master]}]
+    }
+  }
+}
+close $channel
+set start_utilization [expr {$start_area / ($core_w * $core_h)}]
+check utilization [expr {abs($start_utilization - $core_utilization) <= 0.01}] \
+  [format "starting %.1f %% (synthesized cells and macros), target %.0f %%; placed %.1f %% (cells %.0f um2, taps %.0f um2, macros %.0f um2)" \
+     [expr {100 * $start_utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization}] \
+     $cell_area $tap_area $macro_area]
 
 # ----------------------------------------------------------------------
 # Macros
