@@ -83,8 +83,10 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_SYNTH_STAMP   := $(ECO_SYNTH_DIR)/inputs.sha
 eco_key = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; v = json.load(open("$(ECO_DESIGN)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
 ECO_RTL_FILES     := $(call eco_key,["files"])
-ECO_PLACED_DEF     := $(ECO_DIR)/14_eco_place.def
-ECO_PLACED_NETLIST := $(ECO_DIR)/14_eco_place.v
+# The ECO's placed database is the one after its repair, whose buffers
+# bound the scan enable fan-out that the new flops raised.
+ECO_PLACED_DEF     := $(ECO_DIR)/15_eco_repair.def
+ECO_PLACED_NETLIST := $(ECO_DIR)/15_eco_repair.v
 
 # The hand-off views describe release 1.1's layout
 VIEWS_ODB := $(ECO_DIR)/19_eco_finish.odb
@@ -296,11 +298,11 @@ release-1.0: $(FLOW_DIR)/final.def
 # its placement, whose netlist it proves equal to the patched RTL.
 release-1.1: $(ECO_DIR)/final.gds
 
-$(ECO_PLACED_DEF): $(ECO_DIR)/14_eco_place.odb
+$(ECO_PLACED_DEF): $(ECO_DIR)/15_eco_repair.odb
 	@test -s $@
 
-$(ECO_PLACED_NETLIST): $(ECO_DIR)/14_eco_place.odb eco/eco_netlist.tcl
-	$(ECO_ENV) ECO_STAGE=14_eco_place $(PNR) $(PNR_ARGS) eco/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 \
+$(ECO_PLACED_NETLIST): $(ECO_DIR)/15_eco_repair.odb eco/eco_netlist.tcl
+	$(ECO_ENV) ECO_STAGE=15_eco_repair $(PNR) $(PNR_ARGS) eco/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1; }
 
 .PHONY: eco-place
