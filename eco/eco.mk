@@ -94,8 +94,9 @@ $(eval $(call eco_stage,14_eco_place,eco_place,$(ECO_DIR)/13_eco_patch.odb))
 $(eval $(call eco_stage,15_eco_repair,eco_repair,$(ECO_DIR)/14_eco_place.odb $(SDC_FUNC)))
 $(eval $(call eco_stage,16_eco_shift,eco_shift,$(ECO_DIR)/15_eco_repair.odb $(SDC_SHIFT)))
 $(eval $(call eco_stage,17_eco_route,eco_route,$(ECO_DIR)/16_eco_shift.odb $(ECO_DIR)/reroute_nets.txt))
-$(eval $(call eco_stage,18_eco_hold,eco_hold,$(ECO_DIR)/17_eco_route.odb $(SDC_SHIFT)))
-$(eval $(call eco_stage,19_eco_finish,eco_finish,$(ECO_DIR)/18_eco_hold.odb))
+$(eval $(call eco_stage,18_eco_hold_fast,eco_hold_fast,$(ECO_DIR)/17_eco_route.odb $(SDC_SHIFT) eco/eco_hold_body.tcl))
+$(eval $(call eco_stage,18_eco_hold_slow,eco_hold_slow,$(ECO_DIR)/18_eco_hold_fast.odb $(SDC_SHIFT) eco/eco_hold_body.tcl))
+$(eval $(call eco_stage,19_eco_finish,eco_finish,$(ECO_DIR)/18_eco_hold_slow.odb))
 
 # Nets whose pins changed or moved against the release layout
 $(ECO_DIR)/reroute_nets.txt: $(ECO_DIR)/16_eco_shift.odb eco/layout_diff.py

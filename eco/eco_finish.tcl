@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_eco_stage 18_eco_hold
+load_eco_stage 18_eco_hold_slow
 
 filler_placement $fill_cells
 global_connect
