@@ -27,6 +27,10 @@ set eco_twins          {u_compare_twin u_compare  u_replay.u_seq_twin u_replay}
 # count bounds the flops looked at (0: all of the clock domain).
 set eco_chain_choices  0
 
+# New flops that a clock leaf may take. A twin joins its first copy's
+# leaf while that has room, else the nearest leaf with room.
+set eco_leaf_growth    3
+
 # ----------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------
