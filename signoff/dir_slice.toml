@@ -45,9 +45,14 @@ reason = "the netlist patch removes the gates of the changed registers' old fan-
 # ------------------------------------------------------------------
 
 # Flat timing at the chip can read hold inside the block a few
-# picoseconds worse, so the ECO keeps at least 6 ps in both modes.
+# picoseconds worse, so the ECO keeps at least 6 ps of hold at FF, the
+# hold corner, in both modes.
 [[goal]]
-figure = "hold_slack_ns"
+figure = "hold_slack_func_FF_ns"
+min    = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
 min    = 0.006
 
 # ------------------------------------------------------------------
