@@ -11,10 +11,10 @@ Mbarara-DIR directory slice: integration notes
 
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
-selected by PA[8:6]. Each is a flat block of 48,310 cells, buffers and
-ties aside (61,711 placed cells in all), and 20 macros on a die of
-252.72 by 159.84 um, wider east to west, with signals on M2 to M7 and
-its supply pins on M9 (M8 holds only via stacks). The behaviour at the
+selected by PA[8:6]. Each is a flat block of 65,150 cells (50,239 in synthesis, 13,904
+registers) and 20 macros on a
+die of 252.72 by 159.84 um, wider east to west, with signals on M2 to M7
+and its supply pins on M9 (M8 holds only via stacks). The behaviour at the
 ports is specified in the interface document
 (*Mbarara-DIR directory slice: interface*), and the design and its
 budgets in the specification (*Mbarara-DIR directory slice:
@@ -22,11 +22,47 @@ specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
 checks, in *Mbarara-DIR directory slice: hand-off set*. Figures below
-come from two runs. The signing run is the whole sign-off run of
-``make signoff`` in a clean checkout of commit fec2d36 (final DEF md5
-1b79b98f, SIGNOFF PASS). The hand-off build is the one recorded in
-*Hand-off view builds*, section 8, whose views and models were written
-from that same DEF.
+come from release 1.1 unless they name release 1.0. The signing run of
+release 1.1 is the whole sign-off run on the ECO layout of commit
+bae5186 (``runs/eco_1_1.rst``, section 4). Figures marked as from a
+hand-off build were taken on release 1.0's views (layout of commit
+fec2d36) and were not measured again for release 1.1, whose boundary
+timing the model check of its own views holds within the same
+tolerance.
+
+1.1 Release 1.1 against release 1.0
+-----------------------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed database, so the
+chip's integration of release 1.0 still holds. The pins, their shapes,
+layers and order, the outline, the macro places, the power grid and its
+connection to the chip's Pad straps are unchanged, and sign-off's frozen
+check holds them against the release 1.0 DEF. The changes that the chip
+sees are listed below.
+
+==============================  ==============================================
+Item                            Change in release 1.1
+==============================  ==============================================
+``FATAL_CAUSE``                 bit 6: a twin check of the comparator, the
+                                replay sequence or the fatal flag failed
+                                (interface document, section 4.3)
+``INJECT``                      bits 10 and 11 test the two twin checks; each
+                                must give ``fault_fatal`` with cause bit 6
+                                alone (interface document, section 4.4)
+``fault_fatal``                 also raised by the twin checks, at the second
+                                edge after the upset (specification, section
+                                5.4)
+Scan chains                     230 more flops, chains of 920 or 921 flops and
+                                new output polarities (section 7)
+Timing model                    same pins and arcs, new figures from the ECO
+                                layout (section 8)
+Hold margins                    section 8.2
+==============================  ==============================================
+
+The safety island should run ``INJECT`` bits 10 and 11 once after each
+reset of the chip, as it may for the other injections, so that a latent
+fault in a twin check is found. Each leaves the slice in the fatal state,
+which only a reset of the slice ends.
 
 2. Edges, pins and fill bus
 ===========================
@@ -136,8 +172,9 @@ Port                Kind                       Meaning
 ==================  =========================  ======================================
 ``fault_fatal``     level, held until          second mismatch on one request, 33
                     ``rst_n``                  replays without a commit, an
-                                               uncorrectable word, or copies of a
-                                               port register that differ
+                                               uncorrectable word, copies of a
+                                               port register that differ, or a
+                                               failed twin check
 ``fault_replay``    level                      a replay is running
 ``fault_ecc``       one ``clk`` cycle per      a store corrected a single-bit error
                     corrected error
@@ -169,7 +206,8 @@ The port budgets count from the mean clock arrival at the slice's
 registers, not from the clock pin. The chip's tree must therefore reach
 each ``clk`` pin early by the insertion delay below, so that the port
 registers are clocked with the chip's registers that talk to them. The
-arrivals of the signing run are listed below, counted from the clock pin
+arrivals of release 1.0's signing run are listed below (release 1.1 keeps its
+tree and hangs at most three new flops on a leaf), counted from the clock pin
 with the mode file's drive (``BUFx4_ASAP7_75t_R``) on it.
 
 ======  ================  ====================  =================
@@ -281,18 +319,19 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, all on the north
 edge. Each scan flop has only an inverted output, so a chain inverts its
 data when the inversions along it are odd. The chains of the signing
 layout, as the scan stitch wrote them and the scan shift simulation of
-the routed netlist of commit fec2d36 traced them in ``make signoff``,
-are listed below.
+the routed netlist of release 1.1 (commit bae5186) traced them, are
+listed below.
 
 ==============================  ==========  ======  ==========
 Chains                          Clock       Flops   Output
 ==============================  ==========  ======  ==========
-0, 7                            ``clk``     904     true
-1 to 6, 8 to 14                 ``clk``     905     inverted
+0 to 2, 4 to 10, 12, 13         ``clk``     920     true
+3, 11, 14                       ``clk``     921     inverted
 15                              ring_clk    97      inverted
 ==============================  ==========  ======  ==========
 
-The chains hold 13,670 flops. The four flops of the reset synchronizers
+The chains hold 13,900 flops, 230 more than in release 1.0, whose new
+flops joined the shortest chains. The four flops of the reset synchronizers
 and the 187 clock gates are on no chain. In functional mode each
 ``scan_out`` is held low by an AND gate with ``test_mode``.
 
@@ -322,28 +361,36 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-The signing run (commit fec2d36) left the hold margins below at FF, the
-binding corner.
+The signing run of release 1.1 (layout of commit bae5186) left the hold
+margins below at FF, the binding corner, with release 1.0's beside them.
 
-==========  =========  ======================================================
-Mode        Hold       Path
-==========  =========  ======================================================
-``func``    +10.5 ps   ``l3_ready`` to ``u_outq.u_l3.sent_q``
-``shift``   +8.3 ps    ``scan_in[8]`` to the scan input of
-                       ``u_regs.count[3][29]``
-==========  =========  ======================================================
+==========  =========  =========  ===============================================
+Mode        1.1        1.0        Path in release 1.1
+==========  =========  =========  ===============================================
+``func``    +7.0 ps    +10.5 ps   ``fill_in_valid`` to ``u_fill_a.valid_q``
+``shift``   +11.0 ps   +8.3 ps    ``u_lead/p5_result[14]`` to the scan input of
+                                  ``u_lag.lead_rsp_1[14]``
+==========  =========  =========  ===============================================
+
+The ECO routed every net again, and the fill-bus input ``fill_in_valid``
+lost 3.5 ps of functional hold to a shorter wire. The shift margin grew,
+because the ECO buffered the thinnest scan links. At SS the shift hold is
++15.4 ps after the ECO's hold stage buffered the port-driven head of
+chain 4.
 
 Flat timing of the chip can read hold a few picoseconds worse than the
 slice alone, because the clock reaches the ``clk`` pin with the chip's
 own slew and derates, and the common clock path now starts in the chip.
-Both paths start at an input port, so their margins also depend on the
-drive of that port, which the mode files take as ``BUFx4_ASAP7_75t_R``.
-With no drive on the input and clock pins (zero slew) the functional
-margin falls to +5.4 ps at FF (hand-off build). The chip team must
-therefore time each instance flat at FF in both modes, with its netlist,
-its SPEF file and the chip's drivers, before the chip signs off. A miss
-at ``l3_ready`` or ``scan_in`` can be repaired with a delay in the
-chip's wiring to the pin, within the port's setup budget. A miss inside
+The functional path starts at an input port, so its margin also depends
+on the drive of that port, which the mode files take as
+``BUFx4_ASAP7_75t_R``. With no drive on the input and clock pins (zero
+slew) the functional margin of release 1.0 fell from +10.5 to +5.4 ps at
+FF (release 1.0's hand-off build). That was not measured again for
+release 1.1. The chip team must therefore time each instance flat at FF
+in both modes, with its netlist, its SPEF file and the chip's drivers,
+before the chip signs off. A miss at ``fill_in_valid``, ``l3_ready`` or
+``scan_in`` can be repaired with a delay in the chip's wiring to the
+pin, within the port's setup budget. A miss inside
 the slice needs a hold buffer in the slice and a new sign-off run of
 it.
 
@@ -353,8 +400,8 @@ it.
 The SRAM macros have only a typical timing and power view, so the figures
 below are estimates.
 
-- the timing of every path into or out of a macro, although none of
-  the worst setup and hold paths of the signing run ends at one
+- the timing of every path into or out of a macro, and in release 1.1
+  the worst setup path ends at the write data of replay macro 0
 - the latest ``clk`` sinks of the clock trees of section 4
 - the static IR drop and the power of section 9
 

@@ -556,7 +556,7 @@ which 13,638 are registers, including the 20 macros. The table below
 gives the cells by unit from a run that keeps every unit as its own
 hierarchy, which totals 48,723. The two twins of release 1.1 are kept as
 hierarchies in every synthesis, and their rows come from the release 1.1
-synthesis, which gives 50,015 cells and 13,904 registers.
+synthesis, which gives 50,239 cells and 13,904 registers.
 
 ============================  =======
 Unit                          Cells
@@ -571,8 +571,8 @@ Unit                          Cells
 ``u_regs``                    1,427
 ``u_fill_a``, ``u_fill_b``    1,158
 ``u_compare``                 587
-``u_compare_twin`` (1.1)      450
-``u_seq_twin`` (1.1)          677
+``u_compare_twin`` (1.1)      463
+``u_seq_twin`` (1.1)          678
 ``u_ring``                    392
 top and ``u_init``            148
 ============================  =======

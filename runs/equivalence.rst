@@ -65,3 +65,23 @@ routed, signing layout                 fec2d36  yes     ``equivalence-final``
 The routed proof leaves out the scan outputs and holds ``scan_en`` at 0,
 so the scan paths themselves are covered by the scan shift check and not
 by this proof.
+
+4. Release 1.1
+==============
+
+The ECO's netlists were proved equal to the release 1.1 RTL (the patched
+sources) by the targets of ``tools/eco.mk``. The first complete ECO layout
+failed: 92 registers' next states differed, every new register and those
+that read them, because the patch had read the reset where the new logic
+wanted its inverse (``runs/eco_1_1.rst``, section 3.6). After the fix the
+proofs below passed, and sign-off's equiv and rtl checks passed on the
+same netlists in the whole runs.
+
+=====================================  =======  ======  ============================
+Netlist                                Commit   Proved  Make target
+=====================================  =======  ======  ============================
+synthesized, release 1.1               bae5186  yes     ``eco-equivalence-synth``
+placed and repaired, release 1.1 (CI)  9251b3d  yes     ``eco-equivalence-placed``
+routed, release 1.1                    bae5186  yes     ``eco-equivalence``
+=====================================  =======  ======  ============================
+

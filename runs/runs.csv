@@ -20,3 +20,8 @@ r14-ir,19ae21f,sign-off subset,,,,,,,,power and ir with the chip's Pad-strap cro
 signoff-4,922b99b,sign-off,44.5,0,11.9,0,0,9892,61358,fourth whole run by make signoff in a clean checkout; SIGNOFF PASS; own checks failed (scan trace through a NAND2 and scan enable nets over 24 loads); see runs/signoff_fourth.rst
 signoff-5,fec2d36,sign-off,65.0,0,8.3,0,0,9911,61711,fifth whole run by make signoff in a clean checkout with --record; SIGNOFF PASS and every own check passed; layout of release 1.0
 release-1.0,b1103c4,sign-off,65.0,0,8.3,0,0,9911,61711,release run (signoff run --release) on the build of fec2d36; SIGNOFF PASS with 30 checks passed; drc with seeds 3 4 5 passed; 187 of 416 windows drawn in all; see runs/release.rst
+eco-patch-fatal,9bc1902,netlist patch,,,,,,,,first release 1.1 RTL with the fatal net driven by two flags and the twin check; 7973 endpoints changed and 37222 matches to prove; stopped; RTL changed to keep the fatal net (runs/eco_1_1.rst 3.1)
+eco-incremental,1e8f83d,detailed route,,,,4415,500,,,ECO with only the nets whose pins changed or moved routed again; incremental global route overflow 4415 tracks; detailed route stalled at 500 to 2000 violations in runs of up to 13 minutes (runs/eco_1_1.rst 3.2)
+eco-full-route,ac5a8f7,final,-1.4,,10.4,0,0,,,route stage of fe425cf on the tree of ac5a8f7 before it was committed; every signal net routed again; router extraction: setup -1.4 func SS on lead_req_2 to rec0 wd_in (twin loads); hold FF +10.4 func and +5.6 shift; 72 release cells moved by repair
+eco-equiv-fail,fe425cf,final,19.6,,12.5,0,0,,,tree of fe425cf before its commit; setup margin 50 ps and post-route hold stage; equivalence failed on 92 registers and gate-level bench fatal after reset: patch read the reset for its inverse (runs/eco_1_1.rst 3.6)
+eco-balanced,18aa690,final,7.3,,12.1,0,0,,,patch verified against the routed netlist's structure and chains balanced (920 to 921); gate-level workload passes; router extraction setup +7.3 func SS; whole run stopped on 699 nets without parasitics (bare brackets in new names)
