@@ -129,3 +129,17 @@ Mutant   Place               Change
 Line coverage was 100% (749 of 749) and branch coverage 99.7% (308 of
 309, the ``else`` of ``op_evict`` in ``dir_pipe.v`` line 487 not taken)
 in the same runs.
+
+Release 1.1
+-----------
+
+The mutant check ran on the release 1.1 sources in CI (commit 9251b3d)
+and in the whole sign-off run of commit bae5186: 28 of 30 mutants over all modules and 18
+of 20 in control logic were caught in CI (commit 802c0db), with 100% of
+lines and 99.7% of branches covered. The four survivors are those of
+release 1.0 under new numbers (3, 18, 96 and 105: the replay macro's
+address bit, the C0 read copy's enable, a checker tracker entry's
+received mask and the retained request's double-bit flag), explained
+above; none lies in the twin logic. The twin-check
+terms other than those of ``INJECT`` bits 10 and 11 are caught by the
+upset simulation, not by the bench, which reaches no internal register.
