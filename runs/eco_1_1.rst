@@ -260,7 +260,19 @@ result bit. The frozen check's figures were
 3,492 cells added (the patch, repair and hold buffers), 53 removed, none
 resized or moved, and 36,371 nets routed again.
 
-6. Not checked
+6. Hand-off set
+===============
+
+``make handoff`` on commit 7ef54d8 (clean tree) rebuilt the set from the
+ECO layout. Its manifest reads the fifth run's SIGNOFF PASS, finds that
+run's DEF and GDS equal to the set's and 37 of 37 inputs unchanged. The
+view checks passed, and the timing models held the block's own port
+timing within the tolerance at all three corners (the model reads
+-30.2 to +0.7 ps of the block at SS, -21.4 to +0.4 ps at TT and -15.5 to
++0.2 ps at FF, against the allowed -35 to +2 ps). The ports and arcs of
+the models are those of release 1.0.
+
+7. Not checked
 ==============
 
 - ``signoff run --release`` was not run on release 1.1, for lack of time
