@@ -229,6 +229,68 @@ and record were not applicable (the record check wrote its 16 figures to
     SIGNOFF PASS dir_slice: 30 passed; not applicable: antenna, rebuilt,
     levels, record
 
+Release run
+-----------
+
+``signoff run signoff/dir_slice.toml --release -j 8`` on commit 70ab90b,
+whose build is the same ECO layout (final DEF and GDS equal to the fifth
+run's by hash, in 46 minutes), ended with SIGNOFF PASS: 31 checks passed,
+and antenna, rebuilt and levels were not applicable. Nothing was open:
+the two project rows of ``signoff/pending`` (design review R20 and R22)
+are not checks that sign-off judges. The record check passed with all 18
+figures of ``runs/signoff.csv`` equal to the run's, and every other
+figure equals the fifth run's. Its main lines were these::
+
+    PASS  frozen       6 of 6 items passed (ports, pins, pin_order, outline,
+                       placement: 0 changes; 0 frozen.except names unmatched)
+    pass setup/func/SS: 0.035184 ns, u_lag.lead_req_2[104]$_DFF_P_/QN
+         to u_replay.u_rec0.u_ram/wd_in[45]
+    pass hold/func/FF: 0.010164 ns, fill_in_data[60] to u_fill_a.data_q[60]$_DFF_P_/D
+    pass hold/shift/FF: 0.008408 ns, scan_in[11] to
+         u_outq.u_snp.g_entry[0].entry_q[45]$_DFF_P_/SI
+    pass hold/shift/SS: 0.005477 ns, same path
+    pass port_skew/func/SS/clk: 0.023486 ns (at most 0.0588); 0 of 2093 port registers over
+    pass slew/func/TT: 46.249 ps (at most 60); 0 of 13904 pins over
+    pass drop/VDD: 1.7549 % (at most 3), drop/VSS: 1.6856 % (at most 3)
+    pass hold_slack_func_FF_ns 0.010164 (at least 0.006)
+    pass hold_slack_shift_FF_ns 0.008408 (at least 0.006)
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS dir_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+drc draws
+---------
+
+The drc check runs the deck on 84 of the die's 416 windows, drawn by a
+seed; the whole run and the release run drew the same 84. On the ECO GDS
+the check was run alone with ``--seed 3`` and ``--seed 4``, the two
+further draws that the release asks for, and then with seeds 5 to 8 to
+cover more of the die, each with its own output folder and two cores
+(``signoff run signoff/dir_slice.toml -j 2 --only drc --seed N --out
+build/drc_seedN``, 48 to 55 minutes each). Each passed with no judged
+marker.
+
+=========  =======  ==============  ==========================================
+Draw       Windows  Judged markers  Markers in the rules stock blocks break
+=========  =======  ==============  ==========================================
+default    84       0               81,060 in 18 rules
+seed 3     84       0               80,856 in 18 rules
+seed 4     84       0               82,001 in 18 rules
+seed 5     84       0               86,353 in 18 rules
+seed 6     84       0               81,715 in 16 rules
+seed 7     83       0               76,023 in 18 rules
+seed 8     83       0               85,128 in 18 rules
+all        222      0
+=========  =======  ==============  ==========================================
+
+``scripts/drc_windows.py`` counted the windows from the clips that each
+run keeps, on its assumption of a grid of 26 by 16 windows (the check
+does not list its windows). It mapped the 84 clips of seeds 7 and 8 to
+83 windows each, so for one clip in each of those draws its grid or its
+estimate of the clip's centre is off, and the counts of those two rows
+and of the union may be low by one or two. The default draw and seeds 3
+and 4 together covered 171 of the 416 windows (41%), and all seven draws
+222 (53%); the other 194 windows were not checked on the ECO GDS.
+
 5. Figures against release 1.0
 ==============================
 
@@ -275,10 +337,8 @@ the models are those of release 1.0.
 7. Not checked
 ==============
 
-- ``signoff run --release`` was not run on release 1.1, for lack of time
-  in the session, and neither were the two further drc draws that the
-  release asks for. The drc check of the whole run covered one draw of
-  windows.
+- drc checked 222 of the die's 416 windows on the ECO GDS in seven
+  draws (section 4, drc draws); the other 194 were not checked.
 - The routing of release 1.0 is not kept (section 3.2).
 - The router's own extraction, which the ECO's hold stages use, read
   shift hold at SS about 8 ps over sign-off's on the port-driven chain

@@ -25,4 +25,5 @@ eco-incremental,1e8f83d,detailed route,,,,4415,500,,,ECO with only the nets whos
 eco-full-route,ac5a8f7,final,-1.4,,10.4,0,0,,,route stage of fe425cf on the tree of ac5a8f7 before it was committed; every signal net routed again; router extraction: setup -1.4 func SS on lead_req_2 to rec0 wd_in (twin loads); hold FF +10.4 func and +5.6 shift; 72 release cells moved by repair
 eco-equiv-fail,fe425cf,final,19.6,,12.5,0,0,,,tree of fe425cf before its commit; setup margin 50 ps and post-route hold stage; equivalence failed on 92 registers and gate-level bench fatal after reset: patch read the reset for its inverse (runs/eco_1_1.rst 3.6)
 eco-balanced,18aa690,final,7.3,,12.1,0,0,,,patch verified against the routed netlist's structure and chains balanced (920 to 921); gate-level workload passes; router extraction setup +7.3 func SS; whole run stopped on 699 nets without parasitics (bare brackets in new names)
-signoff-1.1,802c0db,sign-off,35.2,0,8.4,0,0,10324,65150,whole run --record on the ECO layout of bae5186; SIGNOFF PASS with 30 checks passed and frozen passed (3492 cells added 53 removed 0 moved 36371 nets rerouted); shift hold at SS +5.5 ps; release run not made
+signoff-1.1,802c0db,sign-off,35.2,0,8.4,0,0,10324,65150,whole run --record on the ECO layout of bae5186; SIGNOFF PASS with 30 checks passed and frozen passed (3492 cells added 53 removed 0 moved 36371 nets rerouted); shift hold at SS +5.5 ps
+release-1.1,70ab90b,sign-off,35.2,0,8.4,0,0,10324,65150,release run (--release) on the same ECO layout of bae5186; SIGNOFF PASS with 31 checks passed; record check 18 of 18 equal; drc default draw and seeds 3 to 8 alone with 0 judged markers in 222 of 416 windows
