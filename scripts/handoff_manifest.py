@@ -124,6 +124,10 @@ else:
     for name, check in checks.items():
         states.setdefault(check.get("status", "?"), []).append(name)
     run.append(("report", report_path))
+    if "release" not in report:
+        stop("cannot read %s: it does not say whether it was a release run" % report_path)
+    run.append(("run", "release run (--release): the release bars applied, nothing open"
+                if report["release"] else "sign-off run without the release bars"))
     run.append(("verdict", "SIGNOFF %s, %d checks passed, failed: %s, not applicable: %s" % (
         report.get("verdict", "?"), len(states.get("pass", [])),
         ", ".join(states.get("fail", [])) or "none", ", ".join(states.get("n/a", [])) or "none")))
