@@ -48,8 +48,9 @@ File                            Format    Content
 
 The manifest names the commit that ran ``make handoff`` and whether the
 checkout held uncommitted changes. It reads the verdict and main figures
-of the last sign-off run from ``build/signoff/dir_slice/report.json`` and
-compares the files that run read with the present ones. When no report
+of the last sign-off run from ``build/signoff/dir_slice/report.json``,
+says whether that run was a release run (``--release``), and fails on a
+report that does not say so, and it compares the files that run read with the present ones. When no report
 is present, the manifest states that no sign-off run stands behind the
 set.
 

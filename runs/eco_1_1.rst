@@ -334,6 +334,12 @@ timing within the tolerance at all three corners (the model reads
 +0.2 ps at FF, against the allowed -35 to +2 ps). The ports and arcs of
 the models are those of release 1.0.
 
+After the release run, ``make handoff`` on commit 5ac7da4 (clean tree)
+wrote the manifest again on the same views: it names the release run
+(``--release``) with SIGNOFF PASS and 31 checks passed, finds that run's
+DEF and GDS equal to the set's and 37 of 37 inputs unchanged. The views
+and their checks were not remade, since none of their inputs changed.
+
 7. Not checked
 ==============
 
