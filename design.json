@@ -14,6 +14,7 @@
     "rtl/dir_port_reg.v",
     "rtl/dir_regs.v",
     "rtl/dir_replay.v",
+    "rtl/dir_replay_seq.v",
     "rtl/dir_retain.v",
     "rtl/dir_ring.v",
     "rtl/dir_secded_dec.v",

@@ -11,6 +11,7 @@ module dir_compare (
     input          inject_hazard,
     input          inject_allocate,
     input          inject_response,
+    input          inject_commit,
     output [7:0]   inject_done,
 
     input  [237:0] lead_req,
@@ -59,6 +60,7 @@ module dir_compare (
     wire act_result   = inject_result && !done_q[0] && check_valid && open_compare;
     wire act_allocate = inject_allocate && !done_q[5] && check_accepted && open_compare;
     wire act_response = inject_response && !done_q[7] && check_answer && open_compare;
+    wire act_commit   = inject_commit && !done_q[1] && lead_req[0] && open_compare;
 
     reg [237:0] checker_req;
     reg [37:0]  checker_rsp;
@@ -76,7 +78,7 @@ module dir_compare (
         if (rst)
             done_q <= 8'd0;
         else
-            done_q <= {act_response, 1'b0, act_allocate, 4'd0, act_result};
+            done_q <= {act_response, 1'b0, act_allocate, 3'd0, act_commit, act_result};
     end
 
     assign inject_done = done_q;
@@ -116,7 +118,9 @@ module dir_compare (
     wire uncorrectable = lead_valid && lead_req[225] && !mismatch_req;
     wire hold          = mismatch_req || mismatch_rsp || flush_q || fatal || uncorrectable;
 
-    assign commit_req        = lead_valid && !hold;
+    // The twin comparator alone takes the commit injection, which the
+    // twin check must then report.
+    assign commit_req        = (lead_valid && !hold) != act_commit;
     assign commit_rsp        = lead_answer && !hold;
     assign dir_uncorrectable = uncorrectable && !flush_q && !fatal;
 

@@ -20,8 +20,8 @@ module dir_regs #(
     output        ring_err,
     output        regs_ready,
     output        cfg_quiesce,
-    output [9:0]  inject,
-    input  [9:0]  inject_done,
+    output [11:0] inject,
+    input  [11:0] inject_done,
     input         st_init_done,
     input         st_replay,
     input         st_fatal,
@@ -39,7 +39,7 @@ module dir_regs #(
     input  [4:0]  mm_log_slot,
     input  [1:0]  mm_log_kind,
     input  [7:0]  mm_log_group,
-    input  [5:0]  fatal_cause
+    input  [6:0]  fatal_cause
 );
 
     // ------------------------------------------------------------------
@@ -60,7 +60,7 @@ module dir_regs #(
     localparam [7:0] ADDR_FATAL_CAUSE  = 8'h0B;
 
     localparam [3:0] WAY_COUNT     = WAYS[3:0];
-    localparam [9:0] INJECT_ONCE   = 10'b11_1110_1101;
+    localparam [11:0] INJECT_ONCE  = 12'b1111_1110_1101;
     localparam       COUNTERS      = 5;
 
     // ------------------------------------------------------------------
@@ -108,13 +108,13 @@ module dir_regs #(
     // passed the synchronizer, so nothing decodes the ring's own wires.
     reg        hold_write;
     reg [7:0]  hold_addr;
-    reg [9:0]  hold_wdata;
+    reg [11:0] hold_wdata;
 
     always @(posedge clk) begin
         if (req_start) begin
             hold_write <= ring_write;
             hold_addr  <= ring_addr;
-            hold_wdata <= ring_wdata[9:0];
+            hold_wdata <= ring_wdata[11:0];
         end
     end
 
@@ -125,12 +125,12 @@ module dir_regs #(
     // ------------------------------------------------------------------
 
     reg       quiesce;
-    reg [9:0] inject_arm;
+    reg [11:0] inject_arm;
 
     always @(posedge clk) begin
         if (rst) begin
             quiesce    <= 1'b0;
-            inject_arm <= 10'h000;
+            inject_arm <= 12'h000;
         end else begin
             if (access_write && hold_addr == ADDR_CONTROL)
                 quiesce <= hold_wdata[0];
@@ -218,7 +218,7 @@ module dir_regs #(
             ADDR_ID:           read_word = {12'd0, WAY_COUNT, 16'h4D44};
             ADDR_STATUS:       read_word = {22'd0, st_outstanding, st_quiesced, st_fatal, st_replay, st_init_done};
             ADDR_CONTROL:      read_word = {31'd0, quiesce};
-            ADDR_INJECT:       read_word = {22'd0, inject_arm};
+            ADDR_INJECT:       read_word = {20'd0, inject_arm};
             ADDR_MISMATCHES:   read_word = count[0];
             ADDR_REPLAYS:      read_word = count[1];
             ADDR_ECC_CORR:     read_word = count[2];
@@ -226,7 +226,7 @@ module dir_regs #(
             ADDR_DROPPED:      read_word = count[4];
             ADDR_ECC_LOG:      read_word = {ecc_valid, 11'd0, ecc_syndrome, ecc_way, ecc_set};
             ADDR_MISMATCH_LOG: read_word = {mm_valid, 15'd0, mm_group, 1'b0, mm_kind, mm_slot};
-            ADDR_FATAL_CAUSE:  read_word = {26'd0, fatal_cause};
+            ADDR_FATAL_CAUSE:  read_word = {25'd0, fatal_cause};
             default: begin
                 read_word  = 32'd0;
                 read_error = 1'b1;

@@ -45,6 +45,11 @@ module dir_replay (
     input          ecc_corrected_in,
     input          ecc_uncorrectable_in,
 
+    // Twin checks
+    input          compare_differs,
+    input          inject_event,
+    output         inject_event_done,
+
     // Slot replay event
     output         rp_valid,
     output [2:0]   rp_op,
@@ -62,7 +67,7 @@ module dir_replay (
     output         replay,
     output         replay_done,
     output         fatal,
-    output [5:0]   fatal_cause,
+    output [6:0]   fatal_cause,
     output [5:0]   outstanding,
     output         ev_ecc_corr,
     output         ev_ecc_uncorr,
@@ -75,7 +80,7 @@ module dir_replay (
     localparam STATUS_CODE = 16;
 
     reg         fatal_q;
-    reg  [5:0]  cause_q;
+    reg  [6:0]  cause_q;
     reg         replay_q;
     reg         scanning_q;
     reg  [4:0]  scan_slot_q;
@@ -356,6 +361,88 @@ module dir_replay (
     assign replay_done = replay_done_q;
 
     // ==================================================================
+    // Twin checks
+    // ==================================================================
+
+    // The sequence runs twice. The twin reads the same slot and the same
+    // inputs, and every state bit that is in use is compared with its
+    // twin in every cycle. Registers without a reset are compared only
+    // while they hold a live value.
+    wire         twin_replay;
+    wire         twin_scanning;
+    wire [4:0]   twin_scan_slot;
+    wire         twin_pending;
+    wire [4:0]   twin_pending_slot;
+    wire [3:0]   twin_drain;
+    wire         twin_event;
+    wire [4:0]   twin_event_slot;
+    wire [137:0] twin_event_record;
+    wire [9:0]   twin_event_status;
+    wire [31:0]  twin_sent_seen;
+    wire         twin_replay_done;
+
+    (* keep_hierarchy *)
+    dir_replay_seq u_seq_twin (
+        .clk          (clk),
+        .rst          (rst),
+        .halt         (halt),
+        .fatal        (fatal_q),
+        .flush        (flush),
+        .write_cycle  (write_cycle),
+        .inject_event (inject_event),
+        .inject_done  (inject_event_done),
+        .read_live    (read_status[10]),
+        .read_record  (record_read[137:0]),
+        .read_status  (read_status[9:0]),
+        .sent_cmp     (sent_cmp),
+        .sent_slot    (sent_slot),
+        .replay       (twin_replay),
+        .scanning     (twin_scanning),
+        .scan_slot    (twin_scan_slot),
+        .pending      (twin_pending),
+        .pending_slot (twin_pending_slot),
+        .drain        (twin_drain),
+        .event_valid  (twin_event),
+        .event_slot   (twin_event_slot),
+        .event_record (twin_event_record),
+        .event_status (twin_event_status),
+        .sent_seen    (twin_sent_seen),
+        .replay_done  (twin_replay_done)
+    );
+
+    wire seq_control_differs = (replay_q != twin_replay) ||
+                               (scanning_q != twin_scanning) ||
+                               (scan_slot_q != twin_scan_slot) ||
+                               (pending_q != twin_pending) ||
+                               (drain_q != twin_drain) ||
+                               (event_q != twin_event) ||
+                               (sent_seen_q != twin_sent_seen) ||
+                               (replay_done_q != twin_replay_done);
+
+    wire pending_live = pending_q || twin_pending;
+    wire event_live   = event_q || twin_event;
+
+    wire seq_data_differs = (pending_live && (pending_slot_q != twin_pending_slot)) ||
+                            (event_live && (event_slot_q != twin_event_slot)) ||
+                            (event_live && (event_record_q != twin_event_record)) ||
+                            (event_live && (event_status_q != twin_event_status));
+
+    // The fatal flag must agree with the causes that set it.
+    wire fatal_differs = fatal_q != (|cause_q);
+
+    // The compare is registered, so the fatal state follows at the second
+    // edge after the difference. The fatal net keeps its release 1.0
+    // function, which keeps the change to its wide fan-out out of the ECO.
+    reg twin_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            twin_q <= 1'b0;
+        else
+            twin_q <= compare_differs || seq_control_differs || seq_data_differs || fatal_differs;
+    end
+
+    // ==================================================================
     // Fatal state
     // ==================================================================
 
@@ -380,20 +467,22 @@ module dir_replay (
             quiet_q <= quiet_q + 6'd1;
     end
 
-    wire [5:0] new_cause = {port_fault, status_failed, record_failed, dir_uncorrectable, no_progress, second_mark};
+    wire [6:0] new_cause = {twin_q, port_fault, status_failed, record_failed, dir_uncorrectable, no_progress, second_mark};
 
     assign entering_fatal = |new_cause;
 
     always @(posedge clk) begin
         if (rst) begin
-            cause_q <= 6'd0;
+            cause_q <= 7'd0;
             fatal_q <= 1'b0;
         end else begin
             cause_q <= cause_q | new_cause;
-            fatal_q <= fatal_q || entering_fatal;
+            fatal_q <= fatal_q || entering_fatal || (|cause_q);
         end
     end
 
+    // An upset that clears the fatal flag is undone at the next edge by
+    // the recorded causes.
     assign fatal       = fatal_q;
     assign fatal_cause = cause_q;
 

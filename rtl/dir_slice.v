@@ -117,14 +117,18 @@ module dir_slice #(
     wire         replay;
     wire         replay_done;
     wire         fatal;
-    wire [5:0]   fatal_cause;
+    wire [6:0]   fatal_cause;
     wire [5:0]   outstanding;
     wire         cfg_quiesce;
-    wire [9:0]   inject;
+    wire [11:0]  inject;
     wire [1:0]   ingress_inject_done;
     wire [1:0]   array_inject_done;
     wire         outq_inject_done;
     wire [7:0]   compare_inject_done;
+    // verilator lint_off UNUSEDSIGNAL
+    wire [7:0]   twin_inject_done;
+    // verilator lint_on UNUSEDSIGNAL
+    wire         seq_inject_done;
 
     // Request lane events
     wire         lead_rq_valid;
@@ -551,6 +555,7 @@ module dir_slice #(
         .inject_hazard     (inject[4]),
         .inject_allocate   (inject[5]),
         .inject_response   (inject[7]),
+        .inject_commit     (1'b0),
         .inject_done       (compare_inject_done),
         .lead_req          (lead_req),
         .check_req         (check_req_result),
@@ -575,6 +580,76 @@ module dir_slice #(
         .ecc_way           (ecc_way),
         .ecc_syndrome      (ecc_syndrome)
     );
+
+    // ==================================================================
+    // Twin comparator
+    // ==================================================================
+
+    // The second comparator takes the same results and injections. Its
+    // strobes and flush are compared with the first's in every cycle, and
+    // the flush fields while a flush of that kind is out.
+    wire         twin_commit_req;
+    wire         twin_commit_rsp;
+    wire         twin_dir_uncorrectable;
+    wire         twin_flush;
+    wire         twin_flush_req;
+    wire         twin_flush_req_replay;
+    wire [4:0]   twin_flush_req_slot;
+    wire         twin_flush_rsp;
+    wire         twin_flush_rsp_busy;
+    wire [4:0]   twin_flush_rsp_slot;
+
+    // verilator lint_off PINCONNECTEMPTY
+    (* keep_hierarchy *)
+    dir_compare u_compare_twin (
+        .clk               (clk),
+        .rst               (rst),
+        .fatal             (fatal),
+        .inject_result     (inject[0]),
+        .inject_persistent (inject[1]),
+        .inject_hazard     (inject[4]),
+        .inject_allocate   (inject[5]),
+        .inject_response   (inject[7]),
+        .inject_commit     (inject[10]),
+        .inject_done       (twin_inject_done),
+        .lead_req          (lead_req),
+        .check_req         (check_req_result),
+        .lead_rsp          (lead_rsp),
+        .check_rsp         (check_rsp_result),
+        .commit_req        (twin_commit_req),
+        .commit_rsp        (twin_commit_rsp),
+        .dir_uncorrectable (twin_dir_uncorrectable),
+        .flush             (twin_flush),
+        .flush_req         (twin_flush_req),
+        .flush_req_replay  (twin_flush_req_replay),
+        .flush_req_slot    (twin_flush_req_slot),
+        .flush_rsp         (twin_flush_rsp),
+        .flush_rsp_busy    (twin_flush_rsp_busy),
+        .flush_rsp_slot    (twin_flush_rsp_slot),
+        .log_kind          (),
+        .log_slot          (),
+        .log_group         (),
+        .ev_dropped        (),
+        .ecc_strobe        (),
+        .ecc_set           (),
+        .ecc_way           (),
+        .ecc_syndrome      ()
+    );
+    // verilator lint_on PINCONNECTEMPTY
+
+    wire flush_req_live = flush_req || twin_flush_req;
+    wire flush_rsp_live = flush_rsp || twin_flush_rsp;
+
+    wire compare_differs = (commit_req != twin_commit_req) ||
+                           (commit_rsp != twin_commit_rsp) ||
+                           (dir_uncorrectable != twin_dir_uncorrectable) ||
+                           (flush != twin_flush) ||
+                           (flush_req != twin_flush_req) ||
+                           (flush_rsp != twin_flush_rsp) ||
+                           (flush_req_live && (flush_req_replay != twin_flush_req_replay)) ||
+                           (flush_req_live && (flush_req_slot != twin_flush_req_slot)) ||
+                           (flush_rsp_live && (flush_rsp_busy != twin_flush_rsp_busy)) ||
+                           (flush_rsp_live && (flush_rsp_slot != twin_flush_rsp_slot));
 
     // ==================================================================
     // Replay buffer, slot status and fatal state
@@ -610,6 +685,9 @@ module dir_slice #(
         .progress             (commit_lookup || commit_rsp),
         .dir_uncorrectable    (dir_uncorrectable),
         .port_fault           (outq_fault || ingress_fault),
+        .compare_differs      (compare_differs),
+        .inject_event         (inject[11]),
+        .inject_event_done    (seq_inject_done),
         .ecc_corrected_in     (ecc_strobe || outq_corrected || ingress_corrected),
         .ecc_uncorrectable_in (dir_uncorrectable || ingress_uncorrectable),
         .rp_valid             (rp_valid),
@@ -745,7 +823,8 @@ module dir_slice #(
         .regs_ready       (regs_ready),
         .cfg_quiesce      (cfg_quiesce),
         .inject           (inject),
-        .inject_done      ({ingress_inject_done, compare_inject_done | {1'b0, outq_inject_done, 2'b00, array_inject_done, 2'b00}}),
+        .inject_done      ({seq_inject_done, twin_inject_done[1], ingress_inject_done,
+                            compare_inject_done | {1'b0, outq_inject_done, 2'b00, array_inject_done, 2'b00}}),
         .st_init_done     (init_done),
         .st_replay        (replay),
         .st_fatal         (fatal),

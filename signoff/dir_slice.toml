@@ -3,45 +3,25 @@
 # ------------------------------------------------------------------
 
 include = "signoff/dir_slice.limits.toml"
-design  = "eco/design.json"
+design  = "design.json"
 
-# Release 1.1 is a functional ECO on the routed database of release 1.0.
-# The RTL and bench are release 1.0's with eco/release_1_1.patch applied
-# (make eco-src), and the layout is the ECO stages' result.
 [files]
-synth = "build/eco/synth/dir_slice.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
+synth = "build/synth/dir_slice.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------
-# Frozen release 1.0 layout
+# Frozen release 1.1 abstract
 # ------------------------------------------------------------------
 
-# The chip integrates release 1.0's abstract, so its pins, their order,
-# the outline and every unchanged cell's place must stay.
+# The chip integrates release 1.1's abstract. Placement, clock trees and
+# routing are new in release 1.2, so only the boundary is kept.
 [frozen]
-start  = "build/flow/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-# The patch removes the gates of the old fan-in of the changed registers
-# (the fatal flag, the replay sequence, INJECT and its read data) that
-# nothing reads once the new logic drives them.
-# begin generated except (eco/frozen_except.py from build/eco/netlist_patch.json)
-except = [
-    "_31055_", "_31056_", "_31057_", "_31058_", "_31059_", "_31060_",
-    "_31078_", "_31079_", "_31080_", "_31081_", "_31082_", "_31083_",
-    "_31084_", "_31085_", "_31086_", "_31087_", "_35416_", "_35417_",
-    "_35418_", "_35419_", "_35420_", "_35421_", "_35422_", "_35425_",
-    "_35426_", "_35427_", "_35429_", "_35430_", "_35431_", "_35432_",
-    "_35433_", "_35434_", "_35437_", "_35438_", "_36719_", "_36720_",
-    "_36721_", "_36722_", "_36723_", "_36725_", "_36726_", "_36727_",
-    "_36728_", "_36729_", "_36730_", "_39542_", "_39578_", "_39579_",
-    "_39637_", "_39791_", "_39821_", "_39950_", "_39961_"
-]
-# end generated except
-reason = "the netlist patch removes the gates of the changed registers' old fan-in, which nothing reads after the patch; no release cell is moved"
+start  = "build/releases/release-1.1/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------
-# Release 1.1 targets
+# Release 1.2 targets
 # ------------------------------------------------------------------
 
 # Flat timing at the chip can read hold inside the block a few

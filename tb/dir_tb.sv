@@ -291,6 +291,8 @@ module dir_tb;
   bit            fatal_seen = 0;
   bit            fatal_expected = 0;
   bit            fatal_pass [3] = '{default: 0};
+  bit            fatal_in_replay = 0;
+  int            fatal_cycles = 0;
   int            replay_rises = 0;
   longint        replay_start = -1;
   int            replay_longest = 0;
@@ -1052,10 +1054,12 @@ module dir_tb;
     // Fault outputs
     if (fault_fatal === 1'b1) begin
       if (!fatal_seen) begin
-        fatal_seen    = 1;
-        fatal_pass[0] = cmp_valid === 1'b1;
-        fatal_pass[1] = snp_valid === 1'b1;
-        fatal_pass[2] = l3_valid === 1'b1;
+        fatal_seen      = 1;
+        fatal_pass[0]   = cmp_valid === 1'b1;
+        fatal_pass[1]   = snp_valid === 1'b1;
+        fatal_pass[2]   = l3_valid === 1'b1;
+        fatal_in_replay = replay_start >= 0;
+        fatal_cycles    = 0;
         if (fatal_expected)
           note("fault_fatal raised");
         else
@@ -1064,6 +1068,9 @@ module dir_tb;
       if (request_ready || response_ready)
         fail($sformatf("a ready is high in the fatal state (req_ready %b, srsp_ready %b)",
                        request_ready, response_ready));
+      if (fault_replay === 1'b1 && fatal_cycles > 0)
+        fail("fault_replay is still high in the second cycle of the fatal state");
+      fatal_cycles++;
       if ((cmp_valid === 1'b1 && !fatal_pass[0]) || (snp_valid === 1'b1 && !fatal_pass[1]) ||
           (l3_valid === 1'b1 && !fatal_pass[2]))
         fail("a new output was loaded in the fatal state");
@@ -1680,7 +1687,7 @@ module dir_tb;
     wait_replays(1, 800, "request-lane mismatch");
     if (responses_at_replay == 0)
       fail("no snoop response was in flight when the replay started");
-    reg_expect(REG_INJECT, 0, 32'h3FF, "INJECT after its one-shot acted");
+    reg_expect(REG_INJECT, 0, 32'hFFF, "INJECT after its one-shot acted");
     reg_expect(REG_MISMATCH_LOG, 32'h8000_0800, 32'h8000_FF60, "log of a request-field mismatch");
     wait_cycles(600);
     reg_write(REG_INJECT, 32'h80);
@@ -1879,6 +1886,7 @@ module dir_tb;
     bit [31:0] mismatches;
     bit [31:0] cause;
     int        first;
+    int        replays_before;
 
     // R4 allocation mismatch, four live slots
     for (int index = 0; index < 4; index++)
@@ -1939,7 +1947,7 @@ module dir_tb;
     reg_write(REG_INJECT, 32'h02);
     wait_fatal(1500, "persistent request mismatch");
     fatal_hold("persistent request mismatch");
-    reg_expect(REG_FATAL_CAUSE, 32'h01, 32'h3F, "cause of a second mismatch");
+    reg_expect(REG_FATAL_CAUSE, 32'h01, '1, "cause of a second mismatch");
     reg_read(REG_MISMATCHES, mismatches);
     if (mismatches < 2)
       fail($sformatf("MISMATCHES reads %0d after a second mismatch", mismatches));
@@ -1954,9 +1962,54 @@ module dir_tb;
     wait_fatal(1500, "persistent hazard mismatch");
     fatal_hold("persistent hazard mismatch");
     reg_read(REG_FATAL_CAUSE, cause);
-    if (cause[1:0] == 0 || cause[5:2] != 0)
+    if (cause[1:0] == 0 || cause[6:2] != 0)
       fail($sformatf("FATAL_CAUSE reads %h after persistent hazard mismatches", cause));
     restart("persistent hazard mismatch");
+
+    // Twin comparator: bit 10 inverts the twin's commit strobe alone,
+    // so the slice commits as usual and only the twin check reports.
+    traffic_random(1 << 30, 50, 80, 1, 15);
+    wait_cycles(300);
+    fatal_expected = 1;
+    replays_before = replay_rises;
+    reg_write(REG_INJECT, 32'h400);
+    wait_fatal(600, "twin commit strobe");
+    if (replay_rises != replays_before)
+      fail($sformatf("twin commit strobe: %0d replays before the fatal fault",
+                     replay_rises - replays_before));
+    fatal_hold("twin commit strobe");
+    reg_expect(REG_FATAL_CAUSE, 32'h40, '1, "cause of a twin comparator difference");
+    reg_expect(REG_INJECT, 0, '1, "INJECT after bit 10 acted");
+    restart("twin commit strobe");
+
+    // Twin replay sequence: bit 11 drops the twin's first slot replay
+    // event of a replay that bit 0 starts, with four slots live
+    for (int index = 0; index < 4; index++)
+      push_directed(OP_READ_SHARED, 0, make_line(tag_of(470 + index, 0), 470 + index));
+    drain(600, "twin sequence setup");
+    cores_holding = 8'h01;
+    first = next_request_id;
+    for (int index = 0; index < 4; index++)
+      push_directed(OP_READ_SHARED, 1, make_line(tag_of(470 + index, 0), 470 + index));
+    wait_snoops(first, 4, 300, "twin sequence setup");
+    replay_allowed = 1;
+    fatal_expected = 1;
+    replays_before = replay_rises;
+    reg_write(REG_INJECT, 32'h801);
+    push_directed(OP_READ_SHARED, 2, make_line(tag_of(474, 0), 474));
+    wait_fatal(600, "twin slot replay event");
+    if (!fatal_in_replay)
+      fail("twin slot replay event: fault_fatal rose outside a replay");
+    if (replay_rises != replays_before + 1)
+      fail($sformatf("twin slot replay event: %0d replays, expected one",
+                     replay_rises - replays_before));
+    release_cores(8'h01);
+    fatal_hold("twin slot replay event");
+    reg_expect(REG_FATAL_CAUSE, 32'h40, '1, "cause of a twin sequence difference");
+    reg_expect(REG_INJECT, 0, '1, "INJECT after bits 0 and 11 acted");
+    reg_expect(REG_MISMATCHES, 1, '1, "MISMATCHES after the twin sequence difference");
+    reg_expect(REG_REPLAYS, 0, '1, "REPLAYS after a replay stopped by the fatal state");
+    restart("twin slot replay event");
 
     // Clean restart
     traffic_random(300, 60, 80, 1, 15);
@@ -1975,11 +2028,11 @@ module dir_tb;
     int        way;
 
     reg_write(REG_INJECT, 32'h04);
-    reg_expect(REG_INJECT, 32'h04, 32'h3FF, "INJECT armed while idle");
+    reg_expect(REG_INJECT, 32'h04, 32'hFFF, "INJECT armed while idle");
     push_directed(OP_READ_SHARED, 1, line_a);
     drain(400, "single-bit write");
     way = model.way_of(line_a);
-    reg_expect(REG_INJECT, 0, 32'h3FF, "INJECT after the single-bit write");
+    reg_expect(REG_INJECT, 0, 32'hFFF, "INJECT after the single-bit write");
     if (ecc_pulses != 0)
       fail("fault_ecc pulsed before the corrupted entry was read");
     push_directed(OP_READ_SHARED, 2, line_a);
@@ -2010,7 +2063,7 @@ module dir_tb;
     push_directed(OP_READ_SHARED, 4, line_b);
     wait_fatal(400, "double-bit read");
     fatal_hold("double-bit read");
-    reg_expect(REG_FATAL_CAUSE, 32'h04, 32'h3F, "cause of an uncorrectable entry");
+    reg_expect(REG_FATAL_CAUSE, 32'h04, '1, "cause of an uncorrectable entry");
     reg_expect(REG_ECC_UNCORR, 1, '1, "ECC_UNCORR after one uncorrectable error");
     restart("double-bit read");
     traffic_random(200, 60, 80, 1, 10);
@@ -2072,13 +2125,14 @@ module dir_tb;
     reg_expect(REG_INJECT, 0, '1, "INJECT after reset");
     reg_write(REG_INJECT, 32'h10);
     reg_expect(REG_INJECT, 32'h10, '1, "INJECT persistent bit");
-    reg_write(REG_INJECT, 32'hFFFF_FC00);
+    reg_write(REG_INJECT, 32'hFFFF_F000);
     reg_expect(REG_INJECT, 0, '1, "INJECT unused bits");
 
-    // Bits 8 and 9 act only on a request presented, so they must hold
-    // while the port is idle. They are written to zero before traffic.
-    reg_write(REG_INJECT, 32'h0000_0300);
-    reg_expect(REG_INJECT, 32'h300, '1, "INJECT ingress bits while idle");
+    // Bits 8 to 11 act only on a request presented or a slot replay, so
+    // they must hold while the port is idle. They are written to zero
+    // before traffic.
+    reg_write(REG_INJECT, 32'h0000_0F00);
+    reg_expect(REG_INJECT, 32'hF00, '1, "INJECT ingress and twin bits while idle");
     reg_write(REG_INJECT, 32'h0);
     reg_expect(REG_INJECT, 0, '1, "INJECT written to zero");
 
@@ -2500,7 +2554,7 @@ module dir_tb;
         if (replay_rises != replays_before + 1)
           fail($sformatf("R5: %0d replays before the fatal fault, expected one",
                          replay_rises - replays_before));
-        reg_expect(REG_FATAL_CAUSE, 32'h01, 32'h3F, "R5: cause of a second mismatch");
+        reg_expect(REG_FATAL_CAUSE, 32'h01, '1, "R5: cause of a second mismatch");
         restart(name);
       end
       default:
@@ -2619,7 +2673,7 @@ module dir_tb;
     reg_write(REG_INJECT, 32'h81);
     release_cores(8'h20);
     wait_fatal(600, "mismatch in the replay of a marked slot");
-    reg_expect(REG_FATAL_CAUSE, 32'h01, 32'h3F, "cause of a mismatch on a marked slot");
+    reg_expect(REG_FATAL_CAUSE, 32'h01, '1, "cause of a mismatch on a marked slot");
     restart("marked slot");
 
     // One copy of the snoop port register flipped
@@ -2630,7 +2684,7 @@ module dir_tb;
     reg_write(REG_INJECT, 32'h40);
     push_directed(OP_READ_SHARED, 1, line_g);
     wait_fatal(300, "snoop port register copy");
-    reg_expect(REG_FATAL_CAUSE, 32'h20, 32'h3F, "cause of a port register difference");
+    reg_expect(REG_FATAL_CAUSE, 32'h20, '1, "cause of a port register difference");
     restart("port register");
 
     // Clean restart

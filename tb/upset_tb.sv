@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// upset_tb.sv  single upsets forced into the ingress
+// upset_tb.sv  single upsets in the ingress, comparator and replay sequence
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -18,6 +18,7 @@ module upset_tb;
     localparam int  REQUESTS    = 8;
 
     localparam bit [7:0] REG_STATUS      = 8'h01;
+    localparam bit [7:0] REG_INJECT      = 8'h03;
     localparam bit [7:0] REG_MISMATCHES  = 8'h04;
     localparam bit [7:0] REG_REPLAYS     = 8'h05;
     localparam bit [7:0] REG_FATAL_CAUSE = 8'h0B;
@@ -31,6 +32,10 @@ module upset_tb;
     localparam int SOURCE_CORE   = 2;
 
     localparam int SET_HELD = 40;
+
+    localparam bit [31:0] INJECT_REQUEST  = 32'h001;
+    localparam bit [31:0] INJECT_DOUBLE   = 32'h008;
+    localparam bit [31:0] INJECT_RESPONSE = 32'h080;
 
     // ==================================================================
     // Design
@@ -147,6 +152,17 @@ module upset_tb;
     int        stray_completions = 0;
     int        wrong_completions = 0;
     string     completion_note = "";
+    int        fatal_cycles = 0;
+    int        fatal_outputs = 0;
+    int        fatal_takes = 0;
+    int        second_mismatches = 0;
+    longint    upset_cycle = -1;
+    longint    fatal_cycle = -1;
+    int        fatal_falls = 0;
+
+    // Values held by a force, which may not come from an automatic
+    // variable
+    bit [137:0] upset_word;
 
     function automatic void clear_case();
         request_count = 0;
@@ -166,6 +182,13 @@ module upset_tb;
         stray_completions = 0;
         wrong_completions = 0;
         completion_note = "";
+        fatal_cycles = 0;
+        fatal_outputs = 0;
+        fatal_takes = 0;
+        second_mismatches = 0;
+        upset_cycle = -1;
+        fatal_cycle = -1;
+        fatal_falls = 0;
     endfunction
 
     function automatic bit [45:0] make_line(int set, int tag);
@@ -215,8 +238,21 @@ module upset_tb;
             end
             if (cmp_valid === 1'b1)
                 completion(cmp_data);
-            if (fault_fatal === 1'b1)
+            // An output presented when the fatal state begins still
+            // leaves, and the ports take nothing from then on. Every
+            // output is taken in the cycle that presents it.
+            if (fault_fatal === 1'b1) begin
+                if (!fatal_seen)
+                    fatal_cycle = cycle;
                 fatal_seen = 1'b1;
+                if (fatal_cycles > 0 && (cmp_valid === 1'b1 || snp_valid === 1'b1 || l3_valid === 1'b1))
+                    fatal_outputs++;
+                if ((req_valid && req_ready === 1'b1) || (srsp_valid && srsp_ready === 1'b1))
+                    fatal_takes++;
+                fatal_cycles++;
+            end else if (fatal_seen) begin
+                fatal_falls++;
+            end
             if (fault_replay === 1'b1 && !replay_previous)
                 replay_rises++;
             replay_previous = fault_replay === 1'b1;
@@ -289,12 +325,13 @@ module upset_tb;
     // ==================================================================
 
     // The node is alone on the ring, so the first response frame that
-    // comes back answers the read.
-    task automatic ring_read(input bit [7:0] address, output bit [31:0] read_data, output bit error);
+    // comes back answers the access.
+    task automatic ring_access(input bit write, input bit [7:0] address, input bit [31:0] write_data,
+                               output bit [31:0] read_data, output bit error);
         bit answered = 1'b0;
         @(negedge ring_clk);
         ring_in_valid = 1'b1;
-        ring_in_data  = {32'd0, address, 1'b0, 1'b0, 1'b0, 5'(NODE)};
+        ring_in_data  = {write_data, address, 1'b0, 1'b0, write, 5'(NODE)};
         @(negedge ring_clk);
         ring_in_valid = 1'b0;
         error = 1'b1;
@@ -311,7 +348,16 @@ module upset_tb;
 
     task automatic reg_read(input bit [7:0] address, output bit [31:0] data, output bit error);
         for (int attempt = 0; attempt < 8; attempt++) begin
-            ring_read(address, data, error);
+            ring_access(1'b0, address, 32'd0, data, error);
+            if (!error)
+                return;
+        end
+    endtask
+
+    task automatic reg_write(input bit [7:0] address, input bit [31:0] data, output bit error);
+        bit [31:0] unused_data;
+        for (int attempt = 0; attempt < 8; attempt++) begin
+            ring_access(1'b1, address, data, unused_data, error);
             if (!error)
                 return;
         end
@@ -445,7 +491,14 @@ module upset_tb;
     // completed. Completions and faults still arriving after that are
     // counted, and FATAL_CAUSE is read last for that reason.
     // Expected outcome: 0 one replay, 1 fatal with cause bit 5, 2 no fault
-    // and every request completed once.
+    // and every request completed once, 3 fatal with cause bit 6 alone,
+    // 4 fatal with cause bits 2 and 6 that never falls.
+    localparam int EXPECT_REPLAY  = 0;
+    localparam int EXPECT_PORT    = 1;
+    localparam int EXPECT_NONE    = 2;
+    localparam int EXPECT_TWIN    = 3;
+    localparam int EXPECT_HELD    = 4;
+
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
         bit [31:0] replays;
@@ -456,6 +509,7 @@ module upset_tb;
         int        doubled = 0;
         int        waiting = 0;
         string     outcome;
+        string     expected_text;
         bit        pass;
 
         held_cores = 8'h00;
@@ -485,7 +539,10 @@ module upset_tb;
                 waiting++;
         end
 
-        if (fatal_seen)
+        if (fatal_seen && upset_cycle >= 0)
+            outcome = $sformatf("fault_fatal at edge %0d after the upset, FATAL_CAUSE 0x%0h, REPLAYS %0d",
+                                fatal_cycle - upset_cycle - 1, cause, replays);
+        else if (fatal_seen)
             outcome = $sformatf("fault_fatal, FATAL_CAUSE 0x%0h, REPLAYS %0d", cause, replays);
         else if (replay_rises != 0)
             outcome = $sformatf("%0d replay, MISMATCHES %0d", replay_rises, mismatches);
@@ -502,25 +559,49 @@ module upset_tb;
                 outcome = {outcome, $sformatf(", %0d taken and never completed", lost)};
             if (waiting)
                 outcome = {outcome, $sformatf(", %0d never taken", waiting)};
+            if (fault_replay === 1'b1)
+                outcome = {outcome, ", fault_replay still high"};
+            else if (replays != replay_rises)
+                outcome = {outcome, $sformatf(", REPLAYS %0d for %0d replays seen", replays, replay_rises)};
+            if (second_mismatches != 0 && mismatches >= second_mismatches)
+                outcome = {outcome, ", a second mismatch on one slot without fault_fatal"};
         end
         if (doubled)
             outcome = {outcome, $sformatf(", %0d completed twice", doubled)};
         if (stray_completions || wrong_completions)
             outcome = {outcome, ", ", completion_note};
+        if (fatal_outputs)
+            outcome = {outcome, $sformatf(", %0d outputs in the fatal state", fatal_outputs)};
+        if (fatal_takes)
+            outcome = {outcome, $sformatf(", %0d transfers taken in the fatal state", fatal_takes)};
+        if (fatal_falls)
+            outcome = {outcome, $sformatf(", fault_fatal low for %0d cycles without rst_n", fatal_falls)};
 
         case (expected)
-            1: pass = fatal_seen && cause[5];
-            2: pass = !fatal_seen && replay_rises == 0 && !lost && !waiting;
-            default: pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
+            EXPECT_PORT: pass = fatal_seen && cause[5];
+            EXPECT_NONE: pass = !fatal_seen && replay_rises == 0 && !lost && !waiting;
+            EXPECT_TWIN: pass = fatal_seen && cause == 32'h40 && fatal_cycle == upset_cycle + 3;
+            EXPECT_HELD: pass = fatal_seen && cause == 32'h44;
+            default:     pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
-        pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions;
+        pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
+               !fatal_outputs && !fatal_takes && (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1));
+        if (!fatal_seen && fault_replay !== 1'b1 && replays != replay_rises)
+            pass = 1'b0;
         if (!setup_ok)
             outcome = {"setup not reached, ", outcome};
         if (!registers_read)
             outcome = {outcome, ", registers not read"};
 
-        $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced,
-                 expected == 1 ? "fatal, cause 5" : expected == 2 ? "no fault" : "replay", outcome);
+        case (expected)
+            EXPECT_PORT: expected_text = "fatal, cause 5";
+            EXPECT_NONE: expected_text = "no fault";
+            EXPECT_TWIN: expected_text = "fatal, cause 6";
+            EXPECT_HELD: expected_text = "fatal back after one cycle, causes 2 and 6";
+            default:     expected_text = "replay";
+        endcase
+        $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
+                 outcome);
         if (pass)
             passed++;
         else
@@ -548,7 +629,7 @@ module upset_tb;
             #(SKEW);
             release dut.u_ingress.req_ready;
         end
-        judge(1, "req_ready high for one write cycle, C waiting, D offered", 1, ok);
+        judge(1, "req_ready high for one write cycle, C waiting, D offered", EXPECT_PORT, ok);
     endtask
 
     // One copy's take of A suppressed at its handshake
@@ -574,7 +655,7 @@ module upset_tb;
                 release dut.u_ingress.check_take;
         end
         judge(number, leader ? "lead_take low at the handshake of A" : "check_take low at the handshake of A",
-              1, ok);
+              EXPECT_PORT, ok);
     endtask
 
     // The leader copy's take of the snoop response to B suppressed
@@ -603,7 +684,7 @@ module upset_tb;
             #(SKEW);
             release dut.u_ingress.lead_rsp_take;
         end
-        judge(3, "lead_rsp_take low at the handshake of B's response", 1, ok);
+        judge(3, "lead_rsp_take low at the handshake of B's response", EXPECT_PORT, ok);
     endtask
 
     // The frame flop inverted for the write cycle in which A is taken,
@@ -627,7 +708,7 @@ module upset_tb;
             #(CLK_PERIOD - 2 * SKEW);
             release dut.u_ingress.frame_q;
         end
-        judge(4, "frame_q inverted for one write cycle, A and B offered", 1, ok);
+        judge(4, "frame_q inverted for one write cycle, A and B offered", EXPECT_PORT, ok);
     endtask
 
     // One copy's ready flop forced high for one write cycle while C
@@ -650,7 +731,7 @@ module upset_tb;
                 release dut.u_ingress.check_ready_q;
         end
         judge(number, leader ? "lead_ready_q high for one write cycle, C waiting, D offered"
-                             : "check_ready_q high for one write cycle, C waiting, D offered", 2, ok);
+                             : "check_ready_q high for one write cycle, C waiting, D offered", EXPECT_NONE, ok);
     endtask
 
     // The leader copy advances past C while C is blocked, which the
@@ -667,7 +748,577 @@ module upset_tb;
             release dut.u_ingress.lead_advance;
         end
         judge(number, offer_behind ? "lead_advance high for one read cycle, C waiting, D offered"
-                                   : "lead_advance high for one read cycle, C waiting", 0, ok);
+                                   : "lead_advance high for one read cycle, C waiting", EXPECT_REPLAY, ok);
+    endtask
+
+    // ==================================================================
+    // Twin comparator cases
+    // ==================================================================
+
+    // Upsets go into the first comparator and the first sequence, whose
+    // names release 1.0 shares, so the same cases show what a slice
+    // without the twins does with them.
+
+    task automatic set_inject(bit [31:0] value, output bit ok);
+        bit error;
+        reg_write(REG_INJECT, value, error);
+        ok = !error;
+    endtask
+
+    // Returns just after the first edge that starts a cycle with the
+    // comparator's flush flag set
+    task automatic wait_flush(output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_compare.flush === 1'b1;
+        end
+    endtask
+
+    // A owns a line of the held set and B reads it, which snoops core 0,
+    // whose response is held. B then waits in the slot that is returned.
+    task automatic held_snoop(output int request_b, output int slot, output bit ok);
+        int request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        slot = -1;
+        held_cores = 8'h01;
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (!ok)
+            return;
+        offer(request_b);
+        wait_snoops(1, ok);
+        if (ok)
+            slot = int'(response_slot[0]);
+        ok = ok && slot >= 0 && slot < 16;
+    endtask
+
+    // Request commit strobe high in the flush cycle of a response
+    // mismatch, while the lookup of C is in compare. The flush then
+    // rewinds the ingress to C, which its own commit has popped, and the
+    // credit counts restart without C's outputs. E is offered after the
+    // replay.
+    task automatic case_spurious_commit();
+        bit ok;
+        int request_b;
+        int slot;
+        int request_c;
+        reset_slice();
+        held_snoop(request_b, slot, ok);
+        if (ok)
+            set_inject(INJECT_RESPONSE, ok);
+        if (ok) begin
+            next_read_cycle();
+            request_c = add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_c);
+            held_cores = 8'h00;
+            wait_flush(ok);
+            ok = ok && dut.u_compare.lead_req[0] === 1'b1 && dut.u_compare.lead_req[78] === 1'b1;
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_compare.commit_req = 1'b1;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_compare.commit_req;
+            offer_late = add_request(4, OP_READ_SHARED, make_line(SET_HELD + 3, 0), GRANT_UNIQUE, SOURCE_L3);
+        end
+        judge(10, "u_compare.commit_req high in the flush cycle, C's lookup in compare", EXPECT_TWIN, ok);
+    endtask
+
+    // Request commit strobe low at the commit of A's lookup
+    task automatic case_dropped_commit();
+        bit ok;
+        int request_a;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        offer(request_a);
+        offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_compare.commit_req === 1'b1 && dut.u_compare.lead_req[78] === 1'b1;
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_compare.commit_req = 1'b0;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_compare.commit_req;
+        end
+        judge(11, "u_compare.commit_req low at the commit of A's lookup", EXPECT_TWIN, ok);
+    endtask
+
+    // Response commit strobe low at the commit of B's only response
+    task automatic case_dropped_response();
+        bit ok;
+        int request_b;
+        int slot;
+        reset_slice();
+        held_snoop(request_b, slot, ok);
+        if (ok) begin
+            held_cores = 8'h00;
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_compare.commit_rsp === 1'b1;
+            end
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_compare.commit_rsp = 1'b0;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_compare.commit_rsp;
+        end
+        judge(12, "u_compare.commit_rsp low at the commit of B's response", EXPECT_TWIN, ok);
+    endtask
+
+    // Uncorrectable-entry strobe low when B reads the entry that A wrote
+    // with two flipped bits. Without the strobe B is held and never fatal.
+    task automatic case_uncorrectable();
+        bit ok;
+        int request_a;
+        reset_slice();
+        set_inject(INJECT_DOUBLE, ok);
+        if (ok) begin
+            request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            offer(add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE));
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_compare.dir_uncorrectable === 1'b1;
+            end
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_compare.dir_uncorrectable = 1'b0;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_compare.dir_uncorrectable;
+        end
+        judge(13, "u_compare.dir_uncorrectable low at B's read of a double-bit entry", EXPECT_TWIN, ok);
+    endtask
+
+    // Flush flag low in the flush cycle of a mismatch on A's lookup
+    task automatic case_flush();
+        bit ok;
+        reset_slice();
+        set_inject(INJECT_REQUEST, ok);
+        if (ok) begin
+            offer(add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3));
+            offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+            wait_flush(ok);
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_compare.flush_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_compare.flush_q;
+        end
+        judge(14, "u_compare.flush_q low in the flush cycle of A's mismatch", EXPECT_TWIN, ok);
+    endtask
+
+    // Flush fields change only the marks, so each case needs a second
+    // mismatch on B's slot, which must then be fatal. In the request
+    // flush cases a stray response mismatches first and starts a
+    // replay, the replay of B's slot mismatches next and must mark it,
+    // and a mismatch on B's response then follows.
+    task automatic case_request_flush(int number, int field);
+        bit    ok;
+        int    request_b;
+        int    slot;
+        string forced;
+        reset_slice();
+        held_snoop(request_b, slot, ok);
+        if (ok)
+            set_inject(INJECT_REQUEST | INJECT_RESPONSE, ok);
+        if (ok) begin
+            response_slot.push_back(5'(slot + 9));
+            response_kind.push_back(2'd1);
+            response_core.push_back(3'd5);
+            ok = 1'b0;
+            for (int flushes = 0; flushes < 2 && !ok; flushes++) begin
+                bit found;
+                wait_flush(found);
+                if (!found)
+                    break;
+                ok = dut.u_compare.flush_req === 1'b1 && dut.u_compare.flush_req_replay === 1'b1;
+            end
+            ok = ok && dut.u_compare.flush_req_slot === 5'(slot);
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            case (field)
+                0: force dut.u_compare.req_q = 1'b0;
+                1: force dut.u_compare.req_replay_q = 1'b0;
+                default: begin
+                    upset_word = 138'(5'(slot) ^ 5'd1);
+                    force dut.u_compare.req_slot_q = upset_word[4:0];
+                end
+            endcase
+            #(CLK_PERIOD - 2 * SKEW);
+            case (field)
+                0: release dut.u_compare.req_q;
+                1: release dut.u_compare.req_replay_q;
+                default: release dut.u_compare.req_slot_q;
+            endcase
+            for (int count = 0; count < SETUP_LIMIT && !fatal_seen && fault_replay !== 1'b0; count++)
+                @(posedge clk);
+            if (!fatal_seen) begin
+                set_inject(INJECT_RESPONSE, ok);
+                second_mismatches = 3;
+            end
+        end
+        case (field)
+            0: forced = "u_compare.req_q low in the flush of B's slot replay mismatch";
+            1: forced = "u_compare.req_replay_q low in the flush of B's slot replay mismatch";
+            default: forced = "u_compare.req_slot_q bit 0 inverted in the flush of B's slot replay mismatch";
+        endcase
+        judge(number, forced, EXPECT_TWIN, ok);
+    endtask
+
+    // In the response flush cases B's response mismatches first and must
+    // mark B's slot, and the replay of the slot then mismatches.
+    task automatic case_response_flush(int number, int field);
+        bit    ok;
+        int    request_b;
+        int    slot;
+        string forced;
+        reset_slice();
+        held_snoop(request_b, slot, ok);
+        if (ok)
+            set_inject(INJECT_REQUEST | INJECT_RESPONSE, ok);
+        if (ok) begin
+            held_cores = 8'h00;
+            wait_flush(ok);
+            ok = ok && dut.u_compare.flush_rsp === 1'b1 && dut.u_compare.flush_rsp_busy === 1'b1 &&
+                 dut.u_compare.flush_rsp_slot === 5'(slot);
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            case (field)
+                0: force dut.u_compare.rsp_q = 1'b0;
+                1: force dut.u_compare.rsp_busy_q = 1'b0;
+                default: begin
+                    upset_word = 138'(5'(slot) ^ 5'd1);
+                    force dut.u_compare.rsp_slot_q = upset_word[4:0];
+                end
+            endcase
+            #(CLK_PERIOD - 2 * SKEW);
+            case (field)
+                0: release dut.u_compare.rsp_q;
+                1: release dut.u_compare.rsp_busy_q;
+                default: release dut.u_compare.rsp_slot_q;
+            endcase
+            second_mismatches = 2;
+        end
+        case (field)
+            0: forced = "u_compare.rsp_q low in the flush of B's response mismatch";
+            1: forced = "u_compare.rsp_busy_q low in the flush of B's response mismatch";
+            default: forced = "u_compare.rsp_slot_q bit 0 inverted in the flush of B's response mismatch";
+        endcase
+        judge(number, forced, EXPECT_TWIN, ok);
+    endtask
+
+    // ==================================================================
+    // Twin replay sequence cases
+    // ==================================================================
+
+    // B waits in its slot while D mismatches at its lookup, so the
+    // replay must restore B's slot before B's response is let through.
+    task automatic replay_with_slot(output int slot, output bit ok);
+        int request_b;
+        held_snoop(request_b, slot, ok);
+        if (ok)
+            set_inject(INJECT_REQUEST, ok);
+        if (ok) begin
+            offer(add_request(3, OP_READ_SHARED, make_line(SET_HELD + 1, 0), GRANT_UNIQUE, SOURCE_L3));
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_replay.replay_q === 1'b1;
+            end
+        end
+    endtask
+
+    // Returns just after the edge that starts the cycle in which the
+    // sequence decodes the status of the given slot
+    task automatic wait_slot_read(int slot, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_replay.pending_q === 1'b1 && dut.u_replay.pending_slot_q === 5'(slot);
+        end
+    endtask
+
+    task automatic wait_slot_event(int slot, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_replay.event_q === 1'b1 && dut.u_replay.event_slot_q === 5'(slot);
+        end
+    endtask
+
+    // Replay flag low in the first cycle of the replay
+    task automatic case_replay_flag();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_replay.replay_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.replay_q;
+        end
+        judge(21, "u_replay.replay_q low in the first cycle of the replay", EXPECT_TWIN, ok);
+    endtask
+
+    // Scanning flag low in the first cycle of the replay
+    task automatic case_scanning();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_replay.scanning_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.scanning_q;
+        end
+        judge(22, "u_replay.scanning_q low in the first cycle of the replay", EXPECT_TWIN, ok);
+    endtask
+
+    // Scan slot bit 4 inverted before B's slot is read, so the scan
+    // passes over it
+    task automatic case_scan_slot();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        ok = ok && dut.u_replay.scan_slot_q === 5'(slot);
+        if (ok) begin
+            upset_word = 138'(5'(slot) ^ 5'd16);
+            upset_cycle = cycle;
+            force dut.u_replay.scan_slot_q = upset_word[4:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.scan_slot_q;
+        end
+        judge(23, "u_replay.scan_slot_q bit 4 inverted before B's slot is read", EXPECT_TWIN, ok);
+    endtask
+
+    // Read flag low while B's slot status is decoded
+    task automatic case_read_flag();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_read(slot, ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_replay.pending_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.pending_q;
+        end
+        judge(24, "u_replay.pending_q low while B's slot is read", EXPECT_TWIN, ok);
+    endtask
+
+    // Read slot bit 4 inverted while B's slot status is decoded, so the
+    // status of a free slot is read with B's record
+    task automatic case_read_slot();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_read(slot, ok);
+        if (ok) begin
+            upset_word = 138'(5'(slot) ^ 5'd16);
+            upset_cycle = cycle;
+            force dut.u_replay.pending_slot_q = upset_word[4:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.pending_slot_q;
+        end
+        judge(25, "u_replay.pending_slot_q bit 4 inverted while B's slot is read", EXPECT_TWIN, ok);
+    endtask
+
+    // Drain count bit 3 inverted at 8, so the count stops at zero
+    task automatic case_drain();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok) begin
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_replay.drain_q === 4'd8;
+            end
+        end
+        if (ok) begin
+            upset_word = 138'(dut.u_replay.drain_q ^ 4'd8);
+            upset_cycle = cycle;
+            force dut.u_replay.drain_q = upset_word[3:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.drain_q;
+        end
+        judge(26, "u_replay.drain_q bit 3 inverted at a count of 8", EXPECT_TWIN, ok);
+    endtask
+
+    // Event flag low in the cycle of B's slot replay event: the event
+    // is lost
+    task automatic case_event_flag();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_event(slot, ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_replay.event_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.event_q;
+        end
+        judge(27, "u_replay.event_q low in B's slot replay event", EXPECT_TWIN, ok);
+    endtask
+
+    // Event slot bit 0 inverted in B's slot replay event
+    task automatic case_event_slot();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_event(slot, ok);
+        if (ok) begin
+            upset_word = 138'(5'(slot) ^ 5'd1);
+            upset_cycle = cycle;
+            force dut.u_replay.event_slot_q = upset_word[4:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.event_slot_q;
+        end
+        judge(28, "u_replay.event_slot_q bit 0 inverted in B's slot replay event", EXPECT_TWIN, ok);
+    endtask
+
+    // Event record bit 6, the lowest bit of B's transaction identifier,
+    // inverted in B's slot replay event: the event is altered
+    task automatic case_event_record();
+        bit         ok;
+        int         slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_event(slot, ok);
+        if (ok) begin
+            upset_word = dut.u_replay.event_record_q ^ (138'd1 << 6);
+            upset_cycle = cycle;
+            force dut.u_replay.event_record_q = upset_word;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.event_record_q;
+        end
+        judge(29, "u_replay.event_record_q bit 6 (txn) inverted in B's slot replay event", EXPECT_TWIN, ok);
+    endtask
+
+    // Event status bit 8, completion committed, set in B's slot replay
+    // event: the event is altered
+    task automatic case_event_status();
+        bit ok;
+        int slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_event(slot, ok);
+        if (ok) begin
+            upset_word = 138'(dut.u_replay.event_status_q ^ 10'h100);
+            upset_cycle = cycle;
+            force dut.u_replay.event_status_q = upset_word[9:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.event_status_q;
+        end
+        judge(30, "u_replay.event_status_q bit 8 (done) inverted in B's slot replay event", EXPECT_TWIN, ok);
+    endtask
+
+    // Sent-completion flag of B's slot set while its status is decoded,
+    // so the event that follows is cancelled
+    task automatic case_sent_flag();
+        bit        ok;
+        int        slot;
+        reset_slice();
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_read(slot, ok);
+        if (ok) begin
+            upset_word = 138'(dut.u_replay.sent_seen_q | (32'd1 << slot));
+            upset_cycle = cycle;
+            force dut.u_replay.sent_seen_q = upset_word[31:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.sent_seen_q;
+        end
+        judge(31, "u_replay.sent_seen_q bit of B's slot set while the slot is read", EXPECT_TWIN, ok);
+    endtask
+
+    // End-of-replay flag high for one cycle with no replay running
+    task automatic case_replay_done();
+        bit ok;
+        int request_a;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_replay.replay_done_q = 1'b1;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.replay_done_q;
+        end
+        judge(32, "u_replay.replay_done_q high for one cycle with no replay", EXPECT_TWIN, ok);
+    endtask
+
+    // Fatal flag low for one cycle in the fatal state that B's read of a
+    // double-bit entry has raised. E is offered after the upset.
+    task automatic case_fatal_flag();
+        bit ok;
+        int request_a;
+        reset_slice();
+        set_inject(INJECT_DOUBLE, ok);
+        if (ok) begin
+            request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            offer(add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE));
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                ok = fatal_seen;
+            end
+            repeat (8) @(posedge clk);
+            #(SKEW);
+        end
+        if (ok) begin
+            force dut.u_replay.fatal_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.fatal_q;
+            offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+        end
+        judge(33, "u_replay.fatal_q low for one cycle in the fatal state of a double-bit read",
+              EXPECT_HELD, ok);
     endtask
 
     // ==================================================================
@@ -690,6 +1341,31 @@ module upset_tb;
         case_request_take(7, 1'b1);
         case_advance(8, 1'b0);
         case_advance(9, 1'b1);
+
+        case_spurious_commit();
+        case_dropped_commit();
+        case_dropped_response();
+        case_uncorrectable();
+        case_flush();
+        case_request_flush(15, 0);
+        case_request_flush(16, 1);
+        case_request_flush(17, 2);
+        case_response_flush(18, 0);
+        case_response_flush(19, 1);
+        case_response_flush(20, 2);
+        case_replay_flag();
+        case_scanning();
+        case_scan_slot();
+        case_read_flag();
+        case_read_slot();
+        case_drain();
+        case_event_flag();
+        case_event_slot();
+        case_event_record();
+        case_event_status();
+        case_sent_flag();
+        case_replay_done();
+        case_fatal_flag();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
