@@ -74,32 +74,11 @@ SYNTH_DIR     := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_STAMP   := $(SYNTH_DIR)/inputs.sha
 
-# Release 1.1 is built as a functional ECO on the routed database of
-# release 1.0, from the patched sources that eco/design.json lists.
-ECO_DIR           := build/eco
-ECO_DESIGN        := eco/design.json
-ECO_SYNTH_DIR     := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_SYNTH_STAMP   := $(ECO_SYNTH_DIR)/inputs.sha
-eco_key = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; v = json.load(open("$(ECO_DESIGN)"))$(1); print(" ".join(v) if isinstance(v, list) else v)')
-ECO_RTL_FILES     := $(call eco_key,["files"])
-# The ECO's placed database is the one after its repair, whose buffers
-# bound the scan enable fan-out that the new flops raised.
-ECO_PLACED_DEF     := $(ECO_DIR)/15_eco_repair.def
-ECO_PLACED_NETLIST := $(ECO_DIR)/15_eco_repair.v
-
-# The hand-off views describe release 1.1's layout
-VIEWS_ODB := $(ECO_DIR)/19_eco_finish.odb
-VIEWS_DEF := $(ECO_DIR)/final.def
-VIEWS_GDS := $(ECO_DIR)/final.gds
-
 # The tools come first, because the flow takes the router's name from
 # them. What the tools need from the flow is read at second expansion.
 -include tools/tools.mk
--include tools/eco.mk
 -include flow/flow.mk
 -include model/murphi/model.mk
--include eco/eco.mk
 
 # Names the tools may set
 EQUIVALENCE_SYNTH  ?= build/equivalence/synth/PASS
@@ -129,8 +108,8 @@ synth: $(SYNTH_NETLIST)
 # Cell list
 # ------------------------------------------------------------------
 
-# Release 1.1's synthesis unless the caller names another netlist
-CHECK_NETLIST ?= $(ECO_SYNTH_NETLIST)
+# The synthesized netlist unless the caller names another
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
 
 # Both copies of every duplicated port register must survive synthesis
 PORT_COPIES := u_ingress.u_req_lead.u_port u_ingress.u_req_check.u_port \
@@ -152,11 +131,9 @@ OWN_DIR       := build/own
 CELL_MODELS   := $(KIT)/verilog/stdcell
 MACRO_MODELS  := $(foreach macro,$(MACROS),tb/models/$(macro).v)
 
-# The own checks judge release 1.1, its patched sources and its ECO
-# layout. Release 1.0's sources are the bad input of the twin upsets.
-OWN_RTL       ?= $(ECO_RTL_FILES)
-OWN_DESIGN    ?= $(ECO_DESIGN)
-OWN_NETLIST   ?= $(ECO_DIR)/final.v
+OWN_RTL       ?= $(RTL_FILES)
+OWN_DESIGN    ?= design.json
+OWN_NETLIST   ?= $(FLOW_FINAL_NETLIST)
 SCAN_NETLIST  ?= $(OWN_NETLIST)
 XRESET_BROKEN := $(filter %/dir_port_reg.v,$(OWN_RTL))
 
@@ -179,7 +156,7 @@ scan-sim:
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/scan_shift_sim.tcl -netlist $(SCAN_NETLIST) \
 	    $(call own_sim_args,scan) 2>&1 | tee $(OWN_DIR)/scan_shift_sim.rpt
 
-xreset-sim: $(ECO_SRC)/patched
+xreset-sim:
 	@mkdir -p $(OWN_DIR)
 	tclsh tests/cases/xreset_break.tcl $(XRESET_BROKEN) $(OWN_DIR)/xreset_broken/$(notdir $(XRESET_BROKEN))
 	status=0; \
@@ -200,7 +177,7 @@ xreset-sim: $(ECO_SRC)/patched
 # runs again in the four-state simulator, which evaluates them.
 ASSERT_BROKEN := $(filter %/dir_replay.v,$(OWN_RTL))
 
-bench-assert: $(ECO_SRC)/patched
+bench-assert:
 	@mkdir -p $(OWN_DIR)
 	tclsh tests/cases/replay_port_break.tcl $(ASSERT_BROKEN) $(OWN_DIR)/assert_broken/$(notdir $(ASSERT_BROKEN))
 	status=0; \
@@ -213,31 +190,40 @@ bench-assert: $(ECO_SRC)/patched
 	    -out $(OWN_DIR)/assert 2>&1 | tee $(OWN_DIR)/bench_assert.rpt; \
 	exit $${PIPESTATUS[0]}
 
-# The bench forces one upset per case into the ingress, the comparator
-# or the replay sequence, and judges the outcome at the ports. Release
-# 1.0 has no twin of the comparator or of the sequence, so every twin
-# case must end there silently wrong with the finding listed for it.
-# The broken ingress copy has no handshake check, so the request that
-# the port takes in case 1 is lost without a fault. The design's own
-# run then prints the outcomes of both releases side by side.
+# The bench forces one upset per case into the ingress, the comparator,
+# the replay sequence, the coded stores' read paths or the fatal flags,
+# and judges the outcome at the ports. Release 1.1 has no address in its
+# codes and one fatal flag, so every case listed in the findings file
+# must end there silently wrong with the finding given for it. Release
+# 1.1's sources are rebuilt from rtl/ by a committed patch. The broken
+# ingress copy has no handshake check, so the request that the port
+# takes in case 1 is lost without a fault. The design's own run then
+# prints the outcomes of both releases side by side.
 UPSET_RTL         ?= $(OWN_RTL)
-UPSET_BENCH       ?= $(ECO_SRC)/tb/upset_tb.sv
-UPSET_RELEASE_RTL ?= $(RTL_FILES)
+UPSET_BENCH       ?= tb/upset_tb.sv
+UPSET_OLD_PATCH   := tests/cases/release_1_1_rtl.patch
+UPSET_OLD_DIR     := $(OWN_DIR)/release_1_1
+UPSET_OLD_RTL     := $(patsubst rtl/%,$(UPSET_OLD_DIR)/rtl/%,$(RTL_FILES))
 UPSET_BROKEN      := $(filter %/dir_ingress.v,$(UPSET_RTL))
 UPSET_FINDINGS    := tests/cases/upset_findings.txt
 
-upset-sim: $(ECO_SRC)/patched
+$(UPSET_OLD_DIR)/patched: $(UPSET_OLD_PATCH) $(RTL_FILES)
+	rm -rf $(UPSET_OLD_DIR) && mkdir -p $(UPSET_OLD_DIR)
+	cp -r rtl $(UPSET_OLD_DIR)/
+	cd $(UPSET_OLD_DIR) && patch -p1 --no-backup-if-mismatch --forward --quiet < $(abspath $(UPSET_OLD_PATCH))
+	touch $@
+
+upset-sim: $(UPSET_OLD_DIR)/patched
 	@mkdir -p $(OWN_DIR)
-	@test -n "$(UPSET_RELEASE_RTL)" || { echo "upset-sim: UPSET_RELEASE_RTL lists no release 1.0 sources"; exit 1; }
 	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
 	status=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RELEASE_RTL)" \
-	    $(call own_sim_args,upset_release) > $(OWN_DIR)/upset_release.rpt 2>&1 || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.0 gave exit $$status"; exit 1; fi
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_OLD_RTL)" \
+	    -release 1.1 $(call own_sim_args,upset_release) > $(OWN_DIR)/upset_release.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.1 gave exit $$status"; exit 1; fi
 	grep -v '^#' $(UPSET_FINDINGS) | while read -r number finding; do \
 	    [ -n "$$number" ] || continue; \
 	    grep -Eq "^$$number +FAIL .*$$finding" $(OWN_DIR)/upset_release.rpt || \
-	        { echo "upset-sim: case $$number on release 1.0 does not show '$$finding'"; exit 1; }; \
+	        { echo "upset-sim: case $$number on release 1.1 does not show '$$finding'"; exit 1; }; \
 	done
 	tclsh tests/cases/handshake_break.tcl $(UPSET_BROKEN) $(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN))
 	status=0; \
@@ -247,8 +233,8 @@ upset-sim: $(ECO_SRC)/patched
 	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RTL)" \
-	    $(call own_sim_args,upset) -name "release 1.1" \
-	    -before $(OWN_DIR)/upset_release -before-name "release 1.0" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
+	    $(call own_sim_args,upset) -name "release 1.2" \
+	    -before $(OWN_DIR)/upset_release -before-name "release 1.1" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -269,8 +255,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run $(SIGNOFF) -j $(THREADS) --only $(CI_CHECKS) --out build/bench
 
-# Release 1.1's placement is the ECO's placed database
-EARLY_DEF ?= $(ECO_PLACED_DEF)
+EARLY_DEF ?= $(FLOW_PLACED_DEF)
 
 early: $(EARLY_DEF)
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(EARLY_DEF)
@@ -281,67 +266,73 @@ signoff-run:
 	signoff run $(SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------
-# Releases
+# Earlier releases
 # ------------------------------------------------------------------
 
-# Release 1.0 is the layout that the flow builds from rtl/ at 8 threads.
-# Its final DEF must keep the md5 that its sign-off run recorded.
+# Releases 1.0 and 1.1 are rebuilt from the commit that last held their
+# sources and scripts: release 1.0 by its own flow, release 1.1 as the
+# functional ECO on release 1.0's routed database. Each must reproduce
+# the md5 of its signed final DEF, at 8 threads.
+RELEASE_COMMIT  := f8c081be7e2d086169c302a443b191c97473fd7e
+RELEASES_DIR    := build/releases
+RELEASE_TREE    := $(RELEASES_DIR)/tree
 RELEASE_1_0_MD5 := 1b79b98f051fb21be73adffedf503b60
+RELEASE_1_1_MD5 := 9b93e4b0ae5598ecea1b760e00cc7fb2
+
+$(RELEASE_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "releases: commit $(RELEASE_COMMIT) is not in this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_TREE) && mkdir -p $(RELEASE_TREE)
+	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_TREE)
 
 .PHONY: release-1.0 release-1.1
-release-1.0: $(FLOW_DIR)/final.def
+release-1.0: $(RELEASE_TREE)/Makefile
 	@test "$(THREADS)" = 8 || { echo "release-1.0: built at THREADS=8 only, not $(THREADS)"; exit 1; }
-	echo "$(RELEASE_1_0_MD5)  $(FLOW_DIR)/final.def" | md5sum --check
-	@echo "release-1.0: $(FLOW_DIR)/final.def is the signed release 1.0 layout"
+	$(MAKE) -C $(RELEASE_TREE) release-1.0 THREADS=8
+	echo "$(RELEASE_1_0_MD5)  $(RELEASE_TREE)/build/flow/final.def" | md5sum --check
+	mkdir -p $(RELEASES_DIR)/release-1.0
+	cp $(RELEASE_TREE)/build/flow/final.def $(RELEASE_TREE)/build/flow/final.v $(RELEASES_DIR)/release-1.0/
 
-# Release 1.1 is the ECO on release 1.0's routed database. CI stops at
-# its placement, whose netlist it proves equal to the patched RTL.
-release-1.1: $(ECO_DIR)/final.gds
-
-$(ECO_PLACED_DEF): $(ECO_DIR)/15_eco_repair.odb
-	@test -s $@
-
-$(ECO_PLACED_NETLIST): $(ECO_DIR)/15_eco_repair.odb eco/eco_netlist.tcl
-	$(ECO_ENV) ECO_STAGE=15_eco_repair $(PNR) $(PNR_ARGS) eco/eco_netlist.tcl > $(ECO_LOGS)/eco_netlist.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/eco_netlist.log; exit 1; }
-
-.PHONY: eco-place
-eco-place: $(ECO_PLACED_DEF) $(ECO_PLACED_NETLIST)
+release-1.1: $(RELEASE_TREE)/Makefile
+	@test "$(THREADS)" = 8 || { echo "release-1.1: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_TREE) release-1.0 THREADS=8
+	$(MAKE) -C $(RELEASE_TREE) eco-src eco-synth eco-gds THREADS=8
+	echo "$(RELEASE_1_1_MD5)  $(RELEASE_TREE)/build/eco/final.def" | md5sum --check
+	mkdir -p $(RELEASES_DIR)/release-1.1
+	cp $(RELEASE_TREE)/build/eco/final.def $(RELEASE_TREE)/build/eco/final.v \
+	    $(RELEASE_TREE)/build/eco/final.gds $(RELEASES_DIR)/release-1.1/
 
 # ------------------------------------------------------------------
 # Aggregates
 # ------------------------------------------------------------------
 
-# CI runs the bench and the upset cases on release 1.1's sources, both
-# syntheses, the release 1.0 flow that the ECO starts from, the ECO
-# through placement, equivalence of the placed ECO netlist, early sign-off
-# on its DEF and the floorplan check. The steps run one after another to
-# keep to two heavy jobs.
+# CI runs the bench and the upset cases, synthesis and the cell list,
+# the flow through placement, equivalence of the placed netlist, early
+# sign-off on its DEF, the floorplan check and the feed points. The
+# steps run one after another to keep to two heavy jobs.
 .PHONY: ci signoff
 ci:
-	$(MAKE) eco-src
 	$(MAKE) bench
 	$(MAKE) bench-assert
 	$(MAKE) upset-sim
 	$(MAKE) synth
-	$(MAKE) eco-synth
 	$(MAKE) check-cells
-	$(MAKE) release-1.0
-	$(MAKE) eco-place
-	$(MAKE) eco-equivalence-placed
+	$(MAKE) $(FLOW_CI_TARGET)
+	$(MAKE) equivalence-placed
 	$(MAKE) early
-	$(MAKE) $(FLOW_CHECK_TARGET) CHECK_DEF=$(ECO_PLACED_DEF)
-	$(MAKE) power-sources POWER_DEF=$(ECO_PLACED_DEF)
+	$(MAKE) $(FLOW_CHECK_TARGET)
+	$(MAKE) power-sources
 
+# The frozen boundary is judged against release 1.1's final DEF, so the
+# run rebuilds release 1.1 first.
 signoff:
-	$(MAKE) release-1.0
-	$(MAKE) eco-src
-	$(MAKE) eco-synth
-	$(MAKE) eco-gds
+	$(MAKE) release-1.1
+	$(MAKE) synth
+	$(MAKE) $(FLOW_GDS_TARGET)
 	status=0; \
-	for check in eco-equivalence-synth "check-cells CHECK_NETLIST=$(OWN_NETLIST)" bench-assert \
-	             scan-sim xreset-sim upset-sim eco-equivalence "$(FLOW_CHECK_TARGET) CHECK_DEF=$(ECO_DIR)/final.def" \
-	             "power-sources POWER_DEF=$(ECO_DIR)/final.def" signoff-run; do \
+	for check in equivalence "check-cells CHECK_NETLIST=$(OWN_NETLIST)" bench-assert \
+	             scan-sim xreset-sim upset-sim equivalence-final "$(FLOW_CHECK_TARGET) CHECK_DEF=$(FLOW_DIR)/final.def" \
+	             "power-sources POWER_DEF=$(FLOW_DIR)/final.def" signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

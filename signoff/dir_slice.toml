@@ -233,14 +233,14 @@ sources.VSS = [
 
 # Synthesis that may merge equal registers folds the second copy of
 # each output port register into the first. The copies rule of the
-# cell check, which reads release 1.1's synthesis, must catch it.
+# cell check, which reads the synthesized netlist, must catch it.
 [[fault]]
 name    = "merged_port_registers"
 patch   = "tools/faults/merged_port_registers.patch"
-build   = "make eco-synth THREADS=4"
+build   = "make synth THREADS=4"
 command = "make check-cells"
 says    = "check_cells: FAIL copies u_outq.u_cmp.u_port_a and u_outq.u_cmp.u_port_b differ"
-needs   = ["build/eco/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib"]
+needs   = ["build/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib"]
 
 # Restricted libraries that keep one SLVT flop on the approved list
 [[fault]]
