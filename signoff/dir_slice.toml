@@ -25,14 +25,19 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 # ------------------------------------------------------------------
 
 # Flat timing at the chip can read hold inside the block a few
-# picoseconds worse, so the ECO keeps at least 6 ps of hold at FF, the
-# hold corner, in both modes.
+# picoseconds worse, so the block keeps at least 6 ps of hold at FF, the
+# hold corner, in both modes, and in scan shift at SS as well, where the
+# chain heads from scan_in had the least margin in release 1.1.
 [[goal]]
 figure = "hold_slack_func_FF_ns"
 min    = 0.006
 
 [[goal]]
 figure = "hold_slack_shift_FF_ns"
+min    = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
 min    = 0.006
 
 # ------------------------------------------------------------------
