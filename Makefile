@@ -302,6 +302,22 @@ release-1.1: $(RELEASE_TREE)/Makefile
 	cp $(RELEASE_TREE)/build/eco/final.def $(RELEASE_TREE)/build/eco/final.v \
 	    $(RELEASE_TREE)/build/eco/final.gds $(RELEASES_DIR)/release-1.1/
 
+# Release 1.1's timing models, built from its commit, against this
+# release's models: the worst model slack of each port group at each
+# corner, as the integration notes give them.
+MODELS_COMPARED := build/views/against_1_1
+
+.PHONY: models-against-1.1
+models-against-1.1: $(RELEASE_TREE)/Makefile $(VIEWS_DIR)/checked
+	$(MAKE) -C $(RELEASE_TREE) release-1.0 THREADS=8
+	$(MAKE) -C $(RELEASE_TREE) eco-src eco-synth eco-gds views THREADS=8
+	@mkdir -p $(MODELS_COMPARED)
+	for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/compare_models.py $(RELEASE_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
+	        "1.1 $$corner" "1.2 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
+	    tail -1 $(MODELS_COMPARED)/arcs_$$corner.txt; \
+	done
+
 # ------------------------------------------------------------------
 # Aggregates
 # ------------------------------------------------------------------
