@@ -5,6 +5,7 @@
     "rtl/dir_array.v",
     "rtl/dir_channel.v",
     "rtl/dir_compare.v",
+    "rtl/dir_entry_address.v",
     "rtl/dir_fill_stage.v",
     "rtl/dir_ingress.v",
     "rtl/dir_init.v",
@@ -17,6 +18,7 @@
     "rtl/dir_replay_seq.v",
     "rtl/dir_retain.v",
     "rtl/dir_ring.v",
+    "rtl/dir_secded_addr.v",
     "rtl/dir_secded_dec.v",
     "rtl/dir_secded_enc.v",
     "rtl/dir_tracker.v",

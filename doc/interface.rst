@@ -294,7 +294,9 @@ Addr     Name           Access  Content
                                 [4] uncorrectable slot status, [5] port
                                 register, queue, handshake or frame check,
                                 [6] twin check of the comparator, the
-                                replay sequence or the fatal flag
+                                replay sequence or the fatal flags,
+                                [7] fatal flag A set without flag B,
+                                [8] fatal flag B set without flag A
 =======  =============  ======  ==========================================
 
 RC registers count up and saturate at all ones. A write of any value
@@ -463,6 +465,13 @@ While ``ring_rst_n`` is low the ring node forwards nothing and
 was already passed to the ``clk`` domain completes there, and its
 response is dropped.
 
+Initialization writes every directory entry as Invalid. An entry's check
+bits hold the code of its own set and way, so an Invalid entry is
+all-zero data with those check bits rather than the all-zero word. A word
+read at another set or way is reported as uncorrectable (``FATAL_CAUSE``
+bit 2), and the replay records and slot-status entries are checked against
+their slot in the same way (bits 3 and 4).
+
 A reset of the ``clk`` domain alone empties the directory. The slice
 does not know which lines the L2 caches still hold, so the integration
 must keep ``rst_n`` low until every L2 cache holds none of this slice's
@@ -478,8 +487,11 @@ by 33 replays in a row that commit no event, by an uncorrectable word in
 the directory, the replay buffer or the slot-status array, and by a
 difference between the two copies of a port register or a queue word
 that fails its check, and by a difference between the comparator or the
-replay sequence and its twin or between the fatal flag and the recorded
-causes. It stays high until ``rst_n``. In the fatal state
+replay sequence and its twin, between a fatal flag and the recorded
+causes or between the two fatal flags. A word read at a wrong address
+counts as uncorrectable. ``fault_fatal`` is the OR of two flags, each of
+which sets the other again, so an upset of one flag does not lower it. It
+stays high until ``rst_n``. In the fatal state
 the slice accepts no request or response and loads no new output; a
 transfer already presented on an output port still completes.
 

@@ -29,32 +29,36 @@ and starts a replay from the slot records (section 8).
 The units of the core are listed below, with their cell counts after
 synthesis at ``WAYS`` = 8 (section 12).
 
-===================  =========================================================
-Module               Function
-===================  =========================================================
-``dir_ingress``      frame flops, request and response port registers of both
-                     copies, retention of every event until it commits,
-                     handshake check, injection into acceptance and advance
-``dir_retain``       one copy of a port register and its eight retained words
-``dir_pipe``         one copy: hazard check, request lane, response lane,
-                     output credits
-``dir_tracker``      32 tracker entries of one copy
-``dir_lag``          C0 and the two-cycle delay to the checker and comparator
-``dir_compare``      compare, commit strobes, flush, fault injection; a
-                     second, kept instance is the twin comparator
-``dir_replay``       replay macros, slot-status array, replay sequence, twin
-                     checks, fatal state, error events
-``dir_replay_seq``   twin of the replay sequence state, kept apart in
-                     synthesis
-``dir_array``        directory macros, R0 capture, write port
-``dir_outq``         message assembly and the three output channels
-``dir_channel``      one output queue with duplicated pointers and port
-                     register
-``dir_port_reg``     one kept copy of a duplicated register
-``dir_init``         zero fill of the directory after reset
-``dir_secded_enc``   systematic SEC-DED encoder of any width
-``dir_secded_dec``   systematic SEC-DED decoder and corrector of any width
-===================  =========================================================
+=====================  =========================================================
+Module                 Function
+=====================  =========================================================
+``dir_ingress``        frame flops, request and response port registers of both
+                       copies, retention of every event until it commits,
+                       handshake check, injection into acceptance and advance
+``dir_retain``         one copy of a port register and its eight retained words
+``dir_pipe``           one copy: hazard check, request lane, response lane,
+                       output credits
+``dir_tracker``        32 tracker entries of one copy
+``dir_lag``            C0 and the two-cycle delay to the checker and comparator
+``dir_compare``        compare, commit strobes, flush, fault injection; a
+                       second, kept instance is the twin comparator
+``dir_replay``         replay macros, slot-status array, replay sequence, twin
+                       checks, fatal state, error events
+``dir_replay_seq``     twin of the replay sequence state, kept apart in
+                       synthesis
+``dir_array``          directory macros, R0 capture, write port
+``dir_outq``           message assembly and the three output channels
+``dir_channel``        one output queue with duplicated pointers and port
+                       register
+``dir_port_reg``       one kept copy of a duplicated register
+``dir_init``           row count of the directory initialization after reset
+``dir_secded_enc``     systematic SEC-DED encoder of any width, with an
+                       address term
+``dir_secded_dec``     systematic SEC-DED decoder and corrector of any width,
+                       with an expected address term
+``dir_secded_addr``    address term of a store from its address columns
+``dir_entry_address``  address term of a directory entry from its set and way
+=====================  =========================================================
 
 2. Frames and pipeline timing
 =============================
@@ -112,8 +116,12 @@ h+8.
 Every SEC-DED code of the core is systematic. Data bit i sits at the i-th
 Hamming position that is not a power of two, counting from position 3.
 The check bits follow the data, and the overall parity is the top bit.
-The all-zero word is therefore a valid code word of all-zero data. The
-directory entry is laid out as below.
+Without an address the all-zero word is a valid code word of all-zero
+data. The directory, the replay record and the slot status add an address
+term to the check bits, the XOR of the columns of the address bits that
+are set, which is zero at address zero. The columns and the rule behind
+them are given in the specification, section 2.2. The directory entry is
+laid out as below.
 
 =========  =======  ==================================================
 Bits       Field    Content
@@ -123,11 +131,14 @@ Bits       Field    Content
                     Invalid and are never written
 [44:37]    sharers  one bit per core, the owner's bit alone when Owned
 [56:45]    zero     written as zero
-[62:57]    check    Hamming check bits
-[63]       parity   overall parity
+[62:57]    check    Hamming check bits of the data, XOR the address
+                    term of the set and way
+[63]       parity   overall parity of bits [62:0]
 =========  =======  ==================================================
 
-An entry that becomes Invalid is written as the all-zero word.
+The address of an entry is {way[3:0], set[8:0]}, with the set PA[17:9].
+An entry that becomes Invalid is written as all-zero data coded at its set
+and way, and initialization writes the same word (section 10).
 
 3.2 Replay record
 -----------------
@@ -136,7 +147,9 @@ A replay record is written at every lookup commit of a new request, into
 the row of its slot in the four 32 by 46 macros. The record has 140 data
 bits, padded with zeros to 156 and split into four words of 39 bits,
 each coded as a (46,39) word. Word k holds record bits [39k+38:39k] and
-sits in ``u_rec``\ k. The record fields are listed below.
+sits in ``u_rec``\ k. Its address is {k[1:0], slot[4:0]}, so bits [45:39]
+hold the check bits and parity of the word at its own slot and macro. The
+record fields are listed below.
 
 ===========  ==========  ==================================================
 Bits         Field       Content
@@ -157,7 +170,8 @@ Bits         Field       Content
 ---------------
 
 The slot-status array holds 32 entries of 11 data bits in flops, each
-coded as a (16,11) word and gated by its own clock gate. The fields are
+coded as a (16,11) word at its slot, with bits [14:11] the check bits and
+bit [15] the parity, and gated by its own clock gate. The fields are
 listed below.
 
 ========  =============  ==================================================
@@ -173,8 +187,9 @@ Bits      Field          Content
 An entry is written at the lookup commit (outstanding, mark copied from
 the ingress, done when the lookup itself builds the completion), at each
 counted response commit, and by the mark test of a flush. It returns to
-the all-zero word in the cycle after its completion is taken at the
-``cmp`` port, which retires the request.
+all-zero data coded at its slot in the cycle after its completion is taken
+at the ``cmp`` port, which retires the request, and it holds the same word
+after reset.
 
 3.4 Retained events and queue words
 -----------------------------------
@@ -248,6 +263,16 @@ EC path is R0, the 64-bit syndrome, the correction and the EC register.
 The lowest way with an error gives the way and syndrome for
 ``ECC_LOG``.
 
+Each decoder lane checks its word against the request's set and the
+lane's way. The set term is formed from the RD register of the line
+(``u_read_address``) and registered beside R0 as ``b_set_term``, six bits
+in each copy. Lane w takes ``b_set_term`` XOR the constant column sum of
+way w, so each Hamming row gains one registered input and no logic sits
+between R0 and the syndrome beyond it. A wrong row, half or way gives an
+uncorrectable word in the lane, which sets the uncorrectable bit of the
+result. The checker forms its set term from its own line, two cycles
+later, and decodes C0 with it.
+
 TC finds the hit way by tag compare on live entries (Shared or Owned).
 The victim is the lowest non-live way, else the way at the round-robin
 pointer of the copy. A slot replay takes the way of its record instead,
@@ -263,7 +288,10 @@ OB applies the decision table of the interface document, section 5, to
 the chosen entry. A read that misses takes the chosen way, and when that
 way holds a live entry with holders it sends SnpInv to them with the
 victim's line, whose set and slice bits equal the request's. OB codes
-the new entry and codes the corrected old entry again for the record.
+the new entry and codes the corrected old entry again for the record,
+both at the request's set and the chosen way (``u_write_address``). The
+old entry was read there, so a slot replay decodes the saved codeword
+clean in the lane of its recorded way.
 
 A slot replay recomputes everything but commits no message. Its tracker
 entry takes the targets of its record and the received mask and done bit
@@ -349,7 +377,8 @@ Bits         Field           Content
 [222:221]    source
 [223]        error
 [224]        corrected       single-bit directory error in the read set
-[225]        uncorrectable   double-bit directory error in the read set
+[225]        uncorrectable   uncorrectable directory word in the read set,
+                             a double-bit error or a wrong address
 [229:226]    error way
 [236:230]    syndrome        overall parity and Hamming syndrome
 [237]        advanced        the copy's ingress advanced past the event
@@ -493,9 +522,18 @@ same inputs, including the decoded record and status of the slot that the
 first sequence reads. Its registers are compared with the first
 sequence's in every cycle, the unreset slots and event fields only while
 their flag is set in either copy. A difference sets the twin-check
-register, whose output is cause bit 6 and sets the fatal flag at the next
-edge. The fatal flag must equal the OR of the recorded causes, and the
-causes set it again at the next edge if an upset clears it.
+register, whose output is cause bit 6 and sets both fatal flags at the
+next edge. Each fatal flag must equal the OR of the recorded causes.
+Either flag sets the other again at the next edge, and the fatal net is
+their OR, so an upset that clears one flag keeps the slice fatal and is
+recorded as cause bit 7 or 8 (specification, section 10).
+
+The record words are decoded against ``pending_slot_q``, the slot that the
+scan read, and the word index of their macro. The slot status is decoded
+against the term of ``pending_slot_q`` in the scan and of the flush slot
+in the mark test. These terms are formed from the registers themselves,
+apart from the row address ``record_row`` and the read select
+``read_slot``, so a fault on either reads as an uncorrectable word.
 
 9. Output channels
 ==================
@@ -516,8 +554,11 @@ taken.
 10. Initialization and reset
 ============================
 
-``dir_init`` starts one cycle after reset is released and writes the
-all-zero word to one row of every directory macro in each of 256 cycles.
+``dir_init`` starts one cycle after reset is released and writes one row
+of every directory macro in each of 256 cycles. The word is all-zero data
+coded at the macro's own set and way. The 57 data bits are zero on the
+shared write bus, and each macro takes its own seven check and parity bits
+from ``u_init_address`` and its half and way while initialization runs.
 ``req_ready`` and ``srsp_ready`` stay low until it is done, and both
 rise at the first read edge after it. Every control flop of the core has
 a synchronous reset from ``u_rst_sync``. The ready, valid and fault
@@ -526,8 +567,8 @@ low from the first cycle of ``rst_n`` and not only from the next edge.
 The ready outputs fall in the same way in the flush cycle, during a
 replay and in the fatal state. Data
 registers have no reset, and their use is always qualified by a valid
-bit. The slot-status array is written to zero during reset through its
-clock gates. The macros are disabled while ``test_mode`` is high.
+bit. The slot-status array is written during reset, through its clock
+gates, with all-zero data coded at each slot. The macros are disabled while ``test_mode`` is high.
 
 11. Clock gates
 ===============

@@ -42,6 +42,9 @@ model-checking results.
 2. Address and entry format
 ===========================
 
+2.1 Directory entry
+-------------------
+
 The slice uses PA[17:9] of the 52-bit physical address as its set, with
 PA[17] selecting the half and PA[16:9] the macro row, and stores PA[51:18]
 as a 34-bit tag (interface document, section 1). The number of ways is the
@@ -57,15 +60,195 @@ tag        34    PA[51:18] of the line
 state      3     Invalid, Shared or Owned
 sharers    8     one bit per core, the owner's bit alone when Owned
 unused     12    written as zero and covered by the code
-check      7     SEC-DED check bits
+check      7     SEC-DED check bits, with the entry's set and way
+                 folded in (section 2.2)
 =========  ====  ==================================================
 
-An invalid entry is the all-zero word, which is also a valid codeword, so
-initialization writes zeros. A single-bit error is corrected in the EC
-stage, and a double-bit error is fatal. The other coded stores are
-corrected in the same way where their words are read. ``fault_ecc``
-pulses and ``ECC_CORR`` counts once for each cycle in which any store
-corrected an error, so two errors corrected in one cycle count once.
+A single-bit error is corrected in the EC stage, and an uncorrectable word
+is fatal. The other coded stores are corrected in the same way where their
+words are read. ``fault_ecc`` pulses and ``ECC_CORR`` counts once for each
+cycle in which any store corrected an error, so two errors corrected in
+one cycle count once.
+
+2.2 Address-checked codes
+-------------------------
+
+The directory macros, the replay macros and the slot-status array are read
+through a shared row address or a read multiplexer. A fault there returns
+a clean word of another address, which a code over the data alone would
+pass. The codes of these three stores therefore cover the address at which
+a word belongs, although the address is not stored.
+
+Each address bit has its own column, a distinct value of odd weight in the
+Hamming check rows and zero in the overall-parity row. A word is written
+with the check bits H\ :sub:`data` x data XOR H\ :sub:`addr` x address, and
+its overall parity covers the stored bits as before. The decoder adds
+H\ :sub:`addr` x (expected address) to the syndrome. The address of each
+store is listed below.
+
+=============  ========  =========================================  ====
+Store          Code      Address bits                               Bits
+=============  ========  =========================================  ====
+directory      (64,57)   [12:9] way number, [8:0] set PA[17:9]      13
+replay record  (46,39)   [6:5] word index (the macro), [4:0] slot   7
+slot status    (16,11)   [4:0] slot                                 5
+=============  ========  =========================================  ====
+
+At the right address the syndrome is that of the plain code, so single-bit
+correction and double-bit detection are unchanged. A read at a wrong
+address adds the sum of the columns of the address bits that differ. That
+sum has even overall parity and a Hamming part that is nonzero when one,
+two or three bits differ, because two distinct columns never cancel and
+three odd-weight columns sum to an odd weight. The decoder then reports an
+uncorrectable word. Any odd number of differing bits is detected in the
+same way. A difference in an even number of four or more bits is missed
+only when the columns of those bits sum to zero, and the word then decodes
+as the clean word of the other address.
+
+The columns are given below with the top check row on the left.
+
+===  ===============  =========  =====================  =========  ======
+Bit  Directory field  Column     Record field           Column     Status
+===  ===============  =========  =====================  =========  ======
+0    PA[9]            011010     slot bit 0             000010     0010
+1    PA[10]           011111     slot bit 1             000100     0100
+2    PA[11]           100011     slot bit 2             100000     1000
+3    PA[12]           100101     slot bit 3             101100     1101
+4    PA[13]           101010     slot bit 4             110001     1110
+5    PA[14]           110001     word index bit 0       100011
+6    PA[15]           110010     word index bit 1       111011
+7    PA[16]           111000
+8    PA[17], half     111101
+9    way bit 0        001011
+10   way bit 1        010101
+11   way bit 2        011001
+12   way bit 3        100110
+===  ===============  =========  =====================  =========  ======
+
+2.3 Checked reads
+-----------------
+
+Every read whose word can steer a commit, a snoop, a completion or a
+restore is decoded against its own expected address. The expected address
+is taken from the registers that name it, apart from the row address or
+read select that fetched the word. The checked reads are listed below.
+
+=============  =============================  ===============================  =====
+Store          Read                           Expected address                 Cause
+=============  =============================  ===============================  =====
+directory      every way of an accepted       set of the request, formed at    2
+               lookup or slot replay          RD and registered beside R0,
+                                              and the way of the decoder lane
+replay record  the four words of an           slot being scanned, registered   3
+               outstanding slot in the        with the read, and the word
+               replay scan                    index of the macro
+slot status    each slot in the replay scan   slot being scanned               4
+slot status    mark test of a flush           slot of the flush fields         4
+=============  =============================  ===============================  =====
+
+The record of a slot that is not outstanding steers nothing and is not
+checked, because the replay macros are not initialized and such a row can
+hold any word. The status read of the scan decides whether the record is
+used, and it is checked for every slot. The directory read of a blocked
+request is discarded with the request.
+
+The checker decodes the leader's read data with its own copy of the
+expected set. An upset in one copy's set register is therefore a mismatch
+and a replay, and a fault on the shared row address, in a macro's own
+decode or in the half select gives an uncorrectable word in both copies.
+
+A wrong-address read and a double-bit upset give the same kind of
+syndrome, and the code cannot tell them apart. Both are reported with the
+store's existing ``FATAL_CAUSE`` bit, 2 for the directory, 3 for the
+replay record and 4 for the slot status (interface document, section
+4.3), and both call for the same action, because the word read cannot be
+used. ``ECC_UNCORR`` counts them alike.
+
+Every path that writes a directory word codes it at the set and way where
+it is written. The new entry of a commit is coded at the request's set and
+the chosen way. The old entry saved in the replay record is coded again at
+the same set and way, where it was read, so a slot replay that puts it in
+its recorded way's lane decodes it clean with the set of its own request.
+The restore writes no saved word back. The replayed event recomputes its
+entry and commits it like a lookup. A write that lands in the wrong row
+leaves there a word with the address term of the intended row, which is
+caught when that row is next read. The intended row keeps its old word, a
+limit listed in section 5.5.
+
+2.4 Aliasing
+------------
+
+The columns were chosen by search among the odd-weight values to give the
+fewest missed differences of four bits, the smallest number that can be
+missed. The table below counts the missed nonzero address differences by
+the number of bits that differ, against all differences of that number.
+Odd numbers are never missed and are left out.
+
+==============  ===================  =================  ===============
+Differing bits  Directory            Replay record      Slot status
+==============  ===================  =================  ===============
+2               0 of 78              0 of 21            0 of 10
+4               22 of 715            0 of 35            1 of 5
+6               60 of 1,716          1 of 7             -
+8               33 of 1,287          -                  -
+10              12 of 286            -                  -
+12              0 of 13              -                  -
+all             127 of 8,191 (1.6%)  1 of 127 (0.8%)    1 of 31 (3.2%)
+==============  ===================  =================  ===============
+
+With r Hamming rows and an n-bit address, 2\ :sup:`n-r` - 1 of the
+differences sum to zero whatever the columns, which gives 127, 1 and 1
+here. The overall rate is therefore fixed by the widths, and the choice of
+columns only moves the missed differences to more bits. In the directory
+the four way columns are independent, so a wrong way with the right set is
+always detected, and 7 of the 511 set differences with the right way are
+missed (3 of four bits and 4 of six bits). The missed record difference inverts all five slot bits
+and word index bit 1, so a wrong slot read from the right macro is always
+detected. The missed status difference inverts slot bits 0, 1, 2 and 4.
+
+2.5 Initialization and invalid entries
+--------------------------------------
+
+An invalid entry is no longer the all-zero word, because its check bits
+hold the term of its own set and way. Initialization writes to every row
+of every directory macro all-zero data coded at that macro's set (half and
+row) and way, which is an Invalid entry. The 57 data bits are zero on the
+shared write bus, and each macro takes its own seven check and parity bits
+while initialization runs. An entry that becomes Invalid later is written
+as all-zero data coded at its set and way. A slot-status entry returns to
+all-zero data coded at its own slot at reset and when its completion is
+sent. The replay macros are not initialized.
+
+2.6 Cost
+--------
+
+Synthesis of both releases at ``WAYS`` = 8, with the team's synthesis
+script and the same libraries, gives the figures below.
+
+=============================  ===========  ===========
+Figure                         Release 1.1  Release 1.2
+=============================  ===========  ===========
+cells, with the 20 macros      50,239       50,490
+registers                      13,904       13,919
+=============================  ===========  ===========
+
+The 15 new registers are the set term of each pipeline copy (6 each), the
+second fatal flag and the two new cause bits of section 10. Of the 251 new
+cells, 189 are in the two pipeline copies (set and way terms of the
+decoders, write term of the encoders) and 57 at the top level (record and
+status terms, initial check bits and the fatal flags).
+
+In the EC stage each of the six Hamming-row trees of each decoder lane
+takes one more input, a bit of the registered set term. The lane's way
+column only inverts some of those bits, which costs no gate. A row covers
+31 data bits and its check bit, so its tree grows from 32 to 33 inputs,
+at most one more two-input XOR level, and the new input comes from a
+register at the same time as R0. The overall parity and the correction
+logic are unchanged. The OB encoders take the write term of the set and
+the chosen way in the same way. The layout estimate of synthesis meets the
+clock with 5 ps to spare, and the EC stage is not among its latest paths.
+The OB path to the new word's parity is one of them and keeps 7.0 ps,
+against 6.3 ps in release 1.1.
 
 3. Units
 ========
@@ -298,16 +481,15 @@ event slot, event record and status, sent-completion flags and end-of-replay
 flag. Each of these is compared with the first sequence's copy in every
 cycle. The slots and the event record and status have no reset, so they
 are compared only while the flag that makes them live is set in either
-copy. The fatal flag is compared with the recorded causes in the same
-way, because it must be set exactly when a cause is.
+copy. Each of the two fatal flags of section 10 is compared with the
+recorded causes in the same way, because each must be set exactly when a
+cause is.
 
 Any difference is registered, and the next edge records cause bit 6 and
 enters the fatal state of section 10, so ``fault_fatal`` rises at the
 second edge after the upset. The strobes of the cycle of the upset and of
 the next cycle can still commit, and a completion loaded by them can
-still leave, because a presented transfer completes. The fatal net keeps
-the function that it has in release 1.0, because a change there would
-reach most of the slice's registers and could not be made as an ECO. An
+still leave, because a presented transfer completes. An
 upset in the slot replay event stops the slice before the replayed
 request can commit, because a replayed request takes more than two
 cycles from the event to its commit. A lost, repeated or altered
@@ -320,7 +502,7 @@ on the two units that disagree.
 
 Synthesis keeps each twin in a module of its own, so that the twins share
 no logic with the first copies. The twin compare adds a strobe compare and
-an OR of 14 terms after the commit strobes, and ends in a register, so it
+an OR of 15 terms after the commit strobes, and ends in a register, so it
 is not on the commit path itself.
 
 5.5 Coverage limits
@@ -332,23 +514,38 @@ The following remain single.
   fault in the design. The same holds for an upset in any compared
   register that feeds only a counter or a mark, such as the end-of-replay
   flag, so such upsets cost availability.
-- The fatal flag. An upset that clears it is undone at the next edge by
-  the recorded causes, and the compare adds cause bit 6, but
-  ``fault_fatal`` is low for one cycle, in which an event can commit.
-- ``FATAL_CAUSE`` and the no-progress count. An upset in the count can
-  raise cause bit 1 early or late.
+- The OR of the two fatal flags and the fatal net that it drives. An upset
+  of one flag leaves the slice fatal (section 10), but a transient on the
+  net itself is not caught by a register compare, and an event can commit
+  in the cycle in which it acts. Upsets that clear both flags in one cycle
+  lower ``fault_fatal`` for one cycle, as one upset did in release 1.1.
+- ``FATAL_CAUSE`` and the no-progress count. An upset in ``FATAL_CAUSE``
+  can lose or add a recorded cause, and an added cause makes the slice
+  fatal. An upset in the count can raise cause bit 1 early or late.
 - The logic that forms each unit's commit enable from the first
   comparator's strobe (the directory write, the output queues, the slot
   status and the ingress pop), and the cancel and valid gating of the slot
   replay event. A transient there is not caught by a register compare. A
   commit strobe in the cycle of a flush, for example, leaves the
   completion credit count short, and the request port then stays closed.
-- The read path of the replay buffer and the slot-status array: the row
-  address multiplexer, the macros' own address decode, the slot-status
-  read multiplexer and the SEC-DED decoders. The codes cover the data
-  alone, so a word read from the wrong row is a valid word of another
-  slot, and both sequences register it alike. An upset of the scan slot
-  register is caught, because the twin's scan slot then differs.
+- A write that is lost, or that goes to the wrong row or way, of the
+  directory, the replay record or the slot status. The misdirected word is
+  caught where it lands when that row is read (section 2.3), but the
+  intended row keeps its old word. That word was written correctly at its
+  own address, so the code reads it as valid, and only a read-back after
+  each write would find it.
+- A wrong address whose differing bits have columns that sum to zero
+  (section 2.4). The word read is the clean word of the other address.
+- A wrong address together with a data error in the same word. The
+  syndrome then has odd parity and can look like a single-bit error, so
+  the word can be corrected to a wrong word instead of being reported.
+- The selects of the slot-status read. The flush and the request-flush
+  flag steer both the read multiplexer and the choice of expected slot, so
+  a transient on them reads another slot's word with that slot's address.
+  The flush registers themselves are compared with the twin comparator.
+- The SEC-DED decoders of the replay record and the slot status, which
+  both sequences share. The directory decoders are built once in each
+  pipeline copy, so a fault in one of them is a mismatch.
 - The counters, the logs, the ``fault_ecc`` pulse and the register ring.
 
 6. Replay
@@ -387,15 +584,17 @@ tracker (x2)      set, requester core and      at acceptance, freed one
 
 Each queued completion carries its slot number inside the slice. When the
 completion is sent, that slot number frees the tracker entry in both
-copies and clears the slot-status entry. The clear is the only slot-status
-write made outside a commit. It takes the slot number from the duplicated
+copies and clears the slot-status entry, which then holds all-zero data
+coded at its slot. The clear is the only slot-status write made outside a
+commit. It takes the slot number from the duplicated
 completion port register, whose copies are compared in every cycle, so an
 upset in the slot number is still detected (section 5.2).
 
 The replay macros are written only at lookup commits and read only during
-a replay, so they do not see two accesses in one cycle. The slot layout,
-with the check bits of each 46-bit word, is in the microarchitecture
-document.
+a replay, so they do not see two accesses in one cycle. Each 46-bit word is
+coded at its slot and at the index of its macro, and each slot-status
+entry at its slot (section 2.2). The slot layout, with the check bits of
+each word, is in the microarchitecture document.
 
 6.2 Replay sequence
 -------------------
@@ -632,8 +831,9 @@ which ``rst_n`` is low, without waiting for a ``clk`` edge, and stay low
 while it is held. The ring node keeps forwarding frames and answers
 accesses to this node's registers with ``error``.
 
-After release, ``dir_init`` writes the all-zero word to one row of all
-directory macros per cycle, for 256 cycles, while both ready signals stay
+After release, ``dir_init`` writes an Invalid entry coded at each macro's
+own set and way (section 2.5) to one row of all directory macros per
+cycle, for 256 cycles, while both ready signals stay
 low. Register accesses are answered with ``error`` until initialization
 is done, after which ``STATUS`` bit 0 reads as one. ``req_ready`` then
 rises in the first cycle that ends on a write edge, and ``srsp_ready``
@@ -693,7 +893,21 @@ recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
 - a difference between the copies of a port register, or an
   uncorrectable queue or retained word
 - a difference between the comparator and its twin, between the replay
-  sequence and its twin, or between the fatal flag and the causes
+  sequence and its twin, or between either fatal flag and the causes
+- a difference between the two fatal flags
+
+The fatal state is held in two flags, A and B (``fatal_a_q`` and
+``fatal_b_q`` in ``dir_replay``). Each is set by a new cause, by the
+recorded causes or by the other flag, and only ``rst_n`` clears them. The
+fatal net of the slice and ``fault_fatal`` are the OR of both flags. Once
+``fault_fatal`` has risen, an upset of either flag can therefore neither
+lower it nor open a cycle in which an event commits. A flag that is set
+while the other is not is recorded at the next edge, as ``FATAL_CAUSE``
+bit 7 for flag A and bit 8 for flag B, and the other flag is set again at
+the same edge. The flag that differs from the recorded causes also adds
+cause bit 6 through the twin check of section 5.4. A flag cleared in the
+fatal state therefore leaves cause bits 6 and 8 (flag A cleared) or 6 and
+7 (flag B cleared) beside the original cause.
 
 ``fault_fatal`` rises and stays high until ``rst_n``. The slice then
 accepts no request or response, commits nothing, writes no macro and loads
@@ -883,7 +1097,7 @@ TC              tag compare and protocol decision     1 cycle   650 ps
 commit          compare of about 300 bits to the      1,000 ps  850 to
                 macro enables                                   950 ps
 twin check      commit strobes of both comparators,   1 cycle   950 to
-                strobe compare and OR of 14 terms               1,050 ps
+                strobe compare and OR of 15 terms               1,050 ps
                 to the twin-check register
 ==============  ====================================  ========  ==========
 

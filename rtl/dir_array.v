@@ -62,10 +62,22 @@ module dir_array #(
 
     // Both copies agree on the word, so the injected error reaches the
     // macro as a real upset would.
-    wire [1:0]  flip      = {inject_double && !done_q[1], (inject_single && !done_q[0]) || (inject_double && !done_q[1])};
-    wire [63:0] stored    = init_en ? 64'd0 : {write_word[63:2], write_word[1:0] ^ flip};
-    wire [7:0]  row       = init_en ? init_row : (write_cycle ? write_set[7:0] : read_set[7:0]);
-    wire        write_any = write_en || init_en;
+    wire [1:0]  flip         = {inject_double && !done_q[1], (inject_single && !done_q[0]) || (inject_double && !done_q[1])};
+    wire [56:0] stored_data  = init_en ? 57'd0 : {write_word[56:2], write_word[1:0] ^ flip};
+    wire [6:0]  stored_check = write_word[63:57];
+    wire [7:0]  row          = init_en ? init_row : (write_cycle ? write_set[7:0] : read_set[7:0]);
+    wire        write_any    = write_en || init_en;
+
+    // Initialization writes all-zero data coded at each macro's own set
+    // and way. Only the check bits differ between macros, so each macro
+    // takes its own seven and shares the rest of the write bus.
+    wire [5:0] init_row_term;
+
+    dir_entry_address u_init_address (
+        .set  ({1'b0, init_row}),
+        .way  (4'd0),
+        .term (init_row_term)
+    );
 
     assign inject_done = done_q;
     assign r0_fresh    = fresh_q;
@@ -78,6 +90,8 @@ module dir_array #(
 
     generate
         for (way = 0; way < WAYS; way = way + 1) begin : g_way
+            localparam [3:0] WAY = way;
+
             wire        this_way = write_way == way;
             wire        enable0  = !test_mode && (init_en || (read_en && !read_set[8]) || (write_en && this_way && !write_set[8]));
             wire        enable1  = !test_mode && (init_en || (read_en && read_set[8]) || (write_en && this_way && write_set[8]));
@@ -86,12 +100,33 @@ module dir_array #(
             wire        r0_clk;
             reg  [63:0] r0_q;
 
+            // Initial check bits of each half
+            wire [5:0] half0_term;
+            wire [5:0] half1_term;
+
+            dir_entry_address u_half0_address (
+                .set  (9'h000),
+                .way  (WAY),
+                .term (half0_term)
+            );
+
+            dir_entry_address u_half1_address (
+                .set  (9'h100),
+                .way  (WAY),
+                .term (half1_term)
+            );
+
+            wire [5:0] init_check0 = init_row_term ^ half0_term;
+            wire [5:0] init_check1 = init_row_term ^ half1_term;
+            wire [6:0] check0      = init_en ? {^init_check0, init_check0} : stored_check;
+            wire [6:0] check1      = init_en ? {^init_check1, init_check1} : stored_check;
+
             sram_256x64 u_half0 (
                 .clk   (clk),
                 .ce    (enable0),
                 .we    (write_any),
                 .addr  (row),
-                .wdata (stored),
+                .wdata ({check0, stored_data}),
                 .rdata (rdata0)
             );
 
@@ -100,7 +135,7 @@ module dir_array #(
                 .ce    (enable1),
                 .we    (write_any),
                 .addr  (row),
-                .wdata (stored),
+                .wdata ({check1, stored_data}),
                 .rdata (rdata1)
             );
 

@@ -83,16 +83,18 @@ module dir_channel #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_first_enc (
-        .data     (first_data),
-        .codeword (first_code)
+        .data         (first_data),
+        .address_term ({CHECK_WIDTH{1'b0}}),
+        .codeword     (first_code)
     );
 
     dir_secded_enc #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_second_enc (
-        .data     (second_data),
-        .codeword (second_code)
+        .data         (second_data),
+        .address_term ({CHECK_WIDTH{1'b0}}),
+        .codeword     (second_code)
     );
 
     genvar index;
@@ -129,6 +131,7 @@ module dir_channel #(
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_dec (
         .codeword      (entry[head_a[INDEX_WIDTH-1:0]*CODE_WIDTH +: CODE_WIDTH]),
+        .address_term  ({CHECK_WIDTH{1'b0}}),
         .data          (head_data),
         .corrected     (head_single),
         .uncorrectable (head_double),

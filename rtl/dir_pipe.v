@@ -133,9 +133,20 @@ module dir_pipe #(
     reg  [63:0] b_old_word;
     reg  [WAYS-1:0] b_restore;
     reg  [3:0]  b_way;
+    reg  [5:0]  b_set_term;
     reg  [7:0]  b_targets;
     reg  [7:0]  b_received;
     reg         b_done;
+
+    // The set term is formed from RD and registered beside R0 to keep it
+    // off the EC path.
+    wire [5:0] read_set_term;
+
+    dir_entry_address u_read_address (
+        .set  (a_line[11:3]),
+        .way  (4'd0),
+        .term (read_set_term)
+    );
 
     always @(posedge clk) begin
         if (rst) begin
@@ -174,6 +185,7 @@ module dir_pipe #(
         b_mark     <= a_mark;
         b_old_word <= a_old_word;
         b_way      <= a_way;
+        b_set_term <= read_set_term;
         for (way = 0; way < WAYS; way = way + 1)
             b_restore[way] <= a_replay && (a_way == way[3:0]);
         b_targets  <= a_targets;
@@ -195,15 +207,27 @@ module dir_pipe #(
     // A slot replay puts its saved codeword in place of its recorded
     // way before the decoder, so the restore is corrected like a read.
     // The way is decoded a stage early to keep the select off this path.
+    // The saved codeword was coded at the same set and way and decodes
+    // clean in its lane.
     generate
         for (lane = 0; lane < WAYS; lane = lane + 1) begin : g_way
+            localparam [3:0] LANE = lane;
+
             wire [63:0] word = b_restore[lane] ? b_old_word : read_data[lane*64 +: 64];
+            wire [5:0]  way_term;
+
+            dir_entry_address u_way_address (
+                .set  (9'd0),
+                .way  (LANE),
+                .term (way_term)
+            );
 
             dir_secded_dec #(
                 .DATA_WIDTH  (57),
                 .CHECK_WIDTH (6)
             ) u_dec (
                 .codeword      (word),
+                .address_term  (b_set_term ^ way_term),
                 .data          (fixed_data[lane*57 +: 57]),
                 .corrected     (fixed_single[lane]),
                 .uncorrectable (fixed_double[lane]),
@@ -510,23 +534,34 @@ module dir_pipe #(
                             keep_entry  ? d_old :
                                           {12'd0, new_sharers, new_state, d_line[45:12]};
 
+    // Both words are coded at the set and the chosen way, where the new
+    // word is written and the old word was read.
     wire [63:0] new_word;
     wire [63:0] old_word;
+    wire [5:0]  write_term;
+
+    dir_entry_address u_write_address (
+        .set  (d_line[11:3]),
+        .way  (d_way),
+        .term (write_term)
+    );
 
     dir_secded_enc #(
         .DATA_WIDTH  (57),
         .CHECK_WIDTH (6)
     ) u_new_enc (
-        .data     (new_entry),
-        .codeword (new_word)
+        .data         (new_entry),
+        .address_term (write_term),
+        .codeword     (new_word)
     );
 
     dir_secded_enc #(
         .DATA_WIDTH  (57),
         .CHECK_WIDTH (6)
     ) u_old_enc (
-        .data     (d_old),
-        .codeword (old_word)
+        .data         (d_old),
+        .address_term (write_term),
+        .codeword     (old_word)
     );
 
     // Result word, layout given in the microarchitecture document

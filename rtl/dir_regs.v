@@ -39,7 +39,7 @@ module dir_regs #(
     input  [4:0]  mm_log_slot,
     input  [1:0]  mm_log_kind,
     input  [7:0]  mm_log_group,
-    input  [6:0]  fatal_cause
+    input  [8:0]  fatal_cause
 );
 
     // ------------------------------------------------------------------
@@ -226,7 +226,7 @@ module dir_regs #(
             ADDR_DROPPED:      read_word = count[4];
             ADDR_ECC_LOG:      read_word = {ecc_valid, 11'd0, ecc_syndrome, ecc_way, ecc_set};
             ADDR_MISMATCH_LOG: read_word = {mm_valid, 15'd0, mm_group, 1'b0, mm_kind, mm_slot};
-            ADDR_FATAL_CAUSE:  read_word = {25'd0, fatal_cause};
+            ADDR_FATAL_CAUSE:  read_word = {23'd0, fatal_cause};
             default: begin
                 read_word  = 32'd0;
                 read_error = 1'b1;

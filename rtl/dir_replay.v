@@ -67,7 +67,7 @@ module dir_replay (
     output         replay,
     output         replay_done,
     output         fatal,
-    output [6:0]   fatal_cause,
+    output [8:0]   fatal_cause,
     output [5:0]   outstanding,
     output         ev_ecc_corr,
     output         ev_ecc_uncorr,
@@ -79,8 +79,19 @@ module dir_replay (
     localparam STATUS_BITS = 11;
     localparam STATUS_CODE = 16;
 
-    reg         fatal_q;
-    reg  [6:0]  cause_q;
+    // Address columns of the record, word bits 1 and 0 then slot bits
+    // 4 to 0, and of the slot status, slot bits 4 to 0
+    localparam [41:0] RECORD_COLUMNS = {
+        6'b111011, 6'b100011,
+        6'b110001, 6'b101100, 6'b100000, 6'b000100, 6'b000010
+    };
+    localparam [19:0] STATUS_COLUMNS = {
+        4'b1110, 4'b1101, 4'b1000, 4'b0100, 4'b0010
+    };
+
+    reg         fatal_a_q;
+    reg         fatal_b_q;
+    reg  [8:0]  cause_q;
     reg         replay_q;
     reg         scanning_q;
     reg  [4:0]  scan_slot_q;
@@ -90,7 +101,8 @@ module dir_replay (
     reg  [31:0] sent_seen_q;
 
     wire entering_fatal;
-    wire halt = fatal_q || entering_fatal;
+    wire fatal_state = fatal_a_q || fatal_b_q;
+    wire halt        = fatal_state || entering_fatal;
 
     // ==================================================================
     // Replay buffer macros
@@ -99,7 +111,7 @@ module dir_replay (
     // Lookups write in write cycles and the scan reads in read cycles, so
     // the frame picks the address without waiting for the commit.
     wire [155:0] record_data = {16'd0, lookup_record};
-    wire         scan_read   = replay_q && scanning_q && !write_cycle && !fatal_q;
+    wire         scan_read   = replay_q && scanning_q && !write_cycle && !fatal_state;
     wire         record_write = commit_lookup;
     wire [4:0]   record_row  = write_cycle ? lookup_slot : scan_slot_q;
 
@@ -112,16 +124,53 @@ module dir_replay (
     wire [17:0]  unused_record_flags = record_read[155:138];
     wire         record_enable = !test_mode && (record_write || scan_read);
 
+    // A lookup codes its record at its own slot, and the scan decodes the
+    // words at the slot that it read, which pending_slot_q holds.
+    wire [5:0]   record_write_term;
+    wire [5:0]   record_read_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (6),
+        .ADDRESS_WIDTH (7),
+        .COLUMNS       (RECORD_COLUMNS)
+    ) u_record_write_address (
+        .address ({2'd0, lookup_slot}),
+        .term    (record_write_term)
+    );
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (6),
+        .ADDRESS_WIDTH (7),
+        .COLUMNS       (RECORD_COLUMNS)
+    ) u_record_read_address (
+        .address ({2'd0, pending_slot_q}),
+        .term    (record_read_term)
+    );
+
     genvar word;
 
     generate
         for (word = 0; word < 4; word = word + 1) begin : g_rec
+            localparam [1:0] WORD = word;
+
+            wire [5:0] word_term;
+
+            dir_secded_addr #(
+                .CHECK_WIDTH   (6),
+                .ADDRESS_WIDTH (7),
+                .COLUMNS       (RECORD_COLUMNS)
+            ) u_word_address (
+                .address ({WORD, 5'd0}),
+                .term    (word_term)
+            );
+
             dir_secded_enc #(
                 .DATA_WIDTH  (39),
                 .CHECK_WIDTH (6)
             ) u_enc (
-                .data     (record_data[word*39 +: 39]),
-                .codeword (record_code_in[word*46 +: 46])
+                .data         (record_data[word*39 +: 39]),
+                .address_term (record_write_term ^ word_term),
+                .codeword     (record_code_in[word*46 +: 46])
             );
 
             dir_secded_dec #(
@@ -129,6 +178,7 @@ module dir_replay (
                 .CHECK_WIDTH (6)
             ) u_dec (
                 .codeword      (record_code_out[word*46 +: 46]),
+                .address_term  (record_read_term ^ word_term),
                 .data          (record_read[word*39 +: 39]),
                 .corrected     (record_single[word]),
                 .uncorrectable (record_double[word]),
@@ -181,19 +231,57 @@ module dir_replay (
     wire [31:0]            status_live;
 
     // One decoder serves the mark test in the flush cycle and the scan.
-    wire        test_slot_mark = flush && ((flush_req && flush_req_replay) || (flush_rsp && flush_rsp_busy));
-    wire [4:0]  mark_slot      = (flush_req && flush_req_replay) ? flush_req_slot : flush_rsp_slot;
+    wire        mark_request   = flush_req && flush_req_replay;
+    wire        test_slot_mark = flush && (mark_request || (flush_rsp && flush_rsp_busy));
+    wire [4:0]  mark_slot      = mark_request ? flush_req_slot : flush_rsp_slot;
     wire [4:0]  read_slot      = flush ? mark_slot : pending_slot_q;
     wire [STATUS_BITS-1:0] read_status;
     wire        status_single;
     wire        status_double;
     wire [4:0]  unused_status_syndrome;
 
+    // The expected slot is formed from the registers that name it, apart
+    // from the read select, so that an upset select reads as an error.
+    wire [3:0]  request_mark_term;
+    wire [3:0]  response_mark_term;
+    wire [3:0]  scan_status_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (4),
+        .ADDRESS_WIDTH (5),
+        .COLUMNS       (STATUS_COLUMNS)
+    ) u_request_mark_address (
+        .address (flush_req_slot),
+        .term    (request_mark_term)
+    );
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (4),
+        .ADDRESS_WIDTH (5),
+        .COLUMNS       (STATUS_COLUMNS)
+    ) u_response_mark_address (
+        .address (flush_rsp_slot),
+        .term    (response_mark_term)
+    );
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (4),
+        .ADDRESS_WIDTH (5),
+        .COLUMNS       (STATUS_COLUMNS)
+    ) u_scan_status_address (
+        .address (pending_slot_q),
+        .term    (scan_status_term)
+    );
+
+    wire [3:0]  mark_term        = mark_request ? request_mark_term : response_mark_term;
+    wire [3:0]  read_status_term = flush ? mark_term : scan_status_term;
+
     dir_secded_dec #(
         .DATA_WIDTH  (STATUS_BITS),
         .CHECK_WIDTH (4)
     ) u_status_dec (
         .codeword      (status[read_slot*STATUS_CODE +: STATUS_CODE]),
+        .address_term  (read_status_term),
         .data          (read_status),
         .corrected     (status_single),
         .uncorrectable (status_double),
@@ -203,45 +291,80 @@ module dir_replay (
     wire [STATUS_CODE-1:0] lookup_code;
     wire [STATUS_CODE-1:0] answer_code;
     wire [STATUS_CODE-1:0] marked_code;
+    wire [3:0]             lookup_term;
+    wire [3:0]             answer_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (4),
+        .ADDRESS_WIDTH (5),
+        .COLUMNS       (STATUS_COLUMNS)
+    ) u_lookup_address (
+        .address (lookup_slot),
+        .term    (lookup_term)
+    );
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (4),
+        .ADDRESS_WIDTH (5),
+        .COLUMNS       (STATUS_COLUMNS)
+    ) u_answer_address (
+        .address (answer_slot),
+        .term    (answer_term)
+    );
 
     dir_secded_enc #(
         .DATA_WIDTH  (STATUS_BITS),
         .CHECK_WIDTH (4)
     ) u_lookup_enc (
-        .data     ({1'b1, lookup_mark, lookup_done, 8'd0}),
-        .codeword (lookup_code)
+        .data         ({1'b1, lookup_mark, lookup_done, 8'd0}),
+        .address_term (lookup_term),
+        .codeword     (lookup_code)
     );
 
     dir_secded_enc #(
         .DATA_WIDTH  (STATUS_BITS),
         .CHECK_WIDTH (4)
     ) u_answer_enc (
-        .data     ({1'b1, answer_mark, answer_last, answer_received}),
-        .codeword (answer_code)
+        .data         ({1'b1, answer_mark, answer_last, answer_received}),
+        .address_term (answer_term),
+        .codeword     (answer_code)
     );
 
     dir_secded_enc #(
         .DATA_WIDTH  (STATUS_BITS),
         .CHECK_WIDTH (4)
     ) u_marked_enc (
-        .data     ({read_status[10], 1'b1, read_status[8:0]}),
-        .codeword (marked_code)
+        .data         ({read_status[10], 1'b1, read_status[8:0]}),
+        .address_term (mark_term),
+        .codeword     (marked_code)
     );
 
-    // A completion that leaves the port retires its slot. The all-zero
-    // word is a valid code for a free slot.
-    wire set_mark = test_slot_mark && !status_double && !fatal_q;
+    // A completion that leaves the port retires its slot, which then
+    // holds all-zero data coded at its own slot.
+    wire set_mark = test_slot_mark && !status_double && !fatal_state;
 
     genvar index;
 
     generate
         for (index = 0; index < 32; index = index + 1) begin : g_status
+            localparam [4:0] SLOT = index;
+
             wire take_lookup = commit_lookup && (lookup_slot == index);
             wire take_answer = commit_answer && (answer_slot == index);
             wire take_sent   = sent_cmp && (sent_slot == index);
             wire take_mark   = set_mark && (mark_slot == index);
             wire                   status_clk;
+            wire [3:0]             free_term;
             reg  [STATUS_CODE-1:0] status_q;
+
+            dir_secded_addr #(
+                .CHECK_WIDTH   (4),
+                .ADDRESS_WIDTH (5),
+                .COLUMNS       (STATUS_COLUMNS)
+            ) u_free_address (
+                .address (SLOT),
+                .term    (free_term)
+            );
 
             clk_gate u_gate (
                 .clk         (clk),
@@ -252,7 +375,7 @@ module dir_replay (
 
             always @(posedge status_clk) begin
                 if (rst || take_sent)
-                    status_q <= {STATUS_CODE{1'b0}};
+                    status_q <= {^free_term, free_term, {STATUS_BITS{1'b0}}};
                 else if (take_lookup)
                     status_q <= lookup_code;
                 else if (take_answer)
@@ -386,7 +509,7 @@ module dir_replay (
         .clk          (clk),
         .rst          (rst),
         .halt         (halt),
-        .fatal        (fatal_q),
+        .fatal        (fatal_state),
         .flush        (flush),
         .write_cycle  (write_cycle),
         .inject_event (inject_event),
@@ -427,12 +550,11 @@ module dir_replay (
                             (event_live && (event_record_q != twin_event_record)) ||
                             (event_live && (event_status_q != twin_event_status));
 
-    // The fatal flag must agree with the causes that set it.
-    wire fatal_differs = fatal_q != (|cause_q);
+    // Each fatal flag must agree with the causes that set it.
+    wire fatal_differs = (fatal_a_q != (|cause_q)) || (fatal_b_q != (|cause_q));
 
     // The compare is registered, so the fatal state follows at the second
-    // edge after the difference. The fatal net keeps its release 1.0
-    // function, which keeps the change to its wide fan-out out of the ECO.
+    // edge after the difference.
     reg twin_q;
 
     always @(posedge clk) begin
@@ -467,23 +589,32 @@ module dir_replay (
             quiet_q <= quiet_q + 6'd1;
     end
 
-    wire [6:0] new_cause = {twin_q, port_fault, status_failed, record_failed, dir_uncorrectable, no_progress, second_mark};
+    // A flag set without the other is recorded as the cause of its own
+    // upset.
+    wire flag_a_alone = fatal_a_q && !fatal_b_q;
+    wire flag_b_alone = fatal_b_q && !fatal_a_q;
+
+    wire [8:0] new_cause = {flag_b_alone, flag_a_alone, twin_q, port_fault, status_failed, record_failed,
+                            dir_uncorrectable, no_progress, second_mark};
 
     assign entering_fatal = |new_cause;
 
+    // Two flags, each set by a cause, by the recorded causes or by the
+    // other flag, and cleared by reset alone. The slice is fatal while
+    // either is set, so an upset of one flag never opens the fatal state.
     always @(posedge clk) begin
         if (rst) begin
-            cause_q <= 7'd0;
-            fatal_q <= 1'b0;
+            cause_q   <= 9'd0;
+            fatal_a_q <= 1'b0;
+            fatal_b_q <= 1'b0;
         end else begin
-            cause_q <= cause_q | new_cause;
-            fatal_q <= fatal_q || entering_fatal || (|cause_q);
+            cause_q   <= cause_q | new_cause;
+            fatal_a_q <= fatal_a_q || fatal_b_q || entering_fatal || (|cause_q);
+            fatal_b_q <= fatal_b_q || fatal_a_q || entering_fatal || (|cause_q);
         end
     end
 
-    // An upset that clears the fatal flag is undone at the next edge by
-    // the recorded causes.
-    assign fatal       = fatal_q;
+    assign fatal       = fatal_state;
     assign fatal_cause = cause_q;
 
     // ==================================================================

@@ -96,8 +96,9 @@ module dir_retain #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_enc (
-        .data     (held_word[DATA_WIDTH-1:0]),
-        .codeword (held_code)
+        .data         (held_word[DATA_WIDTH-1:0]),
+        .address_term ({CHECK_WIDTH{1'b0}}),
+        .codeword     (held_code)
     );
 
     genvar index;
@@ -127,6 +128,7 @@ module dir_retain #(
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_dec (
         .codeword      (stored[reload_slot*CODE_WIDTH +: CODE_WIDTH]),
+        .address_term  ({CHECK_WIDTH{1'b0}}),
         .data          (reload_data),
         .corrected     (reload_single),
         .uncorrectable (reload_double),

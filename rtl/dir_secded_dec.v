@@ -7,6 +7,7 @@ module dir_secded_dec #(
     parameter CHECK_WIDTH = 6
 ) (
     input  [DATA_WIDTH+CHECK_WIDTH:0] codeword,
+    input  [CHECK_WIDTH-1:0]          address_term,
     output [DATA_WIDTH-1:0]           data,
     output                            corrected,
     output                            uncorrectable,
@@ -40,7 +41,8 @@ module dir_secded_dec #(
     genvar check_index;
     genvar bit_index;
 
-    // Syndrome
+    // Syndrome. The expected address term is not stored, so a word read
+    // at another address gives even parity and a nonzero Hamming part.
     generate
         for (check_index = 0; check_index < CHECK_WIDTH; check_index = check_index + 1) begin : g_check
             wire [DATA_WIDTH-1:0] covered;
@@ -52,7 +54,7 @@ module dir_secded_dec #(
                     assign covered[bit_index] = 1'b0;
                 end
             end
-            assign hamming[check_index] = raw_check[check_index] ^ (^covered);
+            assign hamming[check_index] = raw_check[check_index] ^ (^covered) ^ address_term[check_index];
         end
     endgenerate
 

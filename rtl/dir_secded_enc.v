@@ -7,6 +7,7 @@ module dir_secded_enc #(
     parameter CHECK_WIDTH = 6
 ) (
     input  [DATA_WIDTH-1:0]             data,
+    input  [CHECK_WIDTH-1:0]            address_term,
     output [DATA_WIDTH+CHECK_WIDTH:0]   codeword
 );
 
@@ -45,7 +46,7 @@ module dir_secded_enc #(
                     assign covered[bit_index] = 1'b0;
                 end
             end
-            assign check[check_index] = ^covered;
+            assign check[check_index] = (^covered) ^ address_term[check_index];
         end
     endgenerate
 

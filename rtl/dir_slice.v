@@ -117,7 +117,7 @@ module dir_slice #(
     wire         replay;
     wire         replay_done;
     wire         fatal;
-    wire [6:0]   fatal_cause;
+    wire [8:0]   fatal_cause;
     wire [5:0]   outstanding;
     wire         cfg_quiesce;
     wire [11:0]  inject;
