@@ -203,21 +203,22 @@ UPSET_RTL         ?= $(OWN_RTL)
 UPSET_BENCH       ?= tb/upset_tb.sv
 UPSET_OLD_PATCH   := tests/cases/release_1_1_rtl.patch
 UPSET_OLD_DIR     := $(OWN_DIR)/release_1_1
-UPSET_OLD_RTL     := $(patsubst rtl/%,$(UPSET_OLD_DIR)/rtl/%,$(RTL_FILES))
+# Release 1.1's sources in design order, without the files it lacks
+upset_old_rtl      = $$(for file in $(RTL_FILES); do test -f $(UPSET_OLD_DIR)/$$file && echo $(UPSET_OLD_DIR)/$$file; done)
 UPSET_BROKEN      := $(filter %/dir_ingress.v,$(UPSET_RTL))
 UPSET_FINDINGS    := tests/cases/upset_findings.txt
 
 $(UPSET_OLD_DIR)/patched: $(UPSET_OLD_PATCH) $(RTL_FILES)
 	rm -rf $(UPSET_OLD_DIR) && mkdir -p $(UPSET_OLD_DIR)
 	cp -r rtl $(UPSET_OLD_DIR)/
-	cd $(UPSET_OLD_DIR) && patch -p1 --no-backup-if-mismatch --forward --quiet < $(abspath $(UPSET_OLD_PATCH))
+	cd $(UPSET_OLD_DIR) && patch -p1 -E --no-backup-if-mismatch --forward --quiet < $(abspath $(UPSET_OLD_PATCH))
 	touch $@
 
 upset-sim: $(UPSET_OLD_DIR)/patched
 	@mkdir -p $(OWN_DIR)
 	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
 	status=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_OLD_RTL)" \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(upset_old_rtl)" \
 	    -release 1.1 $(call own_sim_args,upset_release) > $(OWN_DIR)/upset_release.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.1 gave exit $$status"; exit 1; fi
 	grep -v '^#' $(UPSET_FINDINGS) | while read -r number finding; do \
