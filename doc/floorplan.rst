@@ -33,10 +33,32 @@ Core margin                        2.16 um          every side
 Die                                252.72 x 159.84  40,395 um2
 =================================  ===============  ===========================
 
-The netlist at the time of writing has 8,594 um2 of cells with their
-scan twins, which fills the frozen core to 52.04%. The floorplan check
-allows 51% to 56% in the placed layout, where port and repair buffers
-have joined.
+The netlist of release 1.0 had 8,594 um2 of cells with their scan
+twins, which filled the frozen core to 52.04%, and that of release 1.2
+fills it to 52.7%. The floorplan check holds this starting utilization,
+taken from the floorplan without the spare cells, within one point of
+52%. It reports the placed utilization as sign-off counts it (cells,
+taps and macros), with the spare cells' share given apart.
+
+Release 1.2 keeps the boundary of release 1.1, whose abstract the chip
+integrates: the outline, the ports with the shape, layer and order of
+their pins, the macro places and orientations, and the power grid with
+its feed points. Placement, clock trees and routing are built anew, and
+only the placement regions follow the netlist. Two tables generated
+from the final DEF of release 1.1 by ``scripts/frozen_boundary.tcl``
+(``make frozen-references``) hold the boundary, as listed below.
+
+===============================  =============================================
+Table                            Contents
+===============================  =============================================
+``flow/frozen/pins.txt``         every pin shape of every port, supplies
+                                 included, with direction and use
+``flow/frozen/floorplan.txt``    place and orientation of the 20 macros, and
+                                 the supply stripes on M5 to M9 of both nets
+===============================  =============================================
+
+The floorplan stage takes the pins from the first table, and the
+floorplan check compares the layout with both.
 
 The height grid of 2.16 um is the least common multiple of the row
 height (0.27 um) and the M4 pitch (0.048 um), so macros placed on it have
@@ -70,7 +92,9 @@ Way    West edge    East edge    Orient  Pins face
 =====  ===========  ===========  ======  ================
 
 Half 0 stands at y = 114.48 um and half 1 at y = 71.28 um. Every macro has
-a halo of 1.08 um, in which the rows are cut.
+a halo of 1.08 um, in which the rows are cut. These are the places and
+orientations of release 1.1, and the floorplan check fails on any macro
+that differs from the frozen table.
 
 The four replay macros (``fakeram_32x46``, 6.08 x 11.2 um) stand in one
 column at the east side of the central channel, at x = 131.76 um, from
@@ -139,19 +163,31 @@ the 85 um between them, next to the south pins.
 5. Pins
 =======
 
-Every port is constrained to its edge by name pattern, as the table below
-lists.
+Every port takes the layer and rectangle of its pin in release 1.1 from
+the frozen pin table, so its edge and its order along the edge no longer
+depend on the netlist. The floorplan stage fails on a port that the
+table lacks, on an entry without a port and on a port whose direction
+changed. The pins are fixed. The table below gives the edges, which the
+floorplan check also holds the ports to by name.
 
 =====  ====================================================  ==============  ========
 Edge   Ports                                                 Span (um)       Layers
 =====  ====================================================  ==============  ========
-South  ``req_*``, ``srsp_*``, ``cmp_*``, ``snp_*``,          76.4 to 176.4   M5, M7
+South  ``req_*``, ``srsp_*``, ``cmp_*``, ``snp_*``,          76.4 to 176.3   M5, M7
        ``clk``, ``rst_n``
-North  ``l3_*``, ``ring_*``, ``fault_*``, ``scan_*``,        96.4 to 156.4   M5, M7
+North  ``l3_*``, ``ring_*``, ``fault_*``, ``scan_*``,        96.4 to 156.3   M5, M7
        ``test_mode``
-West   ``fill_in_*``                                         band            M4, M6
-East   ``fill_out_*``                                        band            M4, M6
+West   ``fill_in_*``                                         49.8 to 68.9    M4, M6
+East   ``fill_out_*``                                        49.8 to 68.9    M4, M6
 =====  ====================================================  ==============  ========
+
+The fill bus abuts the next slice, so each ``fill_out_*`` pin must lie
+on the layer and at the height of its ``fill_in_*`` twin. The table
+keeps that rule, and the floorplan stage fails if it does not.
+
+The supply pins are the M9 straps, which the grid stage builds. A new
+port of release 1.2 needs an entry of its own in the table, which is a
+change of the chip's abstract.
 
 6. Power grid
 =============
@@ -212,7 +248,9 @@ The sign-off drop analysis takes the same feed. Each crossing of a Pad
 strap with an M9 strap of its net is one feed point, 192 for VDD and
 168 for VSS, listed in the sign-off configuration. The list is written
 by ``scripts/power_sources.tcl`` from the layout, and ``make
-power-sources`` checks that it still matches the M9 straps.
+power-sources`` checks that it still matches the M9 straps. The floorplan
+check also compares every stripe on M5 to M9 of both nets with release
+1.1's, which keeps the straps and so the feed points.
 
 The static drop limit is 3% of 0.7 V per rail (21 mV), at the workload's
 power with 1.5 mW added to each directory macro and 0.6 mW to each
@@ -220,7 +258,123 @@ replay macro. The M8 and M9 resistances of 8.4 and 8.9 mohm per square
 are set in the flow, because the kit's values are zero. The sign-off
 analysis uses its own layer values.
 
-7. Scan chains
+7. Spare cells
+==============
+
+Groups of spare cells stand over the rows, so that a later metal-only fix
+finds a gate, a multiplexer and a register close to any logic. The
+floorplan stage places them after the taps and pins, and they are fixed
+and marked dont_touch from there on. Global and detailed placement,
+repair, the clock tree, the scan swap and stitch and the fillers leave
+them as they are.
+
+Each group holds the cells below, all from the approved list and abutted
+in one row. Every instance is named ``spare_<group>_<role>``.
+
+======  ==============================  ============================================
+Role    Cell                            Use
+======  ==============================  ============================================
+tie     ``TIELOx1_ASAP7_75t_R``         holds every input of the group at 0
+inv0,   ``INVx1_ASAP7_75t_R``           inverters, one of them the select
+inv1                                    complement of the multiplexer
+nand0,  ``NAND2x1_ASAP7_75t_R``         two-input gates
+nand1
+nor0,   ``NOR2x1_ASAP7_75t_R``          two-input gates
+nor1
+mux     ``AO22x1_ASAP7_75t_R``          two-input multiplexer with an inverter on
+                                        its select, as the list has no mux cell
+aoi     ``AOI21x1_ASAP7_75t_R``         complex gate
+oai     ``OAI21x1_ASAP7_75t_R``         complex gate
+buf     ``BUFx2_ASAP7_75t_R``           buffer
+flop    ``DFFHQNx1_ASAP7_75t_R``        plain flop with QN only, no reset
+======  ==============================  ============================================
+
+A group is 4.482 um wide and one row high, 1.21 um2. Every input, the
+flop's CLK and D included, is on the group's own net
+``spare_<group>_low`` from its tie cell, and every other output is left
+open. A gate input must not sit on a rail directly, and the flow ties
+its other constants through tie cells as well. One tie serves the whole
+group (23 pins) because a fix only cuts the pins that it reuses off that
+net. The flop's clock pin is tied low, so no clock tree reaches it and
+it holds still. The cells are of the RVT flavor, like most of the logic.
+
+The spare cells drive nothing, so equivalence drops them and sign-off's
+structure check finds no constant output or undriven pin in them.
+Repair reports the group ties as constant outputs that it leaves alone.
+
+7.1 Grid
+--------
+
+The groups are denser where the two pipeline copies, the comparators,
+the output queues, the replay column and the ring node sit, which is the
+south of the die and the central channel, and sparser in the side
+strips and pin channels. The band has no groups. Each zone is cut into
+as many columns and rows as keep its pitch at most the nominal one, and
+each group stands near the middle of its share, on the nearest free
+span of its row or of a row up to two rows away, clear of taps, end caps
+and other groups. The rows already stop at the macro halos. The zones
+are taken from the frozen floorplan alone, so the grid does not change
+with the netlist.
+
+The farthest point of a zone then lies at most half a column pitch plus
+half a row pitch from the middle of a group. The dense pitch aims at
+about 10 um for that distance. Its 10.8 um across divides the core width
+into 23 whole columns and is a multiple of the macro grid, and its
+8.64 um up is 32 rows and a multiple of the placement grid, which gives
+9.7 um. At the router's wire estimate of 0.173 fF/um, that wire adds
+1.7 fF to the net that a fix taps, about three inverter inputs. The
+sparse pitch doubles both, for 19.4 um where the logic is thin.
+
+The zones are given in the table below.
+
+=======================  ================================  ==============  =========  ======
+Zone                     Box (um)                          Nominal pitch   Columns    Groups
+                                                           (um)            x rows
+=======================  ================================  ==============  =========  ======
+South, both copies and   2.16 to 250.56, y 2.16 to 49.68   10.8 x 8.64     23 x 6     138
+the shared logic
+Central channel beside   113.44 to 130.68,                 10.8 x 8.64     2 x 11     22
+the replay column        y 70.20 to 157.68
+Central channel above    130.68 to 139.28,                 10.8 x 8.64     1 x 4      4
+the replay column        y 123.12 to 157.68
+West strip               2.16 to 26.14, y 69.12 to 157.68  21.6 x 17.28    2 x 6      12
+East strip               226.46 to 250.56, y as west       21.6 x 17.28    2 x 6      12
+Pin channels 0 to 3      5.74 wide, y 71.28 to 156.48      21.6 x 17.28    1 x 5      20
+=======================  ================================  ==============  =========  ======
+
+The 208 groups hold 2,496 cells and 251.7 um2, which is 0.65% of the
+core and 2.4% of the placed cell area. On the routed layout of release
+1.2 every cell of the south lies within 9.4 um of a group and every cell
+of the central channel within 8.3 um. Cells in the band lie up to
+28 um from one.
+
+The floorplan check computes the grid from the layout again and needs
+one complete group for each point, each fixed inside its zone, every
+input on its own tie net and every other output open.
+
+7.2 Metal-only fixes
+--------------------
+
+A fix connects a spare flop as follows.
+
+- Clock: CLK comes off the tie net and onto the output net of the
+  nearest leaf buffer of the clock tree that reaches the register's
+  clock through buffers alone, so that the flop is clocked with the
+  registers around it. The leaf's load grows by one pin and the wire to
+  it, which the fix's timing must cover.
+- Reset: the flop has no reset pin, so a synchronous reset is built on
+  D with spare gates of the same group. A NAND2 of the data and the
+  local synchronized ``rst_n``, followed by an inverter, clears the flop
+  at the first clock edge of the reset, which lasts several cycles.
+- Output: the flop has QN only, so a fix that needs Q adds a spare
+  inverter.
+- Scan: the spare flop stays off the chains and is tested functionally
+  only. It has no SI or SE, and stitching it in would change the chain
+  lengths and order that the test program and the ``scan_out`` gates
+  rely on, which a metal-only fix should not do. A few such flops among
+  about 13,900 change the scan coverage by well under 0.1%.
+
+8. Scan chains
 ==============
 
 After the floorplan every ``DFFHQNx*`` flop is rebuilt as the ``SDFHx*``
@@ -247,10 +401,11 @@ Chains  Clock       Flops each
 ======  ==========  ===========
 
 The four flops of the reset synchronizers have asynchronous resets and
-stay off the chains, as do the 187 clock gates. Placement repair gives
+stay off the chains, as do the 187 clock gates. The swap skips the spare
+flops (section 7), which stay plain and off the chains. Placement repair gives
 ``scan_en`` a buffer tree with a fan-out of at most 24.
 
-8. Clock trees
+9. Clock trees
 ==============
 
 Both trees are built from the ports, with ``BUFx12f`` at the root and
@@ -298,8 +453,8 @@ write paths, and setup and hold repair take it into account. The port
 registers, which the skew limit at the ports binds, lie within 21.2 ps
 of the mean at SS on the routed layout of release 1.0.
 
-9. Flow stages
-==============
+10. Flow stages
+===============
 
 Each stage is one script that reads the previous stage's database and
 writes its own, with a DEF beside it. A stage reruns only when the
@@ -310,7 +465,8 @@ their run times on 8 threads for the netlist above.
 ====  ===================  ====================================================  ======
 No.   Script               Work                                                  Time
 ====  ===================  ====================================================  ======
-1     floorplan.tcl        outline, macros, regions, band, taps, pins            3 s
+1     floorplan.tcl        outline, macros, regions, band, taps, pins, spare     3 s
+                           cells
 2     power_grid.tcl       rails, straps, stacks, grid connectivity              2 s
 3     scan_swap.tcl        scan flops                                            1 s
 4     global_place.tcl     timing-driven global placement                        14 s
@@ -333,7 +489,7 @@ The GDS is then merged from the final DEF and the cells' layouts in
 25 s. The SRAM models have no layout, so their LEF views stand in for
 them.
 
-10. Results and open items
+11. Results and open items
 ==========================
 
 The table below gives the slack after each stage that reports it, for
@@ -376,6 +532,10 @@ Static IR drop, 3% per rail            met with the grid of section 6 at 1.75% o
                                        chip's Pad straps, an estimate that rests on the
                                        SRAMs' Liberty power and the added macro figures
 Band blockage                          soft, not partial, for the reasons in section 3
+Band density                           the floorplan check fails on the netlist of
+                                       release 1.2, with 46.6% of the band filled on
+                                       the routed layout against 40%, mostly output
+                                       queue and replay logic and their repair buffers
 M8 straps                              not built, the chip feeds the M9 straps from its
                                        Pad straps (section 6)
 Hold buffers                           about 6,750, most on scan and fill-bus inputs

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# floorplan.tcl  outline, macros, regions, band, pins and taps
+# floorplan.tcl  outline, macros, regions, band, taps, pins and spares
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -230,7 +230,7 @@ add_region band [expr {$core_left + $width(fill_a)}] $band_bottom \
   [expr {$core_right - $width(fill_b)}] $band_top 0
 
 # ----------------------------------------------------------------------
-# Taps and pins
+# Taps
 # ----------------------------------------------------------------------
 
 tapcell \
@@ -240,32 +240,197 @@ tapcell \
   -halo_width_x    $macro_halo \
   -halo_width_y    $macro_halo
 
-set core_center [expr {($core_left + $core_right) / 2}]
-set north_center [expr {($center_left + $center_right) / 2}]
-set_io_pin_constraint -pin_names [bterm_names $pins_south] -region \
-  bottom:[expr {$core_center - $south_pin_span / 2}]-[expr {$core_center + $south_pin_span / 2}]
-set_io_pin_constraint -pin_names [bterm_names $pins_north] -region \
-  top:[expr {$north_center - $north_pin_span / 2}]-[expr {$north_center + $north_pin_span / 2}]
-set_io_pin_constraint -pin_names [bterm_names $pins_west] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [bterm_names $pins_east] -region right:$band_bottom-$band_top
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
 
-# The fill bus abuts the next slice, so each output pin takes the layer
-# and height of its input twin on the west edge.
-set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+# Each port takes its pin's layer and rectangle from the frozen table,
+# so its edge and order stay those of release 1.1 whatever the netlist.
+# The supply pins in the table belong to the grid stage.
+set handle [open $pin_file]
+set pin_table [read $handle]
+close $handle
+if {![regexp {Database units, (\d+) a micron} $pin_table -> table_dbu] || $table_dbu != $dbu} {
+  fail "$pin_file is not in units of 1/$dbu um"
+}
+set pin_shapes {}
+foreach line [split $pin_table \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name direction use layer x1 y1 x2 y2
+  if {$use ni {POWER GROUND}} {
+    dict lappend pin_shapes $name [list $direction $layer $x1 $y1 $x2 $y2]
+  }
+}
+
+set tech [ord::get_db_tech]
+set unlisted {}
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![dict exists $pin_shapes $name]} {
+    lappend unlisted $name
+    continue
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  foreach shape [dict get $pin_shapes $name] {
+    lassign $shape direction layer x1 y1 x2 y2
+    if {$direction ne [$bterm getIoType]} {
+      lappend wrong "$name is [$bterm getIoType], listed $direction"
+    }
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  $bpin setPlacementStatus FIRM
+  dict unset pin_shapes $name
+}
+if {[llength $unlisted] > 0} {
+  fail "ports with no entry in $pin_file ([llength $unlisted]): [join [lrange $unlisted 0 9] {, }]"
+}
+if {[dict size $pin_shapes] > 0} {
+  fail "entries of $pin_file with no port ([dict size $pin_shapes]): [join [lrange [dict keys $pin_shapes] 0 9] {, }]"
+}
+if {[llength $wrong] > 0} {
+  fail "ports changed direction: [join [lrange $wrong 0 9] {, }]"
+}
+puts "Pins from $pin_file: [llength [$block getBTerms]] ports"
+
+# The fill bus abuts the next slice, so each output pin must keep the
+# layer and height of its input twin on the west edge.
+proc pin_box {bterm} {
+  return [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match fill_in_* $name]} {
     continue
   }
-  set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  set y     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set size  [list [expr {([$box xMax] - [$box xMin]) / double($dbu)}] \
-                  [expr {([$box yMax] - [$box yMin]) / double($dbu)}]]
-  regsub {^fill_in_} $name fill_out_ twin
-  place_pin -pin_name $twin -layer $layer -location [list $die_right $y] -pin_size $size \
-    -force_to_die_boundary
+  regsub {^fill_in_} $name fill_out_ twin_name
+  set twin [$block findBTerm $twin_name]
+  if {$twin eq "NULL"} {
+    fail "$name has no twin $twin_name"
+  }
+  set box      [pin_box $bterm]
+  set twin_box [pin_box $twin]
+  if {[$box getTechLayer] ne [$twin_box getTechLayer] ||
+      [$box yMin] != [$twin_box yMin] || [$box yMax] != [$twin_box yMax]} {
+    fail "$twin_name is not level with $name on [[$box getTechLayer] getName]"
+  }
 }
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Groups of spare gates and a flop stand on a grid over the rows, with
+# every input on the group's tie cell and every output open, for a
+# later metal-only fix. They are fixed and untouchable from here on.
+set handle [open [file join $restricted_libs approved_cells.txt]]
+set approved [split [string trim [read $handle]] \n]
+close $handle
+set group_width 0
+set group_masters {}
+foreach {role name} [concat tie $spare_tie $spare_group] {
+  set master [$db findMaster $name]
+  if {$master eq "NULL" || $name ni $approved} {
+    fail "spare cell $name is not on the approved list"
+  }
+  lappend group_masters $role $master
+  incr group_width [$master getWidth]
+}
+
+# Free spans of each row, with taps and end caps taken out
+set site_w [expr {round($site_width * $dbu)}]
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+proc take_span {y x1 x2} {
+  set spans {}
+  foreach span [dict get $::row_spans $y] {
+    lassign $span left right orient
+    if {$x2 <= $left || $x1 >= $right} {
+      lappend spans $span
+      continue
+    }
+    if {$x1 > $left} {
+      lappend spans [list $left $x1 $orient]
+    }
+    if {$x2 < $right} {
+      lappend spans [list $x2 $right $orient]
+    }
+  }
+  dict set ::row_spans $y $spans
+}
+foreach inst [$block getInsts] {
+  if {[is_physical_only [$inst getMaster]] && [$inst isPlaced]} {
+    set box [$inst getBBox]
+    take_span [$box yMin] [$box xMin] [$box xMax]
+  }
+}
+
+# Each group takes the free span nearest its target, in its own row or
+# up to two rows away and inside its zone, with its left edge on a site.
+set row_h [expr {round($row_height * $dbu)}]
+set core_x [[$block getCoreArea] xMin]
+set index 0
+set zone_groups {}
+foreach target [spare_targets $block] {
+  lassign $target zone target_x target_y
+  lassign $zone zone_name zone_x1 zone_y1 zone_x2 zone_y2
+  set best ""
+  foreach offset {0 1 -1 2 -2} {
+    set y [expr {$target_y + $offset * $row_h}]
+    if {$y < $zone_y1 || $y + $row_h > $zone_y2 || ![dict exists $row_spans $y]} {
+      continue
+    }
+    foreach span [dict get $row_spans $y] {
+      lassign $span left right orient
+      set left  [expr {max($left, $zone_x1)}]
+      set right [expr {min($right, $zone_x2)}]
+      set x [expr {min(max($target_x - $group_width / 2, $left), $right - $group_width)}]
+      set x [expr {$core_x + int(ceil(double($x - $core_x) / $site_w)) * $site_w}]
+      if {$x + $group_width > $right} {
+        continue
+      }
+      set distance [expr {abs($x + $group_width / 2 - $target_x) + abs($y - $target_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y $orient]
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail [format "no room for spare group %d in %s near (%.2f, %.2f)" $index $zone_name \
+      [expr {$target_x / double($dbu)}] [expr {$target_y / double($dbu)}]]
+  }
+  lassign $best distance x y orient
+  take_span $y $x [expr {$x + $group_width}]
+
+  set tie_net [odb::dbNet_create $block ${spare_prefix}${index}_low]
+  foreach {role master} $group_masters {
+    set inst [odb::dbInst_create $block $master ${spare_prefix}${index}_$role]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] || ($role eq "tie" && [$iterm isOutputSignal])} {
+        $iterm connect $tie_net
+      }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+    incr x [$master getWidth]
+  }
+  $tie_net setDoNotTouch 1
+  dict incr zone_groups $zone_name
+  incr index
+}
+
+set group_area [expr {$group_width * $row_h / double($dbu * $dbu)}]
+dict for {zone_name count} $zone_groups {
+  puts [format "Spare groups %-11s %4d" $zone_name $count]
+}
+puts [format "Spare groups %d of %d cells, %.1f um2" $index [expr {[llength $group_masters] / 2}] \
+  [expr {$index * $group_area}]]
 
 save_stage 1_floorplan

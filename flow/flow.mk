@@ -16,6 +16,10 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SDC_FUNC)
 FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
 
+# Boundary of release 1.1, which release 1.2 keeps
+FROZEN_PINS      := flow/frozen/pins.txt
+FROZEN_FLOORPLAN := flow/frozen/floorplan.txt
+
 FLOW_ENV = FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
            FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
            FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS)
@@ -55,7 +59,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED),Floorplan|Pins))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED) $(FROZEN_PINS),Floorplan|Pins|Spare cells))
 $(eval $(call flow_stage,2_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb,Floorplan|Power grid))
 $(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_grid.odb,Scan))
 $(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
@@ -110,7 +114,8 @@ CHECK_ENV  = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS) CHECK
 
 # The check must first fail on the broken copy of the layout, and must
 # then pass on the layout itself.
-check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl $(FLOW_COMMON)
+check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl \
+                 $(FLOW_COMMON) $(FROZEN_PINS) $(FROZEN_FLOORPLAN)
 	@mkdir -p $(FLOW_LOGS)
 	if $(CHECK_ENV) CHECK_EDIT=$(abspath tests/cases/floorplan_bad.tcl) \
 	    $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
@@ -118,8 +123,24 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorpla
 	grep -q "^FAIL  pin_sides" $(FLOW_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL  macro_orientation" $(FLOW_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL  region_lead" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  frozen_macros .*u_replay.u_rec3.u_ram moved" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  frozen_pins .*(clk)" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  frozen_straps .* 1 new (VDD M8 " $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_groups .*spare_4_flop missing" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_ties .*spare_5_inv1/A not tied" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_outputs .*spare_5_buf/Y drives" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_fixed .*spare_6_mux PLACED" $(FLOW_LOGS)/check_floorplan_bad.log
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"
+
+# The frozen tables are generated from release 1.1's final DEF and
+# committed with their generator. This writes them again.
+FROZEN_DEF ?= build/releases/release-1.1/final.def
+
+.PHONY: frozen-references
+frozen-references: $(FROZEN_DEF) scripts/frozen_boundary.tcl
+	tclsh scripts/frozen_boundary.tcl pins $(FROZEN_DEF) > $(FROZEN_PINS)
+	tclsh scripts/frozen_boundary.tcl floorplan $(FROZEN_DEF) $(MACROS) > $(FROZEN_FLOORPLAN)
 
 # The sign-off configuration feeds each supply at the crossings of the
 # chip's Pad straps with the M9 straps. The check regenerates the points

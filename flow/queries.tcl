@@ -264,3 +264,69 @@ proc is_sync_first_stage {inst} {
 proc is_scan_flop {inst} {
   return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}]
 }
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+proc is_spare {inst} {
+  return [string match "${::spare_prefix}*" [$inst getName]]
+}
+
+# Zones of spare groups as {name xMin yMin xMax yMax pitch_x pitch_y}
+# in database units, from the frozen floorplan alone. The south below
+# the band and the central channel take the dense pitch, the side
+# strips beside the macro columns and the pin channels the sparse one.
+proc spare_zones {block} {
+  set dbu  [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set band [lindex [[$block findRegion band] getBoundaries] 0]
+  set halo [expr {round($::macro_halo * $dbu)}]
+  set dense  [lmap value $::spare_dense_pitch  {expr {round($value * $dbu)}}]
+  set sparse [lmap value $::spare_sparse_pitch {expr {round($value * $dbu)}}]
+
+  set zones [list [list south [$core xMin] [$core yMin] [$core xMax] [$band yMin] {*}$dense]]
+  foreach box [[$block findRegion ring] getBoundaries] {
+    lappend zones [list central [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$dense]
+  }
+
+  set west [$core xMax]
+  set east [$core xMin]
+  foreach macro [concat {*}[dict values [directory_macros $block]]] {
+    set west [expr {min($west, [[$macro getBBox] xMin])}]
+    set east [expr {max($east, [[$macro getBBox] xMax])}]
+  }
+  lappend zones [list west_strip [$core xMin] [$band yMax] [expr {$west - $halo}] [$core yMax] {*}$sparse]
+  lappend zones [list east_strip [expr {$east + $halo}] [$band yMax] [$core xMax] [$core yMax] {*}$sparse]
+  foreach region [$block getRegions] {
+    if {[string match channel* [$region getName]]} {
+      foreach box [$region getBoundaries] {
+        lappend zones [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$sparse]
+      }
+    }
+  }
+  return $zones
+}
+
+# One target a group, as {zone x y}: the middle of its share of the
+# zone, with y on the bottom edge of a row. A zone is split into as
+# many columns and rows as keep their pitch within the zone's.
+proc spare_targets {block} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set bottom [[$block getCoreArea] yMin]
+  set row_h  [expr {round($::row_height * $dbu)}]
+  set targets {}
+  foreach zone [spare_zones $block] {
+    lassign $zone name x1 y1 x2 y2 pitch_x pitch_y
+    set columns [expr {max(1, int(ceil(double($x2 - $x1) / $pitch_x - 1e-6)))}]
+    set rows    [expr {max(1, int(ceil(double($y2 - $y1) / $pitch_y - 1e-6)))}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set y [expr {$y1 + (2 * $row + 1) * ($y2 - $y1) / (2 * $rows)}]
+      set y [expr {$bottom + ($y - $bottom) / $row_h * $row_h}]
+      for {set column 0} {$column < $columns} {incr column} {
+        lappend targets [list $zone [expr {$x1 + (2 * $column + 1) * ($x2 - $x1) / (2 * $columns)}] $y]
+      }
+    }
+  }
+  return $targets
+}

@@ -20,10 +20,14 @@ if {$scan_en eq "NULL"} {
 
 # The scan flop has the pins of the plain one plus SE and SI, so each
 # flop is rebuilt under its own name with its nets and region. SE goes
-# to scan_en and SI stays open until the chains are stitched.
+# to scan_en and SI stays open until the chains are stitched. Spare
+# flops stay plain and off the chains.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    continue
+  }
   set master [$inst getMaster]
   set twin [scan_twin [$master getName]]
   if {$twin eq ""} {

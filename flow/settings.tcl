@@ -56,6 +56,10 @@ set kit_dont_use       {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* *x2p*_ASAP7_75t_*
 # Floorplan
 # ----------------------------------------------------------------------
 
+# Macros and supply straps of release 1.1, which the floorplan check
+# holds the layout to, generated from that layout's DEF
+set frozen_floorplan   [file join $repo_root flow frozen floorplan.txt]
+
 set core_utilization   0.52
 set core_aspect        1.6
 set core_margin        2.16
@@ -99,14 +103,31 @@ set way_pattern        {^u_array[./]g_way\\?\[([0-9]+)\\?\][./]}
 # Pins
 # ----------------------------------------------------------------------
 
+# Every pin keeps its layer and shape from release 1.1, whose abstract
+# the chip integrates. The table is generated from that layout's DEF.
+set pin_file           [file join $repo_root flow frozen pins.txt]
 set pins_south         {req_* srsp_* cmp_* snp_* clk rst_n}
 set pins_north         {l3_* ring_* fault_* scan_* test_mode}
 set pins_west          {fill_in_*}
 set pins_east          {fill_out_*}
-set pin_hor_layers     {M4 M6}
-set pin_ver_layers     {M5 M7}
-set north_pin_span     60.0
-set south_pin_span     100.0
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+set spare_prefix       spare_
+set spare_group        {inv0  INVx1_ASAP7_75t_R    inv1  INVx1_ASAP7_75t_R
+                        nand0 NAND2x1_ASAP7_75t_R  nand1 NAND2x1_ASAP7_75t_R
+                        nor0  NOR2x1_ASAP7_75t_R   nor1  NOR2x1_ASAP7_75t_R
+                        mux   AO22x1_ASAP7_75t_R   aoi   AOI21x1_ASAP7_75t_R
+                        oai   OAI21x1_ASAP7_75t_R  buf   BUFx2_ASAP7_75t_R
+                        flop  DFFHQNx1_ASAP7_75t_R}
+set spare_tie          TIELOx1_ASAP7_75t_R
+
+# Grid pitches across and up in um, dense in the south and the central
+# channel, sparse in the side strips and pin channels
+set spare_dense_pitch  {10.8 8.64}
+set spare_sparse_pitch {21.6 17.28}
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -49,6 +49,34 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Lines of a generated table, without its comments
+proc read_table {file} {
+  set handle [open $file]
+  set lines {}
+  foreach line [split [read $handle] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend lines $line
+    }
+  }
+  close $handle
+  return $lines
+}
+
+# Entries of the first list that the second lacks
+proc missing_from {entries others} {
+  set present [dict create]
+  foreach entry $others {
+    dict set present $entry 1
+  }
+  set missing {}
+  foreach entry $entries {
+    if {![dict exists $present $entry]} {
+      lappend missing $entry
+    }
+  }
+  return $missing
+}
+
 proc region_boxes {name} {
   set region [$::block findRegion $name]
   if {$region eq "NULL"} {
@@ -81,8 +109,11 @@ check outline_aspect [expr {abs($aspect - $core_aspect) <= 0.05}] \
 # core, as sign-off does. The starting utilization, which the outline was
 # fixed on, is that of the flow's floorplan: the synthesized cells, flops
 # at their scan twins' area, and the macros. Later cells (repair, hold
-# buffers, an ECO) raise the placed figure only.
+# buffers, an ECO) raise the placed figure only. Spare cells stand in
+# the floorplan but count only in the placed figure, where their share
+# is given apart.
 set cell_area 0.0
+set spare_area 0.0
 set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -93,6 +124,9 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + [master_area $master]}]
   } elseif {![is_physical_only $master]} {
     set cell_area [expr {$cell_area + [master_area $master]}]
+    if {[is_spare $inst]} {
+      set spare_area [expr {$spare_area + [master_area $master]}]
+    }
   }
 }
 set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_w * $core_h)}]
@@ -109,7 +143,8 @@ foreach line [split [read $channel] \n] {
     set in_components 1
   } elseif {[string match "END COMPONENTS*" $line]} {
     break
-  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+  } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst_name master_name]
+            && ![string match "${spare_prefix}*" $inst_name]} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
       fail "floorplan DEF names the unknown cell $master_name"
@@ -127,9 +162,9 @@ foreach line [split [read $channel] \n] {
 close $channel
 set start_utilization [expr {$start_area / ($core_w * $core_h)}]
 check utilization [expr {abs($start_utilization - $core_utilization) <= 0.01}] \
-  [format "starting %.1f %% (synthesized cells and macros), target %.0f %%; placed %.1f %% (cells %.0f um2, taps %.0f um2, macros %.0f um2)" \
+  [format "starting %.1f %% (synthesized cells and macros), target %.0f %%; placed %.1f %% (cells %.0f um2 with %.0f um2 of spares, taps %.0f um2, macros %.0f um2)" \
      [expr {100 * $start_utilization}] [expr {100 * $core_utilization}] [expr {100 * $utilization}] \
-     $cell_area $tap_area $macro_area]
+     $cell_area $spare_area $tap_area $macro_area]
 
 # ----------------------------------------------------------------------
 # Macros
@@ -208,6 +243,42 @@ foreach inst [$block getInsts] {
   }
 }
 check macro_keepout [expr {$bad == 0}] "$bad cells inside a macro halo of $macro_halo um"
+
+# Every macro stands where release 1.1 placed it, in the same orientation
+set placed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set placed [plain_name $inst] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+set bad {}
+set listed 0
+foreach line [read_table $frozen_floorplan] {
+  if {[lindex $line 0] ne "macro"} {
+    continue
+  }
+  incr listed
+  set name [lindex $line 1]
+  if {![dict exists $placed $name]} {
+    lappend bad "$name missing"
+    continue
+  }
+  lassign [dict get $placed $name] master x y orient
+  lassign [lrange $line 2 end] want_master want_x want_y want_orient
+  if {$master ne $want_master} {
+    lappend bad "$name is $master"
+  } elseif {$x != $want_x || $y != $want_y} {
+    lappend bad [format "%s moved to (%.3f, %.3f)" $name [um $x] [um $y]]
+  } elseif {$orient ne $want_orient} {
+    lappend bad "$name turned to $orient"
+  }
+  dict unset placed $name
+}
+foreach name [dict keys $placed] {
+  lappend bad "$name not in release 1.1"
+}
+check frozen_macros [expr {$listed > 0 && [llength $bad] == 0}] \
+  "$listed macros of release 1.1, [llength $bad] differ: [join [lrange $bad 0 3] {, }]"
 
 # ----------------------------------------------------------------------
 # Band and regions
@@ -299,6 +370,22 @@ foreach bterm [$block getBTerms] {
 }
 check pin_sides [expr {[llength $bad] == 0}] "[llength $bad] wrong: [join [lrange $bad 0 3] {, }]"
 
+# Every port, supplies included, keeps the pin shapes of release 1.1
+set built {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend built [join [list [$bterm getName] [$bterm getIoType] [$bterm getSigType] \
+        [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+}
+set frozen  [read_table $pin_file]
+set missing [lsort -unique [lmap shape [missing_from $frozen $built] {lindex $shape 0}]]
+set extra   [lsort -unique [lmap shape [missing_from $built $frozen] {lindex $shape 0}]]
+check frozen_pins [expr {[llength $frozen] > 0 && [llength $missing] + [llength $extra] == 0}] \
+  "[llength $frozen] shapes of release 1.1, differing on [llength $missing] of its ports ([join [lrange $missing 0 3] {, }]) and [llength $extra] of the layout's ([join [lrange $extra 0 3] {, }])"
+
 set top_signal [lindex [split $signal_layers -] 1]
 set top_clock  [lindex [split $clock_layers -] 1]
 set top_level  [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
@@ -334,6 +421,141 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 check routing_layers [expr {[llength $bad] == 0}] [join [lrange $bad 0 3] ", "]
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+# The supply stripes on M5 to M9 of both nets, as center lines, are
+# those of release 1.1, which also fixes the chip's feed points on the
+# M9 straps.
+set built {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" ||
+          [[$box getTechLayer] getName] ni {M5 M6 M7 M8 M9}} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {[$box getDX] < [$box getDY]} {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend built [join [list strap [$net getName] $layer [$box getDX] $x [$box yMin] $x [$box yMax]]]
+      } else {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend built [join [list strap [$net getName] $layer [$box getDY] [$box xMin] $y [$box xMax] $y]]
+      }
+    }
+  }
+}
+set frozen  [lsearch -all -inline -index 0 [read_table $frozen_floorplan] strap]
+set missing [lmap strap [missing_from $frozen $built] {join [lrange $strap 1 4] " "}]
+set extra   [lmap strap [missing_from $built $frozen] {join [lrange $strap 1 4] " "}]
+check frozen_straps [expr {[llength $frozen] > 0 && [llength $missing] + [llength $extra] == 0}] \
+  "[llength $frozen] straps of release 1.1, [llength $missing] missing ([join [lrange $missing 0 2] {, }]), [llength $extra] new ([join [lrange $extra 0 2] {, }])"
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Groups by number, each a dict of role to instance
+set groups {}
+set bad_names {}
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} {
+    continue
+  }
+  if {[regexp "^${spare_prefix}(\\d+)_(\\w+)\$" [$inst getName] -> number role]} {
+    dict set groups $number $role $inst
+  } else {
+    lappend bad_names [$inst getName]
+  }
+}
+
+set roles [dict create tie $spare_tie {*}$spare_group]
+set targets [spare_targets $block]
+set bad $bad_names
+for {set number 0} {$number < max([llength $targets], [dict size $groups])} {incr number} {
+  if {![dict exists $groups $number]} {
+    lappend bad "group $number missing"
+    continue
+  }
+  set members [dict get $groups $number]
+  dict for {role master} $roles {
+    if {![dict exists $members $role]} {
+      lappend bad "${spare_prefix}${number}_$role missing"
+    } elseif {[[[dict get $members $role] getMaster] getName] ne $master} {
+      lappend bad "${spare_prefix}${number}_$role is not $master"
+    }
+  }
+  foreach role [dict keys $members] {
+    if {![dict exists $roles $role]} {
+      lappend bad "${spare_prefix}${number}_$role is no role of a group"
+    }
+  }
+}
+check spare_groups [expr {[dict size $groups] == [llength $targets] && [llength $bad] == 0}] \
+  "[dict size $groups] groups of [dict size $roles] cells for [llength $targets] grid points: [join [lrange $bad 0 3] {, }]"
+
+# Each group lies fixed inside the zone of its grid point
+set bad {}
+dict for {number members} $groups {
+  set zone [lindex $targets $number 0]
+  lassign $zone zone_name x1 y1 x2 y2
+  dict for {role inst} $members {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend bad "[$inst getName] [$inst getPlacementStatus]"
+    } elseif {$zone ne "" && ([$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2)} {
+      lappend bad "[$inst getName] outside $zone_name"
+    }
+  }
+}
+check spare_fixed [expr {[llength $bad] == 0}] "[llength $bad] cells: [join [lrange $bad 0 3] {, }]"
+
+# Every input is on the group's tie net, which reaches nothing else, and
+# every output but the tie's is open.
+set bad_inputs {}
+set bad_outputs {}
+dict for {number members} $groups {
+  set tie_net NULL
+  if {[dict exists $members tie]} {
+    foreach iterm [[dict get $members tie] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie_net [$iterm getNet]
+      }
+    }
+  }
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      if {![is_spare [$iterm getInst]] || ![string match "${spare_prefix}${number}_*" [[$iterm getInst] getName]]} {
+        lappend bad_inputs "[$tie_net getName] reaches [$iterm getName /]"
+      }
+    }
+    if {[llength [$tie_net getBTerms]] > 0} {
+      lappend bad_inputs "[$tie_net getName] reaches a port"
+    }
+  }
+  dict for {role inst} $members {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+        lappend bad_inputs "[$iterm getName /] not tied"
+      }
+      if {[$iterm isOutputSignal] && $role ne "tie" && $net ne "NULL" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend bad_outputs "[$iterm getName /] drives [$net getName]"
+      }
+    }
+  }
+}
+check spare_ties [expr {[llength $bad_inputs] == 0}] \
+  "[llength $bad_inputs] faults: [join [lrange $bad_inputs 0 3] {, }]"
+check spare_outputs [expr {[llength $bad_outputs] == 0}] \
+  "[llength $bad_outputs] faults: [join [lrange $bad_outputs 0 3] {, }]"
 
 # ----------------------------------------------------------------------
 # Scan chains
