@@ -4,11 +4,14 @@
 # ------------------------------------------------------------------
 
 # Usage: tclsh scripts/upset_sim.tcl -sources FILES -cells DIR
-#            -macros FILES -out DIR [-name NAME]
+#            -macros FILES -out DIR [-name NAME] [-release N.M]
 #            [-before DIR -before-name NAME]
 # The simulator command comes from the environment (SIM_CMD), and takes
-# the bench's top module followed by its source files. -before names the
-# output folder of an earlier run, whose outcomes are printed beside
+# the bench's top module followed by its source files. -release names
+# an earlier release whose sources are given, and defines RELEASE_N_M
+# for the bench in a source file of its own ahead of the others, so
+# that the bench forces that release's own register names. -before names
+# the output folder of an earlier run, whose outcomes are printed beside
 # this run's.
 # Exit 0 when every case passes, 1 when a case fails, 2 when the check
 # cannot run.
@@ -20,7 +23,7 @@ proc stop {message} {
 }
 
 set options [dict create -sources "" -cells "" -macros "" -out "" -name "this run" \
-    -before "" -before-name "before" \
+    -release "" -before "" -before-name "before" \
     -bench [file join [file dirname [info script]] .. tb upset_tb.sv]]
 if {[llength $argv] % 2} {
     stop "options come in pairs: $argv"
@@ -68,6 +71,20 @@ foreach source [concat $models [dict get $options -macros] [dict get $options -s
                     [list [dict get $options -bench]]] {
     read_file $source
     lappend sources [file normalize $source]
+}
+
+# Release define
+set release [dict get $options -release]
+file delete -force [file join $out_dir release.sv]
+if {$release ne ""} {
+    if {![regexp {^([0-9]+)\.([0-9]+)$} $release -> major minor]} {
+        stop "-release takes a release number such as 1.1, not '$release'"
+    }
+    set define_file [file join $out_dir release.sv]
+    set channel [open $define_file w]
+    puts $channel "`define RELEASE_${major}_${minor}"
+    close $channel
+    set sources [linsert $sources 0 $define_file]
 }
 
 # ------------------------------------------------------------------

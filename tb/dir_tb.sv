@@ -1962,7 +1962,7 @@ module dir_tb;
     wait_fatal(1500, "persistent hazard mismatch");
     fatal_hold("persistent hazard mismatch");
     reg_read(REG_FATAL_CAUSE, cause);
-    if (cause[1:0] == 0 || cause[6:2] != 0)
+    if (cause[1:0] == 0 || cause[31:2] != 0)
       fail($sformatf("FATAL_CAUSE reads %h after persistent hazard mismatches", cause));
     restart("persistent hazard mismatch");
 
@@ -2026,6 +2026,14 @@ module dir_tb;
     bit [45:0] line_b = make_line(tag_of(124, 0), 124);
     bit [31:0] log;
     int        way;
+
+    // Every word that initialization wrote holds the code of its own set
+    // and way, so an Evict that misses in each set reads them all clean
+    // and writes nothing.
+    for (int set = 0; set < SETS; set++)
+      push_directed(OP_EVICT, set % 8, make_line(tag_of(set, 3), set));
+    drain(4000, "initialized sets");
+    end_audit(0, 0, 0, 0);
 
     reg_write(REG_INJECT, 32'h04);
     reg_expect(REG_INJECT, 32'h04, 32'hFFF, "INJECT armed while idle");

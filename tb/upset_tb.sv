@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// upset_tb.sv  single upsets in the ingress, comparator and replay sequence
+// upset_tb.sv  single upsets forced into the slice
 // ----------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -15,7 +15,7 @@ module upset_tb;
     localparam int  SETUP_LIMIT = 400;
     localparam int  DRAIN_LIMIT = 2000;
     localparam int  SETTLE      = 200;
-    localparam int  REQUESTS    = 8;
+    localparam int  REQUESTS    = 12;
 
     localparam bit [7:0] REG_STATUS      = 8'h01;
     localparam bit [7:0] REG_INJECT      = 8'h03;
@@ -25,17 +25,34 @@ module upset_tb;
 
     localparam int OP_READ_SHARED = 0;
     localparam int OP_READ_UNIQUE = 1;
+    localparam int OP_WRITE_BACK  = 3;
 
+    localparam int GRANT_INVALID = 0;
     localparam int GRANT_SHARED  = 1;
     localparam int GRANT_UNIQUE  = 2;
+    localparam int SOURCE_NONE   = 0;
     localparam int SOURCE_L3     = 1;
     localparam int SOURCE_CORE   = 2;
 
-    localparam int SET_HELD = 40;
+    localparam int SET_HELD  = 40;
+    localparam int SET_OTHER = 48;
+    localparam int SET_UPPER = 256;
+    localparam int SLOT_FREE = 5;
+
+    localparam int SNOOP_INV            = 1;
+    localparam int SNOOP_SHARED_FORWARD = 2;
+    localparam int SNOOP_INV_FORWARD    = 3;
 
     localparam bit [31:0] INJECT_REQUEST  = 32'h001;
     localparam bit [31:0] INJECT_DOUBLE   = 32'h008;
     localparam bit [31:0] INJECT_RESPONSE = 32'h080;
+
+    localparam bit [31:0] CAUSE_DIRECTORY = 32'h004;
+    localparam bit [31:0] CAUSE_RECORD    = 32'h008;
+    localparam bit [31:0] CAUSE_STATUS    = 32'h010;
+    localparam bit [31:0] CAUSE_TWIN      = 32'h040;
+    localparam bit [31:0] CAUSE_FLAG_A    = 32'h080;
+    localparam bit [31:0] CAUSE_FLAG_B    = 32'h100;
 
     // ==================================================================
     // Design
@@ -130,6 +147,10 @@ module upset_tb;
     bit [79:0] request_word [REQUESTS];
     bit        request_taken [REQUESTS];
     int        request_done [REQUESTS];
+    int        request_snoop_op [REQUESTS];
+    bit [7:0]  request_snoop_targets [REQUESTS];
+    int        request_snoops [REQUESTS];
+    int        request_l3 [REQUESTS];
     int        offers [$];
     int        offer_current = -1;
     int        next_txn = 1;
@@ -160,6 +181,15 @@ module upset_tb;
     longint    fatal_cycle = -1;
     int        fatal_falls = 0;
 
+    // Outputs checked against the expected decision of each request,
+    // and directory writes, in the cases of the coded stores
+    bit        outputs_checked = 1'b0;
+    int        wrong_snoops = 0;
+    int        wrong_l3 = 0;
+    string     output_note = "";
+    int        upset_writes = 0;
+    bit [31:0] expected_cause = 0;
+
     // Values held by a force, which may not come from an automatic
     // variable
     bit [137:0] upset_word;
@@ -189,6 +219,12 @@ module upset_tb;
         upset_cycle = -1;
         fatal_cycle = -1;
         fatal_falls = 0;
+        outputs_checked = 1'b0;
+        wrong_snoops = 0;
+        wrong_l3 = 0;
+        output_note = "";
+        upset_writes = 0;
+        expected_cause = 0;
     endfunction
 
     function automatic bit [45:0] make_line(int set, int tag);
@@ -204,8 +240,25 @@ module upset_tb;
         request_word[index]   = {18'd0, line, 10'(next_txn), 3'(core), 3'(op)};
         request_taken[index]  = 1'b0;
         request_done[index]   = 0;
+        request_snoop_op[index]      = 0;
+        request_snoop_targets[index] = 8'h00;
+        request_snoops[index]        = 0;
+        request_l3[index]            = 0;
         next_txn = next_txn % 1000 + 1;
         return index;
+    endfunction
+
+    // A request of a checked case expects the snoop given here, or none
+    function automatic void expect_snoop(int index, int op, bit [7:0] targets);
+        request_snoop_op[index]      = op;
+        request_snoop_targets[index] = targets;
+    endfunction
+
+    // The core reuses the transaction identifier of an earlier request
+    // that has completed
+    function automatic void reuse_txn(int index, int earlier);
+        request_txn[index]        = request_txn[earlier];
+        request_word[index][15:6] = 10'(request_txn[earlier]);
     endfunction
 
     function automatic void offer(int index);
@@ -235,7 +288,11 @@ module upset_tb;
                         response_kind.push_back(answer_kind(snp_data[1:0]));
                         response_core.push_back(3'(core));
                     end
+                if (outputs_checked)
+                    snoop_sent(snp_data);
             end
+            if (l3_valid === 1'b1 && outputs_checked)
+                l3_sent(l3_data);
             if (cmp_valid === 1'b1)
                 completion(cmp_data);
             // An output presented when the fatal state begins still
@@ -272,12 +329,15 @@ module upset_tb;
         endcase
     endfunction
 
+    // A core may reuse the transaction identifier of a request that has
+    // completed, so the latest request taken with it is the one answered
     function automatic void completion(bit [31:0] data);
         int index = -1;
         for (int request = 0; request < request_count; request++)
-            if (request_core[request] == int'(data[2:0]) && request_txn[request] == int'(data[12:3]))
+            if (request_taken[request] && request_core[request] == int'(data[2:0]) &&
+                request_txn[request] == int'(data[12:3]))
                 index = request;
-        if (index < 0 || !request_taken[index]) begin
+        if (index < 0) begin
             stray_completions++;
             completion_note = $sformatf("completion %h for no request taken", data);
             return;
@@ -289,6 +349,58 @@ module upset_tb;
             completion_note = $sformatf("request %0d completed as %h", index, data);
         end
     endfunction
+
+    // The latest request taken with the snoop's line and requester
+    function automatic void snoop_sent(bit [63:0] data);
+        int index = -1;
+        for (int request = 0; request < request_count; request++)
+            if (request_taken[request] && request_word[request][61:16] == data[63:18] &&
+                request_core[request] == int'(data[17:15]))
+                index = request;
+        if (index < 0) begin
+            wrong_snoops++;
+            output_note = $sformatf("snoop %h for no request taken", data);
+            return;
+        end
+        request_snoops[index]++;
+        if (request_snoops[index] > 1 || int'(data[1:0]) != request_snoop_op[index] ||
+            data[9:2] != request_snoop_targets[index] || request_snoop_targets[index] == 0) begin
+            wrong_snoops++;
+            output_note = $sformatf("request %0d snooped as %h", index, data);
+        end
+    endfunction
+
+    function automatic void l3_sent(bit [63:0] data);
+        int index = -1;
+        for (int request = 0; request < request_count; request++)
+            if (request_taken[request] && request_core[request] == int'(data[50:48]) &&
+                request_txn[request] == int'(data[60:51]))
+                index = request;
+        if (index < 0) begin
+            wrong_l3++;
+            output_note = $sformatf("L3 request %h for no request taken", data);
+            return;
+        end
+        request_l3[index]++;
+        if (request_l3[index] > 1 || request_source[index] != SOURCE_L3 ||
+            request_word[index][61:16] != data[47:2] || data[1:0] != 0) begin
+            wrong_l3++;
+            output_note = $sformatf("request %0d sent L3 request %h", index, data);
+        end
+    endfunction
+
+    // Directory writes at the wrappers of both halves. The upset is
+    // forced just after an edge, so every edge counted here follows it.
+    for (genvar way = 0; way < 8; way++) begin : g_writes
+        always @(posedge clk) begin
+            if (rst_n && upset_cycle >= 0) begin
+                if (dut.u_array.g_way[way].u_half0.ce === 1'b1 && dut.u_array.g_way[way].u_half0.we === 1'b1)
+                    upset_writes++;
+                if (dut.u_array.g_way[way].u_half1.ce === 1'b1 && dut.u_array.g_way[way].u_half1.we === 1'b1)
+                    upset_writes++;
+            end
+        end
+    end
 
     // Drivers
     always @(negedge clk) begin
@@ -492,12 +604,17 @@ module upset_tb;
     // counted, and FATAL_CAUSE is read last for that reason.
     // Expected outcome: 0 one replay, 1 fatal with cause bit 5, 2 no fault
     // and every request completed once, 3 fatal with cause bit 6 alone,
-    // 4 fatal with cause bits 2 and 6 that never falls.
+    // 4 fatal with cause bits 2 and 6 that falls for one cycle, 5 fatal
+    // with the expected cause before the upset reaches a commit, 6 fatal
+    // with the expected cause that never falls, 7 fatal or a replay.
     localparam int EXPECT_REPLAY  = 0;
     localparam int EXPECT_PORT    = 1;
     localparam int EXPECT_NONE    = 2;
     localparam int EXPECT_TWIN    = 3;
     localparam int EXPECT_HELD    = 4;
+    localparam int EXPECT_STORE   = 5;
+    localparam int EXPECT_FLAG    = 6;
+    localparam int EXPECT_CAUGHT  = 7;
 
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
@@ -539,9 +656,11 @@ module upset_tb;
                 waiting++;
         end
 
-        if (fatal_seen && upset_cycle >= 0)
+        if (fatal_seen && upset_cycle >= 0 && fatal_cycle > upset_cycle)
             outcome = $sformatf("fault_fatal at edge %0d after the upset, FATAL_CAUSE 0x%0h, REPLAYS %0d",
                                 fatal_cycle - upset_cycle - 1, cause, replays);
+        else if (fatal_seen && upset_cycle >= 0)
+            outcome = $sformatf("fault_fatal before the upset, FATAL_CAUSE 0x%0h, REPLAYS %0d", cause, replays);
         else if (fatal_seen)
             outcome = $sformatf("fault_fatal, FATAL_CAUSE 0x%0h, REPLAYS %0d", cause, replays);
         else if (replay_rises != 0)
@@ -576,16 +695,25 @@ module upset_tb;
             outcome = {outcome, $sformatf(", %0d transfers taken in the fatal state", fatal_takes)};
         if (fatal_falls)
             outcome = {outcome, $sformatf(", fault_fatal low for %0d cycles without rst_n", fatal_falls)};
+        if (wrong_snoops || wrong_l3)
+            outcome = {outcome, $sformatf(", %0d wrong snoops and %0d wrong L3 requests, last ", wrong_snoops,
+                                          wrong_l3), output_note};
+        if (outputs_checked && upset_writes)
+            outcome = {outcome, $sformatf(", %0d directory writes after the upset", upset_writes)};
 
         case (expected)
-            EXPECT_PORT: pass = fatal_seen && cause[5];
-            EXPECT_NONE: pass = !fatal_seen && replay_rises == 0 && !lost && !waiting;
-            EXPECT_TWIN: pass = fatal_seen && cause == 32'h40 && fatal_cycle == upset_cycle + 3;
-            EXPECT_HELD: pass = fatal_seen && cause == 32'h44;
-            default:     pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
+            EXPECT_PORT:   pass = fatal_seen && cause[5];
+            EXPECT_NONE:   pass = !fatal_seen && replay_rises == 0 && !lost && !waiting;
+            EXPECT_TWIN:   pass = fatal_seen && cause == 32'h40 && fatal_cycle == upset_cycle + 3;
+            EXPECT_HELD:   pass = fatal_seen && cause == 32'h44;
+            EXPECT_STORE:  pass = fatal_seen && cause == expected_cause && upset_writes == 0;
+            EXPECT_FLAG:   pass = fatal_seen && cause == expected_cause && upset_writes == 0;
+            EXPECT_CAUGHT: pass = fatal_seen || (replay_rises != 0 && !lost && !waiting);
+            default:       pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
-               !fatal_outputs && !fatal_takes && (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1));
+               !wrong_snoops && !wrong_l3 && !fatal_outputs && !fatal_takes &&
+               (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1));
         if (!fatal_seen && fault_replay !== 1'b1 && replays != replay_rises)
             pass = 1'b0;
         if (!setup_ok)
@@ -594,11 +722,14 @@ module upset_tb;
             outcome = {outcome, ", registers not read"};
 
         case (expected)
-            EXPECT_PORT: expected_text = "fatal, cause 5";
-            EXPECT_NONE: expected_text = "no fault";
-            EXPECT_TWIN: expected_text = "fatal, cause 6";
-            EXPECT_HELD: expected_text = "fatal back after one cycle, causes 2 and 6";
-            default:     expected_text = "replay";
+            EXPECT_PORT:   expected_text = "fatal, cause 5";
+            EXPECT_NONE:   expected_text = "no fault";
+            EXPECT_TWIN:   expected_text = "fatal, cause 6";
+            EXPECT_HELD:   expected_text = "fatal back after one cycle, causes 2 and 6";
+            EXPECT_STORE:  expected_text = $sformatf("fatal, FATAL_CAUSE 0x%0h, no commit", expected_cause);
+            EXPECT_FLAG:   expected_text = $sformatf("fatal held, FATAL_CAUSE 0x%0h", expected_cause);
+            EXPECT_CAUGHT: expected_text = "fatal or replay";
+            default:       expected_text = "replay";
         endcase
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
                  outcome);
@@ -781,6 +912,7 @@ module upset_tb;
     task automatic held_snoop(output int request_b, output int slot, output bit ok);
         int request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
         request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
         slot = -1;
         held_cores = 8'h01;
         offer(request_a);
@@ -1289,8 +1421,10 @@ module upset_tb;
         judge(32, "u_replay.replay_done_q high for one cycle with no replay", EXPECT_TWIN, ok);
     endtask
 
-    // Fatal flag low for one cycle in the fatal state that B's read of a
-    // double-bit entry has raised. E is offered after the upset.
+    // Every fatal flag low for one cycle in the fatal state that B's read
+    // of a double-bit entry has raised. E is offered after the upset.
+    // Release 1.1 has one flag, so this is a single upset there and a
+    // double upset from release 1.2 on.
     task automatic case_fatal_flag();
         bit ok;
         int request_a;
@@ -1312,13 +1446,489 @@ module upset_tb;
             #(SKEW);
         end
         if (ok) begin
+`ifdef RELEASE_1_1
             force dut.u_replay.fatal_q = 1'b0;
             #(CLK_PERIOD - 2 * SKEW);
             release dut.u_replay.fatal_q;
+`else
+            force dut.u_replay.fatal_a_q = 1'b0;
+            force dut.u_replay.fatal_b_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.fatal_a_q;
+            release dut.u_replay.fatal_b_q;
+`endif
             offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
         end
-        judge(33, "u_replay.fatal_q low for one cycle in the fatal state of a double-bit read",
+        judge(33, "every fatal flag low for one cycle in the fatal state of a double-bit read",
               EXPECT_HELD, ok);
+    endtask
+
+    // ==================================================================
+    // Address-checked store cases
+    // ==================================================================
+
+    // Each wrong row below holds a clean word of another set or slot, so
+    // a code without the address decodes it as B's own. A row address is
+    // one net shared by the macros of its store, so the force at one
+    // wrapper's port reaches all of them, as a fault of the row address
+    // or the half select would. Every request expects the snoops, L3
+    // requests and completion of its decision.
+
+    // Returns just after the edge that starts the cycle in which the
+    // macros of the set's half are read at the set's row
+    task automatic wait_directory_read(int set, bit in_replay, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            if (set < SET_UPPER)
+                ok = dut.u_array.g_way[0].u_half0.ce === 1'b1 && dut.u_array.g_way[0].u_half0.we === 1'b0 &&
+                     dut.u_array.g_way[0].u_half0.addr === 8'(set);
+            else
+                ok = dut.u_array.g_way[0].u_half1.ce === 1'b1 && dut.u_array.g_way[0].u_half1.we === 1'b0 &&
+                     dut.u_array.g_way[0].u_half1.addr === 8'(set);
+            ok = ok && (fault_replay === 1'b1) == in_replay;
+        end
+    endtask
+
+    // The address port is a net, so it is released just after the edge
+    // that samples it
+    task automatic force_directory_row(int set, int other);
+        upset_word = 138'(other);
+        upset_cycle = cycle;
+        if (set < SET_UPPER)
+            force dut.u_array.g_way[0].u_half0.addr = upset_word[7:0];
+        else
+            force dut.u_array.g_way[0].u_half1.addr = upset_word[7:0];
+        @(posedge clk);
+        #(SKEW);
+        if (set < SET_UPPER)
+            release dut.u_array.g_way[0].u_half0.addr;
+        else
+            release dut.u_array.g_way[0].u_half1.addr;
+    endtask
+
+    task automatic wait_record_read(int slot, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = fault_replay === 1'b1 && dut.u_replay.u_rec0.ce === 1'b1 && dut.u_replay.u_rec0.we === 1'b0 &&
+                 dut.u_replay.u_rec0.addr === 5'(slot);
+        end
+    endtask
+
+    task automatic force_record_row(int other);
+        upset_word = 138'(other);
+        upset_cycle = cycle;
+        force dut.u_replay.u_rec0.addr = upset_word[4:0];
+        @(posedge clk);
+        #(SKEW);
+        release dut.u_replay.u_rec0.addr;
+    endtask
+
+    // The select is a net that steers one decoder for one cycle
+    task automatic force_status_select(int other);
+        upset_word = 138'(other);
+        upset_cycle = cycle;
+        force dut.u_replay.read_slot = upset_word[4:0];
+        @(posedge clk);
+        #(SKEW);
+        release dut.u_replay.read_slot;
+    endtask
+
+    task automatic start_replay(int core, output bit ok);
+        set_inject(INJECT_REQUEST, ok);
+        if (!ok)
+            return;
+        offer(add_request(core, OP_READ_SHARED, make_line(SET_HELD + 1, 0), GRANT_UNIQUE, SOURCE_L3));
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = fault_replay === 1'b1;
+        end
+    endtask
+
+    // A owns a line of a set of the half, and B reads the line of the same
+    // tag in another set of the half, which holds nothing. The row is
+    // forced at B's read to A's row, where the code without the address
+    // gives B a hit on A's entry.
+    task automatic case_directory_lookup(int number, int half);
+        bit ok;
+        int set = SET_HELD + half * SET_UPPER;
+        int other = SET_OTHER + half * SET_UPPER;
+        int request_a;
+        int request_b;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_DIRECTORY;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(other, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(set, 0), GRANT_UNIQUE, SOURCE_L3);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            offer(request_b);
+            wait_directory_read(set, 1'b0, ok);
+        end
+        if (ok)
+            force_directory_row(set, other);
+        judge(number, $sformatf("u_half%0d.addr to A's row (set %0d) at B's lookup read of set %0d", half, other, set),
+              EXPECT_STORE, ok);
+    endtask
+
+    // B's line sits in way 1 of its set behind another line in way 0, and
+    // another set holds B's tag in way 0. The row is forced to that set's
+    // row at the directory read of B's slot replay, which restores way 1
+    // from the record but takes the other ways from the read. F then
+    // reads the line of way 0.
+    task automatic case_directory_replay();
+        bit ok;
+        int request_first;
+        int request_a;
+        int request_c;
+        int request_b;
+        int request_f;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_DIRECTORY;
+        request_first = add_request(5, OP_READ_UNIQUE, make_line(SET_HELD, 1), GRANT_UNIQUE, SOURCE_L3);
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_c = add_request(3, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        request_f = add_request(6, OP_READ_UNIQUE, make_line(SET_HELD, 1), GRANT_UNIQUE, SOURCE_CORE);
+        expect_snoop(request_f, SNOOP_INV_FORWARD, 8'h20);
+        offer(request_first);
+        wait_completed(request_first, ok);
+        if (ok) begin
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            offer(request_c);
+            wait_completed(request_c, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h01;
+            offer(request_b);
+            wait_snoops(1, ok);
+        end
+        if (ok)
+            start_replay(2, ok);
+        if (ok)
+            wait_directory_read(SET_HELD, 1'b1, ok);
+        if (ok) begin
+            force_directory_row(SET_HELD, SET_OTHER);
+            offer_late = request_f;
+        end
+        judge(36, $sformatf("u_half0.addr to C's row (set %0d) at the read of B's slot replay, F after", SET_OTHER),
+              EXPECT_STORE, ok);
+    endtask
+
+    // B and C wait for held snoop responses in slots 0 and 1, and the
+    // record row is forced to C's slot when the replay reads B's
+    task automatic case_record_slot();
+        bit ok;
+        int request_a;
+        int request_owner;
+        int request_b;
+        int request_c;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_RECORD;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_owner = add_request(3, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        request_c = add_request(2, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_c, SNOOP_SHARED_FORWARD, 8'h08);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            offer(request_owner);
+            wait_completed(request_owner, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h09;
+            offer(request_b);
+            offer(request_c);
+            wait_snoops(2, ok);
+            ok = ok && response_slot[0] == 0 && response_slot[1] == 1;
+        end
+        if (ok)
+            start_replay(4, ok);
+        if (ok)
+            wait_record_read(0, ok);
+        if (ok)
+            force_record_row(1);
+        judge(37, "u_rec0.addr to C's slot 1 at the replay read of B's slot 0 record", EXPECT_STORE, ok);
+    endtask
+
+    // P, B's earlier request with the same core, transaction and line,
+    // left its record in slot 1 while H held slot 0. B then waits in
+    // slot 0 with a record that differs from P's only in the saved
+    // codeword, way use, targets and L3 flag, so the forced row restores
+    // the codeword that P saved instead of B's.
+    task automatic case_record_restore();
+        bit ok;
+        int request_owner;
+        int request_h;
+        int request_p;
+        int request_back;
+        int request_a;
+        int request_b;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_RECORD;
+        request_owner = add_request(3, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_h = add_request(4, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_h, SNOOP_SHARED_FORWARD, 8'h08);
+        request_p = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_back = add_request(1, OP_WRITE_BACK, make_line(SET_HELD, 0), GRANT_INVALID, SOURCE_NONE);
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        reuse_txn(request_b, request_p);
+        offer(request_owner);
+        wait_completed(request_owner, ok);
+        if (ok) begin
+            held_cores = 8'h08;
+            offer(request_h);
+            wait_snoops(1, ok);
+            ok = ok && response_slot[0] == 0;
+        end
+        if (ok) begin
+            offer(request_p);
+            wait_completed(request_p, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h00;
+            wait_completed(request_h, ok);
+        end
+        if (ok) begin
+            offer(request_back);
+            wait_completed(request_back, ok);
+        end
+        if (ok) begin
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h01;
+            offer(request_b);
+            wait_snoops(2, ok);
+            ok = ok && response_slot[0] == 0;
+        end
+        if (ok)
+            start_replay(2, ok);
+        if (ok)
+            wait_record_read(0, ok);
+        if (ok)
+            force_record_row(1);
+        judge(38, "u_rec0.addr to slot 1, P's record of B's request, at the replay read of B's slot 0",
+              EXPECT_STORE, ok);
+    endtask
+
+    // B's response mismatches, and the mark test of the flush reads the
+    // status of a free slot instead of B's
+    task automatic case_status_mark();
+        bit ok;
+        int request_b;
+        int slot;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        held_snoop(request_b, slot, ok);
+        if (ok)
+            set_inject(INJECT_RESPONSE, ok);
+        if (ok) begin
+            held_cores = 8'h00;
+            wait_flush(ok);
+            ok = ok && dut.u_compare.flush_rsp === 1'b1 && dut.u_compare.flush_rsp_busy === 1'b1 &&
+                 dut.u_compare.flush_rsp_slot === 5'(slot);
+        end
+        if (ok)
+            force_status_select(SLOT_FREE);
+        judge(39, $sformatf("u_replay.read_slot to free slot %0d at the mark test of B's response mismatch",
+                            SLOT_FREE), EXPECT_STORE, ok);
+    endtask
+
+    // A stray response starts a replay, and the replay of B's slot then
+    // mismatches, so the mark test of that flush reads the status of a
+    // free slot instead of B's
+    task automatic case_status_replay_mark();
+        bit ok;
+        int request_b;
+        int slot;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        held_snoop(request_b, slot, ok);
+        if (ok)
+            set_inject(INJECT_REQUEST | INJECT_RESPONSE, ok);
+        if (ok) begin
+            response_slot.push_back(5'(slot + 9));
+            response_kind.push_back(2'd1);
+            response_core.push_back(3'd5);
+            ok = 1'b0;
+            for (int flushes = 0; flushes < 2 && !ok; flushes++) begin
+                bit found;
+                wait_flush(found);
+                if (!found)
+                    break;
+                ok = dut.u_compare.flush_req === 1'b1 && dut.u_compare.flush_req_replay === 1'b1;
+            end
+            ok = ok && dut.u_compare.flush_req_slot === 5'(slot);
+        end
+        if (ok)
+            force_status_select(SLOT_FREE);
+        judge(40, $sformatf("u_replay.read_slot to free slot %0d at the mark test of B's slot replay mismatch",
+                            SLOT_FREE), EXPECT_STORE, ok);
+    endtask
+
+    // The replay decodes the status of a free slot for B's
+    task automatic case_status_scan();
+        bit ok;
+        int slot;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        replay_with_slot(slot, ok);
+        if (ok)
+            wait_slot_read(slot, ok);
+        if (ok)
+            force_status_select(SLOT_FREE);
+        judge(41, $sformatf("u_replay.read_slot to free slot %0d while the replay decodes B's slot", SLOT_FREE),
+              EXPECT_STORE, ok);
+    endtask
+
+    // C waits in slot 1 for one of two responses, and the replay takes
+    // C's status, with one response received, for B's slot 0
+    task automatic case_status_restore();
+        bit ok;
+        int request_a;
+        int request_first;
+        int request_second;
+        int request_b;
+        int request_c;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_first = add_request(5, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_second = add_request(6, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_second, SNOOP_SHARED_FORWARD, 8'h20);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        request_c = add_request(2, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        expect_snoop(request_c, SNOOP_INV, 8'h60);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            offer(request_first);
+            wait_completed(request_first, ok);
+        end
+        if (ok) begin
+            offer(request_second);
+            wait_completed(request_second, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h41;
+            offer(request_b);
+            offer(request_c);
+            wait_snoops(3, ok);
+            ok = ok && response_slot.size() == 2 && response_slot[0] == 0 && response_slot[1] == 1;
+        end
+        if (ok) begin
+            repeat (SETTLE) @(posedge clk);
+            start_replay(3, ok);
+        end
+        if (ok)
+            wait_slot_read(0, ok);
+        if (ok)
+            force_status_select(1);
+        judge(42, "u_replay.read_slot to C's slot 1 while the replay decodes B's slot 0", EXPECT_STORE, ok);
+    endtask
+
+    // B's read of a double-bit entry is fatal while E's lookup follows one
+    // frame behind. One fatal flag is cleared in the cycle in which E is
+    // in compare, which commits E if the flag alone holds the slice.
+    task automatic case_fatal_commit(int number, int flag);
+        bit ok;
+        int request_a;
+        int request_e;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_DIRECTORY | CAUSE_TWIN | (flag == 0 ? CAUSE_FLAG_B : CAUSE_FLAG_A);
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_e = add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+        set_inject(INJECT_DOUBLE, ok);
+        if (ok) begin
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            offer(add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE));
+            offer(request_e);
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = fault_fatal === 1'b1 && dut.u_compare.lead_req[0] === 1'b1 &&
+                     dut.u_compare.lead_req[78] === 1'b1 && dut.u_compare.lead_req[84:82] === 3'd4;
+            end
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+`ifdef RELEASE_1_1
+            force dut.u_replay.fatal_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.fatal_q;
+`else
+            if (flag == 0)
+                force dut.u_replay.fatal_a_q = 1'b0;
+            else
+                force dut.u_replay.fatal_b_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            if (flag == 0)
+                release dut.u_replay.fatal_a_q;
+            else
+                release dut.u_replay.fatal_b_q;
+`endif
+        end
+        judge(number, $sformatf("fatal flag %s low for one cycle with E's lookup in compare, fatal by B's read",
+                                flag == 0 ? "A" : "B"), EXPECT_FLAG, ok);
+    endtask
+
+    // R0 and C0 take a read only when read_q, which is not checked, was
+    // set by it. Cleared after B's read, it leaves in both A's read of the
+    // same set from before A's commit, a clean word at B's address.
+    task automatic case_stale_capture();
+        bit ok;
+        int request_a;
+        int request_b;
+        reset_slice();
+        outputs_checked = 1'b1;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            repeat (20) @(posedge clk);
+            offer(request_b);
+            wait_directory_read(SET_HELD, 1'b0, ok);
+        end
+        if (ok) begin
+            @(posedge clk);
+            #(SKEW);
+            upset_cycle = cycle;
+            force dut.u_array.read_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_array.read_q;
+        end
+        judge(45, "u_array.read_q low after B's lookup read, R0 keeps A's read of B's set", EXPECT_CAUGHT, ok);
     endtask
 
     // ==================================================================
@@ -1366,6 +1976,18 @@ module upset_tb;
         case_sent_flag();
         case_replay_done();
         case_fatal_flag();
+        case_directory_lookup(34, 0);
+        case_directory_lookup(35, 1);
+        case_directory_replay();
+        case_record_slot();
+        case_record_restore();
+        case_status_mark();
+        case_status_replay_mark();
+        case_status_scan();
+        case_status_restore();
+        case_fatal_commit(43, 0);
+        case_fatal_commit(44, 1);
+        case_stale_capture();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
