@@ -19,12 +19,14 @@ repair_timing -hold -hold_margin $hold_margin
 # ----------------------------------------------------------------------
 
 # The scan inputs are timed against one register near the mean arrival,
-# and a chain head behind a clock gate can be clocked 25 ps later than
-# that register once routed. A 15 ps margin on the estimates left
-# scan_in[1] 10 ps short of hold at the fast corner, so every load of a
-# scan input's buffer gets buffers in front of it until its path has
-# the wider margin below.
-set scan_in_margin 40
+# and a chain head behind a clock gate can be clocked 25 to 45 ps later
+# than that register once routed. A 15 ps margin on the estimates left
+# scan_in[1] 10 ps short of hold at the fast corner, and 40 ps left the
+# head behind an R0 capture gate 8 ps short (clocked 43 ps late), so
+# every load of a scan input's buffer gets buffers in front of it until
+# its path has the wider margin below. Scan inputs are only timed in
+# shift, at a 10 ns period, so the buffers cost no functional slack.
+set scan_in_margin 70
 set scan_in_buffer BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set added 0
@@ -37,7 +39,7 @@ foreach port [get_ports scan_in*] {
         continue
       }
       set pin [get_pins [$load getName /]]
-      for {set count 0} {$count < 4} {incr count} {
+      for {set count 0} {$count < 6} {incr count} {
         if {[get_property $pin slack_min] >= $scan_in_margin} {
           break
         }
