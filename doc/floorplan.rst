@@ -120,12 +120,14 @@ Fill-bus band        19.44 um  288 fill wires on M6 (18.4 um at the M6 pitch),
                                stage A at the west end, stage B at the east end
 ===================  ========  =================================================
 
-The band runs from y = 49.68 to 69.12 um. Global placement keeps it free
-of logic through an empty region, and a soft blockage then lets only
-repair buffers into it. The floorplan check holds the cell density in the
-band below 40%. The planned partial blockage could not be used, because
-the placer counts a blockage's area against every region, and the
-placement check reports the fixed taps under a partial blockage.
+The band runs from y = 49.68 to 69.12 um. During global placement a
+partial blockage holds the band to a cell density of 30%, because the
+empty band region alone let the shared logic between the south and the
+central channel fill it to 43% at placement and 50% once routed on the
+netlist of release 1.2. The partial blockage is removed before
+legalization, since the placement check reports the fixed taps beneath
+it, and a soft blockage then lets only repair buffers into the band. The
+floorplan check holds the cell density in the band below 40%.
 
 4. Placement regions
 ====================
@@ -531,11 +533,8 @@ Static IR drop, 3% per rail            met with the grid of section 6 at 1.75% o
                                        and 1.68% on VSS, fed at the crossings of the
                                        chip's Pad straps, an estimate that rests on the
                                        SRAMs' Liberty power and the added macro figures
-Band blockage                          soft, not partial, for the reasons in section 3
-Band density                           the floorplan check fails on the netlist of
-                                       release 1.2, with 46.6% of the band filled on
-                                       the routed layout against 40%, mostly output
-                                       queue and replay logic and their repair buffers
+Band blockage                          partial (30%) during global placement only,
+                                       soft after it, for the reasons in section 3
 M8 straps                              not built, the chip feeds the M9 straps from its
                                        Pad straps (section 6)
 Hold buffers                           about 6,750, most on scan and fill-bus inputs

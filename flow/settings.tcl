@@ -170,6 +170,7 @@ set scan_gate_cell     AND2x2_ASAP7_75t_R
 # ----------------------------------------------------------------------
 
 set place_density      0.70
+set band_place_density 30
 set detail_max_disp    {500 100}
 set repair_max_fanout  24
 set port_buffer        BUFx2_ASAP7_75t_R
