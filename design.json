@@ -6,6 +6,7 @@
     "rtl/dir_channel.v",
     "rtl/dir_compare.v",
     "rtl/dir_entry_address.v",
+    "rtl/dir_fatal_flag.v",
     "rtl/dir_fill_stage.v",
     "rtl/dir_ingress.v",
     "rtl/dir_init.v",

@@ -450,7 +450,9 @@ which keeps ``req_ready`` low until that request is accepted.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
 domain. Each is asserted asynchronously and released synchronously inside
-the slice.
+the slice, through two synchronizers whose outputs must both assert. An
+upset inside the slice's reset synchronizers therefore neither resets the
+slice nor lowers ``fault_fatal``.
 
 From the first cycle in which ``rst_n`` is low, without waiting for a
 ``clk`` edge, until the end of the 256 cycles of directory initialization
@@ -467,10 +469,14 @@ response is dropped.
 
 Initialization writes every directory entry as Invalid. An entry's check
 bits hold the code of its own set and way, so an Invalid entry is
-all-zero data with those check bits rather than the all-zero word. A word
-read at another set or way is reported as uncorrectable (``FATAL_CAUSE``
-bit 2), and the replay records and slot-status entries are checked against
-their slot in the same way (bits 3 and 4).
+all-zero data with those check bits rather than the all-zero word. A clean
+word read at another set or way is reported as uncorrectable
+(``FATAL_CAUSE`` bit 2), and the replay records and slot-status entries
+are checked against their slot in the same way (bits 3 and 4). A wrong
+address of one to three bits is always detected on a clean word. Some
+addresses of four or more differing bits alias, and a word that also holds
+a single-bit error is taken for a corrected word. The specification gives
+the rates and the exceptions (sections 2.4 and 5.5).
 
 A reset of the ``clk`` domain alone empties the directory. The slice
 does not know which lines the L2 caches still hold, so the integration
@@ -485,13 +491,15 @@ a slot with no outstanding request is dropped and counted.
 ``fault_fatal`` is raised by a second compare mismatch on one request,
 by 33 replays in a row that commit no event, by an uncorrectable word in
 the directory, the replay buffer or the slot-status array, and by a
-difference between the two copies of a port register or a queue word
-that fails its check, and by a difference between the comparator or the
+difference between the two copies of a port register, a queue word
+that fails its check or a difference between the R0 load enable and its
+twin, and by a difference between the comparator or the
 replay sequence and its twin, between a fatal flag and the recorded
-causes or between the two fatal flags. A word read at a wrong address
-counts as uncorrectable. ``fault_fatal`` is the OR of two flags, each of
-which sets the other again, so an upset of one flag does not lower it. It
-stays high until ``rst_n``. In the fatal state
+causes or between the two fatal flags. A clean word read at a wrong
+address counts as uncorrectable, with the exceptions given in section 7.
+``fault_fatal`` is the OR of two flags, each of which sets the other
+again, so an upset of one flag does not lower it. It stays high until
+``rst_n``. In the fatal state
 the slice accepts no request or response and loads no new output; a
 transfer already presented on an output port still completes.
 

@@ -46,6 +46,8 @@ Module                 Function
                        checks, fatal state, error events
 ``dir_replay_seq``     twin of the replay sequence state, kept apart in
                        synthesis
+``dir_fatal_flag``     one fatal flag with its own next-state logic, kept
+                       apart in synthesis, twice in ``dir_replay``
 ``dir_array``          directory macros, R0 capture, write port
 ``dir_outq``           message assembly and the three output channels
 ``dir_channel``        one output queue with duplicated pointers and port
@@ -187,9 +189,13 @@ Bits      Field          Content
 An entry is written at the lookup commit (outstanding, mark copied from
 the ingress, done when the lookup itself builds the completion), at each
 counted response commit, and by the mark test of a flush. It returns to
-all-zero data coded at its slot in the cycle after its completion is taken
-at the ``cmp`` port, which retires the request, and it holds the same word
-after reset.
+all-zero data in the cycle after its completion is taken at the ``cmp``
+port, which retires the request. That clear is coded at ``sent_slot``,
+the slot number of the completion, by the one term ``u_sent_address``, so
+a clear that the slot decode steers into another entry is uncorrectable
+there. Reset writes all-zero data coded at each entry's own index. The
+lookup and response writes are coded at ``lookup_slot`` and
+``answer_slot``, and the mark at the twin comparator's flush slot.
 
 3.4 Retained events and queue words
 -----------------------------------
@@ -526,14 +532,35 @@ register, whose output is cause bit 6 and sets both fatal flags at the
 next edge. Each fatal flag must equal the OR of the recorded causes.
 Either flag sets the other again at the next edge, and the fatal net is
 their OR, so an upset that clears one flag keeps the slice fatal and is
-recorded as cause bit 7 or 8 (specification, section 10).
+recorded as cause bit 7 or 8 (specification, section 10). Each flag is the
+register ``flag_q`` of a kept ``dir_fatal_flag`` instance, ``u_fatal_a``
+or ``u_fatal_b``, which takes the new and recorded cause bits and the
+other flag and reduces them itself. The wires ``fatal_a_q`` and
+``fatal_b_q`` carry the flags' outputs.
 
-The record words are decoded against ``pending_slot_q``, the slot that the
-scan read, and the word index of their macro. The slot status is decoded
-against the term of ``pending_slot_q`` in the scan and of the flush slot
-in the mark test. These terms are formed from the registers themselves,
-apart from the row address ``record_row`` and the read select
-``read_slot``, so a fault on either reads as an uncorrectable word.
+The first sequence and comparator select every entry of the replay
+buffer, and the twins name the slot that it is decoded against. The
+reads are listed below.
+
+==================  ==========================  ===============================
+Read                Select                      Expected slot
+==================  ==========================  ===============================
+record words        ``record_row``, which is    ``twin_pending_slot`` and the
+                    ``scan_slot_q`` in a read   word index of the macro
+                    cycle
+status, scan        ``read_slot``, which is     ``twin_pending_slot``
+                    ``pending_slot_q``
+status, mark test   ``read_slot``, which is     ``twin_flush_req_slot`` or
+                    ``flush_req_slot`` or       ``twin_flush_rsp_slot``, chosen
+                    ``flush_rsp_slot``, chosen  by ``twin_flush`` and the
+                    by ``flush`` and the first  twin's request flags
+                    comparator's request flags
+==================  ==========================  ===============================
+
+``twin_pending_slot`` is ``pending_slot_q`` of ``u_seq_twin``, and the
+twin flush fields come from ``u_compare_twin``. A fault on either select
+reads as an uncorrectable word. The mark written back is coded at the same
+twin flush slot.
 
 9. Output channels
 ==================
@@ -561,9 +588,12 @@ shared write bus, and each macro takes its own seven check and parity bits
 from ``u_init_address`` and its half and way while initialization runs.
 ``req_ready`` and ``srsp_ready`` stay low until it is done, and both
 rise at the first read edge after it. Every control flop of the core has
-a synchronous reset from ``u_rst_sync``. The ready, valid and fault
-outputs are also gated by that reset, which asserts at once, so they are
-low from the first cycle of ``rst_n`` and not only from the next edge.
+a synchronous reset from ``u_rst_and``, the AND of the synchronizers
+``u_rst_sync`` and ``u_rst_sync_b``, so that an upset in one of them
+resets nothing. The ring node takes its reset from ``u_ring_rst_and`` in
+the same way. The ready, valid and fault outputs are also gated by that
+reset, which asserts at once, so they are low from the first cycle of
+``rst_n`` and not only from the next edge.
 The ready outputs fall in the same way in the flush cycle, during a
 replay and in the fatal state. Data
 registers have no reset, and their use is always qualified by a valid
@@ -592,36 +622,39 @@ fill-bus stages                    2        ``fill_in_valid`` of the stage
 ===================
 
 Synthesis of ``dir_slice`` at ``WAYS`` = 8 on the restricted slow-corner
-libraries, with the team's synthesis script, gives 48,231 cells, of
-which 13,638 are registers, including the 20 macros. The table below
-gives the cells by unit from a run that keeps every unit as its own
-hierarchy, which totals 48,723. The two twins of release 1.1 are kept as
-hierarchies in every synthesis, and their rows come from the release 1.1
-synthesis, which gives 50,239 cells and 13,904 registers.
+libraries, with the team's synthesis script, gives 50,467 cells, of which
+13,923 are registers, including the 20 macros. Release 1.1 gives 50,259
+cells and 13,904 registers in the same way. The table below gives the
+standard cells by unit from a run of the same RTL that keeps every unit as
+its own hierarchy, which totals 51,072 standard cells and the same
+registers. The top level is flattened in the team's run, so these figures
+do not add up to its total.
 
 ============================  =======
 Unit                          Cells
 ============================  =======
-``u_lead`` with tracker       12,753
-``u_check`` with tracker      12,697
-``u_outq``                    6,922
-``u_ingress``                 4,272
-``u_replay``                  3,842
-``u_lag``                     2,828
-``u_array``                   1,697
-``u_regs``                    1,427
+``u_lead`` with tracker       12,988
+``u_check`` with tracker      12,933
+``u_outq``                    7,027
+``u_ingress``                 4,444
+``u_replay``                  4,184
+``u_lag``                     2,836
+``u_array``                   1,716
+``u_regs``                    1,429
 ``u_fill_a``, ``u_fill_b``    1,158
-``u_compare``                 587
-``u_compare_twin`` (1.1)      463
-``u_seq_twin`` (1.1)          678
-``u_ring``                    392
-top and ``u_init``            148
+``u_seq_twin``                684
+``u_compare``                 582
+``u_compare_twin``            465
+``u_ring``                    394
+``u_fatal_a``, ``u_fatal_b``  18
+top and ``u_init``            214
 ============================  =======
 
-The layout estimate of synthesis meets the 1,176 ps clock by a few
-picoseconds. The latest paths are the EC stage, the coding of queue and
-replay record words after the commit, and the reload of a retained
-request into RQ, which reads the word at the issue pointer because a
-request is never taken in the write cycle of a reload. These figures rest on the macros' typical-only timing and on
+The layout estimate of synthesis meets the 1,176 ps clock with 1 ps to
+spare. The latest paths are the EC stage of both copies, from the restore
+select to the syndrome register, the move of the L3 queue's head word into
+its port register, and the replay flag to ``fault_replay``. The reset path
+to the gated outputs, through ``u_rst_and``, keeps 7.8 ps. These figures
+rest on the macros' typical-only timing and on
 estimated wires, so they are estimates until the placed timing of the
 flow replaces them.

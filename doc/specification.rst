@@ -129,22 +129,36 @@ Bit  Directory field  Column     Record field           Column     Status
 -----------------
 
 Every read whose word can steer a commit, a snoop, a completion or a
-restore is decoded against its own expected address. The expected address
-is taken from the registers that name it, apart from the row address or
-read select that fetched the word. The checked reads are listed below.
+restore is decoded against an expected address. The table below gives, for
+each read, the register that selects the row or entry and the register
+that names the expected address. A fault that moves the select alone gives
+an uncorrectable word. A fault in a register that feeds both moves the word
+and the expected address together, so the word decodes clean, and such a
+fault is left to the compare named in the last column.
 
-=============  =============================  ===============================  =====
-Store          Read                           Expected address                 Cause
-=============  =============================  ===============================  =====
-directory      every way of an accepted       set of the request, formed at    2
-               lookup or slot replay          RD and registered beside R0,
-                                              and the way of the decoder lane
-replay record  the four words of an           slot being scanned, registered   3
-               outstanding slot in the        with the read, and the word
-               replay scan                    index of the macro
-slot status    each slot in the replay scan   slot being scanned               4
-slot status    mark test of a flush           slot of the flush fields         4
-=============  =============================  ===============================  =====
+=============  ===================  =======================  =========================  =====  ======================
+Store          Read                 Select                   Expected address           Cause  Same source caught by
+=============  ===================  =======================  =========================  =====  ======================
+directory      every way of a new   line of the leader's     the leader's RD line,      2      mismatch of the
+               request's lookup     request port register    loaded from the same                checker, which expects
+                                    (row), RD half register  port register, or the               the set of its own
+                                                             checker's own RD line,              port register
+                                                             and the way of the lane
+directory      every way of a slot  line of the first        RD line of each copy,      2      twin check of the
+               replay               sequence's event         loaded from the same                event record, for an
+                                    record (row), RD half    event record, and the               upset of the register
+                                    register                 way of the lane                     only
+replay record  the four words of    ``scan_slot_q`` of the   ``pending_slot_q`` of      3      twin check of the scan
+               an outstanding slot  first sequence, taken    the twin sequence and the          slots
+               in the replay scan   by the macros at the     word index of the macro
+                                    read edge
+slot status    each slot in the     ``pending_slot_q`` of    ``pending_slot_q`` of      4      twin check of the scan
+               replay scan          the first sequence       the twin sequence                  slots
+slot status    mark test of a       flush slot of the first  flush slot of the twin     4      twin check of the
+               flush                comparator, chosen by    comparator, chosen by              flush fields
+                                    its flush and kind       its flush and kind
+                                    flags                    flags
+=============  ===================  =======================  =========================  =====  ======================
 
 The record of a slot that is not outstanding steers nothing and is not
 checked, because the replay macros are not initialized and such a row can
@@ -153,16 +167,33 @@ used, and it is checked for every slot. The directory read of a blocked
 request is discarded with the request.
 
 The checker decodes the leader's read data with its own copy of the
-expected set. An upset in one copy's set register is therefore a mismatch
-and a replay, and a fault on the shared row address, in a macro's own
-decode or in the half select gives an uncorrectable word in both copies.
+expected set. For a new request that copy comes from the checker's own
+port register, so an upset in one copy's request or set register is a
+mismatch and a replay. A fault on the shared row address, in a macro's own
+decode or in the half select gives an uncorrectable word in both copies. A
+slot replay reaches both copies from the one event record of the first
+sequence, so a transient on its line after the register moves the row and
+both expected sets together (section 5.5).
 
-A wrong-address read and a double-bit upset give the same kind of
-syndrome, and the code cannot tell them apart. Both are reported with the
-store's existing ``FATAL_CAUSE`` bit, 2 for the directory, 3 for the
-replay record and 4 for the slot status (interface document, section
+In the replay buffer the first sequence and the first comparator select,
+and the twins of section 5.4 name the expected slot. A fault on
+``scan_slot_q`` at the read edge, on ``pending_slot_q`` or ``read_slot``
+in the decode cycle, or on the first comparator's flush slot therefore
+reads an entry that is uncorrectable against the twin's slot. An upset of
+one of these registers also shows in the twin check one edge later, so
+``FATAL_CAUSE`` then holds bit 3 or 4 beside bit 6. An upset of the twin's
+own slot register gives the same pair of bits.
+
+A clean word read at a wrong address and a double-bit upset give the same
+kind of syndrome, and the code cannot tell them apart. Both are reported
+with the store's existing ``FATAL_CAUSE`` bit, 2 for the directory, 3 for
+the replay record and 4 for the slot status (interface document, section
 4.3), and both call for the same action, because the word read cannot be
-used. ``ECC_UNCORR`` counts them alike.
+used. ``ECC_UNCORR`` counts them alike. A wrong address is not reported in
+two cases. Its differing bits can have columns that sum to zero (section
+2.4), or the word read can hold a single-bit error of its own, which gives
+a syndrome of odd parity that the decoder takes for a correctable error
+(section 5.5).
 
 Every path that writes a directory word codes it at the set and way where
 it is written. The new entry of a commit is coded at the request's set and
@@ -215,9 +246,17 @@ of every directory macro all-zero data coded at that macro's set (half and
 row) and way, which is an Invalid entry. The 57 data bits are zero on the
 shared write bus, and each macro takes its own seven check and parity bits
 while initialization runs. An entry that becomes Invalid later is written
-as all-zero data coded at its set and way. A slot-status entry returns to
-all-zero data coded at its own slot at reset and when its completion is
-sent. The replay macros are not initialized.
+as all-zero data coded at its set and way. The row and its check bits both
+come from the row count of ``dir_init``, so an upset of the count moves
+both and leaves rows unwritten (section 5.5).
+
+A slot-status entry is coded at the slot that its write names, which is
+the lookup slot, the response slot, the twin comparator's flush slot for
+a mark, or the slot number of the sent completion for the clear. A clear
+that a decode fault steers into another entry therefore leaves there a
+word of the sent slot, which the next read of that entry finds
+uncorrectable. Only reset codes each entry at its own index. The replay
+macros are not initialized.
 
 2.6 Cost
 --------
@@ -228,27 +267,43 @@ script and the same libraries, gives the figures below.
 =============================  ===========  ===========
 Figure                         Release 1.1  Release 1.2
 =============================  ===========  ===========
-cells, with the 20 macros      50,239       50,490
-registers                      13,904       13,919
+cells, with the 20 macros      50,259       50,467
+registers                      13,904       13,923
 =============================  ===========  ===========
 
-The 15 new registers are the set term of each pipeline copy (6 each), the
-second fatal flag and the two new cause bits of section 10. Of the 251 new
-cells, 189 are in the two pipeline copies (set and way terms of the
-decoders, write term of the encoders) and 57 at the top level (record and
-status terms, initial check bits and the fatal flags).
+The 19 new registers are the set term of each pipeline copy (6 each), the
+second fatal flag, the two new cause bits of section 10 and the two flops
+of each second reset synchronizer (section 8.2). The cell count rises by
+208, or 0.4%. It is not broken down by unit, because the top level is
+flattened and its logic is restructured from run to run. A change of the
+drive strength of one cell in the reset path alone moved the total by 289
+cells. Each fatal flag's kept instance has 9 cells.
 
 In the EC stage each of the six Hamming-row trees of each decoder lane
 takes one more input, a bit of the registered set term. The lane's way
 column only inverts some of those bits, which costs no gate. A row covers
 31 data bits and its check bit, so its tree grows from 32 to 33 inputs,
-at most one more two-input XOR level, and the new input comes from a
-register at the same time as R0. The overall parity and the correction
-logic are unchanged. The OB encoders take the write term of the set and
-the chosen way in the same way. The layout estimate of synthesis meets the
-clock with 5 ps to spare, and the EC stage is not among its latest paths.
-The OB path to the new word's parity is one of them and keeps 7.0 ps,
-against 6.3 ps in release 1.1.
+which adds one two-input XOR level in the worst case (6 levels instead of
+5). The new input comes from a register at the same time as R0. The
+overall parity and the correction logic are unchanged. The OB encoders
+take the write term of the set and the chosen way in the same way.
+
+The worst setup slack of the EC stage at SS in the routed layouts, from R0
+to the C registers of each copy, is given below.
+
+====================================  ==========  ===========
+Layout                                Leader      Checker
+====================================  ==========  ===========
+release 1.1, ECO layout               +35.4 ps    +110.5 ps
+release 1.1 RTL, fresh placement      +189.9 ps   +174.9 ps
+release 1.2 RTL, first placement      +188.6 ps   +219.5 ps
+====================================  ==========  ===========
+
+The added XOR level costs nothing measurable, and in a fresh placement the
+EC stage is not the worst stage. The layout estimate of synthesis, which
+has no placement, meets the clock with 1 ps to spare, and its latest path
+runs from the restore select of the leader's R0 stage to its syndrome
+register, as in the estimates of section 13.4.
 
 3. Units
 ========
@@ -274,6 +329,8 @@ Unit                 Function
 ``dir_replay``       replay buffer, slot-status array, replay sequence, twin
                      checks, fatal state
 ``dir_replay_seq``   twin of the replay sequence state (section 5.4)
+``dir_fatal_flag``   one fatal flag and its own next-state logic, twice in
+                     ``dir_replay`` (section 10)
 ``dir_array``        the 2 x ``WAYS`` directory macros, read capture and write port
 ``dir_outq``         queues and port registers for completions, snoops and L3
                      requests
@@ -334,7 +391,13 @@ edge.
 
 R0 loads at A+1 and holds each read for two cycles. The checker copies
 R0 into its register C0 at A+3. R0 is not duplicated, because an upset
-in it is a single-bit error that both copies correct.
+in it is a single-bit error that both copies correct. Its load enable is
+another matter. An upset that drops it for one cycle leaves the previous
+read in R0, and when that read came from the same set its words are clean
+at the request's own address. The enable therefore has a twin register,
+and the two are compared in every cycle. A difference is registered and
+is fatal with cause bit 5 at the next edge, before the lookup that read
+the stale word can commit.
 
 The compare result drives only the macro enables and the commit strobes.
 Write address and data come from registers, so the compare-to-enable path
@@ -423,7 +486,57 @@ Storage after the commit point is protected in the same way. Queue entries
 carry SEC-DED and are checked when they move to the port register, queue
 pointers are held in both copies, and each output port register is
 duplicated and compared in each cycle. A difference between the copies of
-a port register, or an uncorrectable queue or retained word, is fatal.
+a port register, or an uncorrectable queue or retained word, is fatal with
+cause bit 5, and ``fault_fatal`` rises at the second edge after the read.
+An uncorrectable head word is not made valid in either copy of the port
+register, so it is never presented, although the head pointers pass it.
+
+The queue entries and the retained words are read through a multiplexer,
+so their codes also cover the position of the word in the way of section
+2.2. The position is the value of the write pointer, the entry index with
+the lap bit above it, and the lap bit toggles at each wrap. A word read
+from another entry, or a word left from the previous lap by a lost or
+misdirected push, is therefore uncorrectable. The read select and the
+expected position come from different pointer registers, so a fault in the
+select moves only the word. The registers are listed below.
+
+=================  ========  ===================  ===========  ===========
+Store              Code      Coded at             Read select  Expected at
+=================  ========  ===================  ===========  ===========
+completion queue   (29,23)   ``tail_b``, and      ``head_a``   ``head_b``
+                             ``tail_b`` + 1 for
+                             a second word
+snoop queue        (72,64)   ``tail_b``           ``head_a``   ``head_b``
+L3 request queue   (67,59)   ``tail_b``           ``head_a``   ``head_b``
+retained request   (70,62)   ``tail`` - 1         ``issue``    ``issue_b``
+retained response  (13,8)    ``tail`` - 1         ``issue``    ``issue_b``
+=================  ========  ===================  ===========  ===========
+
+The queue writes are enabled from ``tail_a``, and the retained words from
+``write_slot_q``. In the cycle in which a retained word is coded, ``tail``
+has passed it by exactly one. The response store reads one slot beyond
+``issue`` while its port register holds an event, and it expects one slot
+beyond ``issue_b`` in the same way. The columns are given below with the top
+check row on the left. Index bit i has check row i alone, and the lap bit
+of the completion queue has all five rows.
+
+===  ================  ============  =================  ==================
+Bit  Completion queue  Snoop and L3  Retained request   Retained response
+===  ================  ============  =================  ==================
+0    00001             0000001       0000001            0001
+1    00010             0000010       0000010            0010
+2    00100             0000100       0000100            0100
+3    01000             0001000, lap  0001000, lap       1000, lap
+4    10000
+5    11111, lap
+===  ================  ============  =================  ==================
+
+The four columns of the snoop, L3 and retained codes are independent, so
+every wrong position is detected. The completion queue has six position
+bits over five Hamming rows, and exactly one difference sums to zero, that
+of all six bits. A read of the complementary index that holds a word of the
+other lap therefore decodes clean, and every difference of one to five bits
+is detected.
 
 Each duplicated register sits in a module instance that synthesis keeps,
 and register merging is turned off. The synthesized netlist must contain
@@ -485,6 +598,11 @@ copy. Each of the two fatal flags of section 10 is compared with the
 recorded causes in the same way, because each must be set exactly when a
 cause is.
 
+The twins do more than mirror. The twin sequence's pending slot and the
+twin comparator's flush slots and flags name the expected slot of every
+read of the replay buffer, while the first sequence and comparator select
+the entry (section 2.3).
+
 Any difference is registered, and the next edge records cause bit 6 and
 enters the fatal state of section 10, so ``fault_fatal`` rises at the
 second edge after the upset. The strobes of the cycle of the upset and of
@@ -517,8 +635,16 @@ The following remain single.
 - The OR of the two fatal flags and the fatal net that it drives. An upset
   of one flag leaves the slice fatal (section 10), but a transient on the
   net itself is not caught by a register compare, and an event can commit
-  in the cycle in which it acts. Upsets that clear both flags in one cycle
-  lower ``fault_fatal`` for one cycle, as one upset did in release 1.1.
+  in the cycle in which it acts. Each flag builds its next state in its own
+  kept instance, and the inputs that the flags share can only set them, so
+  one transient clears at most one flag. Upsets that clear both flags in
+  one cycle lower ``fault_fatal`` for one cycle, as one upset did in
+  release 1.1.
+- The AND of the two reset synchronizers of each domain and the reset net
+  that it drives (section 8.2). An upset in one synchronizer resets
+  nothing, but a transient on the AND's output at an edge resets every
+  flop of the domain that samples it, and in the ``clk`` domain it also
+  lowers the ready, valid and fault outputs while it lasts.
 - ``FATAL_CAUSE`` and the no-progress count. An upset in ``FATAL_CAUSE``
   can lose or add a recorded cause, and an added cause makes the slice
   fatal. An upset in the count can raise cause bit 1 early or late.
@@ -533,19 +659,74 @@ The following remain single.
   caught where it lands when that row is read (section 2.3), but the
   intended row keeps its old word. That word was written correctly at its
   own address, so the code reads it as valid, and only a read-back after
-  each write would find it.
+  each write would find it. The effect depends on the store.
+
+  - Directory: the intended way keeps the entry that the commit meant to
+    replace, so the directory no longer matches the caches for that line.
+  - Replay record: the slot's row keeps the record of the request that
+    used the slot before. A replay while the slot is outstanding replays
+    that retired request. It recomputes the retired line's entry from the
+    saved old entry and commits it into the recorded way, which can
+    overwrite the entry of another line, blocks the retired line's set
+    instead of the outstanding request's, and builds a completion for the
+    retired transaction if the slot status shows no completion committed.
+    The outstanding request is lost. A per-slot epoch bit folded into the
+    record's address term would make the stale record uncorrectable, and
+    is not built.
+  - Slot status: a lost clear leaves the retired slot outstanding with its
+    completion committed. The next replay before the slot is used again
+    replays it and blocks its set until a completion that never comes, so
+    the set and, behind a request to it, the request port stay blocked with
+    no fault. A clear taken by another entry is caught there (section 2.5).
+- The queue entries and the retained words until the first wrap after
+  reset, because they are not initialized. A lost or misdirected push then
+  leaves power-up contents in the intended entry, and a wrong read select
+  can fetch an entry not yet written. Depending on the code, 27% to 47% of
+  random words decode as clean or corrected.
+- The head pointer of each ingress copy's retained words and the marks.
+  A rewind loads ``issue`` and ``issue_b`` from the one ``head``, so an
+  upset there moves the read and the expected slot together, and the mark
+  bits are read by the same select as the words without a code. Either
+  upset is left to the compare of the two copies.
 - A wrong address whose differing bits have columns that sum to zero
-  (section 2.4). The word read is the clean word of the other address.
-- A wrong address together with a data error in the same word. The
-  syndrome then has odd parity and can look like a single-bit error, so
-  the word can be corrected to a wrong word instead of being reported.
-- The selects of the slot-status read. The flush and the request-flush
-  flag steer both the read multiplexer and the choice of expected slot, so
-  a transient on them reads another slot's word with that slot's address.
-  The flush registers themselves are compared with the twin comparator.
+  (sections 2.4 and 5.2). The word read is the clean word of the other
+  address.
+- A wrong address together with a single-bit error in the word read. The
+  syndrome then has odd parity, and the decoder takes it for a correctable
+  error. For every wrong address of one bit and every position of the
+  error, the word is reported as corrected in all cases of the directory
+  (832 of 832) and of the slot status (80 of 80), and in 228 of 322 cases
+  of the replay record, where the rest fall beyond the last used position
+  and are uncorrectable. The corrected word is the other address's word,
+  in most cases with one or two data bits inverted. A single-bit error in
+  a directory entry stays until its way is written again, because a
+  corrected word is written back only when the lookup writes that way and
+  no scrub runs. A wrong-row read that meets such an entry is therefore
+  never reported, where the fault reaches both copies alike. Only a
+  write-back of corrected words or a scrub would bound that time.
+- The gating of the mark test. The first comparator's flush and kind
+  flags decide whether a flush tests and sets a mark in the slot status.
+  A transient there can skip a mark, and with it an escalation, although
+  the entry read is checked against the twin's flush slot (section 2.3).
+- The line of a slot replay event between the first sequence's event
+  record and the two copies. Both copies take the directory row and their
+  expected set from it, so a transient there reads another set's entry
+  clean in both and commits the replayed decision for the wrong line. An
+  upset of the event record register itself is caught by the twin check.
+- The row count of ``dir_init``, which gives both the row and the check
+  bits of each initialization write (section 2.5). An upset of the count
+  skips or repeats rows, and a skipped row keeps its power-up contents in
+  all 16 macros. A word of odd parity then decodes as a corrected entry
+  with any tag, state and sharers, and almost every word of even parity is
+  uncorrectable and fatal with cause bit 2 when its set is first read. A
+  live entry left this way can give a false hit, or as a victim a SnpInv
+  to cores for a line that they do not hold. A second count compared in
+  every cycle would close it, and it is left open because the count runs
+  only in the 256 cycles after each reset.
 - The SEC-DED decoders of the replay record and the slot status, which
-  both sequences share. The directory decoders are built once in each
-  pipeline copy, so a fault in one of them is a mismatch.
+  both sequences share, and the decoder of each output queue, which feeds
+  both copies of its port register. The directory decoders are built once
+  in each pipeline copy, so a fault in one of them is a mismatch.
 - The counters, the logs, the ``fault_ecc`` pulse and the register ring.
 
 6. Replay
@@ -585,8 +766,8 @@ tracker (x2)      set, requester core and      at acceptance, freed one
 Each queued completion carries its slot number inside the slice. When the
 completion is sent, that slot number frees the tracker entry in both
 copies and clears the slot-status entry, which then holds all-zero data
-coded at its slot. The clear is the only slot-status write made outside a
-commit. It takes the slot number from the duplicated
+coded at that slot number. The clear is the only slot-status write made
+outside a commit. It takes the slot number from the duplicated
 completion port register, whose copies are compared in every cycle, so an
 upset in the slot number is still detected (section 5.2).
 
@@ -811,11 +992,31 @@ view, so timing figures on paths into or out of them are estimates.
 ----------
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
-domain. Each is asserted asynchronously and released through a
-``reset_sync`` of two flops on its clock. All other flops have
-synchronous resets, because ASAP7 has no scan flop with an asynchronous
-reset. Each reset must therefore be held low for at least 4 cycles of its
-clock with the clock running.
+domain. Each is asserted asynchronously and released through two
+``reset_sync`` instances of two flops on its clock, and the domain's reset
+is the AND of the two, built from a kit cell. An upset in one synchronizer
+therefore resets nothing, where a single synchronizer would reset the
+domain for one cycle, clear the fatal state and empty the directory. All
+other flops have synchronous resets, because ASAP7 has no scan flop with
+an asynchronous reset. Each reset must therefore be held low for at least
+4 cycles of its clock with the clock running.
+
+The synchronizers are listed below.
+
+==========  ======================  ========================  =================
+Domain      First                   Second                    AND
+==========  ======================  ========================  =================
+``clk``     ``u_rst_sync``          ``u_rst_sync_b``          ``u_rst_and``
+ring node   ``u_ring_rst_sync``     ``u_ring_rst_sync_b``     ``u_ring_rst_and``
+==========  ======================  ========================  =================
+
+After ``rst_n`` rises, the first flop of either synchronizer can resolve
+one cycle later than the other's, and the AND then releases the reset with
+the earlier one. The release is therefore never later than with one
+synchronizer and at most one cycle earlier. It is still synchronous,
+because both inputs of the AND are flops on the same clock, and only the
+AND reads the synchronizers. In test mode both bypasses pass the pin, so
+the AND follows ``rst_n`` directly.
 
 The fill-bus stages have no reset and pass data whenever ``clk`` runs, so
 a reset of the slice does not disturb the neighbour's traffic. They are
@@ -896,9 +1097,14 @@ recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
   sequence and its twin, or between either fatal flag and the causes
 - a difference between the two fatal flags
 
-The fatal state is held in two flags, A and B (``fatal_a_q`` and
-``fatal_b_q`` in ``dir_replay``). Each is set by a new cause, by the
-recorded causes or by the other flag, and only ``rst_n`` clears them. The
+The fatal state is held in two flags, A and B, each the register
+``flag_q`` of its own ``dir_fatal_flag`` instance (``u_replay.u_fatal_a``
+and ``u_replay.u_fatal_b``), whose outputs are ``fatal_a_q`` and
+``fatal_b_q`` in ``dir_replay``. Each is set by a new cause, by the
+recorded causes or by the other flag, and only ``rst_n`` clears them. Each
+instance reduces the cause bits itself, and synthesis keeps both
+instances, so the two flags share no gate of their next state and the
+netlist must hold both registers. The
 fatal net of the slice and ``fault_fatal`` are the OR of both flags. Once
 ``fault_fatal`` has risen, an upset of either flag can therefore neither
 lower it nor open a cycle in which an event commits. A flag that is set

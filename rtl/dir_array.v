@@ -31,7 +31,8 @@ module dir_array #(
     output [1:0]          inject_done,
 
     output [WAYS*64-1:0]  r0_data,
-    output                r0_fresh
+    output                r0_fresh,
+    output                read_fault
 );
 
     // ------------------------------------------------------------------
@@ -39,18 +40,24 @@ module dir_array #(
     // ------------------------------------------------------------------
 
     reg        read_q;
+    reg        read_twin_q;
+    reg        read_differs_q;
     reg        half_q;
     reg        fresh_q;
     reg [1:0]  done_q;
 
     always @(posedge clk) begin
         if (rst) begin
-            read_q  <= 1'b0;
-            fresh_q <= 1'b0;
-            done_q  <= 2'b00;
+            read_q         <= 1'b0;
+            read_twin_q    <= 1'b0;
+            read_differs_q <= 1'b0;
+            fresh_q        <= 1'b0;
+            done_q         <= 2'b00;
         end else begin
-            read_q  <= read_en;
-            fresh_q <= read_q;
+            read_q         <= read_en;
+            read_twin_q    <= read_en;
+            read_differs_q <= read_q != read_twin_q;
+            fresh_q        <= read_q;
             done_q  <= {write_en && inject_double && !done_q[1], write_en && inject_single && !done_q[0]};
         end
     end
@@ -79,6 +86,10 @@ module dir_array #(
         .term (init_row_term)
     );
 
+    // The R0 capture enable has a twin, because a lost load leaves the
+    // previous read in R0, a clean word that the address check accepts
+    // when it came from the same set.
+    assign read_fault  = read_differs_q;
     assign inject_done = done_q;
     assign r0_fresh    = fresh_q;
 

@@ -5,7 +5,8 @@
 module dir_channel #(
     parameter DATA_WIDTH  = 64,
     parameter CHECK_WIDTH = 7,
-    parameter INDEX_WIDTH = 3
+    parameter INDEX_WIDTH = 3,
+    parameter [(INDEX_WIDTH+1)*CHECK_WIDTH-1:0] COLUMNS = {((INDEX_WIDTH+1)*CHECK_WIDTH){1'b0}}
 ) (
     input                    clk,
     input                    rst,
@@ -79,12 +80,36 @@ module dir_channel #(
     wire [CODE_WIDTH-1:0] second_code;
     wire [DEPTH*CODE_WIDTH-1:0] entry;
 
+    // Each word is coded at its pointer value, lap bit included, so a
+    // word left from the previous lap is also uncorrectable. The write
+    // enables follow tail_a and the code follows tail_b.
+    wire [CHECK_WIDTH-1:0] tail_term;
+    wire [CHECK_WIDTH-1:0] next_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (CHECK_WIDTH),
+        .ADDRESS_WIDTH (INDEX_WIDTH + 1),
+        .COLUMNS       (COLUMNS)
+    ) u_tail_address (
+        .address (tail_b),
+        .term    (tail_term)
+    );
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (CHECK_WIDTH),
+        .ADDRESS_WIDTH (INDEX_WIDTH + 1),
+        .COLUMNS       (COLUMNS)
+    ) u_next_address (
+        .address (tail_b + {{INDEX_WIDTH{1'b0}}, 1'b1}),
+        .term    (next_term)
+    );
+
     dir_secded_enc #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_first_enc (
         .data         (first_data),
-        .address_term ({CHECK_WIDTH{1'b0}}),
+        .address_term (tail_term),
         .codeword     (first_code)
     );
 
@@ -93,7 +118,7 @@ module dir_channel #(
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_second_enc (
         .data         (second_data),
-        .address_term ({CHECK_WIDTH{1'b0}}),
+        .address_term (store_one ? next_term : tail_term),
         .codeword     (second_code)
     );
 
@@ -121,17 +146,30 @@ module dir_channel #(
         end
     endgenerate
 
-    wire [DATA_WIDTH-1:0] head_data;
-    wire                  head_single;
-    wire                  head_double;
-    wire [CHECK_WIDTH:0]  unused_syndrome;
+    // The read select comes from head_a and the expected position from
+    // head_b, so a wrong select moves only the word.
+    wire [INDEX_WIDTH-1:0] read_index = head_a[INDEX_WIDTH-1:0];
+    wire [CHECK_WIDTH-1:0] head_term;
+    wire [DATA_WIDTH-1:0]  head_data;
+    wire                   head_single;
+    wire                   head_double;
+    wire [CHECK_WIDTH:0]   unused_syndrome;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (CHECK_WIDTH),
+        .ADDRESS_WIDTH (INDEX_WIDTH + 1),
+        .COLUMNS       (COLUMNS)
+    ) u_head_address (
+        .address (head_b),
+        .term    (head_term)
+    );
 
     dir_secded_dec #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_dec (
-        .codeword      (entry[head_a[INDEX_WIDTH-1:0]*CODE_WIDTH +: CODE_WIDTH]),
-        .address_term  ({CHECK_WIDTH{1'b0}}),
+        .codeword      (entry[read_index*CODE_WIDTH +: CODE_WIDTH]),
+        .address_term  (head_term),
         .data          (head_data),
         .corrected     (head_single),
         .uncorrectable (head_double),
@@ -142,10 +180,14 @@ module dir_channel #(
     // Port register, two kept copies
     // ------------------------------------------------------------------
 
+    // An uncorrectable word is loaded but never made valid, so it cannot
+    // reach the port. The head pointers still pass it, and the fatal
+    // state of cause 5 follows at the next edge.
     reg                   flip_q;
-    wire                  load      = from_queue || bypass;
-    wire [DATA_WIDTH-1:0] load_data = from_queue ? head_data : first_data;
-    wire                  flip_now  = flip && load && !flip_q;
+    wire                  head_failed = from_queue && head_double;
+    wire                  load        = from_queue || bypass;
+    wire [DATA_WIDTH-1:0] load_data   = from_queue ? head_data : first_data;
+    wire                  flip_now    = flip && load && !flip_q;
 
     always @(posedge clk) begin
         if (rst)
@@ -160,7 +202,7 @@ module dir_channel #(
         .clk   (clk),
         .rst   (rst),
         .load  (load),
-        .clear (taken && !load),
+        .clear ((taken && !load) || head_failed),
         .d     (load_data),
         .valid (valid_a),
         .q     (port_a)
@@ -172,7 +214,7 @@ module dir_channel #(
         .clk   (clk),
         .rst   (rst),
         .load  (load),
-        .clear (taken && !load),
+        .clear ((taken && !load) || head_failed),
         .d     ({load_data[DATA_WIDTH-1:1], load_data[0] ^ flip_now}),
         .valid (valid_b),
         .q     (port_b)
@@ -187,7 +229,7 @@ module dir_channel #(
     reg                  fault_q;
     reg                  corrected_q;
 
-    wire copies_differ  = (valid_a != valid_b) || (valid_a && (port_a != port_b));
+    wire copies_differ   = (valid_a != valid_b) || (valid_a && (port_a != port_b));
     wire pointers_differ = (head_a != head_b) || (tail_a != tail_b);
 
     always @(posedge clk) begin
@@ -197,7 +239,7 @@ module dir_channel #(
             corrected_q <= 1'b0;
         end else begin
             sent_q      <= taken;
-            fault_q     <= copies_differ || pointers_differ || (from_queue && head_double);
+            fault_q     <= copies_differ || pointers_differ || head_failed;
             corrected_q <= from_queue && head_single;
         end
     end

@@ -92,6 +92,17 @@ module dir_ingress (
     output         port_fault
 );
 
+    // Address columns of the retained word codes, the lap bit then the
+    // slot bits from the top
+    localparam [27:0] REQUEST_COLUMNS = {
+        7'b0001000,
+        7'b0000100, 7'b0000010, 7'b0000001
+    };
+    localparam [15:0] RESPONSE_COLUMNS = {
+        4'b1000,
+        4'b0100, 4'b0010, 4'b0001
+    };
+
     // ==================================================================
     // Frame
     // ==================================================================
@@ -211,7 +222,8 @@ module dir_ingress (
 
     dir_retain #(
         .DATA_WIDTH  (62),
-        .CHECK_WIDTH (7)
+        .CHECK_WIDTH (7),
+        .COLUMNS     (REQUEST_COLUMNS)
     ) u_req_lead (
         .clk           (clk),
         .rst           (rst),
@@ -236,7 +248,8 @@ module dir_ingress (
 
     dir_retain #(
         .DATA_WIDTH  (62),
-        .CHECK_WIDTH (7)
+        .CHECK_WIDTH (7),
+        .COLUMNS     (REQUEST_COLUMNS)
     ) u_req_check (
         .clk           (clk),
         .rst           (rst),
@@ -340,7 +353,8 @@ module dir_ingress (
 
     dir_retain #(
         .DATA_WIDTH  (8),
-        .CHECK_WIDTH (4)
+        .CHECK_WIDTH (4),
+        .COLUMNS     (RESPONSE_COLUMNS)
     ) u_rsp_lead (
         .clk           (clk),
         .rst           (rst),
@@ -365,7 +379,8 @@ module dir_ingress (
 
     dir_retain #(
         .DATA_WIDTH  (8),
-        .CHECK_WIDTH (4)
+        .CHECK_WIDTH (4),
+        .COLUMNS     (RESPONSE_COLUMNS)
     ) u_rsp_check (
         .clk           (clk),
         .rst           (rst),
@@ -401,24 +416,29 @@ module dir_ingress (
 
     // Each port's handshake is registered beside each copy's take, and
     // a difference is fatal like one between duplicated port registers.
+    // So is an uncorrectable reload, which includes a word read from the
+    // wrong slot.
     reg [5:0] take_q;
     reg       frame_differs_q;
+    reg       reload_failed_q;
 
     always @(posedge clk) begin
         if (rst) begin
             take_q          <= 6'd0;
             frame_differs_q <= 1'b0;
+            reload_failed_q <= 1'b0;
         end else begin
             take_q          <= {req_valid && req_ready, lead_take, check_take,
                                 srsp_valid && srsp_ready, lead_rsp_take, check_rsp_take};
             frame_differs_q <= frame_q != frame_check_q;
+            reload_failed_q <= uncorrectable;
         end
     end
 
     wire req_take_differs = (take_q[5] != take_q[4]) || (take_q[5] != take_q[3]);
     wire rsp_take_differs = (take_q[2] != take_q[1]) || (take_q[2] != take_q[0]);
 
-    assign port_fault = req_take_differs || rsp_take_differs || frame_differs_q;
+    assign port_fault = req_take_differs || rsp_take_differs || frame_differs_q || reload_failed_q;
 
     assign corrected     = lead_req_single || check_req_single || lead_rsp_single || check_rsp_single;
     assign uncorrectable = lead_req_double || check_req_double || lead_rsp_double || check_rsp_double;

@@ -93,10 +93,22 @@ module dir_outq (
     // Channels
     // ------------------------------------------------------------------
 
+    // Address columns of the entry codes, the lap bit then the index
+    // bits from the top
+    localparam [29:0] CMP_COLUMNS = {
+        5'b11111,
+        5'b10000, 5'b01000, 5'b00100, 5'b00010, 5'b00001
+    };
+    localparam [27:0] QUEUE_COLUMNS = {
+        7'b0001000,
+        7'b0000100, 7'b0000010, 7'b0000001
+    };
+
     dir_channel #(
         .DATA_WIDTH  (23),
         .CHECK_WIDTH (5),
-        .INDEX_WIDTH (5)
+        .INDEX_WIDTH (5),
+        .COLUMNS     (CMP_COLUMNS)
     ) u_cmp (
         .clk         (clk),
         .rst         (rst),
@@ -121,7 +133,8 @@ module dir_outq (
     dir_channel #(
         .DATA_WIDTH  (64),
         .CHECK_WIDTH (7),
-        .INDEX_WIDTH (3)
+        .INDEX_WIDTH (3),
+        .COLUMNS     (QUEUE_COLUMNS)
     ) u_snp (
         .clk         (clk),
         .rst         (rst),
@@ -146,7 +159,8 @@ module dir_outq (
     dir_channel #(
         .DATA_WIDTH  (59),
         .CHECK_WIDTH (7),
-        .INDEX_WIDTH (3)
+        .INDEX_WIDTH (3),
+        .COLUMNS     (QUEUE_COLUMNS)
     ) u_l3 (
         .clk         (clk),
         .rst         (rst),

@@ -35,6 +35,11 @@ module dir_replay (
     input          flush_rsp,
     input          flush_rsp_busy,
     input  [4:0]   flush_rsp_slot,
+    input          twin_flush,
+    input          twin_flush_req,
+    input          twin_flush_req_replay,
+    input  [4:0]   twin_flush_req_slot,
+    input  [4:0]   twin_flush_rsp_slot,
     input          req_head_mark,
     input          rsp_head_mark,
     input          progress,
@@ -89,8 +94,8 @@ module dir_replay (
         4'b1110, 4'b1101, 4'b1000, 4'b0100, 4'b0010
     };
 
-    reg         fatal_a_q;
-    reg         fatal_b_q;
+    wire        fatal_a_q;
+    wire        fatal_b_q;
     reg  [8:0]  cause_q;
     reg         replay_q;
     reg         scanning_q;
@@ -103,6 +108,20 @@ module dir_replay (
     wire entering_fatal;
     wire fatal_state = fatal_a_q || fatal_b_q;
     wire halt        = fatal_state || entering_fatal;
+
+    // Twin sequence state
+    wire         twin_replay;
+    wire         twin_scanning;
+    wire [4:0]   twin_scan_slot;
+    wire         twin_pending;
+    wire [4:0]   twin_pending_slot;
+    wire [3:0]   twin_drain;
+    wire         twin_event;
+    wire [4:0]   twin_event_slot;
+    wire [137:0] twin_event_record;
+    wire [9:0]   twin_event_status;
+    wire [31:0]  twin_sent_seen;
+    wire         twin_replay_done;
 
     // ==================================================================
     // Replay buffer macros
@@ -124,8 +143,9 @@ module dir_replay (
     wire [17:0]  unused_record_flags = record_read[155:138];
     wire         record_enable = !test_mode && (record_write || scan_read);
 
-    // A lookup codes its record at its own slot, and the scan decodes the
-    // words at the slot that it read, which pending_slot_q holds.
+    // A lookup codes its record at its own slot. The scan selects the row
+    // from scan_slot_q and decodes the words at the twin's pending slot,
+    // so a wrong row in the first sequence reads as an error.
     wire [5:0]   record_write_term;
     wire [5:0]   record_read_term;
 
@@ -143,7 +163,7 @@ module dir_replay (
         .ADDRESS_WIDTH (7),
         .COLUMNS       (RECORD_COLUMNS)
     ) u_record_read_address (
-        .address ({2'd0, pending_slot_q}),
+        .address ({2'd0, twin_pending_slot}),
         .term    (record_read_term)
     );
 
@@ -240,8 +260,10 @@ module dir_replay (
     wire        status_double;
     wire [4:0]  unused_status_syndrome;
 
-    // The expected slot is formed from the registers that name it, apart
-    // from the read select, so that an upset select reads as an error.
+    // The first sequence and comparator select the entry, and the twins
+    // name the expected slot, so a select that moves alone reads as an
+    // error.
+    wire        twin_mark_request = twin_flush_req && twin_flush_req_replay;
     wire [3:0]  request_mark_term;
     wire [3:0]  response_mark_term;
     wire [3:0]  scan_status_term;
@@ -251,7 +273,7 @@ module dir_replay (
         .ADDRESS_WIDTH (5),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_request_mark_address (
-        .address (flush_req_slot),
+        .address (twin_flush_req_slot),
         .term    (request_mark_term)
     );
 
@@ -260,7 +282,7 @@ module dir_replay (
         .ADDRESS_WIDTH (5),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_response_mark_address (
-        .address (flush_rsp_slot),
+        .address (twin_flush_rsp_slot),
         .term    (response_mark_term)
     );
 
@@ -269,12 +291,12 @@ module dir_replay (
         .ADDRESS_WIDTH (5),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_scan_status_address (
-        .address (pending_slot_q),
+        .address (twin_pending_slot),
         .term    (scan_status_term)
     );
 
-    wire [3:0]  mark_term        = mark_request ? request_mark_term : response_mark_term;
-    wire [3:0]  read_status_term = flush ? mark_term : scan_status_term;
+    wire [3:0]  mark_term        = twin_mark_request ? request_mark_term : response_mark_term;
+    wire [3:0]  read_status_term = twin_flush ? mark_term : scan_status_term;
 
     dir_secded_dec #(
         .DATA_WIDTH  (STATUS_BITS),
@@ -339,9 +361,20 @@ module dir_replay (
         .codeword     (marked_code)
     );
 
-    // A completion that leaves the port retires its slot, which then
-    // holds all-zero data coded at its own slot.
+    // A completion that leaves the port retires its slot. The clear is
+    // coded at the sent slot, so a clear taken by another entry reads as
+    // an error there. Reset codes each entry at its own index.
     wire set_mark = test_slot_mark && !status_double && !fatal_state;
+    wire [3:0] sent_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (4),
+        .ADDRESS_WIDTH (5),
+        .COLUMNS       (STATUS_COLUMNS)
+    ) u_sent_address (
+        .address (sent_slot),
+        .term    (sent_term)
+    );
 
     genvar index;
 
@@ -374,8 +407,10 @@ module dir_replay (
             );
 
             always @(posedge status_clk) begin
-                if (rst || take_sent)
+                if (rst)
                     status_q <= {^free_term, free_term, {STATUS_BITS{1'b0}}};
+                else if (take_sent)
+                    status_q <= {^sent_term, sent_term, {STATUS_BITS{1'b0}}};
                 else if (take_lookup)
                     status_q <= lookup_code;
                 else if (take_answer)
@@ -491,19 +526,6 @@ module dir_replay (
     // inputs, and every state bit that is in use is compared with its
     // twin in every cycle. Registers without a reset are compared only
     // while they hold a live value.
-    wire         twin_replay;
-    wire         twin_scanning;
-    wire [4:0]   twin_scan_slot;
-    wire         twin_pending;
-    wire [4:0]   twin_pending_slot;
-    wire [3:0]   twin_drain;
-    wire         twin_event;
-    wire [4:0]   twin_event_slot;
-    wire [137:0] twin_event_record;
-    wire [9:0]   twin_event_status;
-    wire [31:0]  twin_sent_seen;
-    wire         twin_replay_done;
-
     (* keep_hierarchy *)
     dir_replay_seq u_seq_twin (
         .clk          (clk),
@@ -599,20 +621,35 @@ module dir_replay (
 
     assign entering_fatal = |new_cause;
 
+    always @(posedge clk) begin
+        if (rst)
+            cause_q <= 9'd0;
+        else
+            cause_q <= cause_q | new_cause;
+    end
+
     // Two flags, each set by a cause, by the recorded causes or by the
     // other flag, and cleared by reset alone. The slice is fatal while
     // either is set, so an upset of one flag never opens the fatal state.
-    always @(posedge clk) begin
-        if (rst) begin
-            cause_q   <= 9'd0;
-            fatal_a_q <= 1'b0;
-            fatal_b_q <= 1'b0;
-        end else begin
-            cause_q   <= cause_q | new_cause;
-            fatal_a_q <= fatal_a_q || fatal_b_q || entering_fatal || (|cause_q);
-            fatal_b_q <= fatal_b_q || fatal_a_q || entering_fatal || (|cause_q);
-        end
-    end
+    (* keep_hierarchy *)
+    dir_fatal_flag u_fatal_a (
+        .clk       (clk),
+        .rst       (rst),
+        .other     (fatal_b_q),
+        .new_cause (new_cause),
+        .cause     (cause_q),
+        .flag      (fatal_a_q)
+    );
+
+    (* keep_hierarchy *)
+    dir_fatal_flag u_fatal_b (
+        .clk       (clk),
+        .rst       (rst),
+        .other     (fatal_a_q),
+        .new_cause (new_cause),
+        .cause     (cause_q),
+        .flag      (fatal_b_q)
+    );
 
     assign fatal       = fatal_state;
     assign fatal_cause = cause_q;

@@ -4,7 +4,8 @@
 
 module dir_retain #(
     parameter DATA_WIDTH  = 62,
-    parameter CHECK_WIDTH = 7
+    parameter CHECK_WIDTH = 7,
+    parameter [4*CHECK_WIDTH-1:0] COLUMNS = {(4*CHECK_WIDTH){1'b0}}
 ) (
     input                   clk,
     input                   rst,
@@ -33,6 +34,7 @@ module dir_retain #(
 
     reg  [3:0]            head;
     reg  [3:0]            issue;
+    reg  [3:0]            issue_b;
     reg  [3:0]            tail;
     reg  [7:0]            marks;
     wire [8*CODE_WIDTH-1:0] stored;
@@ -54,15 +56,19 @@ module dir_retain #(
 
     always @(posedge clk) begin
         if (rst) begin
-            head  <= 4'd0;
-            issue <= 4'd0;
-            tail  <= 4'd0;
-            marks <= 8'd0;
+            head    <= 4'd0;
+            issue   <= 4'd0;
+            issue_b <= 4'd0;
+            tail    <= 4'd0;
+            marks   <= 8'd0;
         end else begin
-            if (rewind)
-                issue <= head;
-            else
-                issue <= next_issue;
+            if (rewind) begin
+                issue   <= head;
+                issue_b <= head;
+            end else begin
+                issue   <= next_issue;
+                issue_b <= issue_b + {3'd0, advance};
+            end
             if (push) begin
                 tail              <= tail + 4'd1;
                 marks[tail[2:0]]  <= 1'b0;
@@ -92,12 +98,26 @@ module dir_retain #(
     // Retained words, SEC-DED coded
     // ------------------------------------------------------------------
 
+    // Each word is coded at the tail value that took it, lap bit
+    // included. In the coding cycle tail has moved on by exactly one, and
+    // the clock gates follow write_slot_q instead.
+    wire [CHECK_WIDTH-1:0] write_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (CHECK_WIDTH),
+        .ADDRESS_WIDTH (4),
+        .COLUMNS       (COLUMNS)
+    ) u_write_address (
+        .address (tail - 4'd1),
+        .term    (write_term)
+    );
+
     dir_secded_enc #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_enc (
         .data         (held_word[DATA_WIDTH-1:0]),
-        .address_term ({CHECK_WIDTH{1'b0}}),
+        .address_term (write_term),
         .codeword     (held_code)
     );
 
@@ -123,12 +143,25 @@ module dir_retain #(
         end
     endgenerate
 
+    // The reload selects with issue and is checked against issue_b, so a
+    // wrong select moves only the word.
+    wire [CHECK_WIDTH-1:0] reload_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (CHECK_WIDTH),
+        .ADDRESS_WIDTH (4),
+        .COLUMNS       (COLUMNS)
+    ) u_reload_address (
+        .address (issue_b + {3'd0, reload_skip}),
+        .term    (reload_term)
+    );
+
     dir_secded_dec #(
         .DATA_WIDTH  (DATA_WIDTH),
         .CHECK_WIDTH (CHECK_WIDTH)
     ) u_dec (
         .codeword      (stored[reload_slot*CODE_WIDTH +: CODE_WIDTH]),
-        .address_term  ({CHECK_WIDTH{1'b0}}),
+        .address_term  (reload_term),
         .data          (reload_data),
         .corrected     (reload_single),
         .uncorrectable (reload_double),

@@ -60,20 +60,55 @@ module dir_slice #(
     // ==================================================================
 
     wire rst;
+    wire rst_a;
+    wire rst_b;
     wire ring_rst;
+    wire ring_rst_a;
+    wire ring_rst_b;
 
+    // Each domain has two synchronizers, and its reset asserts only when
+    // both do, so an upset in one synchronizer resets nothing. The reset
+    // releases with the first of the two. The AND is a kit cell, so that
+    // synthesis neither folds it into the logic that reads the reset nor
+    // joins the two synchronizers.
     reset_sync u_rst_sync (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .test_mode (test_mode),
-        .rst       (rst)
+        .rst       (rst_a)
+    );
+
+    reset_sync u_rst_sync_b (
+        .clk       (clk),
+        .rst_n_in  (rst_n),
+        .test_mode (test_mode),
+        .rst       (rst_b)
+    );
+
+    AND2x4_ASAP7_75t_R u_rst_and (
+        .A (rst_a),
+        .B (rst_b),
+        .Y (rst)
     );
 
     reset_sync u_ring_rst_sync (
         .clk       (ring_clk),
         .rst_n_in  (ring_rst_n),
         .test_mode (test_mode),
-        .rst       (ring_rst)
+        .rst       (ring_rst_a)
+    );
+
+    reset_sync u_ring_rst_sync_b (
+        .clk       (ring_clk),
+        .rst_n_in  (ring_rst_n),
+        .test_mode (test_mode),
+        .rst       (ring_rst_b)
+    );
+
+    AND2x2_ASAP7_75t_R u_ring_rst_and (
+        .A (ring_rst_a),
+        .B (ring_rst_b),
+        .Y (ring_rst)
     );
 
     // ==================================================================
@@ -202,6 +237,7 @@ module dir_slice #(
     // Read data
     wire [WAYS*64-1:0] r0_data;
     wire               r0_fresh;
+    wire               read_fault;
     wire [WAYS*64-1:0] c0_data;
 
     // Results
@@ -680,11 +716,16 @@ module dir_slice #(
         .flush_rsp            (flush_rsp),
         .flush_rsp_busy       (flush_rsp_busy),
         .flush_rsp_slot       (flush_rsp_slot),
+        .twin_flush           (twin_flush),
+        .twin_flush_req       (twin_flush_req),
+        .twin_flush_req_replay (twin_flush_req_replay),
+        .twin_flush_req_slot  (twin_flush_req_slot),
+        .twin_flush_rsp_slot  (twin_flush_rsp_slot),
         .req_head_mark        (req_head_mark),
         .rsp_head_mark        (rsp_head_mark),
         .progress             (commit_lookup || commit_rsp),
         .dir_uncorrectable    (dir_uncorrectable),
-        .port_fault           (outq_fault || ingress_fault),
+        .port_fault           (outq_fault || ingress_fault || read_fault),
         .compare_differs      (compare_differs),
         .inject_event         (inject[11]),
         .inject_event_done    (seq_inject_done),
@@ -750,7 +791,8 @@ module dir_slice #(
         .inject_double (inject[3]),
         .inject_done   (array_inject_done),
         .r0_data       (r0_data),
-        .r0_fresh      (r0_fresh)
+        .r0_fresh      (r0_fresh),
+        .read_fault    (read_fault)
     );
 
     // ==================================================================
