@@ -187,10 +187,13 @@ set cts_root_buffer    BUFx12f_ASAP7_75t_R
 set route_adjustment   0.25
 set slew_margin        15
 
-# Slacks and margins in ps, the unit of the libraries
+# Slacks and margins in ps, the unit of the libraries. Repair meets
+# setup with 40 ps in hand on its estimates, because with none the
+# extracted layout of release 1.2 kept only 37 ps at SS, on the ingress
+# reload and the EC stage.
 set route_slack_limit  60
 set hold_margin        15
-set setup_margin       0
+set setup_margin       40
 
 set fill_cells         {FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
                         FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
