@@ -191,8 +191,9 @@ bench-assert:
 	exit $${PIPESTATUS[0]}
 
 # The bench forces one upset per case into the ingress, the comparator,
-# the replay sequence, the coded stores' read paths or the fatal flags,
-# and judges the outcome at the ports. Release 1.1 has no address in its
+# the replay sequence, the coded stores' read paths and clears, the
+# output queues, the R0 load enable, the reset synchronizers or the
+# fatal flags, and judges the outcome at the ports. Release 1.1 has no address in its
 # codes and one fatal flag, so every case listed in the findings file
 # must end there silently wrong with the finding given for it. Release
 # 1.1's sources are rebuilt from rtl/ by a committed patch. The broken

@@ -39,6 +39,9 @@ module upset_tb;
     localparam int SET_UPPER = 256;
     localparam int SLOT_FREE = 5;
 
+    localparam int CMP_CODE_WIDTH = 29;
+    localparam int SNP_CODE_WIDTH = 72;
+
     localparam int SNOOP_INV            = 1;
     localparam int SNOOP_SHARED_FORWARD = 2;
     localparam int SNOOP_INV_FORWARD    = 3;
@@ -50,6 +53,7 @@ module upset_tb;
     localparam bit [31:0] CAUSE_DIRECTORY = 32'h004;
     localparam bit [31:0] CAUSE_RECORD    = 32'h008;
     localparam bit [31:0] CAUSE_STATUS    = 32'h010;
+    localparam bit [31:0] CAUSE_PORT      = 32'h020;
     localparam bit [31:0] CAUSE_TWIN      = 32'h040;
     localparam bit [31:0] CAUSE_FLAG_A    = 32'h080;
     localparam bit [31:0] CAUSE_FLAG_B    = 32'h100;
@@ -62,6 +66,8 @@ module upset_tb;
     logic         ring_clk = 1'b0;
     logic         rst_n = 1'b0;
     logic         ring_rst_n = 1'b0;
+    logic         completion_ready = 1'b1;
+    logic         snoop_ready = 1'b1;
 
     logic         req_valid = 1'b0;
     logic [79:0]  req_data = '0;
@@ -97,10 +103,10 @@ module upset_tb;
         .srsp_ready     (srsp_ready),
         .cmp_valid      (cmp_valid),
         .cmp_data       (cmp_data),
-        .cmp_ready      (1'b1),
+        .cmp_ready      (completion_ready),
         .snp_valid      (snp_valid),
         .snp_data       (snp_data),
-        .snp_ready      (1'b1),
+        .snp_ready      (snoop_ready),
         .l3_valid       (l3_valid),
         .l3_data        (l3_data),
         .l3_ready       (1'b1),
@@ -180,6 +186,7 @@ module upset_tb;
     longint    upset_cycle = -1;
     longint    fatal_cycle = -1;
     int        fatal_falls = 0;
+    int        core_resets = 0;
 
     // Outputs checked against the expected decision of each request,
     // and directory writes, in the cases of the coded stores
@@ -219,6 +226,7 @@ module upset_tb;
         upset_cycle = -1;
         fatal_cycle = -1;
         fatal_falls = 0;
+        core_resets = 0;
         outputs_checked = 1'b0;
         wrong_snoops = 0;
         wrong_l3 = 0;
@@ -280,7 +288,7 @@ module upset_tb;
             end
             if (srsp_valid && srsp_ready === 1'b1)
                 response_offered = 1'b0;
-            if (snp_valid === 1'b1) begin
+            if (snp_valid === 1'b1 && snoop_ready) begin
                 snoops++;
                 for (int core = 0; core < 8; core++)
                     if (snp_data[2 + core]) begin
@@ -293,7 +301,7 @@ module upset_tb;
             end
             if (l3_valid === 1'b1 && outputs_checked)
                 l3_sent(l3_data);
-            if (cmp_valid === 1'b1)
+            if (cmp_valid === 1'b1 && completion_ready)
                 completion(cmp_data);
             // An output presented when the fatal state begins still
             // leaves, and the ports take nothing from then on. Every
@@ -302,7 +310,9 @@ module upset_tb;
                 if (!fatal_seen)
                     fatal_cycle = cycle;
                 fatal_seen = 1'b1;
-                if (fatal_cycles > 0 && (cmp_valid === 1'b1 || snp_valid === 1'b1 || l3_valid === 1'b1))
+                if (fatal_cycles > 0 &&
+                    ((cmp_valid === 1'b1 && completion_ready) || (snp_valid === 1'b1 && snoop_ready) ||
+                     l3_valid === 1'b1))
                     fatal_outputs++;
                 if ((req_valid && req_ready === 1'b1) || (srsp_valid && srsp_ready === 1'b1))
                     fatal_takes++;
@@ -315,6 +325,8 @@ module upset_tb;
             replay_previous = fault_replay === 1'b1;
             if (write_parity < 0 && req_ready === 1'b1)
                 write_parity = int'(cycle % 2);
+            if (upset_cycle >= 0 && dut.rst === 1'b1)
+                core_resets++;
         end
     end
 
@@ -606,7 +618,8 @@ module upset_tb;
     // and every request completed once, 3 fatal with cause bit 6 alone,
     // 4 fatal with cause bits 2 and 6 that falls for one cycle, 5 fatal
     // with the expected cause before the upset reaches a commit, 6 fatal
-    // with the expected cause that never falls, 7 fatal or a replay.
+    // with the expected cause that never falls, 7 fatal with the expected
+    // cause at the first edge after the upset.
     localparam int EXPECT_REPLAY  = 0;
     localparam int EXPECT_PORT    = 1;
     localparam int EXPECT_NONE    = 2;
@@ -614,7 +627,7 @@ module upset_tb;
     localparam int EXPECT_HELD    = 4;
     localparam int EXPECT_STORE   = 5;
     localparam int EXPECT_FLAG    = 6;
-    localparam int EXPECT_CAUGHT  = 7;
+    localparam int EXPECT_SELECT  = 7;
 
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
@@ -700,6 +713,8 @@ module upset_tb;
                                           wrong_l3), output_note};
         if (outputs_checked && upset_writes)
             outcome = {outcome, $sformatf(", %0d directory writes after the upset", upset_writes)};
+        if (core_resets)
+            outcome = {outcome, $sformatf(", core reset for %0d cycles without rst_n", core_resets)};
 
         case (expected)
             EXPECT_PORT:   pass = fatal_seen && cause[5];
@@ -708,11 +723,11 @@ module upset_tb;
             EXPECT_HELD:   pass = fatal_seen && cause == 32'h44;
             EXPECT_STORE:  pass = fatal_seen && cause == expected_cause && upset_writes == 0;
             EXPECT_FLAG:   pass = fatal_seen && cause == expected_cause && upset_writes == 0;
-            EXPECT_CAUGHT: pass = fatal_seen || (replay_rises != 0 && !lost && !waiting);
+            EXPECT_SELECT: pass = fatal_seen && cause == expected_cause && fatal_cycle == upset_cycle + 2;
             default:       pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
-               !wrong_snoops && !wrong_l3 && !fatal_outputs && !fatal_takes &&
+               !wrong_snoops && !wrong_l3 && !fatal_outputs && !fatal_takes && !core_resets &&
                (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1));
         if (!fatal_seen && fault_replay !== 1'b1 && replays != replay_rises)
             pass = 1'b0;
@@ -728,7 +743,7 @@ module upset_tb;
             EXPECT_HELD:   expected_text = "fatal back after one cycle, causes 2 and 6";
             EXPECT_STORE:  expected_text = $sformatf("fatal, FATAL_CAUSE 0x%0h, no commit", expected_cause);
             EXPECT_FLAG:   expected_text = $sformatf("fatal held, FATAL_CAUSE 0x%0h", expected_cause);
-            EXPECT_CAUGHT: expected_text = "fatal or replay";
+            EXPECT_SELECT: expected_text = $sformatf("fatal at edge 1, FATAL_CAUSE 0x%0h", expected_cause);
             default:       expected_text = "replay";
         endcase
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
@@ -1115,7 +1130,8 @@ module upset_tb;
             1: forced = "u_compare.req_replay_q low in the flush of B's slot replay mismatch";
             default: forced = "u_compare.req_slot_q bit 0 inverted in the flush of B's slot replay mismatch";
         endcase
-        judge(number, forced, EXPECT_TWIN, ok);
+        expected_cause = CAUSE_STATUS | CAUSE_TWIN;
+        judge(number, forced, field == 2 ? EXPECT_SELECT : EXPECT_TWIN, ok);
     endtask
 
     // In the response flush cases B's response mismatches first and must
@@ -1158,7 +1174,8 @@ module upset_tb;
             1: forced = "u_compare.rsp_busy_q low in the flush of B's response mismatch";
             default: forced = "u_compare.rsp_slot_q bit 0 inverted in the flush of B's response mismatch";
         endcase
-        judge(number, forced, EXPECT_TWIN, ok);
+        expected_cause = CAUSE_STATUS | CAUSE_TWIN;
+        judge(number, forced, field == 2 ? EXPECT_SELECT : EXPECT_TWIN, ok);
     endtask
 
     // ==================================================================
@@ -1268,23 +1285,27 @@ module upset_tb;
         judge(24, "u_replay.pending_q low while B's slot is read", EXPECT_TWIN, ok);
     endtask
 
-    // Read slot bit 4 inverted while B's slot status is decoded, so the
-    // status of a free slot is read with B's record
-    task automatic case_read_slot();
+    // Read slot bit inverted while B's slot status is decoded, so the
+    // status of a free slot is read with B's record. The status is
+    // expected at the twin's slot, so the read is uncorrectable at once.
+    task automatic case_read_slot(int number, int bit_index);
         bit ok;
         int slot;
         reset_slice();
+        expected_cause = CAUSE_STATUS | CAUSE_TWIN;
         replay_with_slot(slot, ok);
         if (ok)
             wait_slot_read(slot, ok);
+        ok = ok && dut.u_replay.status_live[slot ^ (1 << bit_index)] === 1'b0;
         if (ok) begin
-            upset_word = 138'(5'(slot) ^ 5'd16);
+            upset_word = 138'(5'(slot) ^ 5'(1 << bit_index));
             upset_cycle = cycle;
             force dut.u_replay.pending_slot_q = upset_word[4:0];
             #(CLK_PERIOD - 2 * SKEW);
             release dut.u_replay.pending_slot_q;
         end
-        judge(25, "u_replay.pending_slot_q bit 4 inverted while B's slot is read", EXPECT_TWIN, ok);
+        judge(number, $sformatf("u_replay.pending_slot_q bit %0d inverted while B's slot is read, slot %0d free",
+                                bit_index, slot ^ (1 << bit_index)), EXPECT_SELECT, ok);
     endtask
 
     // Drain count bit 3 inverted at 8, so the count stops at zero
@@ -1451,11 +1472,11 @@ module upset_tb;
             #(CLK_PERIOD - 2 * SKEW);
             release dut.u_replay.fatal_q;
 `else
-            force dut.u_replay.fatal_a_q = 1'b0;
-            force dut.u_replay.fatal_b_q = 1'b0;
+            force dut.u_replay.u_fatal_a.flag_q = 1'b0;
+            force dut.u_replay.u_fatal_b.flag_q = 1'b0;
             #(CLK_PERIOD - 2 * SKEW);
-            release dut.u_replay.fatal_a_q;
-            release dut.u_replay.fatal_b_q;
+            release dut.u_replay.u_fatal_a.flag_q;
+            release dut.u_replay.u_fatal_b.flag_q;
 `endif
             offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
         end
@@ -1887,29 +1908,31 @@ module upset_tb;
             release dut.u_replay.fatal_q;
 `else
             if (flag == 0)
-                force dut.u_replay.fatal_a_q = 1'b0;
+                force dut.u_replay.u_fatal_a.flag_q = 1'b0;
             else
-                force dut.u_replay.fatal_b_q = 1'b0;
+                force dut.u_replay.u_fatal_b.flag_q = 1'b0;
             #(CLK_PERIOD - 2 * SKEW);
             if (flag == 0)
-                release dut.u_replay.fatal_a_q;
+                release dut.u_replay.u_fatal_a.flag_q;
             else
-                release dut.u_replay.fatal_b_q;
+                release dut.u_replay.u_fatal_b.flag_q;
 `endif
         end
         judge(number, $sformatf("fatal flag %s low for one cycle with E's lookup in compare, fatal by B's read",
                                 flag == 0 ? "A" : "B"), EXPECT_FLAG, ok);
     endtask
 
-    // R0 and C0 take a read only when read_q, which is not checked, was
-    // set by it. Cleared after B's read, it leaves in both A's read of the
-    // same set from before A's commit, a clean word at B's address.
+    // R0 and C0 take a read only when read_q was set by it. Cleared after
+    // B's read, it leaves in both A's read of the same set from before
+    // A's commit, a clean word at B's address, so the twin of read_q must
+    // stop the slice before B commits.
     task automatic case_stale_capture();
         bit ok;
         int request_a;
         int request_b;
         reset_slice();
         outputs_checked = 1'b1;
+        expected_cause = CAUSE_PORT;
         request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
         request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
         expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
@@ -1928,7 +1951,256 @@ module upset_tb;
             #(CLK_PERIOD - 2 * SKEW);
             release dut.u_array.read_q;
         end
-        judge(45, "u_array.read_q low after B's lookup read, R0 keeps A's read of B's set", EXPECT_CAUGHT, ok);
+        judge(45, "u_array.read_q low after B's lookup read, R0 keeps A's read of B's set", EXPECT_STORE, ok);
+    endtask
+
+    // ==================================================================
+    // Cases of the review of release 1.2
+    // ==================================================================
+
+    // A, C and E complete from L3 while the completion port is held not
+    // ready, so A waits in the port register and C and E in the queue.
+    // When the port takes A, the read select moves to E's entry for the
+    // cycle in which C's word is loaded. Release 1.1 has no select net,
+    // so the decoder input is forced to E's word there instead.
+    task automatic case_queue_select();
+        bit ok;
+        int request_a;
+        int request_c;
+        int request_e;
+        int head;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_c = add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_e = add_request(5, OP_READ_UNIQUE, make_line(SET_HELD + 3, 0), GRANT_UNIQUE, SOURCE_L3);
+        completion_ready = 1'b0;
+        offer(request_a);
+        offer(request_c);
+        offer(request_e);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_outq.u_cmp.level === 6'd3 && dut.u_outq.u_cmp.valid_a === 1'b1;
+        end
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        if (ok) begin
+            head = int'(dut.u_outq.u_cmp.head_a[4:0]);
+            completion_ready = 1'b1;
+            upset_cycle = cycle;
+`ifdef RELEASE_1_1
+            upset_word = 138'(dut.u_outq.u_cmp.entry[((head + 1) % 32) * CMP_CODE_WIDTH +: CMP_CODE_WIDTH]);
+            force dut.u_outq.u_cmp.u_dec.codeword = upset_word[CMP_CODE_WIDTH-1:0];
+`else
+            upset_word = 138'((head + 1) % 32);
+            force dut.u_outq.u_cmp.read_index = upset_word[4:0];
+`endif
+            @(posedge clk);
+            #(SKEW);
+`ifdef RELEASE_1_1
+            release dut.u_outq.u_cmp.u_dec.codeword;
+`else
+            release dut.u_outq.u_cmp.read_index;
+`endif
+        end
+        completion_ready = 1'b1;
+        judge(46, "completion queue read select to head+1 as the port takes A, C and E queued", EXPECT_PORT, ok);
+    endtask
+
+    // Cores 0, 2 and 5 own a line each, and B, C and E read them while the
+    // snoop port is held not ready, so B's snoop waits in the port
+    // register and C's and E's in the queue. When the port takes B's, the
+    // read select moves to E's entry for the cycle in which C's is loaded.
+    task automatic case_snoop_select();
+        bit ok;
+        int owner;
+        int reader [3];
+        int head;
+        int owner_core [3] = '{0, 2, 5};
+        int reader_core [3] = '{1, 3, 4};
+        int set [3] = '{SET_HELD, SET_HELD + 2, SET_HELD + 3};
+        reset_slice();
+        outputs_checked = 1'b1;
+        ok = 1'b1;
+        for (int line = 0; line < 3 && ok; line++) begin
+            owner = add_request(owner_core[line], OP_READ_UNIQUE, make_line(set[line], 0), GRANT_UNIQUE,
+                                SOURCE_L3);
+            offer(owner);
+            wait_completed(owner, ok);
+        end
+        if (ok) begin
+            snoop_ready = 1'b0;
+            for (int line = 0; line < 3; line++) begin
+                reader[line] = add_request(reader_core[line], OP_READ_SHARED, make_line(set[line], 0),
+                                           GRANT_SHARED, SOURCE_CORE);
+                expect_snoop(reader[line], SNOOP_SHARED_FORWARD, 8'(1 << owner_core[line]));
+                offer(reader[line]);
+            end
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_outq.u_snp.level === 4'd3 && dut.u_outq.u_snp.valid_a === 1'b1;
+            end
+        end
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        if (ok) begin
+            head = int'(dut.u_outq.u_snp.head_a[2:0]);
+            snoop_ready = 1'b1;
+            upset_cycle = cycle;
+`ifdef RELEASE_1_1
+            upset_word = 138'(dut.u_outq.u_snp.entry[((head + 1) % 8) * SNP_CODE_WIDTH +: SNP_CODE_WIDTH]);
+            force dut.u_outq.u_snp.u_dec.codeword = upset_word[SNP_CODE_WIDTH-1:0];
+`else
+            upset_word = 138'((head + 1) % 8);
+            force dut.u_outq.u_snp.read_index = upset_word[2:0];
+`endif
+            @(posedge clk);
+            #(SKEW);
+`ifdef RELEASE_1_1
+            release dut.u_outq.u_snp.u_dec.codeword;
+`else
+            release dut.u_outq.u_snp.read_index;
+`endif
+        end
+        snoop_ready = 1'b1;
+        judge(52, "snoop queue read select to head+1 as the port takes B's, C's and E's queued", EXPECT_PORT, ok);
+    endtask
+
+    // B waits in slot 0 for a held snoop response, and C takes slot 1 and
+    // completes. The clear of C's completion also lands in slot 0, and a
+    // replay then scans slot 0.
+    task automatic case_status_clear();
+        bit ok;
+        int request_b;
+        int slot;
+        int request_c;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        held_snoop(request_b, slot, ok);
+        ok = ok && slot == 0;
+        if (ok) begin
+            request_c = add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_c);
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_replay.sent_cmp === 1'b1 && dut.u_replay.sent_slot === 5'd1;
+            end
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_replay.g_status[0].take_sent = 1'b1;
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_replay.g_status[0].take_sent;
+            start_replay(4, ok);
+        end
+        judge(47, "g_status[0].take_sent high as slot 1's completion leaves, B in slot 0, replay", EXPECT_STORE,
+              ok);
+    endtask
+
+    // Returns just after the edge that starts a cycle in the fatal state
+    // that B's read of a double-bit entry has raised
+    task automatic fatal_by_double(output bit ok);
+        int request_a;
+        set_inject(INJECT_DOUBLE, ok);
+        if (ok) begin
+            request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            offer(add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE));
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                ok = fatal_seen;
+            end
+            repeat (8) @(posedge clk);
+            #(SKEW);
+        end
+    endtask
+
+    // The synchronizer's output flop is a register, so it is released
+    // before the edge that samples the reset
+    task automatic force_core_reset(bit second);
+        upset_cycle = cycle;
+`ifdef RELEASE_1_1
+        force dut.u_rst_sync.stages = 2'b10;
+        #(CLK_PERIOD - 2 * SKEW);
+        release dut.u_rst_sync.stages;
+`else
+        if (second)
+            force dut.u_rst_sync_b.stages = 2'b10;
+        else
+            force dut.u_rst_sync.stages = 2'b10;
+        #(CLK_PERIOD - 2 * SKEW);
+        if (second)
+            release dut.u_rst_sync_b.stages;
+        else
+            release dut.u_rst_sync.stages;
+`endif
+    endtask
+
+    // E is offered after the upset and must not be taken
+    task automatic case_reset_fatal();
+        bit ok;
+        reset_slice();
+        expected_cause = CAUSE_DIRECTORY;
+        fatal_by_double(ok);
+        if (ok) begin
+            force_core_reset(1'b0);
+            offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+        end
+        judge(48, "clk reset synchronizer in reset for one cycle, fatal by a double-bit read", EXPECT_FLAG, ok);
+    endtask
+
+    // B reads A's line, so B must still snoop core 0 after the upset
+    task automatic case_reset_traffic();
+        bit ok;
+        int request_a;
+        int request_b;
+        reset_slice();
+        outputs_checked = 1'b1;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            offer(request_b);
+            wait_directory_read(SET_HELD, 1'b0, ok);
+        end
+        if (ok)
+            force_core_reset(1'b1);
+        judge(49, "clk reset synchronizer in reset for one cycle at B's lookup read of A's line", EXPECT_NONE, ok);
+    endtask
+
+    // Flag B's register alone cleared in the fatal state, E offered after
+    task automatic case_flag_register();
+        bit ok;
+        reset_slice();
+        expected_cause = CAUSE_DIRECTORY | CAUSE_TWIN | CAUSE_FLAG_A;
+        fatal_by_double(ok);
+        if (ok) begin
+            upset_cycle = cycle;
+`ifdef RELEASE_1_1
+            force dut.u_replay.fatal_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.fatal_q;
+`else
+            force dut.u_replay.u_fatal_b.flag_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_replay.u_fatal_b.flag_q;
+`endif
+            offer(add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+        end
+        judge(51, "fatal flag B's register low for one cycle, fatal by a double-bit read, E after", EXPECT_FLAG, ok);
     endtask
 
     // ==================================================================
@@ -1967,7 +2239,7 @@ module upset_tb;
         case_scanning();
         case_scan_slot();
         case_read_flag();
-        case_read_slot();
+        case_read_slot(25, 4);
         case_drain();
         case_event_flag();
         case_event_slot();
@@ -1988,6 +2260,13 @@ module upset_tb;
         case_fatal_commit(43, 0);
         case_fatal_commit(44, 1);
         case_stale_capture();
+        case_queue_select();
+        case_status_clear();
+        case_reset_fatal();
+        case_reset_traffic();
+        case_read_slot(50, 0);
+        case_flag_register();
+        case_snoop_select();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
