@@ -35,7 +35,19 @@ set stages {
 }
 
 # STAGE_NAMES runs a subset, for a release without the address terms
-set wanted [expr {[info exists ::env(STAGE_NAMES)] ? $::env(STAGE_NAMES) : [dict keys $stages]}]
+set wanted {}
+foreach {name from to} $stages {
+  lappend wanted $name
+}
+if {[info exists ::env(STAGE_NAMES)]} {
+  foreach name $::env(STAGE_NAMES) {
+    if {$name ni $wanted} {
+      puts "stage_slack: no stage $name"
+      exit 2
+    }
+  }
+  set wanted $::env(STAGE_NAMES)
+}
 
 foreach {name from to} $stages {
   if {$name ni $wanted} {
