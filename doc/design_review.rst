@@ -20,6 +20,10 @@ architecture and was reviewed again in the same way, by a reviewer who
 was given only the requirements, the specification and the change. That
 review gave findings R15 to R19. Release 1.1 closes R16 with a change
 after release, which had the same review and gave findings R20 to R25.
+Release 1.2, an all-layer re-spin, closes R20 and R22 and finding R26,
+which a reading of the specification found: the directory code did not
+cover the set. Its change had the same review, which gave findings R27
+to R37, and the upset bench written for it gave R38.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -167,14 +171,14 @@ P6    After a replay, a request       serious   Discarded responses are presente
       port stayed closed until every            (section 2). The request in the
       discarded request had been                request register at the mismatch goes
       accepted.                                 back behind the discarded requests.
-R20   A wrong row read from a replay  serious   None in release 1.1. The record and     none                        open
-      macro, or a transient on the              status codes cover the data alone, so
-      row address or the status read            a word of another slot decodes
-      multiplexer, gives both                   cleanly. A fix needs codes that fold
-      sequences the same wrong                  in the slot number, which changes the
-      record or a status without its            replay buffer's data path. The
-      outstanding bit. The slot is              specification lists the read path as
-      then replayed wrongly or not              single in section 5.5.
+R20   A wrong row read from a replay  serious   Release 1.2 folds the slot and word     make upset-sim, cases 37    fixed
+      macro, or a transient on the              index into the record code and the      to 42 (silently wrong on
+      row address or the status read            slot into the status code, checked      release 1.1)
+      multiplexer, gives both                   against the twins' slots
+      sequences the same wrong                  (specification, section 2). A wrong
+      record or a status without its            row or entry reads uncorrectable and
+      outstanding bit. The slot is              is fatal with cause bit 3 or 4.
+      then replayed wrongly or not
       at all.
 R21   A lost flush lets younger       moderate  The specification claimed one cycle.    ``make upset-sim``, cases   fixed
       events commit for two cycles              It now states that the strobes of two   10 to 32, each fatal at
@@ -185,13 +189,12 @@ R21   A lost flush lets younger       moderate  The specification claimed one cy
                                                 registers of the slice and cannot be
                                                 made as an ECO. Every such case ends
                                                 fatal with cause bit 6.
-R22   An upset that clears the fatal  moderate  The recorded causes set the flag again  ``make upset-sim``, case    open
-      flag reopens the slice for two            at the next edge, and the compare adds  33
-      cycles, and commits resume.               cause bit 6. ``fault_fatal`` is still
-                                                low for one cycle, in which an event
-                                                can commit (specification, section
-                                                5.5). A second flag would change the
-                                                fatal net, which the ECO keeps.
+R22   An upset that clears the fatal  moderate  Release 1.2 has two fatal flags in      make upset-sim, cases 43    fixed
+      flag reopens the slice for two            instances of their own, each set again  and 44 (fault_fatal falls
+      cycles, and commits resume.               by the other; the fatal net and         on release 1.1)
+                                                fault_fatal are their OR, and a flag
+                                                set alone records cause bit 7 or 8
+                                                (specification, section 10).
 R23   ``INJECT`` bits 10 and 11       moderate  Every other term is covered by a        ``make upset-sim``, cases   fixed
       reach 2 of the 23 twin-check              forced upset in the simulation of the   10 to 33
       terms, so the bench cannot                RTL (specification, section 11).
@@ -204,6 +207,93 @@ R25   Documents did not list the      minor     Interface section 8, specificati
       twin check among the fatal                sections 3, 5.4, 5.5 and 11 and the
       causes, nor all that stays                microarchitecture document were
       single.                                   corrected.
+R26   A fault on the shared row       serious   The set (9 bits) and the way (4 bits)   make upset-sim, cases 34    fixed
+      address, a macro's own decode             are folded into the entry code with     to 36 (silently wrong on
+      or the half select returns a              odd-weight columns outside the parity   release 1.1)
+      clean directory entry of                  row; the set term is registered from
+      another set to both copies                the request a stage ahead
+      alike (the checker takes the              (specification, section 2). A wrong
+      leader's read data), so a tag             address of 1 to 3 bits is always
+      can hit on another line's                 uncorrectable and fatal with cause bit
+      entry or a present line reads             2; 127 of 8,191 address differences
+      as a miss; wrong snoops,                  alias.
+      completions or an overwritten
+      entry of another set follow.
+      Section 5.5 did not list it.
+R27   The output queues decode        serious   Each entry is coded at its write        make upset-sim, case 46     fixed
+      without an address: a select              position and lap and checked against a  (completion queue) and 52
+      fault in a queue's read                   second pointer copy; an uncorrectable   (snoop queue)
+      multiplexer sends another                 word is never presented and is fatal
+      entry, clean, through both                with cause bit 5. The ingress's
+      port register copies, so a                retained words get the same code.
+      completion is sent twice and
+      another never.
+R28   The slot-status clear after a   serious   The clear is coded at the slot sent; a  make upset-sim, case 47     fixed
+      completion was coded at the               clear that lands elsewhere reads
+      entry that it lands in, so a              uncorrectable at the next scan (cause
+      clear in the wrong entry left             bit 4). A lost clear stays single
+      a clean free word and the                 (section 5.5).
+      slot's response was lost at
+      the next replay.
+R29   One register both selected the  serious   Every status and record read is         make upset-sim, cases 17,   fixed
+      scan's status read and named              checked against the twins' slots,       20, 25 and 50
+      its expected slot, so its                 while the select comes from the first
+      upset moved both and a slot               copies (specification, section 2.3).
+      was skipped silently.                     The review's case, a flip of the scan
+                                                slot register, is already caught on
+                                                release 1.1 by the twin sequence (case
+                                                50), so the fix narrows the time to
+                                                detection rather than closing a silent
+                                                loss.
+R30   One upset in the clk-domain     serious   Each domain has two reset               make upset-sim, case 48     fixed
+      reset synchronizer cleared                synchronizers whose outputs are ANDed,  (fatal state) and 49 (in
+      both fatal flags and the                  so one upset resets nothing; the        traffic)
+      causes and re-initialized the             release is at most one cycle earlier
+      directory.                                (specification, section 8.2).
+R31   The two fatal flags had the     moderate  Each flag is an instance of its own     make upset-sim, cases 43,   fixed
+      same next-state logic, which              module, kept as its own hierarchy in    44 and 51 on the flag
+      synthesis could share, so one             the netlist, with its own next-state    registers; netlist
+      transient on it could clear               logic.                                  instances
+      both.                                                                             u_replay.u_fatal_a and
+                                                                                        u_replay.u_fatal_b
+R32   An upset of the initialization  moderate  None in release 1.2: a second counter   review case only            open
+      row counter leaves rows with              with a compare was not added. Listed
+      power-up contents in all 16               in section 5.5 with its effect.
+      macros, some of which read
+      later as corrected entries.
+R33   A lost or misdirected replay-   moderate  None in release 1.2: an epoch bit in    review case only            open
+      record write leaves a clean               the record's address term was not
+      record of a retired request,              added. Listed in section 5.5 with its
+      which a later replay commits.             effect.
+R34   A latent single-bit error in a  moderate  None in release 1.2: corrected words    review case only            open
+      word plus a single-bit wrong-             are not written back. Listed in
+      row read decodes as corrected,            section 5.5 with the measured share of
+      at the wrong address.                     such reads.
+R35   The specification claimed that  moderate  Corrected (section 2.6). The EC         scripts/stage_slack.tcl on  fixed
+      the address term adds no logic            stage's worst setup slack at SS was     the release layouts
+      depth after the macro data                measured on the routed layouts of both
+      arrives; it adds one XOR level            releases.
+      in the worst case.
+R36   Cost figures did not add up,    minor     Re-measured from synthesis and          review case only            fixed
+      and the microarchitecture                 corrected.
+      document's unit table was not
+      updated.
+R37   The interface and               minor     Interface sections 7 and 8 and          review case only            fixed
+      specification overstated the              specification sections 2.3 and 5.5
+      address check's coverage (no              corrected.
+      aliasing, no single-error
+      interaction, expected address
+      apart from every select).
+R38   An upset that drops the R0      serious   The R0 load enable has a twin register  make upset-sim, case 45     fixed
+      load enable for one cycle                 compared in every cycle; a difference   (silently wrong on release
+      leaves the previous read of               is fatal with cause bit 5               1.1)
+      the same set in R0, clean at              (specification, section 4.2).
+      the request's address, and
+      both copies take it: a present
+      line reads as a miss and the
+      slice sends a wrong L3
+      request.
+
 ====  ==============================  ========  ======================================  ==========================  ======
 
 2. Replay order of the RTL against P6
