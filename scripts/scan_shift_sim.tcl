@@ -89,6 +89,9 @@ foreach {all cell inst pins} [regexp -all -inline $statement $text] {
         }
         dict set scan_flops $inst [dict get $connections QN]
         dict lappend si_loads [dict get $connections SI] $inst
+    } elseif {[regexp {^N?AND2} $cell] && ![dict exists $connections Y]} {
+        # A spare gate's output is left open and carries no chain
+        continue
     } elseif {[regexp {^N?AND2} $cell]} {
         # The gate that holds a scan output low in functional mode passes
         # the chain in test mode, whichever input the chain takes. Timing
