@@ -2,16 +2,16 @@ name,figure,value
 dir_slice,bench_accepts_per_kcycle,500
 dir_slice,bench_cycles,16457
 dir_slice,bench_first_output_cycles,10
-dir_slice,cell_area_um2,10324.4
+dir_slice,cell_area_um2,10714.2
 dir_slice,core_area_um2,38631.2
 dir_slice,die_area_um2,40394.8
-dir_slice,excepted_endpoints,8020
+dir_slice,excepted_endpoints,8084
 dir_slice,exceptions,26
-dir_slice,hold_slack_ns,0.005477
+dir_slice,hold_slack_ns,0.009426
 dir_slice,max_delays_ns,11.176
 dir_slice,period_ns,1.176
-dir_slice,power_mw,95.5327
-dir_slice,setup_slack_ns,0.035184
-dir_slice,synth_cells,50239
-dir_slice,timed_endpoints,59703
-dir_slice,wire_length_um,844642
+dir_slice,power_mw,96.4002
+dir_slice,setup_slack_ns,0.072808
+dir_slice,synth_cells,50752
+dir_slice,timed_endpoints,59854
+dir_slice,wire_length_um,829952
