@@ -143,3 +143,39 @@ received mask and the retained request's double-bit flag), explained
 above; none lies in the twin logic. The twin-check
 terms other than those of ``INJECT`` bits 10 and 11 are caught by the
 upset simulation, not by the bench, which reaches no internal register.
+
+Release 1.2
+-----------
+
+The whole run of release 1.2 (started on commit 829805b) drew 30 mutants
+over all modules and 20 in control logic: 26 of 30 (86.7%) and 18 of 20
+(90%, one more proved equivalent) were caught, against bars of 85% and
+70%, with 100% of lines (823 of 823) and 99.7% of branches (345 of 346,
+the same ``else`` of ``dir_pipe.v`` line 511) covered. The survivors are
+listed below.
+
+=======  ==================  ==================================================
+Mutant   Place               Change and reason it survives
+=======  ==================  ==================================================
+4        sram_32x46.v:14     address bit 2 of replay macro 0 inverted at every
+                             access; the same survivor as before (section 3)
+9        reset_sync.v:39     test-mode input of the second ring reset
+                             synchronizer's bypass stuck at functional mode;
+                             the bench runs in functional mode only, and scan
+                             shift is not simulated at the RTL
+11       dir_channel.v:187   the L3 queue's suppression of an uncorrectable
+                             word stuck off; no bench run produces an
+                             uncorrectable queue word, and the upset bench
+                             forces the completion and snoop queues only
+                             (cases 46 and 52), so this one has no test
+20       dir_lag.v:84        enable of the C0 read copy inverted; the same
+                             survivor as before (section 3)
+104      dir_retain.v:196    the ingress's uncorrectable reload stuck off; no
+                             bench run produces an uncorrectable retained word
+                             and no upset case forces one, so it has no test
+=======  ==================  ==================================================
+
+Mutants 11 and 104 lie in the position checks added after the review of
+release 1.2 and are listed as open weaknesses in the README: the better
+tests they call for (an upset case that forces the L3 queue's and the
+retained store's read index) were not written in this release.
