@@ -11,8 +11,8 @@ Mbarara-DIR directory slice: integration notes
 
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
-selected by PA[8:6]. Each is a flat block of 65,150 cells (50,239 in synthesis, 13,904
-registers) and 20 macros on a
+selected by PA[8:6]. Each is a flat block of 69,277 placed cells (50,752
+in synthesis, 13,942 registers) and 20 macros on a
 die of 252.72 by 159.84 um, wider east to west, with signals on M2 to M7
 and its supply pins on M9 (M8 holds only via stacks). The behaviour at the
 ports is specified in the interface document
@@ -21,14 +21,13 @@ budgets in the specification (*Mbarara-DIR directory slice:
 specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
-checks, in *Mbarara-DIR directory slice: hand-off set*. Figures below
-come from release 1.1 unless they name release 1.0. The signing run of
-release 1.1 is the whole sign-off run on the ECO layout of commit
-bae5186 (``runs/eco_1_1.rst``, section 4). Figures marked as from a
-hand-off build were taken on release 1.0's views (layout of commit
-fec2d36) and were not measured again for release 1.1, whose boundary
-timing the model check of its own views holds within the same
-tolerance.
+checks, in *Mbarara-DIR directory slice: hand-off set*. Figures in
+sections 1.2 and 8.2 come from release 1.2's whole sign-off run
+(``runs/respin_1_2.rst``, section 3) and its views. Figures elsewhere
+come from release 1.1 unless they name release 1.0, and were not
+measured again for release 1.2: its boundary and clocking are built by
+the same scripts, and the model check of its own views holds its
+boundary timing within the tolerance of section 8.1.
 
 1.1 Release 1.1 against release 1.0
 -----------------------------------
@@ -63,6 +62,81 @@ The safety island should run ``INJECT`` bits 10 and 11 once after each
 reset of the chip, as it may for the other injections, so that a latent
 fault in a twin check is found. Each leaves the slice in the fatal state,
 which only a reset of the slice ends.
+
+1.2 Release 1.2 against release 1.1
+-----------------------------------
+
+Release 1.2 is an all-layer re-spin on release 1.1's frozen floorplan.
+The pins, their shapes, layers and order, the outline, the macro places
+and orientations, the power grid and its feed points are unchanged, and
+sign-off's frozen check holds them against release 1.1's DEF, so the
+chip's integration of the abstract still holds. Placement, clock trees
+and routing are new. The changes that the chip sees are listed below.
+
+==============================  ==============================================
+Item                            Change in release 1.2
+==============================  ==============================================
+``FATAL_CAUSE``                 9 bits. Bits 2, 3 and 4 are now also set by a
+                                word read from a wrong row or entry of the
+                                directory, the replay records or the slot
+                                status; bit 5 also by a queue or retained word
+                                read at a wrong position and by a difference
+                                of the R0 load enable and its twin; bits 7
+                                and 8 by a fatal flag set alone (interface
+                                document, section 4.3)
+``fault_fatal``                 the OR of two flags, so no single upset lowers
+                                it once it has risen
+Initialization                  every invalid entry is written with the code
+                                of its own address, still 256 cycles
+Resets                          each domain's reset passes two synchronizers
+                                whose outputs are ANDed; the release can come
+                                one cycle earlier than before, never later
+Scan chains                     13,934 flops on 16 chains, the clk chains of
+                                922 or 923 flops; the spare flops are on no
+                                chain
+Spare cells                     208 groups of 12 cells, prefix ``spare_``,
+                                inputs tied low, outputs open (floorplan
+                                document, section 7)
+Timing model                    same pins and arcs, new figures (below)
+Hold margins                    section 8.2
+==============================  ==============================================
+
+A metal-only fix takes its gates from the spare groups. A spare flop has
+no reset pin on the approved list; a fix connects its clock to the
+nearest leaf net of the clock tree and builds any reset from a spare gate
+on its D input. Spare flops are tested functionally, not by scan.
+
+The model check of release 1.2's views passes at SS, TT and FF, and ``make
+models-against-1.1`` compares each port group's worst model slack with
+release 1.1's models. The slacks count from the clock pins, as the model
+check's reports do, so they are not the slice's sign-off slacks. The
+groups whose worst slack moved by 20 ps or more at SS or FF are listed
+below; a negative change is a loss.
+
+==================  ====  ==========  ==========  ==========  ==========
+Port group          Side  1.1 SS      1.2 SS      1.1 FF      1.2 FF
+==================  ====  ==========  ==========  ==========  ==========
+cmp_valid           max   -108.5      -32.7       +239.0      +259.3
+fault_ecc           min   +578.4      +483.8      +297.1      +260.1
+fill_in_data        max   +588.5      +530.0      +588.9      +558.9
+fill_in_valid       max   +613.8      +539.1      +598.0      +563.2
+l3_valid            max   -160.3      -94.5       +163.5      +170.2
+req_data            max   +634.3      +497.8      +635.3      +565.6
+req_valid           min   -207.4      -135.8      -119.6      -75.8
+ring_in_valid       max   +5201.9     +4888.1     +5597.0     +5454.1
+ring_in_valid       min   +52.0       +6.8        +15.8       -3.0
+ring_out_valid      max   +5589.3     +5411.4     +5781.7     +5700.0
+snp_data            max   -37.4       -94.1       +296.5      +254.0
+srsp_data           max   +635.4      +535.7      +615.2      +589.9
+srsp_ready          min   +547.2      +448.4      +281.9      +241.3
+==================  ====  ==========  ==========  ==========  ==========
+
+Every port still meets its budget at the block's sign-off (section 8.1).
+``ring_in_valid`` lost 18.8 ps of model hold slack at FF and now reads
+-3.0 ps in the model's convention, where the input delay counts from the
+clock pin. The chip's ring flop drives it from ``ring_clk`` through the
+ring wiring, and the chip should confirm its hold in flat timing.
+``snp_data`` lost 56.6 ps of setup slack at SS in the same convention.
 
 2. Edges, pins and fill bus
 ===========================
@@ -361,22 +435,21 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-The signing run of release 1.1 (layout of commit bae5186) left the hold
-margins below at FF, the binding corner, with release 1.0's beside them.
+Release 1.2's whole sign-off run left the hold margins below at FF, the
+binding corner, with releases 1.1 and 1.0 beside them. Shift hold at SS
+is +26.7 ps (release 1.1: +5.5 ps).
 
-==========  =========  =========  ===============================================
-Mode        1.1        1.0        Path in release 1.1
-==========  =========  =========  ===============================================
-``func``    +7.0 ps    +10.5 ps   ``fill_in_valid`` to ``u_fill_a.valid_q``
-``shift``   +11.0 ps   +8.3 ps    ``u_lead/p5_result[14]`` to the scan input of
-                                  ``u_lag.lead_rsp_1[14]``
-==========  =========  =========  ===============================================
+==========  =========  =========  =========  ===========================================
+Mode        1.2        1.1        1.0        Path in release 1.2
+==========  =========  =========  =========  ===========================================
+``func``    +9.4 ps    +10.2 ps   +10.5 ps   ``u_lag.lead_req_2[12]`` to the write data
+                                             of replay macro 3
+``shift``   +9.4 ps    +8.4 ps    +8.3 ps    the same path
+==========  =========  =========  =========  ===========================================
 
-The ECO routed every net again, and the fill-bus input ``fill_in_valid``
-lost 3.5 ps of functional hold to a shorter wire. The shift margin grew,
-because the ECO buffered the thinnest scan links. At SS the shift hold is
-+15.4 ps after the ECO's hold stage buffered the port-driven head of
-chain 4.
+Both margins are at least the 6 ps that the sign-off configuration keeps
+as a goal. The path ends at a macro pin inside the slice, so flat timing
+at the chip moves it only through the clock's arrival at ``clk``.
 
 Flat timing of the chip can read hold a few picoseconds worse than the
 slice alone, because the clock reaches the ``clk`` pin with the chip's
