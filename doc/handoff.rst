@@ -11,9 +11,9 @@ Mbarara-DIR directory slice: hand-off set
 
 The routed slice is handed to chip integration as one folder,
 ``build/handoff/``, written by ``make handoff`` from a clean checkout.
-Every file in it describes the same layout. For release 1.1 that is the
-last database of the ECO (stage ``19_eco_finish``, after filler
-insertion), which ``make`` builds on release 1.0's routed database. The target builds the views with
+Every file in it describes the same layout. For release 1.2 that is the
+last database of the flow (stage ``12_finish``, after filler
+insertion). The target builds the views with
 ``make views`` and their checks first, and reruns no stage of the flow
 whose inputs are unchanged.
 
@@ -65,9 +65,9 @@ against.
 ==============  =======================================  =========================================
 View            Built by                                 Checked against
 ==============  =======================================  =========================================
-database, DEF   ECO stage 19 (fillers, final DEF)        the sign-off run, which judged this DEF
+database, DEF   flow stage 12 (fillers, final DEF)       the sign-off run, which judged this DEF
 GDS             KLayout merge of the final DEF with      the sign-off drc and lvs checks of the
-                the cells' GDS (``make release-1.1``)    signing run, on a merge of the same DEF
+                the cells' GDS (``make gds``)            signing run, on a merge of the same DEF
 abstract        ``flow/views.tcl``, abstract writer,     die area of the DEF, ports of the
                 M1 to M7 closed over the die             netlist, pin edges, supply pins on M9
 netlist, SPEF   ``flow/views.tcl``, one extraction       every driver with loads annotated
@@ -89,9 +89,9 @@ The GDS is merged again whenever the final DEF or the merge script is
 newer than it, and the merged file carries the date of the merge. A new
 merge therefore differs in its bytes from the GDS that the signing run
 read, even where the DEF is the same file, and the manifest shows both.
-The sets of release 1.0 (commit fec2d36) and release 1.1 (commit bae5186)
-needed no new merge, and each GDS is the file that its signing run
-judged.
+The sets of release 1.0 (commit fec2d36), release 1.1 (commit bae5186)
+and release 1.2 needed no new merge, and each GDS is the file that its
+signing run judged.
 
 3. Timing models
 ================

@@ -27,3 +27,11 @@ eco-equiv-fail,fe425cf,final,19.6,,12.5,0,0,,,tree of fe425cf before its commit;
 eco-balanced,18aa690,final,7.3,,12.1,0,0,,,patch verified against the routed netlist's structure and chains balanced (920 to 921); gate-level workload passes; router extraction setup +7.3 func SS; whole run stopped on 699 nets without parasitics (bare brackets in new names)
 signoff-1.1,802c0db,sign-off,35.2,0,8.4,0,0,10324,65150,whole run --record on the ECO layout of bae5186; SIGNOFF PASS with 30 checks passed and frozen passed (3492 cells added 53 removed 0 moved 36371 nets rerouted); shift hold at SS +5.5 ps
 release-1.1,70ab90b,sign-off,35.2,0,8.4,0,0,10324,65150,release run (--release) on the same ECO layout of bae5186; SIGNOFF PASS with 31 checks passed; record check 18 of 18 equal; drc default draw and seeds 3 to 8 alone with 0 judged markers in 222 of 416 windows
+release-targets,be9e53a,final,,,,,,,,make release-1.0 and make release-1.1 from commit f8c081b; both md5 checks passed (1b79b98f and 9b93e4b0)
+respin-fresh-1.1,3e8c350,sign-off subset,55.1,0,12.3,,,,,release 1.1 RTL placed afresh by the flow; slack only; EC stage +189.9 ps against +35.4 ps on the ECO layout; see runs/respin_1_2.rst 2.1
+respin-first,90277aa,sign-off subset,103.0,0,2.1,,,,,first release 1.2 RTL without spares and with tool-placed pins; shift hold at FF +2.1 ps
+respin-spares,0178091,sign-off subset,49.6,0,-7.9,,0,,,frozen pins and 208 spare groups; shift hold FF -7.9 ps on a scan head behind the R0 gate; band 49.6% routed against 40%
+respin-band,be4059d,sign-off subset,96.8,0,8.8,,0,,,partial band blockage during global placement and 70 ps scan-input margin; band 18.7% routed
+respin-review,9615f2c,sign-off subset,37.2,0,10.9,,0,,,RTL after the review fixes; setup on the ingress reload and the EC stage
+respin-margin,0559960,sign-off subset,72.8,0,9.4,,0,,,repair with a 40 ps setup margin; shift hold at SS +26.7 ps
+signoff-1.2,829805b,sign-off,72.8,0,9.4,0,0,10714,69277,whole run --record on the layout of 0559960 (DEF md5 4063c738); SIGNOFF PASS with 30 checks passed and frozen passed
