@@ -19,6 +19,13 @@ array, output queues and credits, injects compare mismatches and checks
 that replay keeps the behaviour of the message model. Both are built
 from ``model/murphi/`` by ``make model`` (section 6).
 
+The models hold the stores' contents as values, not as coded words at
+addresses, and the fault they inject is a compare mismatch. The address
+checks of the coded stores, the twin checks, the reset synchronizers
+and the two fatal flags of release 1.2 change no message, decision or
+replay order, so the models were not changed for them. Those mechanisms
+are checked by the forced upsets of ``make upset-sim`` on the RTL.
+
 Each model is run at the smallest size at which requests collide. The
 sizes are given in the table below.
 
