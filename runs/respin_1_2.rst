@@ -144,9 +144,90 @@ again at 8 threads.
 3. Sign-off
 ===========
 
-SIGNOFF_RECORD_TEXT
+3.1 Whole run
+-------------
+
+The whole run, ``signoff run signoff/dir_slice.toml --record``, started
+on commit 829805b with the layout that ``make gds`` builds at 8 threads
+from commit 0559960 onward (final DEF md5 4063c738). It ended with
+SIGNOFF PASS in 1,022 s of its longest check, and wrote 16 figures to
+``runs/signoff.csv``.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 217 s
+    PASS  slack        42 of 42 items passed, 251 s
+    PASS  clocks       16 of 16 items passed, 916 s
+    PASS  drc          3 of 3 items passed, 957 s
+    PASS  mutants      2 of 2 items passed, 1022 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS dir_slice: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks ran on the same layout, each by make at 8 threads: scan
+shift through 16 chains (13,934 scan flops, all on chains), four-state
+reset of the RTL and the routed netlist, the bench with assertions, the
+52 upset cases on both releases, the cell list (SLVT 5.4% of the routed
+netlist), equivalence of the synthesized and routed netlists with the
+RTL, the floorplan check (frozen macros, pins and straps, 208 spare
+groups, band 20.0%, placed utilization 58.0%) and the feed points. The
+scan check first stopped on the spare groups' open NAND2 outputs, which
+it read as chain gates; it now passes them by (commit d2bc092), and it
+passed on the same netlist.
+
+3.2 Release run and drc draws
+-----------------------------
+
+The release run, ``signoff run signoff/dir_slice.toml --release`` on
+commit 776027a, judged the same layout.
+
+::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dir_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+drc alone with ``--seed 3`` and ``--seed 4``, each with its own
+``--out``, passed with no judged marker (1,340 and 1,364 s). The release
+run's draw and the two seeds covered 171 of the 416 windows
+(``scripts/drc_windows.py``), and the other 245 windows were not
+checked.
+
+3.3 Hand-off
+------------
+
+``make handoff`` rebuilt the set on commit 97fd2b1 from the release
+run's layout. Its manifest names the release run and its SIGNOFF PASS, a
+clean tree, the run's DEF and GDS equal to the set's and 40 of 40 inputs
+unchanged. The timing models pass their check at SS, TT and FF, and
+``make models-against-1.1`` gives each port group's change against
+release 1.1's models (integration notes, section 1.2).
 
 4. Figures against releases 1.1 and 1.0
 =======================================
 
-FIGURES_TEXT
+The table below compares the release runs' figures.
+
+==============================  ===========  ===========  ===========
+Figure                          1.2          1.1          1.0
+==============================  ===========  ===========  ===========
+Setup, func SS                  +72.8 ps     +35.2 ps     +65.0 ps
+Hold, func FF                   +9.4 ps      +10.2 ps     +10.5 ps
+Hold, shift FF                  +9.4 ps      +8.4 ps      +8.3 ps
+Hold, shift SS                  +26.7 ps     +5.5 ps      not recorded
+Port skew, SS                   41.7 ps      23.5 ps      21.2 ps
+Clock-pin slew, TT              32.0 ps      46.2 ps      32.2 ps
+IR drop, VDD and VSS            1.76%, 1.69% 1.75%, 1.69% 1.75%, 1.68%
+Power, workload                 96.4 mW      95.5 mW      94.4 mW
+Synthesized cells               50,752       50,239       48,392
+Placed cells                    69,277       65,150       61,711
+Cell area                       10,714 um2   10,324 um2   9,911 um2
+Wire length                     829,952 um   844,642 um   not listed
+Utilization, placed             58.0%        57.0%        55.9%
+Mutants, all and control        86.7%, 90%   93%, 90%     93%, 90%
+==============================  ===========  ===========  ===========
+
+Port skew rose from 23.5 to 41.7 ps with the new clock tree, within the
+58.8 ps limit: the latest port register is ``u_outq.u_l3.u_port_a`` in
+the central channel. Power rose by 0.9 mW with the added registers and
+the spare cells' leakage. The IR drop and power rest on the SRAMs'
+typical-only views and are estimates.
