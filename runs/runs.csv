@@ -35,3 +35,4 @@ respin-band,be4059d,sign-off subset,96.8,0,8.8,,0,,,partial band blockage during
 respin-review,9615f2c,sign-off subset,37.2,0,10.9,,0,,,RTL after the review fixes; setup on the ingress reload and the EC stage
 respin-margin,0559960,sign-off subset,72.8,0,9.4,,0,,,repair with a 40 ps setup margin; shift hold at SS +26.7 ps
 signoff-1.2,829805b,sign-off,72.8,0,9.4,0,0,10714,69277,whole run --record on the layout of 0559960 (DEF md5 4063c738); SIGNOFF PASS with 30 checks passed and frozen passed
+release-1.2,776027a,sign-off,72.8,0,9.4,0,0,10714,69277,release run (--release) on the layout of 0559960; SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc default draw and seeds 3 and 4 with 0 judged markers in 171 of 416 windows
