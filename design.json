@@ -10,6 +10,7 @@
     "rtl/dir_fill_stage.v",
     "rtl/dir_ingress.v",
     "rtl/dir_init.v",
+    "rtl/dir_init_twin.v",
     "rtl/dir_lag.v",
     "rtl/dir_outq.v",
     "rtl/dir_pipe.v",

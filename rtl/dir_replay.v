@@ -52,6 +52,7 @@ module dir_replay (
 
     // Twin checks
     input          compare_differs,
+    input          init_differs,
     input          inject_event,
     output         inject_event_done,
 
@@ -616,7 +617,11 @@ module dir_replay (
     wire flag_a_alone = fatal_a_q && !fatal_b_q;
     wire flag_b_alone = fatal_b_q && !fatal_a_q;
 
-    wire [8:0] new_cause = {flag_b_alone, flag_a_alone, twin_q, port_fault, status_failed, record_failed,
+    // The initialization controllers' compare is registered in their
+    // twin and shares the cause of the twin checks.
+    wire twin_cause = twin_q || init_differs;
+
+    wire [8:0] new_cause = {flag_b_alone, flag_a_alone, twin_cause, port_fault, status_failed, record_failed,
                             dir_uncorrectable, no_progress, second_mark};
 
     assign entering_fatal = |new_cause;

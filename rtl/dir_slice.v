@@ -148,6 +148,9 @@ module dir_slice #(
     wire         init_en;
     wire [7:0]   init_row;
     wire         init_done;
+    wire         lead_init_en;
+    wire         lead_init_done;
+    wire         init_differs;
     wire         write_cycle;
     wire         replay;
     wire         replay_done;
@@ -727,6 +730,7 @@ module dir_slice #(
         .dir_uncorrectable    (dir_uncorrectable),
         .port_fault           (outq_fault || ingress_fault || read_fault),
         .compare_differs      (compare_differs),
+        .init_differs         (init_differs),
         .inject_event         (inject[11]),
         .inject_event_done    (seq_inject_done),
         .ecc_corrected_in     (ecc_strobe || outq_corrected || ingress_corrected),
@@ -766,9 +770,22 @@ module dir_slice #(
     dir_init u_init (
         .clk       (clk),
         .rst       (rst),
-        .init_en   (init_en),
+        .init_en   (lead_init_en),
         .init_row  (init_row),
-        .init_done (init_done)
+        .init_done (lead_init_done)
+    );
+
+    // The directory is written and the port opens only while both
+    // controllers agree.
+    dir_init_twin u_init_twin (
+        .clk         (clk),
+        .rst         (rst),
+        .lead_row    (init_row),
+        .lead_active (lead_init_en),
+        .lead_done   (lead_init_done),
+        .init_en     (init_en),
+        .init_done   (init_done),
+        .differs     (init_differs)
     );
 
     dir_array #(
