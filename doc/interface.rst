@@ -294,7 +294,8 @@ Addr     Name           Access  Content
                                 [4] uncorrectable slot status, [5] port
                                 register, queue, handshake or frame check,
                                 [6] twin check of the comparator, the
-                                replay sequence or the fatal flags,
+                                replay sequence, the fatal flags or
+                                the initialization controller,
                                 [7] fatal flag A set without flag B,
                                 [8] fatal flag B set without flag A
 =======  =============  ======  ==========================================
@@ -493,8 +494,9 @@ by 33 replays in a row that commit no event, by an uncorrectable word in
 the directory, the replay buffer or the slot-status array, and by a
 difference between the two copies of a port register, a queue word
 that fails its check or a difference between the R0 load enable and its
-twin, and by a difference between the comparator or the
-replay sequence and its twin, between a fatal flag and the recorded
+twin, and by a difference between the comparator, the replay
+sequence or the initialization controller and its twin, between a
+fatal flag and the recorded
 causes or between the two fatal flags. A clean word read at a wrong
 address counts as uncorrectable, with the exceptions given in section 7.
 ``fault_fatal`` is the OR of two flags, each of which sets the other

@@ -247,8 +247,9 @@ row) and way, which is an Invalid entry. The 57 data bits are zero on the
 shared write bus, and each macro takes its own seven check and parity bits
 while initialization runs. An entry that becomes Invalid later is written
 as all-zero data coded at its set and way. The row and its check bits both
-come from the row count of ``dir_init``, so an upset of the count moves
-both and leaves rows unwritten (section 5.5).
+come from the row count of ``dir_init``. Since release 1.3 a second
+controller checks the count and both flags in every cycle (section 5.4),
+so an upset of the count ends fatal before the request port opens.
 
 A slot-status entry is coded at the slot that its write names, which is
 the lookup slot, the response slot, the twin comparator's flush slot for
@@ -618,6 +619,41 @@ end-of-replay flag feeds only the ``REPLAYS`` counter. Both are compared
 like the rest, and an upset in them also stops the slice. A difference is not replayed, because the replay itself rests
 on the two units that disagree.
 
+The initialization controller ``dir_init`` has a twin
+(``u_init_twin``) with its own row count, active flag and done flag. The
+two controllers start together at each reset and step alike, and the
+twin compares its ten state bits with those of the first controller in
+every cycle. The directory's initialization enable is the AND of the two
+active flags, and the done signal that opens the request port and sets
+``STATUS.init_done`` is the AND of the two done flags. A flag that one
+controller raises alone therefore writes no row and opens no port, and a
+flag that one controller clears alone stops the initialization writes or
+closes the request port. The compare is registered in the twin, and the
+register is OR'ed with the comparator and sequence check, so a
+difference records cause bit 6 and enters the fatal state at the second
+edge after the upset, as above. The cases are listed below.
+
+==============================  ================================================
+Upset                           Outcome
+==============================  ================================================
+done flag cleared in operation  port closed from the next cycle, no row
+                                written, fatal at the second edge
+active flag set in operation    no row written, fatal at the second edge
+row count during                the row written or skipped is never read,
+initialization                  because the port is still closed, fatal at
+                                the second edge
+twin flag or count              as for the first controller
+==============================  ================================================
+
+A request accepted before the upset continues through the pipeline and
+commits normally, because the controllers drive no lookup or commit
+after initialization. A request whose lookup or commit falls in the cycle
+between the upset and the fatal state is compared as usual and commits
+only if both copies agree, as every event does. The twin was added as a
+metal-only change of release 1.2. Its flops are spare flops, which have
+no reset pin and no scan, so their reset is on D and they are not on
+the scan chains (section 9).
+
 Synthesis keeps each twin in a module of its own, so that the twins share
 no logic with the first copies. The twin compare adds a strobe compare and
 an OR of 15 terms after the commit strobes, and ends in a register, so it
@@ -713,16 +749,11 @@ The following remain single.
   expected set from it, so a transient there reads another set's entry
   clean in both and commits the replayed decision for the wrong line. An
   upset of the event record register itself is caught by the twin check.
-- The row count of ``dir_init``, which gives both the row and the check
-  bits of each initialization write (section 2.5). An upset of the count
-  skips or repeats rows, and a skipped row keeps its power-up contents in
-  all 16 macros. A word of odd parity then decodes as a corrected entry
-  with any tag, state and sharers, and almost every word of even parity is
-  uncorrectable and fatal with cause bit 2 when its set is first read. A
-  live entry left this way can give a false hit, or as a victim a SnpInv
-  to cores for a line that they do not hold. A second count compared in
-  every cycle would close it, and it is left open because the count runs
-  only in the 256 cycles after each reset.
+- The AND gates that combine the two controllers' flags, and the
+  initialization row and check bits that the first controller alone
+  drives (section 2.5). A transient on them is not caught by a register
+  compare. An upset of the twin's compare register gives a fatal state
+  without a fault in the design.
 - The SEC-DED decoders of the replay record and the slot status, which
   both sequences share, and the decoder of each output queue, which feeds
   both copies of its port register. The directory decoders are built once
@@ -1073,7 +1104,11 @@ Chains   Clock         Flops each
 15       ``ring_clk``  about 100
 =======  ============  ==========
 
-No chain crosses a clock domain, and no chain ends on the first flop of a
+The eleven flops of ``u_init_twin`` (section 5.4) are the exception to
+full scan. They were added as spare flops in a metal-only change, and a
+spare flop has no scan input, so they stay off the chains. Their state
+is unknown after a capture in test mode, and a functional reset clears
+it. No chain crosses a clock domain, and no chain ends on the first flop of a
 synchronizer. The chains are stitched by location after the first global
 placement, and ``scan_out`` is driven low in the RTL until then. The scan
 ports have a budget of 3 ns at the 10 ns shift period.
