@@ -10,6 +10,7 @@ module dir_init_twin (
     input        lead_done,
     output       init_en,
     output       init_done,
+    output       init_ready,
     output       differs
 );
 
@@ -40,5 +41,9 @@ module dir_init_twin (
     assign init_en   = lead_active && active_q;
     assign init_done = lead_done && done_q;
     assign differs   = differs_q;
+
+    // The register ring answers once either controller is done, so that
+    // FATAL_CAUSE stays readable after an upset of one done flag.
+    assign init_ready = lead_done || done_q;
 
 endmodule

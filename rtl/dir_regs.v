@@ -20,6 +20,7 @@ module dir_regs #(
     output        ring_err,
     output        regs_ready,
     output        cfg_quiesce,
+    output        quiesce_differs,
     output [11:0] inject,
     input  [11:0] inject_done,
     input         st_init_done,
@@ -127,12 +128,14 @@ module dir_regs #(
     reg       quiesce;
     reg [11:0] inject_arm;
 
+    wire control_write = access_write && hold_addr == ADDR_CONTROL;
+
     always @(posedge clk) begin
         if (rst) begin
             quiesce    <= 1'b0;
             inject_arm <= 12'h000;
         end else begin
-            if (access_write && hold_addr == ADDR_CONTROL)
+            if (control_write)
                 quiesce <= hold_wdata[0];
 
             if (access_write && hold_addr == ADDR_INJECT)
@@ -140,6 +143,19 @@ module dir_regs #(
             else
                 inject_arm <= inject_arm & ~(inject_done & INJECT_ONCE);
         end
+    end
+
+    // Quiesce twin, built from spare flops in release 1.3. It loads the
+    // next state of quiesce, so an upset of either flop differs for one
+    // cycle, which is registered and fatal. Both inputs of the compare
+    // are reset, so its register needs no reset of its own. Either flop
+    // holds the ports.
+    reg quiesce_twin;
+    reg quiesce_differs_q;
+
+    always @(posedge clk) begin
+        quiesce_twin      <= !rst && (control_write ? hold_wdata[0] : quiesce);
+        quiesce_differs_q <= quiesce != quiesce_twin;
     end
 
     // ------------------------------------------------------------------
@@ -217,7 +233,7 @@ module dir_regs #(
         case (hold_addr)
             ADDR_ID:           read_word = {12'd0, WAY_COUNT, 16'h4D44};
             ADDR_STATUS:       read_word = {22'd0, st_outstanding, st_quiesced, st_fatal, st_replay, st_init_done};
-            ADDR_CONTROL:      read_word = {31'd0, quiesce};
+            ADDR_CONTROL:      read_word = {31'd0, quiesce || quiesce_twin};
             ADDR_INJECT:       read_word = {20'd0, inject_arm};
             ADDR_MISMATCHES:   read_word = count[0];
             ADDR_REPLAYS:      read_word = count[1];
@@ -250,7 +266,8 @@ module dir_regs #(
     assign ring_rdata  = rdata;
     assign ring_err    = err;
     assign regs_ready  = ready;
-    assign cfg_quiesce = quiesce;
+    assign cfg_quiesce = quiesce || quiesce_twin;
+    assign quiesce_differs = quiesce_differs_q;
     assign inject      = inject_arm;
 
 endmodule

@@ -53,6 +53,7 @@ module dir_replay (
     // Twin checks
     input          compare_differs,
     input          init_differs,
+    input          quiesce_differs,
     input          inject_event,
     output         inject_event_done,
 
@@ -617,9 +618,10 @@ module dir_replay (
     wire flag_a_alone = fatal_a_q && !fatal_b_q;
     wire flag_b_alone = fatal_b_q && !fatal_a_q;
 
-    // The initialization controllers' compare is registered in their
-    // twin and shares the cause of the twin checks.
-    wire twin_cause = twin_q || init_differs;
+    // The compares of the initialization controllers and of the quiesce
+    // flops are registered beside them and share the cause of the twin
+    // checks.
+    wire twin_cause = twin_q || init_differs || quiesce_differs;
 
     wire [8:0] new_cause = {flag_b_alone, flag_a_alone, twin_cause, port_fault, status_failed, record_failed,
                             dir_uncorrectable, no_progress, second_mark};

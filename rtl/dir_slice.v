@@ -150,7 +150,9 @@ module dir_slice #(
     wire         init_done;
     wire         lead_init_en;
     wire         lead_init_done;
+    wire         init_ready;
     wire         init_differs;
+    wire         quiesce_differs;
     wire         write_cycle;
     wire         replay;
     wire         replay_done;
@@ -731,6 +733,7 @@ module dir_slice #(
         .port_fault           (outq_fault || ingress_fault || read_fault),
         .compare_differs      (compare_differs),
         .init_differs         (init_differs),
+        .quiesce_differs      (quiesce_differs),
         .inject_event         (inject[11]),
         .inject_event_done    (seq_inject_done),
         .ecc_corrected_in     (ecc_strobe || outq_corrected || ingress_corrected),
@@ -785,6 +788,7 @@ module dir_slice #(
         .lead_done   (lead_init_done),
         .init_en     (init_en),
         .init_done   (init_done),
+        .init_ready  (init_ready),
         .differs     (init_differs)
     );
 
@@ -881,10 +885,11 @@ module dir_slice #(
         .ring_err         (ring_err),
         .regs_ready       (regs_ready),
         .cfg_quiesce      (cfg_quiesce),
+        .quiesce_differs  (quiesce_differs),
         .inject           (inject),
         .inject_done      ({seq_inject_done, twin_inject_done[1], ingress_inject_done,
                             compare_inject_done | {1'b0, outq_inject_done, 2'b00, array_inject_done, 2'b00}}),
-        .st_init_done     (init_done),
+        .st_init_done     (init_ready),
         .st_replay        (replay),
         .st_fatal         (fatal),
         .st_quiesced      (cfg_quiesce && (outstanding == 6'd0)),
