@@ -4,6 +4,13 @@
 
 `timescale 1ns/1ps
 
+// Releases before 1.3 have one initialization controller
+`ifdef RELEASE_1_1
+`define NO_INIT_TWIN
+`elsif RELEASE_1_2
+`define NO_INIT_TWIN
+`endif
+
 module upset_tb;
 
     localparam real CLK_PERIOD  = 1.176;
@@ -34,6 +41,7 @@ module upset_tb;
     localparam int SOURCE_L3     = 1;
     localparam int SOURCE_CORE   = 2;
 
+    localparam int SET_FIRST = 0;
     localparam int SET_HELD  = 40;
     localparam int SET_OTHER = 48;
     localparam int SET_UPPER = 256;
@@ -41,6 +49,10 @@ module upset_tb;
 
     localparam int CMP_CODE_WIDTH = 29;
     localparam int SNP_CODE_WIDTH = 72;
+    localparam int L3_CODE_WIDTH  = 67;
+    localparam int REQUEST_CODE_WIDTH = 70;
+
+    localparam int STATE_SHARED = 1;
 
     localparam int SNOOP_INV            = 1;
     localparam int SNOOP_SHARED_FORWARD = 2;
@@ -68,6 +80,7 @@ module upset_tb;
     logic         ring_rst_n = 1'b0;
     logic         completion_ready = 1'b1;
     logic         snoop_ready = 1'b1;
+    logic         l3_ready = 1'b1;
 
     logic         req_valid = 1'b0;
     logic [79:0]  req_data = '0;
@@ -109,7 +122,7 @@ module upset_tb;
         .snp_ready      (snoop_ready),
         .l3_valid       (l3_valid),
         .l3_data        (l3_data),
-        .l3_ready       (1'b1),
+        .l3_ready       (l3_ready),
         .fill_in_valid  (1'b0),
         .fill_in_data   (288'd0),
         .fill_out_valid (fill_out_valid),
@@ -197,6 +210,18 @@ module upset_tb;
     int        upset_writes = 0;
     bit [31:0] expected_cause = 0;
 
+    // Initialization seen at the macros, and the directory entries that
+    // were valid at the upset
+    bit [255:0] init_rows = '0;
+    bit         init_previous = 1'b0;
+    bit         init_ended = 1'b0;
+    int         late_init_writes = 0;
+    int         ready_in_init = 0;
+    int         ready_unwritten = 0;
+    int         fatal_writes = 0;
+    bit         entries_checked = 1'b0;
+    bit [63:0]  entries_at_upset [16][256];
+
     // Values held by a force, which may not come from an automatic
     // variable
     bit [137:0] upset_word;
@@ -233,6 +258,11 @@ module upset_tb;
         output_note = "";
         upset_writes = 0;
         expected_cause = 0;
+        late_init_writes = 0;
+        ready_in_init = 0;
+        ready_unwritten = 0;
+        fatal_writes = 0;
+        entries_checked = 1'b0;
     endfunction
 
     function automatic bit [45:0] make_line(int set, int tag);
@@ -299,7 +329,7 @@ module upset_tb;
                 if (outputs_checked)
                     snoop_sent(snp_data);
             end
-            if (l3_valid === 1'b1 && outputs_checked)
+            if (l3_valid === 1'b1 && l3_ready && outputs_checked)
                 l3_sent(l3_data);
             if (cmp_valid === 1'b1 && completion_ready)
                 completion(cmp_data);
@@ -312,7 +342,7 @@ module upset_tb;
                 fatal_seen = 1'b1;
                 if (fatal_cycles > 0 &&
                     ((cmp_valid === 1'b1 && completion_ready) || (snp_valid === 1'b1 && snoop_ready) ||
-                     l3_valid === 1'b1))
+                     (l3_valid === 1'b1 && l3_ready)))
                     fatal_outputs++;
                 if ((req_valid && req_ready === 1'b1) || (srsp_valid && srsp_ready === 1'b1))
                     fatal_takes++;
@@ -411,8 +441,116 @@ module upset_tb;
                 if (dut.u_array.g_way[way].u_half1.ce === 1'b1 && dut.u_array.g_way[way].u_half1.we === 1'b1)
                     upset_writes++;
             end
+            if (rst_n && fault_fatal === 1'b1) begin
+                if (dut.u_array.g_way[way].u_half0.ce === 1'b1 && dut.u_array.g_way[way].u_half0.we === 1'b1)
+                    fatal_writes++;
+                if (dut.u_array.g_way[way].u_half1.ce === 1'b1 && dut.u_array.g_way[way].u_half1.we === 1'b1)
+                    fatal_writes++;
+            end
         end
     end
+
+    // Rows written by initialization since the last core reset. After
+    // an upset, a request port that is ready while initialization writes
+    // or before every row has been written is counted, and so is any
+    // initialization write after the enable has fallen once.
+    always @(posedge clk) begin
+        if (!rst_n || dut.rst === 1'b1) begin
+            init_rows     = '0;
+            init_previous = 1'b0;
+            init_ended    = 1'b0;
+        end else begin
+            if (dut.u_array.init_en === 1'b1) begin
+                init_rows[dut.u_array.init_row] = 1'b1;
+                if (init_ended)
+                    late_init_writes++;
+            end else if (init_previous) begin
+                init_ended = 1'b1;
+            end
+            init_previous = dut.u_array.init_en === 1'b1;
+            if (upset_cycle >= 0 && req_ready === 1'b1) begin
+                if (dut.u_array.init_en === 1'b1)
+                    ready_in_init++;
+                else if (!(&init_rows))
+                    ready_unwritten++;
+            end
+        end
+    end
+
+    // Model contents of the directory macros, way by way
+    for (genvar way = 0; way < 8; way++) begin : g_macros
+        function automatic bit [63:0] word(bit half, int row);
+            if (half)
+                return dut.u_array.g_way[way].u_half1.u_ram.mem[row];
+            return dut.u_array.g_way[way].u_half0.u_ram.mem[row];
+        endfunction
+
+        task automatic preload(bit half, int row, bit [63:0] value);
+            if (half)
+                dut.u_array.g_way[way].u_half1.u_ram.mem[row] = value;
+            else
+                dut.u_array.g_way[way].u_half0.u_ram.mem[row] = value;
+        endtask
+    end
+
+    function automatic bit [63:0] macro_word(int way, bit half, int row);
+        case (way)
+            0:       return g_macros[0].word(half, row);
+            1:       return g_macros[1].word(half, row);
+            2:       return g_macros[2].word(half, row);
+            3:       return g_macros[3].word(half, row);
+            4:       return g_macros[4].word(half, row);
+            5:       return g_macros[5].word(half, row);
+            6:       return g_macros[6].word(half, row);
+            default: return g_macros[7].word(half, row);
+        endcase
+    endfunction
+
+    task automatic preload_macro(int way, bit half, int row, bit [63:0] value);
+        case (way)
+            0:       g_macros[0].preload(half, row, value);
+            1:       g_macros[1].preload(half, row, value);
+            2:       g_macros[2].preload(half, row, value);
+            3:       g_macros[3].preload(half, row, value);
+            4:       g_macros[4].preload(half, row, value);
+            5:       g_macros[5].preload(half, row, value);
+            6:       g_macros[6].preload(half, row, value);
+            default: g_macros[7].preload(half, row, value);
+        endcase
+    endtask
+
+    // A directory word coded at its set and way, data bit i at the i-th
+    // Hamming position that is not a power of two
+    function automatic bit [63:0] directory_word(bit [56:0] data, int set, int way);
+        bit [77:0] columns = {6'b100110, 6'b011001, 6'b010101, 6'b001011,
+                              6'b111101, 6'b111000, 6'b110010, 6'b110001, 6'b101010,
+                              6'b100101, 6'b100011, 6'b011111, 6'b011010};
+        bit [12:0] address = {4'(way), 9'(set)};
+        bit [5:0]  check = '0;
+        int        position = 3;
+        for (int index = 0; index < 57; index++) begin
+            while ((position & (position - 1)) == 0)
+                position++;
+            if (data[index])
+                check ^= 6'(position);
+            position++;
+        end
+        for (int index = 0; index < 13; index++)
+            if (address[index])
+                check ^= columns[index * 6 +: 6];
+        return {^{data, check}, check, data};
+    endfunction
+
+    function automatic bit entry_valid(bit [63:0] word);
+        return (word[36:34] === 3'd1 || word[36:34] === 3'd2) && word[44:37] !== 8'd0;
+    endfunction
+
+    function automatic void read_entries();
+        for (int macro = 0; macro < 16; macro++)
+            for (int row = 0; row < 256; row++)
+                entries_at_upset[macro][row] = macro_word(macro / 2, macro % 2, row);
+        entries_checked = 1'b1;
+    endfunction
 
     // Drivers
     always @(negedge clk) begin
@@ -491,11 +629,16 @@ module upset_tb;
     // Sequence helpers
     // ==================================================================
 
-    task automatic reset_slice();
+    // Leaves rst_n low for the caller to release
+    task automatic hold_reset();
         @(negedge clk);
         rst_n = 1'b0;
         clear_case();
         repeat (RESET_LOW) @(negedge clk);
+    endtask
+
+    task automatic reset_slice();
+        hold_reset();
         rst_n = 1'b1;
         for (int count = 0; count < INIT_LIMIT && write_parity < 0; count++)
             @(posedge clk);
@@ -619,7 +762,9 @@ module upset_tb;
     // 4 fatal with cause bits 2 and 6 that falls for one cycle, 5 fatal
     // with the expected cause before the upset reaches a commit, 6 fatal
     // with the expected cause that never falls, 7 fatal with the expected
-    // cause at the first edge after the upset.
+    // cause at the first edge after the upset, 8 fatal with cause bit 6
+    // alone and no initialization write after initialization ended, 9
+    // fatal with the expected cause at the second edge after the upset.
     localparam int EXPECT_REPLAY  = 0;
     localparam int EXPECT_PORT    = 1;
     localparam int EXPECT_NONE    = 2;
@@ -628,6 +773,8 @@ module upset_tb;
     localparam int EXPECT_STORE   = 5;
     localparam int EXPECT_FLAG    = 6;
     localparam int EXPECT_SELECT  = 7;
+    localparam int EXPECT_INIT    = 8;
+    localparam int EXPECT_WORD    = 9;
 
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
@@ -638,6 +785,9 @@ module upset_tb;
         int        lost = 0;
         int        doubled = 0;
         int        waiting = 0;
+        int        unsent_snoops = 0;
+        int        valid_entries = 0;
+        int        lost_entries = 0;
         string     outcome;
         string     expected_text;
         bit        pass;
@@ -667,7 +817,18 @@ module upset_tb;
                 lost++;
             else if (!request_taken[index])
                 waiting++;
+            if (outputs_checked && request_done[index] != 0 && request_snoop_targets[index] != 0 &&
+                request_snoops[index] == 0)
+                unsent_snoops++;
         end
+        if (entries_checked)
+            for (int macro = 0; macro < 16; macro++)
+                for (int row = 0; row < 256; row++)
+                    if (entry_valid(entries_at_upset[macro][row])) begin
+                        valid_entries++;
+                        if (macro_word(macro / 2, macro % 2, row) != entries_at_upset[macro][row])
+                            lost_entries++;
+                    end
 
         if (fatal_seen && upset_cycle >= 0 && fatal_cycle > upset_cycle)
             outcome = $sformatf("fault_fatal at edge %0d after the upset, FATAL_CAUSE 0x%0h, REPLAYS %0d",
@@ -715,6 +876,22 @@ module upset_tb;
             outcome = {outcome, $sformatf(", %0d directory writes after the upset", upset_writes)};
         if (core_resets)
             outcome = {outcome, $sformatf(", core reset for %0d cycles without rst_n", core_resets)};
+        if (unsent_snoops)
+            outcome = {outcome, $sformatf(", %0d completed without their snoops", unsent_snoops)};
+        if (late_init_writes)
+            outcome = {outcome, $sformatf(", %0d initialization writes after initialization ended",
+                                          late_init_writes)};
+        if (ready_in_init)
+            outcome = {outcome, $sformatf(", req_ready high in %0d cycles of initialization writes",
+                                          ready_in_init)};
+        if (ready_unwritten)
+            outcome = {outcome, $sformatf(", req_ready high for %0d cycles with %0d rows never written",
+                                          ready_unwritten, 256 - $countones(init_rows))};
+        if (lost_entries)
+            outcome = {outcome, $sformatf(", %0d of %0d valid directory entries overwritten", lost_entries,
+                                          valid_entries)};
+        if (fatal_writes)
+            outcome = {outcome, $sformatf(", %0d directory writes in the fatal state", fatal_writes)};
 
         case (expected)
             EXPECT_PORT:   pass = fatal_seen && cause[5];
@@ -724,11 +901,14 @@ module upset_tb;
             EXPECT_STORE:  pass = fatal_seen && cause == expected_cause && upset_writes == 0;
             EXPECT_FLAG:   pass = fatal_seen && cause == expected_cause && upset_writes == 0;
             EXPECT_SELECT: pass = fatal_seen && cause == expected_cause && fatal_cycle == upset_cycle + 2;
+            EXPECT_INIT:   pass = fatal_seen && cause == CAUSE_TWIN && fatal_cycle == upset_cycle + 3;
+            EXPECT_WORD:   pass = fatal_seen && cause == expected_cause && fatal_cycle == upset_cycle + 3;
             default:       pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
                !wrong_snoops && !wrong_l3 && !fatal_outputs && !fatal_takes && !core_resets &&
-               (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1));
+               (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1)) &&
+               !unsent_snoops && !late_init_writes && !ready_in_init && !ready_unwritten && !lost_entries;
         if (!fatal_seen && fault_replay !== 1'b1 && replays != replay_rises)
             pass = 1'b0;
         if (!setup_ok)
@@ -744,6 +924,8 @@ module upset_tb;
             EXPECT_STORE:  expected_text = $sformatf("fatal, FATAL_CAUSE 0x%0h, no commit", expected_cause);
             EXPECT_FLAG:   expected_text = $sformatf("fatal held, FATAL_CAUSE 0x%0h", expected_cause);
             EXPECT_SELECT: expected_text = $sformatf("fatal at edge 1, FATAL_CAUSE 0x%0h", expected_cause);
+            EXPECT_INIT:   expected_text = "fatal at edge 2, cause 6";
+            EXPECT_WORD:   expected_text = $sformatf("fatal at edge 2, FATAL_CAUSE 0x%0h", expected_cause);
             default:       expected_text = "replay";
         endcase
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
@@ -2204,6 +2386,341 @@ module upset_tb;
     endtask
 
     // ==================================================================
+    // Initialization controller cases
+    // ==================================================================
+
+    // Once initialization is done, each controller's flags hold their
+    // value, so a forced flag keeps it after the release as an upset
+    // would. The releases before 1.3 have no twin controller, and its
+    // cases do not reach their setup there.
+    task automatic force_init_flag(bit twin, bit active, output bit ok);
+        ok = 1'b1;
+        upset_cycle = cycle;
+        if (!twin) begin
+            if (active)
+                force dut.u_init.active_q = 1'b1;
+            else
+                force dut.u_init.done_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            if (active)
+                release dut.u_init.active_q;
+            else
+                release dut.u_init.done_q;
+        end else begin
+`ifdef NO_INIT_TWIN
+            ok = 1'b0;
+            upset_cycle = -1;
+`else
+            if (active)
+                force dut.u_init_twin.active_q = 1'b1;
+            else
+                force dut.u_init_twin.done_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            if (active)
+                release dut.u_init_twin.active_q;
+            else
+                release dut.u_init_twin.done_q;
+`endif
+        end
+    endtask
+
+    task automatic force_init_row(bit twin, int flipped, output bit ok);
+        ok = 1'b1;
+        upset_cycle = cycle;
+        if (!twin) begin
+            upset_word = 138'(dut.u_init.row_q ^ 8'(1 << flipped));
+            force dut.u_init.row_q = upset_word[7:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_init.row_q;
+        end else begin
+`ifdef NO_INIT_TWIN
+            ok = 1'b0;
+            upset_cycle = -1;
+`else
+            upset_word = 138'(dut.u_init_twin.row_q ^ 8'(1 << flipped));
+            force dut.u_init_twin.row_q = upset_word[7:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_init_twin.row_q;
+`endif
+        end
+    endtask
+
+    // Returns just after the edge that starts the cycle in which
+    // initialization writes the given row
+    task automatic wait_init_row(int row, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < INIT_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_array.init_en === 1'b1 && dut.u_array.init_row === 8'(row);
+        end
+    endtask
+
+    // A owns a line of set 0 and the slice then stands idle. The macros
+    // are read at the upset and again at the end, after a second
+    // initialization would have run.
+    task automatic case_init_idle(int number, bit twin, int change);
+        bit    ok;
+        int    request_a;
+        string name;
+        string forced;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_FIRST, 0), GRANT_UNIQUE, SOURCE_L3);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            repeat (20) @(posedge clk);
+            #(SKEW);
+            read_entries();
+            case (change)
+                0:       force_init_flag(twin, 1'b0, ok);
+                1:       force_init_flag(twin, 1'b1, ok);
+                default: force_init_row(twin, 3, ok);
+            endcase
+            for (int count = 0; count < INIT_LIMIT && !fatal_seen; count++)
+                @(posedge clk);
+        end
+        name = twin ? "u_init_twin" : "u_init";
+        case (change)
+            0:       forced = $sformatf("%s.done_q low in operation, idle, A's line owned", name);
+            1:       forced = $sformatf("%s.active_q high in operation, idle, A's line owned", name);
+            default: forced = $sformatf("%s.row_q bit 3 inverted in operation, idle, A's line owned", name);
+        endcase
+        judge(number, forced, EXPECT_INIT, ok);
+    endtask
+
+    // Core 0 owns X and cores 5 and 6 share Y. B waits for core 3's held
+    // response to its snoop, and D's lookup is past its directory read.
+    // After the upset P reads X, and Q reads Y for ownership, so each
+    // must snoop.
+    task automatic case_init_traffic();
+        bit ok;
+        int request_x;
+        int request_first;
+        int request_second;
+        int request_owner;
+        int request_b;
+        int request_d;
+        int request_p;
+        int request_q;
+        reset_slice();
+        outputs_checked = 1'b1;
+        request_x = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_first = add_request(5, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_second = add_request(6, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_second, SNOOP_SHARED_FORWARD, 8'h20);
+        request_owner = add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(4, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h08);
+        request_d = add_request(7, OP_READ_UNIQUE, make_line(SET_HELD + 3, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_p = add_request(2, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_p, SNOOP_SHARED_FORWARD, 8'h01);
+        request_q = add_request(1, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        expect_snoop(request_q, SNOOP_INV, 8'h60);
+        offer(request_x);
+        wait_completed(request_x, ok);
+        if (ok) begin
+            offer(request_first);
+            wait_completed(request_first, ok);
+        end
+        if (ok) begin
+            offer(request_second);
+            wait_completed(request_second, ok);
+        end
+        if (ok) begin
+            offer(request_owner);
+            wait_completed(request_owner, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h08;
+            offer(request_b);
+            wait_snoops(2, ok);
+        end
+        if (ok) begin
+            offer(request_d);
+            wait_directory_read(SET_HELD + 3, 1'b0, ok);
+        end
+        if (ok) begin
+            @(posedge clk);
+            #(SKEW);
+            force_init_flag(1'b0, 1'b0, ok);
+            held_cores = 8'h00;
+            offer(request_p);
+            offer(request_q);
+        end
+        judge(54, "u_init.done_q low in operation, B held in a slot, D after its read, P, Q after",
+              EXPECT_INIT, ok);
+    endtask
+
+    // A owns a line of set 0, whose row the first controller's count
+    // names once initialization is done. B reads the line after the upset.
+    task automatic case_init_enable();
+        bit ok;
+        int request_a;
+        int request_b;
+        reset_slice();
+        outputs_checked = 1'b1;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_FIRST, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_FIRST, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            repeat (20) @(posedge clk);
+            #(SKEW);
+            force_init_flag(1'b0, 1'b1, ok);
+            repeat (20) @(posedge clk);
+            offer(request_b);
+        end
+        judge(55, "u_init.active_q high in operation, A's line owned, B reads it after", EXPECT_INIT, ok);
+    endtask
+
+    // Row 40 of every directory macro holds a clean word of its own set
+    // and way from power-up, in way 0 of half 0 a Shared entry of cores 2
+    // and 5 for a line that no core holds. Bit 0 of one controller's count
+    // is inverted where it names row 40. The first controller's count
+    // then writes row 41 in its place. B reads that line for ownership.
+    task automatic case_init_count(int number, bit twin);
+        bit        ok;
+        int        request_b;
+        bit [45:0] line = make_line(SET_HELD, 7);
+        hold_reset();
+        outputs_checked = 1'b1;
+        for (int way = 0; way < 8; way++) begin
+            preload_macro(way, 1'b0, SET_HELD,
+                          directory_word(way == 0 ? {12'd0, 8'h24, 3'(STATE_SHARED), line[45:12]} : 57'd0,
+                                         SET_HELD, way));
+            preload_macro(way, 1'b1, SET_HELD, directory_word(57'd0, SET_UPPER + SET_HELD, way));
+        end
+        rst_n = 1'b1;
+        wait_init_row(SET_HELD, ok);
+        if (ok)
+            force_init_row(twin, 0, ok);
+        for (int count = 0; count < INIT_LIMIT && write_parity < 0 && !fatal_seen; count++)
+            @(posedge clk);
+        request_b = add_request(1, OP_READ_UNIQUE, line, GRANT_UNIQUE, SOURCE_L3);
+        offer(request_b);
+        judge(number, $sformatf("%s.row_q bit 0 inverted at row 40 in initialization, row 40 preloaded",
+                                twin ? "u_init_twin" : "u_init"), EXPECT_INIT, ok);
+    endtask
+
+    // B misses in set 0 and is in flight at the upset, past its directory
+    // read or at its commit. C then reads B's line and must snoop core 1.
+    task automatic case_init_in_flight(int number, bit active, bit at_commit);
+        bit ok;
+        int request_b;
+        int request_c;
+        reset_slice();
+        outputs_checked = 1'b1;
+        request_b = add_request(1, OP_READ_UNIQUE, make_line(SET_FIRST, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_c = add_request(2, OP_READ_SHARED, make_line(SET_FIRST, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_c, SNOOP_SHARED_FORWARD, 8'h02);
+        offer(request_b);
+        if (at_commit) begin
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_compare.commit_req === 1'b1 && dut.u_compare.lead_req[78] === 1'b1 &&
+                     dut.u_compare.lead_req[84:82] === 3'd1;
+            end
+        end else begin
+            wait_directory_read(SET_FIRST, 1'b0, ok);
+            if (ok) begin
+                @(posedge clk);
+                #(SKEW);
+            end
+        end
+        if (ok) begin
+            force_init_flag(1'b0, active, ok);
+            offer(request_c);
+        end
+        judge(number, $sformatf("u_init.%s %s of B's miss in set 0, C reads it after",
+                                active ? "active_q high" : "done_q low", at_commit ? "at the commit" : "after the read"),
+              EXPECT_INIT, ok);
+    endtask
+
+    // ==================================================================
+    // Unchecked words at the L3 queue and the ingress reload
+    // ==================================================================
+
+    // A, C and E miss while the L3 port is held not ready, so A's L3
+    // request waits in the port register and C's and E's in the queue.
+    // When the port takes A's, the read select moves to E's entry for the
+    // cycle in which C's is loaded.
+    task automatic case_l3_select();
+        bit ok;
+        int head;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_PORT;
+        l3_ready = 1'b0;
+        offer(add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3));
+        offer(add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+        offer(add_request(5, OP_READ_UNIQUE, make_line(SET_HELD + 3, 0), GRANT_UNIQUE, SOURCE_L3));
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_outq.u_l3.level === 4'd3 && dut.u_outq.u_l3.valid_a === 1'b1;
+        end
+        repeat (4) @(posedge clk);
+        @(negedge clk);
+        if (ok) begin
+            head = int'(dut.u_outq.u_l3.head_a[2:0]);
+            l3_ready = 1'b1;
+            upset_cycle = cycle;
+`ifdef RELEASE_1_1
+            upset_word = 138'(dut.u_outq.u_l3.entry[((head + 1) % 8) * L3_CODE_WIDTH +: L3_CODE_WIDTH]);
+            force dut.u_outq.u_l3.u_dec.codeword = upset_word[L3_CODE_WIDTH-1:0];
+`else
+            upset_word = 138'((head + 1) % 8);
+            force dut.u_outq.u_l3.read_index = upset_word[2:0];
+`endif
+            @(posedge clk);
+            #(SKEW);
+`ifdef RELEASE_1_1
+            release dut.u_outq.u_l3.u_dec.codeword;
+`else
+            release dut.u_outq.u_l3.read_index;
+`endif
+        end
+        l3_ready = 1'b1;
+        judge(65, "L3 queue read select to head+1 as the port takes A's, C's and E's queued", EXPECT_WORD, ok);
+    endtask
+
+    // A mismatch on A's lookup rewinds both ingress copies to A, which
+    // each reloads from its retained word once the replay has ended. Two
+    // bits of the leader's word, A's transaction bits 0 and 1, are
+    // inverted in the cycle of that reload.
+    task automatic case_retained_reload();
+        bit ok;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_PORT;
+        set_inject(INJECT_REQUEST, ok);
+        if (ok) begin
+            offer(add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3));
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = replay_rises != 0 && dut.u_ingress.lead_reload === 1'b1;
+            end
+            ok = ok && dut.u_ingress.u_req_lead.issue[2:0] === 3'd0;
+        end
+        if (ok) begin
+            upset_word = 138'(dut.u_ingress.u_req_lead.g_word[0].word_q ^ (70'd3 << 6));
+            upset_cycle = cycle;
+            force dut.u_ingress.u_req_lead.g_word[0].word_q = upset_word[REQUEST_CODE_WIDTH-1:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_ingress.u_req_lead.g_word[0].word_q;
+        end
+        judge(66, "leader's retained word of A, two bits inverted at its reload after a replay", EXPECT_WORD,
+              ok);
+    endtask
+
+    // ==================================================================
     // Run
     // ==================================================================
 
@@ -2267,6 +2784,20 @@ module upset_tb;
         case_read_slot(50, 0);
         case_flag_register();
         case_snoop_select();
+        case_init_idle(53, 1'b0, 0);
+        case_init_traffic();
+        case_init_enable();
+        case_init_count(56, 1'b0);
+        case_init_in_flight(57, 1'b0, 1'b0);
+        case_init_in_flight(58, 1'b0, 1'b1);
+        case_init_in_flight(59, 1'b1, 1'b0);
+        case_init_in_flight(60, 1'b1, 1'b1);
+        case_init_idle(61, 1'b1, 0);
+        case_init_idle(62, 1'b1, 1);
+        case_init_count(63, 1'b1);
+        case_init_idle(64, 1'b1, 2);
+        case_l3_select();
+        case_retained_reload();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
