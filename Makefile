@@ -192,41 +192,59 @@ bench-assert:
 
 # The bench forces one upset per case into the ingress, the comparator,
 # the replay sequence, the coded stores' read paths and clears, the
-# output queues, the R0 load enable, the reset synchronizers or the
-# fatal flags, and judges the outcome at the ports. Release 1.1 has no address in its
-# codes and one fatal flag, so every case listed in the findings file
-# must end there silently wrong with the finding given for it. Release
-# 1.1's sources are rebuilt from rtl/ by a committed patch. The broken
-# ingress copy has no handshake check, so the request that the port
-# takes in case 1 is lost without a fault. The design's own run then
-# prints the outcomes of both releases side by side.
-UPSET_RTL         ?= $(OWN_RTL)
-UPSET_BENCH       ?= tb/upset_tb.sv
-UPSET_OLD_PATCH   := tests/cases/release_1_1_rtl.patch
-UPSET_OLD_DIR     := $(OWN_DIR)/release_1_1
-# Release 1.1's sources in design order, without the files it lacks
-upset_old_rtl      = $$(for file in $(RTL_FILES); do test -f $(UPSET_OLD_DIR)/$$file && echo $(UPSET_OLD_DIR)/$$file; done)
-UPSET_BROKEN      := $(filter %/dir_ingress.v,$(UPSET_RTL))
-UPSET_FINDINGS    := tests/cases/upset_findings.txt
+# output queues, the R0 load enable, the reset synchronizers, the fatal
+# flags, the initialization controllers or the retained words, and
+# judges the outcome at the ports. Release 1.1 has no address in its
+# codes and one fatal flag, and release 1.2 one initialization
+# controller, so every case listed in each release's findings file must
+# end there silently wrong with the finding given for it. Both releases'
+# sources are rebuilt from rtl/ by committed patches. The broken ingress
+# copy has no handshake check, so the request that the port takes in
+# case 1 is lost without a fault. The design's own run then prints its
+# outcomes beside those of release 1.2.
+UPSET_RTL               ?= $(OWN_RTL)
+UPSET_BENCH             ?= tb/upset_tb.sv
+UPSET_OLD_DIR           := $(OWN_DIR)/release_1_1
+UPSET_PREVIOUS_DIR      := $(OWN_DIR)/release_1_2
+UPSET_BROKEN            := $(filter %/dir_ingress.v,$(UPSET_RTL))
+UPSET_FINDINGS          := tests/cases/upset_findings.txt
+UPSET_PREVIOUS_FINDINGS := tests/cases/upset_findings_1_2.txt
+UPSET_MUTANTS           := tests/cases/upset_mutants.txt
 
-$(UPSET_OLD_DIR)/patched: $(UPSET_OLD_PATCH) $(RTL_FILES)
-	rm -rf $(UPSET_OLD_DIR) && mkdir -p $(UPSET_OLD_DIR)
-	cp -r rtl $(UPSET_OLD_DIR)/
-	cd $(UPSET_OLD_DIR) && patch -p1 -E --no-backup-if-mismatch --forward --quiet < $(abspath $(UPSET_OLD_PATCH))
+# Sources of a patched copy of rtl/ in design order, without the files
+# it lacks
+patched_rtl = $$(for file in $(RTL_FILES); do test -f $(1)/$$file && echo $(1)/$$file; done)
+
+# $(call check_findings,FINDINGS,REPORT,RELEASE)
+define check_findings
+	grep -v '^#' $(1) | while read -r number finding; do \
+	    [ -n "$$number" ] || continue; \
+	    grep -Eq "^$$number +FAIL .*$$finding" $(2) || \
+	        { echo "upset-sim: case $$number on release $(3) does not show '$$finding'"; exit 1; }; \
+	done
+endef
+
+$(OWN_DIR)/release_%/patched: tests/cases/release_%_rtl.patch $(RTL_FILES)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	cd $(@D) && patch -p1 -E --no-backup-if-mismatch --forward --quiet < $(abspath $<)
 	touch $@
 
-upset-sim: $(UPSET_OLD_DIR)/patched
+upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched
 	@mkdir -p $(OWN_DIR)
 	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
 	status=0; \
-	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(upset_old_rtl)" \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) \
+	    -sources "$(call patched_rtl,$(UPSET_OLD_DIR))" \
 	    -release 1.1 $(call own_sim_args,upset_release) > $(OWN_DIR)/upset_release.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.1 gave exit $$status"; exit 1; fi
-	grep -v '^#' $(UPSET_FINDINGS) | while read -r number finding; do \
-	    [ -n "$$number" ] || continue; \
-	    grep -Eq "^$$number +FAIL .*$$finding" $(OWN_DIR)/upset_release.rpt || \
-	        { echo "upset-sim: case $$number on release 1.1 does not show '$$finding'"; exit 1; }; \
-	done
+	$(call check_findings,$(UPSET_FINDINGS),$(OWN_DIR)/upset_release.rpt,1.1)
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) \
+	    -sources "$(call patched_rtl,$(UPSET_PREVIOUS_DIR))" \
+	    -release 1.2 $(call own_sim_args,upset_release_1_2) > $(OWN_DIR)/upset_release_1_2.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.2 gave exit $$status"; exit 1; fi
+	$(call check_findings,$(UPSET_PREVIOUS_FINDINGS),$(OWN_DIR)/upset_release_1_2.rpt,1.2)
 	tclsh tests/cases/handshake_break.tcl $(UPSET_BROKEN) $(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN))
 	status=0; \
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) \
@@ -235,8 +253,39 @@ upset-sim: $(UPSET_OLD_DIR)/patched
 	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RTL)" \
-	    $(call own_sim_args,upset) -name "release 1.2" \
-	    -before $(OWN_DIR)/upset_release -before-name "release 1.1" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
+	    $(call own_sim_args,upset) -name "release 1.3" \
+	    -before $(OWN_DIR)/upset_release_1_2 -before-name "release 1.2" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
+
+# Mutants 11 and 104 of the sign-off mutant check survive the bench,
+# because no bench run gives an uncorrectable word at the L3 queue's read
+# or at the ingress's reload. Each mutant's patch is applied to a copy of
+# rtl/, where the upset case named for it must fail with its finding.
+# The case must then pass on the design.
+.PHONY: upset-mutants
+upset-mutants:
+	@mkdir -p $(OWN_DIR)
+	grep -v '^#' $(UPSET_MUTANTS) | while read -r mutant number finding; do \
+	    [ -n "$$mutant" ] || continue; \
+	    copy=$(OWN_DIR)/mutant_$$mutant; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
+	    (cd $$copy && patch -p1 --no-backup-if-mismatch --forward --quiet \
+	        < $(abspath tests/cases)/mutant_$$mutant.patch); \
+	    status=0; \
+	    SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(call patched_rtl,$$copy)" \
+	        $(call own_sim_args,upset_mutant_$$mutant) > $(OWN_DIR)/upset_mutant_$$mutant.rpt 2>&1 || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "upset-mutants: mutant $$mutant gave exit $$status"; exit 1; fi; \
+	    grep -E "^$$number +FAIL .*$$finding" $(OWN_DIR)/upset_mutant_$$mutant.rpt || \
+	        { echo "upset-mutants: case $$number on mutant $$mutant does not show '$$finding'"; exit 1; }; \
+	done
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RTL)" \
+	    $(call own_sim_args,upset_mutants_design) > $(OWN_DIR)/upset_mutants_design.rpt 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ]; then echo "upset-mutants: the design's run gave exit $$status"; exit 1; fi
+	grep -v '^#' $(UPSET_MUTANTS) | while read -r mutant number finding; do \
+	    [ -n "$$mutant" ] || continue; \
+	    grep -E "^$$number +PASS " $(OWN_DIR)/upset_mutants_design.rpt || \
+	        { echo "upset-mutants: case $$number fails on the design"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------
 # Equivalence
@@ -303,6 +352,34 @@ release-1.1: $(RELEASE_TREE)/Makefile
 	mkdir -p $(RELEASES_DIR)/release-1.1
 	cp $(RELEASE_TREE)/build/eco/final.def $(RELEASE_TREE)/build/eco/final.v \
 	    $(RELEASE_TREE)/build/eco/final.gds $(RELEASES_DIR)/release-1.1/
+
+# Release 1.2, the base layers of every later release, is rebuilt by
+# its own flow from the commit on which it was released.
+RELEASE_1_2_COMMIT := f18e29af448fea47d0f9d8db20fc27978ea79fa4
+RELEASE_1_2_TREE   := $(RELEASES_DIR)/tree-1.2
+RELEASE_1_2_MD5    := 4063c738913108df2f435141ea8a49e4
+RELEASE_1_2_DIR    := $(RELEASES_DIR)/release-1.2
+
+$(RELEASE_1_2_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "releases: commit $(RELEASE_1_2_COMMIT) is not in this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_1_2_TREE) && mkdir -p $(RELEASE_1_2_TREE)
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2_TREE)
+
+.PHONY: release-1.2
+release-1.2: $(RELEASE_1_2_TREE)/Makefile
+	@test "$(THREADS)" = 8 || { echo "release-1.2: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_2_TREE) gds THREADS=8
+	echo "$(RELEASE_1_2_MD5)  $(RELEASE_1_2_TREE)/build/flow/final.def" | md5sum --check
+	mkdir -p $(RELEASE_1_2_DIR)
+	for file in final.def final.v final.gds 12_finish.odb; do \
+	    cmp -s $(RELEASE_1_2_TREE)/build/flow/$$file $(RELEASE_1_2_DIR)/$$file \
+	        || cp $(RELEASE_1_2_TREE)/build/flow/$$file $(RELEASE_1_2_DIR)/$$file; \
+	done
+
+# Release 1.3 is a spare-cell ECO on release 1.2's routed database
+-include eco/eco.mk
+-include tools/eco.mk
 
 # Release 1.1's timing models, built from its commit, against this
 # release's models: the worst model slack of each port group at each

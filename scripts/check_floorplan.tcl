@@ -517,9 +517,18 @@ dict for {number members} $groups {
 check spare_fixed [expr {[llength $bad] == 0}] "[llength $bad] cells: [join [lrange $bad 0 3] {, }]"
 
 # Every input is on the group's tie net, which reaches nothing else, and
-# every output but the tie's is open.
+# every output but the tie's is open, except on the spares that a
+# metal-only change took: those are off the tie net and drive a net.
+set used_spares {}
+set used_file [flow_env CHECK_SPARES_USED ""]
+if {$used_file ne ""} {
+  set handle [open $used_file]
+  set used_spares [split [string trim [read $handle]] \n]
+  close $handle
+}
 set bad_inputs {}
 set bad_outputs {}
+set bad_used {}
 dict for {number members} $groups {
   set tie_net NULL
   if {[dict exists $members tie]} {
@@ -540,6 +549,18 @@ dict for {number members} $groups {
     }
   }
   dict for {role inst} $members {
+    if {[$inst getName] in $used_spares} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || $net eq $tie_net)} {
+          lappend bad_used "[$iterm getName /] not connected"
+        }
+        if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+          lappend bad_used "[$iterm getName /] drives nothing"
+        }
+      }
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
@@ -556,6 +577,10 @@ check spare_ties [expr {[llength $bad_inputs] == 0}] \
   "[llength $bad_inputs] faults: [join [lrange $bad_inputs 0 3] {, }]"
 check spare_outputs [expr {[llength $bad_outputs] == 0}] \
   "[llength $bad_outputs] faults: [join [lrange $bad_outputs 0 3] {, }]"
+if {$used_file ne ""} {
+  check spare_used [expr {[llength $bad_used] == 0 && [llength $used_spares] > 0}] \
+    "[llength $used_spares] spares taken, [llength $bad_used] faults: [join [lrange $bad_used 0 3] {, }]"
+}
 
 # ----------------------------------------------------------------------
 # Scan chains

@@ -7,21 +7,21 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/dir_slice.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+def   = "build/eco/final.def"
+gds   = "build/eco/final.gds"
 
 # ------------------------------------------------------------------
-# Frozen release 1.1 abstract
+# Frozen release 1.2 layers
 # ------------------------------------------------------------------
 
-# The chip integrates release 1.1's abstract. Placement, clock trees and
-# routing are new in release 1.2, so only the boundary is kept.
+# Release 1.3 changes metal and via layers only. Every cell of release
+# 1.2, fillers and spares included, keeps its master and place.
 [frozen]
-start  = "build/releases/release-1.1/final.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
+start  = "build/releases/release-1.2/final.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------
-# Release 1.2 targets
+# Release 1.3 targets
 # ------------------------------------------------------------------
 
 # Flat timing at the chip can read hold inside the block a few
