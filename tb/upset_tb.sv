@@ -4,11 +4,14 @@
 
 `timescale 1ns/1ps
 
-// Releases before 1.3 have one initialization controller
+// Releases before 1.3 have one initialization controller and one
+// quiesce flop
 `ifdef RELEASE_1_1
 `define NO_INIT_TWIN
+`define NO_QUIESCE_TWIN
 `elsif RELEASE_1_2
 `define NO_INIT_TWIN
+`define NO_QUIESCE_TWIN
 `endif
 
 module upset_tb;
@@ -23,8 +26,10 @@ module upset_tb;
     localparam int  DRAIN_LIMIT = 2000;
     localparam int  SETTLE      = 200;
     localparam int  REQUESTS    = 12;
+    localparam int  RING_LIMIT  = 50;
 
     localparam bit [7:0] REG_STATUS      = 8'h01;
+    localparam bit [7:0] REG_CONTROL     = 8'h02;
     localparam bit [7:0] REG_INJECT      = 8'h03;
     localparam bit [7:0] REG_MISMATCHES  = 8'h04;
     localparam bit [7:0] REG_REPLAYS     = 8'h05;
@@ -222,6 +227,20 @@ module upset_tb;
     bit         entries_checked = 1'b0;
     bit [63:0]  entries_at_upset [16][256];
 
+    // Requests taken and completed after software has set quiesce
+    bit         quiesce_held = 1'b0;
+    bit         request_in_quiesce [REQUESTS];
+    int         quiesce_takes = 0;
+    int         quiesce_completions = 0;
+
+    // FATAL_CAUSE read over the ring right after the upset
+    longint     ring_cycle = 0;
+    bit         ring_check = 1'b0;
+    bit         ring_answered = 1'b0;
+    int         ring_answer_cycles = 0;
+    int         ring_errors = 0;
+    bit [31:0]  ring_cause = 0;
+
     // Values held by a force, which may not come from an automatic
     // variable
     bit [137:0] upset_word;
@@ -263,6 +282,14 @@ module upset_tb;
         ready_unwritten = 0;
         fatal_writes = 0;
         entries_checked = 1'b0;
+        quiesce_held = 1'b0;
+        quiesce_takes = 0;
+        quiesce_completions = 0;
+        ring_check = 1'b0;
+        ring_answered = 1'b0;
+        ring_answer_cycles = 0;
+        ring_errors = 0;
+        ring_cause = 0;
     endfunction
 
     function automatic bit [45:0] make_line(int set, int tag);
@@ -282,6 +309,7 @@ module upset_tb;
         request_snoop_targets[index] = 8'h00;
         request_snoops[index]        = 0;
         request_l3[index]            = 0;
+        request_in_quiesce[index]    = 1'b0;
         next_txn = next_txn % 1000 + 1;
         return index;
     endfunction
@@ -314,6 +342,10 @@ module upset_tb;
         if (rst_n) begin
             if (req_valid && req_ready === 1'b1) begin
                 request_taken[offer_current] = 1'b1;
+                if (quiesce_held) begin
+                    request_in_quiesce[offer_current] = 1'b1;
+                    quiesce_takes++;
+                end
                 offer_current = -1;
             end
             if (srsp_valid && srsp_ready === 1'b1)
@@ -385,6 +417,8 @@ module upset_tb;
             return;
         end
         request_done[index]++;
+        if (request_in_quiesce[index])
+            quiesce_completions++;
         if (int'(data[14:13]) != request_grant[index] || int'(data[16:15]) != request_source[index] ||
             data[17] || data[31:18] != 0) begin
             wrong_completions++;
@@ -586,6 +620,9 @@ module upset_tb;
     // Register ring
     // ==================================================================
 
+    always @(posedge ring_clk)
+        ring_cycle++;
+
     // The node is alone on the ring, so the first response frame that
     // comes back answers the access.
     task automatic ring_access(input bit write, input bit [7:0] address, input bit [31:0] write_data,
@@ -764,7 +801,10 @@ module upset_tb;
     // with the expected cause that never falls, 7 fatal with the expected
     // cause at the first edge after the upset, 8 fatal with cause bit 6
     // alone and no initialization write after initialization ended, 9
-    // fatal with the expected cause at the second edge after the upset.
+    // fatal with the expected cause at the second edge after the upset,
+    // 10 as 9 with no directory write after the upset, 11 as 8 with bit
+    // 6 of FATAL_CAUSE read over the ring within RING_LIMIT ring cycles
+    // and no access answered with error.
     localparam int EXPECT_REPLAY  = 0;
     localparam int EXPECT_PORT    = 1;
     localparam int EXPECT_NONE    = 2;
@@ -775,6 +815,8 @@ module upset_tb;
     localparam int EXPECT_SELECT  = 7;
     localparam int EXPECT_INIT    = 8;
     localparam int EXPECT_WORD    = 9;
+    localparam int EXPECT_CLOSED  = 10;
+    localparam int EXPECT_RING    = 11;
 
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
@@ -892,6 +934,16 @@ module upset_tb;
                                           valid_entries)};
         if (fatal_writes)
             outcome = {outcome, $sformatf(", %0d directory writes in the fatal state", fatal_writes)};
+        if (quiesce_takes || quiesce_completions)
+            outcome = {outcome, $sformatf(", %0d taken and %0d completed with quiesce written", quiesce_takes,
+                                          quiesce_completions)};
+        if (ring_check && ring_answered)
+            outcome = {outcome, $sformatf(", FATAL_CAUSE 0x%0h over the ring %0d ring cycles after the upset",
+                                          ring_cause, ring_answer_cycles)};
+        else if (ring_check)
+            outcome = {outcome, $sformatf(", FATAL_CAUSE not read in %0d ring cycles", RING_LIMIT)};
+        if (ring_check && ring_errors)
+            outcome = {outcome, $sformatf(", %0d ring accesses answered with error", ring_errors)};
 
         case (expected)
             EXPECT_PORT:   pass = fatal_seen && cause[5];
@@ -903,12 +955,17 @@ module upset_tb;
             EXPECT_SELECT: pass = fatal_seen && cause == expected_cause && fatal_cycle == upset_cycle + 2;
             EXPECT_INIT:   pass = fatal_seen && cause == CAUSE_TWIN && fatal_cycle == upset_cycle + 3;
             EXPECT_WORD:   pass = fatal_seen && cause == expected_cause && fatal_cycle == upset_cycle + 3;
+            EXPECT_CLOSED: pass = fatal_seen && cause == expected_cause && fatal_cycle == upset_cycle + 3 &&
+                                  upset_writes == 0;
+            EXPECT_RING:   pass = fatal_seen && cause == CAUSE_TWIN && fatal_cycle == upset_cycle + 3 &&
+                                  ring_answered && ring_errors == 0 && ring_cause[6];
             default:       pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
                !wrong_snoops && !wrong_l3 && !fatal_outputs && !fatal_takes && !core_resets &&
                (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1)) &&
-               !unsent_snoops && !late_init_writes && !ready_in_init && !ready_unwritten && !lost_entries;
+               !unsent_snoops && !late_init_writes && !ready_in_init && !ready_unwritten && !lost_entries &&
+               !quiesce_completions;
         if (!fatal_seen && fault_replay !== 1'b1 && replays != replay_rises)
             pass = 1'b0;
         if (!setup_ok)
@@ -926,6 +983,8 @@ module upset_tb;
             EXPECT_SELECT: expected_text = $sformatf("fatal at edge 1, FATAL_CAUSE 0x%0h", expected_cause);
             EXPECT_INIT:   expected_text = "fatal at edge 2, cause 6";
             EXPECT_WORD:   expected_text = $sformatf("fatal at edge 2, FATAL_CAUSE 0x%0h", expected_cause);
+            EXPECT_CLOSED: expected_text = $sformatf("fatal at edge 2, FATAL_CAUSE 0x%0h, no commit", expected_cause);
+            EXPECT_RING:   expected_text = "fatal at edge 2, cause 6 read over the ring";
             default:       expected_text = "replay";
         endcase
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
@@ -2721,6 +2780,143 @@ module upset_tb;
     endtask
 
     // ==================================================================
+    // Quiesce flop, its twin and the ring's ready
+    // ==================================================================
+
+    // The quiesce flop keeps a forced value after the release, as it
+    // would after an upset, and its twin loads the flop's value again at
+    // the next edge. Releases before 1.3 have no twin, and its cases do
+    // not reach their setup there.
+    task automatic force_quiesce(bit twin, bit value, output bit ok);
+        ok = 1'b1;
+        upset_cycle = cycle;
+        upset_word = 138'(value);
+        if (!twin) begin
+            force dut.u_regs.quiesce = upset_word[0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_regs.quiesce;
+        end else begin
+`ifdef NO_QUIESCE_TWIN
+            ok = 1'b0;
+            upset_cycle = -1;
+`else
+            force dut.u_regs.quiesce_twin = upset_word[0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_regs.quiesce_twin;
+`endif
+        end
+    endtask
+
+    // A to F miss in sets of their own and are offered back to back. The
+    // upset comes just after the edge that takes C, with B still in
+    // flight and D to F offered behind C.
+    task automatic case_quiesce_traffic(int number, bit twin);
+        bit ok;
+        int request [6];
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_TWIN;
+        for (int index = 0; index < 6; index++) begin
+            request[index] = add_request(index, OP_READ_UNIQUE, make_line(SET_HELD + index, 0), GRANT_UNIQUE,
+                                         SOURCE_L3);
+            offer(request[index]);
+        end
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(negedge clk);
+            #(SKEW);
+            ok = offer_current == request[2] && req_valid && req_ready === 1'b1;
+        end
+        if (ok) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = request_taken[request[2]] && request_taken[request[1]] && request_done[request[1]] == 0;
+        end
+        if (ok)
+            force_quiesce(twin, 1'b1, ok);
+        judge(number, $sformatf("u_regs.%s high in operation, B in flight, C just taken, D to F offered",
+                                twin ? "quiesce_twin" : "quiesce"), EXPECT_WORD, ok);
+    endtask
+
+    // Software writes CONTROL while B waits for a held snoop response,
+    // offers C once the write is answered, lets B's response through and
+    // reads STATUS until it shows quiesced. The upset comes just after a
+    // read edge with C still waiting, so that a port it opened would be
+    // ready from the next read edge, where the fatal state must begin.
+    task automatic case_quiesce_held(int number, bit twin);
+        bit        ok;
+        bit        error;
+        bit [31:0] status;
+        int        request_b;
+        int        slot;
+        int        request_c;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_TWIN;
+        held_snoop(request_b, slot, ok);
+        if (ok) begin
+            reg_write(REG_CONTROL, 32'd1, error);
+            ok = !error;
+            quiesce_held = ok;
+        end
+        if (ok) begin
+            request_c = add_request(2, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_c);
+            held_cores = 8'h00;
+            status = '0;
+            for (int attempt = 0; attempt < 20 && !status[3]; attempt++) begin
+                reg_read(REG_STATUS, status, error);
+                if (error)
+                    status = '0;
+            end
+            ok = status[3] && status[9:4] == 0 && request_done[request_b] == 1;
+        end
+        if (ok) begin
+            repeat (20) @(posedge clk);
+            next_write_cycle();
+            ok = req_valid && offer_current == request_c && req_ready === 1'b0 && !request_taken[request_c];
+        end
+        if (ok)
+            force_quiesce(twin, 1'b0, ok);
+        judge(number, $sformatf("u_regs.%s low with quiesce written and STATUS.quiesced read, C waiting",
+                                twin ? "quiesce_twin" : "quiesce"), EXPECT_CLOSED, ok);
+    endtask
+
+    // A owns a line and the slice stands idle. FATAL_CAUSE is read over
+    // the ring from the first ring cycle after the upset. An access
+    // answered with error fails the case, but is repeated until RING_LIMIT
+    // ring cycles have passed, to show how long the ring refuses.
+    task automatic case_init_ring();
+        bit        ok;
+        bit        error;
+        bit [31:0] data;
+        longint    start;
+        int        request_a;
+        reset_slice();
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_FIRST, 0), GRANT_UNIQUE, SOURCE_L3);
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            repeat (20) @(posedge clk);
+            #(SKEW);
+            ring_check = 1'b1;
+            start = ring_cycle;
+            force_init_flag(1'b0, 1'b0, ok);
+            while (!ring_answered && ring_cycle - start < RING_LIMIT) begin
+                ring_access(1'b0, REG_FATAL_CAUSE, 32'd0, data, error);
+                if (error) begin
+                    ring_errors++;
+                end else if (ring_cycle - start <= RING_LIMIT) begin
+                    ring_answered      = 1'b1;
+                    ring_cause         = data;
+                    ring_answer_cycles = int'(ring_cycle - start);
+                end
+            end
+        end
+        judge(71, "u_init.done_q low in operation, idle, FATAL_CAUSE read over the ring at once", EXPECT_RING, ok);
+    endtask
+
+    // ==================================================================
     // Run
     // ==================================================================
 
@@ -2798,6 +2994,11 @@ module upset_tb;
         case_init_idle(64, 1'b1, 2);
         case_l3_select();
         case_retained_reload();
+        case_quiesce_traffic(67, 1'b0);
+        case_quiesce_held(68, 1'b0);
+        case_quiesce_traffic(69, 1'b1);
+        case_quiesce_held(70, 1'b1);
+        case_init_ring();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
