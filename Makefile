@@ -26,6 +26,21 @@ MACROS      := $(call design_key,["macros"])
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 RTL_PARAMS  := $(if $(WAYS),WAYS=$(WAYS))
 
+# Release 1.3 is a metal-only change of release 1.2, whose sources and
+# scripts stay at the commit below. Its synthesis keeps release 1.2's
+# netlist of the kept modules, whose RTL did not change, so that the
+# reference of equivalence holds the pipeline copies that the layout
+# holds.
+RELEASE_1_2_COMMIT     := f18e29af448fea47d0f9d8db20fc27978ea79fa4
+RELEASE_1_2_TREE       := build/releases/tree-1.2
+RELEASE_1_2_MD5        := 4063c738913108df2f435141ea8a49e4
+RELEASE_1_2_DIR        := build/releases/release-1.2
+RELEASE_1_2_SYNTH      := $(RELEASE_1_2_TREE)/build/synth/$(TOP).v
+RELEASE_1_2_SYNTH_MD5  := 233144b3172e1dc830d4ca404981a1e9
+SYNTH_REUSED_MODULES   := dir_compare dir_fatal_flag dir_replay_seq dir_pipe dir_pipe$$1
+SYNTH_CHANGED_RTL      := rtl/dir_slice.v rtl/dir_regs.v rtl/dir_replay.v rtl/dir_init_twin.v
+SYNTH_REUSED_RTL       := $(filter-out $(SYNTH_CHANGED_RTL),$(RTL_FILES))
+
 SDC_FUNC  := constraints/dir_slice_func.sdc
 SDC_SHIFT := constraints/dir_slice_shift.sdc
 SIGNOFF   := signoff/dir_slice.toml
@@ -98,8 +113,8 @@ FLOW_FINAL_NETLIST  ?= build/flow/final.v
 # Synthesis
 # ------------------------------------------------------------------
 
-$(SYNTH_STAMP): FORCE $(APPROVED)
-	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) $(LIBS_STAMP),$(RTL_PARAMS) $(SYNTH_TOOL_VERSION))
+$(SYNTH_STAMP): FORCE $(APPROVED) $(RELEASE_1_2_SYNTH)
+	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) $(LIBS_STAMP) $(RELEASE_1_2_SYNTH) scripts/reuse_modules.py,$(RTL_PARAMS) $(SYNTH_TOOL_VERSION) $(SYNTH_REUSED_MODULES))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -193,15 +208,15 @@ bench-assert:
 # The bench forces one upset per case into the ingress, the comparator,
 # the replay sequence, the coded stores' read paths and clears, the
 # output queues, the R0 load enable, the reset synchronizers, the fatal
-# flags, the initialization controllers or the retained words, and
-# judges the outcome at the ports. Release 1.1 has no address in its
-# codes and one fatal flag, and release 1.2 one initialization
-# controller, so every case listed in each release's findings file must
-# end there silently wrong with the finding given for it. Both releases'
-# sources are rebuilt from rtl/ by committed patches. The broken ingress
-# copy has no handshake check, so the request that the port takes in
-# case 1 is lost without a fault. The design's own run then prints its
-# outcomes beside those of release 1.2.
+# flags, the initialization controllers, the retained words or the
+# quiesce flops, and judges the outcome at the ports. Release 1.1 has no
+# address in its codes and one fatal flag, and release 1.2 one
+# initialization controller and one quiesce flop, so every case listed
+# in each release's findings file must end there silently wrong with the
+# finding given for it. Both releases' sources are rebuilt from rtl/ by
+# committed patches. The broken ingress copy has no handshake check, so
+# the request that the port takes in case 1 is lost without a fault. The
+# design's own run then prints its outcomes beside those of release 1.2.
 UPSET_RTL               ?= $(OWN_RTL)
 UPSET_BENCH             ?= tb/upset_tb.sv
 UPSET_OLD_DIR           := $(OWN_DIR)/release_1_1
@@ -355,10 +370,11 @@ release-1.1: $(RELEASE_TREE)/Makefile
 
 # Release 1.2, the base layers of every later release, is rebuilt by
 # its own flow from the commit on which it was released.
-RELEASE_1_2_COMMIT := f18e29af448fea47d0f9d8db20fc27978ea79fa4
-RELEASE_1_2_TREE   := $(RELEASES_DIR)/tree-1.2
-RELEASE_1_2_MD5    := 4063c738913108df2f435141ea8a49e4
-RELEASE_1_2_DIR    := $(RELEASES_DIR)/release-1.2
+
+# Release 1.2's synthesis, rebuilt from its commit and checked
+$(RELEASE_1_2_SYNTH): $(RELEASE_1_2_TREE)/Makefile
+	$(MAKE) -C $(RELEASE_1_2_TREE) synth THREADS=$(THREADS)
+	echo "$(RELEASE_1_2_SYNTH_MD5)  $@" | md5sum --check
 
 $(RELEASE_1_2_TREE)/Makefile:
 	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
@@ -401,33 +417,45 @@ models-against-1.1: $(RELEASE_TREE)/Makefile $(VIEWS_DIR)/checked
 # Aggregates
 # ------------------------------------------------------------------
 
-# CI runs the bench and the upset cases, synthesis and the cell list,
-# the flow through placement, equivalence of the placed netlist, early
-# sign-off on its DEF, the floorplan check and the feed points. The
-# steps run one after another to keep to two heavy jobs.
+# CI runs the bench and its coverage and mutants, the upset cases on
+# releases 1.1, 1.2 and 1.3 and the two mutants' cases, synthesis of
+# release 1.3 and the cell list, equivalence of that netlist, release
+# 1.2 rebuilt by its own flow (checked against its md5), the ECO on it to
+# its final DEF and netlist, the floorplan and scan check of that DEF,
+# early sign-off on it, equivalence of the ECO netlist with the RTL and
+# the feed points. The ECO's GDS and the whole sign-off run are left to
+# make signoff. The steps run one after another to keep to two heavy
+# jobs.
+ECO_NETLIST := $(ECO_DIR)/final.v
+ECO_DEF     := $(ECO_DIR)/final.def
+
 .PHONY: ci signoff
 ci:
 	$(MAKE) bench
 	$(MAKE) bench-assert
 	$(MAKE) upset-sim
+	$(MAKE) upset-mutants
 	$(MAKE) synth
 	$(MAKE) check-cells
-	$(MAKE) $(FLOW_CI_TARGET)
-	$(MAKE) equivalence-placed
-	$(MAKE) early
-	$(MAKE) $(FLOW_CHECK_TARGET)
-	$(MAKE) power-sources
+	$(MAKE) equivalence
+	$(MAKE) release-1.2
+	$(MAKE) eco-final eco-figures
+	$(MAKE) check-floorplan-eco
+	$(MAKE) early EARLY_DEF=$(ECO_DEF)
+	$(MAKE) equivalence-eco
+	$(MAKE) power-sources POWER_DEF=$(ECO_DEF)
 
-# The frozen boundary is judged against release 1.1's final DEF, so the
-# run rebuilds release 1.1 first.
+# Release 1.3 is the ECO on release 1.2, which the run rebuilds first.
+# The own checks then judge the ECO's netlist and DEF.
 signoff:
-	$(MAKE) release-1.1
+	$(MAKE) release-1.2
 	$(MAKE) synth
-	$(MAKE) $(FLOW_GDS_TARGET)
+	$(MAKE) eco-final eco-gds eco-figures
 	status=0; \
-	for check in equivalence "check-cells CHECK_NETLIST=$(OWN_NETLIST)" bench-assert \
-	             scan-sim xreset-sim upset-sim equivalence-final "$(FLOW_CHECK_TARGET) CHECK_DEF=$(FLOW_DIR)/final.def" \
-	             "power-sources POWER_DEF=$(FLOW_DIR)/final.def" signoff-run; do \
+	for check in equivalence "check-cells CHECK_NETLIST=$(ECO_NETLIST)" bench-assert \
+	             "scan-sim OWN_NETLIST=$(ECO_NETLIST)" "xreset-sim OWN_NETLIST=$(ECO_NETLIST)" \
+	             upset-sim upset-mutants equivalence-eco \
+	             check-floorplan-eco "power-sources POWER_DEF=$(ECO_DEF)" signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
