@@ -9,9 +9,9 @@ Mbarara-DIR directory slice: design review
 1. Findings
 ===========
 
-The plan was reviewed before design work by engineers who had no part in
-it and were given only the requirements and the plan. Findings R1 to R9
-came from that review and were fixed in the plan before the specification
+The plan was reviewed before design work in a review that was given only
+the requirements and the plan, by people who had no part in it. Findings
+R1 to R9 came from that review and were fixed in the plan before the specification
 was written. Findings R10 to R13 came from the review of the architecture
 changes that followed. Findings P1 to P6 are the counterexamples of the
 protocol models, and the specification lists the rules that close them in
@@ -23,7 +23,12 @@ after release, which had the same review and gave findings R20 to R25.
 Release 1.2, an all-layer re-spin, closes R20 and R22 and finding R26,
 which a reading of the specification found: the directory code did not
 cover the set. Its change had the same review, which gave findings R27
-to R37, and the upset bench written for it gave R38.
+to R37, and the upset bench written for it gave R38. Release 1.3, a
+metal-only change on release 1.2's layout, closes R32 and finding R39,
+the initialization controller's done flag. Its review was given the
+requirements, the specification and the change. It worked R39 first and
+then every register outside the two copies that nothing compares, and
+gave R40 to R49. The upset bench written for it gave R50.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -256,10 +261,10 @@ R31   The two fatal flags had the     moderate  Each flag is an instance of its 
       transient on it could clear               logic.                                  instances
       both.                                                                             u_replay.u_fatal_a and
                                                                                         u_replay.u_fatal_b
-R32   An upset of the initialization  moderate  None in release 1.2: a second counter   review case only            open
-      row counter leaves rows with              with a compare was not added. Listed
-      power-up contents in all 16               in section 5.5 with its effect.
-      macros, some of which read
+R32   An upset of the initialization  moderate  Release 1.3: the controller's twin      make upset-sim, cases 56    fixed
+      row counter leaves rows with              compares the count in every cycle and   and 63 (56 silently wrong
+      power-up contents in all 16               the slice is fatal before the port      on release 1.2)
+      macros, some of which read                opens (R39).
       later as corrected entries.
 R33   A lost or misdirected replay-   moderate  None in release 1.2: an epoch bit in    review case only            open
       record write leaves a clean               the record's address term was not
@@ -293,6 +298,71 @@ R38   An upset that drops the R0      serious   The R0 load enable has a twin re
       line reads as a miss and the
       slice sends a wrong L3
       request.
+R39   An upset that clears the        serious   A twin of the controller (section 5.4)  make upset-sim, cases 53    fixed
+      initialization done flag in               with its own count and flags, compared  to 64 (53 to 60 silently
+      operation closes the request              in every cycle. The directory is        wrong on release 1.2)
+      port and raises the enable:               written only while both enables are
+      every row of all 16 macros is             set and the port opens only while both
+      written Invalid over 256                  done flags are, and a difference is
+      cycles and the port reopens               fatal with cause bit 6 at the second
+      with no fault. A request to a             edge. Spare cells, metal only.
+      line held modified then reads
+      the L3. An enable set in
+      operation writes rows in the
+      same way.
+R40   An upset of ``CONTROL[0]``      serious   A twin of the quiesce flop loads the    make upset-sim, cases 67    fixed
+      (quiesce) holds the request               same next state. Either flop holds the  to 70
+      port for good with no fault,              ports, and a difference is fatal with
+      or clears a quiesce that                  cause bit 6. Spare cells, metal only.
+      software holds to drain before
+      a reset.
+R41   An upset of the ring node's     moderate  None in release 1.3: the held fields    review case only            open
+      held address or write flag                need a parity bit and a new register.
+      turns an access into another,             Listed in section 5.5 for the next
+      for example a write to INJECT             base-layer change; software reads
+      into a write of CONTROL.                  CONTROL back after a write.
+R42   The fill-bus stages' valid      moderate  None: the fill bus is the neighbouring  review case only            open
+      flops are single: an upset                L3's, which codes and checks its own
+      repeats or drops a fill with              fills. Listed in section 5.5.
+      no fault.
+R43   A transient on ``scan_en`` or   moderate  None: both are static chip-level pins   review case only            open
+      ``test_mode`` in functional               in functional operation, outside the
+      operation loads scan data or              single-upset model. Listed in section
+      disables the macros for one               5.5.
+      edge, with no fault.
+R44   The twins turn harmless upsets  moderate  Accepted: listed in section 5.5 as an   make upset-sim, case 64     open
+      into a fatal state (a row                 availability cost.
+      count after initialization,
+      either compare register).
+R45   The 13 non-scan flops are       moderate  Specification section 9 states the      review case only            fixed
+      unknown after a scan capture,             constraint (``rst_n`` low through
+      which reaches the enables and             shift and capture) and the untested
+      cause bit 6.                              gates. Scan flops need base layers.
+R46   After an upset of one done      moderate  The ring's ready and                    make upset-sim, case 71     fixed
+      flag the AND keeps the ring               ``STATUS.init_done`` take the OR of
+      answering with error for 257              the done flags. Spare cells, metal
+      cycles, so FATAL_CAUSE cannot             only.
+      be read in the fatal state.
+R47   The interface said that the     minor     Interface section 7 corrected.          review case only            fixed
+      fault outputs stay low until
+      initialization ends, but a
+      count upset is fatal during
+      it.
+R48   Specification sections 3, 2.6,  minor     Corrected.                              review case only            fixed
+      5.4 and 10 did not name the
+      twin or its cause.
+R49   The RTL change is made in       moderate  None needed: release 1.2's RTL and      make release-1.2 (md5 of    answered
+      ``rtl/`` rather than as a                 scripts stay at the commit that make    its DEF)
+      patch applied to a copy.                  release-1.2 rebuilds, and rtl/ states
+                                                release 1.3 as the spares build it.
+                                                Its synthesis serves only as the
+                                                reference of equivalence.
+R50   After a count upset during      minor     Accepted: the rows are written Invalid  make upset-sim, cases 56    open
+      initialization the slice is               at their own address in a slice that    and 63
+      fatal, but the enable stays on            has served no request, and the reset
+      until the first count ends, so            that leaves the fatal state writes
+      rows are written in the fatal             them again. Listed in sections 5.5 and
+      state.                                    10.
 
 ====  ==============================  ========  ======================================  ==========================  ======
 

@@ -376,6 +376,54 @@ A fix connects a spare flop as follows.
   rely on, which a metal-only fix should not do. A few such flops among
   about 13,900 change the scan coverage by well under 0.1%.
 
+7.3 Release 1.3
+---------------
+
+Release 1.3 builds the twins of the initialization controller and of the
+quiesce bit (specification section 5.4) from 114 spare cells, which the
+table below counts by kind.
+
+==========  ======  ==========  ======
+Kind        Taken   Kind        Taken
+==========  ======  ==========  ======
+INV         31      AO22        14
+NAND2       25      AOI21       6
+NOR2        16      OAI21       2
+BUF         7       DFF         13
+==========  ======  ==========  ======
+
+The patches are synthesized onto the spare masters alone and mapped to
+the free spare of each master nearest the pins that the cell connects.
+The controller twin's counter and compare take the dense grid south of
+the controller, across the fill-bus band, because the side strip beside
+it holds one group every 21.6 um. Its active and done flags, and the
+gates that combine them with the first controller's flags, take the two
+groups just north of the controller, because the enable gate lies on a
+path to every directory macro. Spare buffers carry those flags' far
+loads, so the flops and gates beside the controller drive short wires.
+The quiesce twin takes groups in the central channel beside ``quiesce``.
+
+Each new flop is clocked by the leaf of the main clock whose sinks lie
+nearest it, with at most four new flops a leaf, because the leaves arrive
+within a few picoseconds of each other and the wire to a far sink would
+make the skew. The controller twin's reset comes from the inverted copy
+of the reset net nearest its gates. The groups used and left in each
+zone are given below.
+
+============  ======  ======
+Zone          Used    Left
+============  ======  ======
+south         15      123
+central       3       23
+west strip    2       10
+east strip    0       12
+channel 0     1       4
+channels 1-3  0       15
+============  ======  ======
+
+A group counts as used once any of its cells is. 2,382 spare cells stay
+free for later fixes.
+
 8. Scan chains
 ==============
 

@@ -458,8 +458,10 @@ slice nor lowers ``fault_fatal``.
 From the first cycle in which ``rst_n`` is low, without waiting for a
 ``clk`` edge, until the end of the 256 cycles of directory initialization
 that follow its release, ``req_ready`` and ``srsp_ready`` are low and
-``cmp_valid``, ``snp_valid``, ``l3_valid`` and the ``fault_*`` outputs
-are low. Both ready signals then rise in the same cycle. The fill bus
+``cmp_valid``, ``snp_valid``, ``l3_valid``, ``fault_replay`` and
+``fault_ecc`` are low. ``fault_fatal`` is low while ``rst_n`` is low. It
+can rise during initialization, when the two initialization controllers
+differ (specification section 5.4), and the ready signals then stay low. Both ready signals then rise in the same cycle. The fill bus
 keeps passing data. The ring node keeps forwarding frames, and answers
 accesses to its own registers with ``error``.
 

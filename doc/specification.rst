@@ -272,6 +272,10 @@ cells, with the 20 macros      50,259       50,467
 registers                      13,904       13,923
 =============================  ===========  ===========
 
+Release 1.3 adds no cell. Its 13 flops and 101 gates are spare cells of
+release 1.2's layout (floorplan document section 7), so the layout keeps
+release 1.2's cell count.
+
 The 19 new registers are the set term of each pipeline copy (6 each), the
 second fatal flag, the two new cause bits of section 10 and the two flops
 of each second reset synchronizer (section 8.2). The cell count rises by
@@ -338,6 +342,7 @@ Unit                 Function
 ``dir_regs``         registers in the ``clk`` domain
 ``dir_ring``         ring node in the ``ring_clk`` domain and its handshake
 ``dir_init``         directory initialization after reset
+``dir_init_twin``    compared twin of ``dir_init`` (section 5.4)
 wrappers             ``sram_256x64``, ``sram_32x46``, ``clk_gate``, ``sync_2ff``,
                      ``reset_sync``
 ===================  ================================================================
@@ -649,10 +654,23 @@ A request accepted before the upset continues through the pipeline and
 commits normally, because the controllers drive no lookup or commit
 after initialization. A request whose lookup or commit falls in the cycle
 between the upset and the fatal state is compared as usual and commits
-only if both copies agree, as every event does. The twin was added as a
-metal-only change of release 1.2. Its flops are spare flops, which have
-no reset pin and no scan, so their reset is on D and they are not on
-the scan chains (section 9).
+only if both copies agree, as every event does. The register ring's ready
+and ``STATUS.init_done`` take the OR of the two done flags instead, so
+``FATAL_CAUSE`` stays readable after an upset that clears one of them.
+
+The quiesce bit (``CONTROL[0]``, register ``quiesce`` of ``dir_regs``)
+has a twin (``quiesce_twin``) that loads the same next state, so the two
+differ for one cycle after an upset of either. The ports are held while
+either is set, and a ``CONTROL`` read returns the same OR. The
+difference is registered (``quiesce_differs_q``) and joins cause bit 6
+like the controllers' compare.
+
+Release 1.3 adds both twins as a metal-only change on the release 1.2
+layout. Their flops are spare flops, which have no reset pin and no scan.
+The controller twin's reset is therefore on D. The quiesce twin loads the
+D net of ``quiesce``, which holds the reset, and its compare register
+needs none, because both flops it compares are reset. None of the 13 new
+flops is on a scan chain (section 9).
 
 Synthesis keeps each twin in a module of its own, so that the twins share
 no logic with the first copies. The twin compare adds a strobe compare and
@@ -749,11 +767,39 @@ The following remain single.
   expected set from it, so a transient there reads another set's entry
   clean in both and commits the replayed decision for the wrong line. An
   upset of the event record register itself is caught by the twin check.
-- The AND gates that combine the two controllers' flags, and the
-  initialization row and check bits that the first controller alone
-  drives (section 2.5). A transient on them is not caught by a register
-  compare. An upset of the twin's compare register gives a fatal state
-  without a fault in the design.
+- The AND and OR gates that combine the two controllers' flags and the
+  two quiesce flops, and the initialization row and check bits that the
+  first controller alone drives (section 2.5). A transient on them is not
+  caught by a register compare.
+- Upsets that the twins turn into a fatal state although nothing went
+  wrong, which cost availability: an upset of either compare register,
+  of either row count after initialization (the count is no longer used
+  then), or of an active flag set in operation, which the AND already
+  blocks.
+- Initialization writes after an upset of the count during
+  initialization. The slice is fatal two edges after the upset, but the
+  initialization enable stays on until the first controller's count ends,
+  so up to 255 rows of all 16 macros are still written with Invalid
+  entries of their own address in the fatal state (section 10). The slice
+  has not served a request yet, and leaving the fatal state takes a reset
+  that initializes every row again.
+- The ring node's held address, write flag and data of an access in the
+  ``clk`` domain. An upset there turns the access into another, for
+  example a write to ``INJECT`` into a write of ``CONTROL``, which holds
+  the ports with no fault, or a read of ``CONTROL`` into a write that
+  clears quiesce. The held fields have no code. A parity bit over them
+  needs a new register, which is left for the next base-layer change.
+  Software that writes ``CONTROL`` must read it back.
+- The valid flops of the two fill-bus stages. An upset of stage A's valid
+  repeats the previous fill at ``fill_out``, and a lost valid drops a
+  fill, with no fault. The fill bus belongs to the neighbouring L3, which
+  codes and checks its own fills, and the slice neither reads nor codes
+  its data.
+- ``test_mode`` and ``scan_en``, which are static inputs in functional
+  operation. A transient on either port at an edge can load scan data
+  into every flop or disable the macros for that edge. They are held by
+  the chip's test controller, and a transient on a chip-level pin lies
+  outside the slice's single-upset model.
 - The SEC-DED decoders of the replay record and the slot status, which
   both sequences share, and the decoder of each output queue, which feeds
   both copies of its port register. The directory decoders are built once
@@ -1104,11 +1150,18 @@ Chains   Clock         Flops each
 15       ``ring_clk``  about 100
 =======  ============  ==========
 
-The eleven flops of ``u_init_twin`` (section 5.4) are the exception to
-full scan. They were added as spare flops in a metal-only change, and a
-spare flop has no scan input, so they stay off the chains. Their state
-is unknown after a capture in test mode, and a functional reset clears
-it. No chain crosses a clock domain, and no chain ends on the first flop of a
+The 13 flops of release 1.3's twins (section 5.4), eleven in
+``u_init_twin`` and ``quiesce_twin`` and ``quiesce_differs_q`` in
+``dir_regs``, are the exception to full scan. They were added as spare
+flops in a metal-only change, and a spare flop has no scan input, so they
+stay off the chains. 13,934 of the layout's 13,955 flops are on the
+chains (99.85%), against 13,934 of 13,942 (99.94%) in release 1.2, where
+the eight reset-synchronizer flops were already off them. The state of
+the 13 flops is unknown after a capture in test mode unless ``rst_n`` is
+held low through shift and capture, and a functional reset clears it.
+That unknown state reaches the initialization enable, the port's done
+signal and cause bit 6, so test patterns must hold ``rst_n`` low, and the
+gates that combine the twins are then not tested by scan. No chain crosses a clock domain, and no chain ends on the first flop of a
 synchronizer. The chains are stitched by location after the first global
 placement, and ``scan_out`` is driven low in the RTL until then. The scan
 ports have a budget of 3 ns at the 10 ns shift period.
@@ -1129,7 +1182,9 @@ recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
 - a difference between the copies of a port register, or an
   uncorrectable queue or retained word
 - a difference between the comparator and its twin, between the replay
-  sequence and its twin, or between either fatal flag and the causes
+  sequence and its twin, between either fatal flag and the causes,
+  between the initialization controller and its twin, or between the
+  quiesce bit and its twin
 - a difference between the two fatal flags
 
 The fatal state is held in two flags, A and B, each the register
@@ -1152,7 +1207,9 @@ fatal state therefore leaves cause bits 6 and 8 (flag A cleared) or 6 and
 
 ``fault_fatal`` rises and stays high until ``rst_n``. The slice then
 accepts no request or response, commits nothing, writes no macro and loads
-no new output. A transfer already presented on an output port still
+no new output. The one exception is an initialization already running
+when the fatal state begins, which writes its remaining rows (section
+5.5). A transfer already presented on an output port still
 completes, and the outputs still queued behind it are dropped. A replay in
 progress stops and ``fault_replay`` falls. The fill bus and the register
 ring keep working, so ``STATUS``, the counters and the logs can be read.
