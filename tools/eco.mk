@@ -15,3 +15,18 @@ $(ECO_SYNTH_DIR)/%.v: $(ECO_SYNTH_DIR)/%.sha
 	    gatesyn tools/eco_synth.tcl > $(ECO_SYNTH_DIR)/$*.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/$*.log; exit 1; }
 	cp $(ECO_SYNTH_DIR)/$*/$(ECO_TOP_$*).v $@
 	grep -E "FLOW-040" $(ECO_SYNTH_DIR)/$*.log
+
+# ------------------------------------------------------------------
+# eqcheck
+# ------------------------------------------------------------------
+
+# The ECO's netlist is proved equal to the release 1.3 RTL by the job of
+# the release targets.
+$(EQCHECK_DIR)/eco/inputs.sha: FORCE $(ECO_DIR)/final.v $(SYNTH_NETLIST)
+	$(call update_stamp,$(ECO_DIR)/final.v $(SYNTH_STAMP) tools/tools.mk tools/eco.mk scripts/remove_ports.tcl,$(EQ_TOOL_VERSION))
+
+$(EQCHECK_DIR)/eco/PASS: $(EQCHECK_DIR)/eco/inputs.sha
+	$(call eqcheck_job,eco,$(ECO_DIR)/final.v)
+
+.PHONY: equivalence-eco
+equivalence-eco: $(EQCHECK_DIR)/eco/PASS
