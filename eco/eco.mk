@@ -92,16 +92,24 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/merge_gds.py
 $(ECO_DIR)/layout_diff.json: $(ECO_DIR)/final.def eco/layout_diff.py
 	python3 eco/layout_diff.py --before $(RELEASE_1_2_DIR)/final.def --after $< --figures $@
 
+# Mask layers whose shapes differ from release 1.2's GDS
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(ECO_DIR)/gds_layers.txt: $(ECO_DIR)/final.gds scripts/gds_layers.py
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py --lyp $(KIT)/KLayout/asap7.lyp $(RELEASE_1_2_DIR)/final.gds $< > $@
+	tail -1 $@
+
 # Spares that the patches took, for the floorplan check
 $(ECO_DIR)/spares_used.txt: $(ECO_DIR)/final.def
 	python3 -c 'import json, sys; print("\n".join(sorted(v for f in sys.argv[1:] for v in json.load(open(f))["assigned"].values())))' \
 	    $(foreach patch,$(ECO_PATCHES),$(ECO_DIR)/patch_$(patch).json) > $@
 
-.PHONY: eco-patches eco-final eco-gds eco-figures
+.PHONY: eco-patches eco-final eco-gds eco-figures eco-masks
 eco-patches: $(ECO_PATCH_FILES)
 eco-final: $(ECO_DIR)/final.def $(ECO_DIR)/spares_used.txt
 eco-gds: $(ECO_DIR)/final.gds
 eco-figures: $(ECO_DIR)/layout_diff.json
+eco-masks: $(ECO_DIR)/gds_layers.txt
 
 # ------------------------------------------------------------------
 # Floorplan check of the ECO layout
