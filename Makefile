@@ -41,6 +41,11 @@ SYNTH_REUSED_MODULES   := dir_compare dir_fatal_flag dir_replay_seq dir_pipe dir
 SYNTH_CHANGED_RTL      := rtl/dir_slice.v rtl/dir_regs.v rtl/dir_replay.v rtl/dir_init_twin.v
 SYNTH_REUSED_RTL       := $(filter-out $(SYNTH_CHANGED_RTL),$(RTL_FILES))
 
+# The hand-off views describe the ECO's layout
+VIEWS_ODB := build/eco/15_eco_finish.odb
+VIEWS_DEF := build/eco/final.def
+VIEWS_GDS := build/eco/final.gds
+
 SDC_FUNC  := constraints/dir_slice_func.sdc
 SDC_SHIFT := constraints/dir_slice_shift.sdc
 SIGNOFF   := signoff/dir_slice.toml
@@ -385,13 +390,18 @@ $(RELEASE_1_2_TREE)/Makefile:
 .PHONY: release-1.2
 release-1.2: $(RELEASE_1_2_TREE)/Makefile
 	@test "$(THREADS)" = 8 || { echo "release-1.2: built at THREADS=8 only, not $(THREADS)"; exit 1; }
-	$(MAKE) -C $(RELEASE_1_2_TREE) gds THREADS=8
+	$(MAKE) -C $(RELEASE_1_2_TREE) final THREADS=8
 	echo "$(RELEASE_1_2_MD5)  $(RELEASE_1_2_TREE)/build/flow/final.def" | md5sum --check
 	mkdir -p $(RELEASE_1_2_DIR)
-	for file in final.def final.v final.gds 12_finish.odb; do \
+	for file in final.def final.v 12_finish.odb; do \
 	    cmp -s $(RELEASE_1_2_TREE)/build/flow/$$file $(RELEASE_1_2_DIR)/$$file \
 	        || cp $(RELEASE_1_2_TREE)/build/flow/$$file $(RELEASE_1_2_DIR)/$$file; \
 	done
+
+# Release 1.2's GDS, for the mask comparison, after make release-1.2
+$(RELEASE_1_2_DIR)/final.gds: $(RELEASE_1_2_DIR)/final.def
+	$(MAKE) -C $(RELEASE_1_2_TREE) gds THREADS=8
+	cp $(RELEASE_1_2_TREE)/build/flow/final.gds $@
 
 # Release 1.3 is a spare-cell ECO on release 1.2's routed database
 -include eco/eco.mk
@@ -411,6 +421,21 @@ models-against-1.1: $(RELEASE_TREE)/Makefile $(VIEWS_DIR)/checked
 	    python3 scripts/compare_models.py $(RELEASE_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
 	        "1.1 $$corner" "1.2 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_COMPARED)/arcs_$$corner.txt; \
+	done
+
+# Release 1.2's timing models, built from its commit, against this
+# release's, port group by port group
+MODELS_AGAINST_1_2 := build/views/against_1_2
+
+.PHONY: models-against-1.2
+models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
+	@test "$(THREADS)" = 8 || { echo "models-against-1.2: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_2_TREE) views THREADS=8
+	@mkdir -p $(MODELS_AGAINST_1_2)
+	for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/compare_models.py $(RELEASE_1_2_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
+	        "1.2 $$corner" "1.3 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
+	    tail -1 $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	done
 
 # ------------------------------------------------------------------
@@ -450,7 +475,7 @@ ci:
 signoff:
 	$(MAKE) release-1.2
 	$(MAKE) synth
-	$(MAKE) eco-final eco-gds eco-figures
+	$(MAKE) eco-final eco-gds eco-figures eco-masks
 	status=0; \
 	for check in equivalence "check-cells CHECK_NETLIST=$(ECO_NETLIST)" bench-assert \
 	             "scan-sim OWN_NETLIST=$(ECO_NETLIST)" "xreset-sim OWN_NETLIST=$(ECO_NETLIST)" \

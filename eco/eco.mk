@@ -95,7 +95,7 @@ $(ECO_DIR)/layout_diff.json: $(ECO_DIR)/final.def eco/layout_diff.py
 # Mask layers whose shapes differ from release 1.2's GDS
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(ECO_DIR)/gds_layers.txt: $(ECO_DIR)/final.gds scripts/gds_layers.py
+$(ECO_DIR)/gds_layers.txt: $(ECO_DIR)/final.gds $(RELEASE_1_2_DIR)/final.gds scripts/gds_layers.py
 	$(KLAYOUT_PYTHON) scripts/gds_layers.py --lyp $(KIT)/KLayout/asap7.lyp $(RELEASE_1_2_DIR)/final.gds $< > $@
 	tail -1 $@
 

@@ -12,4 +12,6 @@ quiesce_n       flop    u_regs\.quiesce\$.*
 quiesce_n_held  gate    quiesce_n     u_regs.quiesce
 quiesce         raw     quiesce_n     1
 differs_n       export
-clk             clock
+# Both flops compare with quiesce, one cycle apart at most, so they share
+# its clock leaf.
+clk             clock   like  u_regs\.quiesce\$.*

@@ -658,6 +658,13 @@ def main():
         fail(f"no clock leaf matches {args.clock_pattern}")
     flops = [cell for cell in sorted(cells) if cells[cell][0].startswith(SEQUENTIAL)]
     clock_of = {}
+    like = [entry[3] for entry in table if entry[1] == "clock" and len(entry) > 3 and entry[2] == "like"]
+    if like:
+        # The flops take the clock net of the register they compare
+        # with, so that the compare's short paths see no skew
+        register = flop_output(design, like[0])[0]
+        clock_of = {cell: design.cells[register][1]["CLK"] for cell in flops}
+        flops = []
     if flops:
         chosen = leaves
         leaf_use = collections.Counter()

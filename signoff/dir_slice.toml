@@ -238,14 +238,16 @@ sources.VSS = [
 
 # Synthesis that may merge equal registers folds the second copy of
 # each output port register into the first. The copies rule of the
-# cell check, which reads the synthesized netlist, must catch it.
+# cell check, which reads the synthesized netlist, must catch it. The
+# fault's synthesis keeps its own kept modules, whose ports the merge
+# changes, instead of release 1.2's.
 [[fault]]
 name    = "merged_port_registers"
 patch   = "tools/faults/merged_port_registers.patch"
-build   = "make synth THREADS=4"
+build   = "make synth THREADS=4 SYNTH_REUSED_MODULES="
 command = "make check-cells"
 says    = "check_cells: FAIL copies u_outq.u_cmp.u_port_a and u_outq.u_cmp.u_port_b differ"
-needs   = ["build/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib"]
+needs   = ["build/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib", "build/releases/tree-1.2/build/synth/dir_slice.v"]
 
 # Restricted libraries that keep one SLVT flop on the approved list
 [[fault]]
