@@ -20,13 +20,45 @@ $(ECO_SYNTH_DIR)/%.v: $(ECO_SYNTH_DIR)/%.sha
 # eqcheck
 # ------------------------------------------------------------------
 
-# The ECO's netlist is proved equal to the release 1.3 RTL by the job of
-# the release targets.
+# The ECO's netlist keeps release 1.2's structure, whose registers of the
+# twins are spare flops under spare names. Proved against the RTL in one
+# job the search found no register relation in 600 s, so the proof runs
+# in two steps: the synthesized netlist against the RTL (make
+# equivalence), then the ECO's netlist against the synthesized one, both
+# with scan_out taken off.
 $(EQCHECK_DIR)/eco/inputs.sha: FORCE $(ECO_DIR)/final.v $(SYNTH_NETLIST)
-	$(call update_stamp,$(ECO_DIR)/final.v $(SYNTH_STAMP) tools/tools.mk tools/eco.mk scripts/remove_ports.tcl,$(EQ_TOOL_VERSION))
+	$(call update_stamp,$(ECO_DIR)/final.v $(SYNTH_NETLIST) $(SYNTH_STAMP) tools/tools.mk tools/eco.mk scripts/remove_ports.tcl,$(EQ_TOOL_VERSION))
 
-$(EQCHECK_DIR)/eco/PASS: $(EQCHECK_DIR)/eco/inputs.sha
-	$(call eqcheck_job,eco,$(ECO_DIR)/final.v)
+$(EQCHECK_DIR)/eco/PASS: $(EQCHECK_DIR)/eco/inputs.sha $(EQUIVALENCE_SYNTH)
+	@rm -rf $(EQCHECK_DIR)/eco && mkdir -p $(EQCHECK_DIR)/eco/in
+	tclsh scripts/remove_ports.tcl $(SYNTH_NETLIST) $(TOP) 'scan_out*' $(EQCHECK_DIR)/eco/in/golden.v
+	tclsh scripts/remove_ports.tcl $(ECO_DIR)/final.v $(TOP) 'scan_out*' $(EQCHECK_DIR)/eco/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/eco/in/stages
+	cp -r $(RELEASE_1_2_TREE)/build/synth/stages $(EQCHECK_DIR)/eco/in/stages_1_2
+	{ echo "input_paths:"; \
+	  echo "  - ['in/golden.v']"; \
+	  echo "  - ['in/net.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(realpath $(lib))'))]"; \
+	  echo "ignored_cells: [$(subst $() ,$(comma) ,$(foreach cell,$(file <$(PHYSICAL)),'$(cell)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: false"; \
+	  echo "clock: ['clk', 'ring_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "hints: ['in/stages', 'in/stages_1_2']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQCHECK_DIR)/eco/job.yaml
+	cd $(realpath $(EQCHECK_DIR))/eco && eqcheck --config job.yaml > run.log 2>&1 \
+	    || { tail -5 run.log; echo "eqcheck: $(ECO_DIR)/final.v is not proved equal to $(SYNTH_NETLIST)"; exit 1; }
+	tail -1 $(EQCHECK_DIR)/eco/run.log
+	touch $(EQCHECK_DIR)/eco/PASS
 
 .PHONY: equivalence-eco
 equivalence-eco: $(EQCHECK_DIR)/eco/PASS

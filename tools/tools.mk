@@ -30,9 +30,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	for file in $(SYNTH_REUSED_RTL); do \
 	    cmp -s $$file $(RELEASE_1_2_TREE)/$$file || { echo "synth: $$file differs from release 1.2's"; exit 1; }; \
 	done
-	mv $@ $(SYNTH_DIR)/$(TOP).fresh.v
-	python3 scripts/reuse_modules.py --netlist $(SYNTH_DIR)/$(TOP).fresh.v --earlier $(RELEASE_1_2_SYNTH) \
-	    --out $@ $(foreach module,$(SYNTH_REUSED_MODULES),'$(module)')
+	$(if $(SYNTH_REUSED_MODULES),mv $@ $(SYNTH_DIR)/$(TOP).fresh.v)
+	$(if $(SYNTH_REUSED_MODULES),python3 scripts/reuse_modules.py --netlist $(SYNTH_DIR)/$(TOP).fresh.v \
+	    --earlier $(RELEASE_1_2_SYNTH) --out $@ $(foreach module,$(SYNTH_REUSED_MODULES),'$(module)'))
 	tclsh scripts/check_cells.tcl -netlist $@ -approved $(APPROVED) -physical $(PHYSICAL) \
 	    -macros "$(MACROS)" -top $(TOP) -max_slvt 100 > $(SYNTH_DIR)/cells_by_instance.rpt
 	cat $(SYNTH_DIR)/cells_by_instance.rpt
