@@ -63,6 +63,47 @@ reset of the chip, as it may for the other injections, so that a latent
 fault in a twin check is found. Each leaves the slice in the fatal state,
 which only a reset of the slice ends.
 
+1.3 Release 1.3 against release 1.2
+-----------------------------------
+
+Release 1.3 is a metal-only change on release 1.2's layout. Every cell,
+filler and tap keeps its master and place, and the pins, outline and
+power grid are unchanged; sign-off's ``frozen`` check holds the base
+layers, ports, pins, pin order and outline against release 1.2's DEF. A
+layer-by-layer comparison of the two GDS files (``make eco-masks``,
+``scripts/gds_layers.py``) finds the masks below changed.
+
+=================  ===========================================================
+Masks              Release 1.3
+=================  ===========================================================
+changed            M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6
+unchanged          every base layer (well, fin, gate, active, selects,
+                   LIG, LISD, V0), M1, V7, M8, V8, M9 and the pad and
+                   boundary layers
+=================  ===========================================================
+
+The changes that the chip sees are listed below.
+
+==============================  ==============================================
+Item                            Change in release 1.3
+==============================  ==============================================
+``FATAL_CAUSE`` bit 6           also set by a difference between the
+                                initialization controller and its twin, or
+                                between the quiesce bit and its twin
+                                (interface document, section 4.3)
+``fault_fatal``                 can rise during the 256 cycles of
+                                initialization after a reset, when the two
+                                initialization controllers differ
+                                (interface document, section 7)
+``CONTROL[0]``                  reads the OR of the quiesce bit and its twin
+Scan chains                     unchanged; 13 new non-scan flops, whose state
+                                is unknown after a capture unless ``rst_n``
+                                is held low (specification, section 9)
+Spare cells                     114 of 2,496 taken, 2,382 left (floorplan
+                                document, section 7.3)
+Timing model                    same pins and arcs, new figures (below)
+==============================  ==============================================
+
 1.2 Release 1.2 against release 1.1
 -----------------------------------
 

@@ -179,3 +179,25 @@ Mutants 11 and 104 lie in the position checks added after the review of
 release 1.2 and are listed as open weaknesses in the README: the better
 tests they call for (an upset case that forces the L3 queue's and the
 retained store's read index) were not written in this release.
+
+Release 1.3
+-----------
+
+The whole run of release 1.3 (commit 6a217c4) caught 26 of 30 mutants
+over all modules (86.7%) and 18 of 20 in control logic (90%), with 100%
+of lines and 99.7% of branches covered. The survivors are those of
+release 1.2 under the same numbers, 4, 9, 11 and 20 over all modules and
+95 and 104 in control logic. None lies in the new twins.
+
+Mutants 11 and 104 now have the test they lacked. Upset case 65 moves
+the L3 queue's read select to the next entry as the port takes a
+request, and case 66 inverts two bits of the leader's retained word at
+its reload after a replay. Both end fatal with ``FATAL_CAUSE`` 0x20 on
+the design. ``make upset-mutants`` applies each mutant as a patch
+(``tests/cases/mutant_11.patch``, ``tests/cases/mutant_104.patch``) to a
+copy of ``rtl/`` and requires its case to fail there: with mutant 11 the
+slice sends one L3 request twice and another never, with no fault; with
+mutant 104 the corrupted reload becomes a second mismatch of a marked
+event (``FATAL_CAUSE`` 0x1 at the tenth edge) instead of cause 5 at the
+second. The sign-off mutant check runs the bench alone, which reaches no
+internal register, so it still counts both as survivors.

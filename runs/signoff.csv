@@ -5,13 +5,13 @@ dir_slice,bench_first_output_cycles,10
 dir_slice,cell_area_um2,10714.2
 dir_slice,core_area_um2,38631.2
 dir_slice,die_area_um2,40394.8
-dir_slice,excepted_endpoints,8084
+dir_slice,excepted_endpoints,8108
 dir_slice,exceptions,26
-dir_slice,hold_slack_ns,0.009426
+dir_slice,hold_slack_ns,0.01048
 dir_slice,max_delays_ns,11.176
 dir_slice,period_ns,1.176
-dir_slice,power_mw,96.4002
-dir_slice,setup_slack_ns,0.072808
-dir_slice,synth_cells,50752
-dir_slice,timed_endpoints,59854
-dir_slice,wire_length_um,829952
+dir_slice,power_mw,96.4211
+dir_slice,setup_slack_ns,0.074359
+dir_slice,synth_cells,50728
+dir_slice,timed_endpoints,59880
+dir_slice,wire_length_um,832133
