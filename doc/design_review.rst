@@ -10,8 +10,7 @@ Mbarara-DIR directory slice: design review
 ===========
 
 The plan was reviewed before design work in a review that was given only
-the requirements and the plan, by people who had no part in it. Findings
-R1 to R9 came from that review and were fixed in the plan before the specification
+the requirements and the plan. Findings R1 to R9 came from that review and were fixed in the plan before the specification
 was written. Findings R10 to R13 came from the review of the architecture
 changes that followed. Findings P1 to P6 are the counterexamples of the
 protocol models, and the specification lists the rules that close them in

@@ -403,10 +403,12 @@ path to every directory macro. Spare buffers carry those flags' far
 loads, so the flops and gates beside the controller drive short wires.
 The quiesce twin takes groups in the central channel beside ``quiesce``.
 
-Each new flop is clocked by the leaf of the main clock whose sinks lie
-nearest it, with at most four new flops a leaf, because the leaves arrive
-within a few picoseconds of each other and the wire to a far sink would
-make the skew. The controller twin's reset comes from the inverted copy
+Each flop of the controller's twin is clocked by the leaf of the main
+clock whose sinks lie nearest it, with at most four new flops a leaf,
+because the leaves arrive within a few picoseconds of each other and the
+wire to a far sink would make the skew. The two quiesce flops share the
+leaf of ``quiesce``, because their compare is one gate long and a leaf of
+their own left 0.8 ps of hold at FF. The controller twin's reset comes from the inverted copy
 of the reset net nearest its gates. The groups used and left in each
 zone are given below.
 

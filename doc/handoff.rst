@@ -11,9 +11,9 @@ Mbarara-DIR directory slice: hand-off set
 
 The routed slice is handed to chip integration as one folder,
 ``build/handoff/``, written by ``make handoff`` from a clean checkout.
-Every file in it describes the same layout. For release 1.2 that is the
-last database of the flow (stage ``12_finish``, after filler
-insertion). The target builds the views with
+Every file in it describes the same layout. For release 1.3 that is the
+last database of the ECO on release 1.2 (stage ``15_eco_finish``, with
+release 1.2's fillers). The target builds the views with
 ``make views`` and their checks first, and reruns no stage of the flow
 whose inputs are unchanged.
 
@@ -89,8 +89,8 @@ The GDS is merged again whenever the final DEF or the merge script is
 newer than it, and the merged file carries the date of the merge. A new
 merge therefore differs in its bytes from the GDS that the signing run
 read, even where the DEF is the same file, and the manifest shows both.
-The sets of release 1.0 (commit fec2d36), release 1.1 (commit bae5186)
-and release 1.2 needed no new merge, and each GDS is the file that its
+The sets of release 1.0 (commit fec2d36), release 1.1 (commit bae5186),
+release 1.2 and release 1.3 needed no new merge, and each GDS is the file that its
 signing run judged.
 
 3. Timing models

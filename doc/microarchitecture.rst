@@ -54,6 +54,7 @@ Module                 Function
                        register
 ``dir_port_reg``       one kept copy of a duplicated register
 ``dir_init``           row count of the directory initialization after reset
+``dir_init_twin``      compared twin of ``dir_init``, built from spare cells
 ``dir_secded_enc``     systematic SEC-DED encoder of any width, with an
                        address term
 ``dir_secded_dec``     systematic SEC-DED decoder and corrector of any width,
@@ -587,7 +588,10 @@ coded at the macro's own set and way. The 57 data bits are zero on the
 shared write bus, and each macro takes its own seven check and parity bits
 from ``u_init_address`` and its half and way while initialization runs.
 ``req_ready`` and ``srsp_ready`` stay low until it is done, and both
-rise at the first read edge after it. Every control flop of the core has
+rise at the first read edge after it. Since release 1.3 ``u_init_twin``
+counts beside it: the macros take the AND of both active flags, the
+ports the AND of both done flags and the register ring their OR, and a
+difference of the ten state bits is registered and joins cause bit 6. Every control flop of the core has
 a synchronous reset from ``u_rst_and``, the AND of the synchronizers
 ``u_rst_sync`` and ``u_rst_sync_b``, so that an upset in one of them
 resets nothing. The ring node takes its reset from ``u_ring_rst_and`` in

@@ -136,3 +136,125 @@ then rebuilt release 1.2 without its libraries.
 
 Fix: both quiesce flops take the clock leaf of ``quiesce``, and the
 fault copies release 1.2's netlist (``needs``).
+
+3. Sign-off
+===========
+
+The second whole run, ``make signoff SIGNOFF_ARGS=--record`` on commit
+6a217c4, rebuilt release 1.2 (md5 checked), synthesized release 1.3,
+built the ECO to its GDS and mask comparison, ran every own check on the
+ECO netlist and DEF, and ended with the lines below.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  rtl          7 of 7 items passed, 914 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 22 s
+   SIGNOFF PASS dir_slice: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The ``frozen`` items, against release 1.2's final DEF:
+
+.. code-block:: text
+
+   frozen base_layers | 0 changes
+   frozen ports       | 0 changes
+   frozen pins        | 0 changes
+   frozen pin_order   | 0 changes
+   frozen outline     | 0 changes
+
+Its figures were 0 cells added, removed, resized or moved and 174 nets
+rerouted. The ECO's own count, ``make eco-figures``
+(``eco/layout_diff.py``), gives 163 nets whose pins changed and 175
+whose wires differ from release 1.2's DEF; the router moved the wires of
+a few neighbours of the touched nets. The own checks passed as listed
+below.
+
+==============================  ==============================================
+Check                           Result on the ECO
+==============================  ==============================================
+``equivalence``                 synthesized netlist equal to the RTL
+``equivalence-eco``             ECO netlist equal to the synthesized netlist
+``check-cells``                 every cell approved, SLVT 5.4%, 69,277 cells
+``bench-assert``                bench with the RTL's assertions passes
+``scan-sim``                    shift through all 16 chains
+``xreset-sim``                  no control output unknown after reset, RTL
+                                and ECO netlist
+``upset-sim``                   71 cases pass on release 1.3; every case
+                                listed for release 1.1 and release 1.2 ends
+                                there silently wrong with its finding
+``upset-mutants``               mutants 11 and 104 fail cases 65 and 66
+``check-floorplan-eco``         31 checks pass, 114 spares taken, all 16
+                                chains whole
+``power-sources``               92 lines of feed points match the DEF
+==============================  ==============================================
+
+The sign-off ``rtl`` check proves most of the ECO netlist against the
+RTL and leaves 2,011 of 43,787 compare points, inputs of the replay
+macros, to 20,000 random cycles; the two equivalence proofs above cover
+them in full.
+
+4. Figures against release 1.2
+==============================
+
+The table below compares the whole runs of both releases.
+
+===============================  ==============  ==============
+Figure                           Release 1.3     Release 1.2
+===============================  ==============  ==============
+setup, func SS                   +74.4 ps        +72.8 ps
+hold, func FF                    +10.5 ps        +9.4 ps
+hold, shift FF                   +10.5 ps        +9.4 ps
+hold, shift SS                   +22.8 ps        +26.7 ps
+setup, shift SS                  +241.9 ps       +244 ps
+port register skew, SS           41.6 ps         41.7 ps
+clock-pin slew, TT               34.4 ps         32.0 ps
+IR drop, VDD and VSS             1.76%, 1.69%    1.76%, 1.69%
+power, workload (estimate)       96.4 mW         96.4 mW
+placed cells                     69,277          69,277
+wire length                      832,133 um      829,952 um
+spare cells taken                114             0
+registers on scan chains         13,934 of       13,934 of
+                                 13,955          13,942
+===============================  ==============  ==============
+
+Setup is worst on ``l3_ready`` into the L3 port register, as in release
+1.2, and hold at FF on a checker tracker bit into the scan input of
+``u_check/p1_result[17]``. With the release run's SS parasitics, the
+enable path through the new gate to the directory macros keeps +89.3 ps
+(release 1.2: +315.8 ps on that path), the port's done path +251.3 ps,
+the quiesce hold path +186.2 ps, cause bit 6 +437.2 ps and the twins'
+own registers at least +195.8 ps, so none is among the worst. The
+clock-pin slew is now worst at a twin flop (``spare_70_flop``, 34.4 ps
+at TT against the limit of 60 ps), whose leaf drives one more sink. The
+13 new clock pins hang on ten existing leaves of ``clk``, at most two
+new pins a leaf; the two quiesce flops share the leaf of ``quiesce``.
+
+4.1 Port register skew
+----------------------
+
+The port register skew is 41.6 ps in release 1.3, as 41.7 ps in release
+1.2, against 23.5 ps in release 1.1. It is the clock arrival of the L3
+port register ``u_outq.u_l3.u_port_a.data_q[42]``, 317.4 ps at SS,
+against the mean of the 2,096 port registers, 275.7 ps. Release 1.1
+kept release 1.0's clock tree, whose port registers had their own leaves
+near the pins. Release 1.2 built a new tree after a fresh placement, and
+the tree builder put that register with 17 other sinks on
+``clkbuf_leaf_217_clk``, a leaf that spans the L3 pin group on the north
+edge: the leaf buffer drives 17.6 fF and takes 70.5 ps, against about
+30 ps on a compact leaf such as ``clkbuf_leaf_222_clk`` (10.2 fF). The
+skew stays within the limit of 58.8 ps, and a metal-only change cannot
+rebuild the leaf, so release 1.3 keeps it.
+
+5. Not checked
+==============
+
+- drc ran on windows of the die: the record run's draw covered 84 of the
+  416 windows; the release run and the two further draws are in section 6.
+- The kit has no LVS deck, so lvs traces the GDS's metal to the cells'
+  pins and extracts no devices.
+- Figures that touch the SRAM macros rest on their typical-only views
+  and are estimates.
+- The 13 new flops are not on the scan chains, so scan does not test
+  them or the gates that combine the twins (specification, section 9).

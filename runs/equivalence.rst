@@ -85,3 +85,30 @@ placed and repaired, release 1.1 (CI)  9251b3d  yes     ``eco-equivalence-placed
 routed, release 1.1                    bae5186  yes     ``eco-equivalence``
 =====================================  =======  ======  ============================
 
+
+5. Release 1.3
+==============
+
+Release 1.3's layout is release 1.2's with spare cells connected, so its
+netlist keeps release 1.2's synthesis of every unchanged gate. Proved
+directly against the RTL, the checker found no relation between the
+registers within 600 s (exit 2, no answer): the twins' flops are spare
+flops under spare names, beside registers of equal value. Sign-off's
+equiv check against a fresh synthesis of release 1.3 left one register
+undecided, ``u_lead.e_result[71]``, because the fresh synthesis had
+mapped the unchanged pipeline copies anew. Synthesis now keeps release
+1.2's netlist of the five kept modules (``tools/README.rst``), and the
+proofs below passed, with release 1.2's synthesis stages as hints beside
+release 1.3's.
+
+=========================================  =======  ======  ===================
+Netlist                                    Commit   Proved  Make target
+=========================================  =======  ======  ===================
+synthesized, release 1.3, against the RTL  6a217c4  yes     ``equivalence``
+ECO netlist against the synthesized one    6a217c4  yes     ``equivalence-eco``
+=========================================  =======  ======  ===================
+
+Sign-off's equiv (ECO netlist against the synthesized netlist) and rtl
+(ECO netlist against the RTL) checks passed in the whole run on the same
+netlists; rtl left 2,011 of 43,787 compare points, inputs of the replay
+macros, to random runs, which the two proofs cover.

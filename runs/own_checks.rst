@@ -330,3 +330,20 @@ release 1.0 and 57.0% on release 1.1. Before, it counted cells without
 taps on the placed DEF (55.4% on release 1.0), and the ECO's cells took
 that figure past the band of 51 to 56% that it allowed.
 
+
+Release 1.3
+-----------
+
+The own checks ran on the ECO's netlist and DEF in the whole run of
+commit 6a217c4 (``make signoff``) and all passed. ``make upset-sim`` now
+runs releases 1.1 and 1.2 as bad inputs: every case listed in
+``tests/cases/upset_findings.txt`` ends silently wrong on release 1.1's
+RTL, and every case listed in ``tests/cases/upset_findings_1_2.txt``
+(cases 53 to 60, 67 and 68) on release 1.2's, each with its finding; all
+71 cases pass on release 1.3. Cases 61 to 64, 69 and 70 force
+registers that release 1.2 lacks and do not reach their setup there.
+Case 71 runs there without a listed finding, because release 1.2 has no
+fault to read. The floorplan
+check of the ECO (``make check-floorplan-eco``) first fails on a list of
+taken spares that names one untouched spare (``spare_used``), then
+passes 31 checks on the ECO's DEF.

@@ -36,3 +36,9 @@ respin-review,9615f2c,sign-off subset,37.2,0,10.9,,0,,,RTL after the review fixe
 respin-margin,0559960,sign-off subset,72.8,0,9.4,,0,,,repair with a 40 ps setup margin; shift hold at SS +26.7 ps
 signoff-1.2,829805b,sign-off,72.8,0,9.4,0,0,10714,69277,whole run --record on the layout of 0559960 (DEF md5 4063c738); SIGNOFF PASS with 30 checks passed and frozen passed
 release-1.2,776027a,sign-off,72.8,0,9.4,0,0,10714,69277,release run (--release) on the layout of 0559960; SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc default draw and seeds 3 and 4 with 0 judged markers in 171 of 416 windows
+eco13-map1,-,ECO route,-230.8,,,,,,,first spare map at a 1176 ps patch clock; estimate with global-route parasitics; 4 slew misses on spare inputs; ECO scripts before commit 6993b81
+eco13-region,-,ECO route,41.0,,,,,,,counter on the dense spare grid south of the controller; reset from a near copy; estimate; ECO scripts before commit 6993b81
+eco13-leaves,-,ECO route,-56.6,,,,,,,with the quiesce twin; leaves by sink centre; patch at 400 ps; enable gate 30 um away; estimate; ECO scripts between commits 6993b81 and bf44fb5
+eco13-beside,-,ECO route,21.9,,11.4,,,,,twin flags and gates beside the controller; far loads behind spare buffers; estimate; ECO scripts between commits 6993b81 and bf44fb5
+signoff-1.3a,9fa7a7c,sign-off,73.2,0,0.8,0,0,10714,69277,first whole run --record; SIGNOFF FAIL: hold goal at FF missed on the quiesce compare register; faults build lacked release 1.2's netlist
+signoff-1.3,6a217c4,sign-off,74.4,0,10.5,0,0,10714,69277,make signoff --record on the ECO (DEF md5 f4a460c8); SIGNOFF PASS with 30 checks passed; frozen base layers unchanged; 0 cells added or moved; 174 nets rerouted
