@@ -11,8 +11,8 @@ Mbarara-DIR directory slice: integration notes
 
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
-selected by PA[8:6]. Each is a flat block of 69,277 placed cells (50,752
-in synthesis, 13,942 registers) and 20 macros on a
+selected by PA[8:6]. Each is a flat block of 69,277 placed cells (50,728
+in synthesis, 13,955 registers) and 20 macros on a
 die of 252.72 by 159.84 um, wider east to west, with signals on M2 to M7
 and its supply pins on M9 (M8 holds only via stacks). The behaviour at the
 ports is specified in the interface document
@@ -22,8 +22,9 @@ specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
 checks, in *Mbarara-DIR directory slice: hand-off set*. Figures in
-sections 1.2 and 8.2 come from release 1.2's whole sign-off run
-(``runs/respin_1_2.rst``, section 3) and its views. Figures elsewhere
+sections 1.3 and 8.2 come from release 1.3's sign-off runs
+(``runs/eco_1_3.rst``) and its views, and those of section 1.2 from
+release 1.2's whole run (``runs/respin_1_2.rst``, section 3). Figures elsewhere
 come from release 1.1 unless they name release 1.0, and were not
 measured again for release 1.2: its boundary and clocking are built by
 the same scripts, and the model check of its own views holds its
@@ -103,6 +104,36 @@ Spare cells                     114 of 2,496 taken, 2,382 left (floorplan
                                 document, section 7.3)
 Timing model                    same pins and arcs, new figures (below)
 ==============================  ==============================================
+
+The model check of release 1.3's views passes at SS, TT and FF, and ``make
+models-against-1.2`` compares each port group's worst model slack with
+release 1.2's models, built from release 1.2's commit. All 54 port groups
+moved by less than 4 ps at every corner, because the change rerouted 174
+nets near the initialization controller, the quiesce flop and the fatal
+causes and no boundary path. The groups that moved by 1 ps or more at
+any corner are listed below; a negative change is a loss.
+
+============  ====  ==========  ==========  ==========  ==========
+Port group    Side  1.2 SS      1.3 SS      1.2 FF      1.3 FF
+============  ====  ==========  ==========  ==========  ==========
+cmp_valid     max   -32.7       -34.5       +259.3      +258.5
+fault_ecc     max   -35.3       -36.6       +223.9      +223.3
+fault_ecc     min   +483.8      +485.1      +260.1      +260.2
+fault_fatal   max   -89.4       -91.8       +196.6      +195.2
+l3_data       min   +420.0      +420.2      +223.8      +225.4
+l3_valid      min   +481.1      +483.6      +268.4      +269.8
+req_data      max   +497.8      +494.1      +565.6      +565.9
+req_ready     max   -105.2      -106.9      +217.1      +216.3
+snp_valid     min   +526.1      +527.7      +283.6      +284.3
+srsp_ready    max   -106.9      -108.6      +216.6      +215.8
+============  ====  ==========  ==========  ==========  ==========
+
+As in release 1.2, the slacks count from the clock pins, as the model
+check's reports do, so they are not the slice's sign-off slacks, and every
+port still meets its budget at the block's sign-off (section 8.1).
+
+Of the 2,496 spare cells of release 1.2, 2,382 are left for later
+metal-only fixes, in every zone (floorplan document, section 7.3).
 
 1.2 Release 1.2 against release 1.1
 -----------------------------------
@@ -476,21 +507,21 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-Release 1.2's whole sign-off run left the hold margins below at FF, the
-binding corner, with releases 1.1 and 1.0 beside them. Shift hold at SS
-is +26.7 ps (release 1.1: +5.5 ps).
+Release 1.3's release run left the hold margins below at FF, the
+binding corner, with releases 1.2, 1.1 and 1.0 beside them. Shift hold
+at SS is +22.8 ps (release 1.2: +26.7 ps, release 1.1: +5.5 ps).
 
-==========  =========  =========  =========  ===========================================
-Mode        1.2        1.1        1.0        Path in release 1.2
-==========  =========  =========  =========  ===========================================
-``func``    +9.4 ps    +10.2 ps   +10.5 ps   ``u_lag.lead_req_2[12]`` to the write data
-                                             of replay macro 3
-``shift``   +9.4 ps    +8.4 ps    +8.3 ps    the same path
-==========  =========  =========  =========  ===========================================
+==========  =========  =========  =========  =========  ===========================================
+Mode        1.3        1.2        1.1        1.0        Path in release 1.3
+==========  =========  =========  =========  =========  ===========================================
+``func``    +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps   a checker tracker bit to the scan input of
+                                                        ``u_check/p1_result[17]``
+``shift``   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps    the same path
+==========  =========  =========  =========  =========  ===========================================
 
 Both margins are at least the 6 ps that the sign-off configuration keeps
-as a goal. The path ends at a macro pin inside the slice, so flat timing
-at the chip moves it only through the clock's arrival at ``clk``.
+as a goal. The path lies between two registers inside the slice, so flat
+timing at the chip moves it only through the clock's arrival at ``clk``.
 
 Flat timing of the chip can read hold a few picoseconds worse than the
 slice alone, because the clock reaches the ``clk`` pin with the chip's

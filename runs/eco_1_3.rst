@@ -258,3 +258,35 @@ rebuild the leaf, so release 1.3 keeps it.
   and are estimates.
 - The 13 new flops are not on the scan chains, so scan does not test
   them or the gates that combine the twins (specification, section 9).
+
+6. Release run and hand-off
+===========================
+
+The release run, ``signoff run signoff/dir_slice.toml --release`` on
+commit 8f60c9e with the same layout (DEF md5 f4a460c8), ended with the
+lines below.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 233 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dir_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+drc ran alone with ``--seed 3`` and ``--seed 4``, each with its own
+output folder, and passed with no judged marker; each draw took 84
+windows, and ``scripts/drc_windows.py`` counts 171 of the 416 windows
+covered by the release run's draw and the two seeds. The other 245 were
+not checked.
+
+``make handoff`` on commit 41bec23 wrote the set from the ECO's database.
+Its manifest names the release run, a clean tree, the run's DEF and GDS
+equal to the set's files and 41 of 41 inputs unchanged, and the 15 view
+checks pass (abstract, timing files and the model arcs at SS, TT and
+FF). ``make models-against-1.2`` finds every one of the 54 port groups
+within 3.74 ps of release 1.2's models (``doc/integration.rst``, section
+1.3).
+
+A CI run (``.ci/run``) on a clean clone of commit 6a217c4 with an empty
+HOME passed in 973 s. It rebuilt release 1.2 and the ECO, whose final DEF
+had the md5 of the signed layout, f4a460c86d62640abf4b179fa66e49ff.

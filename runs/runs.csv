@@ -42,3 +42,4 @@ eco13-leaves,-,ECO route,-56.6,,,,,,,with the quiesce twin; leaves by sink centr
 eco13-beside,-,ECO route,21.9,,11.4,,,,,twin flags and gates beside the controller; far loads behind spare buffers; estimate; ECO scripts between commits 6993b81 and bf44fb5
 signoff-1.3a,9fa7a7c,sign-off,73.2,0,0.8,0,0,10714,69277,first whole run --record; SIGNOFF FAIL: hold goal at FF missed on the quiesce compare register; faults build lacked release 1.2's netlist
 signoff-1.3,6a217c4,sign-off,74.4,0,10.5,0,0,10714,69277,make signoff --record on the ECO (DEF md5 f4a460c8); SIGNOFF PASS with 30 checks passed; frozen base layers unchanged; 0 cells added or moved; 174 nets rerouted
+release-1.3,8f60c9e,sign-off,74.4,0,10.5,0,0,10714,69277,release run (--release) on the ECO layout (DEF md5 f4a460c8); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc default draw and seeds 3 and 4 with 0 judged markers in 171 of 416 windows
