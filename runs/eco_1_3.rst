@@ -259,6 +259,11 @@ rebuild the leaf, so release 1.3 keeps it.
 - The 13 new flops are not on the scan chains, so scan does not test
   them or the gates that combine the twins (specification, section 9).
 
+The layout picture of the README (``doc/layout.png``) is drawn from
+the ECO's DEF. The change is too small to see at that scale: the 114
+spare cells stood in the same places in release 1.2, and about 2,200 um
+of new wire lie among 832,133 um.
+
 6. Release run and hand-off
 ===========================
 
