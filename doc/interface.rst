@@ -274,9 +274,7 @@ Addr     Name           Access  Content
 0x01     STATUS         RO      [0] initialization done, [1] replay
                                 running, [2] fatal, [3] quiesced,
                                 [9:4] outstanding slots
-0x02     CONTROL        RW      [0] quiesce: no request is accepted;
-                                held in two flops, and a read returns
-                                their OR
+0x02     CONTROL        RW      [0] quiesce: no request is accepted
 0x03     INJECT         RW      fault injection, section 4.4
 0x04     MISMATCHES     RC      compare mismatches
 0x05     REPLAYS        RC      replays completed
