@@ -27,12 +27,6 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDE)" SYNTH_PARAMS="$(RTL_PARAMS)" \
 	SYNTH_SDC="$(SDC_FUNC)" SYNTH_OUT="$(SYNTH_DIR)" SYNTH_THREADS="$(THREADS)" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
-	for file in $(SYNTH_REUSED_RTL); do \
-	    cmp -s $$file $(RELEASE_1_2_TREE)/$$file || { echo "synth: $$file differs from release 1.2's"; exit 1; }; \
-	done
-	$(if $(SYNTH_REUSED_MODULES),mv $@ $(SYNTH_DIR)/$(TOP).fresh.v)
-	$(if $(SYNTH_REUSED_MODULES),python3 scripts/reuse_modules.py --netlist $(SYNTH_DIR)/$(TOP).fresh.v \
-	    --earlier $(RELEASE_1_2_SYNTH) --out $@ $(foreach module,$(SYNTH_REUSED_MODULES),'$(module)'))
 	tclsh scripts/check_cells.tcl -netlist $@ -approved $(APPROVED) -physical $(PHYSICAL) \
 	    -macros "$(MACROS)" -top $(TOP) -max_slvt 100 > $(SYNTH_DIR)/cells_by_instance.rpt
 	cat $(SYNTH_DIR)/cells_by_instance.rpt
@@ -50,9 +44,6 @@ EQUIVALENCE_FINAL  := $(EQCHECK_DIR)/final/PASS
 
 # eqcheck refuses a path through a link and inputs in its working
 # folder, so each job runs in the real folder with its inputs in in/.
-# Release 1.2's synthesis stages guide the search too, because the
-# synthesized netlist keeps release 1.2's kept modules and the ECO's
-# netlist keeps the whole of release 1.2's.
 # Scan outputs are taken off both designs and scan_en is held low,
 # and with two clocks the control rule is off. Without the resets named
 # the search found no register relation and ended without an answer.
@@ -64,7 +55,6 @@ define eqcheck_job
 	    -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES)
 	tclsh scripts/remove_ports.tcl $(2) $(TOP) 'scan_out*' $(EQCHECK_DIR)/$(1)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/$(1)/in/stages
-	cp -r $(RELEASE_1_2_TREE)/build/synth/stages $(EQCHECK_DIR)/$(1)/in/stages_1_2
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -80,7 +70,7 @@ define eqcheck_job
 	  echo "constants: {scan_en: 0}"; \
 	  echo "reset: {rst_n: 0, ring_rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
-	  echo "hints: ['in/stages', 'in/stages_1_2']"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 600"; \
 	  echo "report_json: 'report.json'"; \
