@@ -26,26 +26,6 @@ MACROS      := $(call design_key,["macros"])
 MACRO_LIBS  := $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
 RTL_PARAMS  := $(if $(WAYS),WAYS=$(WAYS))
 
-# Release 1.3 is a metal-only change of release 1.2, whose sources and
-# scripts stay at the commit below. Its synthesis keeps release 1.2's
-# netlist of the kept modules, whose RTL did not change, so that the
-# reference of equivalence holds the pipeline copies that the layout
-# holds.
-RELEASE_1_2_COMMIT     := f18e29af448fea47d0f9d8db20fc27978ea79fa4
-RELEASE_1_2_TREE       := build/releases/tree-1.2
-RELEASE_1_2_MD5        := 4063c738913108df2f435141ea8a49e4
-RELEASE_1_2_DIR        := build/releases/release-1.2
-RELEASE_1_2_SYNTH      := $(RELEASE_1_2_TREE)/build/synth/$(TOP).v
-RELEASE_1_2_SYNTH_MD5  := 233144b3172e1dc830d4ca404981a1e9
-SYNTH_REUSED_MODULES   := dir_compare dir_fatal_flag dir_replay_seq dir_pipe dir_pipe$$1
-SYNTH_CHANGED_RTL      := rtl/dir_slice.v rtl/dir_regs.v rtl/dir_replay.v rtl/dir_init_twin.v
-SYNTH_REUSED_RTL       := $(filter-out $(SYNTH_CHANGED_RTL),$(RTL_FILES))
-
-# The hand-off views describe the ECO's layout
-VIEWS_ODB := build/eco/15_eco_finish.odb
-VIEWS_DEF := build/eco/final.def
-VIEWS_GDS := build/eco/final.gds
-
 SDC_FUNC  := constraints/dir_slice_func.sdc
 SDC_SHIFT := constraints/dir_slice_shift.sdc
 SIGNOFF   := signoff/dir_slice.toml
@@ -118,8 +98,8 @@ FLOW_FINAL_NETLIST  ?= build/flow/final.v
 # Synthesis
 # ------------------------------------------------------------------
 
-$(SYNTH_STAMP): FORCE $(APPROVED) $(RELEASE_1_2_SYNTH)
-	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) $(LIBS_STAMP) $(RELEASE_1_2_SYNTH) scripts/reuse_modules.py,$(RTL_PARAMS) $(SYNTH_TOOL_VERSION) $(SYNTH_REUSED_MODULES))
+$(SYNTH_STAMP): FORCE $(APPROVED)
+	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) $(LIBS_STAMP),$(RTL_PARAMS) $(SYNTH_TOOL_VERSION))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -373,13 +353,12 @@ release-1.1: $(RELEASE_TREE)/Makefile
 	cp $(RELEASE_TREE)/build/eco/final.def $(RELEASE_TREE)/build/eco/final.v \
 	    $(RELEASE_TREE)/build/eco/final.gds $(RELEASES_DIR)/release-1.1/
 
-# Release 1.2, the base layers of every later release, is rebuilt by
-# its own flow from the commit on which it was released.
-
-# Release 1.2's synthesis, rebuilt from its commit and checked
-$(RELEASE_1_2_SYNTH): $(RELEASE_1_2_TREE)/Makefile
-	$(MAKE) -C $(RELEASE_1_2_TREE) synth THREADS=$(THREADS)
-	echo "$(RELEASE_1_2_SYNTH_MD5)  $@" | md5sum --check
+# Release 1.2 is rebuilt by its own flow from the commit on which it
+# was released.
+RELEASE_1_2_COMMIT := f18e29af448fea47d0f9d8db20fc27978ea79fa4
+RELEASE_1_2_TREE   := $(RELEASES_DIR)/tree-1.2
+RELEASE_1_2_MD5    := 4063c738913108df2f435141ea8a49e4
+RELEASE_1_2_DIR    := $(RELEASES_DIR)/release-1.2
 
 $(RELEASE_1_2_TREE)/Makefile:
 	@git cat-file -e $(RELEASE_1_2_COMMIT)^{commit} 2>/dev/null \
@@ -398,14 +377,36 @@ release-1.2: $(RELEASE_1_2_TREE)/Makefile
 	        || cp $(RELEASE_1_2_TREE)/build/flow/$$file $(RELEASE_1_2_DIR)/$$file; \
 	done
 
-# Release 1.2's GDS, for the mask comparison, after make release-1.2
-$(RELEASE_1_2_DIR)/final.gds: $(RELEASE_1_2_DIR)/final.def
-	$(MAKE) -C $(RELEASE_1_2_TREE) gds THREADS=8
-	cp $(RELEASE_1_2_TREE)/build/flow/final.gds $@
+# Release 1.3, the spare-cell ECO on release 1.2's routed database, is
+# rebuilt from the commit of its release run, which still holds the
+# ECO's scripts. That tree rebuilds release 1.2 inside itself first.
+RELEASE_1_3_COMMIT := 8f60c9ef5c2a5097c0e336668e90264cb4508e6d
+RELEASE_1_3_TREE   := $(RELEASES_DIR)/tree-1.3
+RELEASE_1_3_MD5    := f4a460c86d62640abf4b179fa66e49ff
+RELEASE_1_3_DIR    := $(RELEASES_DIR)/release-1.3
 
-# Release 1.3 is a spare-cell ECO on release 1.2's routed database
--include eco/eco.mk
--include tools/eco.mk
+# An unpacked tree is no git checkout, so release 1.2's tree, which the
+# inner make would take from git, is unpacked into it here.
+$(RELEASE_1_3_TREE)/Makefile:
+	@for commit in $(RELEASE_1_3_COMMIT) $(RELEASE_1_2_COMMIT); do \
+	    git cat-file -e $$commit^{commit} 2>/dev/null \
+	        || { echo "releases: commit $$commit is not in this checkout's history"; exit 1; }; \
+	done
+	rm -rf $(RELEASE_1_3_TREE) && mkdir -p $(RELEASE_1_3_TREE)/$(RELEASE_1_2_TREE)
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_3_TREE)/$(RELEASE_1_2_TREE)
+	git archive --format=tar $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3_TREE)
+
+.PHONY: release-1.3
+release-1.3: $(RELEASE_1_3_TREE)/Makefile
+	@test "$(THREADS)" = 8 || { echo "release-1.3: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_3_TREE) release-1.2 THREADS=8
+	$(MAKE) -C $(RELEASE_1_3_TREE) eco-final THREADS=8
+	echo "$(RELEASE_1_3_MD5)  $(RELEASE_1_3_TREE)/build/eco/final.def" | md5sum --check
+	mkdir -p $(RELEASE_1_3_DIR)
+	for file in final.def final.v; do \
+	    cmp -s $(RELEASE_1_3_TREE)/build/eco/$$file $(RELEASE_1_3_DIR)/$$file \
+	        || cp $(RELEASE_1_3_TREE)/build/eco/$$file $(RELEASE_1_3_DIR)/$$file; \
+	done
 
 # Release 1.1's timing models, built from its commit, against this
 # release's models: the worst model slack of each port group at each
@@ -419,7 +420,7 @@ models-against-1.1: $(RELEASE_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_COMPARED)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.1 $$corner" "1.2 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
+	        "1.1 $$corner" "1.4 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	done
 
@@ -434,7 +435,7 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_AGAINST_1_2)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_1_2_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.2 $$corner" "1.3 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
+	        "1.2 $$corner" "1.4 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	done
 
@@ -442,18 +443,16 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 # Aggregates
 # ------------------------------------------------------------------
 
-# CI runs the bench and its coverage and mutants, the upset cases on
-# releases 1.1, 1.2 and 1.3 and the two mutants' cases, synthesis of
-# release 1.3 and the cell list, equivalence of that netlist, release
-# 1.2 rebuilt by its own flow (checked against its md5), the ECO on it to
-# its final DEF and netlist, the floorplan and scan check of that DEF,
-# early sign-off on it, equivalence of the ECO netlist with the RTL and
-# the feed points. The ECO's GDS and the whole sign-off run are left to
-# make signoff. The steps run one after another to keep to two heavy
-# jobs.
-ECO_NETLIST := $(ECO_DIR)/final.v
-ECO_DEF     := $(ECO_DIR)/final.def
-
+# CI runs the sign-off command's lock, design, bench, coverage and
+# mutant checks, the bench with the RTL's assertions, the upset cases and
+# the two mutants' cases, synthesis with its cell list and equivalence,
+# the flow through placement, the floorplan and scan check, early
+# sign-off and equivalence of the placed layout, and the feed points of
+# the placed DEF. It rebuilds no earlier release. Left to make signoff
+# are release 1.3's rebuild, routing and the GDS, the cell list, scan
+# shift, four-state reset, equivalence, floorplan check and feed points
+# of the routed layout, and the whole sign-off run. The steps run one
+# after another to keep to two heavy jobs.
 .PHONY: ci signoff
 ci:
 	$(MAKE) bench
@@ -463,24 +462,23 @@ ci:
 	$(MAKE) synth
 	$(MAKE) check-cells
 	$(MAKE) equivalence
-	$(MAKE) release-1.2
-	$(MAKE) eco-final eco-figures
-	$(MAKE) check-floorplan-eco
-	$(MAKE) early EARLY_DEF=$(ECO_DEF)
-	$(MAKE) equivalence-eco
-	$(MAKE) power-sources POWER_DEF=$(ECO_DEF)
+	$(MAKE) $(FLOW_CI_TARGET)
+	$(MAKE) $(FLOW_CHECK_TARGET)
+	$(MAKE) early
+	$(MAKE) equivalence-placed
+	$(MAKE) power-sources
 
-# Release 1.3 is the ECO on release 1.2, which the run rebuilds first.
-# The own checks then judge the ECO's netlist and DEF.
-signoff:
-	$(MAKE) release-1.2
+# The frozen boundary is judged against release 1.3's final DEF, so
+# release 1.3 is rebuilt first. The own checks then judge the flow's
+# routed netlist and DEF.
+signoff: release-1.3
 	$(MAKE) synth
-	$(MAKE) eco-final eco-gds eco-figures eco-masks
+	$(MAKE) $(FLOW_GDS_TARGET)
 	status=0; \
-	for check in equivalence "check-cells CHECK_NETLIST=$(ECO_NETLIST)" bench-assert \
-	             "scan-sim OWN_NETLIST=$(ECO_NETLIST)" "xreset-sim OWN_NETLIST=$(ECO_NETLIST)" \
-	             upset-sim upset-mutants equivalence-eco \
-	             check-floorplan-eco "power-sources POWER_DEF=$(ECO_DEF)" signoff-run; do \
+	for check in equivalence "check-cells CHECK_NETLIST=$(OWN_NETLIST)" bench-assert \
+	             scan-sim xreset-sim upset-sim upset-mutants equivalence-final \
+	             "$(FLOW_CHECK_TARGET) CHECK_DEF=$(FLOW_DIR)/final.def" \
+	             "power-sources POWER_DEF=$(FLOW_DIR)/final.def" signoff-run; do \
 	    $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

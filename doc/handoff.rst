@@ -11,9 +11,9 @@ Mbarara-DIR directory slice: hand-off set
 
 The routed slice is handed to chip integration as one folder,
 ``build/handoff/``, written by ``make handoff`` from a clean checkout.
-Every file in it describes the same layout. For release 1.3 that is the
-last database of the ECO on release 1.2 (stage ``15_eco_finish``, with
-release 1.2's fillers). The target builds the views with
+Every file in it describes the same layout. For release 1.4 that is the
+last database of the flow (stage ``12_finish``, after filler
+insertion). The target builds the views with
 ``make views`` and their checks first, and reruns no stage of the flow
 whose inputs are unchanged.
 

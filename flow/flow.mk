@@ -16,7 +16,7 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SDC_FUNC)
 FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
 
-# Boundary of release 1.1, which release 1.2 keeps
+# Frozen boundary of release 1.3
 FROZEN_PINS      := flow/frozen/pins.txt
 FROZEN_FLOORPLAN := flow/frozen/floorplan.txt
 
@@ -133,9 +133,9 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorpla
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"
 
-# The frozen tables are generated from release 1.1's final DEF and
+# The frozen tables are generated from release 1.3's final DEF and
 # committed with their generator. This writes them again.
-FROZEN_DEF ?= build/releases/release-1.1/final.def
+FROZEN_DEF ?= build/releases/release-1.3/final.def
 
 .PHONY: frozen-references
 frozen-references: $(FROZEN_DEF) scripts/frozen_boundary.tcl

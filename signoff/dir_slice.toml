@@ -7,21 +7,20 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/dir_slice.v"
-def   = "build/eco/final.def"
-gds   = "build/eco/final.gds"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
 
 # ------------------------------------------------------------------
-# Frozen release 1.2 layers
+# Frozen release 1.3 boundary
 # ------------------------------------------------------------------
 
-# Release 1.3 changes metal and via layers only. Every cell of release
-# 1.2, fillers and spares included, keeps its master and place.
 [frozen]
-start  = "build/releases/release-1.2/final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+start  = "build/releases/release-1.3/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip integrates release 1.3's abstract, and placement, clock trees and routing are new in release 1.4"
 
 # ------------------------------------------------------------------
-# Release 1.3 targets
+# Release 1.4 targets
 # ------------------------------------------------------------------
 
 # Flat timing at the chip can read hold inside the block a few
@@ -238,16 +237,14 @@ sources.VSS = [
 
 # Synthesis that may merge equal registers folds the second copy of
 # each output port register into the first. The copies rule of the
-# cell check, which reads the synthesized netlist, must catch it. The
-# fault's synthesis keeps its own kept modules, whose ports the merge
-# changes, instead of release 1.2's.
+# cell check, which reads the synthesized netlist, must catch it.
 [[fault]]
 name    = "merged_port_registers"
 patch   = "tools/faults/merged_port_registers.patch"
-build   = "make synth THREADS=4 SYNTH_REUSED_MODULES="
+build   = "make synth THREADS=4"
 command = "make check-cells"
 says    = "check_cells: FAIL copies u_outq.u_cmp.u_port_a and u_outq.u_cmp.u_port_b differ"
-needs   = ["build/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib", "build/releases/tree-1.2/build/synth/dir_slice.v"]
+needs   = ["build/synth/dir_slice.v", "build/libs/*_SS_nldm_*.lib"]
 
 # Restricted libraries that keep one SLVT flop on the approved list
 [[fault]]
