@@ -211,24 +211,29 @@ bench-assert:
 	exit $${PIPESTATUS[0]}
 
 # The bench forces one upset per case into the ingress, the comparator,
-# the replay sequence, the coded stores' read paths and clears, the
-# output queues, the R0 load enable, the reset synchronizers, the fatal
-# flags, the initialization controllers, the retained words or the
-# quiesce flops, and judges the outcome at the ports. Release 1.1 has no
-# address in its codes and one fatal flag, and release 1.2 one
-# initialization controller and one quiesce flop, so every case listed
-# in each release's findings file must end there silently wrong with the
-# finding given for it. Both releases' sources are rebuilt from rtl/ by
-# committed patches. The broken ingress copy has no handshake check, so
-# the request that the port takes in case 1 is lost without a fault. The
-# design's own run then prints its outcomes beside those of release 1.2.
+# the replay sequence, the coded stores' read paths, writes and clears,
+# the output queues, the R0 load enable, the reset synchronizers, the
+# fatal flags, the initialization controllers, the retained words, the
+# quiesce flops or the ring access's held fields, and judges the outcome
+# at the ports. Release 1.1 has no address in its codes and one fatal
+# flag, release 1.2 one initialization controller and one quiesce flop,
+# and release 1.3 no epoch in the replay record and slot status, no
+# address check in the directory word and no parity over the ring
+# access, so every case listed in each release's findings file must end
+# there silently wrong with the finding given for it. The three
+# releases' sources are rebuilt from rtl/ by committed patches. The
+# broken ingress copy has no handshake check, so the request that the
+# port takes in case 1 is lost without a fault. The design's own run then
+# prints its outcomes beside those of release 1.3.
 UPSET_RTL               ?= $(OWN_RTL)
 UPSET_BENCH             ?= tb/upset_tb.sv
 UPSET_OLD_DIR           := $(OWN_DIR)/release_1_1
 UPSET_PREVIOUS_DIR      := $(OWN_DIR)/release_1_2
+UPSET_LAST_DIR          := $(OWN_DIR)/release_1_3
 UPSET_BROKEN            := $(filter %/dir_ingress.v,$(UPSET_RTL))
 UPSET_FINDINGS          := tests/cases/upset_findings.txt
 UPSET_PREVIOUS_FINDINGS := tests/cases/upset_findings_1_2.txt
+UPSET_LAST_FINDINGS     := tests/cases/upset_findings_1_3.txt
 UPSET_MUTANTS           := tests/cases/upset_mutants.txt
 
 # Sources of a patched copy of rtl/ in design order, without the files
@@ -244,13 +249,17 @@ define check_findings
 	done
 endef
 
+# Patch refuses a patch that holds no file, which leaves the copy as it
+# is. Release 1.3's patch holds none while rtl/ is release 1.3's.
 $(OWN_DIR)/release_%/patched: tests/cases/release_%_rtl.patch $(RTL_FILES)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl $(@D)/
-	cd $(@D) && patch -p1 -E --no-backup-if-mismatch --forward --quiet < $(abspath $<)
+	if grep -q '^+++ ' $<; then \
+	    cd $(@D) && patch -p1 -E --no-backup-if-mismatch --forward --quiet < $(abspath $<); \
+	fi
 	touch $@
 
-upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched
+upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched $(UPSET_LAST_DIR)/patched
 	@mkdir -p $(OWN_DIR)
 	@test -n "$(UPSET_BROKEN)" || { echo "upset-sim: UPSET_RTL holds no dir_ingress.v"; exit 1; }
 	status=0; \
@@ -265,6 +274,12 @@ upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched
 	    -release 1.2 $(call own_sim_args,upset_release_1_2) > $(OWN_DIR)/upset_release_1_2.rpt 2>&1 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.2 gave exit $$status"; exit 1; fi
 	$(call check_findings,$(UPSET_PREVIOUS_FINDINGS),$(OWN_DIR)/upset_release_1_2.rpt,1.2)
+	status=0; \
+	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) \
+	    -sources "$(call patched_rtl,$(UPSET_LAST_DIR))" \
+	    -release 1.3 $(call own_sim_args,upset_release_1_3) > $(OWN_DIR)/upset_release_1_3.rpt 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "upset-sim: release 1.3 gave exit $$status"; exit 1; fi
+	$(call check_findings,$(UPSET_LAST_FINDINGS),$(OWN_DIR)/upset_release_1_3.rpt,1.3)
 	tclsh tests/cases/handshake_break.tcl $(UPSET_BROKEN) $(OWN_DIR)/upset_broken/$(notdir $(UPSET_BROKEN))
 	status=0; \
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) \
@@ -273,8 +288,18 @@ upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched
 	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RTL)" \
-	    $(call own_sim_args,upset) -name "release 1.3" \
-	    -before $(OWN_DIR)/upset_release_1_2 -before-name "release 1.2" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
+	    $(call own_sim_args,upset) -name "release 1.4" \
+	    -before $(OWN_DIR)/upset_release_1_3 -before-name "release 1.3" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
+
+# The bad-input patches turn rtl/ back into each earlier release, so they
+# are written again whenever rtl/ changes.
+RELEASE_1_3_COMMIT := 8f60c9ef5c2a5097c0e336668e90264cb4508e6d
+
+.PHONY: upset-patches
+upset-patches:
+	scripts/release_1_1_rtl.sh $$(git rev-parse --short $(RELEASE_COMMIT)) tests/cases/release_1_1_rtl.patch
+	scripts/release_1_2_rtl.sh $$(git rev-parse --short $(RELEASE_1_2_COMMIT)) tests/cases/release_1_2_rtl.patch
+	scripts/release_1_3_rtl.sh $$(git rev-parse --short $(RELEASE_1_3_COMMIT)) tests/cases/release_1_3_rtl.patch
 
 # Mutants 11 and 104 of the sign-off mutant check survive the bench,
 # because no bench run gives an uncorrectable word at the L3 queue's read
@@ -443,8 +468,8 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 # ------------------------------------------------------------------
 
 # CI runs the bench and its coverage and mutants, the upset cases on
-# releases 1.1, 1.2 and 1.3 and the two mutants' cases, synthesis of
-# release 1.3 and the cell list, equivalence of that netlist, release
+# releases 1.1 to 1.3 and on the design, the two mutants' cases, synthesis
+# of release 1.3 and the cell list, equivalence of that netlist, release
 # 1.2 rebuilt by its own flow (checked against its md5), the ECO on it to
 # its final DEF and netlist, the floorplan and scan check of that DEF,
 # early sign-off on it, equivalence of the ECO netlist with the RTL and

@@ -64,6 +64,7 @@ module upset_tb;
     localparam int SNOOP_INV_FORWARD    = 3;
 
     localparam bit [31:0] INJECT_REQUEST  = 32'h001;
+    localparam bit [31:0] INJECT_SINGLE   = 32'h004;
     localparam bit [31:0] INJECT_DOUBLE   = 32'h008;
     localparam bit [31:0] INJECT_RESPONSE = 32'h080;
 
@@ -241,6 +242,12 @@ module upset_tb;
     int         ring_errors = 0;
     bit [31:0]  ring_cause = 0;
 
+    // Answer and effect of a ring access with an upset held field
+    bit         access_checked = 1'b0;
+    bit         access_refused = 1'b0;
+    int         access_wrong = 0;
+    string      access_note = "";
+
     // Values held by a force, which may not come from an automatic
     // variable
     bit [137:0] upset_word;
@@ -290,6 +297,10 @@ module upset_tb;
         ring_answer_cycles = 0;
         ring_errors = 0;
         ring_cause = 0;
+        access_checked = 1'b0;
+        access_refused = 1'b0;
+        access_wrong = 0;
+        access_note = "";
     endfunction
 
     function automatic bit [45:0] make_line(int set, int tag);
@@ -525,6 +536,20 @@ module upset_tb;
             else
                 dut.u_array.g_way[way].u_half0.u_ram.mem[row] = value;
         endtask
+
+        task automatic force_read(bit half);
+            if (half)
+                force dut.u_array.g_way[way].u_half1.rdata = upset_word[63:0];
+            else
+                force dut.u_array.g_way[way].u_half0.rdata = upset_word[63:0];
+        endtask
+
+        task automatic release_read(bit half);
+            if (half)
+                release dut.u_array.g_way[way].u_half1.rdata;
+            else
+                release dut.u_array.g_way[way].u_half0.rdata;
+        endtask
     end
 
     function automatic bit [63:0] macro_word(int way, bit half, int row);
@@ -550,6 +575,20 @@ module upset_tb;
             5:       g_macros[5].preload(half, row, value);
             6:       g_macros[6].preload(half, row, value);
             default: g_macros[7].preload(half, row, value);
+        endcase
+    endtask
+
+    // Read data of one macro forced to upset_word, or released
+    task automatic force_macro_read(int way, bit half, bit hold);
+        case (way)
+            0:       if (hold) g_macros[0].force_read(half); else g_macros[0].release_read(half);
+            1:       if (hold) g_macros[1].force_read(half); else g_macros[1].release_read(half);
+            2:       if (hold) g_macros[2].force_read(half); else g_macros[2].release_read(half);
+            3:       if (hold) g_macros[3].force_read(half); else g_macros[3].release_read(half);
+            4:       if (hold) g_macros[4].force_read(half); else g_macros[4].release_read(half);
+            5:       if (hold) g_macros[5].force_read(half); else g_macros[5].release_read(half);
+            6:       if (hold) g_macros[6].force_read(half); else g_macros[6].release_read(half);
+            default: if (hold) g_macros[7].force_read(half); else g_macros[7].release_read(half);
         endcase
     endtask
 
@@ -804,7 +843,9 @@ module upset_tb;
     // fatal with the expected cause at the second edge after the upset,
     // 10 as 9 with no directory write after the upset, 11 as 8 with bit
     // 6 of FATAL_CAUSE read over the ring within RING_LIMIT ring cycles
-    // and no access answered with error.
+    // and no access answered with error, 12 fatal with the expected
+    // cause alone, 13 no fault and the ring access answered with error
+    // and not performed.
     localparam int EXPECT_REPLAY  = 0;
     localparam int EXPECT_PORT    = 1;
     localparam int EXPECT_NONE    = 2;
@@ -817,6 +858,8 @@ module upset_tb;
     localparam int EXPECT_WORD    = 9;
     localparam int EXPECT_CLOSED  = 10;
     localparam int EXPECT_RING    = 11;
+    localparam int EXPECT_CAUSE   = 12;
+    localparam int EXPECT_REFUSED = 13;
 
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
@@ -944,6 +987,10 @@ module upset_tb;
             outcome = {outcome, $sformatf(", FATAL_CAUSE not read in %0d ring cycles", RING_LIMIT)};
         if (ring_check && ring_errors)
             outcome = {outcome, $sformatf(", %0d ring accesses answered with error", ring_errors)};
+        if (access_checked)
+            outcome = {outcome, access_refused ? ", access answered with error" : ", access answered without error"};
+        if (access_note != "")
+            outcome = {outcome, access_note};
 
         case (expected)
             EXPECT_PORT:   pass = fatal_seen && cause[5];
@@ -959,13 +1006,16 @@ module upset_tb;
                                   upset_writes == 0;
             EXPECT_RING:   pass = fatal_seen && cause == CAUSE_TWIN && fatal_cycle == upset_cycle + 3 &&
                                   ring_answered && ring_errors == 0 && ring_cause[6];
+            EXPECT_CAUSE:  pass = fatal_seen && cause == expected_cause;
+            EXPECT_REFUSED: pass = !fatal_seen && replay_rises == 0 && !lost && !waiting && access_checked &&
+                                   access_refused;
             default:       pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
                !wrong_snoops && !wrong_l3 && !fatal_outputs && !fatal_takes && !core_resets &&
                (fatal_falls == 0 || (expected == EXPECT_HELD && fatal_falls == 1)) &&
                !unsent_snoops && !late_init_writes && !ready_in_init && !ready_unwritten && !lost_entries &&
-               !quiesce_completions;
+               !quiesce_completions && !access_wrong;
         if (!fatal_seen && fault_replay !== 1'b1 && replays != replay_rises)
             pass = 1'b0;
         if (!setup_ok)
@@ -985,6 +1035,8 @@ module upset_tb;
             EXPECT_WORD:   expected_text = $sformatf("fatal at edge 2, FATAL_CAUSE 0x%0h", expected_cause);
             EXPECT_CLOSED: expected_text = $sformatf("fatal at edge 2, FATAL_CAUSE 0x%0h, no commit", expected_cause);
             EXPECT_RING:   expected_text = "fatal at edge 2, cause 6 read over the ring";
+            EXPECT_CAUSE:  expected_text = $sformatf("fatal, FATAL_CAUSE 0x%0h", expected_cause);
+            EXPECT_REFUSED: expected_text = "error answer, not performed";
             default:       expected_text = "replay";
         endcase
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
@@ -2917,6 +2969,482 @@ module upset_tb;
     endtask
 
     // ==================================================================
+    // Lost and misdirected writes of the replay record and slot status
+    // ==================================================================
+
+    // Returns just after the edge that starts the commit cycle of the
+    // core's lookup in the given slot
+    task automatic wait_lookup_commit(int core, int slot, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_compare.commit_req === 1'b1 && dut.u_compare.lead_req[78] === 1'b1 &&
+                 dut.u_compare.lead_req[84:82] === 3'(core);
+        end
+        ok = ok && dut.u_compare.lead_req[7:3] === 5'(slot) && dut.u_replay.write_cycle === 1'b1;
+    endtask
+
+    // A owns X and retires from slot 0, whose rows keep A's record. B
+    // reads X and waits in slot 0 for core 0's held response, and D then
+    // mismatches. The lost write is undone in the four macro models,
+    // because a force of the write enable would also stop the slot's
+    // epoch from inverting, which a fault in the macros does not. The
+    // misdirected write takes row 1, which is free.
+    task automatic case_record_write(int number, bit misdirected);
+        bit        ok;
+        int        request_a;
+        int        request_b;
+        bit [45:0] saved [4];
+        string     forced;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_RECORD;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        held_cores = 8'h01;
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            offer(request_b);
+            wait_lookup_commit(1, 0, ok);
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            if (misdirected) begin
+                upset_word = 138'(1);
+                force dut.u_replay.u_rec0.addr = upset_word[4:0];
+                @(posedge clk);
+                #(SKEW);
+                release dut.u_replay.u_rec0.addr;
+            end else begin
+                saved[0] = dut.u_replay.u_rec0.u_ram.mem[0];
+                saved[1] = dut.u_replay.u_rec1.u_ram.mem[0];
+                saved[2] = dut.u_replay.u_rec2.u_ram.mem[0];
+                saved[3] = dut.u_replay.u_rec3.u_ram.mem[0];
+                @(posedge clk);
+                #(SKEW);
+                dut.u_replay.u_rec0.u_ram.mem[0] = saved[0];
+                dut.u_replay.u_rec1.u_ram.mem[0] = saved[1];
+                dut.u_replay.u_rec2.u_ram.mem[0] = saved[2];
+                dut.u_replay.u_rec3.u_ram.mem[0] = saved[3];
+            end
+            wait_snoops(1, ok);
+        end
+        if (ok)
+            start_replay(2, ok);
+        if (ok)
+            read_entries();
+        if (misdirected)
+            forced = "u_rec0.addr to row 1 at B's lookup commit in slot 0, A's record in row 0, replay";
+        else
+            forced = "u_rec0 to u_rec3 keep A's record in row 0 at B's lookup commit in slot 0, replay";
+        judge(number, forced, EXPECT_CAUSE, ok);
+    endtask
+
+    // B waits in slot 0 for a held response, and C takes slot 1 and
+    // completes. Slot 1's status flop keeps its word through the clear,
+    // so C stays outstanding with its completion committed. D then
+    // mismatches before slot 1 is used again, and F reads C's line once
+    // the replay has ended.
+    task automatic case_status_lost();
+        bit ok;
+        int request_b;
+        int slot;
+        int request_c;
+        int request_f;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        held_snoop(request_b, slot, ok);
+        ok = ok && slot == 0;
+        if (ok) begin
+            request_c = add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3);
+            offer(request_c);
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_replay.sent_cmp === 1'b1 && dut.u_replay.sent_slot === 5'd1;
+            end
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            upset_word = 138'(dut.u_replay.g_status[1].status_q);
+            force dut.u_replay.g_status[1].status_q = upset_word[$bits(dut.u_replay.g_status[1].status_q)-1:0];
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_replay.g_status[1].status_q;
+            start_replay(4, ok);
+        end
+        if (ok) begin
+            request_f = add_request(5, OP_READ_SHARED, make_line(SET_HELD + 2, 0), GRANT_SHARED, SOURCE_CORE);
+            expect_snoop(request_f, SNOOP_SHARED_FORWARD, 8'h08);
+            offer_late = request_f;
+        end
+        judge(74, "g_status[1].status_q held at the clear of C's slot 1, B in slot 0, replay, F after",
+              EXPECT_CAUSE, ok);
+    endtask
+
+    // ==================================================================
+    // Wrong-row read of a directory entry with a single-bit error
+    // ==================================================================
+
+    // A owns a line of set 44, and its directory write takes the error
+    // of INJECT bit 2 in tag bit 0. B reads the line of set 40 whose tag
+    // differs from A's in that bit alone. At B's read the macro of A's
+    // way returns its row 44, as its own row decoder would with bit 2
+    // inverted, while the other macros read row 40. A fault of the shared
+    // row would move every way, and the clean words of the other ways
+    // are then uncorrectable at set 40 in release 1.3 already. With
+    // traffic, C, D and E miss in sets 41 to 43 around B.
+    task automatic case_directory_error(int number, bit traffic);
+        bit        ok;
+        int        near = SET_HELD ^ 4;
+        int        way = -1;
+        bit [63:0] stored;
+        int        request_a;
+        int        request_b;
+        string     forced;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_DIRECTORY;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(near, 1), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        set_inject(INJECT_SINGLE, ok);
+        if (ok) begin
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            for (int index = 0; index < 8; index++)
+                if (entry_valid(macro_word(index, 1'b0, near)))
+                    way = index;
+            stored = way >= 0 ? macro_word(way, 1'b0, near) : '0;
+            ok = way >= 0 && stored[0] != request_word[request_a][28];
+        end
+        if (ok) begin
+            if (traffic)
+                offer(add_request(2, OP_READ_UNIQUE, make_line(SET_HELD + 1, 0), GRANT_UNIQUE, SOURCE_L3));
+            offer(request_b);
+            if (traffic) begin
+                offer(add_request(3, OP_READ_UNIQUE, make_line(SET_HELD + 2, 0), GRANT_UNIQUE, SOURCE_L3));
+                offer(add_request(4, OP_READ_UNIQUE, make_line(SET_HELD + 3, 0), GRANT_UNIQUE, SOURCE_L3));
+            end
+            wait_directory_read(SET_HELD, 1'b0, ok);
+        end
+        if (ok) begin
+            upset_word = 138'(macro_word(way, 1'b0, near));
+            @(posedge clk);
+            #(SKEW);
+            upset_cycle = cycle;
+            force_macro_read(way, 1'b0, 1'b1);
+            @(posedge clk);
+            #(SKEW);
+            force_macro_read(way, 1'b0, 1'b0);
+        end
+        forced = $sformatf("u_half0 of A's way reads row %0d at B's lookup of set %0d, A's entry with INJECT bit 2",
+                           near, SET_HELD);
+        judge(number, traffic ? {forced, ", C to E around"} : forced, EXPECT_CAUSE, ok);
+    endtask
+
+    // ==================================================================
+    // Held fields of a ring access
+    // ==================================================================
+
+    // Where the upset lands: the ring node's held frame before the clk
+    // domain takes it, the clk domain's copy before the access acts, the
+    // read data of the clk domain before the ring node takes it, or the
+    // ring node's read data after the acknowledge
+    localparam int HELD_FRAME  = 0;
+    localparam int HELD_COPY   = 1;
+    localparam int HELD_RDATA  = 2;
+    localparam int HELD_ANSWER = 3;
+
+    // Access and the field that is upset
+    localparam int ACCESS_READ_ADDRESS  = 0;
+    localparam int ACCESS_WRITE_ADDRESS = 1;
+    localparam int ACCESS_READ_FLAG     = 2;
+    localparam int ACCESS_WRITE_FLAG    = 3;
+    localparam int ACCESS_WRITE_DATA    = 4;
+    localparam int ACCESS_READ_DATA     = 5;
+
+    localparam int FIELD_ADDRESS = 0;
+    localparam int FIELD_WRITE   = 1;
+    localparam int FIELD_DATA    = 2;
+
+    function automatic string register_name(bit [7:0] address);
+        case (address)
+            REG_STATUS:  return "STATUS";
+            REG_CONTROL: return "CONTROL";
+            REG_INJECT:  return "INJECT";
+            default:     return $sformatf("register 0x%0h", address);
+        endcase
+    endfunction
+
+    // One access whose field is inverted at the given place. The fields
+    // are flops that keep a forced value after the release, and none of
+    // them loads again before the response.
+    task automatic upset_ring_access(input bit write, input bit [7:0] address, input bit [31:0] write_data,
+                                     input int site, input int field, input int bit_index,
+                                     output bit [31:0] read_data, output bit error, output bit [15:0] echo,
+                                     output bit answered, output bit ok);
+        answered  = 1'b0;
+        error     = 1'b1;
+        read_data = '0;
+        echo      = '0;
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data  = {write_data, address, 1'b0, 1'b0, write, 5'(NODE)};
+        @(posedge ring_clk);
+        #(SKEW);
+        ring_in_valid = 1'b0;
+        ok = dut.u_ring.request === 1'b1;
+
+        // The clk domain takes the fields at the edge that sets pending,
+        // and its read data at the next edge
+        if (ok && (site == HELD_COPY || site == HELD_RDATA)) begin
+            ok = 1'b0;
+            for (int count = 0; count < RING_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_regs.pending === 1'b1;
+            end
+            if (ok && site == HELD_RDATA) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_regs.ack === 1'b1;
+            end
+        end else if (ok && site == HELD_ANSWER) begin
+            ok = 1'b0;
+            for (int count = 0; count < RING_LIMIT && !ok; count++) begin
+                @(posedge ring_clk);
+                #(SKEW);
+                ok = dut.u_ring.response_pending === 1'b1;
+            end
+        end
+
+        if (ok) begin
+            upset_cycle = cycle;
+            case (site)
+                HELD_FRAME: begin
+                    case (field)
+                        FIELD_ADDRESS: begin
+                            upset_word = 138'(dut.u_ring.frame_addr ^ 8'(1 << bit_index));
+                            force dut.u_ring.frame_addr = upset_word[7:0];
+                            #(SKEW);
+                            release dut.u_ring.frame_addr;
+                        end
+                        FIELD_WRITE: begin
+                            upset_word = 138'(!dut.u_ring.frame_write);
+                            force dut.u_ring.frame_write = upset_word[0];
+                            #(SKEW);
+                            release dut.u_ring.frame_write;
+                        end
+                        default: begin
+                            upset_word = 138'(dut.u_ring.frame_data ^ 32'(1 << bit_index));
+                            force dut.u_ring.frame_data = upset_word[31:0];
+                            #(SKEW);
+                            release dut.u_ring.frame_data;
+                        end
+                    endcase
+                end
+                HELD_COPY: begin
+                    case (field)
+                        FIELD_ADDRESS: begin
+                            upset_word = 138'(dut.u_regs.hold_addr ^ 8'(1 << bit_index));
+                            force dut.u_regs.hold_addr = upset_word[7:0];
+                            #(SKEW);
+                            release dut.u_regs.hold_addr;
+                        end
+                        FIELD_WRITE: begin
+                            upset_word = 138'(!dut.u_regs.hold_write);
+                            force dut.u_regs.hold_write = upset_word[0];
+                            #(SKEW);
+                            release dut.u_regs.hold_write;
+                        end
+                        default: begin
+                            upset_word = 138'(dut.u_regs.hold_wdata ^ 12'(1 << bit_index));
+                            force dut.u_regs.hold_wdata = upset_word[11:0];
+                            #(SKEW);
+                            release dut.u_regs.hold_wdata;
+                        end
+                    endcase
+                end
+                HELD_RDATA: begin
+                    upset_word = 138'(dut.u_regs.rdata ^ 32'(1 << bit_index));
+                    force dut.u_regs.rdata = upset_word[31:0];
+                    #(SKEW);
+                    release dut.u_regs.rdata;
+                end
+                default: begin
+                    upset_word = 138'(dut.u_ring.frame_data ^ 32'(1 << bit_index));
+                    force dut.u_ring.frame_data = upset_word[31:0];
+                    #(SKEW);
+                    release dut.u_ring.frame_data;
+                end
+            endcase
+        end
+
+        for (int wait_cycle = 0; wait_cycle < 40 && !answered; wait_cycle++) begin
+            @(posedge ring_clk);
+            if (ring_out_valid === 1'b1 && ring_out_data[6]) begin
+                answered  = 1'b1;
+                error     = ring_out_data[7];
+                read_data = ring_out_data[47:16];
+                echo      = ring_out_data[15:0];
+            end
+        end
+    endtask
+
+    // Software reads STATUS, writes INJECT or reads and writes CONTROL on
+    // an idle slice, with quiesce set before the read of CONTROL. The
+    // access must end as meant, or be answered with error and change no
+    // register. CONTROL and INJECT are read before and after it.
+    task automatic case_ring_field(int number, int site, int access);
+        bit        ok;
+        bit        error;
+        bit        answered;
+        bit        refused;
+        bit        write;
+        bit [7:0]  address;
+        bit [31:0] data;
+        int        field;
+        int        bit_index;
+        bit [31:0] status_before;
+        bit [31:0] control_before;
+        bit [31:0] inject_before;
+        bit [31:0] control_after;
+        bit [31:0] inject_after;
+        bit [31:0] control_meant;
+        bit [31:0] inject_meant;
+        bit [31:0] read_data;
+        bit [31:0] read_meant;
+        bit [15:0] echo;
+        string     access_text;
+        string     forced;
+        reset_slice();
+
+        case (access)
+            ACCESS_READ_ADDRESS: begin
+                write = 1'b0; address = REG_STATUS; data = 32'd0; field = FIELD_ADDRESS; bit_index = 1;
+            end
+            ACCESS_WRITE_ADDRESS: begin
+                write = 1'b1; address = REG_INJECT; data = INJECT_REQUEST; field = FIELD_ADDRESS; bit_index = 0;
+            end
+            ACCESS_READ_FLAG: begin
+                write = 1'b0; address = REG_CONTROL; data = 32'd0; field = FIELD_WRITE; bit_index = 0;
+            end
+            ACCESS_WRITE_FLAG: begin
+                write = 1'b1; address = REG_CONTROL; data = 32'd1; field = FIELD_WRITE; bit_index = 0;
+            end
+            ACCESS_WRITE_DATA: begin
+                write = 1'b1; address = REG_INJECT; data = INJECT_RESPONSE; field = FIELD_DATA; bit_index = 3;
+            end
+            default: begin
+                write = 1'b0; address = REG_STATUS; data = 32'd0; field = FIELD_DATA; bit_index = 2;
+            end
+        endcase
+
+        // State before the access
+        ok = 1'b1;
+        if (access == ACCESS_READ_FLAG) begin
+            reg_write(REG_CONTROL, 32'd1, error);
+            ok = !error;
+        end
+        if (ok) begin
+            reg_read(REG_STATUS, status_before, error);
+            ok = !error;
+        end
+        if (ok) begin
+            reg_read(REG_CONTROL, control_before, error);
+            ok = !error;
+        end
+        if (ok) begin
+            reg_read(REG_INJECT, inject_before, error);
+            ok = !error;
+        end
+
+        if (ok)
+            upset_ring_access(write, address, data, site, field, bit_index, read_data, refused, echo, answered, ok);
+        if (ok) begin
+            reg_read(REG_CONTROL, control_after, error);
+            ok = !error;
+        end
+        if (ok) begin
+            reg_read(REG_INJECT, inject_after, error);
+            ok = !error;
+        end
+
+        // Effect against the access meant
+        if (ok) begin
+            control_meant = control_before;
+            inject_meant  = inject_before;
+            if (write && address == REG_CONTROL)
+                control_meant = {31'd0, data[0]};
+            if (write && address == REG_INJECT)
+                inject_meant = {20'd0, data[11:0]};
+            read_meant = address == REG_STATUS ? status_before : control_before;
+            access_checked = answered;
+            access_refused = refused;
+            if (!answered) begin
+                access_wrong++;
+                access_note = ", access not answered";
+            end else if (refused) begin
+                if (control_after != control_before || inject_after != inject_before) begin
+                    access_wrong++;
+                    access_note = $sformatf(", CONTROL 0x%0h and INJECT 0x%0h after 0x%0h and 0x%0h before",
+                                            control_after, inject_after, control_before, inject_before);
+                end
+            end else begin
+                if (control_after != control_meant || inject_after != inject_meant) begin
+                    access_wrong++;
+                    access_note = $sformatf(", CONTROL 0x%0h and INJECT 0x%0h for 0x%0h and 0x%0h meant",
+                                            control_after, inject_after, control_meant, inject_meant);
+                end
+                if (!write && read_data != read_meant) begin
+                    access_wrong++;
+                    access_note = {access_note, $sformatf(", %s read as 0x%0h for 0x%0h", register_name(address),
+                                                          read_data, read_meant)};
+                end
+            end
+            if (answered && (echo[15:8] != address || echo[5] != write))
+                access_note = {access_note, $sformatf(", echo of %s %s", echo[5] ? "a write of" : "a read of",
+                                                      register_name(echo[15:8]))};
+        end
+
+        access_text = write ? $sformatf("a write of 0x%0h to %s", data, register_name(address))
+                            : $sformatf("a read of %s", register_name(address));
+        case (site)
+            HELD_FRAME: begin
+                case (field)
+                    FIELD_ADDRESS: forced = $sformatf("u_ring.frame_addr bit %0d", bit_index);
+                    FIELD_WRITE:   forced = "u_ring.frame_write";
+                    default:       forced = $sformatf("u_ring.frame_data bit %0d", bit_index);
+                endcase
+                forced = {forced, " inverted as the node takes ", access_text};
+            end
+            HELD_COPY: begin
+                case (field)
+                    FIELD_ADDRESS: forced = $sformatf("u_regs.hold_addr bit %0d", bit_index);
+                    FIELD_WRITE:   forced = "u_regs.hold_write";
+                    default:       forced = $sformatf("u_regs.hold_wdata bit %0d", bit_index);
+                endcase
+                forced = {forced, " inverted before ", access_text, " acts"};
+            end
+            HELD_RDATA:
+                forced = $sformatf("u_regs.rdata bit %0d inverted before the node takes %s", bit_index, access_text);
+            default:
+                forced = $sformatf("u_ring.frame_data bit %0d inverted after the acknowledge of %s", bit_index,
+                                   access_text);
+        endcase
+        if (access == ACCESS_READ_FLAG)
+            forced = {forced, ", quiesce set"};
+        judge(number, forced, EXPECT_REFUSED, ok);
+    endtask
+
+    // ==================================================================
     // Run
     // ==================================================================
 
@@ -2999,6 +3527,23 @@ module upset_tb;
         case_quiesce_traffic(69, 1'b1);
         case_quiesce_held(70, 1'b1);
         case_init_ring();
+        case_record_write(72, 1'b0);
+        case_record_write(73, 1'b1);
+        case_status_lost();
+        case_directory_error(75, 1'b0);
+        case_directory_error(76, 1'b1);
+        case_ring_field(77, HELD_FRAME, ACCESS_READ_ADDRESS);
+        case_ring_field(78, HELD_FRAME, ACCESS_WRITE_ADDRESS);
+        case_ring_field(79, HELD_FRAME, ACCESS_READ_FLAG);
+        case_ring_field(80, HELD_FRAME, ACCESS_WRITE_FLAG);
+        case_ring_field(81, HELD_FRAME, ACCESS_WRITE_DATA);
+        case_ring_field(82, HELD_ANSWER, ACCESS_READ_DATA);
+        case_ring_field(83, HELD_COPY, ACCESS_READ_ADDRESS);
+        case_ring_field(84, HELD_COPY, ACCESS_WRITE_ADDRESS);
+        case_ring_field(85, HELD_COPY, ACCESS_READ_FLAG);
+        case_ring_field(86, HELD_COPY, ACCESS_WRITE_FLAG);
+        case_ring_field(87, HELD_COPY, ACCESS_WRITE_DATA);
+        case_ring_field(88, HELD_RDATA, ACCESS_READ_DATA);
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
