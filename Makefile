@@ -470,14 +470,15 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 
 # CI runs the sign-off command's lock, design, bench, coverage and
 # mutant checks, the bench with the RTL's assertions, the upset cases on
-# releases 1.1 to 1.3 and on the design, the two mutants' cases, synthesis with its cell list and equivalence,
-# the flow through placement, the floorplan and scan check, early
-# sign-off and equivalence of the placed layout, and the feed points of
-# the placed DEF. It rebuilds no earlier release. Left to make signoff
-# are release 1.3's rebuild, routing and the GDS, the cell list, scan
-# shift, four-state reset, equivalence, floorplan check and feed points
-# of the routed layout, and the whole sign-off run. The steps run one
-# after another to keep to two heavy jobs.
+# releases 1.1 to 1.3 and on the design, the two mutants' cases,
+# synthesis with its cell list and equivalence, the flow through
+# placement, the floorplan and scan check, early sign-off and
+# equivalence of the placed layout, and the feed points of the placed
+# DEF. It rebuilds no earlier release. Left to make signoff are release
+# 1.3's rebuild, routing and the GDS, the cell list, scan shift,
+# four-state reset, equivalence, floorplan check and feed points of the
+# routed layout, and the whole sign-off run. The steps run one after
+# another to keep to two heavy jobs.
 .PHONY: ci signoff
 ci:
 	$(MAKE) bench
