@@ -126,21 +126,24 @@ are set, which is zero at address zero. The columns and the rule behind
 them are given in the specification, section 2.2. The directory entry is
 laid out as below.
 
-=========  =======  ==================================================
-Bits       Field    Content
-=========  =======  ==================================================
-[33:0]     tag      PA[51:18]
-[36:34]    state    0 Invalid, 1 Shared, 2 Owned, other codes read as
-                    Invalid and are never written
-[44:37]    sharers  one bit per core, the owner's bit alone when Owned
-[56:45]    zero     written as zero
-[62:57]    check    Hamming check bits of the data, XOR the address
-                    term of the set and way
-[63]       parity   overall parity of bits [62:0]
-=========  =======  ==================================================
+=========  =============  ==================================================
+Bits       Field          Content
+=========  =============  ==================================================
+[33:0]     tag            PA[51:18]
+[36:34]    state          0 Invalid, 1 Shared, 2 Owned, other codes read as
+                          Invalid and are never written
+[44:37]    sharers        one bit per core, the owner's bit alone when Owned
+[56:45]    address check  F = G x {way, set} of the entry's set and way
+                          (specification, section 2.2)
+[62:57]    check          Hamming check bits of the data, XOR the address
+                          term of the set and way
+[63]       parity         overall parity of bits [62:0]
+=========  =============  ==================================================
 
 The address of an entry is {way[3:0], set[8:0]}, with the set PA[17:9].
-An entry that becomes Invalid is written as all-zero data coded at its set
+``dir_entry_address`` gives both the address term (``term``) and F
+(``field``) of an address. An entry that becomes Invalid is written with
+bits [44:0] zero and the address check of its set and way, coded at that set
 and way, and initialization writes the same word (section 10).
 
 3.2 Replay record
@@ -150,9 +153,11 @@ A replay record is written at every lookup commit of a new request, into
 the row of its slot in the four 32 by 46 macros. The record has 140 data
 bits, padded with zeros to 156 and split into four words of 39 bits,
 each coded as a (46,39) word. Word k holds record bits [39k+38:39k] and
-sits in ``u_rec``\ k. Its address is {k[1:0], slot[4:0]}, so bits [45:39]
-hold the check bits and parity of the word at its own slot and macro. The
-record fields are listed below.
+sits in ``u_rec``\ k. Its address is {epoch, k[1:0], slot[4:0]}, where the
+epoch is ``record_epoch`` of the slot after the inversion of the lookup
+commit that writes the record. Bits [45:39] hold the check bits and parity
+of the word at its own slot, macro and epoch. The record fields are listed
+below.
 
 ===========  ==========  ==================================================
 Bits         Field       Content
@@ -173,8 +178,9 @@ Bits         Field       Content
 ---------------
 
 The slot-status array holds 32 entries of 11 data bits in flops, each
-coded as a (16,11) word at its slot, with bits [14:11] the check bits and
-bit [15] the parity, and gated by its own clock gate. The fields are
+coded as a (16,11) word at its slot and the slot's bit of
+``status_epoch``, with bits [14:11] the check bits and bit [15] the
+parity, and gated by its own clock gate. The fields are
 listed below.
 
 ========  =============  ==================================================
@@ -194,9 +200,18 @@ all-zero data in the cycle after its completion is taken at the ``cmp``
 port, which retires the request. That clear is coded at ``sent_slot``,
 the slot number of the completion, by the one term ``u_sent_address``, so
 a clear that the slot decode steers into another entry is uncorrectable
-there. Reset writes all-zero data coded at each entry's own index. The
-lookup and response writes are coded at ``lookup_slot`` and
+there. Reset writes all-zero data coded at each entry's own index and
+epoch 0. The lookup and response writes are coded at ``lookup_slot`` and
 ``answer_slot``, and the mark at the twin comparator's flush slot.
+
+The epochs ``record_epoch`` and ``status_epoch`` are 32-bit registers in
+``dir_replay``, reset to zero. ``lookup_strobe``, the lookup commit
+decoded by ``lookup_slot``, inverts both at a slot, and ``clear_strobe``,
+the sent completion decoded by ``sent_slot``, inverts the status epoch.
+The strobes are decoded apart from the entries' own enables. The lookup
+and the clear are coded at the inverted epoch of their slot, a response
+at the epoch of ``answer_slot``, and a mark at the epoch of the twin
+comparator's flush slot.
 
 3.4 Retained events and queue words
 -----------------------------------
@@ -280,6 +295,12 @@ uncorrectable word in the lane, which sets the uncorrectable bit of the
 result. The checker forms its set term from its own line, two cycles
 later, and decodes C0 with it.
 
+TC compares the corrected address check of every lane with F of the line
+of the C registers (``u_expected_address``) and the lane's way, a
+constant of the lane (``g_field``). A difference in any lane is OR'ed into
+``d_double``, the uncorrectable bit of the result, so the EC stage is
+unchanged.
+
 TC finds the hit way by tag compare on live entries (Shared or Owned).
 The victim is the lowest non-live way, else the way at the round-robin
 pointer of the copy. A slot replay takes the way of its record instead,
@@ -296,7 +317,9 @@ the chosen entry. A read that misses takes the chosen way, and when that
 way holds a live entry with holders it sends SnpInv to them with the
 victim's line, whose set and slice bits equal the request's. OB codes
 the new entry and codes the corrected old entry again for the record,
-both at the request's set and the chosen way (``u_write_address``). The
+both at the request's set and the chosen way (``u_write_address``), and
+both with F of that set and way in bits [56:45]. The D stage carries bits
+[44:0] of the old entry only. The
 old entry was read there, so a slot replay decodes the saved codeword
 clean in the lane of its recorded way.
 
@@ -559,7 +582,9 @@ status, mark test   ``read_slot``, which is     ``twin_flush_req_slot`` or
 ==================  ==========================  ===============================
 
 ``twin_pending_slot`` is ``pending_slot_q`` of ``u_seq_twin``, and the
-twin flush fields come from ``u_compare_twin``. A fault on either select
+twin flush fields come from ``u_compare_twin``. Each read is decoded at the
+epoch of its expected slot, ``record_epoch`` for the record words and
+``status_epoch`` for the status, selected by the same twin register. A fault on either select
 reads as an uncorrectable word. The mark written back is coded at the same
 twin flush slot.
 
@@ -583,10 +608,13 @@ taken.
 ============================
 
 ``dir_init`` starts one cycle after reset is released and writes one row
-of every directory macro in each of 256 cycles. The word is all-zero data
-coded at the macro's own set and way. The 57 data bits are zero on the
-shared write bus, and each macro takes its own seven check and parity bits
-from ``u_init_address`` and its half and way while initialization runs.
+of every directory macro in each of 256 cycles. The word is an Invalid
+entry of the macro's own set and way, bits [44:0] zero and F in bits
+[56:45], coded at that set and way. Bits [44:0] are zero on the shared
+write bus. ``u_init_enc`` codes the row's part of bits [63:45] once from
+``u_init_address``, and each macro takes it XOR the constant word of its
+half and way (``u_half0_enc``, ``u_half1_enc``) while initialization
+runs.
 ``req_ready`` and ``srsp_ready`` stay low until it is done, and both
 rise at the first read edge after it. Since release 1.3 ``u_init_twin``
 counts beside it: the macros take the AND of both active flags, the

@@ -53,22 +53,25 @@ synthesis. The slice has 2 x ``WAYS`` directory macros.
 
 A directory entry is a (64,57) SEC-DED word with the fields below.
 
-=========  ====  ==================================================
-Field      Bits  Content
-=========  ====  ==================================================
-tag        34    PA[51:18] of the line
-state      3     Invalid, Shared or Owned
-sharers    8     one bit per core, the owner's bit alone when Owned
-unused     12    written as zero and covered by the code
-check      7     SEC-DED check bits, with the entry's set and way
-                 folded in (section 2.2)
-=========  ====  ==================================================
+=============  ====  ==================================================
+Field          Bits  Content
+=============  ====  ==================================================
+tag            34    PA[51:18] of the line
+state          3     Invalid, Shared or Owned
+sharers        8     one bit per core, the owner's bit alone when Owned
+address check  12    F of the entry's set and way (section 2.2),
+                     covered by the code
+check          7     SEC-DED check bits, with the entry's set and way
+                     folded in (section 2.2)
+=============  ====  ==================================================
 
-A single-bit error is corrected in the EC stage, and an uncorrectable word
-is fatal. The other coded stores are corrected in the same way where their
-words are read. ``fault_ecc`` pulses and ``ECC_CORR`` counts once for each
-cycle in which any store corrected an error, so two errors corrected in
-one cycle count once.
+A single-bit error is corrected in the EC stage, and the corrected address
+check is compared with that of the expected set and way in the TC stage.
+An uncorrectable word or an address check that differs is fatal. The
+other coded stores are corrected in the same way where their words are
+read. ``fault_ecc`` pulses and ``ECC_CORR`` counts once for each cycle in
+which any store corrected an error, so two errors corrected in one cycle
+count once.
 
 2.2 Address-checked codes
 -------------------------
@@ -90,9 +93,20 @@ store is listed below.
 Store          Code      Address bits                               Bits
 =============  ========  =========================================  ====
 directory      (64,57)   [12:9] way number, [8:0] set PA[17:9]      13
-replay record  (46,39)   [6:5] word index (the macro), [4:0] slot   7
-slot status    (16,11)   [4:0] slot                                 5
+replay record  (46,39)   [7] record epoch of the slot, [6:5] word   8
+                         index (the macro), [4:0] slot
+slot status    (16,11)   [5] status epoch of the slot, [4:0] slot   6
 =============  ========  =========================================  ====
+
+Each slot has two epoch bits, ``record_epoch`` for its record and
+``status_epoch`` for its status entry, both reset to 0. The record epoch
+inverts at each lookup commit of the slot, which writes the record. The
+status epoch inverts at each lookup commit of the slot and at each clear.
+A write is coded at the slot's epoch after the inversion of its own cycle,
+and a read is decoded against the epoch of the slot that it expects
+(section 2.3). A write that is lost, or that lands in another row, leaves
+in the intended row a word of the previous epoch. That word then differs
+from the expected address in the epoch bit and reads as uncorrectable.
 
 At the right address the syndrome is that of the plain code, so single-bit
 correction and double-bit detection are unchanged. A read at a wrong
@@ -105,25 +119,56 @@ same way. A difference in an even number of four or more bits is missed
 only when the columns of those bits sum to zero, and the word then decodes
 as the clean word of the other address.
 
-The columns are given below with the top check row on the left.
+The directory word also holds the address check F = G x {way[3:0],
+set[8:0]} in its 12 bits beside the entry's fields, where G is a fixed 12
+by 13 matrix. Each column of G has a weight of 3 or more, and any two
+columns differ in 3 or more bits. F is data to the code, so it is corrected
+with the entry, and the check bits still hold the address term. After
+correction the TC stage compares the address check of every way with F of
+the expected set and that way, and a difference is reported as an
+uncorrectable word (section 2.3). At a wrong address with one or two
+differing bits, G x difference has a weight of 3 or more, and an error in
+the word together with its correction changes at most two bits of the
+corrected address check, so the read is reported. A clean word of another
+address passes only where both G x difference and the sum of its check-bit
+columns are zero, which no difference of the directory gives (section
+2.4).
 
-===  ===============  =========  =====================  =========  ======
-Bit  Directory field  Column     Record field           Column     Status
-===  ===============  =========  =====================  =========  ======
-0    PA[9]            011010     slot bit 0             000010     0010
-1    PA[10]           011111     slot bit 1             000100     0100
-2    PA[11]           100011     slot bit 2             100000     1000
-3    PA[12]           100101     slot bit 3             101100     1101
-4    PA[13]           101010     slot bit 4             110001     1110
-5    PA[14]           110001     word index bit 0       100011
-6    PA[15]           110010     word index bit 1       111011
-7    PA[16]           111000
-8    PA[17], half     111101
-9    way bit 0        001011
-10   way bit 1        010101
-11   way bit 2        011001
-12   way bit 3        100110
-===  ===============  =========  =====================  =========  ======
+The columns of the directory are given below, each with its top row on
+the left, which is bit 11 for the address check.
+
+===  ============  =================  ==============
+Bit  Address bit   Check-bit column   G column
+===  ============  =================  ==============
+0    PA[9]         011010             001110101100
+1    PA[10]        011111             101100011010
+2    PA[11]        100011             110001000011
+3    PA[12]        100101             111010110011
+4    PA[13]        101010             110101100110
+5    PA[14]        110001             001001000010
+6    PA[15]        110010             011001011000
+7    PA[16]        111000             100011110011
+8    PA[17], half  111101             101011011111
+9    way bit 0     001011             011011001101
+10   way bit 1     010101             110111110101
+11   way bit 2     011001             101011100101
+12   way bit 3     100110             000001111100
+===  ============  =================  ==============
+
+The columns of the replay buffer are given below in the same way.
+
+===  =====================  ======  =============  ======
+Bit  Record field           Column  Status field   Column
+===  =====================  ======  =============  ======
+0    slot bit 0             000010  slot bit 0     0010
+1    slot bit 1             000100  slot bit 1     0100
+2    slot bit 2             100000  slot bit 2     1000
+3    slot bit 3             101100  slot bit 3     1101
+4    slot bit 4             110001  slot bit 4     1110
+5    word index bit 0       100011  status epoch   0001
+6    word index bit 1       111011
+7    record epoch           111000
+===  =====================  ======  =============  ======
 
 2.3 Checked reads
 -----------------
@@ -149,15 +194,20 @@ directory      every way of a slot  line of the first        RD line of each cop
                                     record (row), RD half    event record, and the               upset of the register
                                     register                 way of the lane                     only
 replay record  the four words of    ``scan_slot_q`` of the   ``pending_slot_q`` of      3      twin check of the scan
-               an outstanding slot  first sequence, taken    the twin sequence and the          slots
+               an outstanding slot  first sequence, taken    the twin sequence, the             slots
                in the replay scan   by the macros at the     word index of the macro
-                                    read edge
+                                    read edge                and ``record_epoch`` of
+                                                             that slot
 slot status    each slot in the     ``pending_slot_q`` of    ``pending_slot_q`` of      4      twin check of the scan
-               replay scan          the first sequence       the twin sequence                  slots
+               replay scan          the first sequence       the twin sequence and              slots
+                                                             ``status_epoch`` of that
+                                                             slot
 slot status    mark test of a       flush slot of the first  flush slot of the twin     4      twin check of the
                flush                comparator, chosen by    comparator, chosen by              flush fields
                                     its flush and kind       its flush and kind
-                                    flags                    flags
+                                    flags                    flags, and
+                                                             ``status_epoch`` of that
+                                                             slot
 =============  ===================  =======================  =========================  =====  ======================
 
 The record of a slot that is not outstanding steers nothing and is not
@@ -165,6 +215,14 @@ checked, because the replay macros are not initialized and such a row can
 hold any word. The status read of the scan decides whether the record is
 used, and it is checked for every slot. The directory read of a blocked
 request is discarded with the request.
+
+The address check of every way is compared in the TC stage of each copy
+with F of the line of its C registers, which is the line of the RD stage,
+and the way of the lane. The restored lane of a slot replay holds the
+saved entry, whose address check was written for the same set and way
+(below). A difference sets the copy's uncorrectable flag beside that of
+the decoders. It is fatal with cause 2 and counted in ``ECC_UNCORR`` when
+both copies see it, and a mismatch and a replay when one copy alone does.
 
 The checker decodes the leader's read data with its own copy of the
 expected set. For a new request that copy comes from the checker's own
@@ -176,7 +234,9 @@ sequence, so a transient on its line after the register moves the row and
 both expected sets together (section 5.5).
 
 In the replay buffer the first sequence and the first comparator select,
-and the twins of section 5.4 name the expected slot. A fault on
+and the twins of section 5.4 name the expected slot. The epoch of the
+expected slot is taken from the register that names it, never from the
+select. A fault on
 ``scan_slot_q`` at the read edge, on ``pending_slot_q`` or ``read_slot``
 in the decode cycle, or on the first comparator's flush slot therefore
 reads an entry that is uncorrectable against the twin's slot. An upset of
@@ -189,75 +249,135 @@ kind of syndrome, and the code cannot tell them apart. Both are reported
 with the store's existing ``FATAL_CAUSE`` bit, 2 for the directory, 3 for
 the replay record and 4 for the slot status (interface document, section
 4.3), and both call for the same action, because the word read cannot be
-used. ``ECC_UNCORR`` counts them alike. A wrong address is not reported in
-two cases. Its differing bits can have columns that sum to zero (section
-2.4), or the word read can hold a single-bit error of its own, which gives
-a syndrome of odd parity that the decoder takes for a correctable error
-(section 5.5).
+used. ``ECC_UNCORR`` counts them alike. In the replay buffer a wrong
+address is not reported in two cases. Its differing bits can have columns
+that sum to zero (section 2.4), or the word read can hold a single-bit
+error of its own, which gives a syndrome of odd parity that the decoder
+takes for a correctable error (section 5.5). In the directory the address
+check reports every clean word of a wrong address and every wrong address
+of up to six differing bits with at most one error in the word, and
+misses 134 of the 524,224 reads of a wrong address with one error
+(section 2.4).
 
 Every path that writes a directory word codes it at the set and way where
-it is written. The new entry of a commit is coded at the request's set and
-the chosen way. The old entry saved in the replay record is coded again at
+it is written and stores F of that set and way. The new entry of a commit,
+an Invalid rewrite included, is coded at the request's set and the chosen
+way. The old entry saved in the replay record is coded again, with F, at
 the same set and way, where it was read, so a slot replay that puts it in
-its recorded way's lane decodes it clean with the set of its own request.
-The restore writes no saved word back. The replayed event recomputes its
-entry and commits it like a lookup. A write that lands in the wrong row
-leaves there a word with the address term of the intended row, which is
-caught when that row is next read. The intended row keeps its old word, a
-limit listed in section 5.5.
+its recorded way's lane decodes it clean and passes the address check with
+the set of its own request. The restore writes no saved word back. The
+replayed event recomputes its entry and commits it like a lookup. A write
+that lands in the wrong row leaves there a word of the intended row, which
+is caught when that row is next read. In the directory the intended row
+keeps its old word, a limit listed in section 5.5. In the replay buffer
+that word is of the previous epoch and reads as uncorrectable (section
+2.2).
 
 2.4 Aliasing
 ------------
 
-The columns were chosen by search among the odd-weight values to give the
-fewest missed differences of four bits, the smallest number that can be
-missed. The table below counts the missed nonzero address differences by
-the number of bits that differ, against all differences of that number.
-Odd numbers are never missed and are left out.
+The tables of this section are generated by ``scripts/address_aliasing.py``,
+which reads the columns from the RTL, takes every nonzero address
+difference with no error and with one error at each position of the word,
+and decodes the word as the RTL does, correction and address check
+included. A read is missed when it passes as clean or corrected. The
+script fails if a directory read at one or two differing bits is missed.
 
-==============  ===================  =================  ===============
-Differing bits  Directory            Replay record      Slot status
-==============  ===================  =================  ===============
-2               0 of 78              0 of 21            0 of 10
-4               22 of 715            0 of 35            1 of 5
-6               60 of 1,716          1 of 7             -
-8               33 of 1,287          -                  -
-10              12 of 286            -                  -
-12              0 of 13              -                  -
-all             127 of 8,191 (1.6%)  1 of 127 (0.8%)    1 of 31 (3.2%)
-==============  ===================  =================  ===============
+The check-bit columns were chosen by search among the odd-weight values to
+give the fewest missed differences of four bits, and G to give the fewest
+missed reads with one error at the smallest number of differing bits. The
+table below gives the directory's missed reads by the number of differing
+address bits. A read with one error is counted once for each of the 64
+positions of the error.
+
+.. generated by scripts/address_aliasing.py
+
+==============  ===========  ================  =================
+Differing bits  Differences  Missed, no error  Missed, one error
+==============  ===========  ================  =================
+1               13           0 of 13           0 of 832
+2               78           0 of 78           0 of 4,992
+3               286          0 of 286          0 of 18,304
+4               715          0 of 715          0 of 45,760
+5               1,287        0 of 1,287        0 of 82,368
+6               1,716        0 of 1,716        0 of 109,824
+7               1,716        0 of 1,716        4 of 109,824
+8               1,287        0 of 1,287        88 of 82,368
+9               715          0 of 715          0 of 45,760
+10              286          0 of 286          40 of 18,304
+11              78           0 of 78           2 of 4,992
+12              13           0 of 13           0 of 832
+13              1            0 of 1            0 of 64
+all             8,191        0 of 8,191        134 of 524,224
+==============  ===========  ================  =================
+
+The check bits and G give 18 rows of rank 13, so no clean word of another
+address passes. A read with one error is missed only where G x difference
+has a weight of 2 or less and the error and its correction change exactly
+those bits of the address check, which needs seven or more differing bits.
+The code alone, as in release 1.3, passed every read at one differing bit
+with one error (832 of 832) and 127 clean words of other addresses.
+
+The replay record and the slot status have no address check. The table
+below counts their missed clean reads by the number of differing address
+bits, the epoch bit included, against all differences of that number. Odd
+numbers are never missed and are left out.
+
+.. generated by scripts/address_aliasing.py
+
+==============  =============  ===========
+Differing bits  Replay record  Slot status
+==============  =============  ===========
+2               0 of 28        0 of 15
+4               1 of 70        3 of 15
+6               2 of 28        0 of 1
+8               0 of 1         -
+all             3 of 255       3 of 63
+==============  =============  ===========
 
 With r Hamming rows and an n-bit address, 2\ :sup:`n-r` - 1 of the
-differences sum to zero whatever the columns, which gives 127, 1 and 1
-here. The overall rate is therefore fixed by the widths, and the choice of
-columns only moves the missed differences to more bits. In the directory
-the four way columns are independent, so a wrong way with the right set is
-always detected, and 7 of the 511 set differences with the right way are
-missed (3 of four bits and 4 of six bits). The missed record difference inverts all five slot bits
-and word index bit 1, so a wrong slot read from the right macro is always
-detected. The missed status difference inverts slot bits 0, 1, 2 and 4.
+differences sum to zero whatever the columns, which gives 3 for both. The
+overall rate is therefore fixed by the widths, and the choice of columns
+only moves the missed differences to more bits. The missed record
+differences are all five slot bits with word index bit 1, slot bit 2 with
+both word index bits and the epoch, and slot bits 0, 1, 3 and 4 with word
+index bit 0 and the epoch. Each holds a word index bit, so a wrong slot,
+a stale epoch or both, read from the right macro, are always detected.
+The missed status differences are slot bits 0, 1, 2 and 4, slot bits 1, 2
+and 3 with the epoch, and slot bits 0, 3 and 4 with the epoch. A stale
+epoch with the right slot is always detected in both stores.
 
 2.5 Initialization and invalid entries
 --------------------------------------
 
-An invalid entry is no longer the all-zero word, because its check bits
-hold the term of its own set and way. Initialization writes to every row
-of every directory macro all-zero data coded at that macro's set (half and
-row) and way, which is an Invalid entry. The 57 data bits are zero on the
-shared write bus, and each macro takes its own seven check and parity bits
-while initialization runs. An entry that becomes Invalid later is written
-as all-zero data coded at its set and way. The row and its check bits both
-come from the row count of ``dir_init``. Since release 1.3 a second
-controller checks the count and both flags in every cycle (section 5.4),
-so an upset of the count ends fatal before the request port opens.
+An invalid entry is not the all-zero word, because its address check and
+check bits belong to its own set and way. Initialization writes to every
+row of every directory macro an Invalid entry of that macro's set (half
+and row) and way, with all other fields zero, F of that set and way, and
+the check bits of both. The 45 bits of the other fields are zero on the
+shared write bus, and each macro takes its own address check, check bits
+and parity while initialization runs. They are the row's part, coded once
+from the row count, XOR a constant word of the macro's half and way. An
+entry that becomes Invalid later is written in the same form at its set
+and way. The row and the row's part of the word both come from the row
+count of ``dir_init``. Since release 1.3 a second controller checks the
+count and both flags in every cycle (section 5.4), so an upset of the
+count ends fatal before the request port opens.
 
 A slot-status entry is coded at the slot that its write names, which is
 the lookup slot, the response slot, the twin comparator's flush slot for
-a mark, or the slot number of the sent completion for the clear. A clear
-that a decode fault steers into another entry therefore leaves there a
-word of the sent slot, which the next read of that entry finds
-uncorrectable. Only reset codes each entry at its own index. The replay
-macros are not initialized.
+a mark, or the slot number of the sent completion for the clear, and at
+that slot's status epoch. The lookup and the clear take the epoch after
+their own inversion, and a response and a mark the epoch as it stands. A
+clear that a decode fault steers into another entry therefore leaves
+there a word of the sent slot, which the next read of that entry finds
+uncorrectable. Reset sets every status epoch to 0 and codes each entry at
+its own index and epoch 0. A lookup commit and a clear of the same slot in
+one cycle need a fault, because the tracker frees a slot only after its
+completion is sent. The clear then takes the entry, coded with its own
+inversion alone, while the epoch inverts twice, so the lost lookup write
+reads as uncorrectable like any other. The replay macros are not
+initialized, and every record epoch is 0 after reset.
 
 2.6 Cost
 --------
@@ -309,6 +429,66 @@ EC stage is not the worst stage. The layout estimate of synthesis, which
 has no placement, meets the clock with 1 ps to spare, and its latest path
 runs from the restore select of the leader's R0 stage to its syndrome
 register, as in the estimates of section 13.4.
+
+Release 1.4 adds the epochs of the replay buffer and the directory's
+address check. Synthesis of release 1.3 and of release 1.4, each with
+every module synthesized from its RTL, the team's synthesis script and the
+same libraries, gives the figures below.
+
+=============================  ===========  ===========
+Figure                         Release 1.3  Release 1.4
+=============================  ===========  ===========
+cells, with the 20 macros      50,793       51,904
+registers                      13,955       13,995
+=============================  ===========  ===========
+
+The cell count rises by 1,111, or 2.2%. The registers gain the 64 epoch
+flops and lose 12 flops of the D stage in each copy, which held the old
+entry's address check. The new entry and the saved old entry now take F of
+the set and the chosen way instead. A synthesis of release 1.3 with the
+replay unit of release 1.4 alone gives 51,407 cells and 14,019 registers,
+so about 600 cells come from the epochs and about 500 from the address
+check, within the run-to-run spread noted above. The epochs cost a 32 to 1
+select of an epoch bit for each of the seven terms that name a slot. The
+address check costs, in each copy, F of the set from the C registers and a
+12-bit compare for each way in the TC stage, and F of the set and the
+chosen way at the two OB encoders. Initialization codes the row's part
+once (section 2.5).
+
+The EC stage gains nothing. Its decoders, set term and C registers are
+those of release 1.3, and the address check is compared from the C
+registers in the TC stage, where it ends in the D-stage uncorrectable flag
+beside the tag compare. In the OB stage F is formed from the D registers
+of the set and the chosen way, like the write term, and enters the
+encoders as 12 data bits.
+
+The worst setup slack of each stage in synthesis, with ideal clocks and
+before any repair, is given below. The slacks move by tens of
+picoseconds from run to run with the same logic, as the EC stage shows.
+The worst path of the lead TC stage in release 1.4 runs through the tag
+compare and the way select, not through the address check.
+
+======================================  ===========  ===========
+Stage                                   Release 1.3  Release 1.4
+======================================  ===========  ===========
+EC, leader                              +265.7 ps    +224.4 ps
+EC, checker                             +279.4 ps    +226.2 ps
+TC, leader                              +174.8 ps    +35.8 ps
+TC, checker                             +171.3 ps    +203.3 ps
+OB, leader                              +61.6 ps     +50.5 ps
+OB, checker                             +27.0 ps     +87.5 ps
+slot-status write (mark test)           -29.3 ps     -59.0 ps
+initialization write data at a macro    -107.7 ps    -162.8 ps
+======================================  ===========  ===========
+
+The last two paths end at nets of high fan-out that synthesis leaves to
+the layout to buffer (the initialization enable and the flush fields). The
+layout estimate of release 1.3's synthesis misses the clock by 6 ps and
+that of release 1.4 by 83 ps, both on the path from the second reset
+synchronizer through the kept reset AND to ``l3_valid``, which release
+1.4's run leaves unbuffered. Its latest register path is the checker's EC
+stage at -3 ps, with the logic of release 1.3. These figures are checked
+again in the layout of release 1.4.
 
 3. Units
 ========
@@ -708,30 +888,35 @@ The following remain single.
   replay event. A transient there is not caught by a register compare. A
   commit strobe in the cycle of a flush, for example, leaves the
   completion credit count short, and the request port then stays closed.
-- A write that is lost, or that goes to the wrong row or way, of the
-  directory, the replay record or the slot status. The misdirected word is
-  caught where it lands when that row is read (section 2.3), but the
-  intended row keeps its old word. That word was written correctly at its
-  own address, so the code reads it as valid, and only a read-back after
-  each write would find it. The effect depends on the store.
+- A directory write that is lost, or that goes to the wrong row or way.
+  The misdirected word is caught where it lands when that row is read
+  (section 2.3), but the intended way keeps the entry that the commit
+  meant to replace. That word was written correctly at its own address, so
+  the code and the address check read it as valid, and only a read-back
+  after each write would find it. The directory then no longer matches the
+  caches for that line.
+- The epochs of the replay buffer, which are single registers. A record
+  write or a status write of a lookup commit or a clear that is lost, or
+  that lands in another row, leaves a word of the previous epoch in the
+  intended row. The next read of that slot finds it uncorrectable, which
+  is fatal with cause 3 for the record and 4 for the status (section 2.2).
+  The following stay.
 
-  - Directory: the intended way keeps the entry that the commit meant to
-    replace, so the directory no longer matches the caches for that line.
-  - Replay record: the slot's row keeps the record of the request that
-    used the slot before. A replay while the slot is outstanding replays
-    that retired request. It recomputes the retired line's entry from the
-    saved old entry and commits it into the recorded way, which can
-    overwrite the entry of another line, blocks the retired line's set
-    instead of the outstanding request's, and builds a completion for the
-    retired transaction if the slot status shows no completion committed.
-    The outstanding request is lost. A per-slot epoch bit folded into the
-    record's address term would make the stale record uncorrectable, and
-    is not built.
-  - Slot status: a lost clear leaves the retired slot outstanding with its
-    completion committed. The next replay before the slot is used again
-    replays it and blocks its set until a completion that never comes, so
-    the set and, behind a request to it, the request port stay blocked with
-    no fault. A clear taken by another entry is caught there (section 2.5).
+  - Two lost writes of one slot between two of its reads, such as a
+    record rewritten twice with both writes lost, leave a word of the
+    epoch that the read expects, which reads as valid.
+  - An upset of an epoch flop makes the next read of its slot
+    uncorrectable, which is fatal with no fault in the data and costs
+    availability.
+  - A stale word that also holds a single-bit error is taken for a
+    corrected word (next bullets).
+  - The epochs decode the commit strobe and the sent slot themselves,
+    apart from the writes, so a fault in an entry's enable, its clock gate
+    or a macro's write is caught. A fault before that split loses the write
+    and the inversion together. The commit strobe is compared with the
+    twin comparator's and the sent slot comes from the compared port
+    register copies (section 5.2), but synthesis may share gates of the
+    slot decode between an epoch and its entry.
 - The queue entries and the retained words until the first wrap after
   reset, because they are not initialized. A lost or misdirected push then
   leaves power-up contents in the intended entry, and a wrong read select
@@ -742,22 +927,29 @@ The following remain single.
   upset there moves the read and the expected slot together, and the mark
   bits are read by the same select as the words without a code. Either
   upset is left to the compare of the two copies.
-- A wrong address whose differing bits have columns that sum to zero
-  (sections 2.4 and 5.2). The word read is the clean word of the other
-  address.
-- A wrong address together with a single-bit error in the word read. The
-  syndrome then has odd parity, and the decoder takes it for a correctable
-  error. For every wrong address of one bit and every position of the
-  error, the word is reported as corrected in all cases of the directory
-  (832 of 832) and of the slot status (80 of 80), and in 228 of 322 cases
-  of the replay record, where the rest fall beyond the last used position
-  and are uncorrectable. The corrected word is the other address's word,
-  in most cases with one or two data bits inverted. A single-bit error in
-  a directory entry stays until its way is written again, because a
-  corrected word is written back only when the lookup writes that way and
-  no scrub runs. A wrong-row read that meets such an entry is therefore
-  never reported, where the fault reaches both copies alike. Only a
-  write-back of corrected words or a scrub would bound that time.
+- A wrong address of the replay record, the slot status or a queue
+  whose differing bits have columns that sum to zero (sections 2.4 and
+  5.2). The word read is the clean word of the other address. The
+  directory's address check leaves no such address.
+- A wrong address together with a single-bit error in the word read, in
+  the replay record and the slot status. The syndrome then has odd
+  parity, and the decoder takes it for a correctable error. For every
+  wrong address of one bit, the epoch bit included, and every position of
+  the error, the word is reported as corrected in all cases of the slot
+  status (96 of 96) and in 256 of 368 cases of the replay record, where
+  the rest fall beyond the last used position and are uncorrectable. The
+  script of section 2.4 prints these counts. The corrected word is the
+  other address's word, in most cases with one or two data bits inverted.
+  A stale word of the previous epoch with a single-bit error of its own
+  passes in the same way.
+- A wrong directory address of seven or more differing bits together with
+  a single-bit error, 134 of the 524,224 reads of a wrong address with one
+  error (section 2.4). Up to six differing bits, the corrected address
+  check differs from that of the expected set and way, and the read is
+  fatal with cause 2. A single-bit error in a directory entry still stays
+  until its way is written again, because a corrected word is written
+  back only when the lookup writes that way and no scrub runs, but a
+  wrong-row read that meets it is reported.
 - The gating of the mark test. The first comparator's flush and kind
   flags decide whether a flush tests and sets a mark in the slot status.
   A transient there can skip a mark, and with it an escalation, although
@@ -843,15 +1035,18 @@ tracker (x2)      set, requester core and      at acceptance, freed one
 Each queued completion carries its slot number inside the slice. When the
 completion is sent, that slot number frees the tracker entry in both
 copies and clears the slot-status entry, which then holds all-zero data
-coded at that slot number. The clear is the only slot-status write made
+coded at that slot number and the slot's inverted status epoch. The clear is the only slot-status write made
 outside a commit. It takes the slot number from the duplicated
 completion port register, whose copies are compared in every cycle, so an
 upset in the slot number is still detected (section 5.2).
 
 The replay macros are written only at lookup commits and read only during
 a replay, so they do not see two accesses in one cycle. Each 46-bit word is
-coded at its slot and at the index of its macro, and each slot-status
-entry at its slot (section 2.2). The slot layout, with the check bits of
+coded at its slot, at the index of its macro and at the slot's record
+epoch, and each slot-status entry at its slot and the slot's status epoch
+(section 2.2). Each lookup commit inverts both epochs of its slot and each
+clear the status epoch, so a record or status word that a lost write left
+behind is of the previous epoch. The slot layout, with the check bits of
 each word, is in the microarchitecture document.
 
 6.2 Replay sequence

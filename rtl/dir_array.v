@@ -75,16 +75,32 @@ module dir_array #(
     wire [7:0]  row          = init_en ? init_row : (write_cycle ? write_set[7:0] : read_set[7:0]);
     wire        write_any    = write_en || init_en;
 
-    // Initialization writes all-zero data coded at each macro's own set
-    // and way. Only the check bits differ between macros, so each macro
-    // takes its own seven and shares the rest of the write bus.
-    wire [5:0] init_row_term;
+    // Initialization writes an Invalid entry with the check field of each
+    // macro's own set and way, coded there. The row's part of the word is
+    // coded once and each macro adds the constant word of its half and
+    // way, which the linear code allows. The macros share the write bus
+    // except for the check field, check bits and parity.
+    wire [5:0]  init_row_term;
+    wire [11:0] init_row_field;
+    wire [63:0] init_row_word;
 
     dir_entry_address u_init_address (
-        .set  ({1'b0, init_row}),
-        .way  (4'd0),
-        .term (init_row_term)
+        .set   ({1'b0, init_row}),
+        .way   (4'd0),
+        .term  (init_row_term),
+        .field (init_row_field)
     );
+
+    dir_secded_enc #(
+        .DATA_WIDTH  (57),
+        .CHECK_WIDTH (6)
+    ) u_init_enc (
+        .data         ({init_row_field, 45'd0}),
+        .address_term (init_row_term),
+        .codeword     (init_row_word)
+    );
+
+    wire unused_init_data = |init_row_word[44:0];
 
     // The R0 capture enable has a twin, because a lost load leaves the
     // previous read in R0, a clean word that the address check accepts
@@ -111,33 +127,58 @@ module dir_array #(
             wire        r0_clk;
             reg  [63:0] r0_q;
 
-            // Initial check bits of each half
-            wire [5:0] half0_term;
-            wire [5:0] half1_term;
+            // Initial word of each half, the constant part
+            wire [5:0]  half0_term;
+            wire [5:0]  half1_term;
+            wire [11:0] half0_field;
+            wire [11:0] half1_field;
+            wire [63:0] half0_word;
+            wire [63:0] half1_word;
 
             dir_entry_address u_half0_address (
-                .set  (9'h000),
-                .way  (WAY),
-                .term (half0_term)
+                .set   (9'h000),
+                .way   (WAY),
+                .term  (half0_term),
+                .field (half0_field)
             );
 
             dir_entry_address u_half1_address (
-                .set  (9'h100),
-                .way  (WAY),
-                .term (half1_term)
+                .set   (9'h100),
+                .way   (WAY),
+                .term  (half1_term),
+                .field (half1_field)
             );
 
-            wire [5:0] init_check0 = init_row_term ^ half0_term;
-            wire [5:0] init_check1 = init_row_term ^ half1_term;
-            wire [6:0] check0      = init_en ? {^init_check0, init_check0} : stored_check;
-            wire [6:0] check1      = init_en ? {^init_check1, init_check1} : stored_check;
+            dir_secded_enc #(
+                .DATA_WIDTH  (57),
+                .CHECK_WIDTH (6)
+            ) u_half0_enc (
+                .data         ({half0_field, 45'd0}),
+                .address_term (half0_term),
+                .codeword     (half0_word)
+            );
+
+            dir_secded_enc #(
+                .DATA_WIDTH  (57),
+                .CHECK_WIDTH (6)
+            ) u_half1_enc (
+                .data         ({half1_field, 45'd0}),
+                .address_term (half1_term),
+                .codeword     (half1_word)
+            );
+
+            wire [18:0] init_top0 = init_row_word[63:45] ^ half0_word[63:45];
+            wire [18:0] init_top1 = init_row_word[63:45] ^ half1_word[63:45];
+            wire [18:0] top0      = init_en ? init_top0 : {stored_check, stored_data[56:45]};
+            wire [18:0] top1      = init_en ? init_top1 : {stored_check, stored_data[56:45]};
+            wire        unused_half_data = |{half0_word[44:0], half1_word[44:0]};
 
             sram_256x64 u_half0 (
                 .clk   (clk),
                 .ce    (enable0),
                 .we    (write_any),
                 .addr  (row),
-                .wdata ({check0, stored_data}),
+                .wdata ({top0, stored_data[44:0]}),
                 .rdata (rdata0)
             );
 
@@ -146,7 +187,7 @@ module dir_array #(
                 .ce    (enable1),
                 .we    (write_any),
                 .addr  (row),
-                .wdata ({check1, stored_data}),
+                .wdata ({top1, stored_data[44:0]}),
                 .rdata (rdata1)
             );
 

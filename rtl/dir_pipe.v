@@ -140,12 +140,14 @@ module dir_pipe #(
 
     // The set term is formed from RD and registered beside R0 to keep it
     // off the EC path.
-    wire [5:0] read_set_term;
+    wire [5:0]  read_set_term;
+    wire [11:0] unused_read_field;
 
     dir_entry_address u_read_address (
-        .set  (a_line[11:3]),
-        .way  (4'd0),
-        .term (read_set_term)
+        .set   (a_line[11:3]),
+        .way   (4'd0),
+        .term  (read_set_term),
+        .field (unused_read_field)
     );
 
     always @(posedge clk) begin
@@ -215,11 +217,13 @@ module dir_pipe #(
 
             wire [63:0] word = b_restore[lane] ? b_old_word : read_data[lane*64 +: 64];
             wire [5:0]  way_term;
+            wire [11:0] unused_way_field;
 
             dir_entry_address u_way_address (
-                .set  (9'd0),
-                .way  (LANE),
-                .term (way_term)
+                .set   (9'd0),
+                .way   (LANE),
+                .term  (way_term),
+                .field (unused_way_field)
             );
 
             dir_secded_dec #(
@@ -342,17 +346,50 @@ module dir_pipe #(
     wire [WAYS-1:0] chosen_select = hit ? hit_select : victim_select;
     wire            chosen_live   = |(way_live & chosen_select);
 
-    reg  [56:0] chosen_old;
+    reg  [44:0] chosen_old;
     reg  [3:0]  chosen_way;
 
     always @(*) begin
-        chosen_old = 57'd0;
+        chosen_old = 45'd0;
         chosen_way = 4'd0;
         for (way = 0; way < WAYS; way = way + 1) begin
-            chosen_old = chosen_old | (c_data[way*57 +: 57] & {57{chosen_select[way]}});
+            chosen_old = chosen_old | (c_data[way*57 +: 45] & {45{chosen_select[way]}});
             chosen_way = chosen_way | (way[3:0] & {4{chosen_select[way]}});
         end
     end
+
+    // Address check field of every way, after correction. A lane whose
+    // field is not that of the expected set and the lane's way is
+    // reported as an uncorrectable word. It is checked here and not in
+    // EC, so the EC stage keeps its depth.
+    wire [11:0]     expected_set_field;
+    wire [5:0]      unused_expected_term;
+    wire [WAYS-1:0] field_differs;
+
+    dir_entry_address u_expected_address (
+        .set   (c_line[11:3]),
+        .way   (4'd0),
+        .term  (unused_expected_term),
+        .field (expected_set_field)
+    );
+
+    generate
+        for (lane = 0; lane < WAYS; lane = lane + 1) begin : g_field
+            localparam [3:0] LANE = lane;
+
+            wire [11:0] way_field;
+            wire [5:0]  unused_way_term;
+
+            dir_entry_address u_lane_address (
+                .set   (9'd0),
+                .way   (LANE),
+                .term  (unused_way_term),
+                .field (way_field)
+            );
+
+            assign field_differs[lane] = c_data[lane*57+45 +: 12] != (expected_set_field ^ way_field);
+        end
+    endgenerate
 
     wire c_read_op = (c_op == OP_READ_SHARED) || (c_op == OP_READ_UNIQUE) || (c_op == OP_CLEAN_UNIQUE);
     wire evicts    = c_valid && c_accepted && !hit && c_read_op && !has_free;
@@ -379,7 +416,7 @@ module dir_pipe #(
     reg         d_done;
     reg         d_hit;
     reg  [3:0]  d_way;
-    reg  [56:0] d_old;
+    reg  [44:0] d_old;
     reg         d_old_live;
     reg         d_single;
     reg         d_double;
@@ -411,7 +448,7 @@ module dir_pipe #(
         d_old            <= chosen_old;
         d_old_live       <= chosen_live;
         d_single         <= c_single;
-        d_double         <= c_double;
+        d_double         <= c_double || (|field_differs);
         d_error_way      <= c_error_way;
         d_error_syndrome <= c_error_syndrome;
     end
@@ -530,21 +567,25 @@ module dir_pipe #(
     wire        effective  = d_valid && d_accepted;
     wire        fresh      = effective && !d_replay;
 
-    wire [56:0] new_entry = clear_entry ? 57'd0 :
-                            keep_entry  ? d_old :
-                                          {12'd0, new_sharers, new_state, d_line[45:12]};
-
     // Both words are coded at the set and the chosen way, where the new
-    // word is written and the old word was read.
+    // word is written and the old word was read, and both carry the check
+    // field of that set and way.
     wire [63:0] new_word;
     wire [63:0] old_word;
     wire [5:0]  write_term;
+    wire [11:0] write_field;
 
     dir_entry_address u_write_address (
-        .set  (d_line[11:3]),
-        .way  (d_way),
-        .term (write_term)
+        .set   (d_line[11:3]),
+        .way   (d_way),
+        .term  (write_term),
+        .field (write_field)
     );
+
+    wire [44:0] new_fields = clear_entry ? 45'd0 :
+                             keep_entry  ? d_old :
+                                           {new_sharers, new_state, d_line[45:12]};
+    wire [56:0] new_entry  = {write_field, new_fields};
 
     dir_secded_enc #(
         .DATA_WIDTH  (57),
@@ -559,7 +600,7 @@ module dir_pipe #(
         .DATA_WIDTH  (57),
         .CHECK_WIDTH (6)
     ) u_old_enc (
-        .data         (d_old),
+        .data         ({write_field, d_old}),
         .address_term (write_term),
         .codeword     (old_word)
     );

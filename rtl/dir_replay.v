@@ -86,13 +86,16 @@ module dir_replay (
     localparam STATUS_BITS = 11;
     localparam STATUS_CODE = 16;
 
-    // Address columns of the record, word bits 1 and 0 then slot bits
-    // 4 to 0, and of the slot status, slot bits 4 to 0
-    localparam [41:0] RECORD_COLUMNS = {
+    // Address columns of the record, the epoch, word bits 1 and 0 and
+    // slot bits 4 to 0, and of the slot status, the epoch and slot bits
+    // 4 to 0
+    localparam [47:0] RECORD_COLUMNS = {
+        6'b111000,
         6'b111011, 6'b100011,
         6'b110001, 6'b101100, 6'b100000, 6'b000100, 6'b000010
     };
-    localparam [19:0] STATUS_COLUMNS = {
+    localparam [23:0] STATUS_COLUMNS = {
+        4'b0001,
         4'b1110, 4'b1101, 4'b1000, 4'b0100, 4'b0010
     };
 
@@ -136,6 +139,27 @@ module dir_replay (
     wire         record_write = commit_lookup;
     wire [4:0]   record_row  = write_cycle ? lookup_slot : scan_slot_q;
 
+    // Epochs
+    // A record and a status entry are coded at their slot's epoch, which
+    // inverts at each record write and at each lookup commit and clear of
+    // the status. A write that is lost leaves a word of the previous
+    // epoch, which reads as an error. The strobes are decoded here apart
+    // from the writes themselves.
+    reg  [31:0]  record_epoch;
+    reg  [31:0]  status_epoch;
+    wire [31:0]  lookup_strobe = {31'd0, commit_lookup} << lookup_slot;
+    wire [31:0]  clear_strobe  = {31'd0, sent_cmp} << sent_slot;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            record_epoch <= 32'd0;
+            status_epoch <= 32'd0;
+        end else begin
+            record_epoch <= record_epoch ^ lookup_strobe;
+            status_epoch <= status_epoch ^ lookup_strobe ^ clear_strobe;
+        end
+    end
+
     wire [155:0] record_read;
     wire [183:0] record_code_in;
     wire [183:0] record_code_out;
@@ -145,27 +169,30 @@ module dir_replay (
     wire [17:0]  unused_record_flags = record_read[155:138];
     wire         record_enable = !test_mode && (record_write || scan_read);
 
-    // A lookup codes its record at its own slot. The scan selects the row
-    // from scan_slot_q and decodes the words at the twin's pending slot,
-    // so a wrong row in the first sequence reads as an error.
+    // A lookup codes its record at its own slot and the slot's new
+    // epoch. The scan selects the row from scan_slot_q and decodes the
+    // words at the twin's pending slot and that slot's epoch, so a wrong
+    // row in the first sequence or a stale record reads as an error.
     wire [5:0]   record_write_term;
     wire [5:0]   record_read_term;
+    wire         record_write_epoch = !record_epoch[lookup_slot];
+    wire         record_read_epoch  = record_epoch[twin_pending_slot];
 
     dir_secded_addr #(
         .CHECK_WIDTH   (6),
-        .ADDRESS_WIDTH (7),
+        .ADDRESS_WIDTH (8),
         .COLUMNS       (RECORD_COLUMNS)
     ) u_record_write_address (
-        .address ({2'd0, lookup_slot}),
+        .address ({record_write_epoch, 2'd0, lookup_slot}),
         .term    (record_write_term)
     );
 
     dir_secded_addr #(
         .CHECK_WIDTH   (6),
-        .ADDRESS_WIDTH (7),
+        .ADDRESS_WIDTH (8),
         .COLUMNS       (RECORD_COLUMNS)
     ) u_record_read_address (
-        .address ({2'd0, twin_pending_slot}),
+        .address ({record_read_epoch, 2'd0, twin_pending_slot}),
         .term    (record_read_term)
     );
 
@@ -179,10 +206,10 @@ module dir_replay (
 
             dir_secded_addr #(
                 .CHECK_WIDTH   (6),
-                .ADDRESS_WIDTH (7),
+                .ADDRESS_WIDTH (8),
                 .COLUMNS       (RECORD_COLUMNS)
             ) u_word_address (
-                .address ({WORD, 5'd0}),
+                .address ({1'b0, WORD, 5'd0}),
                 .term    (word_term)
             );
 
@@ -263,37 +290,39 @@ module dir_replay (
     wire [4:0]  unused_status_syndrome;
 
     // The first sequence and comparator select the entry, and the twins
-    // name the expected slot, so a select that moves alone reads as an
-    // error.
+    // name the expected slot and its epoch, so a select that moves alone
+    // reads as an error.
     wire        twin_mark_request = twin_flush_req && twin_flush_req_replay;
+    wire [4:0]  twin_mark_slot    = twin_mark_request ? twin_flush_req_slot : twin_flush_rsp_slot;
+    wire        mark_epoch        = status_epoch[twin_mark_slot];
     wire [3:0]  request_mark_term;
     wire [3:0]  response_mark_term;
     wire [3:0]  scan_status_term;
 
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
-        .ADDRESS_WIDTH (5),
+        .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_request_mark_address (
-        .address (twin_flush_req_slot),
+        .address ({mark_epoch, twin_flush_req_slot}),
         .term    (request_mark_term)
     );
 
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
-        .ADDRESS_WIDTH (5),
+        .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_response_mark_address (
-        .address (twin_flush_rsp_slot),
+        .address ({mark_epoch, twin_flush_rsp_slot}),
         .term    (response_mark_term)
     );
 
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
-        .ADDRESS_WIDTH (5),
+        .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_scan_status_address (
-        .address (twin_pending_slot),
+        .address ({status_epoch[twin_pending_slot], twin_pending_slot}),
         .term    (scan_status_term)
     );
 
@@ -318,21 +347,23 @@ module dir_replay (
     wire [3:0]             lookup_term;
     wire [3:0]             answer_term;
 
+    // A lookup codes its status at the slot's new epoch, a response at
+    // the slot's current one
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
-        .ADDRESS_WIDTH (5),
+        .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_lookup_address (
-        .address (lookup_slot),
+        .address ({!status_epoch[lookup_slot], lookup_slot}),
         .term    (lookup_term)
     );
 
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
-        .ADDRESS_WIDTH (5),
+        .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_answer_address (
-        .address (answer_slot),
+        .address ({status_epoch[answer_slot], answer_slot}),
         .term    (answer_term)
     );
 
@@ -364,17 +395,22 @@ module dir_replay (
     );
 
     // A completion that leaves the port retires its slot. The clear is
-    // coded at the sent slot, so a clear taken by another entry reads as
-    // an error there. Reset codes each entry at its own index.
+    // coded at the sent slot and its new epoch, so a clear taken by
+    // another entry reads as an error there. Reset codes each entry at
+    // its own index and epoch 0.
+    // A lookup commit of the same slot in the cycle of its clear needs a
+    // fault first. The clear takes the entry with its own inversion only,
+    // and the epoch inverts twice, so the lost lookup write reads as an
+    // error like any other.
     wire set_mark = test_slot_mark && !status_double && !fatal_state;
     wire [3:0] sent_term;
 
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
-        .ADDRESS_WIDTH (5),
+        .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_sent_address (
-        .address (sent_slot),
+        .address ({!status_epoch[sent_slot], sent_slot}),
         .term    (sent_term)
     );
 
@@ -394,10 +430,10 @@ module dir_replay (
 
             dir_secded_addr #(
                 .CHECK_WIDTH   (4),
-                .ADDRESS_WIDTH (5),
+                .ADDRESS_WIDTH (6),
                 .COLUMNS       (STATUS_COLUMNS)
             ) u_free_address (
-                .address (SLOT),
+                .address ({1'b0, SLOT}),
                 .term    (free_term)
             );
 
