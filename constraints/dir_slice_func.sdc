@@ -139,10 +139,11 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ------------------------------------------------------------------
 
 # The ring handshake passes its request and acknowledge through
-# two-flop synchronizers and holds address and data stable until the
-# acknowledge. The held data must settle within the first period of
-# the receiving synchronizer, so every path between the two clocks is
-# bounded to one main clock period.
+# two-flop synchronizers. Address, write flag, data and their parity are
+# held stable until the acknowledge, and the read data and its parity
+# while the acknowledge is high. The held data must settle within the
+# first period of the receiving synchronizer, so every path between the
+# two clocks is bounded to one main clock period.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so there is no hold relation to check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -251,14 +251,29 @@ domain enters reset during the access. A normal answer carries
 the read data, or the write data echoed for a write. Writes to read-only
 registers are ignored without an error.
 
+The node forms an even parity bit over the write flag, the address and
+data bits [11:0] of the frame when it takes it, and the ``clk`` domain
+checks the held fields against it in the cycle in which the access acts.
+Data bits [31:12] act on no register and are not covered. An access that
+fails the check is not performed, so no register is written and no
+counter is cleared. It is answered with ``error``, as an access to an
+unlisted address is, and a read returns zero data. The read data carry
+a parity bit of their own from the ``clk`` domain to the response, and a
+response whose read data fail it is sent with ``error``. Neither check
+raises a fault output or records a ``FATAL_CAUSE`` bit, and software may
+repeat an access that was answered with ``error``. The echoed write flag
+and address are not covered, so software must compare them with the
+request.
+
 4.2 Access timing
 -----------------
 
 The ring node passes each access to the ``clk`` domain by a four-phase
 request and acknowledge handshake through two-flop synchronizers. The
-address, write flag and data are held stable from the request until the
-acknowledge. An access takes at most 8 ``ring_clk`` cycles at 850 MHz on
-``clk``.
+address, write flag, data and their parity bit are held stable from the
+request until the acknowledge, and the read data and their parity bit
+while the acknowledge is high. An access takes at most 8 ``ring_clk``
+cycles at 850 MHz on ``clk``.
 
 4.3 Register map
 ----------------

@@ -665,17 +665,18 @@ either is set, and a ``CONTROL`` read returns the same OR. The
 difference is registered (``quiesce_differs_q``) and joins cause bit 6
 like the controllers' compare.
 
-Release 1.3 adds both twins as a metal-only change on the release 1.2
-layout. Their flops are spare flops, which have no reset pin and no scan.
-The controller twin's reset is therefore on D. The quiesce twin loads the
-D net of ``quiesce``, which holds the reset, and its compare register
-needs none, because both flops it compares are reset. None of the 13 new
-flops is on a scan chain (section 9).
+The 13 flops of the two twins, eleven in ``u_init_twin`` and
+``quiesce_twin`` and ``quiesce_differs_q`` in ``dir_regs``, are ordinary
+scan flops with the synchronous reset of the ``clk`` domain (sections 8.2
+and 9). Both twins and their compare registers are therefore zero after
+every reset, like the first copies.
 
-Synthesis keeps each twin in a module of its own, so that the twins share
-no logic with the first copies. The twin compare adds a strobe compare and
-an OR of 15 terms after the commit strobes, and ends in a register, so it
-is not on the commit path itself.
+Synthesis keeps the twins of the comparator, the replay sequence and the
+initialization controller each in an instance of its own, so that they
+share no logic with the first copies. The quiesce twin lies beside
+``quiesce`` in ``dir_regs`` and loads the same next state. The twin
+compare adds a strobe compare and an OR of 15 terms after the commit
+strobes, and ends in a register, so it is not on the commit path itself.
 
 5.5 Coverage limits
 -------------------
@@ -783,13 +784,24 @@ The following remain single.
   entries of their own address in the fatal state (section 10). The slice
   has not served a request yet, and leaving the fatal state takes a reset
   that initializes every row again.
-- The ring node's held address, write flag and data of an access in the
-  ``clk`` domain. An upset there turns the access into another, for
-  example a write to ``INJECT`` into a write of ``CONTROL``, which holds
-  the ports with no fault, or a read of ``CONTROL`` into a write that
-  clears quiesce. The held fields have no code. A parity bit over them
-  needs a new register, which is left for the next base-layer change.
-  Software that writes ``CONTROL`` must read it back.
+- The echo, the sequence and the parity flops of a register access. The
+  ring node forms a parity bit (``frame_parity``) over the write flag, the
+  address and data bits [11:0] as it takes a frame, ``dir_regs`` holds it
+  beside the fields (``hold_parity``) and checks it in the cycle in which
+  the access acts. A second bit (``rdata_parity``) is formed with the read
+  word and taken by the node with the read data (``frame_rdata_parity``),
+  which checks it as the response is sent. An upset of a held field or of
+  the held read data is therefore answered with ``error`` and changes no
+  register (interface document, section 4.1). The node's write flag and
+  address are not covered once the ``clk`` domain has taken them. An
+  upset there shows only in the echo of the response (a read whose write
+  flag is inverted is answered as a write, with its own data echoed), and
+  software compares the echo with its request. An upset of a parity flop
+  answers a good access with ``error``. An upset of an access-sequence
+  flop (``request`` and ``response_pending`` of the node, ``req_seen``,
+  ``pending`` and ``ack`` of ``dir_regs``) or of an error flag
+  (``frame_error``, ``err``) can repeat or lose an access or its
+  response, stall the node until a reset or give a wrong error bit.
 - The valid flops of the two fill-bus stages. An upset of stage A's valid
   repeats the previous fill at ``fill_out``, and a lost valid drops a
   fill, with no fault. The fill bus belongs to the neighbouring L3, which
@@ -1150,21 +1162,12 @@ Chains   Clock         Flops each
 15       ``ring_clk``  about 100
 =======  ============  ==========
 
-The 13 flops of release 1.3's twins (section 5.4), eleven in
-``u_init_twin`` and ``quiesce_twin`` and ``quiesce_differs_q`` in
-``dir_regs``, are the exception to full scan. They were added as spare
-flops in a metal-only change, and a spare flop has no scan input, so they
-stay off the chains. 13,934 of the layout's 13,955 flops are on the
-chains (99.85%), against 13,934 of 13,942 (99.94%) in release 1.2, where
-the eight reset-synchronizer flops were already off them. The state of
-the 13 flops is unknown after a capture in test mode unless ``rst_n`` is
-held low through shift and capture, and a functional reset clears it.
-That unknown state reaches the initialization enable, the port's done
-signal and cause bit 6, so test patterns must hold ``rst_n`` low, and the
-gates that combine the twins are then not tested by scan. No chain crosses a clock domain, and no chain ends on the first flop of a
-synchronizer. The chains are stitched by location after the first global
-placement, and ``scan_out`` is driven low in the RTL until then. The scan
-ports have a budget of 3 ns at the 10 ns shift period.
+Every flop is on a chain except the eight flops of the reset
+synchronizers (section 8.2). No chain crosses a clock domain, and no
+chain ends on the first flop of a synchronizer. The chains are stitched
+by location after the first global placement, and ``scan_out`` is driven
+low in the RTL until then. The scan ports have a budget of 3 ns at the
+10 ns shift period.
 
 Clock gates from the approved list gate the fill-bus data, the read
 capture registers, the tracker and slot registers and the queue entries.

@@ -14,8 +14,6 @@ module dir_init_twin (
     output       differs
 );
 
-    // The twin is built from spare cells on the release 1.2 layout. A
-    // spare flop has neither reset pin nor scan, so reset is on D.
     reg [7:0] row_q;
     reg       active_q;
     reg       done_q;
@@ -26,14 +24,26 @@ module dir_init_twin (
 
     // Next state of both controllers
     always @(posedge clk) begin
-        row_q    <= rst ? 8'd0 : (step ? row_q + 8'd1 : row_q);
-        active_q <= !rst && (done_q ? active_q : !last);
-        done_q   <= !rst && (done_q || last);
+        if (rst) begin
+            row_q    <= 8'd0;
+            active_q <= 1'b0;
+            done_q   <= 1'b0;
+        end else begin
+            if (step)
+                row_q <= row_q + 8'd1;
+            if (!done_q)
+                active_q <= !last;
+            if (last)
+                done_q <= 1'b1;
+        end
     end
 
     // Compare with the first controller, every cycle
     always @(posedge clk) begin
-        differs_q <= !rst && ((row_q != lead_row) || (active_q != lead_active) || (done_q != lead_done));
+        if (rst)
+            differs_q <= 1'b0;
+        else
+            differs_q <= (row_q != lead_row) || (active_q != lead_active) || (done_q != lead_done);
     end
 
     // A flag that one controller raises alone writes no row and opens no

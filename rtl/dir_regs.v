@@ -15,8 +15,10 @@ module dir_regs #(
     // verilator lint_off UNUSEDSIGNAL
     input  [31:0] ring_wdata,
     // verilator lint_on UNUSEDSIGNAL
+    input         ring_parity,
     output        ring_ack,
     output [31:0] ring_rdata,
+    output        ring_rdata_parity,
     output        ring_err,
     output        regs_ready,
     output        cfg_quiesce,
@@ -105,21 +107,26 @@ module dir_regs #(
         end
     end
 
-    // Address, write flag and data are captured once the request has
-    // passed the synchronizer, so nothing decodes the ring's own wires.
+    // Address, write flag, data and parity are captured once the request
+    // has passed the synchronizer, so nothing decodes the ring's own wires.
     reg        hold_write;
     reg [7:0]  hold_addr;
     reg [11:0] hold_wdata;
+    reg        hold_parity;
 
     always @(posedge clk) begin
         if (req_start) begin
-            hold_write <= ring_write;
-            hold_addr  <= ring_addr;
-            hold_wdata <= ring_wdata[11:0];
+            hold_write  <= ring_write;
+            hold_addr   <= ring_addr;
+            hold_wdata  <= ring_wdata[11:0];
+            hold_parity <= ring_parity;
         end
     end
 
-    wire access_write = pending & hold_write;
+    // An access whose held fields fail their parity writes nothing and
+    // is answered with error, as for an unlisted address.
+    wire hold_parity_error = ^{hold_write, hold_addr, hold_wdata, hold_parity};
+    wire access_write      = pending & hold_write & ~hold_parity_error;
 
     // ------------------------------------------------------------------
     // Control and injection
@@ -145,17 +152,20 @@ module dir_regs #(
         end
     end
 
-    // Quiesce twin, built from spare flops in release 1.3. It loads the
-    // next state of quiesce, so an upset of either flop differs for one
-    // cycle, which is registered and fatal. Both inputs of the compare
-    // are reset, so its register needs no reset of its own. Either flop
-    // holds the ports.
+    // Quiesce twin. It loads the next state of quiesce, so an upset of
+    // either flop differs for one cycle, which is registered and fatal.
+    // Either flop holds the ports.
     reg quiesce_twin;
     reg quiesce_differs_q;
 
     always @(posedge clk) begin
-        quiesce_twin      <= !rst && (control_write ? hold_wdata[0] : quiesce);
-        quiesce_differs_q <= quiesce != quiesce_twin;
+        if (rst) begin
+            quiesce_twin      <= 1'b0;
+            quiesce_differs_q <= 1'b0;
+        end else begin
+            quiesce_twin      <= control_write ? hold_wdata[0] : quiesce;
+            quiesce_differs_q <= quiesce != quiesce_twin;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -230,7 +240,10 @@ module dir_regs #(
 
     always @(*) begin
         read_error = 1'b0;
-        case (hold_addr)
+        if (hold_parity_error) begin
+            read_word  = 32'd0;
+            read_error = 1'b1;
+        end else case (hold_addr)
             ADDR_ID:           read_word = {12'd0, WAY_COUNT, 16'h4D44};
             ADDR_STATUS:       read_word = {22'd0, st_outstanding, st_quiesced, st_fatal, st_replay, st_init_done};
             ADDR_CONTROL:      read_word = {31'd0, quiesce || quiesce_twin};
@@ -250,20 +263,24 @@ module dir_regs #(
         endcase
     end
 
-    // Read data and error have no reset. The ring domain may be
-    // sampling them when rst asserts, and they must hold until then.
+    // Read data, its parity and error have no reset. The ring domain
+    // may be sampling them when rst asserts, and they must hold until
+    // then.
     reg [31:0] rdata;
+    reg        rdata_parity;
     reg        err;
 
     always @(posedge clk) begin
         if (pending) begin
-            rdata <= read_word;
-            err   <= read_error;
+            rdata        <= read_word;
+            rdata_parity <= ^read_word;
+            err          <= read_error;
         end
     end
 
     assign ring_ack    = ack;
     assign ring_rdata  = rdata;
+    assign ring_rdata_parity = rdata_parity;
     assign ring_err    = err;
     assign regs_ready  = ready;
     assign cfg_quiesce = quiesce || quiesce_twin;

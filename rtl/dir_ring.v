@@ -14,8 +14,10 @@ module dir_ring (
     output [7:0]  ring_addr,
     output        ring_write,
     output [31:0] ring_wdata,
+    output        ring_parity,
     input         ring_ack,
     input  [31:0] ring_rdata,
+    input         ring_rdata_parity,
     input         ring_err,
     input         regs_ready
 );
@@ -81,18 +83,23 @@ module dir_ring (
     // ------------------------------------------------------------------
 
     // These registers have no reset. The clk domain may be sampling
-    // address, write flag and data when a ring reset asserts, and they
-    // must stay stable until it has finished.
+    // address, write flag, data and parity when a ring reset asserts,
+    // and they must stay stable until it has finished.
     reg        frame_write;
     reg [7:0]  frame_addr;
     reg [31:0] frame_data;
+    reg        frame_parity;
+    reg        frame_rdata_parity;
     reg        frame_error;
 
+    // The parity covers the fields that the registers act on. Write
+    // data bits [31:12] reach no register.
     always @(posedge ring_clk) begin
         if (frame_start) begin
-            frame_write <= ring_in_data[5];
-            frame_addr  <= ring_in_data[15:8];
-            frame_data  <= ring_in_data[47:16];
+            frame_write  <= ring_in_data[5];
+            frame_addr   <= ring_in_data[15:8];
+            frame_data   <= ring_in_data[47:16];
+            frame_parity <= ^{ring_in_data[5], ring_in_data[15:8], ring_in_data[27:16]};
         end
 
         // Read data replaces the write data field once the clk domain
@@ -100,11 +107,16 @@ module dir_ring (
         if (access_lost) begin
             frame_error <= 1'b1;
         end else if (access_done) begin
-            frame_error <= ring_err;
+            frame_error        <= ring_err;
+            frame_rdata_parity <= ring_rdata_parity;
             if (!frame_write)
                 frame_data <= ring_rdata;
         end
     end
+
+    // Read data is checked as it leaves, so that an upset of the held
+    // word in either domain is answered with error.
+    wire rdata_parity_error = !frame_write && (^{frame_data, frame_rdata_parity});
 
     // ------------------------------------------------------------------
     // Ring output
@@ -130,7 +142,7 @@ module dir_ring (
         else if (frame_refuse)
             out_data <= {ring_in_data[47:8], 2'b11, ring_in_data[5:0]};
         else if (response_send)
-            out_data <= {frame_data, frame_addr, frame_error, 1'b1, frame_write, ring_node_id};
+            out_data <= {frame_data, frame_addr, frame_error || rdata_parity_error, 1'b1, frame_write, ring_node_id};
     end
 
     assign ring_out_valid = out_valid;
@@ -139,5 +151,6 @@ module dir_ring (
     assign ring_addr      = frame_addr;
     assign ring_write     = frame_write;
     assign ring_wdata     = frame_data;
+    assign ring_parity    = frame_parity;
 
 endmodule

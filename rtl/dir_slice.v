@@ -304,8 +304,10 @@ module dir_slice #(
     wire [7:0]   ring_addr;
     wire         ring_write;
     wire [31:0]  ring_wdata;
+    wire         ring_parity;
     wire         ring_ack;
     wire [31:0]  ring_rdata;
+    wire         ring_rdata_parity;
     wire         ring_err;
     wire         regs_ready;
 
@@ -780,6 +782,7 @@ module dir_slice #(
 
     // The directory is written and the port opens only while both
     // controllers agree.
+    (* keep_hierarchy *)
     dir_init_twin u_init_twin (
         .clk         (clk),
         .rst         (rst),
@@ -880,8 +883,10 @@ module dir_slice #(
         .ring_addr        (ring_addr),
         .ring_write       (ring_write),
         .ring_wdata       (ring_wdata),
+        .ring_parity      (ring_parity),
         .ring_ack         (ring_ack),
         .ring_rdata       (ring_rdata),
+        .ring_rdata_parity (ring_rdata_parity),
         .ring_err         (ring_err),
         .regs_ready       (regs_ready),
         .cfg_quiesce      (cfg_quiesce),
@@ -921,8 +926,10 @@ module dir_slice #(
         .ring_addr      (ring_addr),
         .ring_write     (ring_write),
         .ring_wdata     (ring_wdata),
+        .ring_parity    (ring_parity),
         .ring_ack       (ring_ack),
         .ring_rdata     (ring_rdata),
+        .ring_rdata_parity (ring_rdata_parity),
         .ring_err       (ring_err),
         .regs_ready     (regs_ready)
     );
