@@ -96,13 +96,13 @@ reason = "ring handshake: the request and the acknowledge each pass a two-flop s
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring.frame_write", "u_ring.frame_addr", "u_ring.frame_data"]
-reason = "the frame is held from the request until the acknowledge, and is captured on the synchronized request"
+from   = ["u_ring.frame_write", "u_ring.frame_addr", "u_ring.frame_data", "u_ring.frame_parity"]
+reason = "the frame and its parity bit are held from the request until the acknowledge, and are captured on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.rdata", "u_regs.err"]
-reason = "read data and error are held while the acknowledge is high, and are captured on the synchronized acknowledge"
+from   = ["u_regs.rdata", "u_regs.rdata_parity", "u_regs.err"]
+reason = "read data, its parity bit and error are held while the acknowledge is high, and are captured on the synchronized acknowledge"
 
 # ------------------------------------------------------------------
 # Structure
