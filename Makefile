@@ -273,7 +273,6 @@ upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched $(UPSET_LAST_D
 
 # The bad-input patches turn rtl/ back into each earlier release, so they
 # are written again whenever rtl/ changes.
-RELEASE_1_3_COMMIT := 8f60c9ef5c2a5097c0e336668e90264cb4508e6d
 
 .PHONY: upset-patches
 upset-patches:
@@ -462,6 +461,22 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 	    python3 scripts/compare_models.py $(RELEASE_1_2_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
 	        "1.2 $$corner" "1.4 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
+	done
+
+# Release 1.3's timing models, built from its commit on its ECO layout,
+# against this release's
+MODELS_AGAINST_1_3 := build/views/against_1_3
+
+.PHONY: models-against-1.3
+models-against-1.3: $(RELEASE_1_3_TREE)/Makefile $(VIEWS_DIR)/checked
+	@test "$(THREADS)" = 8 || { echo "models-against-1.3: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_3_TREE) release-1.2 THREADS=8
+	$(MAKE) -C $(RELEASE_1_3_TREE) eco-final eco-gds views THREADS=8
+	@mkdir -p $(MODELS_AGAINST_1_3)
+	for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/compare_models.py $(RELEASE_1_3_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
+	        "1.3 $$corner" "1.4 $$corner" > $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
+	    tail -1 $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
 	done
 
 # ------------------------------------------------------------------
