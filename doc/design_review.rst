@@ -265,14 +265,23 @@ R32   An upset of the initialization  moderate  Release 1.3: the controller's tw
       power-up contents in all 16               the slice is fatal before the port      on release 1.2)
       macros, some of which read                opens (R39).
       later as corrected entries.
-R33   A lost or misdirected replay-   moderate  None in release 1.2: an epoch bit in    review case only            open
-      record write leaves a clean               the record's address term was not
-      record of a retired request,              added. Listed in section 5.5 with its
-      which a later replay commits.             effect.
-R34   A latent single-bit error in a  moderate  None in release 1.2: corrected words    review case only            open
-      word plus a single-bit wrong-             are not written back. Listed in
-      row read decodes as corrected,            section 5.5 with the measured share of
-      at the wrong address.                     such reads.
+R33   A lost or misdirected replay-   moderate  Release 1.4: a per-slot epoch, one      make upset-sim, cases 72    fixed
+      record write leaves a clean               more address bit of the record code,    to 74 (silently wrong on
+      record of a retired request,              inverts at each record write, and one   release 1.3)
+      which a later replay commits.             of the status code inverts at each
+      A lost slot-status clear                  lookup commit and clear. A stale
+      leaves a retired slot                     record or status word then reads
+      outstanding.                              uncorrectable (causes 3 and 4,
+                                                specification sections 2.2 and 5.5).
+R34   A latent single-bit error in a  moderate  Release 1.4: the 12 unused bits hold    make upset-sim, cases 75    fixed
+      word plus a single-bit wrong-             an address check of the set and way,    and 76 (silently wrong on
+      row read decodes as corrected,            written on every directory write and    release 1.3); aliasing
+      at the wrong address.                     checked after correction in the TC      generator
+                                                stage. One to six differing address
+                                                bits with one error are now
+                                                uncorrectable (cause 2, specification
+                                                sections 2.1, 2.3 and 2.4). No scrub
+                                                is built.
 R35   The specification claimed that  moderate  Corrected (section 2.6). The EC         scripts/stage_slack.tcl on  fixed
       the address term adds no logic            stage's worst setup slack at SS was     the release layouts
       depth after the macro data                measured on the routed layouts of both
@@ -315,11 +324,14 @@ R40   An upset of ``CONTROL[0]``      serious   A twin of the quiesce flop loads
       or clears a quiesce that                  cause bit 6. Spare cells, metal only.
       software holds to drain before
       a reset.
-R41   An upset of the ring node's     moderate  None in release 1.3: the held fields    review case only            open
-      held address or write flag                need a parity bit and a new register.
-      turns an access into another,             Listed in section 5.5 for the next
-      for example a write to INJECT             base-layer change; software reads
-      into a write of CONTROL.                  CONTROL back after a write.
+R41   An upset of the ring node's     moderate  Release 1.4: a parity bit over the      make upset-sim, cases 77    fixed
+      held address or write flag                held write flag, address and acting     to 88 (silently wrong on
+      turns an access into another,             data bits is checked in the cycle the   release 1.3)
+      for example a write to INJECT             access acts, and one over the read
+      into a write of CONTROL.                  data when the response leaves. A
+                                                mismatch drops the access and answers
+                                                it with error (interface document,
+                                                section 4.1).
 R42   The fill-bus stages' valid      moderate  None: the fill bus is the neighbouring  review case only            open
       flops are single: an upset                L3's, which codes and checks its own
       repeats or drops a fill with              fills. Listed in section 5.5.
@@ -333,10 +345,12 @@ R44   The twins turn harmless upsets  moderate  Accepted: listed in section 5.5 
       into a fatal state (a row                 availability cost.
       count after initialization,
       either compare register).
-R45   The 13 non-scan flops are       moderate  Specification section 9 states the      review case only            fixed
-      unknown after a scan capture,             constraint (``rst_n`` low through
-      which reaches the enables and             shift and capture) and the untested
-      cause bit 6.                              gates. Scan flops need base layers.
+R45   The 13 non-scan flops are       moderate  Release 1.3 stated the constraint       make scan-sim on the        fixed
+      unknown after a scan capture,             (rst_n low through shift and capture).  routed netlist
+      which reaches the enables and             Release 1.4 builds the twins as scan
+      cause bit 6.                              flops on the chains, so only the eight
+                                                reset-synchronizer flops stay off them
+                                                (specification, section 9).
 R46   After an upset of one done      moderate  The ring's ready and                    make upset-sim, case 71     fixed
       flag the AND keeps the ring               ``STATUS.init_done`` take the OR of
       answering with error for 257              the done flags. Spare cells, metal
