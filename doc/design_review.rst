@@ -27,7 +27,11 @@ metal-only change on release 1.2's layout, closes R32 and finding R39,
 the initialization controller's done flag. Its review was given the
 requirements, the specification and the change. It worked R39 first and
 then every register outside the two copies that nothing compares, and
-gave R40 to R49. The upset bench written for it gave R50.
+gave R40 to R49. The upset bench written for it gave R50. Release 1.4,
+an all-layer change on release 1.3's frozen boundary, closes R33, R34
+and R41. Its review was given the requirements, the specification and
+the change, worked those three first and then the places where the new
+logic meets the rest, and gave R51 to R55.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -376,7 +380,35 @@ R50   After a count upset during      minor     Accepted: the rows are written I
       until the first count ends, so            that leaves the fatal state writes
       rows are written in the fatal             them again. Listed in sections 5.5 and
       state.                                    10.
-
+R51   After a reset of the clk        moderate  The directory initialization after      make upset-sim, case 89     fixed
+      domain alone the record epochs            each reset also writes every replay-    (silently wrong before the
+      restart at 0, while the replay            macro row at epoch 0, so a lost first   fix and on release 1.3)
+      macros keep records of epoch              write reads uncorrectable (cause 3).
+      1. A lost first record write              Power-up contents no longer pass by
+      of such a slot reads clean,               chance.
+      and a replay commits the old
+      record.
+R52   A lost slot-status write of a   moderate  The status epoch inverts in every       make upset-sim, case 90     fixed
+      response commit or a mark was             cycle in which the entry is written,    (silently wrong before the
+      not caught, because only                  and the winning write is coded at the   fix and on release 1.3)
+      lookup commits and clears                 new epoch. A lookup commit and a clear
+      moved the status epoch. A                 of one slot in one cycle is fatal with
+      replay then waits for a                   cause 4.
+      response already received, and
+      the set hangs with no fault.
+R53   An upset of the node's held     minor     Interface section 4.1: a response       review case only            fixed
+      write flag after a write acted            whose echo differs from the request
+      makes the performed write                 does not tell whether the access was
+      answer with error, and                    performed, so software reads CONTROL
+      software that repeats it re-              or INJECT back before it repeats a
+      arms a one-shot injection.                write. Listed in section 5.5.
+R54   The register count of the cost  minor     Re-measured from synthesis              synthesis report            fixed
+      table left out the four ring              (specification, section 2.6).
+      parity flops.
+R55   The interface document still    minor     Interface section 7 corrected.          review case only            fixed
+      described the Invalid entry as
+      all-zero data and the aliasing
+      of release 1.3.
 ====  ==============================  ========  ======================================  ==========================  ======
 
 2. Replay order of the RTL against P6
