@@ -31,7 +31,8 @@ gave R40 to R49. The upset bench written for it gave R50. Release 1.4,
 an all-layer change on release 1.3's frozen boundary, closes R33, R34
 and R41. Its review was given the requirements, the specification and
 the change, worked those three first and then the places where the new
-logic meets the rest, and gave R51 to R55.
+logic meets the rest, and gave R51 to R55. The upset bench written for
+it gave R56.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -409,6 +410,15 @@ R55   The interface document still    minor     Interface section 7 corrected.  
       described the Invalid entry as
       all-zero data and the aliasing
       of release 1.3.
+R56   The completion port's sent      moderate  A second sent register pair is loaded   make upset-sim, cases 92    fixed
+      registers, which free the                 from port copy B and compared in every  and 93 (silently wrong
+      tracker entry and clear the               cycle; a difference is fatal with       before the fix and on
+      slot status of a completion               cause 5, like a port register           release 1.3)
+      that left, were single. An                difference.
+      upset of the slot field frees
+      and clears another slot, and
+      the completion's own set hangs
+      with no fault.
 ====  ==============================  ========  ======================================  ==========================  ======
 
 2. Replay order of the RTL against P6
