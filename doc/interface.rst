@@ -260,10 +260,22 @@ counter is cleared. It is answered with ``error``, as an access to an
 unlisted address is, and a read returns zero data. The read data carry
 a parity bit of their own from the ``clk`` domain to the response, and a
 response whose read data fail it is sent with ``error``. Neither check
-raises a fault output or records a ``FATAL_CAUSE`` bit, and software may
-repeat an access that was answered with ``error``. The echoed write flag
-and address are not covered, so software must compare them with the
-request.
+raises a fault output or records a ``FATAL_CAUSE`` bit.
+
+The echoed write flag and address are not covered once the access has
+acted. An upset of the node's held write flag or address after that point
+changes the echo, and an upset of the write flag can also answer a
+performed write with ``error``, because the node then takes the access
+for a read and checks the write data against the read-data parity bit. A
+response whose echoed write flag or address differs from the request
+therefore says nothing about whether the access was performed, whatever
+its ``error`` bit. Software must compare the echo of every response with
+its request, and must read ``CONTROL`` or ``INJECT`` back before it
+repeats a write that was answered with ``error`` or with a differing
+echo, because a repeated write of ``INJECT`` can arm again a one-shot
+injection that has already acted. The other writable registers are the
+counters, whose clear can be repeated, and a read has no side effect and
+may be repeated at once.
 
 4.2 Access timing
 -----------------
@@ -306,7 +318,9 @@ Addr     Name           Access  Content
 0x0B     FATAL_CAUSE    RO      [0] second mismatch, [1] replay without
                                 progress, [2] uncorrectable directory
                                 word, [3] uncorrectable replay record,
-                                [4] uncorrectable slot status, [5] port
+                                [4] uncorrectable slot status, or a
+                                lookup and a clear of one slot in one
+                                cycle, [5] port
                                 register, queue, handshake or frame check,
                                 [6] twin check of the comparator, the
                                 replay sequence, the fatal flags or
@@ -486,15 +500,29 @@ was already passed to the ``clk`` domain completes there, and its
 response is dropped.
 
 Initialization writes every directory entry as Invalid. An entry's check
-bits hold the code of its own set and way, so an Invalid entry is
-all-zero data with those check bits rather than the all-zero word. A clean
-word read at another set or way is reported as uncorrectable
-(``FATAL_CAUSE`` bit 2), and the replay records and slot-status entries
-are checked against their slot in the same way (bits 3 and 4). A wrong
-address of one to three bits is always detected on a clean word. Some
-addresses of four or more differing bits alias, and a word that also holds
-a single-bit error is taken for a corrected word. The specification gives
-the rates and the exceptions (sections 2.4 and 5.5).
+bits hold the code of its own set and way, and data bits [56:45] hold its
+address check, F of that set and way (specification section 2.2). An
+Invalid entry is therefore zero in data bits [44:0] with that address
+check and those check bits, not the all-zero word. Initialization also
+writes every row of the replay macros with all-zero data coded at its
+slot and epoch 0, and reset writes every slot-status entry in the same
+way.
+
+A clean word read at another set or way, and a word whose corrected
+address check differs from that of the expected set and way, are reported
+as uncorrectable (``FATAL_CAUSE`` bit 2). Every wrong directory address of
+up to six differing bits is reported, also when the word holds a
+single-bit error, and no clean word of another address passes. Of the
+524,224 reads of a wrong address with a single-bit error, 134 pass, all
+with seven or more differing bits. The replay records and slot-status
+entries are checked against their slot and its epoch in the same way (bits
+3 and 4). A stale record or status word, which a lost or misdirected write
+leaves behind, is therefore reported with bit 3 or 4 when the slot is next
+read. In these two stores a wrong address of one to three bits is always
+detected on a clean word, some addresses of four or more differing bits
+alias, and a wrong or stale word that also holds a single-bit error is
+taken for a corrected word. The specification gives the rates and the
+exceptions (sections 2.4 and 5.5).
 
 A reset of the ``clk`` domain alone empties the directory. The slice
 does not know which lines the L2 caches still hold, so the integration

@@ -54,7 +54,7 @@ Module                 Function
                        register
 ``dir_port_reg``       one kept copy of a duplicated register
 ``dir_init``           row count of the directory initialization after reset
-``dir_init_twin``      compared twin of ``dir_init``, built from spare cells
+``dir_init_twin``      compared twin of ``dir_init``
 ``dir_secded_enc``     systematic SEC-DED encoder of any width, with an
                        address term
 ``dir_secded_dec``     systematic SEC-DED decoder and corrector of any width,
@@ -156,8 +156,9 @@ each coded as a (46,39) word. Word k holds record bits [39k+38:39k] and
 sits in ``u_rec``\ k. Its address is {epoch, k[1:0], slot[4:0]}, where the
 epoch is ``record_epoch`` of the slot after the inversion of the lookup
 commit that writes the record. Bits [45:39] hold the check bits and parity
-of the word at its own slot, macro and epoch. The record fields are listed
-below.
+of the word at its own slot, macro and epoch. Initialization writes every
+row with zero data at its own slot and macro and epoch 0 (section 10).
+The record fields are listed below.
 
 ===========  ==========  ==================================================
 Bits         Field       Content
@@ -202,16 +203,26 @@ the slot number of the completion, by the one term ``u_sent_address``, so
 a clear that the slot decode steers into another entry is uncorrectable
 there. Reset writes all-zero data coded at each entry's own index and
 epoch 0. The lookup and response writes are coded at ``lookup_slot`` and
-``answer_slot``, and the mark at the twin comparator's flush slot.
+``answer_slot``, and the mark at the twin comparator's flush slot. When
+two writes of one entry meet, the entry takes the first of the clear, the
+lookup, the response and the mark.
 
 The epochs ``record_epoch`` and ``status_epoch`` are 32-bit registers in
 ``dir_replay``, reset to zero. ``lookup_strobe``, the lookup commit
-decoded by ``lookup_slot``, inverts both at a slot, and ``clear_strobe``,
-the sent completion decoded by ``sent_slot``, inverts the status epoch.
-The strobes are decoded apart from the entries' own enables. The lookup
-and the clear are coded at the inverted epoch of their slot, a response
-at the epoch of ``answer_slot``, and a mark at the epoch of the twin
-comparator's flush slot.
+decoded by ``lookup_slot``, inverts the record epoch at a slot. The status
+epoch of a slot inverts once in each cycle in which its entry is written,
+by ``status_strobe``, the OR of ``lookup_strobe``, ``answer_strobe`` (the
+counted response commit decoded by ``answer_slot``), ``clear_strobe``
+(the sent completion decoded by ``sent_slot``) and ``mark_strobe`` (the
+mark set by the flush, decoded by ``mark_slot``). Each strobe is decoded
+apart from the entries' own enables, and is gated by its valid rather
+than shifted from it, so an unknown slot field in simulation leaves the
+epochs known. Every status write is coded at the inverted epoch of its
+slot. For the mark, whose term comes from the read side
+(``mark_term``, at the epoch of the twin comparator's flush slot), the
+inversion adds the epoch column (``STATUS_EPOCH_COLUMN``) to the term.
+``clear_collision``, a lookup commit and a clear of the same slot in one
+cycle, joins the status failure as cause bit 4.
 
 3.4 Retained events and queue words
 -----------------------------------
@@ -586,7 +597,7 @@ twin flush fields come from ``u_compare_twin``. Each read is decoded at the
 epoch of its expected slot, ``record_epoch`` for the record words and
 ``status_epoch`` for the status, selected by the same twin register. A fault on either select
 reads as an uncorrectable word. The mark written back is coded at the same
-twin flush slot.
+twin flush slot and the inverted epoch of that slot.
 
 9. Output channels
 ==================
@@ -614,23 +625,32 @@ entry of the macro's own set and way, bits [44:0] zero and F in bits
 write bus. ``u_init_enc`` codes the row's part of bits [63:45] once from
 ``u_init_address``, and each macro takes it XOR the constant word of its
 half and way (``u_half0_enc``, ``u_half1_enc``) while initialization
-runs.
-``req_ready`` and ``srsp_ready`` stay low until it is done, and both
+runs. ``req_ready`` and ``srsp_ready`` stay low until it is done, and both
 rise at the first read edge after it. Since release 1.3 ``u_init_twin``
 counts beside it: the macros take the AND of both active flags, the
 ports the AND of both done flags and the register ring their OR, and a
-difference of the ten state bits is registered and joins cause bit 6. Every control flop of the core has
-a synchronous reset from ``u_rst_and``, the AND of the synchronizers
-``u_rst_sync`` and ``u_rst_sync_b``, so that an upset in one of them
-resets nothing. The ring node takes its reset from ``u_ring_rst_and`` in
-the same way. The ready, valid and fault outputs are also gated by that
-reset, which asserts at once, so they are low from the first cycle of
-``rst_n`` and not only from the next edge.
-The ready outputs fall in the same way in the flush cycle, during a
-replay and in the fatal state. Data
-registers have no reset, and their use is always qualified by a valid
-bit. The slot-status array is written during reset, through its clock
-gates, with all-zero data coded at each slot. The macros are disabled while ``test_mode`` is high.
+difference of the ten state bits is registered and joins cause bit 6.
+
+The same enable (``init_en``) and the low five bits of the row count
+(``init_row``) reach ``dir_replay``. There ``record_row``, the write data
+and the write enable ``record_store`` of the four replay macros take the
+values of initialization ahead of the lookup and the scan. The word of
+macro k is zero data coded by ``g_rec[k].u_init_enc`` at the row's slot
+(``u_record_init_address``), the word index k and epoch 0, so every record
+row holds a word of epoch 0 when the port opens. Each row is written eight
+times.
+
+Every control flop of the core has a synchronous reset from ``u_rst_and``,
+the AND of the synchronizers ``u_rst_sync`` and ``u_rst_sync_b``, so that
+an upset in one of them resets nothing. The ring node takes its reset from
+``u_ring_rst_and`` in the same way. The ready, valid and fault outputs are
+also gated by that reset, which asserts at once, so they are low from the
+first cycle of ``rst_n`` and not only from the next edge. The ready
+outputs fall in the same way in the flush cycle, during a replay and in
+the fatal state. Data registers have no reset, and their use is always
+qualified by a valid bit. The slot-status array is written during reset,
+through its clock gates, with all-zero data coded at each slot. The macros
+are disabled while ``test_mode`` is high.
 
 11. Clock gates
 ===============

@@ -101,12 +101,17 @@ slot status    (16,11)   [5] status epoch of the slot, [4:0] slot   6
 Each slot has two epoch bits, ``record_epoch`` for its record and
 ``status_epoch`` for its status entry, both reset to 0. The record epoch
 inverts at each lookup commit of the slot, which writes the record. The
-status epoch inverts at each lookup commit of the slot and at each clear.
-A write is coded at the slot's epoch after the inversion of its own cycle,
-and a read is decoded against the epoch of the slot that it expects
-(section 2.3). A write that is lost, or that lands in another row, leaves
-in the intended row a word of the previous epoch. That word then differs
-from the expected address in the epoch bit and reads as uncorrectable.
+status epoch inverts once in every cycle in which the slot's entry is
+written, by a lookup commit, a response commit, a mark or a clear. A write
+is coded at the slot's epoch after the inversion of its own cycle, and a
+read is decoded against the epoch of the slot that it expects (section
+2.3). A write that is lost, or that lands in another row, leaves in the
+intended row a word of the previous epoch. That word then differs from
+the expected address in the epoch bit and reads as uncorrectable. The
+record epochs restart at 0 with every reset while the replay macros keep
+their contents, so initialization writes every record row at epoch 0
+(section 2.5), and a lost first write after a reset is caught in the
+same way.
 
 At the right address the syndrome is that of the plain code, so single-bit
 correction and double-bit detection are unchanged. A read at a wrong
@@ -211,10 +216,10 @@ slot status    mark test of a       flush slot of the first  flush slot of the t
 =============  ===================  =======================  =========================  =====  ======================
 
 The record of a slot that is not outstanding steers nothing and is not
-checked, because the replay macros are not initialized and such a row can
-hold any word. The status read of the scan decides whether the record is
-used, and it is checked for every slot. The directory read of a blocked
-request is discarded with the request.
+checked. Its row holds the word written by initialization or the record
+of the slot's last request. The status read of the scan decides whether
+the record is used, and it is checked for every slot. The directory read
+of a blocked request is discarded with the request.
 
 The address check of every way is compared in the TC stage of each copy
 with F of the line of its C registers, which is the line of the RD stage,
@@ -364,20 +369,39 @@ count of ``dir_init``. Since release 1.3 a second controller checks the
 count and both flags in every cycle (section 5.4), so an upset of the
 count ends fatal before the request port opens.
 
+The same enable writes the replay macros. In each cycle of initialization
+the row named by the low five bits of the row count is written in all four
+macros with all-zero data, coded at that row's slot, the macro's word index
+and epoch 0, so each row is written eight times. The words are formed from
+the row count and reach the macros through a select in front of their
+write data, row and write enable, switched by the initialization enable
+as at the directory macros. Every record epoch is 0 after reset, so after
+initialization every record row holds a word of the current epoch,
+whatever it held at power-up or before a reset of the ``clk`` domain alone
+(section 8.3). The first lookup commit of a slot codes its record at
+epoch 1, and if that write is lost the row reads as uncorrectable (cause
+3) at the next replay that finds the slot outstanding.
+
 A slot-status entry is coded at the slot that its write names, which is
 the lookup slot, the response slot, the twin comparator's flush slot for
 a mark, or the slot number of the sent completion for the clear, and at
-that slot's status epoch. The lookup and the clear take the epoch after
-their own inversion, and a response and a mark the epoch as it stands. A
-clear that a decode fault steers into another entry therefore leaves
-there a word of the sent slot, which the next read of that entry finds
-uncorrectable. Reset sets every status epoch to 0 and codes each entry at
-its own index and epoch 0. A lookup commit and a clear of the same slot in
-one cycle need a fault, because the tracker frees a slot only after its
-completion is sent. The clear then takes the entry, coded with its own
-inversion alone, while the epoch inverts twice, so the lost lookup write
-reads as uncorrectable like any other. The replay macros are not
-initialized, and every record epoch is 0 after reset.
+that slot's status epoch after the inversion of the cycle. A clear that a
+decode fault steers into another entry therefore leaves there a word of
+the sent slot, which the next read of that entry finds uncorrectable.
+Reset sets every status epoch to 0 and codes each entry at its own index
+and epoch 0.
+
+Without a fault, two writes of one entry meet in one cycle only as a clear
+and a mark. No commit is made in a flush cycle, a response is counted only
+while its slot waits for it, and a slot is freed only after its completion
+is sent. The clear then takes the entry and the epoch inverts once, so the
+entry holds the clear's word at the new epoch. Where a fault brings two
+other writes of one entry together, the entry takes the write of higher
+priority (clear, lookup, response, mark) and the epoch again inverts once.
+A lookup commit and a clear of the same slot in one cycle would lose the
+lookup's status and leave a clean free entry, so this pair is checked when
+it happens. It records cause bit 4 at the next edge, like an uncorrectable
+status word, and is not counted in ``ECC_UNCORR``.
 
 2.6 Cost
 --------
@@ -430,30 +454,38 @@ has no placement, meets the clock with 1 ps to spare, and its latest path
 runs from the restore select of the leader's R0 stage to its syndrome
 register, as in the estimates of section 13.4.
 
-Release 1.4 adds the epochs of the replay buffer and the directory's
-address check. Synthesis of release 1.3 and of release 1.4, each with
-every module synthesized from its RTL, the team's synthesis script and the
-same libraries, gives the figures below.
+Release 1.4 adds the epochs of the replay buffer with the initialization
+of its rows, the directory's address check and the parity of the ring
+access. Synthesis of release 1.3 and of release 1.4, each with every
+module synthesized from its RTL, the team's synthesis script and the same
+libraries, gives the figures below.
 
 =============================  ===========  ===========
 Figure                         Release 1.3  Release 1.4
 =============================  ===========  ===========
-cells, with the 20 macros      50,793       51,904
-registers                      13,955       13,995
+cells, with the 20 macros      50,793       52,367
+registers                      13,955       13,999
 =============================  ===========  ===========
 
-The cell count rises by 1,111, or 2.2%. The registers gain the 64 epoch
-flops and lose 12 flops of the D stage in each copy, which held the old
-entry's address check. The new entry and the saved old entry now take F of
-the set and the chosen way instead. A synthesis of release 1.3 with the
-replay unit of release 1.4 alone gives 51,407 cells and 14,019 registers,
-so about 600 cells come from the epochs and about 500 from the address
-check, within the run-to-run spread noted above. The epochs cost a 32 to 1
-select of an epoch bit for each of the seven terms that name a slot. The
-address check costs, in each copy, F of the set from the C registers and a
-12-bit compare for each way in the TC stage, and F of the set and the
-chosen way at the two OB encoders. Initialization codes the row's part
-once (section 2.5).
+The cell count rises by 1,574, or 3.1%. The registers gain the 64 epoch
+flops and the four parity flops of the ring access (``frame_parity``,
+``frame_rdata_parity``, ``hold_parity`` and ``rdata_parity``), and lose 12
+flops of the D stage in each copy, which held the old entry's address
+check. The new entry and the saved old entry now take F of the set and the
+chosen way instead. The register record of the netlist lists each of these
+flops, and also ``quiesce_twin`` and ``quiesce_differs_q``, which load the
+same next state as ``quiesce``. A synthesis of release 1.3 with the replay
+unit of release 1.4 alone gives 51,842 cells and 14,019 registers, so
+about 1,050 cells come from the replay unit and about 500 from the address
+check and the ring parity, within the run-to-run spread noted above. The
+replay unit costs a 32 to 1 select of an epoch bit for each of the seven
+terms that name a slot, the decode of the four status strobes, the check
+of a lookup and a clear of one slot, and the initialization words of the
+replay macros with the select of their 184 write-data bits. The address
+check costs, in each copy, F of the set from the C registers and a 12-bit
+compare for each way in the TC stage, and F of the set and the chosen way
+at the two OB encoders. Initialization codes the row's part once (section
+2.5).
 
 The EC stage gains nothing. Its decoders, set term and C registers are
 those of release 1.3, and the address check is compared from the C
@@ -468,27 +500,31 @@ picoseconds from run to run with the same logic, as the EC stage shows.
 The worst path of the lead TC stage in release 1.4 runs through the tag
 compare and the way select, not through the address check.
 
-======================================  ===========  ===========
-Stage                                   Release 1.3  Release 1.4
-======================================  ===========  ===========
-EC, leader                              +265.7 ps    +224.4 ps
-EC, checker                             +279.4 ps    +226.2 ps
-TC, leader                              +174.8 ps    +35.8 ps
-TC, checker                             +171.3 ps    +203.3 ps
-OB, leader                              +61.6 ps     +50.5 ps
-OB, checker                             +27.0 ps     +87.5 ps
-slot-status write (mark test)           -29.3 ps     -59.0 ps
-initialization write data at a macro    -107.7 ps    -162.8 ps
-======================================  ===========  ===========
+===========================================  ===========  ===========
+Stage                                        Release 1.3  Release 1.4
+===========================================  ===========  ===========
+EC, leader                                   +265.7 ps    +244.1 ps
+EC, checker                                  +279.4 ps    +232.6 ps
+TC, leader                                   +174.8 ps    +117.8 ps
+TC, checker                                  +171.3 ps    +126.3 ps
+OB, leader                                   +61.6 ps     +44.5 ps
+OB, checker                                  +27.0 ps     +72.6 ps
+slot-status write (mark test)                -29.3 ps     +31.7 ps
+initialization write at a directory macro    -107.7 ps    -24.9 ps
+===========================================  ===========  ===========
 
 The last two paths end at nets of high fan-out that synthesis leaves to
-the layout to buffer (the initialization enable and the flush fields). The
-layout estimate of release 1.3's synthesis misses the clock by 6 ps and
-that of release 1.4 by 83 ps, both on the path from the second reset
-synchronizer through the kept reset AND to ``l3_valid``, which release
-1.4's run leaves unbuffered. Its latest register path is the checker's EC
-stage at -3 ps, with the logic of release 1.3. These figures are checked
-again in the layout of release 1.4.
+the layout to buffer (the flush fields and the initialization enable).
+The initialization write of the replay macros takes the same enable and
+keeps +405 ps. The status epochs, which now also take the response and
+mark strobes, keep +133 ps, and the cause register with the check of a
+lookup and a clear of one slot keeps +177 ps. The layout estimate of
+release 1.3's synthesis misses the clock by 6 ps, and that of release 1.4
+meets it with 6 ps to spare, both on the path from a reset synchronizer
+through the kept reset AND to ``l3_valid``. The latest register path of
+release 1.4's estimate is the checker's EC stage at +6 ps, with the logic
+of release 1.3. These figures are checked again in the layout of release
+1.4.
 
 3. Units
 ========
@@ -808,9 +844,10 @@ The initialization controller ``dir_init`` has a twin
 (``u_init_twin``) with its own row count, active flag and done flag. The
 two controllers start together at each reset and step alike, and the
 twin compares its ten state bits with those of the first controller in
-every cycle. The directory's initialization enable is the AND of the two
-active flags, and the done signal that opens the request port and sets
-``STATUS.init_done`` is the AND of the two done flags. A flag that one
+every cycle. The initialization enable of the directory and replay
+macros is the AND of the two active flags, and the done signal that opens
+the request port and sets ``STATUS.init_done`` is the AND of the two done
+flags. A flag that one
 controller raises alone therefore writes no row and opens no port, and a
 flag that one controller clears alone stops the initialization writes or
 closes the request port. The compare is registered in the twin, and the
@@ -897,27 +934,31 @@ The following remain single.
   after each write would find it. The directory then no longer matches the
   caches for that line.
 - The epochs of the replay buffer, which are single registers. A record
-  write or a status write of a lookup commit or a clear that is lost, or
-  that lands in another row, leaves a word of the previous epoch in the
-  intended row. The next read of that slot finds it uncorrectable, which
-  is fatal with cause 3 for the record and 4 for the status (section 2.2).
-  The following stay.
+  write, or a status write of a lookup commit, a response commit, a mark
+  or a clear, that is lost or lands in another row leaves a word of the
+  previous epoch in the intended row. Initialization writes every record
+  row at epoch 0, so the first record write after a reset is covered like
+  any other. The next read of that slot finds the word uncorrectable,
+  which is fatal with cause 3 for the record and 4 for the status
+  (section 2.2). The following stay.
 
   - Two lost writes of one slot between two of its reads, such as a
-    record rewritten twice with both writes lost, leave a word of the
-    epoch that the read expects, which reads as valid.
+    record rewritten twice with both writes lost, or two lost status
+    writes of one slot, leave a word of the epoch that the read expects,
+    which reads as valid.
   - An upset of an epoch flop makes the next read of its slot
     uncorrectable, which is fatal with no fault in the data and costs
     availability.
-  - A stale word that also holds a single-bit error is taken for a
-    corrected word (next bullets).
-  - The epochs decode the commit strobe and the sent slot themselves,
-    apart from the writes, so a fault in an entry's enable, its clock gate
-    or a macro's write is caught. A fault before that split loses the write
-    and the inversion together. The commit strobe is compared with the
-    twin comparator's and the sent slot comes from the compared port
-    register copies (section 5.2), but synthesis may share gates of the
-    slot decode between an epoch and its entry.
+  - A stale word that also holds a single-bit error of its own is taken
+    for a corrected word (next bullets).
+  - The epochs decode the commit strobes, the mark strobe and the sent
+    slot themselves, apart from the writes, so a fault in an entry's
+    enable, its clock gate or a macro's write is caught. A fault before
+    that split loses the write and the inversion together. The commit
+    strobes are compared with the twin comparator's and the sent slot
+    comes from the compared port register copies (section 5.2), but
+    synthesis may share gates of the slot decode between an epoch and its
+    entry.
 - The queue entries and the retained words until the first wrap after
   reset, because they are not initialized. A lost or misdirected push then
   leaves power-up contents in the intended entry, and a wrong read select
@@ -972,10 +1013,11 @@ The following remain single.
 - Initialization writes after an upset of the count during
   initialization. The slice is fatal two edges after the upset, but the
   initialization enable stays on until the first controller's count ends,
-  so up to 255 rows of all 16 macros are still written with Invalid
-  entries of their own address in the fatal state (section 10). The slice
-  has not served a request yet, and leaving the fatal state takes a reset
-  that initializes every row again.
+  so up to 255 rows of all 16 directory macros are still written with
+  Invalid entries of their own address, and the replay rows with words of
+  epoch 0, in the fatal state (section 10). The slice has not served a
+  request yet, and leaving the fatal state takes a reset that initializes
+  every row again.
 - The echo, the sequence and the parity flops of a register access. The
   ring node forms a parity bit (``frame_parity``) over the write flag, the
   address and data bits [11:0] as it takes a frame, ``dir_regs`` holds it
@@ -986,10 +1028,15 @@ The following remain single.
   the held read data is therefore answered with ``error`` and changes no
   register (interface document, section 4.1). The node's write flag and
   address are not covered once the ``clk`` domain has taken them. An
-  upset there shows only in the echo of the response (a read whose write
-  flag is inverted is answered as a write, with its own data echoed), and
-  software compares the echo with its request. An upset of a parity flop
-  answers a good access with ``error``. An upset of an access-sequence
+  upset there after the access acted changes the echo of the response,
+  and the upset flag also decides whether the node checks the read-data
+  parity. A write whose held flag is inverted is therefore answered as a
+  read with ``error``, although the write was performed, and a read whose
+  flag is inverted is answered as a write with its own data echoed. A
+  response whose echo differs from the request says nothing about whether
+  the access was performed, and software reads ``CONTROL`` or ``INJECT``
+  back before it repeats a write (interface document, section 4.1). An
+  upset of a parity flop answers a good access with ``error``. An upset of an access-sequence
   flop (``request`` and ``response_pending`` of the node, ``req_seen``,
   ``pending`` and ``ack`` of ``dir_regs``) or of an error flag
   (``frame_error``, ``err``) can repeat or lose an access or its
@@ -1026,9 +1073,9 @@ slice. The state kept for recovery is listed below.
 ================  ===========================  ==============================
 Store             Content                      Written
 ================  ===========================  ==============================
-replay slot       request, overwritten entry   once, at lookup commit
-(4 macros,        codeword and its way, snoop
-184 bits)         targets, L3 request sent
+replay slot       request, overwritten entry   once per request, at lookup
+(4 macros,        codeword and its way, snoop  commit, and with zero data
+184 bits)         targets, L3 request sent     at initialization
 slot status       responses received,          at lookup commit (mark
 (32 entries,      completion committed, mark,  copied), at each response
 SEC-DED)          outstanding                  commit and by the mark test
@@ -1047,19 +1094,20 @@ tracker (x2)      set, requester core and      at acceptance, freed one
 Each queued completion carries its slot number inside the slice. When the
 completion is sent, that slot number frees the tracker entry in both
 copies and clears the slot-status entry, which then holds all-zero data
-coded at that slot number and the slot's inverted status epoch. The clear is the only slot-status write made
-outside a commit. It takes the slot number from the duplicated
-completion port register, whose copies are compared in every cycle, so an
-upset in the slot number is still detected (section 5.2).
+coded at that slot number and the slot's inverted status epoch. The clear
+takes the slot number from the duplicated completion port register, whose
+copies are compared in every cycle, so an upset in the slot number is
+still detected (section 5.2).
 
-The replay macros are written only at lookup commits and read only during
-a replay, so they do not see two accesses in one cycle. Each 46-bit word is
-coded at its slot, at the index of its macro and at the slot's record
-epoch, and each slot-status entry at its slot and the slot's status epoch
-(section 2.2). Each lookup commit inverts both epochs of its slot and each
-clear the status epoch, so a record or status word that a lost write left
-behind is of the previous epoch. The slot layout, with the check bits of
-each word, is in the microarchitecture document.
+The replay macros are written by initialization and at lookup commits and
+read only during a replay, so they do not see two accesses in one cycle.
+Each 46-bit word is coded at its slot, at the index of its macro and at
+the slot's record epoch, and each slot-status entry at its slot and the
+slot's status epoch (section 2.2). Each lookup commit inverts the record
+epoch of its slot, and each cycle that writes a slot-status entry inverts
+that slot's status epoch once, so a record or status word that a lost
+write left behind is of the previous epoch. The slot layout, with the
+check bits of each word, is in the microarchitecture document.
 
 6.2 Replay sequence
 -------------------
@@ -1318,12 +1366,16 @@ accesses to this node's registers with ``error``.
 
 After release, ``dir_init`` writes an Invalid entry coded at each macro's
 own set and way (section 2.5) to one row of all directory macros per
-cycle, for 256 cycles, while both ready signals stay
-low. Register accesses are answered with ``error`` until initialization
-is done, after which ``STATUS`` bit 0 reads as one. ``req_ready`` then
-rises in the first cycle that ends on a write edge, and ``srsp_ready``
-rises in the same cycle. The registers, counters, logs and ``INJECT``
-return to zero.
+cycle, for 256 cycles, while both ready signals stay low. The same cycles
+write every row of the replay macros with a word of epoch 0, because the
+macros keep the records of the requests served before the reset while
+every record epoch returns to 0. Register accesses are answered with
+``error`` until initialization is done, after which ``STATUS`` bit 0
+reads as one. ``req_ready`` then rises in the first cycle that ends on a
+write edge, and ``srsp_ready`` rises in the same cycle. The registers,
+counters, logs, ``INJECT`` and the epochs return to zero, and every
+slot-status entry is written at reset with all-zero data at its own slot
+and epoch 0.
 
 An empty directory forgets the lines that the L2 caches still hold. A
 reset of the ``clk`` domain alone is therefore allowed only while no L2
@@ -1376,7 +1428,8 @@ recorded in ``FATAL_CAUSE`` (interface document, section 4.3).
 - a mismatch on an event whose mark is set
 - 33 replays in a row with no ingress event committed
 - an uncorrectable word in the directory, the replay buffer or the
-  slot-status array
+  slot-status array, or a lookup commit and a clear of one slot in the
+  same cycle (section 2.5)
 - a difference between the copies of a port register, or an
   uncorrectable queue or retained word
 - a difference between the comparator and its twin, between the replay

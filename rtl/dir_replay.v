@@ -9,6 +9,10 @@ module dir_replay (
     input          test_mode,
     input          write_cycle,
 
+    // Initialization
+    input          init_en,
+    input  [4:0]   init_row,
+
     // Lookup commit
     input          commit_lookup,
     input  [4:0]   lookup_slot,
@@ -98,6 +102,7 @@ module dir_replay (
         4'b0001,
         4'b1110, 4'b1101, 4'b1000, 4'b0100, 4'b0010
     };
+    localparam [3:0]  STATUS_EPOCH_COLUMN = STATUS_COLUMNS[23:20];
 
     wire        fatal_a_q;
     wire        fatal_b_q;
@@ -134,40 +139,39 @@ module dir_replay (
 
     // Lookups write in write cycles and the scan reads in read cycles, so
     // the frame picks the address without waiting for the commit.
-    wire [155:0] record_data = {16'd0, lookup_record};
-    wire         scan_read   = replay_q && scanning_q && !write_cycle && !fatal_state;
+    // Initialization takes the port ahead of both, as at the directory.
+    wire [155:0] record_data  = {16'd0, lookup_record};
+    wire         scan_read    = replay_q && scanning_q && !write_cycle && !fatal_state;
     wire         record_write = commit_lookup;
-    wire [4:0]   record_row  = write_cycle ? lookup_slot : scan_slot_q;
+    wire         record_store = record_write || init_en;
+    wire [4:0]   record_row   = init_en ? init_row : (write_cycle ? lookup_slot : scan_slot_q);
 
-    // Epochs
-    // A record and a status entry are coded at their slot's epoch, which
-    // inverts at each record write and at each lookup commit and clear of
-    // the status. A write that is lost leaves a word of the previous
-    // epoch, which reads as an error. The strobes are decoded here apart
-    // from the writes themselves.
+    // Record epochs
+    // A record is coded at its slot's epoch, which inverts at each record
+    // write, so a write that is lost leaves a word of the previous epoch
+    // and reads as an error. The strobe is decoded apart from the macros'
+    // write. Like the status strobes it is gated by its valid rather than
+    // shifted from it, because the slot fields have no reset and a shift
+    // by an unknown slot spreads X into every epoch in simulation.
     reg  [31:0]  record_epoch;
-    reg  [31:0]  status_epoch;
-    wire [31:0]  lookup_strobe = {31'd0, commit_lookup} << lookup_slot;
-    wire [31:0]  clear_strobe  = {31'd0, sent_cmp} << sent_slot;
+    wire [31:0]  lookup_strobe = commit_lookup ? 32'd1 << lookup_slot : 32'd0;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             record_epoch <= 32'd0;
-            status_epoch <= 32'd0;
-        end else begin
+        else
             record_epoch <= record_epoch ^ lookup_strobe;
-            status_epoch <= status_epoch ^ lookup_strobe ^ clear_strobe;
-        end
     end
 
     wire [155:0] record_read;
     wire [183:0] record_code_in;
     wire [183:0] record_code_out;
+    wire [183:0] record_wdata;
     wire [3:0]   record_single;
     wire [3:0]   record_double;
     wire [27:0]  unused_record_syndrome;
     wire [17:0]  unused_record_flags = record_read[155:138];
-    wire         record_enable = !test_mode && (record_write || scan_read);
+    wire         record_enable = !test_mode && (record_store || scan_read);
 
     // A lookup codes its record at its own slot and the slot's new
     // epoch. The scan selects the row from scan_slot_q and decodes the
@@ -196,13 +200,29 @@ module dir_replay (
         .term    (record_read_term)
     );
 
+    // Initialization writes all-zero data at each row's own slot and
+    // epoch 0. The record epochs restart at 0 with every reset, and
+    // without it a row kept from before the reset could hold a clean
+    // word of the epoch that a lost first write expects.
+    wire [5:0]   record_init_term;
+
+    dir_secded_addr #(
+        .CHECK_WIDTH   (6),
+        .ADDRESS_WIDTH (8),
+        .COLUMNS       (RECORD_COLUMNS)
+    ) u_record_init_address (
+        .address ({1'b0, 2'd0, init_row}),
+        .term    (record_init_term)
+    );
+
     genvar word;
 
     generate
         for (word = 0; word < 4; word = word + 1) begin : g_rec
             localparam [1:0] WORD = word;
 
-            wire [5:0] word_term;
+            wire [5:0]  word_term;
+            wire [45:0] init_code;
 
             dir_secded_addr #(
                 .CHECK_WIDTH   (6),
@@ -222,6 +242,17 @@ module dir_replay (
                 .codeword     (record_code_in[word*46 +: 46])
             );
 
+            dir_secded_enc #(
+                .DATA_WIDTH  (39),
+                .CHECK_WIDTH (6)
+            ) u_init_enc (
+                .data         (39'd0),
+                .address_term (record_init_term ^ word_term),
+                .codeword     (init_code)
+            );
+
+            assign record_wdata[word*46 +: 46] = init_en ? init_code : record_code_in[word*46 +: 46];
+
             dir_secded_dec #(
                 .DATA_WIDTH  (39),
                 .CHECK_WIDTH (6)
@@ -239,36 +270,36 @@ module dir_replay (
     sram_32x46 u_rec0 (
         .clk   (clk),
         .ce    (record_enable),
-        .we    (record_write),
+        .we    (record_store),
         .addr  (record_row),
-        .wdata (record_code_in[45:0]),
+        .wdata (record_wdata[45:0]),
         .rdata (record_code_out[45:0])
     );
 
     sram_32x46 u_rec1 (
         .clk   (clk),
         .ce    (record_enable),
-        .we    (record_write),
+        .we    (record_store),
         .addr  (record_row),
-        .wdata (record_code_in[91:46]),
+        .wdata (record_wdata[91:46]),
         .rdata (record_code_out[91:46])
     );
 
     sram_32x46 u_rec2 (
         .clk   (clk),
         .ce    (record_enable),
-        .we    (record_write),
+        .we    (record_store),
         .addr  (record_row),
-        .wdata (record_code_in[137:92]),
+        .wdata (record_wdata[137:92]),
         .rdata (record_code_out[137:92])
     );
 
     sram_32x46 u_rec3 (
         .clk   (clk),
         .ce    (record_enable),
-        .we    (record_write),
+        .we    (record_store),
         .addr  (record_row),
-        .wdata (record_code_in[183:138]),
+        .wdata (record_wdata[183:138]),
         .rdata (record_code_out[183:138])
     );
 
@@ -278,6 +309,7 @@ module dir_replay (
 
     wire [32*STATUS_CODE-1:0] status;
     wire [31:0]            status_live;
+    reg  [31:0]            status_epoch;
 
     // One decoder serves the mark test in the flush cycle and the scan.
     wire        mark_request   = flush_req && flush_req_replay;
@@ -347,8 +379,7 @@ module dir_replay (
     wire [3:0]             lookup_term;
     wire [3:0]             answer_term;
 
-    // A lookup codes its status at the slot's new epoch, a response at
-    // the slot's current one
+    // Every status write is coded at its slot's inverted epoch
     dir_secded_addr #(
         .CHECK_WIDTH   (4),
         .ADDRESS_WIDTH (6),
@@ -363,7 +394,7 @@ module dir_replay (
         .ADDRESS_WIDTH (6),
         .COLUMNS       (STATUS_COLUMNS)
     ) u_answer_address (
-        .address ({status_epoch[answer_slot], answer_slot}),
+        .address ({!status_epoch[answer_slot], answer_slot}),
         .term    (answer_term)
     );
 
@@ -385,23 +416,20 @@ module dir_replay (
         .codeword     (answer_code)
     );
 
+    // The mark reuses the term of its read, moved to the inverted epoch by
+    // the epoch column.
     dir_secded_enc #(
         .DATA_WIDTH  (STATUS_BITS),
         .CHECK_WIDTH (4)
     ) u_marked_enc (
         .data         ({read_status[10], 1'b1, read_status[8:0]}),
-        .address_term (mark_term),
+        .address_term (mark_term ^ STATUS_EPOCH_COLUMN),
         .codeword     (marked_code)
     );
 
     // A completion that leaves the port retires its slot. The clear is
-    // coded at the sent slot and its new epoch, so a clear taken by
-    // another entry reads as an error there. Reset codes each entry at
-    // its own index and epoch 0.
-    // A lookup commit of the same slot in the cycle of its clear needs a
-    // fault first. The clear takes the entry with its own inversion only,
-    // and the epoch inverts twice, so the lost lookup write reads as an
-    // error like any other.
+    // coded at the sent slot, so a clear taken by another entry reads as
+    // an error there. Reset codes each entry at its own index and epoch 0.
     wire set_mark = test_slot_mark && !status_double && !fatal_state;
     wire [3:0] sent_term;
 
@@ -413,6 +441,29 @@ module dir_replay (
         .address ({!status_epoch[sent_slot], sent_slot}),
         .term    (sent_term)
     );
+
+    // Status epochs
+    // A slot's epoch inverts once in every cycle in which its entry is
+    // written, also when two writes meet, so a lost write of any source
+    // leaves a word of the previous epoch. The strobes are decoded here
+    // apart from the entries' own enables.
+    wire [31:0] answer_strobe = commit_answer ? 32'd1 << answer_slot : 32'd0;
+    wire [31:0] clear_strobe  = sent_cmp ? 32'd1 << sent_slot : 32'd0;
+    wire [31:0] mark_strobe   = set_mark ? 32'd1 << mark_slot : 32'd0;
+    wire [31:0] status_strobe = lookup_strobe | answer_strobe | clear_strobe | mark_strobe;
+
+    always @(posedge clk) begin
+        if (rst)
+            status_epoch <= 32'd0;
+        else
+            status_epoch <= status_epoch ^ status_strobe;
+    end
+
+    // A clear of the slot that a lookup takes in the same cycle needs a
+    // fault, because a slot is freed only after its completion is sent.
+    // The clear wins the entry and the lookup's status is lost, so the
+    // pair is fatal at once instead of at the next read.
+    wire clear_collision = commit_lookup && sent_cmp && (lookup_slot == sent_slot);
 
     genvar index;
 
@@ -639,6 +690,7 @@ module dir_replay (
     wire no_progress    = flush && (quiet_q == 6'd32);
     wire record_failed  = scan_check && read_status[10] && !status_double && (|record_double);
     wire status_failed  = (scan_check || test_slot_mark) && status_double;
+    wire status_cause   = status_failed || clear_collision;
 
     always @(posedge clk) begin
         if (rst)
@@ -659,7 +711,7 @@ module dir_replay (
     // checks.
     wire twin_cause = twin_q || init_differs || quiesce_differs;
 
-    wire [8:0] new_cause = {flag_b_alone, flag_a_alone, twin_cause, port_fault, status_failed, record_failed,
+    wire [8:0] new_cause = {flag_b_alone, flag_a_alone, twin_cause, port_fault, status_cause, record_failed,
                             dir_uncorrectable, no_progress, second_mark};
 
     assign entering_fatal = |new_cause;
@@ -741,5 +793,9 @@ module dir_replay (
     // read never meet in one cycle.
     assert property (@(posedge clk) disable iff (rst)
         record_write |-> !scan_read);
+
+    // Initialization ends before the request port opens.
+    assert property (@(posedge clk) disable iff (rst)
+        init_en |-> !record_write && !scan_read);
 
 endmodule

@@ -704,6 +704,8 @@ module dir_slice #(
         .scan_en              (scan_en),
         .test_mode            (test_mode),
         .write_cycle          (write_cycle),
+        .init_en              (init_en),
+        .init_row             (init_row[4:0]),
         .commit_lookup        (commit_lookup),
         .lookup_slot          (lead_slot),
         .lookup_record        (lookup_record),
