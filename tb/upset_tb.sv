@@ -2985,6 +2985,22 @@ module upset_tb;
         ok = ok && dut.u_compare.lead_req[7:3] === 5'(slot) && dut.u_replay.write_cycle === 1'b1;
     endtask
 
+    // The four macro models keep their row through the write edge that
+    // follows
+    task automatic keep_record_row(int row);
+        bit [45:0] saved [4];
+        saved[0] = dut.u_replay.u_rec0.u_ram.mem[row];
+        saved[1] = dut.u_replay.u_rec1.u_ram.mem[row];
+        saved[2] = dut.u_replay.u_rec2.u_ram.mem[row];
+        saved[3] = dut.u_replay.u_rec3.u_ram.mem[row];
+        @(posedge clk);
+        #(SKEW);
+        dut.u_replay.u_rec0.u_ram.mem[row] = saved[0];
+        dut.u_replay.u_rec1.u_ram.mem[row] = saved[1];
+        dut.u_replay.u_rec2.u_ram.mem[row] = saved[2];
+        dut.u_replay.u_rec3.u_ram.mem[row] = saved[3];
+    endtask
+
     // A owns X and retires from slot 0, whose rows keep A's record. B
     // reads X and waits in slot 0 for core 0's held response, and D then
     // mismatches. The lost write is undone in the four macro models,
@@ -2995,7 +3011,6 @@ module upset_tb;
         bit        ok;
         int        request_a;
         int        request_b;
-        bit [45:0] saved [4];
         string     forced;
         reset_slice();
         outputs_checked = 1'b1;
@@ -3018,18 +3033,8 @@ module upset_tb;
                 @(posedge clk);
                 #(SKEW);
                 release dut.u_replay.u_rec0.addr;
-            end else begin
-                saved[0] = dut.u_replay.u_rec0.u_ram.mem[0];
-                saved[1] = dut.u_replay.u_rec1.u_ram.mem[0];
-                saved[2] = dut.u_replay.u_rec2.u_ram.mem[0];
-                saved[3] = dut.u_replay.u_rec3.u_ram.mem[0];
-                @(posedge clk);
-                #(SKEW);
-                dut.u_replay.u_rec0.u_ram.mem[0] = saved[0];
-                dut.u_replay.u_rec1.u_ram.mem[0] = saved[1];
-                dut.u_replay.u_rec2.u_ram.mem[0] = saved[2];
-                dut.u_replay.u_rec3.u_ram.mem[0] = saved[3];
-            end
+            end else
+                keep_record_row(0);
             wait_snoops(1, ok);
         end
         if (ok)
@@ -3445,6 +3450,208 @@ module upset_tb;
     endtask
 
     // ==================================================================
+    // Record rows kept through a reset, lost status writes of responses
+    // ==================================================================
+
+    // P's lookup leaves its record in row 1 at epoch 1, while the first
+    // request holds slot 0 behind the completion port, held not ready. P
+    // reads another line of X's set, so a replay of its record rewrites
+    // X's way. A reset of the clk domain alone then sets the epochs back
+    // to 0 and keeps the rows of the macros. After it A owns X, Q holds
+    // slot 0 in the same way, and B, which reads X and waits for core 0's
+    // held response, takes slot 1 with the first lookup of that slot
+    // since the reset. B's record write is lost, and D then mismatches.
+    task automatic case_record_reset();
+        bit ok;
+        int request_first;
+        int request_p;
+        int request_a;
+        int request_q;
+        int request_b;
+        reset_slice();
+        request_first = add_request(2, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_p = add_request(3, OP_READ_UNIQUE, make_line(SET_HELD, 1), GRANT_UNIQUE, SOURCE_L3);
+        completion_ready = 1'b0;
+        offer(request_first);
+        offer(request_p);
+        wait_lookup_commit(3, 1, ok);
+        completion_ready = 1'b1;
+        if (ok)
+            wait_completed(request_p, ok);
+
+        // Reset of the clk domain
+        if (ok) begin
+            reset_slice();
+            outputs_checked = 1'b1;
+            expected_cause = CAUSE_RECORD;
+            request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+            request_q = add_request(2, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+            request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+            expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+            held_cores = 8'h01;
+            offer(request_a);
+            wait_completed(request_a, ok);
+        end
+        if (ok) begin
+            completion_ready = 1'b0;
+            offer(request_q);
+            wait_lookup_commit(2, 0, ok);
+        end
+        if (ok) begin
+            offer(request_b);
+            wait_lookup_commit(1, 1, ok);
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            keep_record_row(1);
+        end
+        completion_ready = 1'b1;
+        if (ok)
+            wait_snoops(1, ok);
+        if (ok)
+            start_replay(4, ok);
+        if (ok)
+            read_entries();
+        judge(89, "u_rec0 to u_rec3 keep P's row 1 at B's first commit in slot 1 after a clk reset, replay",
+              EXPECT_CAUSE, ok);
+    endtask
+
+    // Returns just after the edge that starts the commit cycle of a
+    // response to the given slot
+    task automatic wait_answer_commit(int slot, output bit ok);
+        ok = 1'b0;
+        for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_replay.commit_answer === 1'b1 && dut.u_replay.answer_slot === 5'(slot);
+        end
+    endtask
+
+    // Cores 5 and 6 share Y, and C's ReadUnique of Y waits in slot 0 for
+    // both responses, with core 6's held. Slot 0's status flop keeps C's
+    // lookup word through the commit of core 5's response, and D then
+    // mismatches. F reads Y once the replay has ended.
+    task automatic case_status_answer();
+        bit ok;
+        int request_first;
+        int request_second;
+        int request_c;
+        int request_f;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        request_first = add_request(5, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_second = add_request(6, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_second, SNOOP_SHARED_FORWARD, 8'h20);
+        request_c = add_request(2, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        expect_snoop(request_c, SNOOP_INV, 8'h60);
+        offer(request_first);
+        wait_completed(request_first, ok);
+        if (ok) begin
+            offer(request_second);
+            wait_completed(request_second, ok);
+        end
+        if (ok) begin
+            held_cores = 8'h40;
+            offer(request_c);
+            wait_answer_commit(0, ok);
+            ok = ok && request_taken[request_c] && request_done[request_c] == 0;
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            upset_word = 138'(dut.u_replay.g_status[0].status_q);
+            force dut.u_replay.g_status[0].status_q = upset_word[$bits(dut.u_replay.g_status[0].status_q)-1:0];
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_replay.g_status[0].status_q;
+            start_replay(4, ok);
+        end
+        if (ok) begin
+            request_f = add_request(3, OP_READ_SHARED, make_line(SET_OTHER, 0), GRANT_SHARED, SOURCE_CORE);
+            expect_snoop(request_f, SNOOP_SHARED_FORWARD, 8'h04);
+            offer_late = request_f;
+        end
+        judge(90, "g_status[0].status_q held at core 5's response to C's slot 0, core 6's held, replay, F after",
+              EXPECT_CAUSE, ok);
+    endtask
+
+    // A owns X, and R's completion of slot 0 waits at the port, held not
+    // ready, while B, which reads X and waits for core 0's held response,
+    // goes down the pipe to slot 1. The port takes R's completion one
+    // cycle before B's commit, so its clear comes in the commit cycle, and
+    // the sent slot register names slot 1 for that cycle. D then
+    // mismatches. The register keeps the forced word after the release
+    // until the port's next transfer, which is harmless because it acts
+    // only with sent_q.
+    task automatic case_status_coincide();
+        bit ok;
+        int request_a;
+        int request_r;
+        int request_b;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_STATUS;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_r = add_request(2, OP_READ_UNIQUE, make_line(SET_OTHER, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 0), GRANT_SHARED, SOURCE_CORE);
+        expect_snoop(request_b, SNOOP_SHARED_FORWARD, 8'h01);
+        held_cores = 8'h01;
+        offer(request_a);
+        wait_completed(request_a, ok);
+        if (ok) begin
+            completion_ready = 1'b0;
+            offer(request_r);
+            wait_lookup_commit(2, 0, ok);
+        end
+
+        // B's result one stage before the comparator
+        if (ok) begin
+            offer(request_b);
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                #(SKEW);
+                ok = dut.u_lag.lead_req_valid_q[0] === 1'b1 && dut.u_lag.lead_req_1[78] === 1'b1 &&
+                     dut.u_lag.lead_req_1[84:82] === 3'd1;
+            end
+            completion_ready = 1'b1;
+        end
+        if (ok) begin
+            @(posedge clk);
+            #(SKEW);
+            ok = dut.u_compare.commit_req === 1'b1 && dut.u_compare.lead_req[78] === 1'b1 &&
+                 dut.u_compare.lead_req[7:3] === 5'd1 && dut.u_replay.sent_cmp === 1'b1 &&
+                 dut.u_replay.sent_slot === 5'd0;
+        end
+        if (ok) begin
+            upset_cycle = cycle;
+            upset_word = 138'(dut.u_outq.u_cmp.sent_data_q);
+            upset_word[22:18] = 5'd1;
+            force dut.u_outq.u_cmp.sent_data_q = upset_word[22:0];
+            @(posedge clk);
+            #(SKEW);
+            release dut.u_outq.u_cmp.sent_data_q;
+        end
+        completion_ready = 1'b1;
+
+        // A design that stops at the coincidence itself needs no replay
+        if (ok) begin
+            ok = 1'b0;
+            for (int count = 0; count < SETUP_LIMIT && !ok; count++) begin
+                @(posedge clk);
+                ok = snoops != 0 || fatal_seen;
+            end
+            #(SKEW);
+        end
+        if (ok && !fatal_seen) begin
+            start_replay(4, ok);
+            ok = ok || fatal_seen;
+        end
+        judge(91, "u_cmp.sent_data_q slot 0 to 1 as R's completion leaves in B's commit cycle in slot 1, replay",
+              EXPECT_CAUSE, ok);
+    endtask
+
+    // ==================================================================
     // Run
     // ==================================================================
 
@@ -3544,6 +3751,9 @@ module upset_tb;
         case_ring_field(86, HELD_COPY, ACCESS_WRITE_FLAG);
         case_ring_field(87, HELD_COPY, ACCESS_WRITE_DATA);
         case_ring_field(88, HELD_RDATA, ACCESS_READ_DATA);
+        case_record_reset();
+        case_status_answer();
+        case_status_coincide();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
