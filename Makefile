@@ -194,13 +194,14 @@ bench-assert:
 # the replay sequence, the coded stores' read paths, writes and clears,
 # the output queues, the R0 load enable, the reset synchronizers, the
 # fatal flags, the initialization controllers, the retained words, the
-# quiesce flops or the ring access's held fields, and judges the outcome
-# at the ports. Release 1.1 has no address in its codes and one fatal
-# flag, release 1.2 one initialization controller and one quiesce flop,
-# and release 1.3 no epoch in the replay record and slot status, no
-# address check in the directory word and no parity over the ring
-# access, so every case listed in each release's findings file must end
-# there silently wrong with the finding given for it. The three
+# quiesce flops, the ring access's held fields or the completion port's
+# sent registers, and judges the outcome at the ports. Release 1.1 has
+# no address in its codes and one fatal flag, release 1.2 one
+# initialization controller and one quiesce flop, and release 1.3 no
+# epoch in the replay record and slot status, no address check in the
+# directory word, no parity over the ring access and one pair of sent
+# registers, so every case listed in each release's findings file must
+# end there silently wrong with the finding given for it. The three
 # releases' sources are rebuilt from rtl/ by committed patches. The
 # broken ingress copy has no handshake check, so the request that the
 # port takes in case 1 is lost without a fault. The design's own run then

@@ -845,7 +845,8 @@ module upset_tb;
     // 6 of FATAL_CAUSE read over the ring within RING_LIMIT ring cycles
     // and no access answered with error, 12 fatal with the expected
     // cause alone, 13 no fault and the ring access answered with error
-    // and not performed.
+    // and not performed, 14 fatal with the expected cause alone at the
+    // first or second edge after the upset.
     localparam int EXPECT_REPLAY  = 0;
     localparam int EXPECT_PORT    = 1;
     localparam int EXPECT_NONE    = 2;
@@ -860,6 +861,7 @@ module upset_tb;
     localparam int EXPECT_RING    = 11;
     localparam int EXPECT_CAUSE   = 12;
     localparam int EXPECT_REFUSED = 13;
+    localparam int EXPECT_PROMPT  = 14;
 
     task automatic judge(int number, string forced, int expected, bit setup_ok);
         bit [31:0] cause;
@@ -1009,6 +1011,8 @@ module upset_tb;
             EXPECT_CAUSE:  pass = fatal_seen && cause == expected_cause;
             EXPECT_REFUSED: pass = !fatal_seen && replay_rises == 0 && !lost && !waiting && access_checked &&
                                    access_refused;
+            EXPECT_PROMPT: pass = fatal_seen && cause == expected_cause && fatal_cycle > upset_cycle &&
+                                  fatal_cycle <= upset_cycle + 3;
             default:       pass = !fatal_seen && replay_rises != 0 && !lost && !waiting;
         endcase
         pass = pass && setup_ok && registers_read && !doubled && !stray_completions && !wrong_completions &&
@@ -1037,6 +1041,7 @@ module upset_tb;
             EXPECT_RING:   expected_text = "fatal at edge 2, cause 6 read over the ring";
             EXPECT_CAUSE:  expected_text = $sformatf("fatal, FATAL_CAUSE 0x%0h", expected_cause);
             EXPECT_REFUSED: expected_text = "error answer, not performed";
+            EXPECT_PROMPT: expected_text = $sformatf("fatal by edge 2, FATAL_CAUSE 0x%0h", expected_cause);
             default:       expected_text = "replay";
         endcase
         $display("UPSET case %0d %s | %s | %s | %s", number, pass ? "PASS" : "FAIL", forced, expected_text,
@@ -3652,6 +3657,83 @@ module upset_tb;
     endtask
 
     // ==================================================================
+    // Sent registers of the completion port
+    // ==================================================================
+
+    // A owns a line of the held set, and its completion in slot 0 waits
+    // at the port, held not ready. B reads another line of that set, so
+    // the port takes B and the hazard holds it until slot 0 is released.
+    // The port then takes A's completion, and the task returns just after
+    // the edge that loads the sent registers.
+    task automatic sent_completion(output bit ok);
+        int request_a;
+        int request_b;
+        request_a = add_request(0, OP_READ_UNIQUE, make_line(SET_HELD, 0), GRANT_UNIQUE, SOURCE_L3);
+        request_b = add_request(1, OP_READ_SHARED, make_line(SET_HELD, 1), GRANT_UNIQUE, SOURCE_L3);
+        completion_ready = 1'b0;
+        offer(request_a);
+        wait_lookup_commit(0, 0, ok);
+        if (ok) begin
+            offer(request_b);
+            wait_taken(request_b, ok);
+        end
+        if (ok) begin
+            repeat (8) @(posedge clk);
+            #(SKEW);
+            ok = dut.block_hazard === 1'b1 && cmp_valid === 1'b1 && request_done[request_a] == 0;
+        end
+        if (ok) begin
+            @(negedge clk);
+            completion_ready = 1'b1;
+            @(posedge clk);
+            #(SKEW);
+            ok = request_done[request_a] == 1 && dut.u_outq.u_cmp.sent_q === 1'b1 &&
+                 dut.u_outq.u_cmp.sent_data_q[22:18] === 5'd0;
+        end
+        completion_ready = 1'b1;
+    endtask
+
+    // Slot field bit 0 inverted as A's completion leaves, so slot 1, which
+    // is free, is released and cleared in place of slot 0. The register
+    // keeps the forced word until the port's next transfer, as a real
+    // upset would.
+    task automatic case_sent_slot();
+        bit ok;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_PORT;
+        sent_completion(ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            upset_word = 138'(dut.u_outq.u_cmp.sent_data_q);
+            upset_word[18] = !upset_word[18];
+            force dut.u_outq.u_cmp.sent_data_q = upset_word[22:0];
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_outq.u_cmp.sent_data_q;
+        end
+        judge(92, "u_cmp.sent_data_q slot 0 to 1 as A's completion leaves, B to A's set held behind slot 0",
+              EXPECT_PROMPT, ok);
+    endtask
+
+    // sent_q cleared in the cycle after A's completion leaves, so slot 0
+    // is neither released nor cleared
+    task automatic case_sent_lost();
+        bit ok;
+        reset_slice();
+        outputs_checked = 1'b1;
+        expected_cause = CAUSE_PORT;
+        sent_completion(ok);
+        if (ok) begin
+            upset_cycle = cycle;
+            force dut.u_outq.u_cmp.sent_q = 1'b0;
+            #(CLK_PERIOD - 2 * SKEW);
+            release dut.u_outq.u_cmp.sent_q;
+        end
+        judge(93, "u_cmp.sent_q low after A's completion of slot 0 leaves, B to A's set held behind slot 0",
+              EXPECT_PROMPT, ok);
+    endtask
+
+    // ==================================================================
     // Run
     // ==================================================================
 
@@ -3754,6 +3836,8 @@ module upset_tb;
         case_record_reset();
         case_status_answer();
         case_status_coincide();
+        case_sent_slot();
+        case_sent_lost();
 
         $display("UPSET cases %0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
