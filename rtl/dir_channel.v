@@ -6,7 +6,9 @@ module dir_channel #(
     parameter DATA_WIDTH  = 64,
     parameter CHECK_WIDTH = 7,
     parameter INDEX_WIDTH = 3,
-    parameter [(INDEX_WIDTH+1)*CHECK_WIDTH-1:0] COLUMNS = {((INDEX_WIDTH+1)*CHECK_WIDTH){1'b0}}
+    parameter [(INDEX_WIDTH+1)*CHECK_WIDTH-1:0] COLUMNS = {((INDEX_WIDTH+1)*CHECK_WIDTH){1'b0}},
+    parameter SENT_LOW    = 0,
+    parameter SENT_WIDTH  = 0
 ) (
     input                    clk,
     input                    rst,
@@ -225,9 +227,13 @@ module dir_channel #(
     // ------------------------------------------------------------------
 
     reg                  sent_q;
+    reg                  sent_b_q;
     reg [DATA_WIDTH-1:0] sent_data_q;
     reg                  fault_q;
     reg                  corrected_q;
+
+    wire taken_b = valid_b && ready;
+    wire sent_differs;
 
     wire copies_differ   = (valid_a != valid_b) || (valid_a && (port_a != port_b));
     wire pointers_differ = (head_a != head_b) || (tail_a != tail_b);
@@ -235,11 +241,13 @@ module dir_channel #(
     always @(posedge clk) begin
         if (rst) begin
             sent_q      <= 1'b0;
+            sent_b_q    <= 1'b0;
             fault_q     <= 1'b0;
             corrected_q <= 1'b0;
         end else begin
             sent_q      <= taken;
-            fault_q     <= copies_differ || pointers_differ || head_failed;
+            sent_b_q    <= taken_b;
+            fault_q     <= copies_differ || pointers_differ || head_failed || sent_differs;
             corrected_q <= from_queue && head_single;
         end
     end
@@ -248,6 +256,25 @@ module dir_channel #(
         if (taken)
             sent_data_q <= port_a;
     end
+
+    // Only the sent_data field that is read downstream (SENT_LOW and
+    // SENT_WIDTH) gets a copy from port copy B. The other bits are
+    // unread, so synthesis removes them.
+    generate
+        if (SENT_WIDTH > 0) begin : g_sent_data
+            reg [SENT_WIDTH-1:0] sent_data_b_q;
+
+            always @(posedge clk) begin
+                if (taken_b)
+                    sent_data_b_q <= port_b[SENT_LOW +: SENT_WIDTH];
+            end
+
+            assign sent_differs = (sent_q != sent_b_q) ||
+                                  (sent_q && (sent_data_q[SENT_LOW +: SENT_WIDTH] != sent_data_b_q));
+        end else begin : g_sent_flag
+            assign sent_differs = sent_q != sent_b_q;
+        end
+    endgenerate
 
     assign valid     = valid_a && !rst;
     assign data      = port_a;

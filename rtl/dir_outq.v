@@ -104,11 +104,15 @@ module dir_outq (
         7'b0000100, 7'b0000010, 7'b0000001
     };
 
+    // The slot field of each sent completion frees the tracker entries
+    // and clears the slot status, so it is held twice after the port.
     dir_channel #(
         .DATA_WIDTH  (23),
         .CHECK_WIDTH (5),
         .INDEX_WIDTH (5),
-        .COLUMNS     (CMP_COLUMNS)
+        .COLUMNS     (CMP_COLUMNS),
+        .SENT_LOW    (18),
+        .SENT_WIDTH  (5)
     ) u_cmp (
         .clk         (clk),
         .rst         (rst),
