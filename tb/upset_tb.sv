@@ -14,6 +14,15 @@
 `define NO_QUIESCE_TWIN
 `endif
 
+// Releases before 1.4 have one sent register pair at each port
+`ifdef RELEASE_1_1
+`define NO_SENT_TWIN
+`elsif RELEASE_1_2
+`define NO_SENT_TWIN
+`elsif RELEASE_1_3
+`define NO_SENT_TWIN
+`endif
+
 module upset_tb;
 
     localparam real CLK_PERIOD  = 1.176;
@@ -3633,9 +3642,17 @@ module upset_tb;
             upset_word = 138'(dut.u_outq.u_cmp.sent_data_q);
             upset_word[22:18] = 5'd1;
             force dut.u_outq.u_cmp.sent_data_q = upset_word[22:0];
+            // Both sent copies take the slot, so that only the
+            // coincidence of the clear and the lookup commit is left
+`ifndef NO_SENT_TWIN
+            force dut.u_outq.u_cmp.g_sent_data.sent_data_b_q = 5'd1;
+`endif
             @(posedge clk);
             #(SKEW);
             release dut.u_outq.u_cmp.sent_data_q;
+`ifndef NO_SENT_TWIN
+            release dut.u_outq.u_cmp.g_sent_data.sent_data_b_q;
+`endif
         end
         completion_ready = 1'b1;
 
@@ -3652,7 +3669,7 @@ module upset_tb;
             start_replay(4, ok);
             ok = ok || fatal_seen;
         end
-        judge(91, "u_cmp.sent_data_q slot 0 to 1 as R's completion leaves in B's commit cycle in slot 1, replay",
+        judge(91, "both sent slot copies 0 to 1 as R's completion leaves in B's commit cycle in slot 1, replay",
               EXPECT_CAUSE, ok);
     endtask
 
