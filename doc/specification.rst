@@ -707,9 +707,12 @@ SEC-DED.
 Storage after the commit point is protected in the same way. Queue entries
 carry SEC-DED and are checked when they move to the port register, queue
 pointers are held in both copies, and each output port register is
-duplicated and compared in each cycle. A difference between the copies of
-a port register, or an uncorrectable queue or retained word, is fatal with
-cause bit 5, and ``fault_fatal`` rises at the second edge after the read.
+duplicated and compared in each cycle. So is each port's sent flag, the
+register that records a transfer taken at the port, and the completion
+port's sent slot field (section 6.1). A difference between the copies of
+a port register or of a sent register, or an uncorrectable queue or
+retained word, is fatal with cause bit 5, and ``fault_fatal`` rises at
+the second edge after the read.
 An uncorrectable head word is not made valid in either copy of the port
 register, so it is never presented, although the head pointers pass it.
 
@@ -1095,9 +1098,15 @@ Each queued completion carries its slot number inside the slice. When the
 completion is sent, that slot number frees the tracker entry in both
 copies and clears the slot-status entry, which then holds all-zero data
 coded at that slot number and the slot's inverted status epoch. The clear
-takes the slot number from the duplicated completion port register, whose
-copies are compared in every cycle, so an upset in the slot number is
-still detected (section 5.2).
+takes the slot number from the sent register of the completion port,
+which is loaded from port register copy A when the transfer is taken.
+Since release 1.4 a second sent flag and slot field are loaded from copy
+B, and the two pairs are compared in every cycle like the port register
+copies (section 5.2), so an upset of the sent flag or of the slot number
+is fatal with cause bit 5 at the second edge. The clear and the tracker
+free of that cycle still act on the first pair. The snoop and L3 ports
+have a second sent flag as well, because their sent flags return the
+credits of both copies.
 
 The replay macros are written by initialization and at lookup commits and
 read only during a replay, so they do not see two accesses in one cycle.
