@@ -320,11 +320,12 @@ Addr     Name           Access  Content
                                 word, [3] uncorrectable replay record,
                                 [4] uncorrectable slot status, or a
                                 lookup and a clear of one slot in one
-                                cycle, [5] port
-                                register, queue, handshake or frame check,
-                                [6] twin check of the comparator, the
-                                replay sequence, the fatal flags or
-                                the initialization controller,
+                                cycle, [5] port register, sent
+                                register, queue, handshake or frame
+                                check, [6] twin check of the comparator,
+                                the replay sequence, the fatal flags,
+                                the initialization controller or the
+                                quiesce bit,
                                 [7] fatal flag A set without flag B,
                                 [8] fatal flag B set without flag A
 =======  =============  ======  ==========================================
@@ -537,8 +538,8 @@ a slot with no outstanding request is dropped and counted.
 ``fault_fatal`` is raised by a second compare mismatch on one request,
 by 33 replays in a row that commit no event, by an uncorrectable word in
 the directory, the replay buffer or the slot-status array, and by a
-difference between the two copies of a port register, a queue word
-that fails its check or a difference between the R0 load enable and its
+difference between the two copies of a port register or of a sent
+register, a queue word that fails its check or a difference between the R0 load enable and its
 twin, and by a difference between the comparator, the replay
 sequence or the initialization controller and its twin, between a
 fatal flag and the recorded
