@@ -34,14 +34,15 @@ Die                                252.72 x 159.84  40,395 um2
 =================================  ===============  ===========================
 
 The netlist of release 1.0 had 8,594 um2 of cells with their scan
-twins, which filled the frozen core to 52.04%, and that of release 1.2
-fills it to 52.7%. The floorplan check holds this starting utilization,
+twins, which filled the frozen core to 52.04%, that of release 1.2
+filled it to 52.7%, and release 1.3's RTL synthesized whole, on which
+release 1.4's flow was built, fills it to 53.0%. The floorplan check holds this starting utilization,
 taken from the floorplan without the spare cells, within one point of
 52%. It reports the placed utilization as sign-off counts it (cells,
 taps and macros), with the spare cells' share given apart.
 
-Release 1.2 keeps the boundary of release 1.1, whose abstract the chip
-integrates: the outline, the ports with the shape, layer and order of
+Releases 1.2 and 1.4 keep the boundary of release 1.1, whose abstract
+the chip integrates: the outline, the ports with the shape, layer and order of
 their pins, the macro places and orientations, and the power grid with
 its feed points. Placement, clock trees and routing are built anew, and
 only the placement regions follow the netlist. Two tables generated
@@ -266,9 +267,10 @@ analysis uses its own layer values.
 Groups of spare cells stand over the rows, so that a later metal-only fix
 finds a gate, a multiplexer and a register close to any logic. The
 floorplan stage places them after the taps and pins, and they are fixed
-and marked dont_touch from there on. Global and detailed placement,
-repair, the clock tree, the scan swap and stitch and the fillers leave
-them as they are.
+from there on. The gates are marked dont_touch, so that global and
+detailed placement, repair, the tree and the fillers leave them as they
+are. The flop is a scan flop on a chain, clocked by the tree like every
+other register.
 
 Each group holds the cells below, all from the approved list and abutted
 in one row. Every instance is named ``spare_<group>_<role>``.
@@ -276,7 +278,8 @@ in one row. Every instance is named ``spare_<group>_<role>``.
 ======  ==============================  ============================================
 Role    Cell                            Use
 ======  ==============================  ============================================
-tie     ``TIELOx1_ASAP7_75t_R``         holds every input of the group at 0
+tie     ``TIELOx1_ASAP7_75t_R``         holds every gate input and the flop's data
+                                        at 0
 inv0,   ``INVx1_ASAP7_75t_R``           inverters, one of them the select
 inv1                                    complement of the multiplexer
 nand0,  ``NAND2x1_ASAP7_75t_R``         two-input gates
@@ -288,35 +291,35 @@ mux     ``AO22x1_ASAP7_75t_R``          two-input multiplexer with an inverter o
 aoi     ``AOI21x1_ASAP7_75t_R``         complex gate
 oai     ``OAI21x1_ASAP7_75t_R``         complex gate
 buf     ``BUFx2_ASAP7_75t_R``           buffer
-flop    ``DFFHQNx1_ASAP7_75t_R``        plain flop with QN only, no reset
+flop    ``SDFHx1_ASAP7_75t_R``          scan flop with QN only, no reset
 ======  ==============================  ============================================
 
-A group is 4.482 um wide and one row high, 1.21 um2. Every input, the
-flop's CLK and D included, is on the group's own net
-``spare_<group>_low`` from its tie cell, and every other output is left
-open. A gate input must not sit on a rail directly, and the flow ties
-its other constants through tie cells as well. One tie serves the whole
-group (23 pins) because a fix only cuts the pins that it reuses off that
-net. The flop's clock pin is tied low, so no clock tree reaches it and
-it holds still. The cells are of the RVT flavor, like most of the logic.
+A group is 4.752 um wide and one row high, 1.283 um2. Every gate input and
+the flop's D are on the group's own net ``spare_<group>_low`` from its tie
+cell, and every gate output is left open. A gate input must not sit on a
+rail directly, and the flow ties its other constants through tie cells as
+well. One tie serves the whole group (22 pins) because a fix only cuts the
+pins that it reuses off that net. The cells are of the RVT flavor, like
+most of the logic.
 
-The spare cells drive nothing, so equivalence drops them and sign-off's
-structure check finds no constant output or undriven pin in them.
-Repair reports the group ties as constant outputs that it leaves alone.
+The flop's CLK is on ``clk`` and its SE on ``scan_en`` from the floorplan
+on. The tree builder therefore takes it as a sink of the nearest leaf,
+and the stitch puts it on a chain by its place, like every other flop
+(section 8). It is the only spare cell without dont_touch, because the
+tree builder stops at a dont_touch sink. Its QN drives the next flop's SI,
+and in functional operation it loads 0 at every clock edge.
 
 7.1 Grid
 --------
 
-The groups are denser where the two pipeline copies, the comparators,
-the output queues, the replay column and the ring node sit, which is the
-south of the die and the central channel, and sparser in the side
-strips and pin channels. The band has no groups. Each zone is cut into
-as many columns and rows as keep its pitch at most the nominal one, and
-each group stands near the middle of its share, on the nearest free
-span of its row or of a row up to two rows away, clear of taps, end caps
-and other groups. The rows already stop at the macro halos. The zones
-are taken from the frozen floorplan alone, so the grid does not change
-with the netlist.
+The groups are dense in the south of the die and in the central channel,
+and sparser in the side strips and pin channels. The band has no groups.
+Each zone is cut into as many columns and rows as keep its pitch at most
+the nominal one, and each group stands near the middle of its share, on
+the nearest free span of its row or of a row up to two rows away, clear of
+taps, end caps and other groups. The rows already stop at the macro halos.
+The zones are taken from the frozen floorplan alone, so the grid does not
+change with the netlist.
 
 The farthest point of a zone then lies at most half a column pitch plus
 half a row pitch from the middle of a group. The dense pitch aims at
@@ -344,117 +347,102 @@ East strip               226.46 to 250.56, y as west       21.6 x 17.28    2 x 6
 Pin channels 0 to 3      5.74 wide, y 71.28 to 156.48      21.6 x 17.28    1 x 5      20
 =======================  ================================  ==============  =========  ======
 
-The 208 groups hold 2,496 cells and 251.7 um2, which is 0.65% of the
-core and 2.4% of the placed cell area. On the routed layout of release
-1.2 every cell of the south lies within 9.4 um of a group and every cell
-of the central channel within 8.3 um. Cells in the band lie up to
-28 um from one.
+The 208 groups hold 2,496 cells and 266.9 um2, which is 0.69% of the
+core and 2.5% of the placed cell area.
+
+The routed layout of release 1.4 bears the dense zones out for the
+pipeline copies and the central channel, but not for the comparators.
+The table below gives, by unit, how far the cells lie from the middle of
+the nearest group (Manhattan distance).
+
+==========================================  ======  ======  ======================
+Unit                                        Cells   Mean    Farthest
+==========================================  ======  ======  ======================
+Leader and checker pipelines (south)        25,681  4.7 um  9.5 um
+Ring node and registers (central channel)   379     4.1 um  9.6 um
+L3 queue (central channel)                  683     4.2 um  8.0 um
+Replay unit (mostly south)                  1,467   5.9 um  22.0 um
+Comparator and its twin (band)              501     14 um   26 um
+Completion and snoop queues                 1,774   7.3 um  26 um
+==========================================  ======  ======  ======================
+
+Both comparators are placed in the fill-bus band, between the south and
+the central channel, where 63% and 83% of their cells stand, and the
+replay sequence's twin lies mostly in the band as well. A fix there finds
+its group at the band's edge, up to 26 um away.
 
 The floorplan check computes the grid from the layout again and needs
 one complete group for each point, each fixed inside its zone, every
-input on its own tie net and every other output open.
+gate input and the flop's D on its own tie net, every gate output open,
+the flop clocked from a ``clk`` leaf and the flop on a ``clk`` chain with
+SE on ``scan_en``.
 
 7.2 Metal-only fixes
 --------------------
 
 A fix connects a spare flop as follows.
 
-- Clock: CLK comes off the tie net and onto the output net of the
-  nearest leaf buffer of the clock tree that reaches the register's
-  clock through buffers alone, so that the flop is clocked with the
-  registers around it. The leaf's load grows by one pin and the wire to
-  it, which the fix's timing must cover.
-- Reset: the flop has no reset pin, so a synchronous reset is built on
-  D with spare gates of the same group. A NAND2 of the data and the
-  local synchronized ``rst_n``, followed by an inverter, clears the flop
-  at the first clock edge of the reset, which lasts several cycles.
+- Data: D comes off the tie net and onto the fix's logic. No scan flop of
+  the kit has a reset pin, so a reset is built on D with spare gates of
+  the same group. A NAND2 of the data and the local synchronized
+  ``rst_n``, followed by an inverter, clears the flop at the first clock
+  edge of the reset, which lasts several cycles.
+- Clock: nothing to connect. CLK is already on the nearest leaf of the
+  tree, whose load and timing have counted the pin from the start.
 - Output: the flop has QN only, so a fix that needs Q adds a spare
-  inverter.
-- Scan: the spare flop stays off the chains and is tested functionally
-  only. It has no SI or SE, and stitching it in would change the chain
-  lengths and order that the test program and the ``scan_out`` gates
-  rely on, which a metal-only fix should not do. A few such flops among
-  about 13,900 change the scan coverage by well under 0.1%.
+  inverter. The fix's loads join the QN net, which keeps driving the next
+  flop's SI.
+- Scan: SE, SI and the chain stay as they are. The flop shifts with its
+  chain and captures the fix's data, so full scan holds and the chain
+  lengths and order, which the test program and the ``scan_out`` gates
+  rely on, do not change.
 
-7.3 Release 1.3
+7.3 Release 1.4
 ---------------
 
-Release 1.3 builds the twins of the initialization controller and of the
-quiesce bit (specification section 5.4) from 114 spare cells, which the
-table below counts by kind.
-
-==========  ======  ==========  ======
-Kind        Taken   Kind        Taken
-==========  ======  ==========  ======
-INV         31      AO22        14
-NAND2       25      AOI21       6
-NOR2        16      OAI21       2
-BUF         7       DFF         13
-==========  ======  ==========  ======
-
-The patches are synthesized onto the spare masters alone and mapped to
-the free spare of each master nearest the pins that the cell connects.
-The controller twin's counter and compare take the dense grid south of
-the controller, across the fill-bus band, because the side strip beside
-it holds one group every 21.6 um. Its active and done flags, and the
-gates that combine them with the first controller's flags, take the two
-groups just north of the controller, because the enable gate lies on a
-path to every directory macro. Spare buffers carry those flags' far
-loads, so the flops and gates beside the controller drive short wires.
-The quiesce twin takes groups in the central channel beside ``quiesce``.
-
-Each flop of the controller's twin is clocked by the leaf of the main
-clock whose sinks lie nearest it, with at most four new flops a leaf,
-because the leaves arrive within a few picoseconds of each other and the
-wire to a far sink would make the skew. The two quiesce flops share the
-leaf of ``quiesce``, because their compare is one gate long and a leaf of
-their own left 0.8 ps of hold at FF. The controller twin's reset comes from the inverted copy
-of the reset net nearest its gates. The groups used and left in each
-zone are given below.
-
-============  ======  ======
-Zone          Used    Left
-============  ======  ======
-south         15      123
-central       3       23
-west strip    2       10
-east strip    0       12
-channel 0     1       4
-channels 1-3  0       15
-============  ======  ======
-
-A group counts as used once any of its cells is. 2,382 spare cells stay
-free for later fixes.
+Release 1.4 is placed anew on the same grid. The twins of the
+initialization controller and of the quiesce flop, which release 1.3
+built from 114 spare cells, are ordinary registers of the RTL now, so
+all 208 groups, with their 2,496 cells and 208 flops, are free.
 
 8. Scan chains
 ==============
 
 After the floorplan every ``DFFHQNx*`` flop is rebuilt as the ``SDFHx*``
-flop of the same drive and threshold voltage, with SE on ``scan_en``.
-Both flops have only QN, so the chains invert at every stage. After the
-first global placement the flops of each clock domain are split into
-strips across the die by their x position. A chain runs south down the
-west half of its strip and north up the east half, so that both of its
-ends lie near the scan ports on the north edge. A chain that would end on
-the first stage of a synchronizer has that flop moved to its head. The
-tie cell on each ``scan_out`` port is replaced by an ``AND2x2`` of the
-chain's last QN with ``test_mode`` and a buffer behind it, so the port
-is 0 in functional mode and carries the chain in test mode. Most chains
-end on a data register without reset, which would otherwise leave the
-port unknown after reset.
+flop of the same drive and threshold voltage, with SE on ``scan_en``. The
+spare flops are placed as ``SDFHx1`` flops with SE on ``scan_en`` already
+(section 7). Both flops have only QN, so the chains invert at every
+stage. After the first global placement the flops of each clock domain
+are split into strips across the die by their x position. A chain runs
+south down the west half of its strip and north up the east half, so that
+both of its ends lie near the scan ports on the north edge. A chain that
+would end on the first stage of a synchronizer has that flop moved to its
+head. The tie cell on each ``scan_out`` port is replaced by an ``AND2x2``
+of the chain's last QN with ``test_mode`` and a buffer behind it, so the
+port is 0 in functional mode and carries the chain in test mode. Most
+chains end on a data register without reset, which would otherwise leave
+the port unknown after reset.
+
+In shift mode the first and last flop of each chain are the registers at
+the scan ports, which sign-off holds near the mean clock arrival like the
+functional port registers. Each end of a chain therefore takes the flop
+nearest it that is clocked straight from the port and is no spare flop.
+Ends on spare flops, which stand alone on the sparse grid, and on gated
+flops had come up to 35 ps after the mean.
 
 The chains are given in the table below.
 
-======  ==========  ===========
-Chains  Clock       Flops each
-======  ==========  ===========
-0-14    clk         902 or 903
-15      ring_clk    97
-======  ==========  ===========
+======  ==========  ===========  =====================
+Chains  Clock       Flops each   Spare flops, in all
+======  ==========  ===========  =====================
+0-14    clk         937 or 938   208
+15      ring_clk    97           0
+======  ==========  ===========  =====================
 
-The four flops of the reset synchronizers have asynchronous resets and
-stay off the chains, as do the 187 clock gates. The swap skips the spare
-flops (section 7), which stay plain and off the chains. Placement repair gives
+The eight flops of the four reset synchronizers have asynchronous resets
+and stay off the chains, as do the 187 clock gates. Every other flop is on
+a chain, 14,155 in all, with the twins of the initialization controller
+and of the quiesce flop and the 208 spare flops. Placement repair gives
 ``scan_en`` a buffer tree with a fan-out of at most 24.
 
 9. Clock trees
@@ -501,9 +489,54 @@ ring_clk    93 to 113 ps    20 ps        92 ps           below 32.2 ps
 The latest sinks of ``clk`` are the macros behind pin buffers, which are
 clocked up to 130 ps after the earliest registers on the estimates. The
 later macro clock costs the read paths and gives the same time to the
-write paths, and setup and hold repair take it into account. The port
-registers, which the skew limit at the ports binds, lie within 21.2 ps
-of the mean at SS on the routed layout of release 1.0.
+write paths, and setup and hold repair take it into account.
+
+9.1 Port registers
+------------------
+
+Port budgets count from the mean arrival of ``clk``, and sign-off holds
+the registers on port paths near it, the chain ends in shift mode
+included. The tree builder alone put the L3 port registers 36 ps after
+the mean, on leaves of 25 to 30 sinks fed from its latest branch, one of
+them 55 um tall across the L3 pin group. After the macro buffers, the
+tree stage therefore gives every port register further than 12 ps from
+the mean on its estimates a branch of its own, as follows.
+
+- The port registers are those that a port of a group reaches, or that
+  reach one, in the groups below. A register behind a clock gate moves
+  with its gate.
+- Nearby registers of a group that are early, or late, together take
+  leaves of at most 16 registers within 20 um, under one buffer where
+  there are several, so that the net above gains one load.
+- That net is one above the registers in the tree or one of the six
+  nearest of the same tree, and a relay buffer halfway to it can add a
+  level. The net and the buffer sizes are picked so that the largest
+  offset of all port registers falls, or else their time beyond 12 ps.
+- No other port register may end beyond 12 ps, or beyond its own offset,
+  by more than 4 ps, unless the moved registers end as far. The leaves'
+  clock pins stay under 45 ps of slew at SS, and the feeding net's loads
+  gain at most 10 ps.
+- Five passes run, each from the mean as it then stands, and each
+  branch's buffers join the placement group of their loads.
+
+The port groups and their registers' offsets from the mean are given in
+the table below, on the estimates at SS after the tree stage of release
+1.4.
+
+========  ==============================  =========  ================  ================
+Group     Ports                           Registers  Before (ps)       After (ps)
+========  ==============================  =========  ================  ================
+cluster   ``req_*``, ``srsp_*``,          1,379      -22.8 to +23.8    -14.6 to +14.8
+          ``cmp_*``, ``snp_*``
+l3        ``l3_*``                        141        -18.1 to +25.6    -11.4 to +8.2
+fill      ``fill_in_*``, ``fill_out_*``   578        -11.4 to +14.2    -9.6 to +10.5
+fault     ``fault_*``                     6          -15.8 to +15.0    -8.1 to +1.9
+scan      ``scan_in*``, ``scan_out*``     30         -20.5 to +18.8    -10.2 to +10.9
+========  ==============================  =========  ================  ================
+
+The tree stage added 28 branches with 61 buffers. On the routed layout
+the port registers lie within 16.7 ps of the mean at SS, and the chain
+ends within 14.7 ps in shift mode.
 
 10. Flow stages
 ===============
@@ -512,25 +545,27 @@ Each stage is one script that reads the previous stage's database and
 writes its own, with a DEF beside it. A stage reruns only when the
 content of its script, the settings sections that it reads, its input
 database or the router changes. The table below gives the stages and
-their run times on 8 threads for the netlist above.
+their run times on 8 threads for release 1.3's RTL synthesized whole.
+The port
+register branches (section 9.1) take most of the tree stage's time.
 
 ====  ===================  ====================================================  ======
 No.   Script               Work                                                  Time
 ====  ===================  ====================================================  ======
-1     floorplan.tcl        outline, macros, regions, band, taps, pins, spare     3 s
+1     floorplan.tcl        outline, macros, regions, band, taps, pins, spare     1 s
                            cells
-2     power_grid.tcl       rails, straps, stacks, grid connectivity              2 s
+2     power_grid.tcl       rails, straps, stacks, grid connectivity              1 s
 3     scan_swap.tcl        scan flops                                            1 s
-4     global_place.tcl     timing-driven global placement                        14 s
+4     global_place.tcl     timing-driven global placement                        9 s
 5     scan_stitch.tcl      chains by location                                    1 s
-6     place_repair.tcl     band blockage, port buffers, repair, detailed         5 s
+6     place_repair.tcl     band blockage, port buffers, repair, detailed         3 s
                            placement
-7     clock_tree.tcl       trees, macro clock pins                               9 s
-8     clock_repair.tcl     setup and hold repair at both corners, function       24 s
-9     shift_repair.tcl     hold repair at both corners, scan shift               6 s
-10    global_route.tcl     global routing, repair on routed estimates            28 s
-11    detail_route.tcl     detailed routing on M2 to M7                          45 s
-12    finish.tcl           fillers, final DEF and netlist                        7 s
+7     clock_tree.tcl       trees, macro clock pins, port register branches       106 s
+8     clock_repair.tcl     setup and hold repair at both corners, function       14 s
+9     shift_repair.tcl     hold repair at both corners, scan shift               3 s
+10    global_route.tcl     global routing, repair on routed estimates            19 s
+11    detail_route.tcl     detailed routing on M2 to M7                          13 s
+12    finish.tcl           fillers, final DEF and netlist                        3 s
 ====  ===================  ====================================================  ======
 
 Global routing stops on any overflow, and detailed routing refuses to

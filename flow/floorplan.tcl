@@ -322,12 +322,21 @@ foreach bterm [$block getBTerms] {
 # Spare cells
 # ----------------------------------------------------------------------
 
-# Groups of spare gates and a flop stand on a grid over the rows, with
-# every input on the group's tie cell and every output open, for a
-# later metal-only fix. They are fixed and untouchable from here on.
+# Groups of spare gates and a scan flop stand on a grid over the rows,
+# fixed, for a later metal-only fix. Every gate input and the flop's D
+# are on the group's tie cell, and every gate output is open. The flop
+# is clocked and on scan_en from here on, so that the tree builder takes
+# it as a sink and the stitch puts it on a chain. It is the one spare
+# without dont_touch, because the tree builder stops at a dont_touch
+# sink.
 set handle [open [file join $restricted_libs approved_cells.txt]]
 set approved [split [string trim [read $handle]] \n]
 close $handle
+set spare_clock_net [[$block findBTerm $spare_clock] getNet]
+set scan_en_net     [$block findNet $scan_en_port]
+if {$spare_clock_net eq "NULL" || $scan_en_net eq "NULL"} {
+  fail "no net on $spare_clock or $scan_en_port for the spare flops"
+}
 set group_width 0
 set group_masters {}
 foreach {role name} [concat tie $spare_tie $spare_group] {
@@ -410,15 +419,21 @@ foreach target [spare_targets $block] {
   set tie_net [odb::dbNet_create $block ${spare_prefix}${index}_low]
   foreach {role master} $group_masters {
     set inst [odb::dbInst_create $block $master ${spare_prefix}${index}_$role]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || ($role eq "tie" && [$iterm isOutputSignal])} {
-        $iterm connect $tie_net
+    if {$role eq "flop"} {
+      [$inst findITerm D] connect $tie_net
+      [$inst findITerm CLK] connect $spare_clock_net
+      [$inst findITerm SE] connect $scan_en_net
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || ($role eq "tie" && [$iterm isOutputSignal])} {
+          $iterm connect $tie_net
+        }
       }
+      $inst setDoNotTouch 1
     }
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
     incr x [$master getWidth]
   }
   $tie_net setDoNotTouch 1

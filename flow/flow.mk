@@ -130,6 +130,9 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorpla
 	grep -q "^FAIL  spare_ties .*spare_5_inv1/A not tied" $(FLOW_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL  spare_outputs .*spare_5_buf/Y drives" $(FLOW_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL  spare_fixed .*spare_6_mux PLACED" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_ties .*spare_7_flop/D not tied" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_clocks .*spare_8_flop/CLK not on a clk leaf" $(FLOW_LOGS)/check_floorplan_bad.log
+	grep -q "^FAIL  spare_chains .*spare_9_flop on no chain" $(FLOW_LOGS)/check_floorplan_bad.log
 	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"
 

@@ -58,16 +58,42 @@ proc chain_tail_safe {chain} {
   return [linsert [lrange $chain 0 end-1] 0 $tail]
 }
 
+# In shift mode the chain ends are the port registers, which sign-off
+# holds near the mean clock arrival. Spare flops, alone on the sparse
+# grid, and gated flops came up to 38 ps late there. Each end therefore
+# takes the nearest flop that is clocked straight from the port and is
+# no spare, and the tail no synchronizer.
+proc plain_end {inst tail} {
+  return [expr {![is_spare $inst] && [llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0 &&
+                !($tail && [is_sync_first_stage $inst])}]
+}
+
+proc chain_ends_plain {chain} {
+  for {set index 0} {$index < [llength $chain]} {incr index} {
+    if {[plain_end [lindex $chain $index] 0]} {
+      set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+      break
+    }
+  }
+  for {set index [expr {[llength $chain] - 1}]} {$index > 0} {incr index -1} {
+    if {[plain_end [lindex $chain $index] 1]} {
+      set chain [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+      break
+    }
+  }
+  return $chain
+}
+
 set chains {}
 set ring_members [dict get $flops ring_clk]
-dict set chains $scan_chain_ring [chain_tail_safe [strip_order $ring_members]]
+dict set chains $scan_chain_ring [chain_ends_plain [chain_tail_safe [strip_order $ring_members]]]
 
 set main [lsort -integer -index 1 [dict get $flops clk]]
 set count [llength $main]
 for {set chain 0} {$chain < $scan_chains_clk} {incr chain} {
   set first [expr {$chain * $count / $scan_chains_clk}]
   set last  [expr {($chain + 1) * $count / $scan_chains_clk - 1}]
-  dict set chains $chain [chain_tail_safe [strip_order [lrange $main $first $last]]]
+  dict set chains $chain [chain_ends_plain [chain_tail_safe [strip_order [lrange $main $first $last]]]]
 }
 
 # ----------------------------------------------------------------------

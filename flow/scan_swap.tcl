@@ -20,8 +20,8 @@ if {$scan_en eq "NULL"} {
 
 # The scan flop has the pins of the plain one plus SE and SI, so each
 # flop is rebuilt under its own name with its nets and region. SE goes
-# to scan_en and SI stays open until the chains are stitched. Spare
-# flops stay plain and off the chains.
+# to scan_en and SI stays open until the chains are stitched. The spare
+# flops are scan flops from the floorplan on, so the spares are passed by.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

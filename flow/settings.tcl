@@ -121,8 +121,9 @@ set spare_group        {inv0  INVx1_ASAP7_75t_R    inv1  INVx1_ASAP7_75t_R
                         nor0  NOR2x1_ASAP7_75t_R   nor1  NOR2x1_ASAP7_75t_R
                         mux   AO22x1_ASAP7_75t_R   aoi   AOI21x1_ASAP7_75t_R
                         oai   OAI21x1_ASAP7_75t_R  buf   BUFx2_ASAP7_75t_R
-                        flop  DFFHQNx1_ASAP7_75t_R}
+                        flop  SDFHx1_ASAP7_75t_R}
 set spare_tie          TIELOx1_ASAP7_75t_R
+set spare_clock        clk
 
 # Grid pitches across and up in um, dense in the south and the central
 # channel, sparse in the side strips and pin channels
@@ -184,6 +185,37 @@ set clock_layers       M4-M7
 set clock_wire_layer   M5
 set cts_buffers        {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
 set cts_root_buffer    BUFx12f_ASAP7_75t_R
+
+# Port registers of port_clock that the tree stage moves to branches of
+# their own, by the ports of each group. Offsets from the mean arrival and
+# slews are in ps on the slow-corner estimates, spans in um. A port
+# register further from the mean than port_leaf_offset moves, and no
+# other may move beyond the offset, or beyond its own offset, by more
+# than port_leaf_harm. A leaf takes at most port_leaf_sinks registers
+# within port_leaf_span, and a branch's leaves lie within
+# port_branch_span. The leaves' clock pins stay under port_leaf_slew,
+# and the net that feeds a branch may gain port_feed_slew at its loads.
+# The nearest port_feed_nearby nets of the tree are tried besides those
+# above the registers.
+set port_clock         clk
+set port_groups        {
+  cluster  {req_* srsp_* cmp_* snp_*}
+  l3       {l3_*}
+  fill     {fill_in_* fill_out_*}
+  fault    {fault_*}
+  scan     {scan_in* scan_out*}
+}
+set port_leaf_offset   12
+set port_leaf_harm     4
+set port_leaf_sinks    16
+set port_leaf_span     20
+set port_branch_span   60
+set port_leaf_slew     45
+set port_feed_slew     10
+set port_feed_nearby   6
+set port_leaf_masters  {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+set port_leaf_passes   5
+
 set route_adjustment   0.25
 set slew_margin        15
 

@@ -43,3 +43,7 @@ eco13-beside,-,ECO route,21.9,,11.4,,,,,twin flags and gates beside the controll
 signoff-1.3a,9fa7a7c,sign-off,73.2,0,0.8,0,0,10714,69277,first whole run --record; SIGNOFF FAIL: hold goal at FF missed on the quiesce compare register; faults build lacked release 1.2's netlist
 signoff-1.3,6a217c4,sign-off,74.4,0,10.5,0,0,10714,69277,make signoff --record on the ECO (DEF md5 f4a460c8); SIGNOFF PASS with 30 checks passed; frozen base layers unchanged; 0 cells added or moved; 174 nets rerouted
 release-1.3,8f60c9e,sign-off,74.4,0,10.5,0,0,10714,69277,release run (--release) on the ECO layout (DEF md5 f4a460c8); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc default draw and seeds 3 and 4 with 0 judged markers in 171 of 416 windows
+respin14-base,-,sign-off subset,82.1,0,12.6,,0,,68571,release 1.2's flow on release 1.3's RTL synthesized whole (DEF md5 af9679ea); slack electrical clocks; port skew 36.4 ps on the L3 port register; clock-pin slew 49.3 ps; shift hold SS +33.6 ps
+respin14-spares,-,sign-off subset,100.8,0,6.9,,0,,69640,spare flops as scan flops on the chains and first port leaves (DEF md5 e60a4989); port skew 37.9 ps at a gated chain end in shift mode; func port skew 23.2 ps; hold FF on a scan path behind a clock gate
+respin14-branches,-,sign-off subset,97.9,0,12.4,,0,,69402,port branches judged over all port registers and chain ends on plain flops (DEF md5 774140da); port skew 24.3 ps on a gated completion entry; shift 15.1 ps
+respin14-final,-,sign-off subset,74.6,0,10.9,,0,10733,69026,five passes of port branches (DEF md5 071cc849); port skew 16.7 ps; clock-pin slew 37.2 ps; shift hold SS +32.2 ps; 14155 scan flops on 16 chains; see runs/respin_1_4.rst

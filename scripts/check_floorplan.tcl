@@ -516,9 +516,11 @@ dict for {number members} $groups {
 }
 check spare_fixed [expr {[llength $bad] == 0}] "[llength $bad] cells: [join [lrange $bad 0 3] {, }]"
 
-# Every input is on the group's tie net, which reaches nothing else, and
-# every output but the tie's is open, except on the spares that a
-# metal-only change took: those are off the tie net and drive a net.
+# Every gate input and the flop's D are on the group's tie net, which
+# reaches nothing else, and every gate output but the tie's is open,
+# except on the spares that a metal-only change took: those are off the
+# tie net and drive a net. The flop's clock, scan pins and output are
+# checked apart.
 set used_spares {}
 set used_file [flow_env CHECK_SPARES_USED ""]
 if {$used_file ne ""} {
@@ -563,6 +565,10 @@ dict for {number members} $groups {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$role eq "flop" && $pin ne "D"} {
+        continue
+      }
       if {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
         lappend bad_inputs "[$iterm getName /] not tied"
       }
@@ -577,6 +583,49 @@ check spare_ties [expr {[llength $bad_inputs] == 0}] \
   "[llength $bad_inputs] faults: [join [lrange $bad_inputs 0 3] {, }]"
 check spare_outputs [expr {[llength $bad_outputs] == 0}] \
   "[llength $bad_outputs] faults: [join [lrange $bad_outputs 0 3] {, }]"
+
+# Each spare flop is clocked by a net of the spare_clock tree that the
+# port reaches through buffers alone, no clock gate, or by the port's own
+# net before the tree is built.
+proc clock_leaf_fault {leaf port} {
+  set net $leaf
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "on [$net getName], which has no driver"
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^BUF} [$master getName]]} {
+      return "behind [[$driver getInst] getName] ([$master getName])"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net eq "NULL"} {
+    return "open"
+  }
+  set name [[lindex [$net getBTerms] 0] getName]
+  if {$name ne $port} {
+    return "from port $name"
+  }
+  return ""
+}
+
+set bad {}
+set flops 0
+dict for {number members} $groups {
+  if {![dict exists $members flop]} {
+    continue
+  }
+  incr flops
+  set inst [dict get $members flop]
+  set fault [clock_leaf_fault [[$inst findITerm CLK] getNet] $spare_clock]
+  if {$fault ne ""} {
+    lappend bad "[$inst getName]/CLK not on a $spare_clock leaf, $fault"
+  }
+}
+check spare_clocks [expr {$flops > 0 && [llength $bad] == 0}] \
+  "$flops flops, [llength $bad] faults: [join [lrange $bad 0 3] {, }]"
+
 if {$used_file ne ""} {
   check spare_used [expr {[llength $bad_used] == 0 && [llength $used_spares] > 0}] \
     "[llength $used_spares] spares taken, [llength $bad_used] faults: [join [lrange $bad_used 0 3] {, }]"
@@ -683,6 +732,32 @@ set main [lrange $lengths 0 [expr {$scan_chains_clk - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$main] - [tcl::mathfunc::min {*}$main]}]
 check scan_chains [expr {[llength $bad] == 0}] [join [lrange $bad 0 3] ", "]
 check scan_coverage [expr {$loose == 0}] "$loose scan flops on no chain"
+
+# Every spare flop shifts on a chain of its clock, with SE on scan_en
+set bad {}
+set flops 0
+dict for {number members} $groups {
+  if {![dict exists $members flop]} {
+    continue
+  }
+  incr flops
+  set inst [dict get $members flop]
+  if {![is_scan_flop $inst]} {
+    lappend bad "[$inst getName] is no scan flop"
+    continue
+  }
+  if {![dict exists $chained $inst]} {
+    lappend bad "[$inst getName] on no chain"
+  } elseif {[dict get $chained $inst] == $scan_chain_ring} {
+    lappend bad "[$inst getName] on the ring_clk chain"
+  }
+  if {[scan_source [[$inst findITerm SE] getNet]] ne [list port $scan_en_port]} {
+    lappend bad "[$inst getName]/SE not on $scan_en_port"
+  }
+}
+check spare_chains [expr {$flops > 0 && [llength $bad] == 0}] \
+  "$flops flops, [llength $bad] faults: [join [lrange $bad 0 3] {, }]"
+
 check scan_balance [expr {$spread <= [tcl::mathfunc::max {*}$main] / 50 + 1}] \
   "clk chains [tcl::mathfunc::min {*}$main] to [tcl::mathfunc::max {*}$main] flops, ring chain [lindex $lengths end]"
 
