@@ -286,6 +286,11 @@ proc spare_zones {block} {
   set sparse [lmap value $::spare_sparse_pitch {expr {round($value * $dbu)}}]
 
   set zones [list [list south [$core xMin] [$core yMin] [$core xMax] [$band yMin] {*}$dense]]
+
+  # The comparators stand in the band between the two copies' regions
+  set lead  [lindex [[$block findRegion lead] getBoundaries] 0]
+  set check [lindex [[$block findRegion check] getBoundaries] 0]
+  lappend zones [list band [$lead xMax] [$band yMin] [$check xMin] [$band yMax] {*}$dense]
   foreach box [[$block findRegion ring] getBoundaries] {
     lappend zones [list central [$box xMin] [$box yMin] [$box xMax] [$box yMax] {*}$dense]
   }
