@@ -113,7 +113,8 @@ CHECK_DEF ?= $(FLOW_PLACED_DEF)
 CHECK_ENV  = FLOW_BUILD_DIR=$(abspath $(FLOW_DIR)) FLOW_THREADS=$(THREADS) CHECK_DEF=$(abspath $(CHECK_DEF))
 
 # The check must first fail on the broken copy of the layout, and must
-# then pass on the layout itself.
+# then pass on the layout itself, where an item that fails must stand in
+# signoff/pending as floorplan-ITEM with its figure and reason.
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorplan.tcl tests/cases/floorplan_bad.tcl \
                  $(FLOW_COMMON) $(FROZEN_PINS) $(FROZEN_FLOORPLAN)
 	@mkdir -p $(FLOW_LOGS)
@@ -133,8 +134,12 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorpla
 	grep -q "^FAIL  spare_ties .*spare_7_flop/D not tied" $(FLOW_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL  spare_clocks .*spare_8_flop/CLK not on a clk leaf" $(FLOW_LOGS)/check_floorplan_bad.log
 	grep -q "^FAIL  spare_chains .*spare_9_flop on no chain" $(FLOW_LOGS)/check_floorplan_bad.log
-	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl 2>&1 \
-	    | tee $(FLOW_LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL)|check_floorplan"
+	if scripts/listed_misses.sh $(FLOW_LOGS)/check_floorplan_bad.log signoff/pending floorplan; then \
+	    echo "check-floorplan: the broken layout's failures passed as listed misses"; exit 1; fi
+	status=0; \
+	$(CHECK_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL)|check_floorplan" $(FLOW_LOGS)/check_floorplan.log; \
+	[ $$status -eq 0 ] || scripts/listed_misses.sh $(FLOW_LOGS)/check_floorplan.log signoff/pending floorplan
 
 # The frozen tables are generated from release 1.3's final DEF and
 # committed with their generator. This writes them again.
