@@ -455,21 +455,23 @@ runs from the restore select of the leader's R0 stage to its syndrome
 register, as in the estimates of section 13.4.
 
 Release 1.4 adds the epochs of the replay buffer with the initialization
-of its rows, the directory's address check and the parity of the ring
-access. Synthesis of release 1.3 and of release 1.4, each with every
+of its rows, the directory's address check, the parity of the ring
+access and the second sent registers of the output ports. Synthesis of release 1.3 and of release 1.4, each with every
 module synthesized from its RTL, the team's synthesis script and the same
 libraries, gives the figures below.
 
 =============================  ===========  ===========
 Figure                         Release 1.3  Release 1.4
 =============================  ===========  ===========
-cells, with the 20 macros      50,793       52,367
-registers                      13,955       13,999
+cells, with the 20 macros      50,793       52,313
+registers                      13,955       14,007
 =============================  ===========  ===========
 
-The cell count rises by 1,574, or 3.1%. The registers gain the 64 epoch
-flops and the four parity flops of the ring access (``frame_parity``,
-``frame_rdata_parity``, ``hold_parity`` and ``rdata_parity``), and lose 12
+The cell count rises by 1,520, or 3.0%. The registers gain the 64 epoch
+flops, the four parity flops of the ring access (``frame_parity``,
+``frame_rdata_parity``, ``hold_parity`` and ``rdata_parity``) and the
+eight flops of the second sent registers (a flag at each of the three
+output ports and the completion port's 5-bit slot field), and lose 12
 flops of the D stage in each copy, which held the old entry's address
 check. The new entry and the saved old entry now take F of the set and the
 chosen way instead. The register record of the netlist lists each of these
@@ -495,7 +497,8 @@ of the set and the chosen way, like the write term, and enters the
 encoders as 12 data bits.
 
 The worst setup slack of each stage in synthesis, with ideal clocks and
-before any repair, is given below. The slacks move by tens of
+before any repair, is given below, measured before the second sent
+registers were added, which touch none of these stages. The slacks move by tens of
 picoseconds from run to run with the same logic, as the EC stage shows.
 The worst path of the lead TC stage in release 1.4 runs through the tag
 compare and the way select, not through the address check.
@@ -520,7 +523,7 @@ keeps +405 ps. The status epochs, which now also take the response and
 mark strobes, keep +133 ps, and the cause register with the check of a
 lookup and a clear of one slot keeps +177 ps. The layout estimate of
 release 1.3's synthesis misses the clock by 6 ps, and that of release 1.4
-meets it with 6 ps to spare, both on the path from a reset synchronizer
+meets it with 4 ps to spare, both on the path from a reset synchronizer
 through the kept reset AND to ``l3_valid``. The latest register path of
 release 1.4's estimate is the checker's EC stage at +6 ps, with the logic
 of release 1.3. These figures are checked again in the layout of release
