@@ -312,8 +312,10 @@ and in functional operation it loads 0 at every clock edge.
 7.1 Grid
 --------
 
-The groups are dense in the south of the die and in the central channel,
-and sparser in the side strips and pin channels. The band has no groups.
+The groups are dense in the south of the die, in the band between the
+two copies' regions, where the comparators stand, and in the central
+channel, and sparser in the side strips and pin channels. The band's
+ends, over the fill stages, have no groups.
 Each zone is cut into as many columns and rows as keep its pitch at most
 the nominal one, and each group stands near the middle of its share, on
 the nearest free span of its row or of a row up to two rows away, clear of
@@ -338,6 +340,8 @@ Zone                     Box (um)                          Nominal pitch   Colum
 =======================  ================================  ==============  =========  ======
 South, both copies and   2.16 to 250.56, y 2.16 to 49.68   10.8 x 8.64     23 x 6     138
 the shared logic
+Band between the copies, 86.40 to 167.62,                  10.8 x 8.64     8 x 3      24
+the comparators          y 49.68 to 69.12
 Central channel beside   113.44 to 130.68,                 10.8 x 8.64     2 x 11     22
 the replay column        y 70.20 to 157.68
 Central channel above    130.68 to 139.28,                 10.8 x 8.64     1 x 4      4
@@ -347,29 +351,30 @@ East strip               226.46 to 250.56, y as west       21.6 x 17.28    2 x 6
 Pin channels 0 to 3      5.74 wide, y 71.28 to 156.48      21.6 x 17.28    1 x 5      20
 =======================  ================================  ==============  =========  ======
 
-The 208 groups hold 2,496 cells and 266.9 um2, which is 0.69% of the
-core and 2.5% of the placed cell area.
+The 232 groups hold 2,784 cells and 297.7 um2, which is 0.77% of the
+core and 2.7% of the placed cell area.
 
-The routed layout of release 1.4 bears the dense zones out for the
-pipeline copies and the central channel, but not for the comparators.
-The table below gives, by unit, how far the cells lie from the middle of
-the nearest group (Manhattan distance).
+The routed layout of release 1.4 bears the dense zones out for every
+unit. The table below gives, by unit, how far the cells lie from the
+middle of the nearest group (Manhattan distance).
 
 ==========================================  ======  ======  ======================
 Unit                                        Cells   Mean    Farthest
 ==========================================  ======  ======  ======================
-Leader and checker pipelines (south)        25,681  4.7 um  9.5 um
-Ring node and registers (central channel)   379     4.1 um  9.6 um
-L3 queue (central channel)                  683     4.2 um  8.0 um
-Replay unit (mostly south)                  1,467   5.9 um  22.0 um
-Comparator and its twin (band)              501     14 um   26 um
-Completion and snoop queues                 1,774   7.3 um  26 um
+Leader and checker pipelines (south)        25,843  4.7 um  9.8 um
+Ring node and registers (central channel)   383     4.3 um  11.3 um
+L3 queue (central channel)                  684     4.0 um  8.0 um
+Comparator and its twin (band)              493     6.5 um  27.7 um
+Replay unit (mostly south)                  1,510   6.9 um  24.0 um
+Compare lag stages                          1,414   7.0 um  28.2 um
+Completion and snoop queues                 1,781   7.1 um  26.0 um
 ==========================================  ======  ======  ======================
 
 Both comparators are placed in the fill-bus band, between the south and
-the central channel, where 63% and 83% of their cells stand, and the
-replay sequence's twin lies mostly in the band as well. A fix there finds
-its group at the band's edge, up to 26 um away.
+the central channel, which is why the band between the copies' regions
+has a zone of its own. Without it their cells lay 14 um on average and up
+to 26 um from a group. The farthest cells of a unit stand at the edges
+of the sparse zones or at the band's ends.
 
 The floorplan check computes the grid from the layout again and needs
 one complete group for each point, each fixed inside its zone, every
@@ -403,7 +408,7 @@ A fix connects a spare flop as follows.
 Release 1.4 is placed anew on the same grid. The twins of the
 initialization controller and of the quiesce flop, which release 1.3
 built from 114 spare cells, are ordinary registers of the RTL now, so
-all 208 groups, with their 2,496 cells and 208 flops, are free.
+all 232 groups, with their 2,784 cells and 232 flops, are free.
 
 8. Scan chains
 ==============
@@ -435,14 +440,14 @@ The chains are given in the table below.
 ======  ==========  ===========  =====================
 Chains  Clock       Flops each   Spare flops, in all
 ======  ==========  ===========  =====================
-0-14    clk         937 or 938   208
-15      ring_clk    97           0
+0-14    clk         942 or 943   232
+15      ring_clk    99           0
 ======  ==========  ===========  =====================
 
 The eight flops of the four reset synchronizers have asynchronous resets
 and stay off the chains, as do the 187 clock gates. Every other flop is on
-a chain, 14,155 in all, with the twins of the initialization controller
-and of the quiesce flop and the 208 spare flops. Placement repair gives
+a chain, 14,231 in all, with the twins of the initialization controller
+and of the quiesce flop and the 232 spare flops. Placement repair gives
 ``scan_en`` a buffer tree with a fan-out of at most 24.
 
 9. Clock trees
