@@ -35,19 +35,23 @@ Die                                252.72 x 159.84  40,395 um2
 
 The netlist of release 1.0 had 8,594 um2 of cells with their scan
 twins, which filled the frozen core to 52.04%, that of release 1.2
-filled it to 52.7%, and release 1.3's RTL synthesized whole, on which
-release 1.4's flow was built, fills it to 53.0%. The floorplan check holds this starting utilization,
-taken from the floorplan without the spare cells, within one point of
-52%. It reports the placed utilization as sign-off counts it (cells,
-taps and macros), with the spare cells' share given apart.
+filled it to 52.7%, release 1.3's RTL synthesized whole fills it to
+53.0%, and release 1.4's to 53.4%. The floorplan check holds this
+starting utilization, taken from the floorplan without the spare cells,
+within one point of 52%, so release 1.4 misses it by 0.4 points. The
+outline stays, because the chip integrates it, and the miss stands in
+``signoff/pending``; the placed design routes and meets timing. The
+check reports the placed utilization as sign-off counts it (cells, taps
+and macros), with the spare cells' share given apart.
 
-Releases 1.2 and 1.4 keep the boundary of release 1.1, whose abstract
-the chip integrates: the outline, the ports with the shape, layer and order of
+Releases 1.2, 1.3 and 1.4 keep the boundary of release 1.1, whose
+abstract the chip integrates: the outline, the ports with the shape, layer and order of
 their pins, the macro places and orientations, and the power grid with
 its feed points. Placement, clock trees and routing are built anew, and
-only the placement regions follow the netlist. Two tables generated
-from the final DEF of release 1.1 by ``scripts/frozen_boundary.tcl``
-(``make frozen-references``) hold the boundary, as listed below.
+only the placement regions follow the netlist. Two tables, generated
+by ``scripts/frozen_boundary.tcl`` (``make frozen-references``) from the
+final DEF of release 1.3, which has the boundary of release 1.1 unchanged,
+hold the boundary, as listed below.
 
 ===============================  =============================================
 Table                            Contents
