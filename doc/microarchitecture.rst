@@ -674,12 +674,14 @@ fill-bus stages                    2        ``fill_in_valid`` of the stage
 ===================
 
 Synthesis of ``dir_slice`` at ``WAYS`` = 8 on the restricted slow-corner
-libraries, with the team's synthesis script, gives 50,467 cells, of which
-13,923 are registers, including the 20 macros. Release 1.1 gives 50,259
-cells and 13,904 registers in the same way. The table below gives the
-standard cells by unit from a run of the same RTL that keeps every unit as
-its own hierarchy, which totals 51,072 standard cells and the same
-registers. The top level is flattened in the team's run, so these figures
+libraries, with the team's synthesis script, gives 52,313 cells, of which
+14,007 are registers, including the 20 macros, for release 1.4
+(specification, section 2.6). Release 1.2 gives 50,467 cells and 13,923
+registers and release 1.1 50,259 cells and 13,904 registers in the same
+way. The table below gives the standard cells by unit from a run of
+release 1.2's RTL that keeps every unit as its own hierarchy, which
+totals 51,072 standard cells and the same registers; it was not made
+again for release 1.4. The top level is flattened in the team's run, so these figures
 do not add up to its total.
 
 ============================  =======

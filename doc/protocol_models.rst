@@ -23,8 +23,11 @@ The models hold the stores' contents as values, not as coded words at
 addresses, and the fault they inject is a compare mismatch. The address
 checks of the coded stores, the twin checks, the reset synchronizers
 and the two fatal flags of release 1.2 change no message, decision or
-replay order, so the models were not changed for them. Those mechanisms
-are checked by the forced upsets of ``make upset-sim`` on the RTL.
+replay order, so the models were not changed for them. Neither do the
+epochs of the replay record and the slot status, the directory's address
+check, the ring's parity and the second sent registers of release 1.4,
+which only turn a faulty word into a fatal state. Those mechanisms are
+checked by the forced upsets of ``make upset-sim`` on the RTL.
 
 Each model is run at the smallest size at which requests collide. The
 sizes are given in the table below.
