@@ -4,7 +4,8 @@
 
 # Each sampled drc run leaves one clip of the GDS per window it checked.
 # The clip's extent names the window, so the union over several runs
-# gives the windows that any draw covered.
+# gives the windows that any draw covered, and the rest are listed by
+# place.
 #   $PYTHON_EXE scripts/drc_windows.py DRC_FOLDER ...
 
 import glob
@@ -54,3 +55,14 @@ for folder in sys.argv[1:]:
     union |= taken
     print(f"{folder}: {clips} clips, {len(taken)} windows")
 print(f"all draws: {len(union)} windows")
+
+# Windows left unchecked, by row of the grid from the south edge
+columns = round(252.72 / WINDOW_X)
+rows = round(159.84 / WINDOW_Y)
+missing = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in union]
+print(f"unchecked: {len(missing)} of {columns * rows} windows")
+for row in range(rows):
+    left = [column for column, missing_row in missing if missing_row == row]
+    if left:
+        spans = ", ".join(f"{column * WINDOW_X:.1f}-{(column + 1) * WINDOW_X:.1f}" for column in left)
+        print(f"  y {row * WINDOW_Y:.1f}-{(row + 1) * WINDOW_Y:.1f} um, x {spans}")
