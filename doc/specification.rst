@@ -526,8 +526,20 @@ release 1.3's synthesis misses the clock by 6 ps, and that of release 1.4
 meets it with 4 ps to spare, both on the path from a reset synchronizer
 through the kept reset AND to ``l3_valid``. The latest register path of
 release 1.4's estimate is the checker's EC stage at +6 ps, with the logic
-of release 1.3. These figures are checked again in the layout of release
-1.4.
+of release 1.3.
+
+In the routed layouts the EC and TC stages keep the worst setup slacks
+at SS below (``scripts/stage_slack.tcl`` on each release run's
+parasitics). The EC stage moves with placement alone, and the TC stage,
+where the address check ends, gained slack.
+
+==============================  ==========  ===========  ==========  ===========
+Layout                          EC leader   EC checker   TC leader   TC checker
+==============================  ==========  ===========  ==========  ===========
+release 1.3, release run        +110.5 ps   +137.9 ps    +98.6 ps    +179.6 ps
+release 1.4, release run        +119.3 ps   +120.7 ps    +150.8 ps   +208.2 ps
+==============================  ==========  ===========  ==========  ===========
+
 
 3. Units
 ========

@@ -32,6 +32,8 @@ set stages {
   r0_to_c0        {u_array.g_way*.r0_q*}          {u_lag.c0_q*}
   set_term_lead   {u_lead/b_set_term*}            {u_lead/c_*}
   set_term_check  {u_check/b_set_term*}           {u_check/c_*}
+  tc_leader       {u_lead/c_*}                    {u_lead/d_*}
+  tc_checker      {u_check/c_*}                   {u_check/d_*}
 }
 
 # STAGE_NAMES runs a subset, for a release without the address terms
