@@ -48,5 +48,9 @@ if missing:
     print("merge_gds: cells without layout: " + ", ".join(sorted(set(missing))[:10]))
     sys.exit(1)
 
-main.write(os.path.abspath(gds))
+# No time stamps in the header, so that the same DEF always streams to the
+# same file and the hand-off set can be checked against the signing run.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+main.write(os.path.abspath(gds), save)
 print("merge_gds: wrote " + os.path.abspath(gds))
