@@ -1434,7 +1434,9 @@ Chains   Clock         Flops each
 =======  ============  ==========
 
 Every flop is on a chain except the eight flops of the reset
-synchronizers (section 8.2). No chain crosses a clock domain, and no
+synchronizers (section 8.2). The spare flops of the layout, which a
+later metal-only fix may take, are scan flops on the chains as well,
+with their data input tied low (floorplan document, section 7). No chain crosses a clock domain, and no
 chain ends on the first flop of a synchronizer. The chains are stitched
 by location after the first global placement, and ``scan_out`` is driven
 low in the RTL until then. The scan ports have a budget of 3 ns at the
