@@ -201,3 +201,19 @@ mutant 104 the corrupted reload becomes a second mismatch of a marked
 event (``FATAL_CAUSE`` 0x1 at the tenth edge) instead of cause 5 at the
 second. The sign-off mutant check runs the bench alone, which reaches no
 internal register, so it still counts both as survivors.
+
+Release 1.4
+-----------
+
+The whole run of release 1.4 (commit cfae3a4) caught 27 of 30 mutants
+over all modules (90%) and 18 of 20 in control logic (90%), with 99.7%
+of lines and 99.5% of branches covered. Mutant 4 of the earlier draws,
+which inverts a record macro's row address bit at its pin, was set aside
+by the check's rule as a change of a RAM's idle pins, and another was
+drawn. The survivors are 9, 11 and 20 over all modules and 95 and 104
+in control logic, those of release 1.3 under the same numbers; none
+lies in the new epochs, address check, parity or sent registers, and
+``make upset-mutants`` still sees mutants 11 and 104 fail their upset
+cases. The sampled draw put no mutant into the new logic, so the upset
+cases 72 to 93 are the tests of that logic: each was seen to end
+silently wrong on the RTL without its fix.
