@@ -11,8 +11,8 @@ Mbarara-DIR directory slice: integration notes
 
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
-selected by PA[8:6]. Each is a flat block of 69,277 placed cells (50,728
-in synthesis, 13,955 registers) and 20 macros on a
+selected by PA[8:6]. Each is a flat block of 70,299 placed cells (52,293
+in synthesis, 14,007 registers) and 20 macros on a
 die of 252.72 by 159.84 um, wider east to west, with signals on M2 to M7
 and its supply pins on M9 (M8 holds only via stacks). The behaviour at the
 ports is specified in the interface document
@@ -22,13 +22,14 @@ specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
 checks, in *Mbarara-DIR directory slice: hand-off set*. Figures in
-sections 1.3 and 8.2 come from release 1.3's sign-off runs
-(``runs/eco_1_3.rst``) and its views, and those of section 1.2 from
-release 1.2's whole run (``runs/respin_1_2.rst``, section 3). Figures elsewhere
-come from release 1.1 unless they name release 1.0, and were not
-measured again for release 1.2: its boundary and clocking are built by
-the same scripts, and the model check of its own views holds its
-boundary timing within the tolerance of section 8.1.
+sections 1.4, 4, 7 and 8.2 come from release 1.4's sign-off runs
+(``runs/respin_1_4.rst``) and its views, those of section 1.3 from
+release 1.3's and those of section 1.2 from release 1.2's whole run
+(``runs/respin_1_2.rst``, section 3). Figures elsewhere come from
+release 1.1 unless they name release 1.0, and were not measured again
+for later releases: their boundary is built by the same scripts, and
+the model check of each release's own views holds its boundary timing
+within the tolerance of section 8.1.
 
 1.1 Release 1.1 against release 1.0
 -----------------------------------
@@ -63,6 +64,119 @@ The safety island should run ``INJECT`` bits 10 and 11 once after each
 reset of the chip, as it may for the other injections, so that a latent
 fault in a twin check is found. Each leaves the slice in the fatal state,
 which only a reset of the slice ends.
+
+1.4 Release 1.4 against release 1.3
+-----------------------------------
+
+Release 1.4 is an all-layer change on release 1.3's frozen boundary.
+The outline, the ports with the shape, layer and order of their pins,
+the macro places and orientations, the power grid and its feed points
+are unchanged; sign-off's ``frozen`` check holds ports, pins, pin order
+and outline against release 1.3's DEF, and the floorplan check holds the
+macro places, straps and feed points. Placement, clock trees and routing
+are new, so every mask is new, the base layers included. The changes
+that the chip sees are listed below.
+
+==============================  ==============================================
+Item                            Change in release 1.4
+==============================  ==============================================
+Register map                    unchanged: no new register and no new bit
+``FATAL_CAUSE`` bit 2           also set when a corrected directory word's
+                                address check differs from the row and way
+                                read, which a wrong row with a latent
+                                single-bit error gives (interface document,
+                                section 7)
+``FATAL_CAUSE`` bits 3 and 4    also set by a replay record or slot-status
+                                word left from an earlier use of its slot,
+                                which a lost or misdirected write leaves;
+                                bit 4 also by a lookup commit and a clear of
+                                one slot in one cycle
+``FATAL_CAUSE`` bit 5           also set by a difference between the two
+                                copies of a port's sent register
+Register ring                   an access whose held write flag, address or
+                                acting data bits fail their parity, or whose
+                                read data fail theirs, is not performed and
+                                is answered with ``error`` (interface
+                                document, section 4.1)
+Scrub                           none; a single-bit error in a directory
+                                entry stays until its way is written, and
+                                the address check catches a wrong-row read
+                                that meets it
+Initialization                  also writes the 32 rows of the four replay
+                                macros, within the same 256 cycles
+Scan chains                     16 chains, the ``clk`` chains of 942 or 943
+                                flops with the 232 spare flops; only the
+                                eight reset synchronizer flops are off them
+                                (section 7)
+Spare cells                     232 groups of 12 cells; the flop is a scan
+                                flop on a chain with its data tied low
+                                (floorplan document, section 7)
+Masks                           every layer new
+Timing model                    same pins and arcs, new figures (below)
+Hold margins                    section 8.2
+==============================  ==============================================
+
+Software that writes ``CONTROL`` or ``INJECT`` and receives ``error``, or
+a response whose echoed address or write flag differs from the request,
+must read the register back before it repeats the write, because an
+upset after the access acted can make a performed write answer with
+``error``. A repeated write to ``INJECT`` arms a one-shot injection
+again.
+
+The model check of release 1.4's views passes at SS, TT and FF, and ``make
+models-against-1.3`` compares each port group's worst model slack with
+release 1.3's models, built from release 1.3's commit. The clock trees,
+the port registers' leaves and every wire are new, so 32 of the 54 port
+groups moved by 20 ps or more at SS or FF; they are listed below, and a
+negative change is a loss.
+
+==================  ====  ==========  ==========  ==========  ==========
+Port group          Side  1.3 SS      1.4 SS      1.3 FF      1.4 FF
+==================  ====  ==========  ==========  ==========  ==========
+cmp_data            min   +413.5      +387.6      +208.5      +194.9
+cmp_ready           max   +399.3      +357.2      +492.4      +474.1
+cmp_valid           max   -34.5       -71.3       +258.5      +231.3
+fault_ecc           max   -36.6       -97.7       +223.2      +187.8
+fault_ecc           min   +485.1      +518.2      +260.2      +274.0
+fault_fatal         max   -91.8       -55.5       +195.2      +218.5
+fault_fatal         min   +463.2      +437.5      +266.7      +236.6
+fault_replay        max   -56.4       -84.3       +208.3      +190.6
+fault_replay        min   +444.1      +423.0      +249.1      +227.8
+fill_in_data        max   +530.2      +560.5      +559.0      +572.2
+fill_in_data        min   -130.6      -160.1      -90.1       -104.7
+fill_in_valid       max   +539.2      +604.9      +563.3      +592.5
+fill_in_valid       min   -151.6      -181.9      -89.9       -109.6
+fill_out_valid      max   +78.5       +98.9       +311.8      +318.7
+l3_data             max   -101.6      -82.0       +172.1      +206.0
+l3_ready            max   +387.7      +416.0      +445.7      +441.8
+l3_ready            min   -182.8      -133.6      -102.0      -64.7
+l3_valid            max   -94.8       -126.5      +170.1      +149.1
+req_data            max   +494.1      +603.5      +565.9      +617.9
+req_data            min   -148.5      -186.5      -85.2       -106.7
+req_valid           max   +390.6      +432.9      +487.5      +518.6
+req_valid           min   -135.8      -184.5      -75.8       -99.3
+ring_in_data        max   +5027.4     +5156.4     +5509.0     +5570.8
+ring_in_valid       max   +4888.1     +5037.2     +5454.1     +5513.0
+ring_in_valid       min   +6.8        +85.2       -3.0        +46.4
+ring_node_id        max   +5058.7     +5165.2     +5532.3     +5576.6
+ring_out_valid      max   +5411.4     +5552.6     +5700.0     +5760.7
+ring_out_valid      min   +467.5      +335.8      +223.8      +165.1
+snp_valid           max   -48.9       -77.9       +258.1      +227.8
+snp_valid           min   +527.7      +550.7      +284.3      +299.1
+srsp_data           max   +535.5      +443.5      +589.7      +532.6
+srsp_valid          min   -146.5      -173.5      -85.8       -96.2
+==================  ====  ==========  ==========  ==========  ==========
+
+As in earlier releases, the slacks count from the clock pins, as the
+model check's reports do, so they are not the slice's sign-off slacks,
+and every port still meets its budget at the block's sign-off (section
+8.1). The largest losses are at the hold side of ``ring_out_valid``
+(131.7 ps at SS, still +335.8 ps), the setup side of ``srsp_data``
+(92.0 ps, still +443.5 ps) and of ``fault_ecc`` (61.1 ps at SS). The
+inputs' hold sides (``req_*``, ``srsp_valid``, ``fill_in_*``) lost 20 to
+50 ps in this convention, because the port registers now sit at the mean
+of the tree rather than early on it. The chip must time the slice with
+release 1.4's models and not reuse release 1.3's figures.
 
 1.3 Release 1.3 against release 1.2
 -----------------------------------
@@ -352,25 +466,26 @@ The port budgets count from the mean clock arrival at the slice's
 registers, not from the clock pin. The chip's tree must therefore reach
 each ``clk`` pin early by the insertion delay below, so that the port
 registers are clocked with the chip's registers that talk to them. The
-arrivals of release 1.0's signing run are listed below (release 1.1 keeps its
-tree and hangs at most three new flops on a leaf), counted from the clock pin
-with the mode file's drive (``BUFx4_ASAP7_75t_R``) on it.
+arrivals of release 1.4's release run are listed below, counted from the
+clock pin with the mode file's drive (``BUFx4_ASAP7_75t_R``) on it.
 
 ======  ================  ====================  =================
 Corner  ``clk`` mean      ``clk`` port          ``ring_clk`` mean
         arrival           registers, spread     arrival
 ======  ================  ====================  =================
-SS      268.9 ps          within 21.2 ps        91.8 ps
-TT      189.7 ps          within 16.7 ps        64.1 ps
-FF      145.9 ps          within 14.2 ps        49.4 ps
+SS      272.9 ps          within 13.3 ps        103.9 ps
+TT      192.4 ps          within 11.2 ps        72.8 ps
+FF      148.2 ps          within 11.4 ps        56.4 ps
 ======  ================  ====================  =================
 
-The latest port register is ``u_outq.u_l3.u_port_a.data_q[30]`` at
-290.1 ps at SS, and the 92 ``ring_clk`` port registers lie within 5.1 ps
-of their mean. The clock-pin slew at TT is at most 32.2 ps. The timing
-models carry the whole tree as their clock tree paths, from the earliest
-register to the latest SRAM clock pin, as listed below (hand-off build,
-zero slew at the clock pin).
+The port registers of each group hang on short leaves of their own near
+their pins (floorplan document, section 9), and the 93 ``ring_clk`` port
+registers lie within 2.1 ps of their mean. The clock-pin slew at TT is at
+most 41.9 ps. The timing models carry the whole tree as their clock tree
+paths, from the earliest register to the latest SRAM clock pin, as
+listed below for release 1.0's hand-off build (zero slew at the clock
+pin); they were not listed again for later releases, whose models pass
+the same check (section 8.1).
 
 ======  ====================  ====================
 Corner  ``clk`` tree          ``ring_clk`` tree
@@ -446,6 +561,14 @@ access takes at most 8 ``ring_clk`` cycles at 850 MHz on ``clk``
 (interface document, section 4.2). The crossing is wholly inside the
 slice, and the chip sees only ``ring_clk`` ports.
 
+Since release 1.4 the node forms a parity bit over the write flag, the
+address and the write data bits that act (bits 11 to 0), and the
+registers check it in the cycle in which the access acts. The registers
+form a parity bit over the read data, which the node checks when it sends
+the response. A mismatch answers the access with ``error`` and performs
+nothing (interface document, section 4.1). Section 1.4 gives the rule
+for repeating a write.
+
 The ring ports have 4 ns budgets on ``ring_clk``. Two models with
 ``ring_out`` driving ``ring_in`` over no wire leave a setup slack of
 8,733.7 ps at SS and a hold slack of +130.9 ps at FF (hand-off build).
@@ -463,23 +586,26 @@ tree at chip level as well as inside the slice.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, all on the north
 edge. Each scan flop has only an inverted output, so a chain inverts its
-data when the inversions along it are odd. The chains of the signing
-layout, as the scan stitch wrote them and the scan shift simulation of
-the routed netlist of release 1.1 (commit bae5186) traced them, are
-listed below.
+data when the inversions along it are odd. The chains of release 1.4, as
+the scan stitch wrote them and the scan shift simulation of the routed
+netlist traced them, are listed below.
 
 ==============================  ==========  ======  ==========
 Chains                          Clock       Flops   Output
 ==============================  ==========  ======  ==========
-0 to 2, 4 to 10, 12, 13         ``clk``     920     true
-3, 11, 14                       ``clk``     921     inverted
-15                              ring_clk    97      inverted
+0 to 6, 8 to 13                 ``clk``     942     true
+7, 14                           ``clk``     943     inverted
+15                              ring_clk    99      inverted
 ==============================  ==========  ======  ==========
 
-The chains hold 13,900 flops, 230 more than in release 1.0, whose new
-flops joined the shortest chains. The four flops of the reset synchronizers
-and the 187 clock gates are on no chain. In functional mode each
-``scan_out`` is held low by an AND gate with ``test_mode``.
+The chains hold 14,231 flops: every register of the RTL but the eight
+flops of the four reset synchronizers, among them the twins of the
+initialization controller and of the quiesce bit, and the 232 spare
+flops, which load 0 in functional operation. The 187 clock gates are on
+no chain. In functional mode each ``scan_out`` is held low by an AND gate
+with ``test_mode``. A metal-only fix that takes a spare flop leaves the
+chains, their lengths and their order as they are (floorplan document,
+section 7.2).
 
 No timing model is written for the shift mode. The chip times shift on
 the slice's netlist and SPEF file with ``dir_slice_shift.sdc``, in which
@@ -507,17 +633,18 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-Release 1.3's release run left the hold margins below at FF, the
-binding corner, with releases 1.2, 1.1 and 1.0 beside them. Shift hold
-at SS is +22.8 ps (release 1.2: +26.7 ps, release 1.1: +5.5 ps).
+Release 1.4's release run left the hold margins below at FF, the
+binding corner, with releases 1.3 to 1.0 beside them. Shift hold at SS
+is +27.4 ps (release 1.3: +22.8 ps, release 1.2: +26.7 ps, release 1.1:
++5.5 ps).
 
-==========  =========  =========  =========  =========  ===========================================
-Mode        1.3        1.2        1.1        1.0        Path in release 1.3
-==========  =========  =========  =========  =========  ===========================================
-``func``    +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps   a checker tracker bit to the scan input of
-                                                        ``u_check/p1_result[17]``
-``shift``   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps    the same path
-==========  =========  =========  =========  =========  ===========================================
+==========  =========  =========  =========  =========  =========  ===================================
+Mode        1.4        1.3        1.2        1.1        1.0        Path in release 1.4
+==========  =========  =========  =========  =========  =========  ===================================
+``func``    +10.6 ps   +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps   a leader tracker bit to the scan
+                                                                   input of ``u_lead/p3_result[29]``
+``shift``   +10.6 ps   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps    the same path
+==========  =========  =========  =========  =========  =========  ===================================
 
 Both margins are at least the 6 ps that the sign-off configuration keeps
 as a goal. The path lies between two registers inside the slice, so flat

@@ -14,9 +14,11 @@ release 1.1, which releases 1.2 and 1.3 kept: the outline, the ports with
 the shape, layer and order of their pins, the macro places and
 orientations, and the power grid with its feed points. Release 1.3's
 metal-only change is no longer needed, because its twins are part of the
-RTL.
+RTL. The RTL adds the fixes of design review R33, R34, R41 and R51 to R56
+(design review document), and sections 2.5 to 2.7 take it through the
+flow.
 
-The flow was developed on release 1.3's RTL as it stands in ``rtl/``,
+The flow was first developed on release 1.3's RTL,
 synthesized with every module from the RTL (``make synth THREADS=8
 SYNTH_REUSED_MODULES=``), which gives 50,793 cells, 13,955 registers and
 187 clock gates. The layout is built by ``make final gds THREADS=8
@@ -153,50 +155,208 @@ Branches, chain ends           +97.9     +12.4     +35.3     24.3      38.1
 Five passes (final)            +74.6     +10.9     +32.2     16.7      37.2
 =============================  ========  ========  ========  ========  ===========
 
-3. Figures against release 1.3
-==============================
+2.5 Release 1.4's RTL
+---------------------
 
-The final layout's DEF has md5 071cc849ae161c76cedc0798a0b32322. The IR
-drop, power and placement figures come from ``signoff run --only
-power,ir,placement`` on the same DEF. The table below compares the
-layout's figures with release 1.3's release run.
+The flow then took release 1.4's RTL unchanged (commit 024ab33 and
+later): 52,293 cells and 14,007 registers in synthesis against 50,793
+and 13,955. The first layout (DEF md5 0ca7a30a) kept +90.6 ps of setup
+and +11.4 ps of hold at FF, but the floorplan check failed on the
+starting utilization.
 
-==============================  ===========  ===========
-Figure                          1.4          1.3
-==============================  ===========  ===========
-Setup, func SS                  +74.6 ps     +74.4 ps
-Hold, FF, both modes            +10.9 ps     +10.5 ps
-Hold, shift SS                  +32.2 ps     +22.8 ps
-Port skew                       16.7 ps      41.6 ps
-Clock-pin slew, TT              37.2 ps      34.4 ps
-IR drop, VDD and VSS            1.76, 1.69%  1.76%
-Utilization, placed             58.0%        58.0%
-Placed cells                    69,026       69,277
-Power, workload                 96.7 mW      96.4 mW
-Scan flops on chains            14,155       13,934
-==============================  ===========  ===========
+::
 
-4. Left open
+    FAIL  utilization  starting 53.4 % (synthesized cells and macros), target 52 %; placed 58.8 %
+
+The outline, pins and macros are frozen to release 1.3's, which the chip
+integrates, so the core cannot grow. The cells come from the change
+itself, the epochs, their selects and the initialization words of the
+replay unit, the address check of both copies, the ring parity and the
+second sent registers (specification, section 2.6). The miss is listed
+in ``signoff/pending`` (``floorplan-utilization``), and ``make
+check-floorplan`` passes a failed item only when it stands there, after
+it has seen the broken layout's failures refused. The placed design
+routes without a violation and meets every timing target, so the miss
+costs nothing measured.
+
+2.6 Spares over the comparators
+-------------------------------
+
+Both comparators stand in the fill-bus band between the two copies'
+regions, which had no spare groups, so their cells lay 14 um on average
+and up to 26 um from a group. A zone over the band between the lead and
+check regions, at the dense pitch, adds 24 groups, 232 in all. The
+comparator twin's cells now lie 6.3 um on average from a group (floorplan
+document, section 7.1). The final layout (DEF md5
+e2a79c4a27172a94b9b281a3d40b9f8c, commit 288158e) kept the margins:
+
+::
+
+    setup/func/SS  0.0848 ns   hold/func/FF  0.0106 ns   hold/shift/SS  0.0274 ns
+
+2.7 EC stage
+------------
+
+The EC stage, R0 to the C registers of each copy, gained no logic. Its
+worst setup slack at SS, read by ``scripts/stage_slack.tcl`` on each
+release run's parasitics, is given below.
+
+==============================  ==========  ===========  ==========  ===========
+Layout                          EC leader   EC checker   TC leader   TC checker
+==============================  ==========  ===========  ==========  ===========
+Release 1.3, release run        +110.5 ps   +137.9 ps    +98.6 ps    +179.6 ps
+Release 1.4, release run        +119.3 ps   +120.7 ps    +150.8 ps   +208.2 ps
+==============================  ==========  ===========  ==========  ===========
+
+The EC paths still run from R0 into the syndrome registers, and the EC
+stage's slack moves with placement only. The TC stage, where the address
+check ends in the uncorrectable flag beside the tag compare, gained
+slack; its worst path in both releases runs from the request line to
+the old-entry registers, not through the check.
+
+3. Sign-off runs
+================
+
+The whole run, ``make signoff SIGNOFF_ARGS=--record`` on commit cfae3a4,
+rebuilt release 1.3 from its commit for the frozen check, synthesized,
+ran the flow to the GDS, passed every own check and ended as below.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 250 s
+    PASS  slack        42 of 42 items passed, 533 s
+    PASS  clocks       16 of 16 items passed, 1602 s
+    PASS  drc          3 of 3 items passed, 1032 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_slice: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The own checks: equivalence of the synthesized netlist with the RTL and
+of the routed netlist (``EQUIVALENT``), the cell list (SLVT 5.6%), the
+bench with assertions (12 of 12 runs), scan shift through 16 chains
+(14,231 flops), four-state reset of the RTL and the routed netlist, the
+93 upset cases with releases 1.1, 1.2 and 1.3 as bad inputs, the two
+mutants' cases, the floorplan check (31 passed, the utilization a listed
+miss) and the feed points (92 lines).
+
+The first release run, ``signoff run --release`` on commit e047bd3,
+ended with SIGNOFF PASS (31 checks passed, record 18 of 18 equal). A
+later ``make picture`` at two threads rebuilt the flow's stages, whose
+stamps hold the thread count, while that run read the layout. The DEF
+came out byte for byte the same (md5 e2a79c4a, and again at eight
+threads), and the run's inputs name that DEF, but the GDS streamed again
+from it differed in 3,878 bytes, the time stamps of its header and cell
+records, so ``make handoff`` found the set's GDS unequal to the run's.
+The GDS is now written without time stamps (commit 906b8ec): two streams
+of the same DEF are equal, md5 7cde06c700f4141e70a8310c86ba3554. The
+release run was made again on that commit.
+
+The second release run, on commit 906b8ec, failed one item: the fault
+copy of ``merged_port_registers`` could not build, because the disk was
+full (``No space left on device``), which the faults check rightly counts
+as no catch. Every other check passed and the record check found 18 of
+18 figures equal. Old build folders were removed and the release run was
+made again on commit a3ad357 as below.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 347 s
+    PASS  slack        42 of 42 items passed, 555 s
+    PASS  clocks       16 of 16 items passed, 1591 s
+    PASS  faults       2 of 2 items passed, 22 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dir_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make handoff`` then rebuilt the hand-off set from the same layout. Its
+manifest names the release run, the run's DEF and GDS equal to the
+set's, and 41 of 41 inputs unchanged, and the views' checks passed 15 of
+15. The timing models' port slacks lie from 32.3 ps stricter to 0.5 ps
+more generous than the block's at SS (23.0 to 0.3 ps at TT, 17.2 to
+0.3 ps at FF).
+
+The drc check of each run draws 84 of the die's 416 windows. Further
+draws ran alone, each with its own ``--out`` and ``-j 3``, two to four
+side by side beside the other runs. Each is given below.
+
+====================  ========  ==============  =======  ============
+Draw                  Time      Judged markers  Windows  Union
+====================  ========  ==============  =======  ============
+release run (1.4)     1612 s    0               84       84
+--seed 2              1092 s    0               84       140
+--seed 3              1070 s    0               84       172
+--seed 4              1101 s    0               84       206
+--seed 5              1061 s    0               84       221
+--seed 6              1163 s    0               84       231
+--seed 7              1138 s    0               84       243
+--seed 8              1134 s    0               84       251
+--seed 9              1093 s    0               84       261
+--seed 10             1154 s    0               84       266
+--seed 11             1126 s    0               84       267
+--seed 12             1263 s    0               84       270
+--seed 13             1288 s    0               84       273
+--seed 14             1284 s    0               84       274
+--seed 15             1264 s    0               84       275
+====================  ========  ==============  =======  ============
+
+Every draw passed with no judged marker. Draws 2 to 9 ran on the GDS
+streamed with time stamps and draws 10 to 15 on the GDS without them,
+both from the same DEF. The fifteen draws cover 275 of the 416 windows
+(66.1%), short of the 90% that was asked: the last four draws added
+only 8 windows, because the draws favour windows with logic and wires.
+Of the 141 windows that no draw covered, 138 lie in the macro area
+north of the band (y above 69.9 um), where the SRAMs are black boxes
+and only the pin channels, strips and their wiring would be checked.
+``scripts/drc_windows.py`` lists them by place, as below (x spans in um
+of 9.72-um columns).
+
+::
+
+  y 0.0-10.0 um, x 48.6-58.3
+  y 40.0-50.0 um, x 243.0-252.7
+  y 50.0-59.9 um, x 243.0-252.7
+  y 69.9-79.9 um, x 29.2-38.9, 48.6-58.3, 58.3-68.0, 68.0-77.8, 97.2-106.9, 136.1-145.8, 145.8-155.5
+  y 79.9-89.9 um, x 29.2-38.9, 58.3-68.0, 68.0-77.8, 77.8-87.5, 97.2-106.9, 136.1-145.8, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 213.8-223.6
+  y 89.9-99.9 um, x 29.2-38.9, 58.3-68.0, 68.0-77.8, 77.8-87.5, 87.5-97.2, 97.2-106.9, 136.1-145.8, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 213.8-223.6
+  y 99.9-109.9 um, x 29.2-38.9, 38.9-48.6, 48.6-58.3, 58.3-68.0, 68.0-77.8, 77.8-87.5, 97.2-106.9, 136.1-145.8, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 194.4-204.1, 204.1-213.8, 213.8-223.6, 243.0-252.7
+  y 109.9-119.9 um, x 29.2-38.9, 38.9-48.6, 58.3-68.0, 68.0-77.8, 77.8-87.5, 97.2-106.9, 106.9-116.6, 136.1-145.8, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 194.4-204.1, 213.8-223.6, 243.0-252.7
+  y 119.9-129.9 um, x 0.0-9.7, 29.2-38.9, 38.9-48.6, 48.6-58.3, 58.3-68.0, 68.0-77.8, 77.8-87.5, 87.5-97.2, 97.2-106.9, 106.9-116.6, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 204.1-213.8, 213.8-223.6, 223.6-233.3, 233.3-243.0
+  y 129.9-139.9 um, x 0.0-9.7, 29.2-38.9, 38.9-48.6, 48.6-58.3, 58.3-68.0, 68.0-77.8, 77.8-87.5, 97.2-106.9, 106.9-116.6, 136.1-145.8, 145.8-155.5, 155.5-165.2, 165.2-175.0, 175.0-184.7, 184.7-194.4, 194.4-204.1, 204.1-213.8, 213.8-223.6, 233.3-243.0, 243.0-252.7
+  y 139.9-149.8 um, x 0.0-9.7, 9.7-19.4, 19.4-29.2, 29.2-38.9, 38.9-48.6, 58.3-68.0, 68.0-77.8, 77.8-87.5, 97.2-106.9, 106.9-116.6, 136.1-145.8, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 194.4-204.1, 204.1-213.8, 213.8-223.6, 223.6-233.3, 233.3-243.0, 243.0-252.7
+  y 149.8-159.8 um, x 0.0-9.7, 29.2-38.9, 38.9-48.6, 48.6-58.3, 58.3-68.0, 68.0-77.8, 77.8-87.5, 97.2-106.9, 136.1-145.8, 145.8-155.5, 165.2-175.0, 175.0-184.7, 184.7-194.4, 194.4-204.1, 204.1-213.8, 213.8-223.6, 233.3-243.0, 243.0-252.7
+
+
+4. Figures against the earlier releases
+=======================================
+
+The table below compares release 1.4's release run with the release runs
+of releases 1.3, 1.2, 1.1 and 1.0.
+
+==============================  ===========  ===========  ===========  ===========  ===========
+Figure                          1.4          1.3          1.2          1.1          1.0
+==============================  ===========  ===========  ===========  ===========  ===========
+Setup, func SS                  +84.8 ps     +74.4 ps     +72.8 ps     +35.2 ps     +65.0 ps
+Hold, FF, func                  +10.6 ps     +10.5 ps     +9.4 ps      +10.2 ps     +10.5 ps
+Hold, FF, shift                 +10.6 ps     +10.5 ps     +9.4 ps      +8.4 ps      +8.3 ps
+Hold, shift SS                  +27.4 ps     +22.8 ps     +26.7 ps     +5.5 ps      -
+Port skew, SS                   13.3 ps      41.6 ps      41.7 ps      23.5 ps      21.2 ps
+Clock-pin slew, TT              41.9 ps      34.4 ps      32.0 ps      46.2 ps      32.2 ps
+IR drop, VDD and VSS            1.76, 1.69%  1.76, 1.69%  1.76, 1.69%  1.75, 1.69%  1.75, 1.68%
+Synthesized cells               52,293       50,728       50,752       50,239       48,392
+Utilization, start and placed   53.4, 58.4%  -, 58.0%     52.7, 58.0%  52.1, 57.0%  52.0, 55.9%
+Placed cells                    70,299       69,277       69,277       65,150       -
+Power, workload                 97.6 mW      96.4 mW      96.4 mW      95.5 mW      94.4 mW
+Scan flops on chains            14,231       13,934       13,934       13,900       13,670
+==============================  ===========  ===========  ===========  ===========  ===========
+
+The layout picture of release 1.4 is ``doc/layout.png``.
+
+5. Left open
 ============
 
-The spare zones were kept as they are. The layout bears them out for the
-pipeline copies and the central channel, within 9.5 um of a group, but
-both comparators stand in the fill-bus band, which has no groups, and
-lie up to 26 um from one (floorplan, section 7.1).
-
-The clock-pin slew rose from 34.4 to 37.2 ps at TT, well under the
-60 ps limit, on a leaf of the checker pipeline. The port branches add
-61 buffers and take the tree stage from 5 s to about 2 minutes.
-
-Hold at FF moved between 6.9 and 12.4 ps over three layouts of this
-netlist with the same margins, so the final layout's +10.9 ps has about
-5 ps of spread behind it. The whole sign-off run, equivalence of the
-final netlist, and the structure, gate-level and drc checks were not run
-on this layout. The spare flops now drive chain nets while their D is
-tied, which the structure check has not judged yet. The integration
-notes and the specification still describe the spare flops and the twins
-as off the chains, with 13,934 scan flops.
-
-The RTL of release 1.4 was not at hand. Every figure above is for release
-1.3's RTL synthesized whole, and the flow must be run again on the new
-RTL.
+The starting utilization is a listed miss (section 2.5). The clock-pin
+slew rose from 34.4 to 41.9 ps at TT, under the 60 ps limit, at a leaf of
+the R0 registers of way 4. The port branches add 61 buffers and take
+the tree stage from 5 s to about 80 s. Hold at FF moved between 6.9 and
+12.4 ps over three layouts of release 1.3's netlist with the same
+margins, so the final +10.6 ps has about 5 ps of spread behind it. The
+SRAM views are typical only, so every figure through a macro is an
+estimate, and drc covers the windows given in section 3.

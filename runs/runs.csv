@@ -47,3 +47,9 @@ respin14-base,-,sign-off subset,82.1,0,12.6,,0,,68571,release 1.2's flow on rele
 respin14-spares,-,sign-off subset,100.8,0,6.9,,0,,69640,spare flops as scan flops on the chains and first port leaves (DEF md5 e60a4989); port skew 37.9 ps at a gated chain end in shift mode; func port skew 23.2 ps; hold FF on a scan path behind a clock gate
 respin14-branches,-,sign-off subset,97.9,0,12.4,,0,,69402,port branches judged over all port registers and chain ends on plain flops (DEF md5 774140da); port skew 24.3 ps on a gated completion entry; shift 15.1 ps
 respin14-final,-,sign-off subset,74.6,0,10.9,,0,10733,69026,five passes of port branches (DEF md5 071cc849); port skew 16.7 ps; clock-pin slew 37.2 ps; shift hold SS +32.2 ps; 14155 scan flops on 16 chains; see runs/respin_1_4.rst
+respin14-rtl,024ab33,sign-off subset,90.6,0,11.4,,0,,,release 1.4's RTL on the flow of respin14-final (DEF md5 0ca7a30a); slack electrical placement frozen passed; floorplan check fails the starting utilization 53.4%
+respin14-band,288158e,sign-off subset,84.8,0,10.6,,0,10851,70299,spare zone over the band between the copies' regions: 232 groups (DEF md5 e2a79c4a); starting utilization 53.4% listed in signoff/pending
+signoff-1.4,cfae3a4,sign-off,84.8,0,10.6,0,0,10851,70299,make signoff --record on the layout of 288158e (DEF md5 e2a79c4a); SIGNOFF PASS with 30 checks passed; frozen ports pins pin order and outline against release 1.3 unchanged; port skew 13.3 ps
+release-1.4a,e047bd3,sign-off,84.8,0,10.6,0,0,10851,70299,release run (--release) on the layout of 288158e; SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; its GDS was streamed again with new time stamps afterwards
+release-1.4b,906b8ec,sign-off,84.8,0,10.6,0,0,10851,70299,release run on the GDS streamed without time stamps; SIGNOFF FAIL: the faults check's fault copy could not build on a full disk; every other check passed
+release-1.4,a3ad357,sign-off,84.8,0,10.6,0,0,10851,70299,release run (--release) on the layout of 288158e (DEF md5 e2a79c4a, GDS md5 7cde06c7); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc draws of seeds 2 to 15 with 0 judged markers; 275 of 416 windows
