@@ -86,12 +86,14 @@ the functional SDC, drop one net from the SPEF file, and move the
 clock-to-output tables of ``l3_valid`` 50 ps earlier in the FF model.
 
 The GDS is merged again whenever the final DEF or the merge script is
-newer than it, and the merged file carries the date of the merge. A new
-merge therefore differs in its bytes from the GDS that the signing run
-read, even where the DEF is the same file, and the manifest shows both.
-The sets of release 1.0 (commit fec2d36), release 1.1 (commit bae5186),
-release 1.2 and release 1.3 needed no new merge, and each GDS is the file that its
-signing run judged.
+newer than it. Up to release 1.3 the merged file carried the date of the
+merge, so a new merge differed in its bytes from the GDS that the
+signing run read, even where the DEF was the same file, and the sets of
+release 1.0 (commit fec2d36), release 1.1 (commit bae5186), release 1.2
+and release 1.3 needed no new merge. Since release 1.4 the merge writes
+no time stamps, so the same DEF always gives the same GDS (md5
+7cde06c700f4141e70a8310c86ba3554 for release 1.4), and the manifest shows
+that it is the file that the signing run judged.
 
 3. Timing models
 ================
