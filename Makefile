@@ -28,7 +28,7 @@ RTL_PARAMS  := $(if $(WAYS),WAYS=$(WAYS))
 
 SDC_FUNC  := constraints/dir_slice_func.sdc
 SDC_SHIFT := constraints/dir_slice_shift.sdc
-SIGNOFF   := signoff/dir_slice.toml
+SIGNOFF   := signoff/dir_slice_950.toml
 
 # ------------------------------------------------------------------
 # Content stamps
@@ -431,6 +431,33 @@ release-1.3: $(RELEASE_1_3_TREE)/Makefile
 	for file in final.def final.v; do \
 	    cmp -s $(RELEASE_1_3_TREE)/build/eco/$$file $(RELEASE_1_3_DIR)/$$file \
 	        || cp $(RELEASE_1_3_TREE)/build/eco/$$file $(RELEASE_1_3_DIR)/$$file; \
+	done
+
+# Release 1.4, the 850 MHz grade, is rebuilt by its own flow from the
+# commit of its release run. Its synthesized netlist, routed DEF and
+# netlist and GDS are kept, so that signoff/dir_slice.toml, release
+# 1.4's configuration, can sign the rebuilt layout, and the 950 MHz
+# grade's frozen boundary is judged against its DEF.
+RELEASE_1_4_COMMIT := a3ad357c58562d97674f34f0c2ddc7932d10ee0c
+RELEASE_1_4_TREE   := $(RELEASES_DIR)/tree-1.4
+RELEASE_1_4_MD5    := e2a79c4a27172a94b9b281a3d40b9f8c
+RELEASE_1_4_DIR    := $(RELEASES_DIR)/release-1.4
+
+$(RELEASE_1_4_TREE)/Makefile:
+	@git cat-file -e $(RELEASE_1_4_COMMIT)^{commit} 2>/dev/null \
+	    || { echo "releases: commit $(RELEASE_1_4_COMMIT) is not in this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_1_4_TREE) && mkdir -p $(RELEASE_1_4_TREE)
+	git archive --format=tar $(RELEASE_1_4_COMMIT) | tar -x -C $(RELEASE_1_4_TREE)
+
+.PHONY: release-1.4
+release-1.4: $(RELEASE_1_4_TREE)/Makefile
+	@test "$(THREADS)" = 8 || { echo "release-1.4: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_4_TREE) synth gds THREADS=8
+	echo "$(RELEASE_1_4_MD5)  $(RELEASE_1_4_TREE)/build/flow/final.def" | md5sum --check
+	mkdir -p $(RELEASE_1_4_DIR)
+	for file in synth/$(TOP).v flow/final.def flow/final.v flow/final.gds flow/12_finish.odb; do \
+	    cmp -s $(RELEASE_1_4_TREE)/build/$$file $(RELEASE_1_4_DIR)/$$(basename $$file) \
+	        || cp $(RELEASE_1_4_TREE)/build/$$file $(RELEASE_1_4_DIR)/$$(basename $$file); \
 	done
 
 # Release 1.1's timing models, built from its commit, against this

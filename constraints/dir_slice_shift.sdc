@@ -92,13 +92,24 @@ set_false_path -hold -to $functional_out
 # Asynchronous inputs
 # ------------------------------------------------------------------
 
+# The bound of functional mode is one main clock period of the grade,
+# 950 MHz unless ::dir_slice_grade names 850 (as in dir_slice_func.sdc)
+if {![info exists ::dir_slice_grade]} {
+    set ::dir_slice_grade 950
+}
+switch -- $::dir_slice_grade {
+    850     { set func_period 1176 }
+    950     { set func_period 1052.6 }
+    default { error "dir_slice_shift.sdc: no grade $::dir_slice_grade" }
+}
+
 # rst_n is asynchronous, and keeps the bound of functional mode
-set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so there is no hold relation to check
 set_false_path -hold -from [get_ports rst_n]
 
 # ring_rst_n is asynchronous, and keeps the bound of functional mode
-set_max_delay 1176 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $func_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so there is no hold relation to check
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -108,10 +119,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # The clocks stay asynchronous in shift. Chains never cross between
 # them, and functional crossings keep the bound of functional mode.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so there is no hold relation to check
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # The same bound applies from clk to ring_clk
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $func_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so there is no hold relation to check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

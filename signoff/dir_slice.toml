@@ -1,14 +1,16 @@
 # ------------------------------------------------------------------
-# dir_slice.toml  sign-off configuration of the directory slice
+# dir_slice.toml  sign-off configuration of release 1.4, the 850 MHz grade
 # ------------------------------------------------------------------
 
 include = "signoff/dir_slice.limits.toml"
 design  = "design.json"
 
+# Release 1.4, the 850 MHz grade, as make release-1.4 rebuilds it from
+# the commit of its release run
 [files]
-synth = "build/synth/dir_slice.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "build/releases/release-1.4/dir_slice.v"
+def   = "build/releases/release-1.4/final.def"
+gds   = "build/releases/release-1.4/final.gds"
 
 # ------------------------------------------------------------------
 # Frozen release 1.3 boundary
@@ -45,11 +47,11 @@ min    = 0.006
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/dir_slice_func.sdc"]
+sdc  = ["constraints/dir_slice_850_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/dir_slice_shift.sdc"]
+sdc  = ["constraints/dir_slice_850_shift.sdc"]
 
 # ------------------------------------------------------------------
 # Macros
