@@ -1328,14 +1328,17 @@ through the counterexample of P6.
 8.1 Clocks
 ----------
 
-The slice has two asynchronous clocks, listed below.
+The slice has two asynchronous clocks, listed below. It comes in two
+speed grades of one RTL, which differ only in the period of ``clk`` and
+in the port budgets that scale with it (section 13.3): 850 MHz (release
+1.4) and 950 MHz (release 1.5).
 
-============  ==========  ===========  =============================
-Clock         Function    Shift        Domain
-============  ==========  ===========  =============================
-``clk``       1.176 ns    10 ns        everything but the ring node
-``ring_clk``  10 ns       10 ns        ring node
-============  ==========  ===========  =============================
+============  ==========  ==========  ===========  =============================
+Clock         850 MHz     950 MHz     Shift        Domain
+============  ==========  ==========  ===========  =============================
+``clk``       1.176 ns    1.0526 ns   10 ns        everything but the ring node
+``ring_clk``  10 ns       10 ns       10 ns        ring node
+============  ==========  ==========  ===========  =============================
 
 Register accesses cross between the domains by a four-phase request and
 acknowledge handshake through ``sync_2ff``, and the address and data are
@@ -1638,16 +1641,21 @@ register. The external delays (interface document, section 2) leave the
 internal budgets below, counted as the period less the external delay and
 the setup uncertainty.
 
-================================  ========  ========  ========
-Ports                             Period    External  Internal
-================================  ========  ========  ========
-``req_*``, ``srsp_*``             1.176 ns  530 ps    611 ps
-``cmp_*``, ``snp_*``              1.176 ns  530 ps    611 ps
-``l3_*``                          1.176 ns  640 ps    501 ps
-``fill_*``, ``fault_*``           1.176 ns  590 ps    551 ps
-``ring_*``                        10 ns     4 ns      5.965 ns
-``scan_*`` in ``shift``           10 ns     3 ns      6.965 ns
-================================  ========  ========  ========
+================================  ===========  ===========  ===========  ===========
+Ports                             External,    Internal,    External,    Internal,
+                                  850 MHz      850 MHz      950 MHz      950 MHz
+================================  ===========  ===========  ===========  ===========
+``req_*``, ``srsp_*``             530 ps       611 ps       475 ps       543 ps
+``cmp_*``, ``snp_*``              530 ps       611 ps       475 ps       543 ps
+``l3_*``                          640 ps       501 ps       573 ps       445 ps
+``fill_*``, ``fault_*``           590 ps       551 ps       529 ps       489 ps
+``ring_*`` (10 ns)                4 ns         5.965 ns     4 ns         5.965 ns
+``scan_*`` in ``shift`` (10 ns)   3 ns         6.965 ns     3 ns         6.965 ns
+================================  ===========  ===========  ===========  ===========
+
+The chip budgets each interface as a share of the main clock period, so
+the 950 MHz external delays are those of 850 MHz scaled by 1.0526/1.176
+and rounded up to the next picosecond.
 
 The budgets count from the mean clock arrival at the registers, so the
 skew between port registers comes out of the internal budget. The minimum
@@ -1687,19 +1695,20 @@ placement. Measured figures are kept in the README and the run records.
 ----------------------
 
 The macro powers used for the IR-drop analysis are 1.5 mW per directory
-macro and 0.6 mW per replay macro. Their currents at the slow corner's
-0.63 V are given below.
+macro and 0.6 mW per replay macro at 850 MHz. Macro power scales with the
+access rate, so the 950 MHz grade takes 1.68 mW and 0.68 mW. Their
+currents at the slow corner's 0.63 V are given below.
 
-================  =====  ========  ========
-Load              Count  Power     Current
-================  =====  ========  ========
-directory macros  16     24.0 mW   38.1 mA
-replay macros     4      2.4 mW    3.8 mA
-total                    26.4 mW   41.9 mA
-================  =====  ========  ========
+================  =====  ========  ========  ========  ========
+Load              Count  850 MHz   Current   950 MHz   Current
+================  =====  ========  ========  ========  ========
+directory macros  16     24.0 mW   38.1 mA   26.9 mW   42.7 mA
+replay macros     4      2.4 mW    3.8 mA    2.7 mW    4.3 mA
+total                    26.4 mW   41.9 mA   29.6 mW   47.0 mA
+================  =====  ========  ========  ========  ========
 
 Each column of two directory macros draws 3.0 mW (4.8 mA) from its
-M9 strap pair. The static drop must stay within 3% of the supply on each
+M9 strap pair at 850 MHz and 3.4 mW (5.3 mA) at 950 MHz. The static drop must stay within 3% of the supply on each
 rail, which is 18.9 mV at 0.63 V and 21.0 mV at 0.7 V. The standard-cell
 power is taken from the activity of the workload run, so it is known only
 after the first routed netlist. The 3% covers the slice's grid from its
@@ -1724,6 +1733,88 @@ hazard decision            handshake to acceptance              1 edge
 fill bus                   ``fill_in`` sample to ``fill_out``   2 cycles
                            sample
 =========================  ===================================  ==========
+
+13.7 Closure plan of the 950 MHz grade
+--------------------------------------
+
+The 950 MHz grade shortens the period by 123.4 ps and keeps the RTL, the
+outline, the pins, the macros and the M9 straps of release 1.4.
+Placement, clock trees and routing are new. Release 1.4's routed layout,
+timed at 950 MHz on its extracted parasitics (``signoff run
+signoff/dir_slice_950.toml --only slack -D
+layout=build/releases/release-1.4``), misses setup at SS by 38.6 ps at
+221 endpoints (TNS -3.30 ns), and meets hold. ``scripts/path_classes.tcl``
+sorts its paths by class as below. Depth counts the cells between the
+launching and the capturing register.
+
+=====================================  =========  =========  =====  ==========================
+Class                                  Endpoints  Worst      Depth  Worst path
+                                       missing
+=====================================  =========  =========  =====  ==========================
+ingress reload into a request port     35         -37.9 ps   21     ``u_ingress.u_req_lead``
+register                                                            issue to port data
+EC stage                               6          -25.9 ps   17     ``u_check`` B to C
+                                                                    syndrome
+TC stage                               0          +31.1 ps   19     ``u_lead`` C to D
+OB stage (message and its code)        3          -38.6 ps   19     ``u_lead`` D to E result
+output queue read into a port          149        -35.5 ps   17     ``u_outq.u_l3`` head to
+register                                                            port data
+slot-status write                      22         -15.0 ps   24     ``u_compare`` slot to
+                                                                    status
+replay macro read                      1          -11.9 ps   15     replay macro to twin
+                                                                    sequence
+event counters (32-bit increment)      3          -22.3 ps   28     ``u_regs`` count carry
+other                                  1          -6.6 ps    20     reload issue to the
+                                                                    replay's uncorrectable
+                                                                    flag
+port inputs                            0          +21.9 ps   11     ``cmp_ready`` to a queue
+                                                                    clock gate
+port outputs                           0          +87.3 ps   8      reset synchronizer to
+                                                                    ``l3_valid``
+fill bus                               0          over 200   -      -
+                                                  ps
+=====================================  =========  =========  =====  ==========================
+
+The failing paths share one make-up. Their logic is long chains of
+two-input XOR and XNOR gates (the check trees of the coded words and the
+code of the outgoing message, up to 12 in series in the OB stage) and
+full adders in the EC syndrome, at 45 to 105 ps a gate in RVT and LVT.
+Ahead of them a select of high fan-out (reload issue, queue head) passes
+two buffers at 50 to 65 ps each. Release 1.4 used SLVT for only 5.6% of
+its cells, so speed is left in the cell choice, and wire is a small part
+of each path.
+
+The plan closes each class by the means below, in this order, and judges
+each step at placement and global route before routing.
+
+==========================  =====================================================
+Means                       Use
+==========================  =====================================================
+synthesis at 1.0526 ns      The synthesis constraints carry the new period, so
+                            the check trees and the message code are built
+                            for it. No RTL change is planned.
+SLVT on the critical cones  Repair swaps the gates of the failing cones to SLVT.
+                            The list has no SLVT flop, latch or clock gate, so
+                            registers stay RVT or LVT. The cones hold a few
+                            thousand cells, well inside the cap of 35%, which
+                            the cell check holds.
+sizing                      Repair sizes the selects' drivers and splits their
+                            fan-out, with the setup margin of 40 ps on
+                            estimates that gave release 1.4 +58 ps at global
+                            route and +85 ps at sign-off.
+placement                   The regions of the two copies, the ring and the
+                            fill bus stay. The queue heads and reload selects
+                            sit in their regions beside the port registers
+                            that they feed, so no new region is planned.
+clock latency               Port registers stay on their own leaves within 12
+                            ps of the mean (port skew bar 52.6 ps). Useful
+                            skew on launching registers is held back for a
+                            second attempt, since it costs hold margin at FF.
+==========================  =====================================================
+
+If the first attempt leaves misses, the run record names the class and
+the next means. If three different attempts miss 950 MHz, the miss stays
+listed with its best figure.
 
 14. References
 ==============
