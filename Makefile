@@ -472,7 +472,7 @@ models-against-1.1: $(RELEASE_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_COMPARED)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.1 $$corner" "1.4 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
+	        "1.1 $$corner" "1.5 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	done
 
@@ -487,7 +487,7 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_AGAINST_1_2)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_1_2_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.2 $$corner" "1.4 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
+	        "1.2 $$corner" "1.5 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	done
 
@@ -503,8 +503,23 @@ models-against-1.3: $(RELEASE_1_3_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_AGAINST_1_3)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_1_3_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.3 $$corner" "1.4 $$corner" > $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
+	        "1.3 $$corner" "1.5 $$corner" > $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
+	done
+
+# Release 1.4's timing models at 850 MHz, built from its commit, against
+# the 950 MHz grade's, port group by port group
+MODELS_AGAINST_1_4 := build/views/against_1_4
+
+.PHONY: models-against-1.4
+models-against-1.4: $(RELEASE_1_4_TREE)/Makefile $(VIEWS_DIR)/checked
+	@test "$(THREADS)" = 8 || { echo "models-against-1.4: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_4_TREE) gds views THREADS=8
+	@mkdir -p $(MODELS_AGAINST_1_4)
+	for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/compare_models.py $(RELEASE_1_4_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
+	        "1.4 $$corner" "1.5 $$corner" > $(MODELS_AGAINST_1_4)/arcs_$$corner.txt; \
+	    tail -1 $(MODELS_AGAINST_1_4)/arcs_$$corner.txt; \
 	done
 
 # ------------------------------------------------------------------
@@ -517,8 +532,8 @@ models-against-1.3: $(RELEASE_1_3_TREE)/Makefile $(VIEWS_DIR)/checked
 # synthesis with its cell list and equivalence, the flow through
 # placement, the floorplan and scan check, early sign-off and
 # equivalence of the placed layout, and the feed points of the placed
-# DEF. It rebuilds no earlier release. Left to make signoff are release
-# 1.3's rebuild, routing and the GDS, the cell list, scan shift,
+# DEF, all for the 950 MHz grade. It rebuilds no earlier release. Left
+# to make signoff are release 1.4's rebuild, routing and the GDS, the cell list, scan shift,
 # four-state reset, equivalence, floorplan check and feed points of the
 # routed layout, and the whole sign-off run. The steps run one after
 # another to keep to two heavy jobs.
@@ -537,10 +552,10 @@ ci:
 	$(MAKE) equivalence-placed
 	$(MAKE) power-sources
 
-# The frozen boundary is judged against release 1.3's final DEF, so
-# release 1.3 is rebuilt first. The own checks then judge the flow's
+# The frozen boundary is judged against release 1.4's final DEF, so
+# release 1.4 is rebuilt first. The own checks then judge the flow's
 # routed netlist and DEF.
-signoff: release-1.3
+signoff: release-1.4
 	$(MAKE) synth
 	$(MAKE) $(FLOW_GDS_TARGET)
 	status=0; \

@@ -16,7 +16,7 @@ FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SDC_FUNC)
 FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
 
-# Frozen boundary of release 1.3
+# Frozen boundary of release 1.4
 FROZEN_PINS      := flow/frozen/pins.txt
 FROZEN_FLOORPLAN := flow/frozen/floorplan.txt
 
@@ -141,9 +141,9 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/1_floorplan.odb scripts/check_floorpla
 	grep -E "^(PASS|FAIL)|check_floorplan" $(FLOW_LOGS)/check_floorplan.log; \
 	[ $$status -eq 0 ] || scripts/listed_misses.sh $(FLOW_LOGS)/check_floorplan.log signoff/pending floorplan
 
-# The frozen tables are generated from release 1.3's final DEF and
+# The frozen tables are generated from release 1.4's final DEF and
 # committed with their generator. This writes them again.
-FROZEN_DEF ?= build/releases/release-1.3/final.def
+FROZEN_DEF ?= build/releases/release-1.4/final.def
 
 .PHONY: frozen-references
 frozen-references: $(FROZEN_DEF) scripts/frozen_boundary.tcl
