@@ -32,7 +32,8 @@ an all-layer change on release 1.3's frozen boundary, closes R33, R34
 and R41. Its review was given the requirements, the specification and
 the change, worked those three first and then the places where the new
 logic meets the rest, and gave R51 to R55. The upset bench written for
-it gave R56.
+it gave R56. Release 1.5, the 950 MHz grade, changes no RTL, and the
+review of release 1.4's records gave R57.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -419,6 +420,13 @@ R56   The completion port's sent      moderate  A second sent register pair is l
       and clears another slot, and
       the completion's own set hangs
       with no fault.
+R57   The floorplan-utilization       minor     Every row of ``signoff/pending`` now    review case only            fixed
+      row of ``signoff/pending``                quotes the figures of the run that it
+      gave the first layout's                   names; the row names release 1.5's
+      placed utilization (58.8%),               whole run.
+      where the README and the run
+      record gave the final
+      layout's (58.4%).
 ====  ==============================  ========  ======================================  ==========================  ======
 
 2. Replay order of the RTL against P6

@@ -132,8 +132,11 @@ reason = "reserved request and response bits are ignored, and the response kind 
 # Power
 # ------------------------------------------------------------------
 
+# The workload runs the main clock at this grade's period, which the
+# bench takes as a plusarg; every other run keeps the period of
+# design.json, since the bench counts in cycles.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0526"
 
 # The chip feeds the slice from Pad straps across the M9 straps
 # (floorplan document, section 6). Each crossing is a feed point.
