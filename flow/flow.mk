@@ -272,7 +272,7 @@ views: $(VIEWS_DIR)/checked
 # ------------------------------------------------------------------
 
 HANDOFF_DIR    := build/handoff
-HANDOFF_REPORT := build/signoff/$(TOP)/report.json
+HANDOFF_REPORT := build/signoff/$(basename $(notdir $(SIGNOFF)))/report.json
 HANDOFF_LIBS   := $(LIBS_DIR)/asap7sc7p5t_*.lib $(APPROVED) $(PHYSICAL) $(LIBS_DIR)/removed_cells.txt \
                   scripts/restricted_libs.tcl
 
