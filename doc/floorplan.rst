@@ -36,21 +36,22 @@ Die                                252.72 x 159.84  40,395 um2
 The netlist of release 1.0 had 8,594 um2 of cells with their scan
 twins, which filled the frozen core to 52.04%, that of release 1.2
 filled it to 52.7%, release 1.3's RTL synthesized whole fills it to
-53.0%, and release 1.4's to 53.4%. The floorplan check holds this
-starting utilization, taken from the floorplan without the spare cells,
-within one point of 52%, so release 1.4 misses it by 0.4 points. The
+53.0%, release 1.4's to 53.4%, and the same RTL synthesized at 950 MHz
+for release 1.5 to 53.6%. The floorplan check holds this starting
+utilization, taken from the floorplan without the spare cells, within one
+point of 52%, so releases 1.4 and 1.5 miss it by 0.4 and 0.6 points. The
 outline stays, because the chip integrates it, and the miss stands in
 ``signoff/pending``; the placed design routes and meets timing. The
 check reports the placed utilization as sign-off counts it (cells, taps
 and macros), with the spare cells' share given apart.
 
-Releases 1.2, 1.3 and 1.4 keep the boundary of release 1.1, whose
-abstract the chip integrates: the outline, the ports with the shape, layer and order of
+Releases 1.2 to 1.5 keep the boundary of release 1.1, whose
+abstract the chip integrates for both speed grades: the outline, the ports with the shape, layer and order of
 their pins, the macro places and orientations, and the power grid with
 its feed points. Placement, clock trees and routing are built anew, and
 only the placement regions follow the netlist. Two tables, generated
 by ``scripts/frozen_boundary.tcl`` (``make frozen-references``) from the
-final DEF of release 1.3, which has the boundary of release 1.1 unchanged,
+final DEF of release 1.4, which has the boundary of release 1.1 unchanged,
 hold the boundary, as listed below.
 
 ===============================  =============================================
@@ -338,22 +339,22 @@ sparse pitch doubles both, for 19.4 um where the logic is thin.
 
 The zones are given in the table below.
 
-=======================  ================================  ==============  =========  ======
-Zone                     Box (um)                          Nominal pitch   Columns    Groups
-                                                           (um)            x rows
-=======================  ================================  ==============  =========  ======
-South, both copies and   2.16 to 250.56, y 2.16 to 49.68   10.8 x 8.64     23 x 6     138
+=========================  ================================  ==============  =========  ======
+Zone                       Box (um)                          Nominal pitch   Columns    Groups
+                                                             (um)            x rows
+=========================  ================================  ==============  =========  ======
+South, both copies and     2.16 to 250.56, y 2.16 to 49.68   10.8 x 8.64     23 x 6     138
 the shared logic
-Band between the copies, 86.40 to 167.62,                  10.8 x 8.64     8 x 3      24
-the comparators          y 49.68 to 69.12
-Central channel beside   113.44 to 130.68,                 10.8 x 8.64     2 x 11     22
-the replay column        y 70.20 to 157.68
-Central channel above    130.68 to 139.28,                 10.8 x 8.64     1 x 4      4
-the replay column        y 123.12 to 157.68
-West strip               2.16 to 26.14, y 69.12 to 157.68  21.6 x 17.28    2 x 6      12
-East strip               226.46 to 250.56, y as west       21.6 x 17.28    2 x 6      12
-Pin channels 0 to 3      5.74 wide, y 71.28 to 156.48      21.6 x 17.28    1 x 5      20
-=======================  ================================  ==============  =========  ======
+Band between the copies,   86.40 to 167.62,                  10.8 x 8.64     8 x 3      24
+the comparators            y 49.68 to 69.12
+Central channel beside     113.44 to 130.68,                 10.8 x 8.64     2 x 11     22
+the replay column          y 70.20 to 157.68
+Central channel above      130.68 to 139.28,                 10.8 x 8.64     1 x 4      4
+the replay column          y 123.12 to 157.68
+West strip                 2.16 to 26.14, y 69.12 to 157.68  21.6 x 17.28    2 x 6      12
+East strip                 226.46 to 250.56, y as west       21.6 x 17.28    2 x 6      12
+Pin channels 0 to 3        5.74 wide, y 71.28 to 156.48      21.6 x 17.28    1 x 5      20
+=========================  ================================  ==============  =========  ======
 
 The 232 groups hold 2,784 cells and 297.7 um2, which is 0.77% of the
 core and 2.7% of the placed cell area.
@@ -413,6 +414,14 @@ Release 1.4 is placed anew on the same grid. The twins of the
 initialization controller and of the quiesce flop, which release 1.3
 built from 114 spare cells, are ordinary registers of the RTL now, so
 all 232 groups, with their 2,784 cells and 232 flops, are free.
+
+7.4 Release 1.5
+---------------
+
+The 950 MHz grade places the same 232 groups again on the same grid,
+fixed before global placement, and every spare flop is again a scan flop
+on a ``clk`` chain with its data tied low (floorplan check,
+``spare_groups`` to ``spare_chains``). None was used, so all are free.
 
 8. Scan chains
 ==============

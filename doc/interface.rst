@@ -40,12 +40,16 @@ Every channel uses valid and ready. A transfer happens on a rising edge of
 stable until the transfer, and must not wait for ready before raising
 valid. The slice never makes its own valid wait for a ready. The table
 below lists the ports. Budgets are the delays outside the block, counted
-from the mean clock arrival at the registers.
+from the mean clock arrival at the registers, and are given for the 850
+MHz grade. The 950 MHz grade scales those of ``clk`` with the period: 475
+ps where the table gives 530 ps, 573 ps for 640 ps and 529 ps for 590 ps
+(specification, section 13.3). The ring and scan budgets are the same in
+both grades.
 
 =========================  ====  =====  =========  ========  =====================================
 Port                       Dir   Edge   Clock      Budget    Function
 =========================  ====  =====  =========  ========  =====================================
-``clk``                    in    south             -         main clock, 850 MHz
+``clk``                    in    south             -         main clock, 850 or 950 MHz
 ``rst_n``                  in    south  async      -         main reset, active low
 ``req_valid``              in    south  clk        530 ps    request valid
 ``req_data[79:0]``         in    south  clk        530 ps    request, section 3.1
@@ -285,7 +289,7 @@ request and acknowledge handshake through two-flop synchronizers. The
 address, write flag, data and their parity bit are held stable from the
 request until the acknowledge, and the read data and their parity bit
 while the acknowledge is high. An access takes at most 8 ``ring_clk``
-cycles at 850 MHz on ``clk``.
+cycles with ``clk`` at 850 MHz or faster.
 
 4.3 Register map
 ----------------

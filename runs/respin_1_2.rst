@@ -207,24 +207,24 @@ release 1.1's models (integration notes, section 1.2).
 
 The table below compares the release runs' figures.
 
-==============================  ===========  ===========  ===========
-Figure                          1.2          1.1          1.0
-==============================  ===========  ===========  ===========
-Setup, func SS                  +72.8 ps     +35.2 ps     +65.0 ps
-Hold, func FF                   +9.4 ps      +10.2 ps     +10.5 ps
-Hold, shift FF                  +9.4 ps      +8.4 ps      +8.3 ps
-Hold, shift SS                  +26.7 ps     +5.5 ps      not recorded
-Port skew, SS                   41.7 ps      23.5 ps      21.2 ps
-Clock-pin slew, TT              32.0 ps      46.2 ps      32.2 ps
-IR drop, VDD and VSS            1.76%, 1.69% 1.75%, 1.69% 1.75%, 1.68%
-Power, workload                 96.4 mW      95.5 mW      94.4 mW
-Synthesized cells               50,752       50,239       48,392
-Placed cells                    69,277       65,150       61,711
-Cell area                       10,714 um2   10,324 um2   9,911 um2
-Wire length                     829,952 um   844,642 um   not listed
-Utilization, placed             58.0%        57.0%        55.9%
-Mutants, all and control        86.7%, 90%   93%, 90%     93%, 90%
-==============================  ===========  ===========  ===========
+==============================  =============  =============  =============
+Figure                          1.2            1.1            1.0
+==============================  =============  =============  =============
+Setup, func SS                  +72.8 ps       +35.2 ps       +65.0 ps
+Hold, func FF                   +9.4 ps        +10.2 ps       +10.5 ps
+Hold, shift FF                  +9.4 ps        +8.4 ps        +8.3 ps
+Hold, shift SS                  +26.7 ps       +5.5 ps        not recorded
+Port skew, SS                   41.7 ps        23.5 ps        21.2 ps
+Clock-pin slew, TT              32.0 ps        46.2 ps        32.2 ps
+IR drop, VDD and VSS            1.76%, 1.69%   1.75%, 1.69%   1.75%, 1.68%
+Power, workload                 96.4 mW        95.5 mW        94.4 mW
+Synthesized cells               50,752         50,239         48,392
+Placed cells                    69,277         65,150         61,711
+Cell area                       10,714 um2     10,324 um2     9,911 um2
+Wire length                     829,952 um     844,642 um     not listed
+Utilization, placed             58.0%          57.0%          55.9%
+Mutants, all and control        86.7%, 90%     93%, 90%       93%, 90%
+==============================  =============  =============  =============
 
 Port skew rose from 23.5 to 41.7 ps with the new clock tree, within the
 58.8 ps limit: the latest port register is ``u_outq.u_l3.u_port_a`` in
