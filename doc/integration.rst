@@ -65,6 +65,100 @@ reset of the chip, as it may for the other injections, so that a latent
 fault in a twin check is found. Each leaves the slice in the fatal state,
 which only a reset of the slice ends.
 
+1.5 Release 1.5, the 950 MHz grade
+----------------------------------
+
+Release 1.5 is the 950 MHz grade of the slice. It has release 1.4's RTL,
+so function, register map, scan chains and fault behaviour are
+unchanged, and it keeps release 1.4's outline, ports with the shape,
+layer and order of their pins, macro places and orientations, M9 straps
+and feed points. Sign-off's ``frozen`` check holds ports, pins, pin order
+and outline against release 1.4's DEF, and the floorplan check holds the
+macros, straps and feed points, so either grade drops into the same slot
+of the chip floorplan with the same supply connection. Placement, clock
+trees and routing are new, so every mask is new, the base layers
+included. The changes that the chip sees are listed below.
+
+==============================  ==============================================
+Item                            Change in release 1.5
+==============================  ==============================================
+``clk``                         1.0526 ns (950 MHz) at SS, 0.63 V, 100 C, with
+                                35 ps of setup and 8 ps of hold uncertainty
+                                as before; ``ring_clk`` and scan shift stay
+                                at 100 MHz
+Port budgets                    475 ps for requests, snoop responses,
+                                completions and snoops, 573 ps for the L3
+                                requests, 529 ps for the fill bus and the
+                                fault outputs (the 850 MHz budgets scaled
+                                with the period); ring 4 ns and scan 3 ns
+                                unchanged (section 8.1)
+Macro power                     1.68 mW per directory macro and 0.68 mW per
+                                replay macro, scaled with the access rate
+Masks                           every layer new
+Outline, pins, pin order        release 1.4's, unchanged
+Feed points                     release 1.4's 192 VDD and 168 VSS points
+Timing model                    same pins and arcs, new figures (below)
+==============================  ==============================================
+
+The model check of release 1.5's views passes at SS, TT and FF at
+1.0526 ns, and ``make models-against-1.4`` compares each port group's
+worst model slack with release 1.4's 850 MHz models, built from release
+1.4's commit. The slacks count from the clock pins, as the model check's
+reports do, so the setup sides lose most of the 123.4 ps of period less
+what the shorter external delays give back. The 33 of the 54 groups that
+moved by 20 ps or more at SS or FF are listed below; a negative change
+is a loss.
+
+==================  ====  ==========  ==========  ==========  ==========
+Port group          Side  1.4 SS      1.5 SS      1.4 FF      1.5 FF
+==================  ====  ==========  ==========  ==========  ==========
+cmp_data            max   +67.3       -30.8       +344.6      +259.1
+cmp_data            min   +387.6      +410.8      +194.9      +210.6
+cmp_ready           max   +357.2      +361.6      +474.1      +437.1
+cmp_valid           max   -71.3       -87.4       +231.3      +196.2
+fault_ecc           max   -97.7       -120.7      +187.8      +174.3
+fault_ecc           min   +518.2      +454.5      +274.0      +241.4
+fault_fatal         max   -55.5       -110.4      +218.5      +161.4
+fault_fatal         min   +437.5      +475.3      +236.6      +254.4
+fault_replay        max   -84.3       -107.5      +190.6      +162.8
+fill_in_data        max   +560.5      +523.7      +572.2      +522.2
+fill_in_valid       max   +604.9      +543.2      +592.5      +530.7
+fill_out_data       max   +7.5        -71.7       +279.5      +208.4
+fill_out_valid      max   +98.9       +37.7       +318.7      +258.1
+l3_data             max   -82.0       -112.1      +206.0      +130.8
+l3_data             min   +403.8      +367.1      +207.4      +195.0
+l3_ready            max   +416.0      +393.1      +441.8      +397.8
+l3_ready            min   -133.6      -156.7      -64.7       -74.9
+l3_valid            min   +489.5      +462.9      +261.3      +256.2
+req_data            max   +603.5      +529.7      +617.9      +544.6
+req_data            min   -186.5      -215.4      -106.7      -116.5
+req_ready           max   -97.2       -125.0      +234.2      +172.3
+req_valid           max   +432.9      +362.8      +518.6      +446.7
+ring_in_valid       max   +5037.2     +4848.0     +5513.0     +5411.2
+ring_out_valid      max   +5552.6     +5398.1     +5760.7     +5687.9
+ring_out_valid      min   +335.8      +475.8      +165.1      +234.3
+snp_data            max   -79.6       -105.7      +245.7      +191.9
+snp_data            min   +458.1      +417.2      +249.7      +231.7
+snp_ready           max   +445.8      +418.1      +518.4      +467.9
+snp_valid           max   -77.9       -86.3       +227.8      +196.8
+snp_valid           min   +550.7      +486.7      +299.1      +268.7
+srsp_data           max   +443.5      +423.3      +532.6      +490.3
+srsp_ready          max   -98.3       -123.7      +233.7      +172.8
+srsp_valid          max   +377.0      +396.8      +484.5      +458.4
+==================  ====  ==========  ==========  ==========  ==========
+
+Every port meets its budget at the block's sign-off at 950 MHz. The
+largest loss is at the setup side of ``ring_in_valid`` (189.2 ps at SS,
+still +4,848 ps on its 10 ns clock), and the hold sides of the inputs
+moved by at most 29 ps. The chip must time each grade with its own
+models: release 1.5's views do not stand for release 1.4's, nor the
+reverse.
+
+The workload's power at 950 MHz is 109.4 mW, of which 84.4 mW is in the
+macros (release 1.4 at 850 MHz: 97.6 mW and 75.7 mW), from the workload
+run at the grade's period (section 9). Both rest on the macros'
+typical-only views and are estimates.
+
 1.4 Release 1.4 against release 1.3
 -----------------------------------
 
