@@ -12,7 +12,8 @@ Mbarara-DIR directory slice: integration notes
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
 selected by PA[8:6]. Each is a flat block of 70,299 placed cells (52,293
-in synthesis, 14,007 registers) and 20 macros on a
+in synthesis, 14,007 registers) in the 850 MHz grade, and 71,739
+(52,601 in synthesis) in the 950 MHz grade, and 20 macros on a
 die of 252.72 by 159.84 um, wider east to west, with signals on M2 to M7
 and its supply pins on M9 (M8 holds only via stacks). The behaviour at the
 ports is specified in the interface document
@@ -22,8 +23,9 @@ specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
 checks, in *Mbarara-DIR directory slice: hand-off set*. Figures in
-sections 1.4, 4, 7 and 8.2 come from release 1.4's sign-off runs
-(``runs/respin_1_4.rst``) and its views, those of section 1.3 from
+section 1.5, 8.2 and 9 come from release 1.5's sign-off runs
+(``runs/grade_950.rst``) and its views, those of sections 1.4, 4 and 7
+from release 1.4's (``runs/respin_1_4.rst``) and its views, those of section 1.3 from
 release 1.3's and those of section 1.2 from release 1.2's whole run
 (``runs/respin_1_2.rst``, section 3). Figures elsewhere come from
 release 1.1 unless they name release 1.0, and were not measured again
@@ -717,7 +719,8 @@ section 2. The chip must meet them from its registers, and the slice
 meets the internal budgets derived in the specification, section 13.3.
 The minimum external delay is zero on all ports, so the chip may drive
 the inputs directly from a register on the same clock. The fill bus takes
-590 ps on each side of the slice, and the ring 4 ns at 100 MHz.
+590 ps on each side of the slice at 850 MHz and 529 ps at 950 MHz, and
+the ring 4 ns at 100 MHz in both grades.
 
 The timing models agree with the block's own timing of every port within
 2 ps where the model is the more generous, and within 35 ps where it is
@@ -727,18 +730,18 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-Release 1.4's release run left the hold margins below at FF, the
-binding corner, with releases 1.3 to 1.0 beside them. Shift hold at SS
-is +27.4 ps (release 1.3: +22.8 ps, release 1.2: +26.7 ps, release 1.1:
-+5.5 ps).
+Release 1.5's release run left the hold margins below at FF, the
+binding corner, with releases 1.4 to 1.0 beside them. Shift hold at SS
+is +26.9 ps (release 1.4: +27.4 ps, release 1.3: +22.8 ps, release 1.2:
++26.7 ps, release 1.1: +5.5 ps).
 
-==========  =========  =========  =========  =========  =========  ===================================
-Mode        1.4        1.3        1.2        1.1        1.0        Path in release 1.4
-==========  =========  =========  =========  =========  =========  ===================================
-``func``    +10.6 ps   +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps   a leader tracker bit to the scan
-                                                                   input of ``u_lead/p3_result[29]``
-``shift``   +10.6 ps   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps    the same path
-==========  =========  =========  =========  =========  =========  ===================================
+==========  =========  =========  =========  =========  =========  =========  ===================================
+Mode        1.5        1.4        1.3        1.2        1.1        1.0        Path in release 1.5
+==========  =========  =========  =========  =========  =========  =========  ===================================
+``func``    +12.0 ps   +10.6 ps   +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps   a completion queue entry to the scan
+                                                                              input of the next entry's bit 22
+``shift``   +12.0 ps   +10.6 ps   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps    the same path
+==========  =========  =========  =========  =========  =========  =========  ===================================
 
 Both margins are at least the 6 ps that the sign-off configuration keeps
 as a goal. The path lies between two registers inside the slice, so flat
@@ -803,11 +806,12 @@ inside the Pad layer's spacing and density rules. A denser chip grid
 lowers the drop, and a sparser one or one at other heights raises it
 beyond the figure below.
 
-The static IR drop inside the slice is 1.75% on VDD and 1.68% on VSS
-(12.2 and 11.8 mV), against the specification's 3% per rail, with each
-crossing held at the supply. It is taken at the workload's power of
-94.4 mW, with 1.5 mW added to each directory macro and 0.6 mW to each
-replay macro, and rests on the SRAMs' typical-only views, so it is an
-estimate. The drop in the chip's grid down to the crossings adds to it,
+The static IR drop inside the slice of the 950 MHz grade is 1.96% on
+VDD and 1.88% on VSS (13.7 and 13.2 mV), against the specification's 3%
+per rail, with each crossing held at the supply. It is taken at the
+workload's power of 109.4 mW at 950 MHz, with 1.68 mW added to each
+directory macro and 0.68 mW to each replay macro (release 1.4 at 850
+MHz: 1.76% and 1.69% at 97.6 mW, with 1.5 and 0.6 mW). Both rest on the
+SRAMs' typical-only views, so they are estimates. The drop in the chip's grid down to the crossings adds to it,
 so the chip's budget must keep the remaining share for its own grid and
 bumps.

@@ -1816,6 +1816,12 @@ If the first attempt leaves misses, the run record names the class and
 the next means. If three different attempts miss 950 MHz, the miss stays
 listed with its best figure.
 
+The first attempt met the grade with synthesis at the new period and
+the flow's repair alone: +77.5 ps of setup at SS and +12.0 ps of hold at
+FF at sign-off, every class with at least +77.5 ps, and an SLVT share of
+9.6% (release 1.4: 5.6%). Useful skew and an RTL change were not needed.
+The classes after the layout are given in the run record of the grade.
+
 14. References
 ==============
 

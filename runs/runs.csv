@@ -53,3 +53,7 @@ signoff-1.4,cfae3a4,sign-off,84.8,0,10.6,0,0,10851,70299,make signoff --record o
 release-1.4a,e047bd3,sign-off,84.8,0,10.6,0,0,10851,70299,release run (--release) on the layout of 288158e; SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; its GDS was streamed again with new time stamps afterwards
 release-1.4b,906b8ec,sign-off,84.8,0,10.6,0,0,10851,70299,release run on the GDS streamed without time stamps; SIGNOFF FAIL: the faults check's fault copy could not build on a full disk; every other check passed
 release-1.4,a3ad357,sign-off,84.8,0,10.6,0,0,10851,70299,release run (--release) on the layout of 288158e (DEF md5 e2a79c4a, GDS md5 7cde06c7); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc draws of seeds 2 to 15 with 0 judged markers; 275 of 416 windows
+start950-1.4,4cb8785,sign-off subset,-38.6,-3304,10.6,,,,,release 1.4's routed layout (DEF md5 e2a79c4a) timed at 950 MHz with signoff run dir_slice_950 --only slack; 221 endpoints miss; classes by scripts/path_classes.tcl in runs/grade_950.rst
+grade950-a1,930c53a,sign-off subset,77.5,0,12.0,0,,11116,71739,first 950 MHz layout: synthesis at 1.0526 ns and the flow unchanged (DEF md5 bfb27751); slack and electrical passed; global route estimate +54.9 ps; SLVT 9.6%
+signoff-1.5a,f758bf2,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record on the same layout; power failed (workload at 1.176 ns) and so ir; stopped after drc with every other check run so far passed
+signoff-1.5,96a527e,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record (DEF md5 bfb27751); SIGNOFF PASS with 30 checks passed; frozen ports pins pin order and outline against release 1.4 unchanged; port skew 14.7 ps; IR 1.96%; power 109.4 mW
