@@ -151,3 +151,126 @@ configuration runs the workload with ``+period_ns=1.0526``; ``tb/`` is
 unchanged. Every other run keeps the period of ``design.json``, since
 the bench counts in cycles. The power and IR checks alone then passed
 (109.4 mW, drop 1.96%).
+
+3. Sign-off runs
+================
+
+The whole run, ``make signoff SIGNOFF_ARGS=--record`` on commit 96a527e,
+rebuilt release 1.4 from its commit (md5 e2a79c4a) for the frozen check,
+synthesized, ran the flow to the GDS, passed every own check and ended
+as below.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 187 s
+    PASS  slack        42 of 42 items passed, 327 s
+    PASS  power        4 of 4 items passed, 383 s
+    PASS  ir           2 of 2 items passed, 600 s
+    PASS  clocks       16 of 16 items passed, 1169 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dir_slice_950: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``frozen`` judged ports, pins, pin order and outline against release
+1.4's DEF with 0 changes in each. The own checks: equivalence of the
+synthesized and the routed netlist with the RTL (``EQUIVALENT``), the
+cell list (SLVT 9.6%), the bench with assertions, scan shift through 16
+chains (14,231 flops), four-state reset of the RTL and the routed
+netlist, the 93 upset cases with releases 1.1, 1.2 and 1.3 as bad
+inputs, the two mutants' cases, the floorplan check (31 passed, the
+starting utilization a listed miss) and the feed points (92 lines).
+
+The release run, ``signoff run signoff/dir_slice_950.toml --release``
+on commit fcff1cd with the same layout, ended as below.
+
+::
+
+    PASS  frozen       4 of 4 items passed, 215 s
+    PASS  slack        42 of 42 items passed, 334 s
+    PASS  clocks       16 of 16 items passed, 1249 s
+    PASS  faults       2 of 2 items passed, 22 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dir_slice_950: 31 passed; not applicable: antenna, rebuilt, levels
+
+The clock items of the release run give the port register skew and the
+clock-pin slew::
+
+    port_skew/func/SS/clk  0.014686 ns (at most 0.05263), u_ingress.u_req_check.u_port.data_q[30]$_DFFE_PP_/CLK at 0.2969, mean 0.2822
+    slew/func/TT           40.692 ps (at most 60), u_lead/u_tracker.g_entry[0].entry_txn[7]$_DFFE_PP_/CLK
+
+The drc check of each run draws 84 of the die's 416 windows. Further
+draws ran alone, each with its own ``--out`` and ``-j 3``, two to four
+side by side: seeds 2 and 3 beside the release run, seeds 4 to 7 beside
+CI, and seeds 8 to 11 together. Each is given below, with the union
+counted by ``scripts/drc_windows.py``.
+
+====================  ========  ==============  =======  ============
+Draw                  Time      Judged markers  Windows  Union
+====================  ========  ==============  =======  ============
+release run (1.5)     995 s     0               84       84
+--seed 2              988 s     0               84       144
+--seed 3              942 s     0               84       175
+--seed 4              921 s     0               84       207
+--seed 5              894 s     0               84       219
+--seed 6              956 s     0               84       230
+--seed 7              924 s     0               84       242
+--seed 8              902 s     0               84       249
+--seed 9              911 s     0               84       256
+--seed 10             909 s     0               84       261
+--seed 11             887 s     0               84       263
+====================  ========  ==============  =======  ============
+
+No draw found a judged marker. The eleven draws cover 263 of the 416
+windows (63.2%), short of the 90% asked, and the last four added 21.
+The draws favour windows with logic: 146 of the 153 windows left lie in
+the SRAM area north of the band, and the other seven along the south
+edge and at the east end of the band. The miss stands in
+``signoff/pending`` (``drc-windows``).
+
+4. Figures against release 1.4
+==============================
+
+The table below gives release 1.5's release run beside release 1.4's.
+
+==============================  =================  =================
+Figure                          1.5, 950 MHz       1.4, 850 MHz
+==============================  =================  =================
+Period                          1.0526 ns          1.176 ns
+Setup, func SS                  +77.5 ps           +84.8 ps
+Hold, func FF                   +12.0 ps           +10.6 ps
+Hold, shift FF                  +12.0 ps           +10.6 ps
+Hold, shift SS                  +26.9 ps           +27.4 ps
+Port skew, SS                   14.7 ps            13.3 ps
+Clock-pin slew, TT              40.7 ps            41.9 ps
+IR drop, VDD and VSS            1.96%, 1.88%       1.76%, 1.69%
+Power, workload                 109.4 mW           97.6 mW
+Power in the macros             84.4 mW            75.7 mW
+SLVT share, routed netlist      9.6%               5.6%
+Synthesized cells               52,601             52,293
+Placed cells                    71,739             70,299
+Cell area                       11,116 um2         10,851 um2
+Wire length                     856,218 um         848,036 um
+Utilization, placed             59.0%              58.4%
+==============================  =================  =================
+
+Power rose by 11.8 mW, 8.7 mW of it in the macros, whose figures the
+grade raises by 950/850, and the rest in the logic, which switches 12%
+more often. The SLVT share rose by 4 points and leakage with it. The IR
+drop and power rest on the SRAMs' typical-only views and are estimates.
+The layout picture is ``doc/layout.png``.
+
+5. Earlier releases
+===================
+
+``make release-1.0``, ``release-1.1``, ``release-1.2`` and
+``release-1.3`` ran one after another on commit f758bf2 and each passed
+its md5 check, in 98, 133, 92 and 128 s at eight threads::
+
+    build/releases/tree/build/flow/final.def: OK
+    build/releases/tree/build/eco/final.def: OK
+    build/releases/tree-1.2/build/flow/final.def: OK
+    build/releases/tree-1.3/build/eco/final.def: OK
+
+``make release-1.4`` rebuilt release 1.4 from commit a3ad357 with its
+md5 check on commit 4cb8785 and again in each whole run. Its layout,
+timed with ``signoff/dir_slice.toml --only slack``, gave +84.8 ps, the
+figure of its release run.

@@ -57,3 +57,5 @@ start950-1.4,4cb8785,sign-off subset,-38.6,-3304,10.6,,,,,release 1.4's routed l
 grade950-a1,930c53a,sign-off subset,77.5,0,12.0,0,,11116,71739,first 950 MHz layout: synthesis at 1.0526 ns and the flow unchanged (DEF md5 bfb27751); slack and electrical passed; global route estimate +54.9 ps; SLVT 9.6%
 signoff-1.5a,f758bf2,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record on the same layout; power failed (workload at 1.176 ns) and so ir; stopped after drc with every other check run so far passed
 signoff-1.5,96a527e,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record (DEF md5 bfb27751); SIGNOFF PASS with 30 checks passed; frozen ports pins pin order and outline against release 1.4 unchanged; port skew 14.7 ps; IR 1.96%; power 109.4 mW
+release-1.5,fcff1cd,sign-off,77.5,0,12.0,0,0,11116,71739,release run (--release) on the layout of f758bf2 (DEF md5 bfb27751, GDS md5 e424bd24); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc draws of seeds 2 to 11 with 0 judged markers; 263 of 416 windows
+ci-1.5,03e97a2,placement,,,,,,,,make ci on a clean clone with an empty HOME passed in 563 s (bench coverage mutants upset cases synthesis cell list equivalence flow through placement floorplan check early sign-off of dir_slice_950 feed points)
