@@ -197,6 +197,13 @@ clock-pin slew::
     port_skew/func/SS/clk  0.014686 ns (at most 0.05263), u_ingress.u_req_check.u_port.data_q[30]$_DFFE_PP_/CLK at 0.2969, mean 0.2822
     slew/func/TT           40.692 ps (at most 60), u_lead/u_tracker.g_entry[0].entry_txn[7]$_DFFE_PP_/CLK
 
+``make handoff`` on commit a342f21 rebuilt the hand-off set from the
+same layout. Its manifest names the release run, a clean tree, the
+run's DEF and GDS equal to the set's, and 41 of 41 inputs unchanged. The
+views, written at 1.0526 ns, passed their checks, and the timing
+models' port slacks lie from 30.4 ps stricter to 0.5 ps more generous
+than the block's at SS (21.4 to 0.3 ps at TT, 15.5 to 0.3 ps at FF).
+
 The drc check of each run draws 84 of the die's 416 windows. Further
 draws ran alone, each with its own ``--out`` and ``-j 3``, two to four
 side by side: seeds 2 and 3 beside the release run, seeds 4 to 7 beside

@@ -59,3 +59,4 @@ signoff-1.5a,f758bf2,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record 
 signoff-1.5,96a527e,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record (DEF md5 bfb27751); SIGNOFF PASS with 30 checks passed; frozen ports pins pin order and outline against release 1.4 unchanged; port skew 14.7 ps; IR 1.96%; power 109.4 mW
 release-1.5,fcff1cd,sign-off,77.5,0,12.0,0,0,11116,71739,release run (--release) on the layout of f758bf2 (DEF md5 bfb27751, GDS md5 e424bd24); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc draws of seeds 2 to 11 with 0 judged markers; 263 of 416 windows
 ci-1.5,03e97a2,placement,,,,,,,,make ci on a clean clone with an empty HOME passed in 563 s (bench coverage mutants upset cases synthesis cell list equivalence flow through placement floorplan check early sign-off of dir_slice_950 feed points)
+handoff-1.5,a342f21,hand-off,77.5,0,12.0,,,,71739,make handoff: manifest names the release run; clean tree; DEF and GDS equal; 41 of 41 inputs; model check passes at SS TT FF at 1.0526 ns; models-against-1.4 compares 54 port groups
