@@ -98,10 +98,17 @@ module dir_ingress (
         7'b0001000,
         7'b0000100, 7'b0000010, 7'b0000001
     };
-    localparam [15:0] RESPONSE_COLUMNS = {
-        4'b1000,
-        4'b0100, 4'b0010, 4'b0001
+    localparam [24:0] RESPONSE_COLUMNS = {
+        5'b10000,
+        5'b01000, 5'b00100, 5'b00010, 5'b00001
     };
+
+    // A response commits eight cycles after its handshake, and the
+    // registered ready sees the freed entry one cycle later, so nine
+    // responses are retained at one per cycle. Sixteen entries keep the
+    // lane at full rate with room to spare.
+    localparam       RESPONSE_INDEX = 4;
+    localparam [4:0] RESPONSE_LIMIT = 5'd15;
 
     // ==================================================================
     // Frame
@@ -311,10 +318,10 @@ module dir_ingress (
     wire       check_rsp_has;
     wire [7:0] lead_rsp_word;
     wire [7:0] check_rsp_word;
-    wire [3:0] lead_rsp_backlog;
-    wire [3:0] lead_rsp_count;
-    wire [3:0] check_rsp_backlog;
-    wire [3:0] check_rsp_count;
+    wire [4:0] lead_rsp_backlog;
+    wire [4:0] lead_rsp_count;
+    wire [4:0] check_rsp_backlog;
+    wire [4:0] check_rsp_count;
     wire       unused_rsp_head_mark;
     wire       unused_lead_rsp_mark;
     wire       unused_check_rsp_mark;
@@ -327,14 +334,14 @@ module dir_ingress (
     // copy reloads and judges its room from its own pointers.
     wire       rsp_open      = !replay && !fatal && !flush;
     wire       rsp_mark      = flush && flush_rsp && !flush_rsp_busy;
-    wire [3:0] lead_waiting  = lead_rsp_backlog - {3'd0, lead_rsp_has};
-    wire [3:0] check_waiting = check_rsp_backlog - {3'd0, check_rsp_has};
-    wire       lead_rsp_reload  = !lead_rsp_take && (lead_waiting != 4'd0) && rsp_open;
-    wire       check_rsp_reload = !check_rsp_take && (check_waiting != 4'd0) && rsp_open;
-    wire [3:0] lead_after    = lead_waiting + {3'd0, lead_rsp_take} - {3'd0, lead_rsp_take || lead_rsp_reload};
-    wire [3:0] check_after   = check_waiting + {3'd0, check_rsp_take} - {3'd0, check_rsp_take || check_rsp_reload};
-    wire [3:0] lead_fill     = lead_rsp_count + {3'd0, lead_rsp_take} - {3'd0, commit_answer};
-    wire [3:0] check_fill    = check_rsp_count + {3'd0, check_rsp_take} - {3'd0, commit_answer};
+    wire [4:0] lead_waiting  = lead_rsp_backlog - {4'd0, lead_rsp_has};
+    wire [4:0] check_waiting = check_rsp_backlog - {4'd0, check_rsp_has};
+    wire       lead_rsp_reload  = !lead_rsp_take && (lead_waiting != 5'd0) && rsp_open;
+    wire       check_rsp_reload = !check_rsp_take && (check_waiting != 5'd0) && rsp_open;
+    wire [4:0] lead_after    = lead_waiting + {4'd0, lead_rsp_take} - {4'd0, lead_rsp_take || lead_rsp_reload};
+    wire [4:0] check_after   = check_waiting + {4'd0, check_rsp_take} - {4'd0, check_rsp_take || check_rsp_reload};
+    wire [4:0] lead_fill     = lead_rsp_count + {4'd0, lead_rsp_take} - {4'd0, commit_answer};
+    wire [4:0] check_fill    = check_rsp_count + {4'd0, check_rsp_take} - {4'd0, commit_answer};
     wire       rsp_ready_open = open_port && (started_q || start_edge);
 
     always @(posedge clk) begin
@@ -342,8 +349,8 @@ module dir_ingress (
             lead_srsp_ready_q  <= 1'b0;
             check_srsp_ready_q <= 1'b0;
         end else begin
-            lead_srsp_ready_q  <= rsp_ready_open && (lead_after == 4'd0) && (lead_fill < 4'd7);
-            check_srsp_ready_q <= rsp_ready_open && (check_after == 4'd0) && (check_fill < 4'd7);
+            lead_srsp_ready_q  <= rsp_ready_open && (lead_after == 5'd0) && (lead_fill < RESPONSE_LIMIT);
+            check_srsp_ready_q <= rsp_ready_open && (check_after == 5'd0) && (check_fill < RESPONSE_LIMIT);
         end
     end
 
@@ -353,7 +360,8 @@ module dir_ingress (
 
     dir_retain #(
         .DATA_WIDTH  (8),
-        .CHECK_WIDTH (4),
+        .CHECK_WIDTH (5),
+        .INDEX_WIDTH (RESPONSE_INDEX),
         .COLUMNS     (RESPONSE_COLUMNS)
     ) u_rsp_lead (
         .clk           (clk),
@@ -379,7 +387,8 @@ module dir_ingress (
 
     dir_retain #(
         .DATA_WIDTH  (8),
-        .CHECK_WIDTH (4),
+        .CHECK_WIDTH (5),
+        .INDEX_WIDTH (RESPONSE_INDEX),
         .COLUMNS     (RESPONSE_COLUMNS)
     ) u_rsp_check (
         .clk           (clk),

@@ -5,7 +5,8 @@
 module dir_retain #(
     parameter DATA_WIDTH  = 62,
     parameter CHECK_WIDTH = 7,
-    parameter [4*CHECK_WIDTH-1:0] COLUMNS = {(4*CHECK_WIDTH){1'b0}}
+    parameter INDEX_WIDTH = 3,
+    parameter [(INDEX_WIDTH+1)*CHECK_WIDTH-1:0] COLUMNS = {((INDEX_WIDTH+1)*CHECK_WIDTH){1'b0}}
 ) (
     input                   clk,
     input                   rst,
@@ -23,28 +24,30 @@ module dir_retain #(
     output                  event_valid,
     output [DATA_WIDTH-1:0] event_data,
     output                  event_mark,
-    output [3:0]            backlog,
-    output [3:0]            count,
+    output [INDEX_WIDTH:0]  backlog,
+    output [INDEX_WIDTH:0]  count,
     output                  head_mark,
     output                  corrected,
     output                  uncorrectable
 );
 
+    localparam DEPTH      = 1 << INDEX_WIDTH;
     localparam CODE_WIDTH = DATA_WIDTH + CHECK_WIDTH + 1;
 
-    reg  [3:0]            head;
-    reg  [3:0]            issue;
-    reg  [3:0]            issue_b;
-    reg  [3:0]            tail;
-    reg  [7:0]            marks;
-    wire [8*CODE_WIDTH-1:0] stored;
+    reg  [INDEX_WIDTH:0]      head;
+    reg  [INDEX_WIDTH:0]      issue;
+    reg  [INDEX_WIDTH:0]      issue_b;
+    reg  [INDEX_WIDTH:0]      tail;
+    reg  [DEPTH-1:0]          marks;
+    wire [DEPTH*CODE_WIDTH-1:0] stored;
 
-    wire [3:0]            next_issue = issue + {3'd0, advance};
-    wire [2:0]            reload_slot = issue[2:0] + {2'd0, reload_skip};
-    wire [DATA_WIDTH:0]   held_word;
-    wire [CODE_WIDTH-1:0] held_code;
-    reg                   write_q;
-    reg  [2:0]            write_slot_q;
+    wire [INDEX_WIDTH:0]   one         = {{INDEX_WIDTH{1'b0}}, 1'b1};
+    wire [INDEX_WIDTH:0]   next_issue  = issue + {{INDEX_WIDTH{1'b0}}, advance};
+    wire [INDEX_WIDTH-1:0] reload_slot = issue[INDEX_WIDTH-1:0] + {{(INDEX_WIDTH-1){1'b0}}, reload_skip};
+    wire [DATA_WIDTH:0]    held_word;
+    wire [CODE_WIDTH-1:0]  held_code;
+    reg                    write_q;
+    reg  [INDEX_WIDTH-1:0] write_slot_q;
     wire [DATA_WIDTH-1:0] reload_data;
     wire                  reload_single;
     wire                  reload_double;
@@ -56,27 +59,27 @@ module dir_retain #(
 
     always @(posedge clk) begin
         if (rst) begin
-            head    <= 4'd0;
-            issue   <= 4'd0;
-            issue_b <= 4'd0;
-            tail    <= 4'd0;
-            marks   <= 8'd0;
+            head    <= {(INDEX_WIDTH + 1){1'b0}};
+            issue   <= {(INDEX_WIDTH + 1){1'b0}};
+            issue_b <= {(INDEX_WIDTH + 1){1'b0}};
+            tail    <= {(INDEX_WIDTH + 1){1'b0}};
+            marks   <= {DEPTH{1'b0}};
         end else begin
             if (rewind) begin
                 issue   <= head;
                 issue_b <= head;
             end else begin
                 issue   <= next_issue;
-                issue_b <= issue_b + {3'd0, advance};
+                issue_b <= issue_b + {{INDEX_WIDTH{1'b0}}, advance};
             end
             if (push) begin
-                tail              <= tail + 4'd1;
-                marks[tail[2:0]]  <= 1'b0;
+                tail                          <= tail + one;
+                marks[tail[INDEX_WIDTH-1:0]]  <= 1'b0;
             end
             if (pop)
-                head <= head + 4'd1;
+                head <= head + one;
             if (mark_head)
-                marks[head[2:0]] <= 1'b1;
+                marks[head[INDEX_WIDTH-1:0]] <= 1'b1;
         end
     end
 
@@ -91,7 +94,7 @@ module dir_retain #(
 
     always @(posedge clk) begin
         if (push)
-            write_slot_q <= tail[2:0];
+            write_slot_q <= tail[INDEX_WIDTH-1:0];
     end
 
     // ------------------------------------------------------------------
@@ -105,10 +108,10 @@ module dir_retain #(
 
     dir_secded_addr #(
         .CHECK_WIDTH   (CHECK_WIDTH),
-        .ADDRESS_WIDTH (4),
+        .ADDRESS_WIDTH (INDEX_WIDTH + 1),
         .COLUMNS       (COLUMNS)
     ) u_write_address (
-        .address (tail - 4'd1),
+        .address (tail - one),
         .term    (write_term)
     );
 
@@ -124,7 +127,7 @@ module dir_retain #(
     genvar index;
 
     generate
-        for (index = 0; index < 8; index = index + 1) begin : g_word
+        for (index = 0; index < DEPTH; index = index + 1) begin : g_word
             wire                  word_clk;
             reg  [CODE_WIDTH-1:0] word_q;
 
@@ -149,10 +152,10 @@ module dir_retain #(
 
     dir_secded_addr #(
         .CHECK_WIDTH   (CHECK_WIDTH),
-        .ADDRESS_WIDTH (4),
+        .ADDRESS_WIDTH (INDEX_WIDTH + 1),
         .COLUMNS       (COLUMNS)
     ) u_reload_address (
-        .address (issue_b + {3'd0, reload_skip}),
+        .address (issue_b + {{INDEX_WIDTH{1'b0}}, reload_skip}),
         .term    (reload_term)
     );
 
@@ -191,7 +194,7 @@ module dir_retain #(
     assign event_mark    = held_word[DATA_WIDTH];
     assign backlog       = tail - issue;
     assign count         = tail - head;
-    assign head_mark     = marks[head[2:0]];
+    assign head_mark     = marks[head[INDEX_WIDTH-1:0]];
     assign corrected     = reload && !push && reload_single;
     assign uncorrectable = reload && !push && reload_double;
 
