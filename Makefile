@@ -30,6 +30,12 @@ SDC_FUNC  := constraints/dir_slice_func.sdc
 SDC_SHIFT := constraints/dir_slice_shift.sdc
 SIGNOFF   := signoff/dir_slice_950.toml
 
+# A grade's own constraint files read the shared ones, so stamps hash
+# both
+SDC_SHARED_FUNC  := constraints/dir_slice_func.sdc
+SDC_SHARED_SHIFT := constraints/dir_slice_shift.sdc
+SDC_FUNC_FILES    = $(SDC_FUNC) $(filter-out $(SDC_FUNC),$(SDC_SHARED_FUNC))
+
 # ------------------------------------------------------------------
 # Content stamps
 # ------------------------------------------------------------------
@@ -99,7 +105,7 @@ FLOW_FINAL_NETLIST  ?= build/flow/final.v
 # ------------------------------------------------------------------
 
 $(SYNTH_STAMP): FORCE $(APPROVED)
-	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC) $(SYNTH_TOOL_FILES) $(LIBS_STAMP),$(RTL_PARAMS) $(SYNTH_TOOL_VERSION))
+	$(call update_stamp,design.json $(RTL_FILES) $(SDC_FUNC_FILES) $(SYNTH_TOOL_FILES) $(LIBS_STAMP),$(RTL_PARAMS) $(SYNTH_TOOL_VERSION))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -459,6 +465,53 @@ release-1.4: $(RELEASE_1_4_TREE)/Makefile
 	    cmp -s $(RELEASE_1_4_TREE)/build/$$file $(RELEASE_1_4_DIR)/$$(basename $$file) \
 	        || cp $(RELEASE_1_4_TREE)/build/$$file $(RELEASE_1_4_DIR)/$$(basename $$file); \
 	done
+
+# ------------------------------------------------------------------
+# 850 MHz grade
+# ------------------------------------------------------------------
+
+# The 850 MHz grade is built from the same RTL in a worktree of the
+# checkout's HEAD commit, with the grade's constraints. Its synthesis,
+# layout, own checks and hand-off set stay inside the worktree's build,
+# and signoff/dir_slice.toml signs them from here.
+GRADE_850_TREE := build/grade-850
+GRADE_850_ARGS := SDC_FUNC=constraints/dir_slice_850_func.sdc SDC_SHIFT=constraints/dir_slice_850_shift.sdc \
+                  VIEWS_SDC=constraints/dir_slice_850_views.sdc SIGNOFF=signoff/dir_slice.toml THREADS=$(THREADS)
+GRADE_850_OWN  := equivalence "check-cells CHECK_NETLIST=build/flow/final.v" scan-sim xreset-sim \
+                  equivalence-final "check-floorplan CHECK_DEF=build/flow/final.def" \
+                  "power-sources POWER_DEF=build/flow/final.def"
+
+.PHONY: grade-850-tree grade-850 grade-850-checks grade-850-handoff signoff-850
+grade-850-tree:
+	@test -z "$$(git status --porcelain --untracked-files=no)" \
+	    || echo "grade-850: uncommitted changes are not in the grade's worktree"
+	if [ -e $(GRADE_850_TREE)/.git ]; then \
+	    git -C $(GRADE_850_TREE) checkout -q --detach $$(git rev-parse HEAD); \
+	else \
+	    git worktree prune; rm -rf $(GRADE_850_TREE); \
+	    git worktree add -q --detach $(GRADE_850_TREE) HEAD; \
+	fi
+	git -C $(GRADE_850_TREE) log -1 --format='grade-850: worktree at %h %s'
+
+grade-850: grade-850-tree
+	$(MAKE) -C $(GRADE_850_TREE) synth $(FLOW_GDS_TARGET) $(GRADE_850_ARGS)
+
+grade-850-checks: grade-850
+	status=0; \
+	for check in $(GRADE_850_OWN); do \
+	    $(MAKE) -C $(GRADE_850_TREE) $$check $(GRADE_850_ARGS) || { echo "grade-850: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The RTL's own checks (bench with assertions, upset cases, mutant
+# cases) are the same for both grades and run in make signoff.
+signoff-850: release-1.4
+	$(MAKE) grade-850-checks
+	signoff run signoff/dir_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
+grade-850-handoff: grade-850
+	$(MAKE) -C $(GRADE_850_TREE) handoff $(GRADE_850_ARGS) \
+	    HANDOFF_REPORT=$(abspath build/signoff/dir_slice/report.json)
 
 # Release 1.1's timing models, built from its commit, against this
 # release's models: the worst model slack of each port group at each

@@ -15,6 +15,8 @@ FLOW_COMMON  := flow/settings.tcl $(FLOW_PROCS)
 FLOW_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_SDC     ?= $(SDC_FUNC)
 FLOW_SHIFT_SDC ?= $(SDC_SHIFT)
+FLOW_SDC_FILES       = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(SDC_SHARED_FUNC))
+FLOW_SHIFT_SDC_FILES = $(FLOW_SHIFT_SDC) $(filter-out $(FLOW_SHIFT_SDC),$(SDC_SHARED_SHIFT))
 
 # Frozen boundary of release 1.4
 FROZEN_PINS      := flow/frozen/pins.txt
@@ -59,16 +61,16 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(APPROVED) $(FROZEN_PINS),Floorplan|Pins|Spare cells))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(APPROVED) $(FROZEN_PINS),Floorplan|Pins|Spare cells))
 $(eval $(call flow_stage,2_grid,power_grid,$(FLOW_DIR)/1_floorplan.odb,Floorplan|Power grid))
 $(eval $(call flow_stage,3_scan_swap,scan_swap,$(FLOW_DIR)/2_grid.odb,Scan))
-$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,4_global_place,global_place,$(FLOW_DIR)/3_scan_swap.odb $(FLOW_SDC_FILES),Placement|Routing layers and clock tree))
 $(eval $(call flow_stage,5_scan_stitch,scan_stitch,$(FLOW_DIR)/4_global_place.odb,Scan))
-$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SDC),Floorplan|Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,9_shift_repair,shift_repair,$(FLOW_DIR)/8_cts_repair.odb $(FLOW_SHIFT_SDC),Placement|Routing layers and clock tree))
-$(eval $(call flow_stage,10_global_route,global_route,$(FLOW_DIR)/9_shift_repair.odb $(FLOW_SDC),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,6_place,place_repair,$(FLOW_DIR)/5_scan_stitch.odb $(FLOW_SDC_FILES),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,7_cts,clock_tree,$(FLOW_DIR)/6_place.odb $(FLOW_SDC_FILES),Floorplan|Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,8_cts_repair,clock_repair,$(FLOW_DIR)/7_cts.odb $(FLOW_SDC_FILES),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,9_shift_repair,shift_repair,$(FLOW_DIR)/8_cts_repair.odb $(FLOW_SHIFT_SDC_FILES),Placement|Routing layers and clock tree))
+$(eval $(call flow_stage,10_global_route,global_route,$(FLOW_DIR)/9_shift_repair.odb $(FLOW_SDC_FILES),Placement|Routing layers and clock tree))
 $(eval $(call flow_stage,11_detail_route,detail_route,$(FLOW_DIR)/10_global_route.odb,Routing layers and clock tree))
 $(eval $(call flow_stage,12_finish,finish,$(FLOW_DIR)/11_detail_route.odb,Routing layers and clock tree))
 

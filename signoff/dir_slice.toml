@@ -1,28 +1,29 @@
 # ------------------------------------------------------------------
-# dir_slice.toml  sign-off configuration of release 1.4, the 850 MHz grade
+# dir_slice.toml  sign-off configuration of the 850 MHz grade
 # ------------------------------------------------------------------
 
 include = "signoff/dir_slice.limits.toml"
 design  = "design.json"
 
-# Release 1.4, the 850 MHz grade, as make release-1.4 rebuilds it from
-# the commit of its release run
+# The grade's synthesis and layout, which make grade-850 builds in a
+# worktree of the checkout's HEAD commit
 [files]
-synth = "build/releases/release-1.4/dir_slice.v"
-def   = "build/releases/release-1.4/final.def"
-gds   = "build/releases/release-1.4/final.gds"
+synth = "build/grade-850/build/synth/dir_slice.v"
+def   = "build/grade-850/build/flow/final.def"
+gds   = "build/grade-850/build/flow/final.gds"
 
 # ------------------------------------------------------------------
-# Frozen release 1.3 boundary
+# Frozen release 1.4 boundary
 # ------------------------------------------------------------------
 
+# Either grade drops into the slot of release 1.4's abstract.
 [frozen]
-start  = "build/releases/release-1.3/final.def"
+start  = "build/releases/release-1.4/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip integrates release 1.3's abstract, and placement, clock trees and routing are new in release 1.4"
+reason = "the chip integrates release 1.4's abstract in one slot for either grade; placement, clock trees and routing are new"
 
 # ------------------------------------------------------------------
-# Release 1.4 targets
+# Project goals of the grade
 # ------------------------------------------------------------------
 
 # Flat timing at the chip can read hold inside the block a few

@@ -19,12 +19,11 @@ gds   = "$layout/final.gds"
 # Frozen release 1.4 boundary
 # ------------------------------------------------------------------
 
-# The two grades drop into one slot of the chip floorplan, so the 950
-# MHz grade keeps release 1.4's ports, pins, pin order and outline.
+# Either grade drops into the slot of release 1.4's abstract.
 [frozen]
 start  = "build/releases/release-1.4/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "either grade drops into the same slot of the chip floorplan, which integrates release 1.4's abstract; placement, clock trees and routing are new in the 950 MHz grade"
+reason = "the chip integrates release 1.4's abstract in one slot for either grade; placement, clock trees and routing are new"
 
 # ------------------------------------------------------------------
 # Project goals of the grade
