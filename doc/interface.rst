@@ -248,12 +248,15 @@ whatever its node field.
 
 The node answers a frame that it cannot serve one ``ring_clk`` cycle
 later, with ``response`` and ``error`` set and the other fields unchanged.
-This happens while the ``clk`` domain is in reset or initializing, when a
-second frame for the node arrives while one is held, and when the ``clk``
-domain enters reset during the access. A normal answer carries
-``ring_node_id`` in the node field, the write flag and address echoed, and
-the read data, or the write data echoed for a write. Writes to read-only
-registers are ignored without an error.
+This happens while the ``clk`` domain is in reset or initializing, and for
+up to three ``ring_clk`` cycles after initialization is done, while the
+ring node synchronizes its end. It also happens when a second frame for the
+node arrives while one is held, and when the ``clk`` domain enters reset
+during the access. A normal answer carries ``ring_node_id`` in the node
+field, the write flag and address echoed, and the read data, or the write
+data echoed for a write. A write answered with ``error`` echoes its write
+data as well. Writes to read-only registers are ignored without an
+error.
 
 The node forms an even parity bit over the write flag, the address and
 data bits [11:0] of the frame when it takes it, and the ``clk`` domain
@@ -303,8 +306,9 @@ Addr     Name           Access  Content
 =======  =============  ======  ==========================================
 0x00     ID             RO      [15:0] 0x4D44, [19:16] number of ways
 0x01     STATUS         RO      [0] initialization done, [1] replay
-                                running, [2] fatal, [3] quiesced,
-                                [9:4] outstanding slots
+                                running, [2] fatal, [3] quiesced, set
+                                while CONTROL bit 0 is set and no slot
+                                is outstanding, [9:4] outstanding slots
 0x02     CONTROL        RW      [0] quiesce: no request is accepted
 0x03     INJECT         RW      fault injection, section 4.4
 0x04     MISMATCHES     RC      compare mismatches
@@ -404,10 +408,13 @@ reserved      any                  none                         unchanged       
 ============  ===================  ===========================  ==================  ===============  =========
 
 CleanUnique from Owned by the requester completes as unique with no data
-and without the error bit. A miss that finds no invalid way in the set
-takes a victim way, chosen by a round-robin pointer that advances on every
-eviction, and sends SnpInv with the victim's line address to every sharer
-or the owner of the victim. A request without snoops builds its
+and without the error bit. A read that misses takes the lowest Invalid
+way of its set. In a full set it takes the way at the round-robin
+pointer, and sends SnpInv with the victim's line address to every sharer
+or the owner of the victim. Each copy of the pipeline keeps one pointer
+for all sets. The pointer is 0 after reset and after step 1 of a replay (specification,
+section 6.2), and moves to the next way, modulo ``WAYS``, at every
+eviction, slot replays included. A request without snoops builds its
 completion at its lookup, and any other request when the last response to
 its snoop has been received. The request retires when its completion
 transfers at the completion port, and only then is the set free for the
@@ -499,8 +506,9 @@ differ (specification section 5.4), and the ready signals then stay low. Both re
 keeps passing data. The ring node keeps forwarding frames, and answers
 accesses to its own registers with ``error``.
 
-While ``ring_rst_n`` is low the ring node forwards nothing and
-``ring_out_valid`` is low. The directory keeps working. An access that
+While ``ring_rst_n`` is low the ring node forwards nothing, and
+``ring_out_valid`` is low from the first ``ring_clk`` edge at which
+``ring_rst_n`` is low. The directory keeps working. An access that
 was already passed to the ``clk`` domain completes there, and its
 response is dropped.
 
@@ -557,4 +565,5 @@ transfer already presented on an output port still completes.
 
 ``fault_replay`` is high while a replay runs. ``fault_ecc`` is high for
 one cycle in every cycle in which any store corrected a single-bit error,
-and ECC_CORR counts those cycles.
+and ECC_CORR counts those cycles. The specification, section 2.1, states
+when a corrected directory read counts.

@@ -546,8 +546,9 @@ cycle it presents a slot replay event to both copies through the ingress
 when the slot is outstanding. The replay ends nine cycles after the read
 of slot 31, which is the commit edge of its event, and the ingress then
 presents the discarded requests and responses again in their original
-order before it opens its ports. The whole sequence takes 73 cycles from
-the flush whatever the output channels do.
+order before it opens its ports. The length of the whole sequence is
+given in the specification, section 6.2, and does not depend on the
+output channels.
 
 The slots are visited in slot order, not in acceptance order. Set
 conflicts keep one outstanding request per set, and a slot replay takes

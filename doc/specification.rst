@@ -71,7 +71,9 @@ An uncorrectable word or an address check that differs is fatal. The
 other coded stores are corrected in the same way where their words are
 read. ``fault_ecc`` pulses and ``ECC_CORR`` counts once for each cycle in
 which any store corrected an error, so two errors corrected in one cycle
-count once.
+count once. A corrected directory read counts once, when the accepted
+lookup or slot replay that read it commits. The checker's decode of the
+same read, and the read of a blocked request, do not count.
 
 2.2 Address-checked codes
 -------------------------
@@ -1170,10 +1172,12 @@ completion that has already left.
 A slot event takes no snoop or L3 credit. It takes a completion credit
 only when its completion has not yet committed, and the completion queue
 always has that credit because it holds one completion per tracker entry.
-The replay therefore never waits for an output channel. It lasts a fixed
-73 cycles from the flush, which are 64 cycles to visit the 32 slots and 9
-cycles for the last slot event to commit. The limit checked by the
-testbench is 110 cycles from the mismatch to the fall of
+The replay therefore never waits for an output channel. ``fault_replay``
+stays high for 73 cycles after a request-lane mismatch, and for 72 or 73
+cycles after a response-lane mismatch, depending on the cycle of the
+frame in which its flush falls. The last 9 of these cycles are for the
+last slot event to commit, and the others visit the 32 slots. The limit
+checked by the testbench is 110 cycles from the mismatch to the fall of
 ``fault_replay``. A mismatch during a replay starts the sequence again
 from step 1.
 
@@ -1189,9 +1193,10 @@ presented again (interface document, section 6). ``srsp_ready`` therefore
 never waits for a request presented again, which can itself be blocked by
 a slot that waits for a response.
 
-The round-robin victim pointer is per-copy state and restarts from its
-reset value after a replay. Only later victim choices change, because each
-replayed slot uses the way that it recorded.
+The round-robin victim pointer is per-copy state. It returns to its reset
+value at the flush (step 1) and then advances at each slot replay that
+evicts (interface document, section 5). Only later victim choices change,
+because each replayed slot uses the way that it recorded.
 
 6.3 Order against outputs already sent
 --------------------------------------
@@ -1397,9 +1402,11 @@ cycle, for 256 cycles, while both ready signals stay low. The same cycles
 write every row of the replay macros with a word of epoch 0, because the
 macros keep the records of the requests served before the reset while
 every record epoch returns to 0. Register accesses are answered with
-``error`` until initialization is done, after which ``STATUS`` bit 0
-reads as one. ``req_ready`` then rises in the first cycle that ends on a
-write edge, and ``srsp_ready`` rises in the same cycle. The registers,
+``error`` until initialization is done, and for up to three ``ring_clk``
+cycles after it, while the ring node synchronizes the end of
+initialization. ``STATUS`` bit 0 reads as one once initialization is
+done. ``req_ready`` then rises in the first cycle that ends on a write
+edge, and ``srsp_ready`` rises in the same cycle. The registers,
 counters, logs, ``INJECT`` and the epochs return to zero, and every
 slot-status entry is written at reset with all-zero data at its own slot
 and epoch 0.
@@ -1413,8 +1420,9 @@ slot with no outstanding request is dropped and counted in ``DROPPED``.
 8.4 Reset of the ring_clk domain alone
 --------------------------------------
 
-While ``ring_rst_n`` is low the node forwards nothing and
-``ring_out_valid`` is low, so frames that arrive are lost. The directory
+While ``ring_rst_n`` is low the node forwards nothing, so frames that
+arrive are lost. ``ring_out_valid`` is low from the first ``ring_clk``
+edge at which ``ring_rst_n`` is low. The directory
 keeps working. An access already passed to the ``clk`` domain completes
 there, a write included, and its response is dropped. After release the
 node starts no access until it sees the acknowledge low, because the
