@@ -627,8 +627,9 @@ register ring keeps forwarding, and this node answers accesses with
 the reset for a slot with no outstanding request is dropped and counted
 in ``DROPPED``.
 
-During a reset of ``ring_rst_n`` alone the node forwards nothing and
-``ring_out_valid`` is low, so a frame sent round the ring in that time is
+During a reset of ``ring_rst_n`` alone the node forwards nothing, and
+``ring_out_valid`` is low from the first ``ring_clk`` edge at which
+``ring_rst_n`` is low, so a frame sent round the ring in that time is
 lost. The ring master must therefore reset the ring together with its
 nodes, or time out and send the frame again. The directory keeps
 working, and an access already passed to the ``clk`` domain completes
