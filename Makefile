@@ -275,7 +275,7 @@ upset-sim: $(UPSET_OLD_DIR)/patched $(UPSET_PREVIOUS_DIR)/patched $(UPSET_LAST_D
 	if [ $$status -ne 1 ]; then echo "upset-sim: the broken RTL gave exit $$status"; exit 1; fi
 	grep -q "^1 *FAIL .*taken and never completed" $(OWN_DIR)/upset_broken.rpt
 	SIM_CMD="$(SIM_CMD)" tclsh scripts/upset_sim.tcl -bench $(UPSET_BENCH) -sources "$(UPSET_RTL)" \
-	    $(call own_sim_args,upset) -name "release 1.4" \
+	    $(call own_sim_args,upset) -name "release 1.6" \
 	    -before $(OWN_DIR)/upset_release_1_3 -before-name "release 1.3" 2>&1 | tee $(OWN_DIR)/upset_sim.rpt
 
 # The bad-input patches turn rtl/ back into each earlier release, so they
@@ -525,7 +525,7 @@ models-against-1.1: $(RELEASE_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_COMPARED)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.1 $$corner" "1.5 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
+	        "1.1 $$corner" "1.6 $$corner" > $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_COMPARED)/arcs_$$corner.txt; \
 	done
 
@@ -540,7 +540,7 @@ models-against-1.2: $(RELEASE_1_2_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_AGAINST_1_2)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_1_2_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.2 $$corner" "1.5 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
+	        "1.2 $$corner" "1.6 $$corner" > $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_2)/arcs_$$corner.txt; \
 	done
 
@@ -556,7 +556,7 @@ models-against-1.3: $(RELEASE_1_3_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_AGAINST_1_3)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_1_3_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.3 $$corner" "1.5 $$corner" > $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
+	        "1.3 $$corner" "1.6 $$corner" > $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_3)/arcs_$$corner.txt; \
 	done
 
@@ -571,8 +571,26 @@ models-against-1.4: $(RELEASE_1_4_TREE)/Makefile $(VIEWS_DIR)/checked
 	@mkdir -p $(MODELS_AGAINST_1_4)
 	for corner in $(VIEWS_CORNERS); do \
 	    python3 scripts/compare_models.py $(RELEASE_1_4_TREE)/build/views/arcs_$$corner.rpt $(VIEWS_DIR)/arcs_$$corner.rpt \
-	        "1.4 $$corner" "1.5 $$corner" > $(MODELS_AGAINST_1_4)/arcs_$$corner.txt; \
+	        "1.4 $$corner" "1.6 $$corner" > $(MODELS_AGAINST_1_4)/arcs_$$corner.txt; \
 	    tail -1 $(MODELS_AGAINST_1_4)/arcs_$$corner.txt; \
+	done
+
+# Release 1.4's timing models against the 850 MHz grade's, which make
+# grade-850-handoff builds first
+MODELS_850_AGAINST_1_4 := build/views/850_against_1_4
+
+.PHONY: models-850-against-1.4
+models-850-against-1.4: $(RELEASE_1_4_TREE)/Makefile
+	@test "$(THREADS)" = 8 || { echo "models-850-against-1.4: built at THREADS=8 only, not $(THREADS)"; exit 1; }
+	@test -f $(GRADE_850_TREE)/build/views/checked \
+	    || { echo "models-850-against-1.4: the 850 MHz grade has no checked views, run make grade-850-handoff"; exit 1; }
+	$(MAKE) -C $(RELEASE_1_4_TREE) gds views THREADS=8
+	@mkdir -p $(MODELS_850_AGAINST_1_4)
+	for corner in $(VIEWS_CORNERS); do \
+	    python3 scripts/compare_models.py $(RELEASE_1_4_TREE)/build/views/arcs_$$corner.rpt \
+	        $(GRADE_850_TREE)/build/views/arcs_$$corner.rpt \
+	        "1.4 $$corner" "1.6 $$corner" > $(MODELS_850_AGAINST_1_4)/arcs_$$corner.txt; \
+	    tail -1 $(MODELS_850_AGAINST_1_4)/arcs_$$corner.txt; \
 	done
 
 # ------------------------------------------------------------------

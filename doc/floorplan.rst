@@ -458,7 +458,7 @@ Chains  Clock       Flops each   Spare flops, in all
 ======  ==========  ===========  =====================
 
 The eight flops of the four reset synchronizers have asynchronous resets
-and stay off the chains, as do the 187 clock gates. Every other flop is on
+and stay off the chains, as do the 203 clock gates. Every other flop is on
 a chain, 14,231 in all, with the twins of the initialization controller
 and of the quiesce flop and the 232 spare flops. Placement repair gives
 ``scan_en`` a buffer tree with a fan-out of at most 24.

@@ -698,7 +698,7 @@ Chains                          Clock       Flops   Output
 The chains hold 14,231 flops: every register of the RTL but the eight
 flops of the four reset synchronizers, among them the twins of the
 initialization controller and of the quiesce bit, and the 232 spare
-flops, which load 0 in functional operation. The 187 clock gates are on
+flops, which load 0 in functional operation. The 203 clock gates are on
 no chain. In functional mode each ``scan_out`` is held low by an AND gate
 with ``test_mode``. A metal-only fix that takes a spare flop leaves the
 chains, their lengths and their order as they are (floorplan document,

@@ -35,7 +35,8 @@ Module                 Function
 ``dir_ingress``        frame flops, request and response port registers of both
                        copies, retention of every event until it commits,
                        handshake check, injection into acceptance and advance
-``dir_retain``         one copy of a port register and its eight retained words
+``dir_retain``         one copy of a port register and its retained words (8
+                       requests or 16 responses)
 ``dir_pipe``           one copy: hazard check, request lane, response lane,
                        output credits
 ``dir_tracker``        32 tracker entries of one copy
@@ -235,7 +236,7 @@ Store                  Code      Data
 =====================  ========  ==========================================
 retained request       (70,62)   ``req_data[61:0]``, coded from the port
                                  register one edge after the handshake
-retained response      (13,8)    ``srsp_data[7:0]``
+retained response      (14,8)    ``srsp_data[7:0]``
 completion queue       (29,23)   ``cmp_data[17:0]`` and the slot
 snoop queue            (72,64)   ``snp_data``
 L3 request queue       (67,59)   ``l3_data[60:2]``
@@ -666,7 +667,7 @@ R0, one per way                    8        read in the cycle before
 C0                                 1        R0 loaded in the cycle before
 tracker entries, both copies       64       allocation, settle or response
 slot-status entries                32       any write, or reset
-retained words, four copies        32       coding of the word
+retained words, four copies        48       coding of the word
 queue entries                      48       push into the entry
 fill-bus stages                    2        ``fill_in_valid`` of the stage
 =================================  =======  ================================

@@ -659,6 +659,13 @@ The response writes the slot-status entry of its slot at its commit. When
 a lookup and a response commit completions in the same cycle, the
 lookup's completion enters the queue first.
 
+Each ingress copy retains a response from its handshake to its commit in
+a store of 16 words. ``srsp_ready`` is registered, so it sees a word freed
+at a commit one cycle later, and a word is held for 9 cycles. A port that
+takes one response per cycle therefore keeps 9 words retained, and the
+ready stays high while fewer than 15 are retained after the cycle's take
+and commit.
+
 4.4 Stalls
 ----------
 
@@ -688,6 +695,25 @@ L3 request  8            9
 The completion queue holds the completion of every tracker entry, so a
 completion port held not ready stops acceptance only once the tracker is
 full.
+
+Every store and credit count that can stall a lane is sized against the
+time for which it holds an entry, counted from the cycle that takes the
+entry to the cycle in which the stall logic sees it free. The table below
+gives that round trip with the ports ready, a response 2 cycles after
+its snoop and two responses per request, and the entries in use at the
+lanes' full rate of one request per frame and one response per cycle.
+
+==================  =======  =================  ===========  ==============
+Store               Entries  Stalls at          Round trip   In use at full
+                                                (cycles)     rate
+==================  =======  =================  ===========  ==============
+retained requests   8        7 retained         10           5
+retained responses  16       15 retained        9            9
+tracker entries     32       32 in use          22           11
+completion credits  33       33 in use          22           11
+snoop credits       9        9 in use           9            5
+L3 request credits  9        9 in use           9            5
+==================  =======  =================  ===========  ==============
 
 5. Lockstep checking
 ====================
@@ -751,7 +777,7 @@ completion queue   (29,23)   ``tail_b``, and      ``head_a``   ``head_b``
 snoop queue        (72,64)   ``tail_b``           ``head_a``   ``head_b``
 L3 request queue   (67,59)   ``tail_b``           ``head_a``   ``head_b``
 retained request   (70,62)   ``tail`` - 1         ``issue``    ``issue_b``
-retained response  (13,8)    ``tail`` - 1         ``issue``    ``issue_b``
+retained response  (14,8)    ``tail`` - 1         ``issue``    ``issue_b``
 =================  ========  ===================  ===========  ===========
 
 The queue writes are enabled from ``tail_a``, and the retained words from
@@ -765,16 +791,17 @@ of the completion queue has all five rows.
 ===  ================  ============  =================  ==================
 Bit  Completion queue  Snoop and L3  Retained request   Retained response
 ===  ================  ============  =================  ==================
-0    00001             0000001       0000001            0001
-1    00010             0000010       0000010            0010
-2    00100             0000100       0000100            0100
-3    01000             0001000, lap  0001000, lap       1000, lap
-4    10000
+0    00001             0000001       0000001            00001
+1    00010             0000010       0000010            00010
+2    00100             0000100       0000100            00100
+3    01000             0001000, lap  0001000, lap       01000
+4    10000                                              10000, lap
 5    11111, lap
 ===  ================  ============  =================  ==================
 
-The four columns of the snoop, L3 and retained codes are independent, so
-every wrong position is detected. The completion queue has six position
+The columns of the snoop, L3 and retained codes are independent, so
+every wrong position is detected. The retained response code has a fifth
+check row for its fifth position bit, which no data bit uses. The completion queue has six position
 bits over five Hamming rows, and exactly one difference sums to zero, that
 of all six bits. A read of the complementary index that holds a word of the
 other lap therefore decodes clean, and every difference of one to five bits
