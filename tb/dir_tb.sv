@@ -45,6 +45,16 @@ module dir_tb;
   localparam int RING_LIMIT    = 8;
   localparam int REGISTER_LAG  = 34;
 
+  localparam int  ACCEPTS_FLOOR   = 500;
+  localparam real RESPONSES_FLOOR = 1.95;
+  localparam int  BURST_LINES     = 64;
+  localparam int  RATE_WARM       = 32;
+  localparam int  MIXED_WINDOW    = 2048;
+  localparam int  UNIQUE_WINDOW   = 2000;
+  localparam int  RATE_TAG        = 1;
+  localparam int  FRESH_TAG       = 2;
+  localparam int  FRESH_PASSES    = 4;
+
   localparam int REG_ID           = 8'h00;
   localparam int REG_STATUS       = 8'h01;
   localparam int REG_CONTROL      = 8'h02;
@@ -279,6 +289,10 @@ module dir_tb;
   longint        window_last = -1;
   int            forwards = 0;
   int            victims = 0;
+  bit            response_watch = 0;
+  int            response_waits = 0;
+  int            response_stalls = 0;
+  int            rate_set = 0;
 
   // Reset and fault tracking
   bit            in_init = 1;
@@ -1110,6 +1124,15 @@ module dir_tb;
     end
     previous_ecc = fault_ecc === 1'b1;
 
+    // Response port while a response waits. A mismatch fails the runs
+    // that open the watch as an unexpected replay, so its flush cycle
+    // needs no exemption here.
+    if (response_watch && response_busy && fault_replay !== 1'b1 && fault_fatal !== 1'b1) begin
+      response_waits++;
+      if (!response_ready)
+        response_stalls++;
+    end
+
     // Transfers at the coming edge, responses first
     if (response_busy && response_ready)
       response_transfer();
@@ -1572,12 +1595,174 @@ module dir_tb;
     window_open = 0;
     drain(3000, "workload");
     accepts = window_count > 1 ? (window_count - 1) * 1000.0 / real'(window_last - window_first) : 0.0;
-    $display("FIGURE accepts_per_kcycle %0.1f", accepts);
+    $display("INFO  accepts_per_kcycle %0.1f in the workload mix", accepts);
+    if (accepts < real'(ACCEPTS_FLOOR))
+      fail($sformatf("workload mix: %0.1f accepts per kcycle, at least %0d required", accepts,
+                     ACCEPTS_FLOOR));
     $display("FIGURE first_output_cycles %0d", first_output_max);
     $display("INFO  %0.2f snoop responses per request", real'(responses_sent) / real'(handshakes));
     $display("INFO  first output after 8, 9, 10, 11 cycles: %0d %0d %0d %0d", first_output_count[8],
              first_output_count[9], first_output_count[10], first_output_count[11]);
+    $display("FIGURE workload_end_ns %0.3f", $realtime);
+
+    response_burst();
+    rate_mixes();
     end_audit(0, 0, 0, 0);
+  endtask
+
+  // ====================================================================
+  // Workload: response burst and rate mixes, R7
+  // ====================================================================
+  // The burst lines double as the rate lines of their sets, so no set
+  // holds more than six lines and the smallest WAYS takes no victim.
+  function automatic bit [45:0] burst_line(int index);
+    return make_line(tag_of(index * 8, RATE_TAG), index * 8);
+  endfunction
+
+  // Seven sharers of each line answer the ReadUnique of core 0 at once,
+  // so responses wait at the port for hundreds of cycles in a row.
+  task automatic response_burst();
+    int responses_before;
+
+    // Lines shared by cores 1 to 7
+    for (int core = 1; core < 8; core++)
+      for (int index = 0; index < BURST_LINES; index++)
+        push_directed(OP_READ_SHARED, core, burst_line(index));
+    drain(3000, "burst setup");
+
+    // ReadUnique from core 0, responses from the cycle after each snoop
+    delay_min        = 0;
+    delay_max        = 0;
+    response_waits   = 0;
+    response_stalls  = 0;
+    responses_before = responses_sent;
+    response_watch   = 1;
+    for (int index = 0; index < BURST_LINES; index++)
+      push_directed(OP_READ_UNIQUE, 0, burst_line(index));
+    drain(3000, "response burst");
+    response_watch = 0;
+
+    $display("INFO  response burst: srsp_ready low in %0d of %0d cycles with a response waiting",
+             response_stalls, response_waits);
+    if (responses_sent - responses_before != BURST_LINES * 7)
+      fail($sformatf("response burst: %0d responses, expected %0d",
+                     responses_sent - responses_before, BURST_LINES * 7));
+    if (response_stalls != 0)
+      fail($sformatf("response burst: srsp_ready low in %0d of %0d cycles while a snoop response waited, outside reset, replay and the fatal state",
+                     response_stalls, response_waits));
+  endtask
+
+  // One step of a rate line: a miss makes an owner, the owner forwards to
+  // a second sharer, and the two sharers give way to a new owner.
+  function automatic void rate_request(bit [45:0] line);
+    bit [7:0] owners  = holders_of(line, STATE_OWNED);
+    bit [7:0] sharers = holders_of(line, STATE_SHARED);
+    int       core    = pick_core(~(owners | sharers) & cores_active);
+    if (owners == 0 && $countones(sharers) == 2)
+      push_directed(OP_READ_UNIQUE, core, line);
+    else if (sharers == 0 && $countones(owners) <= 1)
+      push_directed(OP_READ_SHARED, core, line);
+    else
+      fail($sformatf("bench: rate line %h has owners %b and sharers %b", line, owners, sharers));
+  endfunction
+
+  // Brings one line of each visited set up to the number of holders
+  task automatic rate_pass(int tag_index, int first_set, int step, int holders_wanted);
+    for (int set = first_set; set < SETS; set += step) begin
+      bit [45:0] line = make_line(tag_of(set, tag_index), set);
+      if ($countones(holders_of(line, STATE_OWNED) | holders_of(line, STATE_SHARED)) < holders_wanted)
+        rate_request(line);
+    end
+    drain(3000, "rate setup");
+  endtask
+
+  // Requests go to the sets in turn with req_valid held high, and the
+  // window counts window_requests handshakes after the first RATE_WARM. With
+  // fresh_passes zero every pass steps the same line again; otherwise each
+  // pass takes the next line, and the lines run out after that many
+  // passes. The bench queue is kept two deep, so each request is chosen
+  // from the state that its set's previous completion left.
+  task automatic rate_window(int first_tag, int fresh_passes, int window_requests,
+                             output real accepts, output real per_request);
+    longint start = cycle;
+    int     handshakes_before = handshakes;
+    int     issued = 0;
+    int     responses_before = 0;
+    bit     dry = 0;
+
+    window_count = 0;
+    window_first = -1;
+    window_last  = -1;
+    while (window_count < window_requests) begin
+      if (!window_open && handshakes - handshakes_before >= RATE_WARM) begin
+        window_open      = 1;
+        responses_before = responses_sent;
+      end
+      while (directed.size() < 2 && (fresh_passes == 0 || issued < fresh_passes * SETS)) begin
+        int tag_index = first_tag + (fresh_passes == 0 ? 0 : issued / SETS);
+        if (set_queue[rate_set].size() != 0)
+          fail($sformatf("bench: rate traffic reached set %0d while it is still open", rate_set));
+        rate_request(make_line(tag_of(rate_set, tag_index), rate_set));
+        rate_set = (rate_set + 1) % SETS;
+        issued++;
+      end
+      if (window_open && !dry && directed.size() == 0 && !request_busy) begin
+        fail("bench: rate traffic ran out of lines inside the window");
+        dry = 1;
+      end
+      if (cycle - start > 8 * (RATE_WARM + window_requests)) begin
+        fail($sformatf("rate window: %0d of %0d requests accepted in %0d cycles", window_count,
+                       window_requests, cycle - start));
+        break;
+      end
+      @(posedge clk);
+    end
+    window_open = 0;
+
+    accepts     = window_count > 1 ? (window_count - 1) * 1000.0 / real'(window_last - window_first) : 0.0;
+    per_request = window_count > 0 ? real'(responses_sent - responses_before) / real'(window_count) : 0.0;
+  endtask
+
+  task automatic rate_mixes();
+    real mixed_accepts;
+    real mixed_responses;
+    real unique_accepts;
+    real unique_responses;
+
+    // Rate line owned in every set
+    rate_pass(RATE_TAG, 0, 1, 1);
+
+    // Fresh lines shared by two
+    for (int pass = 0; pass < FRESH_PASSES; pass++) begin
+      rate_pass(FRESH_TAG + pass, 0, 1, 1);
+      rate_pass(FRESH_TAG + pass, 0, 1, 2);
+    end
+
+    // Each rate line takes ReadShared and ReadUnique in turn, so the mix
+    // runs in passes of 512 of each and the window holds two of each.
+    // ReadUnique to fresh lines follows without a gap.
+    delay_min = 0;
+    delay_max = 2;
+    rate_set  = 0;
+    rate_window(RATE_TAG, 0, MIXED_WINDOW, mixed_accepts, mixed_responses);
+    rate_window(FRESH_TAG, FRESH_PASSES, UNIQUE_WINDOW, unique_accepts, unique_responses);
+    drain(3000, "rate mixes");
+    delay_min = 1;
+    delay_max = 3;
+
+    $display("INFO  accepts_per_kcycle %0.1f at %0.2f snoop responses per request", mixed_accepts,
+             mixed_responses);
+    $display("FIGURE accepts_per_kcycle %0.1f", unique_accepts);
+    $display("FIGURE snoop_responses_per_request %0.2f", unique_responses);
+    if (mixed_accepts < real'(ACCEPTS_FLOOR))
+      fail($sformatf("%0.1f accepts per kcycle at %0.2f snoop responses per request, at least %0d required",
+                     mixed_accepts, mixed_responses, ACCEPTS_FLOOR));
+    if (unique_accepts < real'(ACCEPTS_FLOOR))
+      fail($sformatf("%0.1f accepts per kcycle at %0.2f snoop responses per request, at least %0d required",
+                     unique_accepts, unique_responses, ACCEPTS_FLOOR));
+    if (unique_responses < RESPONSES_FLOOR)
+      fail($sformatf("ReadUnique mix gave %0.2f snoop responses per request, at least %0.2f required",
+                     unique_responses, RESPONSES_FLOOR));
   endtask
 
   // ====================================================================
@@ -2718,7 +2903,7 @@ module dir_tb;
     ring_node_id = 5'(random_word());
     model = new(WAYS);
     case (test_name)
-      "workload": watchdog_limit = 26000;
+      "workload": watchdog_limit = 47000;
       "random":   watchdog_limit = 24000;
       default:    watchdog_limit = 20000;
     endcase
