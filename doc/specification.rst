@@ -1753,12 +1753,25 @@ share of the chip's limit, since the drops add.
 13.6 Performance
 ----------------
 
-The performance figures below are measured by the testbench.
+The performance figures below are measured by the testbench. Its
+workload run first runs a mix of requests and write-backs, which gives
+the activity for power. A burst of ReadUnique requests to 64 lines shared
+by seven cores then checks that ``srsp_ready`` stays high while responses
+wait. Last, ``req_valid`` is held high with requests to the 512 sets in
+turn and each snoop response presented 0 to 2 cycles after its snoop. The
+first window (2,048 requests) alternates passes of ReadShared of an owned
+line and ReadUnique of the same line, now shared by two, which gives 1.5
+responses per request. The second window (2,000 requests) sends ReadUnique
+to lines shared by two cores, two responses per request, and gives
+``accepts_per_kcycle``, with the responses per request measured in the
+same window printed beside it (``snoop_responses_per_request``). The run
+fails below 500 accepts per kcycle in either window or in the mix, and
+below 1.95 responses per request in the second window.
 
 =========================  ===================================  ==========
 Figure                     Condition                            Limit
 =========================  ===================================  ==========
-``accepts_per_kcycle``     no set conflicts, up to two snoop    >= 500
+``accepts_per_kcycle``     no set conflicts, two snoop          >= 500
                            responses per request on average
 ``first_output_cycles``    from the request handshake, no       <= 10
                            contention (planned 9)

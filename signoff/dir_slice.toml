@@ -128,8 +128,12 @@ reason = "reserved request and response bits are ignored, and the response kind 
 # Power
 # ------------------------------------------------------------------
 
+# Power is judged over the workload's mix of requests and writes. The
+# run then measures the response port and the acceptance rate, whose
+# traffic is left out of the window.
 [power]
 workload = "test=workload"
+to_ns    = "workload_end_ns"
 
 # The chip feeds the slice from Pad straps across the M9 straps
 # (floorplan document, section 6). Each crossing is a feed point.

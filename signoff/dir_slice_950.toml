@@ -133,9 +133,13 @@ reason = "reserved request and response bits are ignored, and the response kind 
 
 # The workload runs the main clock at this grade's period, which the
 # bench takes as a plusarg; every other run keeps the period of
-# design.json, since the bench counts in cycles.
+# design.json, since the bench counts in cycles. Power is judged over
+# the workload's mix of requests and writes. The run then measures the
+# response port and the acceptance rate, whose traffic is left out of
+# the window.
 [power]
 workload = "test=workload +period_ns=1.0526"
+to_ns    = "workload_end_ns"
 
 # The chip feeds the slice from Pad straps across the M9 straps
 # (floorplan document, section 6). Each crossing is a feed point.
