@@ -217,3 +217,16 @@ lies in the new epochs, address check, parity or sent registers, and
 cases. The sampled draw put no mutant into the new logic, so the upset
 cases 72 to 93 are the tests of that logic: each was seen to end
 silently wrong on the RTL without its fix.
+
+Release 1.6
+-----------
+
+The bench run of ``make bench`` on commit 19944bf, with the response
+stores at 16 words and the workload run's new burst and rate windows,
+caught 27 of 30 mutants over all modules (90%) and 18 of 20 in control
+logic (90%), with 99.7% of lines (869 of 872) and 99.5% of branches (380
+of 382) covered. The survivors are 9, 11 and 20 over all modules and 95
+and 104 in control logic, those of release 1.5 under the same numbers.
+Mutant 104 now lies on line 199 of ``dir_retain.v``, and its patch was
+written again for the parameterized store. No mutant of the draw falls
+in the changed lines of the response stores.
