@@ -228,5 +228,8 @@ logic (90%), with 99.7% of lines (869 of 872) and 99.5% of branches (380
 of 382) covered. The survivors are 9, 11 and 20 over all modules and 95
 and 104 in control logic, those of release 1.5 under the same numbers.
 Mutant 104 now lies on line 199 of ``dir_retain.v``, and its patch was
-written again for the parameterized store. No mutant of the draw falls
-in the changed lines of the response stores.
+written again for the parameterized store. Two mutants of the draw fall
+in the response stores, mutant 0 (bit 1 of ``issue_b`` at a rewind) and
+mutant 103 (the write enable of word 7 of the checker's store stuck off),
+and the replay_blocked run catches both. None falls on the ready limit
+of the response lane, which the workload run's burst covers.
