@@ -232,4 +232,4 @@ written again for the parameterized store. Two mutants of the draw fall
 in the response stores, mutant 0 (bit 1 of ``issue_b`` at a rewind) and
 mutant 103 (the write enable of word 7 of the checker's store stuck off),
 and the replay_blocked run catches both. None falls on the ready limit
-of the response lane, which the workload run's burst covers.
+of the response lane.
