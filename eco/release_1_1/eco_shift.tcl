@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# eco_shift.tcl  hold repair of the new scan paths in shift
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_eco_stage 15_eco_repair {slow fast} $shift_sdc_file
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set start [read_names $eco_start_cells]
+set held  [hold_unchanged $start]
+
+# Repair moves neighbours to make room for its buffers, so the release
+# cells are locked from here until the last legalization.
+set locked [lock_unchanged $start]
+
+estimate_parasitics -placement
+report_worst_slack -min
+repair_timing -hold -hold_margin $eco_hold_margin
+
+detailed_placement -max_displacement $eco_max_disp
+unlock $locked
+release_held $held
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+save_eco_stage 16_eco_shift
