@@ -33,7 +33,10 @@ and R41. Its review was given the requirements, the specification and
 the change, worked those three first and then the places where the new
 logic meets the rest, and gave R51 to R55. The upset bench written for
 it gave R56. Release 1.5, the 950 MHz grade, changes no RTL, and the
-review of release 1.4's records gave R57.
+review of release 1.4's records gave R57. Release 1.6 closes R58, the
+rate of the response port, and R59, the load at which the throughput
+was measured. Its review was given the requirements, the specification
+and the change, and gave R60 to R65.
 
 Each finding below was shown with a failing case. The column "Covered by"
 names the testbench run, protocol case, assertion, model run or netlist
@@ -427,6 +430,50 @@ R57   The floorplan-utilization       minor     Every row of ``signoff/pending``
       where the README and the run
       record gave the final
       layout's (58.4%).
+R58   The response port took 7 snoop  serious   Response stores of 16 words with a      workload run: response      fixed
+      responses in 9 cycles while               ready limit of 15 and a (14,8) code     burst and second rate
+      responses waited: the 8-word              (specification, sections 4.3, 4.4 and   window (fail on release
+      response store's ready limit              5.2).                                   1.5's RTL)
+      of 7 was two words short of
+      the 9-cycle round trip. At two
+      responses per request the
+      slice accepted 390 requests
+      per kcycle.
+R59   The throughput figure was       moderate  The workload run measures the figure    workload run, second rate   fixed
+      measured on the workload mix              over a window of ReadUnique to lines    window
+      at about 1.1 responses per                of two sharers and prints the
+      request, lighter than the                 responses per request beside it
+      condition of two that the                 (specification, section 13.6).
+      specification states.
+R60   The round-trip table gave 9     minor     Specification section 4.4 corrected,    review case only            fixed
+      cycles for the snoop and L3               with the round trip defined from edge
+      credits, which are taken again            to edge.
+      10 cycles after acceptance.
+R61   Section 2 of this document      minor     At most nine responses are retained at  replay run; review          fixed
+      bounded the replay's reopening            a flush, so srsp_ready rises in the     simulation
+      by an 8-word store, which no              tenth cycle after fault_replay falls
+      longer holds.                             (section 2).
+R62   The integration notes and the   moderate  Both give release 1.6's counts of each  scan shift simulation of    fixed
+      floorplan document gave the               grade's stitched chains.                each grade
+      new clock-gate count beside
+      the chain figures of release
+      1.4.
+R63   The coverage limits gave 27%    minor     Specification section 5.5 corrected.    review case only            fixed
+      to 47% of random words
+      decoding as clean or
+      corrected, where the (14,8)
+      code passes 23%.
+R64   In dir_ingress the response     minor     None in this release: the names change  review case only            open
+      store's widths, columns and               no logic, and a change of the RTL text
+      limit are written for 16                  would need new layouts of both grades.
+      words, so RESPONSE_INDEX reads            A change of depth must change the
+      like a parameter that it is               widths with it.
+      not.
+R65   The response ready limit never  minor     Stated as a guard in specification      review case only            fixed
+      acts in fault-free traffic (at            section 4.3.
+      most 8 retained before a
+      take), so no test can catch a
+      change of it.
 ====  ==============================  ========  ======================================  ==========================  ======
 
 2. Replay order of the RTL against P6
@@ -443,9 +490,10 @@ reopens on its own retained events alone. ``srsp_ready`` waits only for
 the discarded responses to be presented again, one per cycle on a response
 lane that never stalls, and for room among the retained responses, which
 their commits free a few cycles later. No term of its condition depends on
-the request port. The ingress retains at most eight responses, so the
-response port opens within about 10 cycles of the fall of
-``fault_replay``, whether or not a request presented again is blocked. A
+the request port. At most nine responses are retained at a flush, the
+ones taken in the eight cycles before the mismatch and in its cycle, so
+``srsp_ready`` rises in the tenth cycle after ``fault_replay`` falls,
+whether or not a request presented again is blocked. A
 blocked request keeps only ``req_ready`` low, as it does in normal
 operation. The responses that its set waits for are then taken, and the
 request is accepted once the older completion has transferred. A further

@@ -37,15 +37,17 @@ The netlist of release 1.0 had 8,594 um2 of cells with their scan
 twins, which filled the frozen core to 52.04%, that of release 1.2
 filled it to 52.7%, release 1.3's RTL synthesized whole fills it to
 53.0%, release 1.4's to 53.4%, and the same RTL synthesized at 950 MHz
-for release 1.5 to 53.6%. The floorplan check holds this starting
-utilization, taken from the floorplan without the spare cells, within one
-point of 52%, so releases 1.4 and 1.5 miss it by 0.4 and 0.6 points. The
+for release 1.5 to 53.6%. Release 1.6's RTL, with its larger response
+stores, fills it to 53.9% at 950 MHz and 53.8% at 850 MHz. The floorplan
+check holds this starting utilization, taken from the floorplan without
+the spare cells, within one point of 52%, so releases 1.4 to 1.6 miss it
+by 0.4 to 0.9 points. The
 outline stays, because the chip integrates it, and the miss stands in
 ``signoff/pending``; the placed design routes and meets timing. The
 check reports the placed utilization as sign-off counts it (cells, taps
 and macros), with the spare cells' share given apart.
 
-Releases 1.2 to 1.5 keep the boundary of release 1.1, whose
+Releases 1.2 to 1.6 keep the boundary of release 1.1, whose
 abstract the chip integrates for both speed grades: the outline, the ports with the shape, layer and order of
 their pins, the macro places and orientations, and the power grid with
 its feed points. Placement, clock trees and routing are built anew, and
@@ -423,6 +425,12 @@ fixed before global placement, and every spare flop is again a scan flop
 on a ``clk`` chain with its data tied low (floorplan check,
 ``spare_groups`` to ``spare_chains``). None was used, so all are free.
 
+7.5 Release 1.6
+---------------
+
+Both grades of release 1.6 place the same 232 groups again on the same
+grid, each on a ``clk`` chain, and none is used.
+
 8. Scan chains
 ==============
 
@@ -453,14 +461,15 @@ The chains are given in the table below.
 ======  ==========  ===========  =====================
 Chains  Clock       Flops each   Spare flops, in all
 ======  ==========  ===========  =====================
-0-14    clk         942 or 943   232
+0-14    clk         959 or 960   232
 15      ring_clk    99           0
 ======  ==========  ===========  =====================
 
 The eight flops of the four reset synchronizers have asynchronous resets
 and stay off the chains, as do the 203 clock gates. Every other flop is on
-a chain, 14,231 in all, with the twins of the initialization controller
-and of the quiesce flop and the 232 spare flops. Placement repair gives
+a chain, 14,489 in all in release 1.6, with the twins of the
+initialization controller and of the quiesce flop and the 232 spare
+flops. Placement repair gives
 ``scan_en`` a buffer tree with a fan-out of at most 24.
 
 9. Clock trees

@@ -683,19 +683,21 @@ tree at chip level as well as inside the slice.
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, all on the north
 edge. Each scan flop has only an inverted output, so a chain inverts its
-data when the inversions along it are odd. The chains of release 1.4, as
-the scan stitch wrote them and the scan shift simulation of the routed
-netlist traced them, are listed below.
+data when the inversions along it are odd. The chains of release 1.6, as
+the scan stitch wrote them and the scan shift simulation of each grade's
+routed netlist traced them, are listed below. Both grades have the same
+chains.
 
 ==============================  ==========  ======  ==========
 Chains                          Clock       Flops   Output
 ==============================  ==========  ======  ==========
-0 to 6, 8 to 13                 ``clk``     942     true
-7, 14                           ``clk``     943     inverted
+0, 1, 3, 4, 6, 7, 9, 10, 12,    ``clk``     959     inverted
+13
+2, 5, 8, 11, 14                 ``clk``     960     true
 15                              ring_clk    99      inverted
 ==============================  ==========  ======  ==========
 
-The chains hold 14,231 flops: every register of the RTL but the eight
+The chains hold 14,489 flops: every register of the RTL but the eight
 flops of the four reset synchronizers, among them the twins of the
 initialization controller and of the quiesce bit, and the 232 spare
 flops, which load 0 in functional operation. The 203 clock gates are on

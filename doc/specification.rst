@@ -661,10 +661,12 @@ lookup's completion enters the queue first.
 
 Each ingress copy retains a response from its handshake to its commit in
 a store of 16 words. ``srsp_ready`` is registered, so it sees a word freed
-at a commit one cycle later, and a word is held for 9 cycles. A port that
-takes one response per cycle therefore keeps 9 words retained, and the
-ready stays high while fewer than 15 are retained after the cycle's take
-and commit.
+at a commit one cycle later, and the word can be taken again 9 cycles
+after it was taken. A port that takes one response per cycle therefore
+holds 8 words after each cycle's take and commit, and at most 9 at a
+flush. The ready falls once 15 words are retained after the cycle's take
+and commit. That limit is a guard that fault-free traffic never reaches,
+so no test can make it act.
 
 4.4 Stalls
 ----------
@@ -696,11 +698,11 @@ The completion queue holds the completion of every tracker entry, so a
 completion port held not ready stops acceptance only once the tracker is
 full.
 
-Every store and credit count that can stall a lane is sized against the
-time for which it holds an entry, counted from the cycle that takes the
-entry to the cycle in which the stall logic sees it free. The table below
-gives that round trip with the ports ready, a response 2 cycles after
-its snoop and two responses per request, and the entries in use at the
+Every store and credit count that can stall a lane is sized against its
+round trip, from the edge that takes an entry to the first edge at which
+that entry can be taken again. The table below gives the round trip with
+the ports ready, a response 2 cycles after its snoop and two responses
+per request, and the entries in use, the one just taken included, at the
 lanes' full rate of one request per frame and one response per cycle.
 
 ==================  =======  =================  ===========  ==============
@@ -711,8 +713,8 @@ retained requests   8        7 retained         10           5
 retained responses  16       15 retained        9            9
 tracker entries     32       32 in use          22           11
 completion credits  33       33 in use          22           11
-snoop credits       9        9 in use           9            5
-L3 request credits  9        9 in use           9            5
+snoop credits       9        9 in use           10           5
+L3 request credits  9        9 in use           10           5
 ==================  =======  =================  ===========  ==============
 
 5. Lockstep checking
@@ -1009,8 +1011,9 @@ The following remain single.
 - The queue entries and the retained words until the first wrap after
   reset, because they are not initialized. A lost or misdirected push then
   leaves power-up contents in the intended entry, and a wrong read select
-  can fetch an entry not yet written. Depending on the code, 27% to 47% of
-  random words decode as clean or corrected.
+  can fetch an entry not yet written. Depending on the code, 23% to 47% of
+  random words decode as clean or corrected. The response stores take 16
+  responses per copy before their first wrap.
 - The head pointer of each ingress copy's retained words and the marks.
   A rewind loads ``issue`` and ``issue_b`` from the one ``head``, so an
   upset there moves the read and the expected slot together, and the mark
