@@ -60,3 +60,9 @@ signoff-1.5,96a527e,sign-off,77.5,0,12.0,0,0,11116,71739,make signoff --record (
 release-1.5,fcff1cd,sign-off,77.5,0,12.0,0,0,11116,71739,release run (--release) on the layout of f758bf2 (DEF md5 bfb27751, GDS md5 e424bd24); SIGNOFF PASS with 31 checks passed; record 18 of 18 equal; drc draws of seeds 2 to 11 with 0 judged markers; 263 of 416 windows
 ci-1.5,03e97a2,placement,,,,,,,,make ci on a clean clone with an empty HOME passed in 563 s (bench coverage mutants upset cases synthesis cell list equivalence flow through placement floorplan check early sign-off of dir_slice_950 feed points)
 handoff-1.5,a342f21,hand-off,77.5,0,12.0,,,,71739,make handoff: manifest names the release run; clean tree; DEF and GDS equal; 41 of 41 inputs; model check passes at SS TT FF at 1.0526 ns; models-against-1.4 compares 54 port groups
+bench-1.6-before,77a73ba,bench,,,,,,,,workload run with the response burst and rate windows on release 1.5's RTL (rtl of ff16492): BENCH FAIL; srsp_ready low in 126 of 574 cycles; 445.8 accepts per kcycle at 1.49 and 390.9 at 1.99 responses per request
+bench-1.6,19944bf,bench,,,,,,,,make bench on release 1.6's RTL: 12 runs pass; 500.0 accepts per kcycle at 2.00 responses per request; srsp_ready low in 0 of 448 cycles; coverage 99.7%/99.5%; mutants 27 of 30 and 18 of 20
+groute-1.6-950,2dcda6f,global route,49.5,0,15.0,0,,,,950 MHz grade: synthesis at 1.0526 ns (52978 cells by synthesis; SLVT 6.1%) and the flow unchanged; global route estimate at both corners; 1791 gcell edges over the adjusted capacity with free tracks
+groute-1.6-850,39d8ced,global route,60.4,0,15.0,0,,,,850 MHz grade in the worktree of HEAD: synthesis at 1.176 ns (53032 cells by synthesis; SLVT 3.9%); global route estimate at both corners
+signoff-1.6-950,938526a,sign-off,69.8,0,11.0,0,0,11177,71626,make signoff --record (DEF md5 cbf2a6cf); SIGNOFF PASS with 30 checks passed; frozen against release 1.4 unchanged; port skew 14.6 ps; slew 31.0 ps; IR 1.97%; power 109.9 mW; SLVT 10.1%; 14489 scan flops
+signoff-1.6-850,3266e89,sign-off,88.0,0,8.4,0,0,11186,72550,make signoff-850 --record (DEF md5 91e2f77d); SIGNOFF PASS with 30 checks passed; frozen against release 1.4 unchanged; port skew 16.1 ps; slew 37.2 ps; IR 1.76%; power 98.9 mW; SLVT 5.6%; 14489 scan flops
