@@ -439,11 +439,9 @@ release-1.3: $(RELEASE_1_3_TREE)/Makefile
 	        || cp $(RELEASE_1_3_TREE)/build/eco/$$file $(RELEASE_1_3_DIR)/$$file; \
 	done
 
-# Release 1.4, the 850 MHz grade, is rebuilt by its own flow from the
-# commit of its release run. Its synthesized netlist, routed DEF and
-# netlist and GDS are kept, so that signoff/dir_slice.toml, release
-# 1.4's configuration, can sign the rebuilt layout, and the 950 MHz
-# grade's frozen boundary is judged against its DEF.
+# Release 1.4 is rebuilt by its own flow from the commit of its release
+# run. Its synthesized netlist, routed DEF and netlist and GDS are kept,
+# and both grades' frozen boundary is judged against its DEF.
 RELEASE_1_4_COMMIT := a3ad357c58562d97674f34f0c2ddc7932d10ee0c
 RELEASE_1_4_TREE   := $(RELEASES_DIR)/tree-1.4
 RELEASE_1_4_MD5    := e2a79c4a27172a94b9b281a3d40b9f8c

@@ -9,11 +9,10 @@
 # ------------------------------------------------------------------
 
 # The slice comes in two speed grades of one RTL: 950 MHz, which this
-# file gives unless ::dir_slice_grade names another, and 850 MHz
-# (release 1.4). The chip budgets each interface as a share of the main
-# clock period, so the 950 MHz budgets are the 850 MHz ones scaled by
-# 1052.6/1176 and rounded up to the next picosecond (specification,
-# section 8).
+# file gives unless ::dir_slice_grade names another, and 850 MHz. The
+# chip budgets each interface as a share of the main clock period, so
+# the 950 MHz budgets are the 850 MHz ones scaled by 1052.6/1176 and
+# rounded up to the next picosecond (specification, section 8).
 if {![info exists ::dir_slice_grade]} {
     set ::dir_slice_grade 950
 }

@@ -9,12 +9,12 @@ Mbarara-DIR directory slice: hand-off set
 1. Set
 ======
 
-The routed slice is handed to chip integration as one folder,
-``build/handoff/``, written by ``make handoff`` from a clean checkout.
-Every file in it describes the same layout. For release 1.5, the 950 MHz
-grade, that is the
-last database of the flow (stage ``12_finish``, after filler
-insertion). The target builds the views with
+The routed slice is handed to chip integration as one folder for each
+grade, written from a clean checkout: ``build/handoff/`` by ``make
+handoff`` for the 950 MHz grade and ``build/grade-850/build/handoff/`` by
+``make grade-850-handoff`` for the 850 MHz grade. Every file in a folder
+describes the same layout, for release 1.6 the last database of the
+grade's flow (stage ``12_finish``, after filler insertion). The target builds the views with
 ``make views`` and their checks first, and reruns no stage of the flow
 whose inputs are unchanged.
 
@@ -93,12 +93,14 @@ signing run read, even where the DEF was the same file, and the sets of
 release 1.0 (commit fec2d36), release 1.1 (commit bae5186), release 1.2
 and release 1.3 needed no new merge. Since release 1.4 the merge writes
 no time stamps, so the same DEF always gives the same GDS (md5
-7cde06c700f4141e70a8310c86ba3554 for release 1.4 and
-e424bd240de77d1fb26ede14b2657754 for release 1.5), and the manifest
-shows that it is the file that the signing run judged. The timing models
-of release 1.5 are written and checked at 1.0526 ns, from the 950 MHz
-constraints; release 1.4's 850 MHz models are built from its commit
-(``make models-against-1.4``).
+8238b8162416201e3eb1df188bbdf0ac for release 1.6 at 950 MHz and
+a865ea9f10467a7cf17476e4bd77c7ad at 850 MHz), and the manifest shows
+that it is the file that the signing run judged. The timing models of
+each grade are written and checked at its own period, from its own
+constraints (``dir_slice_850_views.sdc`` names 850 MHz for the model
+constraints). Release 1.4's models are built from its commit and
+compared with each grade's (``make models-against-1.4`` and ``make
+models-850-against-1.4``).
 
 3. Timing models
 ================

@@ -11,9 +11,9 @@ Mbarara-DIR directory slice: integration notes
 
 ``dir_slice`` is one coherence directory slice of the eight-core cluster,
 delivered as a hard block on ASAP7. The chip holds eight instances,
-selected by PA[8:6]. Each is a flat block of 70,299 placed cells (52,293
-in synthesis, 14,007 registers) in the 850 MHz grade, and 71,739
-(52,601 in synthesis) in the 950 MHz grade, and 20 macros on a
+selected by PA[8:6]. Each is a flat block of 72,550 placed cells (53,012
+in synthesis, 14,265 registers) in the 850 MHz grade, and 71,626
+(52,958 in synthesis) in the 950 MHz grade, and 20 macros on a
 die of 252.72 by 159.84 um, wider east to west, with signals on M2 to M7
 and its supply pins on M9 (M8 holds only via stacks). The behaviour at the
 ports is specified in the interface document
@@ -23,9 +23,10 @@ specification*). Both are cited below by section.
 
 The views come from ``make handoff`` and are described, with their
 checks, in *Mbarara-DIR directory slice: hand-off set*. Figures in
-section 1.5, 8.2 and 9 come from release 1.5's sign-off runs
-(``runs/grade_950.rst``) and its views, those of sections 1.4, 4 and 7
-from release 1.4's (``runs/respin_1_4.rst``) and its views, those of section 1.3 from
+sections 1, 1.6, 7, 8.2 and 9 come from release 1.6's sign-off runs of
+both grades (``runs/release_1_6.rst``) and their views, those of section
+1.5 from release 1.5's (``runs/grade_950.rst``), those of sections 1.4
+and 4 from release 1.4's (``runs/respin_1_4.rst``) and its views, those of section 1.3 from
 release 1.3's and those of section 1.2 from release 1.2's whole run
 (``runs/respin_1_2.rst``, section 3). Figures elsewhere come from
 release 1.1 unless they name release 1.0, and were not measured again
@@ -733,22 +734,26 @@ the scan ports are timed from the netlist and SPEF file.
 8.2 Hold margins
 ----------------
 
-Release 1.5's release run left the hold margins below at FF, the
-binding corner, with releases 1.4 to 1.0 beside them. Shift hold at SS
-is +26.9 ps (release 1.4: +27.4 ps, release 1.3: +22.8 ps, release 1.2:
-+26.7 ps, release 1.1: +5.5 ps).
+Release 1.6's runs left the hold margins below at FF, the binding
+corner, in both grades, with releases 1.5 to 1.0 beside them. Shift hold
+at SS is +34.2 ps at 950 MHz and +22.7 ps at 850 MHz (release 1.5:
++26.9 ps, release 1.4: +27.4 ps).
 
-==========  =========  =========  =========  =========  =========  =========  ===================================
-Mode        1.5        1.4        1.3        1.2        1.1        1.0        Path in release 1.5
-==========  =========  =========  =========  =========  =========  =========  ===================================
-``func``    +12.0 ps   +10.6 ps   +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps   a completion queue entry to the scan
-                                                                              input of the next entry's bit 22
-``shift``   +12.0 ps   +10.6 ps   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps    the same path
-==========  =========  =========  =========  =========  =========  =========  ===================================
+==========  =========  =========  =========  =========  =========  =========  =========  =========
+Mode        1.6, 950   1.6, 850   1.5        1.4        1.3        1.2        1.1        1.0
+==========  =========  =========  =========  =========  =========  =========  =========  =========
+``func``    +11.0 ps   +8.4 ps    +12.0 ps   +10.6 ps   +10.5 ps   +9.4 ps    +10.2 ps   +10.5 ps
+``shift``   +11.0 ps   +8.4 ps    +12.0 ps   +10.6 ps   +10.5 ps   +9.4 ps    +8.4 ps    +8.3 ps
+==========  =========  =========  =========  =========  =========  =========  =========  =========
 
-Both margins are at least the 6 ps that the sign-off configuration keeps
-as a goal. The path lies between two registers inside the slice, so flat
-timing at the chip moves it only through the clock's arrival at ``clk``.
+The worst path of the 950 MHz grade runs from a pipeline register of the
+leader to the scan input of a retained request word, and that of the
+850 MHz grade from one tracker entry's set field to the scan input of
+another's.
+Every margin is at least the 6 ps that each grade's sign-off
+configuration keeps as a goal. Each path lies between two registers
+inside the slice, so flat timing at the chip moves it only through the
+clock's arrival at ``clk``.
 
 Flat timing of the chip can read hold a few picoseconds worse than the
 slice alone, because the clock reaches the ``clk`` pin with the chip's
@@ -809,12 +814,12 @@ inside the Pad layer's spacing and density rules. A denser chip grid
 lowers the drop, and a sparser one or one at other heights raises it
 beyond the figure below.
 
-The static IR drop inside the slice of the 950 MHz grade is 1.96% on
-VDD and 1.88% on VSS (13.7 and 13.2 mV), against the specification's 3%
-per rail, with each crossing held at the supply. It is taken at the
-workload's power of 109.4 mW at 950 MHz, with 1.68 mW added to each
-directory macro and 0.68 mW to each replay macro (release 1.4 at 850
-MHz: 1.76% and 1.69% at 97.6 mW, with 1.5 and 0.6 mW). Both rest on the
+The static IR drop inside the slice of release 1.6's 950 MHz grade is
+1.97% on VDD and 1.88% on VSS (13.8 and 13.2 mV), against the
+specification's 3% per rail, with each crossing held at the supply. It is
+taken at the workload mix's power of 109.9 mW at 950 MHz, with 1.68 mW
+added to each directory macro and 0.68 mW to each replay macro (850 MHz
+grade: 1.76% and 1.71% at 98.9 mW, with 1.5 and 0.6 mW). Both rest on the
 SRAMs' typical-only views, so they are estimates. The drop in the chip's grid down to the crossings adds to it,
 so the chip's budget must keep the remaining share for its own grid and
 bumps.

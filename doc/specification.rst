@@ -1365,8 +1365,8 @@ through the counterexample of P6.
 
 The slice has two asynchronous clocks, listed below. It comes in two
 speed grades of one RTL, which differ only in the period of ``clk`` and
-in the port budgets that scale with it (section 13.3): 850 MHz (release
-1.4) and 950 MHz (release 1.5).
+in the port budgets that scale with it (section 13.3): 850 MHz and 950
+MHz, both in release 1.6.
 
 ============  ==========  ==========  ===========  =============================
 Clock         850 MHz     950 MHz     Shift        Domain

@@ -72,3 +72,121 @@ L3 request credits     9           5           5            5
 =====================  ==========  ==========  ===========  ===========
 
 No other store limits the rate at two responses per request.
+
+3. Layouts
+==========
+
+The RTL is the same for both grades, and each grade is synthesized at its
+own period with the flow unchanged. The 950 MHz grade is built in this
+repository's build folder by ``make gds`` and the 850 MHz grade in a
+worktree of the head commit by ``make grade-850``, which passes the
+grade's constraint files. Both keep release 1.4's boundary, which the
+floorplan stage takes from ``flow/frozen/``. The flow's own estimates
+after global routing, at both corners, were these:
+
+==========  =============  =========  ==========  =====  ===================
+Grade       Synthesized    SLVT in    Setup WNS   Hold   Global route
+            cells          synthesis                     overflow
+==========  =============  =========  ==========  =====  ===================
+950 MHz     52,978         6.1%       +49.5 ps    +15.0  none; 1,791 gcell
+                                                  ps     edges over the
+                                                         adjusted capacity
+850 MHz     53,032         3.9%       +60.4 ps    +15.0  none
+                                                  ps
+==========  =============  =========  ==========  =====  ===================
+
+Release 1.5's first 950 MHz layout had +54.9 ps at the same point. Both
+layouts were routed without a change of settings, and neither needed an
+ECO. The floorplan check gives a starting utilization of 53.9% and 53.8%
+and a placed one of 59.2% in both grades (a listed miss, as in releases
+1.4 and 1.5).
+
+4. Sign-off runs
+================
+
+``make signoff SIGNOFF_ARGS=--record`` started on commit 938526a. It
+found release 1.4's rebuild in place (md5 e2a79c4a checked), the
+synthesis and the GDS up to date, and ran every own check on the routed
+netlist and DEF before the sign-off command::
+
+    check_cells: PASS                       (SLVT 7,252 of 71,626, 10.1%)
+    bench_assert_sim: PASS
+    scan_shift_sim: 14489 scan flops, 14489 on chains
+    xreset-sim: RTL exit 0, routed netlist exit 0
+    upset_sim: PASS                         (93 cases, releases 1.1 to 1.3 as bad inputs)
+    check_floorplan: 31 passed, 1 failed    (utilization, listed)
+    power-sources: PASS, 92 lines of feed points match build/flow/final.def
+    SIGNOFF PASS dir_slice_950: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``make signoff-850 SIGNOFF_ARGS=--record`` started on commit 3266e89 and
+ran the grade's own checks in its worktree, then the sign-off command
+with ``signoff/dir_slice.toml``::
+
+    check_cells: PASS                       (SLVT 4,091 of 72,550, 5.6%)
+    scan_shift_sim: 14489 scan flops, 14489 on chains
+    xreset-sim: RTL exit 0, routed netlist exit 0
+    check_floorplan: 31 passed, 1 failed    (utilization, listed)
+    power-sources: PASS, 92 lines of feed points match build/flow/final.def
+    SIGNOFF PASS dir_slice: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Both equivalence proofs of each grade (synthesized and routed netlist
+against the RTL) ended EQUIVALENT. The bench, assertions, upset cases and
+mutant cases are the RTL's and ran once, in ``make signoff``. The worst
+paths at SS were these::
+
+    950  setup/func/SS  0.069789 ns, l3_ready to u_outq.u_l3.g_entry[3].u_gate.u_icg/ENA
+         hold/func/FF   0.011008 ns, u_lead/c_line[0] to u_ingress.u_req_lead.g_word[6].word_q[26]/SI
+    850  setup/func/SS  0.087959 ns, u_ingress.u_req_check.issue[0] to u_ingress.u_req_check.u_port.data_q[26]/D
+         hold/func/FF   0.008431 ns, u_lead/u_tracker.g_entry[12].entry_set[5] to u_lead/u_tracker.g_entry[14].entry_set[4]/SI
+
+The 950 MHz grade's worst setup path is the L3 queue's write enable from
+``l3_ready``, a port input with its 573 ps budget. The worst setup path
+of neither grade runs through the new response stores.
+
+@@RELEASERUNS@@
+
+5. Figures against releases 1.5 and 1.4
+=======================================
+
+The table below gives the whole runs of release 1.6 beside the release
+runs of releases 1.5 and 1.4.
+
+==============================  ============  ============  ============  ============
+Figure                          1.6, 950 MHz  1.5, 950 MHz  1.6, 850 MHz  1.4, 850 MHz
+==============================  ============  ============  ============  ============
+Setup, func SS                  +69.8 ps      +77.5 ps      +88.0 ps      +84.8 ps
+Hold, func FF                   +11.0 ps      +12.0 ps      +8.4 ps       +10.6 ps
+Hold, shift FF                  +11.0 ps      +12.0 ps      +8.4 ps       +10.6 ps
+Hold, shift SS                  +34.2 ps      +26.9 ps      +22.7 ps      +27.4 ps
+Port skew, func SS              14.1 ps       14.7 ps       16.1 ps       13.3 ps
+Clock-pin slew, TT              31.0 ps       40.7 ps       37.2 ps       41.9 ps
+IR drop, VDD and VSS            1.97%, 1.88%  1.96%, 1.88%  1.76%, 1.71%  1.76%, 1.69%
+Power, workload mix             109.9 mW      109.4 mW      98.9 mW       97.6 mW
+Power in the macros             84.4 mW       84.4 mW       75.9 mW       75.7 mW
+SLVT share, routed netlist      10.1%         9.6%          5.6%          5.6%
+Synthesized cells               52,958        52,601        53,012        52,293
+Registers                       14,265        14,007        14,265        14,007
+Placed cells                    71,626        71,739        72,550        70,299
+Cell area                       11,177 um2    11,116 um2    11,186 um2    10,851 um2
+Wire length                     844,557 um    856,218 um    890,108 um    848,036 um
+Utilization, placed             59.2%         59.0%         59.2%         58.4%
+Scan flops on chains            14,489        14,231        14,489        14,231
+Accepts per kcycle, two         500.0         not measured  500.0         not measured
+responses per request
+==============================  ============  ============  ============  ============
+
+Release 1.5's and 1.4's RTL gives 390.9 accepts per kcycle at two
+responses per request (section 1). Power is judged over the same
+workload mix as before, so it moved by 0.5 and 1.3 mW only. The IR drop
+and power rest on the SRAMs' typical-only views and are estimates.
+
+6. Not checked
+==============
+
+- drc checks a sample of the die's windows in each run (@@DRCRECORD@@).
+- The ready limit of the response stores never acts in fault-free
+  traffic, so no test can make it act (design review R65).
+- The response stores' widths in ``dir_ingress`` are literal for 16
+  words (R64, listed).
+- The layouts were not built a second time from a clean checkout in
+  this release; the md5 figures are those of the signed layouts.
