@@ -158,37 +158,34 @@ Ports                       Constraint in the functional mode
 ==========================  ==========================================
 
 A model counts the capture clock's latency into such a bound, so it
-shows these ports 61 to 253 ps looser than the block at SS on the
-signing layout. Their timing at the chip is taken from the netlist and
+shows these ports looser than the block by up to that latency. Their timing at the chip is taken from the netlist and
 SPEF file.
 
-The results of the hand-off build of the signing layout (*Hand-off view
-builds*, section 8) are given below. A negative gap means that the model
-shows less slack than the block.
+The results of the hand-off builds of release 1.6's two signed layouts
+are given below. A negative gap means that the model shows less slack
+than the block.
 
-======  ========  ===================  ====================================
-Corner  Compared  Gap                  Largest gaps
-======  ========  ===================  ====================================
-SS      1,810     -30.32 to +0.66 ps   ``ring_node_id[4]`` hold,
-                                       ``ring_out_data[22]`` setup
-TT      1,810     -21.46 to +0.35 ps   ``ring_node_id[2]`` hold,
-                                       ``ring_out_data[16]`` setup
-FF      1,810     -15.57 to +0.20 ps   ``ring_node_id[2]`` hold,
-                                       ``ring_out_data[16]`` setup
-======  ========  ===================  ====================================
+======  ========  ===================  ===================  ==================================
+Corner  Compared  Gap, 950 MHz         Gap, 850 MHz         Largest gaps
+======  ========  ===================  ===================  ==================================
+SS      1,810     -30.13 to +1.55 ps   -32.45 to +0.73 ps   ``ring_node_id`` hold,
+                                                            ``srsp_valid`` and ``l3_valid``
+                                                            setup
+TT      1,810     -21.03 to +0.39 ps   -23.45 to +0.22 ps   ``ring_node_id`` hold
+FF      1,810     -15.23 to +0.19 ps   -15.24 to +0.23 ps   ``ring_node_id`` hold,
+                                                            ``ring_out_data`` setup
+======  ========  ===================  ===================  ==================================
 
-Gaps beyond 2 ps are all on the safe side. At SS they are the hold arcs
-of 45 of the 54 ``ring_in_*`` and ``ring_node_id`` ports (6.4 to
-30.3 ps), 18 setup arcs of the same ports (2.1 to 6.0 ps), the setup arc
-of ``srsp_data[7]`` (12.0 ps) and the hold arcs of ``req_data[56]``
-(12.8 ps) and ``cmp_ready`` (5.8 ps). On the FF copy whose ``l3_valid``
-arcs were moved by 50 ps, the check failed with the lines below.
+Every gap lies within the check's bounds, and the largest are on the safe
+side, at the hold arcs of the ring ports. On the FF copy whose
+``l3_valid`` arcs were moved by 50 ps, the check of the 950 MHz grade
+failed with the lines below.
 
 ::
 
-    FAIL  arcs_FF    1810 port slacks, model -47.40 to +51.95 ps of the block
-          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 168.40 ps,
-          model 220.35 ps; l3_valid min: block 251.50 ps, model 204.11 ps
+    FAIL  arcs_FF    1810 port slacks, model -47.51 to +50.72 ps of the block
+          (l3_valid min; l3_valid max); 2 outside: l3_valid max: block 146.72 ps,
+          model 197.43 ps; l3_valid min: block 218.59 ps, model 171.08 ps
 
 5. Parasitics, netlist and constraints
 ======================================

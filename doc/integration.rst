@@ -68,6 +68,64 @@ reset of the chip, as it may for the other injections, so that a latent
 fault in a twin check is found. Each leaves the slice in the fatal state,
 which only a reset of the slice ends.
 
+1.6 Release 1.6, both grades
+----------------------------
+
+Release 1.6 is the current release of both grades, built from one RTL.
+It keeps release 1.4's outline, ports with the shape, layer and order of
+their pins, macro places and orientations, M9 straps and feed points in
+both grades, so either still drops into the same slot of the chip
+floorplan. Placement, clock trees and routing are new, so every mask is
+new in both grades. The changes that the chip sees are listed below.
+
+==============================  ==============================================
+Item                            Change in release 1.6
+==============================  ==============================================
+``srsp_ready``                  high in every cycle outside the times of
+                                interface section 6, so the port takes one
+                                snoop response per cycle; releases 1.4 and
+                                1.5 took 7 in 9 cycles while responses waited
+Throughput                      500 requests per kcycle at two snoop
+                                responses per request (releases 1.4 and 1.5:
+                                390)
+After a replay                  ``srsp_ready`` rises in the tenth cycle after
+                                ``fault_replay`` falls, as before
+Scan chains                     14,489 flops, chains of 959 or 960 flops with
+                                new output polarities (section 7); test
+                                patterns must be generated again
+Masks                           every layer new in both grades
+Outline, pins, pin order        release 1.4's, unchanged
+Feed points                     release 1.4's 192 VDD and 168 VSS points
+Timing models                   same pins and arcs, new figures (below)
+==============================  ==============================================
+
+The model check of each grade's views passes at SS, TT and FF at the
+grade's period, and ``make models-against-1.4`` and ``make
+models-850-against-1.4`` compare each port group's worst model slack with
+release 1.4's models, built from its commit. The slacks count from the
+clock pins, as the model check's reports do. The table below gives the
+largest loss of the 54 groups at each corner; a negative change is a
+loss.
+
+======  ========================================  ========================================
+Corner  950 MHz grade against release 1.4         850 MHz grade against release 1.4
+======  ========================================  ========================================
+SS      -117.8 ps, ``ring_out_valid`` setup side  -150.9 ps, ``req_data`` setup side
+TT      -81.5 ps, ``req_data`` setup side         -103.8 ps, ``req_data`` setup side
+FF      -77.5 ps, ``req_data`` setup side         -75.8 ps, ``req_data`` setup side
+======  ========================================  ========================================
+
+The hold side of ``ring_in_valid`` moved by 45 to 77 ps, to +1.5 ps at
+FF in the 950 MHz grade and -0.8 ps in the 850 MHz grade, which puts it
+with the other inputs' hold sides (``req_data`` -111.8 and -96.2 ps at
+FF). Every port meets its budget at each grade's sign-off, and the chip
+must time each grade with its own models: release 1.6's views stand for
+neither release 1.4's nor release 1.5's.
+
+The workload mix's power is 109.9 mW at 950 MHz, of which 84.4 mW is in
+the macros, and 98.9 mW at 850 MHz, of which 75.9 mW (section 9). Both
+rest on the macros' typical-only views and are estimates.
+
 1.5 Release 1.5, the 950 MHz grade
 ----------------------------------
 
