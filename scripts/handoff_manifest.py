@@ -134,18 +134,24 @@ else:
     if report.get("not_run"):
         run.append(("not run", ", ".join(report["not_run"])))
     run.append(("figures", ", ".join("%s %.6g" % (key, figures[key]) for key in FIGURES if key in figures)))
+    # The run read its inputs from the project root that holds
+    # build/signoff/NAME/report.json, which is not the working folder
+    # when a grade's set is written inside its worktree.
+    run_root = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(report_path)), "..", "..", ".."))
     unchanged = []
     for path, digest in sorted(inputs.items()):
+        shown = path
+        path = path if os.path.isabs(path) else os.path.join(run_root, path)
         if not os.path.exists(path):
-            run.append(("input", "%s is missing now" % path))
+            run.append(("input", "%s is missing now" % shown))
         elif sha256(path) != digest:
-            run.append(("input", "%s differs from the file the run read" % path))
+            run.append(("input", "%s differs from the file the run read" % shown))
         else:
-            unchanged.append(path)
+            unchanged.append(shown)
         if os.path.splitext(path)[1] in (".def", ".gds"):
             twin = by_hash.get(digest)
             run.append(("layout", "%s of the run %s" % (
-                path, "equals " + twin if twin else "equals no file of this set")))
+                shown, "equals " + twin if twin else "equals no file of this set")))
     run.append(("inputs", "%d of %d files the run read are unchanged" % (len(unchanged), len(inputs))))
 
 # ----------------------------------------------------------------------
