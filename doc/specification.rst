@@ -1869,9 +1869,10 @@ listed with its best figure.
 
 The first attempt met the grade with synthesis at the new period and
 the flow's repair alone: +77.5 ps of setup at SS and +12.0 ps of hold at
-FF at sign-off, every class with at least +77.5 ps, and an SLVT share of
-9.6% (release 1.4: 5.6%). Useful skew and an RTL change were not needed.
-The classes after the layout are given in the run record of the grade.
+FF at sign-off in release 1.5, and an SLVT share of 9.6% (release 1.4:
+5.6%). Useful skew and an RTL change were not needed. Release 1.6, with
+the larger response stores, met it again in its first layout with
++69.8 ps and +11.0 ps and an SLVT share of 10.1%.
 
 14. References
 ==============

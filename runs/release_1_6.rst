@@ -143,7 +143,55 @@ The 950 MHz grade's worst setup path is the L3 queue's write enable from
 ``l3_ready``, a port input with its 573 ps budget. The worst setup path
 of neither grade runs through the new response stores.
 
-@@RELEASERUNS@@
+Before the release runs, the comments of three constraint files were
+brought up to date, which reruns synthesis and every flow stage that
+reads the constraints. Both grades came out the same: the synthesized
+netlists, final DEFs and GDS files have the md5 sums of the whole runs
+(950 MHz DEF cbf2a6cf6ea0eb3a46cdea41c8ba00e0, GDS
+8238b8162416201e3eb1df188bbdf0ac; 850 MHz DEF
+91e2f77d5fcd343c910e75bc18721281, GDS a865ea9f10467a7cf17476e4bd77c7ad).
+A first release run of the 950 MHz grade, started on commit 6403217, was
+stopped after its lock, size and structure checks for that change.
+
+The release runs, one after the other on commit 26039d4, ended as
+below::
+
+    signoff run signoff/dir_slice_950.toml --release
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dir_slice_950: 31 passed; not applicable: antenna, rebuilt, levels
+
+    signoff run signoff/dir_slice.toml --release
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dir_slice: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make handoff`` and ``make grade-850-handoff`` on commit 1fb820a then
+wrote each grade's set. Each manifest names its grade's release run, a
+clean tree, the run's DEF and GDS equal to the set's and 41 of 41 inputs
+unchanged. The first manifest of the 850 MHz set looked for the run's
+inputs in the worktree and reported four of them missing; the manifest
+script now finds them from the root that holds the report. The model
+check passes at SS, TT and FF in both grades, and the models against
+release 1.4's are compared in the integration notes, section 1.6.
+
+Each whole and release run draws 84 of the die's 416 windows for drc.
+``signoff run ... --only drc --seed N``, each with its own ``--out``, two
+to four side by side, drew more, and every draw found no judged marker.
+``scripts/drc_windows.py`` gives the union:
+
+=========  ===============================  ===================  ===========
+Grade      Draws                            Windows covered      Unchecked,
+                                                                 north half
+=========  ===============================  ===================  ===========
+950 MHz    whole run, release run, seeds    249 of 416 (59.9%)   143 of 167
+           2 to 8
+850 MHz    whole run, release run, seeds    244 of 416 (58.7%)   144 of 172
+           2 to 7
+=========  ===============================  ===================  ===========
+
+The whole and release runs draw the same windows. The last two seeds of
+each grade added 21 and 24 windows, and the draws favour windows with
+logic, so 90% of the windows stays out of reach by sampling; the miss is
+listed in ``signoff/pending`` (drc-windows).
 
 5. Figures against releases 1.5 and 1.4
 =======================================
@@ -183,7 +231,7 @@ and power rest on the SRAMs' typical-only views and are estimates.
 6. Not checked
 ==============
 
-- drc checks a sample of the die's windows in each run (@@DRCRECORD@@).
+- drc checks a sample of the die's windows in each run (249 and 244 of 416 windows covered, section 4).
 - The ready limit of the response stores never acts in fault-free
   traffic, so no test can make it act (design review R65).
 - The response stores' widths in ``dir_ingress`` are literal for 16

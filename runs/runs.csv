@@ -66,3 +66,8 @@ groute-1.6-950,2dcda6f,global route,49.5,0,15.0,0,,,,950 MHz grade: synthesis at
 groute-1.6-850,39d8ced,global route,60.4,0,15.0,0,,,,850 MHz grade in the worktree of HEAD: synthesis at 1.176 ns (53032 cells by synthesis; SLVT 3.9%); global route estimate at both corners
 signoff-1.6-950,938526a,sign-off,69.8,0,11.0,0,0,11177,71626,make signoff --record (DEF md5 cbf2a6cf); SIGNOFF PASS with 30 checks passed; frozen against release 1.4 unchanged; port skew 14.6 ps; slew 31.0 ps; IR 1.97%; power 109.9 mW; SLVT 10.1%; 14489 scan flops
 signoff-1.6-850,3266e89,sign-off,88.0,0,8.4,0,0,11186,72550,make signoff-850 --record (DEF md5 91e2f77d); SIGNOFF PASS with 30 checks passed; frozen against release 1.4 unchanged; port skew 16.1 ps; slew 37.2 ps; IR 1.76%; power 98.9 mW; SLVT 5.6%; 14489 scan flops
+release-1.6-950a,6403217,sign-off,,,,,,,,first release run of the 950 MHz grade; stopped after lock size and structure passed so that constraint comments could be brought up to date first
+release-1.6-950,26039d4,sign-off,69.8,0,11.0,0,0,11177,71626,release run (--release) on the layout of 2dcda6f (DEF md5 cbf2a6cf; GDS md5 8238b816; rebuilt with the same md5 after constraint comments changed); SIGNOFF PASS with 31 checks passed; record 20 of 20 equal
+release-1.6-850,26039d4,sign-off,88.0,0,8.4,0,0,11186,72550,release run (--release) of signoff/dir_slice.toml on the 850 MHz layout (DEF md5 91e2f77d; GDS md5 a865ea9f; rebuilt with the same md5); SIGNOFF PASS with 31 checks passed; record 20 of 20 equal
+handoff-1.6,1fb820a,hand-off,,,,,,,,make handoff and make grade-850-handoff: each manifest names its release run; clean tree; DEF and GDS equal; 41 of 41 inputs; model checks pass at SS TT FF at each grade's period; models against release 1.4 compared for 54 port groups in each grade
+ci-1.6,1fb820a,placement,,,,,,,,make ci (.ci/run) on a clean clone with an empty HOME passed in 575 s (lock design bench coverage mutants bench-assert upset cases synthesis cell list equivalence flow through placement floorplan check early sign-off of dir_slice_950 feed points)
