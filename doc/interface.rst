@@ -408,8 +408,8 @@ reserved      any                  none                         unchanged       
 ============  ===================  ===========================  ==================  ===============  =========
 
 CleanUnique from Owned by the requester completes as unique with no data
-and without the error bit. A read that misses takes the lowest Invalid
-way of its set. In a full set it takes the way at the round-robin
+and without the error bit. A miss takes the lowest Invalid way of its
+set. In a full set it takes the way at the round-robin
 pointer, and sends SnpInv with the victim's line address to every sharer
 or the owner of the victim. Each copy of the pipeline keeps one pointer
 for all sets. The pointer is 0 after reset and after step 1 of a replay (specification,
