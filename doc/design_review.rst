@@ -450,9 +450,9 @@ R60   The round-trip table gave 9     minor     Specification section 4.4 correc
       credits, which are taken again            to edge.
       10 cycles after acceptance.
 R61   Section 2 of this document      minor     At most nine responses are retained at  replay run; review          fixed
-      bounded the replay's reopening            a flush, so srsp_ready rises in the     simulation
-      by an 8-word store, which no              tenth cycle after fault_replay falls
-      longer holds.                             (section 2).
+      bounded the replay's reopening            a flush, so srsp_ready rises at the     simulation
+      by an 8-word store, which no              latest in the tenth cycle after
+      longer holds.                             fault_replay falls (section 2).
 R62   The integration notes and the   moderate  Both give release 1.6's counts of each  scan shift simulation of    fixed
       floorplan document gave the               grade's stitched chains.                each grade
       new clock-gate count beside
@@ -492,8 +492,9 @@ lane that never stalls, and for room among the retained responses, which
 their commits free a few cycles later. No term of its condition depends on
 the request port. At most nine responses are retained at a flush, the
 ones taken in the eight cycles before the mismatch and in its cycle, so
-``srsp_ready`` rises in the tenth cycle after ``fault_replay`` falls,
-whether or not a request presented again is blocked. A
+``srsp_ready`` rises at the latest in the tenth cycle after
+``fault_replay`` falls, and earlier when fewer were retained, whether or
+not a request presented again is blocked. A
 blocked request keeps only ``req_ready`` low, as it does in normal
 operation. The responses that its set waits for are then taken, and the
 request is accepted once the older completion has transferred. A further

@@ -88,8 +88,8 @@ Item                            Change in release 1.6
 Throughput                      500 requests per kcycle at two snoop
                                 responses per request (releases 1.4 and 1.5:
                                 390)
-After a replay                  ``srsp_ready`` rises in the tenth cycle after
-                                ``fault_replay`` falls, as before
+After a replay                  ``srsp_ready`` rises at the latest in the
+                                tenth cycle after ``fault_replay`` falls
 Scan chains                     14,489 flops, chains of 959 or 960 flops with
                                 new output polarities (section 7); test
                                 patterns must be generated again
